@@ -1,0 +1,104 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings on the architecture and their cover
+.. ---------------------------------------------------------------------------
+
+=============================
+DAWSONITE-MRA design review
+=============================
+
+1 Review
+========
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the plan. Each worked concrete
+cases through the plan and reported only faults that a failing case shows. A
+second review of the plan later added three cases (R18 to R20). The table below
+gives each finding with its severity, the fix in the design, and the testbench
+run or flow run that covers it. Run names are those of the testbench runs in
+the DAWSONITE-MRA verification plan.
+
+2 Findings
+==========
+
+2.1 Serious findings
+--------------------
+
+The serious findings and their cover are listed below.
+
+===== ========================================== ================================================ ==========================
+Id    Failing case                               Fix                                              Covered by
+===== ========================================== ================================================ ==========================
+R1    A 40-line epoch whose barrier comes last   The ready pointer goes through an eight-entry    PENDING
+      is released one slot per rx_clk cycle,     table, and a Gray count steps once per new
+      so apply runs at 889 lines per 1000        value. fab_clk takes the newest entry.
+      fab_clk cycles.
+R2    Five one-line epochs completing newest     The leading run of finished epochs commits in    PENDING
+      first commit one a cycle, and the ack      one cycle, and the ack table gets only the
+      comes 10.2 to 25 rx_clk cycles late.       newest barrier.
+R3    Completions exactly 64 cycles after each   Tags, tag table and hazard entries number        PENDING
+      write, with 64 tags and a 2 to 4 cycle     OUTSTANDING plus the four-cycle tag loop.
+      tag loop, give 0.94 to 0.97 lines a cycle.
+R4    A one-line epoch waiting behind a 40-line  The barrier latency is defined for an epoch      PENDING
+      epoch can never meet 22 cycles.            with nothing unissued ahead of it.
+R5    After link_up rises the hub holds no       The ack unit grants credits up to the read       PENDING
+      credit, so nothing is ever sent.           pointer plus 128, three a cycle.
+R6    Two headers of one flit name one slot,     Header 1 is refused when its slot equals         PENDING
+      and a corrupted copy overwrites the good   header 0's.
+      line, which is then acked.
+R7    fab_rst_n during traffic: the rx side      Every flit is dropped while link_up is low, and  PENDING
+      stores old lines under the new numbering.  link_up stays low for the hub's stop latency.
+R8    rx_rst_n with writes outstanding: their    The fab side is empty only when every tag is     PENDING
+      completions hit reused epoch counts.       free, and link_up waits for the drain.
+R9    A lost data flit leaves a slot reserved,   A head flit before a line's second data flit     PENDING
+      and every replay is then dropped.          ends that line as a CRC failure.
+R10   A double-bit error in a stored header      Apply stops before the line, counts it and       PENDING
+      sends good data to a wrong address.        restarts the link.
+R11   OCC control flops on a scan chain shift    OCC control flops and reset synchronizers stay   PENDING
+      every fast cycle and can give 1 or 3       off the chains, the pulse counter is clear while
+      pulses or a runt.                          scan_en is high, the OCC gate's test enable is
+                                                 tied low.
+R12   Macro clock pins 40 ps late worsen the     Macro clock pins may be up to 40 ps early.       PENDING
+      50 ps hold of 1,440 macro inputs.
+===== ========================================== ================================================ ==========================
+
+2.2 Minor findings
+------------------
+
+The minor findings are listed below.
+
+===== ========================================== ================================================
+Id    Failing case                               Fix
+===== ========================================== ================================================
+R13   A 129-line epoch never finds its barrier.  Epochs are limited to 128 lines, and a full
+                                                 window without a barrier is reported.
+R14   A Gray pointer jumps to 0 on a reset and   Each side ignores the other's Gray values until
+      the far side acts on a torn value.         the restart handshake completes.
+R15   reg_rst_n lands while a fast domain takes  A transfer in flight completes, and the defaults
+      a configuration word.                      follow as a normal transfer.
+R16   The first outline estimate gives 47.8%     The outline is recomputed from the synthesized
+      utilization, not 52%.                      area and fixed at RTL freeze.
+R17   The strip east of the header macro is too  Hazard, tags and commit sit above data macros 6
+      small for the hazard entries.              to 8 and the header macro.
+===== ========================================== ================================================
+
+2.3 Second review
+-----------------
+
+The second review's cases are listed below with their outcome on the design.
+
+===== ========================================== ================================================ ==========================
+Id    Failing case                               Outcome                                          Covered by
+===== ========================================== ================================================ ==========================
+R18   fab_rst_n alone drops the commit count to  PENDING                                          PENDING
+      0 while the restart notice lags one
+      rx_clk cycle, so the ack unit reads a
+      stale entry of an old session and acks
+      lines never applied. The ready count has
+      the same race on rx_rst_n.
+R19   A resend after a CRC failure in a full     PENDING                                          PENDING
+      128-line epoch deadlocks if a resend
+      spends a credit.
+R20   After a fast-domain reset its copy of the  PENDING                                          PENDING
+      configuration differs from what the
+      register port reads.
+===== ========================================== ================================================ ==========================
