@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------------
+// mra_clock_mux.sv : clock mux cell wrapper
+// ----------------------------------------------------------------------------
+
+module mra_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,      // 1 selects clk1
+  output logic clk_out
+);
+
+  logic select_n;
+
+  INVx1_ASAP7_75t_L u_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_cell (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule
