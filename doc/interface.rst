@@ -291,8 +291,8 @@ Each 64-bit data word k (line bytes 8k to 8k+7) is protected by check byte k of
 an extended Hamming (72,64) code, and the stored line header by a (64,57) code
 of the same construction (section 4.4). The block corrects every single-bit
 error in a stored data word and writes the corrected word with its corrected
-check byte. It counts the line in ``ECC_CORRECTED`` when any of its words was
-corrected. A data word with a double-bit error is written as read, with its
+check byte. It counts the line in ``ECC_CORRECTED`` when any of its words, or its
+stored header, was corrected. A data word with a double-bit error is written as read, with its
 check byte as read, so the fabric's own check still flags it, and the line is
 counted in ``ECC_UNCORRECTABLE``.
 
@@ -384,7 +384,8 @@ to them, or to read-only registers, are ignored and acknowledged.
 
 The registers are listed below. Counters are 16 bits wide, saturate at 0xFFFF,
 are cleared by the reset of the domain that counts them, and are read as a
-snapshot that is at most 2 us old.
+snapshot that is at most 0.1 us old. After ``reg_rst_n`` alone a counter can read
+0 for up to 0.1 us, until the first snapshot arrives.
 
 ======= ================== ===== ============ ======================================================
 Address Name               Type  Reset        Description
@@ -400,7 +401,7 @@ Address Name               Type  Reset        Description
 0x012   DROPPED_LINES      RO    0            Lines outside the window, duplicates, refused (rx_clk)
 0x013   WINDOW_ERRORS      RO    0            Full windows without a barrier (rx_clk)
 0x014   RESTARTS           RO    0            Link restarts since the rx_clk reset (rx_clk)
-0x018   ECC_CORRECTED      RO    0            Lines with a corrected data word (fab_clk)
+0x018   ECC_CORRECTED      RO    0            Lines with a corrected data or header word (fab_clk)
 0x019   ECC_UNCORRECTABLE  RO    0            Lines with an uncorrectable data word (fab_clk)
 0x01A   HEADER_ERRORS      RO    0            Uncorrectable stored headers (fab_clk)
 0x01B   COMPLETION_ERRORS  RO    0            Completions with no outstanding tag (fab_clk)

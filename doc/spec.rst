@@ -60,14 +60,20 @@ capture  1         0       Each OCC passes one launch and one capture pulse of
 
 Each fast clock has one ``mra_occ``, placed beside its clock pin at the south
 edge. It holds an integrated clock gate (``mra_clock_gate``) on the fast clock
-and a clock mux (``mra_clock_mux``) that selects ``scan_clk`` in shift. The gate
-is open whenever ``test_mode`` = 0. In capture, a capture request is the first
-rising edge of ``scan_clk`` after ``scan_en`` falls. A flop on ``scan_clk``
-records the request, a two-stage synchronizer on the raw fast clock carries it
-into the OCC, and a two-bit pulse counter opens the gate for exactly two cycles
-of the fast clock. The counter is held clear while the synchronized ``scan_en``
-is 1, so it can count only once per capture window. The test enable of the OCC's
-own gate is tied low.
+and a clock mux (``mra_clock_mux``) that selects ``scan_clk`` when ``test_mode``
+and ``scan_en`` are both 1. The gate is open whenever ``test_mode`` = 0.
+
+In capture, a capture request is the first rising edge of ``scan_clk`` after
+``scan_en`` falls. A flop on ``scan_clk`` holds the inverse of ``scan_en``, which
+rises on the capture request. Two flops on the raw fast clock synchronize it
+together with ``scan_en``. A two-bit count steps while the synchronized request
+is 1 and the count is below two, and a flop that follows the count's step
+enable opens the gate, so the gate enable comes from a flop and is high for
+exactly two fast cycles. The count is held clear while the synchronized
+``scan_en`` is 1, so it counts only once per capture window. The test enable of
+the OCC's own gate is tied low. In capture the fast domain therefore receives
+only its two fast pulses, while the reg_clk domain receives the ``scan_clk``
+edge.
 
 The tester keeps ``scan_clk`` low for at least 20 ns around each edge of
 ``scan_en``, and the gate is closed then, so the OCC's output mux switches only
@@ -78,9 +84,7 @@ off the scan chains, as do the reset synchronizers.
 --------------------------
 
 Only the signals below cross between clocks. Each Gray count steps at most once
-per cycle of its source clock. Each table entry is written no sooner than eight
-cycles of its source clock after the count that names it was last stepped, so it
-is stable when the destination reads it.
+per cycle of its source clock.
 
 ================== ========== ======== ======== ============================================
 Signal             Width      From     To       Scheme
@@ -103,10 +107,15 @@ resets             1 each     pin      each     Asynchronous assertion, two-stag
 ================== ========== ======== ======== ============================================
 
 A destination takes a table entry only after its synchronized count has changed,
-and then takes the newest entry, ``table[(count - 1) % 8]``. The synchronized
-count passes one further register stage before it is used, so that a restart
-notice launched in the same cycle as a count reset always arrives first (section
-4.3).
+and then takes the newest entry, ``table[(count - 1) % 8]``. The ready table
+writes each entry one cycle before its count steps, and the ack table writes
+each entry on the edge that steps its count. With one step a cycle at most and
+eight entries, an entry is rewritten no sooner than seven source cycles after
+the step that named it. The destination reads it within four of its own cycles
+of the step (3.6 ns on ``fab_clk``, 4 ns on ``rx_clk``), so the entry is stable
+when it is read. The synchronized count passes one further register stage
+before it is used, so that a restart notice launched in the same cycle as a
+count reset always arrives first (section 4.3).
 
 3 Units and pipeline
 ====================
@@ -146,63 +155,207 @@ mra_gray_sync     any       Gray count synchronizer with binary output
 3.2 Receive pipeline
 --------------------
 
-The link port registers sample every flit. ``mra_link_rx`` tracks how many data
-flits are due and marks each data flit with its line (0 or 1 of the header flit)
-and its half (flit 0 or 1). Framing errors are handled as the interface
-description states.
+The receive pipeline has fixed stages in ``rx_clk``. The port registers sample
+every flit, and a flit is taken only while ``link_up`` is 1, so a flit that
+arrives while the link is down never reaches the framing logic. In the next
+cycle ``mra_link_rx`` registers the header fields or the data flit's line and
+half, ``mra_crc32`` registers the message part of the flit, and ``mra_insert``
+registers the flit's four and a half (72,64) codewords. A header is checked and
+its slot reserved in the cycle after the framing stage. A data flit is written
+into the line buffer from the framing stage, with the slot and write enable
+taken from the line registers that the header check wrote. The CRC state steps
+in the stage after framing, and the comparison with the received CRC sets the
+valid bit or releases the reservation one cycle later. The in-order pointer
+moves in the next cycle, the ready pointer and its table entry in the cycle
+after, and the Gray ready count one cycle after the entry. The barrier line's
+last data flit thus steps the ready count six ``rx_clk`` cycles after the edge
+that sampled it at the port.
 
-For each header flit, ``mra_insert`` checks both headers in one cycle against the
-window, the in-order sequence and the valid and reserved bits, refuses header 1
-when its slot equals header 0's, and reserves the accepted slots. Each data flit
-is encoded (four and a half (72,64) codewords) and written into five macros at
-the line's slot, macro 4 with the half of its write mask that the flit covers.
-The header word, with its (64,57) check, is written into the header macro when
-the header is accepted.
+The header fields of the framing stage are loaded whenever the port register
+holds a flit marked as a header, because they are used only in the cycle in
+which the header is taken, so their wide load enable comes straight from a port
+flop. The header macro has one write port and a header flit can carry two
+headers, so each stored header word is written together with the first data
+flit of its line, at the same slot. A line whose header is refused writes
+nothing.
 
-``mra_crc32`` computes the header part of both lines' CRC in the header flit's
-cycle and continues each line over its two data flits, one 256-bit step per data
-flit. The CRC result of a line is compared in the cycle after its last data
-flit. On a match the slot becomes valid, on a mismatch its reservation is
-released and the error is counted.
+Half 0 of a line (data flit 0) is codeword bits 287 to 0 and half 1 codeword
+bits 575 to 288. Data macros 0 to 3 are written only by half 0 and macros 5 to 8
+only by half 1, with every write mask bit set. Macro 4 is written by both, its
+low 32 bits from the top of half 0 and its high 32 bits from the bottom of half
+1, with the write mask selecting the half. The write data of every macro thus
+needs no multiplexer.
 
-The in-order pointer advances over valid slots, up to four slots a cycle. The
-ready pointer is the slot after the last barrier at or below the in-order
-pointer. Each new ready pointer value is written into the eight-entry ready
-table and the Gray ready count steps once. Valid bits of slots below the
-synchronized read pointer are cleared, and those slots return to the window.
+A header flit that arrives while data flits are due ends every line of the
+earlier header flit whose data is incomplete. The reservations of those lines
+are released in the same cycle in which the new header flit is checked, so a
+replay of a cut-short line in that very flit is accepted. A header flit that
+both arrives early and has line header 0 absent counts two framing errors.
+
+Each line is counted in one counter at most. A refused header (outside the
+window, below the in-order sequence, a busy slot, or header 1 naming header 0's
+slot) counts in ``DROPPED_LINES``. Its data flits are consumed for framing but
+neither written nor checked, so a refused line never counts in ``CRC_ERRORS``.
+``CRC_ERRORS`` counts accepted lines whose CRC differs and accepted lines cut
+short by a framing error.
+
+The insert unit keeps the full 32-bit read sequence ``R``. It extends the
+synchronized 8-bit Gray read pointer by the distance between the two, at most
+four slots a cycle, and clears the valid bits of exactly those slots in the
+same cycle, so the window check and the valid bits always agree. The read
+pointer advances at most three slots in one ``rx_clk`` cycle, so the limit of
+four never holds ``R`` back. The window test ``seq - R < 128`` compares the
+upper 25 bits of ``seq`` with those of ``R`` when the low seven bits of ``seq``
+are at or above those of ``R``, and otherwise with a registered copy of the
+upper bits of ``R`` plus one, so no 32-bit subtraction lies in the path. The
+test ``seq >= I`` uses eight bits, because both lie within 128 of ``R``.
+
+The in-order pointer looks at the four valid bits from ``I`` onwards and never
+passes ``R + 128``, where the slots of unread lines come round again. The slot
+numbers ``I`` to ``I + 3`` are kept in registers beside ``I``, so no adder
+precedes the four 128-to-1 lookups. The ready pointer is the slot after the last
+barrier at or below the in-order pointer. Each new ready pointer value is
+written into the eight-entry ready table and the Gray ready count steps once.
+
+A full window without a barrier is detected from registers one stage after the
+in-order pointer, so that a barrier in the last four slots that the pointer has
+just passed is never mistaken for its absence. The error is raised when the
+in-order sequence lies 128 beyond ``R`` and the ready pointer equals ``R``.
+``STATUS.window_error`` stays set until the next link restart, and
+``WINDOW_ERRORS`` counts once per occurrence.
 
 3.3 Apply pipeline
 ------------------
 
-``mra_apply`` reads every line below the ready pointer in order, one line per
-``fab_clk`` cycle, by giving the slot to all ten macros. The macro outputs are
-registered with no logic ahead of the flops. The header word is then checked and
-corrected, and each data word's syndrome is computed. The next stage corrects
-the data words and the check bytes, while ``mra_hazard`` compares the line's
-address against every outstanding write and every line in flight after it.
-A line that matches is held until the matching write completes, and the lines
-behind it wait. Once a tag and a write credit are free, the line is issued from
-the output registers with its tag.
+The apply pipeline has four line stages. The macro register captures the ten
+macro outputs in every cycle, with no logic ahead of it. The check stage takes
+the oldest waiting line, checks and corrects the header word and every data
+word in one cycle, and compares the line's address with the outstanding writes.
+The issue stage holds the corrected line until it can be issued. The line port
+registers drive ``line_*``. The macro output of a read is valid in the next
+cycle, and the line reaches ``line_valid`` four cycles after the read.
 
-A stored header with an uncorrectable error stops the pipeline before that line.
-It is counted, no later line is issued, and the link restarts.
+A read is started in the cycle in which ``read_enable`` is 1. ``read_enable``
+is 1 when the read sequence differs from the ready pointer, ``apply_enable`` is
+1, no restart is in progress or announced, the commit ring has a free entry and
+the skid has room for every line in flight. ``read_slot`` is the low seven bits
+of the read sequence register, so the macro address comes straight from a flop.
+
+The issue stage is held when its line waits for a write to the same address,
+for a write credit, for a tag, or for a ring entry (a line that opens an epoch).
+The hold is a flop, computed one cycle early from the next state of each of
+these conditions, so the enables of the wide stages fan out from a register. A
+hold freezes the check stage input and the issue stage together. Lines already
+read when a hold begins go into a two-entry skid between the macro register and
+the check stage. A read is made only when the skid and the macro register can
+take every line in flight should the hold last, which allows one read per cycle
+while nothing is held. No line already read is ever dropped, except by a link
+restart. The macro output is never assumed to hold its value between reads.
+
+The address is compared as read, in the same cycle as the header check, against
+every outstanding write and against the line in the issue stage. When the
+header word shows any error (a non-zero syndrome or a parity error), the line
+instead waits until no write is outstanding, which are the writes outstanding
+when it arrived, because no write can issue while it holds the issue stage.
+This costs time only on a header error, and keeps the check stage one cycle
+long. The line keeps a vector of the tags it waits for, and each completion
+clears its bit.
+
+A line counts once in ``ECC_CORRECTED`` when any of its data words or its header
+word had a corrected single-bit error, including an error in ``c[7]`` or in the
+header's overall parity bit. A line counts once in ``ECC_UNCORRECTABLE`` when
+any data word had an uncorrectable syndrome. Both events are raised in the
+cycle the line is issued, so a line discarded by a restart is not counted.
+
+A header word with an uncorrectable error holds the line in the issue stage.
+``HEADER_ERRORS`` counts it once, ``fab_restart_req`` rises, reading stops, and
+no later line is issued. The lines before it have been issued already, because
+the issue stage takes lines in order.
+
+The data registers of the issue stage and of the line ports load without a
+reset. ``line_addr``, ``line_data``, ``line_check`` and ``line_tag`` follow the
+issue stage in every cycle and are valid only while ``line_valid`` is 1.
+``CTRL.apply_enable`` = 0 stops new reads, and lines already read are issued.
+
+The ready count passes ``mra_gray_sync`` and one delay register, which is held
+at zero while a restart is announced or in progress. When the delayed count
+differs from the count last taken, the ready pointer register takes
+``ready_table[(count - 1) % 8]``. From the ``rx_clk`` edge that steps the ready
+count to the ``fab_clk`` edge that raises ``line_valid`` of the epoch's first
+line, an idle pipeline takes 7 to 8 ``fab_clk`` cycles: two synchronizer
+stages, the delay stage, the ready pointer, the read, the macro register, the
+check stage and the issue stage. The read pointer steps once per read, and its
+Gray value is registered. The 32-bit sequence used by the acknowledge counts
+issued lines from zero after each restart, which equals the read sequence of
+each line because lines issue in read order.
 
 3.4 Tags and commit
 -------------------
 
-``mra_tags`` holds ``TAGS`` = ``OUTSTANDING`` + 4 tags and a table with each
-tag's address and epoch entry. The tag loop (output register, completion
-register and release) takes at most four cycles, so ``OUTSTANDING`` + 4 tags
-keep one line per cycle flowing when every completion returns within
-``OUTSTANDING`` cycles of its write.
+``line_credit``, ``line_cpl_valid`` and ``line_cpl_tag`` are registered at the
+ports. The credit counter is eight bits wide. It rises by one for each credit
+and falls by one for each issue, both in one cycle allowed, and it saturates at
+255. Credits are kept across a link restart, because only ``fab_rst_n`` resets
+the fabric side of the line interface.
 
-``mra_commit`` keeps one entry per epoch in flight, ``TAGS`` entries in a ring.
-An entry holds the epoch's outstanding write count, whether its barrier line has
-been issued, its barrier sequence and its epoch number. The apply engine stalls
-when the ring is full. An epoch is finished when its barrier has been issued and
-its count is zero. In one cycle the unit commits the whole leading run of
-finished epochs, writes the newest committed barrier's sequence and epoch into
-the eight-entry ack table, and steps the Gray commit count once.
+``mra_tags`` holds ``TAGS`` = ``OUTSTANDING`` + 4 tags. The tag pool is the
+complement of the outstanding-tag bits, and a registered ``next_tag`` holds the
+lowest free tag, computed from the next state of the outstanding bits. A
+completion clears its tag's bit in the cycle after the port register captures
+it, and the tag can be issued from the cycle after that, so a tag freed in
+cycle t is offered from cycle t + 1. A completion whose tag is not outstanding,
+including a tag at or above ``TAGS``, changes nothing and is counted in
+``COMPLETION_ERRORS``. The tag table holds, per tag, the outstanding bit, the
+40-bit address for the hazard compare and the index of the line's commit ring
+entry.
+
+The tag loop is ``OUTSTANDING`` + 3 cycles when every completion returns
+exactly ``OUTSTANDING`` cycles after its ``line_valid``: the completion port
+register, the release into ``next_tag``, and the line port register of the next
+write with that tag. ``TAGS`` = ``OUTSTANDING`` + 4 tags therefore keep one
+line per cycle flowing with one tag to spare.
+
+``mra_commit`` keeps a ring of ``TAGS`` entries, one per epoch in flight. An
+entry holds a valid bit, the epoch's outstanding write count, a barrier-issued
+bit, and the barrier line's 32-bit sequence and 16-bit epoch, which are written
+when the barrier line issues. The first line after a barrier (or after a
+restart) opens the entry at the tail. An issue and a completion may change one
+entry's count in the same cycle. A line that opens an entry waits in the issue
+stage when the tail entry is in use. The free-entry flag ignores entries freed
+by a commit in the same cycle, so it can be one cycle late, but never early.
+
+From the edge at which the port register captures an epoch's last completion,
+the commit count steps on the third ``fab_clk`` edge. On the first edge the
+entry's count is decremented and its finished flag is registered. On the second
+edge the whole leading run of finished entries is committed in one step (the
+search wraps once around the ring, and a full ring of finished epochs commits
+at once), and the newest committed entry is registered. On the third edge its
+``{epoch, seq}`` is written into ``ack_table[count % 8]`` and the Gray commit
+count steps. The count therefore never names an entry that is not yet written.
+
+3.5 Acknowledge and credits
+---------------------------
+
+The commit count passes two synchronizer flops and the delay stage of section
+4.3, and the index of the newest entry, ``(count - 1) % 8``, is registered
+beside the delay stage so that the 48-bit table select comes from flops. In the
+next cycle the newest ack table entry is registered into the link outputs, with
+``link_ack_valid`` high for that one cycle. From the ``fab_clk`` edge that steps
+the commit count, the acknowledge is launched by the fourth ``rx_clk`` edge, or
+the fifth when the first synchronizer flop resolves late. With the fab_clk
+side's three cycles (2.7 ns) the acknowledge follows the last completion within
+eight ``rx_clk`` cycles, nine in the late case. No acknowledge is sent in the
+cycle in which ``link_up`` falls, and ``link_ack_seq`` and ``link_ack_epoch``
+return to 0 while the link restarts.
+
+The acknowledge unit keeps the credit limit ``L`` and its target
+``R + CTRL.credit_limit`` modulo 512, because their distance stays between -127
+and 128. The target is registered, so it lags ``R`` by one cycle. Credits are
+granted only while ``link_up`` is 1 in the current and the next cycle, so the
+first credit follows the cycle in which ``link_up`` rises and no credit is
+granted in the cycle in which it falls. ``L`` returns to 0 whenever the link is
+down. A ``credit_limit`` of 0 or above 128 is stored as 128 when ``CTRL`` is
+written.
 
 4 Resets and link restart
 =========================
@@ -218,26 +371,46 @@ reset. Each reset must be held for at least four cycles of its own clock with
 the clock running, so that the synchronizer output is asserted for at least two
 clock edges and every synchronous reset acts. The restart and configuration
 handshakes that a reset starts run after the reset ends, so they add nothing to
-its length.
+its length. In ``test_mode`` the output of ``mra_reset_sync`` follows its reset
+pin directly, so the tester controls the reset of every domain in shift and
+capture.
 
 4.2 Link restart
 ----------------
 
-The rx_clk side leads the restart with ``mra_restart``. It lowers ``link_up``,
-clears the receive state (valid and reserved bits, in-order and ready pointers,
-ready count, credits) and raises ``rx_restart``. The fab_clk side stops reading
-when it sees ``rx_restart``, discards the lines not yet issued, waits until
-every tag is free, clears its state (read pointer, commit ring, commit count),
-and raises ``fab_restart_ack`` once its configuration is loaded. The rx_clk side
-then lowers ``rx_restart``, the fab_clk side lowers ``fab_restart_ack``, and
-when the rx_clk side sees that, its configuration is loaded and at least
-``STOP_CYCLES`` (32) cycles have passed since ``link_up`` fell, it raises
-``link_up``.
+The rx_clk side leads the restart with ``mra_restart``, which has three states.
+In ``UP`` the link is up. A synchronized ``fab_restart_req`` or
+``CTRL.link_enable`` = 0 moves it to ``NOTICE``, which lowers ``link_up`` and
+raises ``rx_restart``. ``NOTICE`` waits for a synchronized ``fab_restart_ack``
+with ``fab_restart_req`` low, so an acknowledge left over from before a
+``fab_rst_n`` is never taken, and then moves to ``RELEASE``, which lowers
+``rx_restart``. ``RELEASE`` returns to ``NOTICE`` if ``fab_restart_req`` rises
+again. It raises ``link_up`` once ``fab_restart_ack`` is low, at least
+``STOP_CYCLES`` (32) cycles have passed since ``link_up`` fell, the rx_clk copy
+of the configuration is loaded and ``CTRL.link_enable`` is 1. ``rx_rst_n`` starts
+the unit in ``NOTICE``, so the reset value of ``rx_restart`` is 1 in the cycle
+that clears the counts.
 
-The fab_clk side asks for a restart by raising ``fab_restart_req`` after
-``fab_rst_n`` and after a header error. It lowers the request when it sees
-``rx_restart``. Each side ignores the other's Gray counts from the restart
-notice until the handshake completes, and both restart from zero.
+The receive state (valid and reserved bits, read, in-order and ready pointers,
+ready count, credits and the acknowledge) is held clear in every state but
+``UP``, and also in the first cycle in which a synchronized ``fab_restart_req``
+is seen. ``RESTARTS`` counts each entry into ``NOTICE`` after the rx_clk reset,
+and the restart that the reset itself starts is not counted.
+``STATUS.rx_restarting`` is 1 in every state but ``UP``.
+
+The fab_clk side follows with ``mra_fab_restart``, which has six states. ``RUN``
+is normal operation. ``REQUEST`` drives ``fab_restart_req`` and is entered on
+``fab_rst_n`` (the reset value of the request is 1) and on a header error.
+``DRAIN`` is entered when the synchronized ``rx_restart`` is seen, from ``RUN``
+or ``REQUEST``. In ``DRAIN`` no line is read or issued, every line read but not
+issued is discarded, and completions are processed until every tag is free. A
+one-cycle ``EMPTY`` state then clears the read sequence and read pointer, the
+ready count and ready pointer, the commit ring, the issue sequence and the
+commit count. ``LOAD`` waits for the fab_clk copy of the configuration, and
+``ACK`` drives ``fab_restart_ack`` until the synchronized ``rx_restart`` falls,
+after which the side returns to ``RUN`` and takes the ready count afresh from
+zero. No line is issued from the cycle in which the restart notice is first
+seen until the side is back in ``RUN``.
 
 4.3 Restart notice and Gray counts
 ----------------------------------
@@ -247,21 +420,54 @@ its restart notice (``rx_restart`` for rx_clk, ``fab_restart_req`` for fab_clk).
 The notice and the count cross in separate synchronizers, so the notice can
 arrive one destination cycle after the count. Each destination therefore
 delays its synchronized counts by one further register stage, and a notice
-cancels any count change in that stage. A count that drops to zero on a reset is
-never taken as a new entry, so no acknowledge from an old session and no stale
-ready pointer is used.
+cancels any count change in that stage. A count that drops to zero on a reset
+is never taken as a new entry, so no acknowledge from an old session and no
+stale ready pointer is used.
 
 4.4 Configuration transfer
 --------------------------
 
-``mra_csr`` holds the configuration word and transfers it to each fast domain
-with a four-phase handshake. After any write to ``CTRL``, after ``reg_rst_n``, and
-whenever a fast domain reports that its copy is not loaded, it starts a
-transfer to that domain. A fast domain's copy returns to the default value and
-is marked not loaded on its own reset, and the link stays down until both copies
-are loaded again. A transfer in flight when ``reg_rst_n`` is asserted completes
-first, because the handshake flops are not cleared while the acknowledge is
-high, and the defaults then follow as a new transfer.
+``mra_csr`` keeps one held word and transfers it to both fast domains at once,
+with one request and one acknowledge per domain. A transfer starts when one is
+pending and both handshakes are idle (request low, synchronized acknowledge
+low), and the held word is loaded only then. A transfer is made pending by a
+write to ``CTRL``, by ``reg_rst_n``, and by a snapshot that shows a fast domain's
+copy not loaded. The snapshots run continuously (section 4.5), so a fast domain
+that was reset is reloaded within about 0.2 us of the end of its reset, and
+the link stays down until both copies are loaded. ``STATUS.config_pending`` is
+1 while a transfer is pending, requested or not yet acknowledged back.
+
+``reg_rst_n`` clears the request flops but never the held word. A fast domain
+that has already seen a request therefore still copies a whole word, and its
+acknowledge reaches reg_clk within the minimum reset length of four ``reg_clk``
+cycles. No new transfer starts until that acknowledge has dropped, and the
+defaults then follow as a new transfer, so neither domain sees a mixed word.
+Clearing the request on reset also keeps a random power-up state from loading
+a random word into a fast domain.
+
+A fast domain copies the word when it sees the request rise with its
+acknowledge low, marks its copy loaded and raises its acknowledge. On its own
+reset its copy returns to 0x8003, is marked not loaded and its acknowledge
+falls. A request that is still high after that reset is taken again.
+
+4.5 Counters and snapshots
+--------------------------
+
+Each fast domain counts its own events in ``mra_domain_port``, in 16-bit
+counters that saturate, except ``LINES_APPLIED`` and ``EPOCHS_COMMITTED``, which
+wrap. An event input may add more than one in a cycle (two CRC errors, two
+dropped lines, or several committed epochs). ``mra_csr`` requests a snapshot
+from each fast domain again as soon as the previous handshake has ended. The
+fast domain copies its counters and status bits into held registers when it
+sees the request and acknowledges, and ``mra_csr`` copies the held registers
+once it sees the acknowledge. One round takes about six ``reg_clk`` cycles, so
+every snapshot is less than 0.1 us old when it is read. The reg_clk copies are
+cleared by ``reg_rst_n``, so a counter read within about 0.1 us after
+``reg_rst_n`` alone can return 0 until the next snapshot arrives.
+
+``mra_csr`` raises ``csr_ack`` in the cycle after it first sees ``csr_req`` and
+lowers it in the cycle after ``csr_req`` falls, with ``csr_rdata`` returning to
+0 then.
 
 5 Latency budgets
 =================
@@ -282,3 +488,90 @@ Path                                         Budget      Plan
 Barrier's last flit to epoch's first write   22 fab_clk  6 rx_clk + 10 fab_clk
 Last completion to acknowledge               10 rx_clk   3 fab_clk + 5 rx_clk
 ============================================ =========== ==============================
+
+6 Sizing
+========
+
+6.1 Outstanding writes
+----------------------
+
+``OUTSTANDING`` in ``mra_pkg`` sizes the tag pool, the tag table, the hazard
+entries and the commit ring, which hold most of the variable logic. The
+specification accepts 32 to 128, and the tag field of ``line_tag`` limits the
+pool to 128, so ``OUTSTANDING`` is at most 124. It was set to 64 for the first
+synthesis. The value chosen after that synthesis, and the cell counts behind
+it, are recorded in section 6.3.
+
+6.2 Reorder buffer
+------------------
+
+The reorder buffer holds 128 lines of 576 codeword bits and a 64-bit header
+word each, in ten ``fakeregfile_128x64`` macros of 8.36 x 33.6 um (280.9 um2
+each, 2,809 um2 in all). The window of 128 lines covers the hub's round trip at
+the peak ingress of two lines per five ``rx_clk`` cycles for 320 cycles.
+
+6.3 Cell counts
+---------------
+
+The cell counts of the first synthesis are given in the run records. This
+section is completed from them.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of aspect 2.5:1 with the long side north, sized so
+that standard cells and macros fill 52% of the core on the final database. The
+first estimate, 7,500 um2 of cells after scan and clock tree and 2,809 um2 of
+macros, gives a core of about 19,800 um2, or 223 x 89 um. The outline is fixed
+at RTL freeze from the routed database.
+
+7.2 Pins
+--------
+
+All wide buses share the north edge, about 950 signals in the hub's order from
+west to east: the rx_clk control group (``link_flit_valid``, ``link_flit_head``,
+``link_up``, ``link_credit``, ``link_ack_*``), then 32 byte pairs of link byte n
+and write byte n with check byte k after write byte 8k+7, then write bytes 32 to
+63 with their check bytes, and the fab_clk control group (``line_valid``,
+``line_addr``, ``line_tag``, ``line_credit``, ``line_cpl_*``) last. Pins
+alternate between M5 and M7 at a uniform pitch. The west edge holds the register
+port, ``reg_clk``, ``scan_clk``, the scan ports, ``test_mode`` and the three
+resets. ``fab_clk`` and ``rx_clk`` sit at the centre of the south edge, each
+beside its OCC.
+
+7.3 Macros and placement
+------------------------
+
+The ten macros stand in one row, unrotated with their pins facing west on M4,
+flush with the south core edge so that no short rows remain beside them. Data
+macros 0 to 8 run west to east, each below the write bits that it holds as
+nearly as channels of at least 6 um allow. The header macro sits at the east
+end below the fab_clk control group. The port registers of both fast domains
+form a band along the north edge. The CRC engine sits below link bytes 8 to
+23, the encoders and write staging beside each macro, and the correction and
+output staging below each write byte group. Hazard, tags and commit sit in the
+east above data macros 6 to 8 and the header macro, and the correction and
+output staging of write bytes 40 to 63 move up against the port band there.
+
+8 Clock, power and physical plan
+================================
+
+Each fast tree starts at its south pin, passes its OCC, and runs a trunk north
+to a spine under the port band, from which leaves reach the port registers and
+the clock pins of all ten macros. The budget from pin to every flop and macro
+clock pin is 350 ps with 80 ps of skew in func and capture at SS. About 60 ps of
+it is the OCC, so trunks route on M5 to M7 with a double-width, double-spacing
+rule. Macro clock pins may be clocked up to 40 ps early, within the skew
+budget, to meet the 50 ps hold of the macro inputs with fewer delay cells.
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that
+carries the block's supply pins on M9, with M7 used only for via landings.
+Signals route on M1 to M7. Macros are joined by M5 straps over their M4 supply
+pins. Static IR drop must stay within 2% per rail with each macro counted at
+3 mW. Cells use LVT, with SLVT only on paths that need it and never more than
+32% of cells. Every flop has a scan twin and is swapped to SDFH after
+synthesis, and placement stitches the chains, each within one domain and never
+ending on a synchronizer's first stage.
