@@ -5,7 +5,7 @@
 package mra_pkg;
 
   // Sizing
-  localparam int OUTSTANDING  = 64;
+  localparam int OUTSTANDING  = 32;
   localparam int TAG_LOOP     = 4;
   localparam int TAGS         = OUTSTANDING + TAG_LOOP;
   localparam int TAG_BITS     = 7;
@@ -14,7 +14,7 @@ package mra_pkg;
   localparam int POINTER_BITS = 8;
   localparam int TABLE_DEPTH  = 8;
   localparam int COUNT_BITS   = 4;
-  localparam int SCAN_CHAINS  = 24;
+  localparam int SCAN_CHAINS  = 40;
 
   // Line and flit widths
   localparam int FLIT_BITS     = 256;

@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------------
+# Makefile : mra build, from RTL to placement and early sign-off
+# ----------------------------------------------------------------------------
+
+DESIGN      := mra
+DESIGN_JSON ?= design.json
+BUILD       ?= build/$(DESIGN)
+STAMPS      := $(BUILD)/stamps
+LOGS        := $(BUILD)/logs
+
+OPENROAD    ?= openroad
+YOSYS       ?= yosys
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+
+FLOW_SDC    := constraints/mra_flow.sdc
+MODE_SDC    := constraints/mra_func.sdc constraints/mra_shift.sdc constraints/mra_capture.sdc
+FLOW_SETUP  := flow/libraries.tcl flow/settings.tcl flow/setup.tcl
+
+RTL_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+export BUILD_DIR   := $(BUILD)
+export DESIGN_TOP  := $(DESIGN)
+export FLOW_SDC
+
+# 1 leaves out repair_timing after legal placement
+SKIP_REPAIR_TIMING ?= 0
+export SKIP_REPAIR_TIMING
+
+.PHONY: all setup synth floorplan place ci early check-floorplan clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, never for a date alone. Each stamp holds
+# one hash of its inputs and settings, and is rewritten only when that hash changes.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; \
+	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# openroad's exit status, and a stage's own output, decide success
+define openroad_stage
+	$(OPENROAD) -exit -no_init $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+	@grep -E '^(\[ERROR|Error)' $(LOGS)/$(2).log && exit 1 || true
+	@test -s $(BUILD)/$(2).odb
+endef
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+setup:
+	@mkdir -p $(STAMPS) $(LOGS) $(BUILD)/reports
+	@test -f $(DESIGN_JSON) || { echo "setup: $(DESIGN_JSON) not found"; exit 1; }
+	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "setup: the asap7 platform is not under FLOW_HOME"; exit 1; }
+	@for file in $(RTL_FILES); do test -f $$file || { echo "setup: $$file not found"; exit 1; }; done
+	@command -v $(OPENROAD) $(YOSYS) > /dev/null
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/1_synth.v
+
+$(STAMPS)/synth.sha: FORCE | setup
+	$(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/libraries.tcl,$(RTL_FILES))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -E "cells$$|Chip area" $(BUILD)/reports/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, pins, macros, taps and grid, scan swap
+# ----------------------------------------------------------------------------
+
+floorplan: $(BUILD)/2_5_scan.odb
+
+$(STAMPS)/2_1_floorplan.sha: FORCE | setup $(BUILD)/1_synth.v
+	$(call stamp,2_1_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETUP))
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
+	$(call openroad_stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(STAMPS)/2_2_pins.sha: FORCE | setup $(BUILD)/2_1_floorplan.odb
+	$(call stamp,2_2_pins,$(BUILD)/2_1_floorplan.odb flow/pins.tcl $(FLOW_SETUP))
+$(BUILD)/2_2_pins.odb: $(STAMPS)/2_2_pins.sha
+	$(call openroad_stage,flow/pins.tcl,2_2_pins)
+
+$(STAMPS)/2_3_macros.sha: FORCE | setup $(BUILD)/2_2_pins.odb
+	$(call stamp,2_3_macros,$(BUILD)/2_2_pins.odb flow/macros.tcl $(FLOW_SETUP))
+$(BUILD)/2_3_macros.odb: $(STAMPS)/2_3_macros.sha
+	$(call openroad_stage,flow/macros.tcl,2_3_macros)
+
+$(STAMPS)/2_4_power.sha: FORCE | setup $(BUILD)/2_3_macros.odb
+	$(call stamp,2_4_power,$(BUILD)/2_3_macros.odb flow/power.tcl $(FLOW_SETUP))
+$(BUILD)/2_4_power.odb: $(STAMPS)/2_4_power.sha
+	$(call openroad_stage,flow/power.tcl,2_4_power)
+
+$(STAMPS)/2_5_scan.sha: FORCE | setup $(BUILD)/2_4_power.odb
+	$(call stamp,2_5_scan,$(BUILD)/2_4_power.odb flow/scan_swap.tcl flow/scan.tcl $(FLOW_SETUP))
+$(BUILD)/2_5_scan.odb: $(STAMPS)/2_5_scan.sha
+	$(call openroad_stage,flow/scan_swap.tcl,2_5_scan)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place: $(BUILD)/3_place.odb
+
+$(STAMPS)/3_1_place_gp.sha: FORCE | setup $(BUILD)/2_5_scan.odb
+	$(call stamp,3_1_place_gp,$(BUILD)/2_5_scan.odb flow/place_global.tcl flow/scan.tcl $(FLOW_SDC) $(FLOW_SETUP))
+$(BUILD)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp.sha
+	$(call openroad_stage,flow/place_global.tcl,3_1_place_gp)
+
+$(STAMPS)/3_place.sha: FORCE | setup $(BUILD)/3_1_place_gp.odb
+	$(call stamp,3_place,$(BUILD)/3_1_place_gp.odb flow/place_detail.tcl flow/report.tcl $(FLOW_SDC) $(FLOW_SETUP),repair $(SKIP_REPAIR_TIMING))
+$(BUILD)/3_place.odb: $(STAMPS)/3_place.sha
+	$(call openroad_stage,flow/place_detail.tcl,3_place)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# What CI runs: the flow through global placement, its own checks and the floorplan targets
+ci: $(BUILD)/3_1_place_gp.odb
+	CHECK_ODB=$(BUILD)/3_1_place_gp.odb $(OPENROAD) -exit -no_init flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
+	@grep -q '^ci: pass' $(LOGS)/ci_checks.log
+	CHECK_ODB=$(BUILD)/3_1_place_gp.odb $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	@grep -q '^floorplan: pass' $(LOGS)/check_floorplan.log
+	$(SIGNOFF) run signoff/mra.toml -j 6 --early $(BUILD)/3_1_place_gp.odb --out build/signoff/early
+
+check-floorplan: $(BUILD)/3_place.odb
+	CHECK_ODB=$(BUILD)/3_place.odb CHECK_LEGAL=1 $(OPENROAD) -exit -no_init flow/ci_checks.tcl 2>&1 | tee $(LOGS)/place_checks.log
+	@grep -q '^ci: pass' $(LOGS)/place_checks.log
+	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	@grep -q '^floorplan: pass' $(LOGS)/check_floorplan.log
+
+early: $(BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/mra.toml -j 6 --early $(BUILD)/3_place.odb --out build/signoff/early
+
+clean:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.sdc $(STAMPS) $(BUILD)/reports $(BUILD)/lib
+
+FORCE:

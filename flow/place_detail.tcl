@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# place_detail.tcl : repair, legal placement and timing of mra
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/report.tcl
+load_design $build_dir/3_1_place_gp.odb
+read_sdc $::env(FLOW_SDC)
+
+set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock M4-$::max_signal_layer
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 3_1_place_gp
+
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_2_place_repaired
+
+if {![info exists ::env(SKIP_REPAIR_TIMING)] || !$::env(SKIP_REPAIR_TIMING)} {
+    repair_timing -setup -setup_margin 0 -max_passes 4
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+}
+
+global_connect
+report_stage 3_place
+save_stage 3_place
+write_verilog $build_dir/3_place.v
+write_sdc $build_dir/3_place.sdc

@@ -1,0 +1,270 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl : placed mra against its floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/scan.tcl
+load_design $::env(CHECK_ODB)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set failures 0
+proc expect {condition message} {
+    if {![uplevel 1 [list expr $condition]]} {
+        incr ::failures
+        puts "floorplan: FAIL $message"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# The target is met on the final database. Placement comes before the clock tree and hold buffers,
+# which the floorplan allows 8% of cell area for, so the placed figure may lie up to 5 points below
+# the target, and 2 points above for legalization and rounding of the outline.
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {$area + [$master getWidth] * [$master getHeight]}]
+}
+set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
+puts [format "floorplan: utilization %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $::target_utilization}]]
+expect {$utilization >= $::target_utilization - 0.05 && $utilization <= $::target_utilization + 0.02} \
+    [format "utilization %.1f%% outside %.0f%% -5/+2 points" [expr {100 * $utilization}] [expr {100 * $::target_utilization}]]
+
+set ratio [expr {[$core dx] / double([$core dy])}]
+expect {abs($ratio - $::aspect_ratio) < 0.02} [format "core aspect %.3f, not %.1f" $ratio $::aspect_ratio]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [[$inst getBBox] xMin] $inst]
+    }
+}
+expect {[llength $macros] == 10} "[llength $macros] macros, not 10"
+set previous [$core xMin]
+set order    {}
+foreach item [lsort -integer -index 0 $macros] {
+    set inst [lindex $item 1]
+    set box  [$inst getBBox]
+    lappend order [$inst getName]
+    expect {[$inst getOrient] eq $::macro_orientation} "[$inst getName] is [$inst getOrient], not $::macro_orientation"
+    expect {[$box yMin] == [$core yMin]} "[$inst getName] is not flush with the south core edge"
+    set channel [expr {([$box xMin] - $previous) / double($dbu)}]
+    expect {$channel >= $::macro_channel} [format "%.2f um channel west of %s" $channel [$inst getName]]
+    set previous [$box xMax]
+}
+set channel [expr {([$core xMax] - $previous) / double($dbu)}]
+expect {$channel >= $::macro_channel} [format "%.2f um channel east of the last macro" $channel]
+
+set expected {}
+for {set index 0} {$index < 9} {incr index} {
+    lappend expected u_line_buffer.u_data_$index.u_macro
+}
+lappend expected u_line_buffer.u_header.u_macro
+expect {$order eq $expected} "macro order west to east is $order"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc pin_of {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    return [lindex [$bterm getBPins] 0]
+}
+
+proc edge_of {bpin} {
+    set box [$bpin getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    return inside
+}
+
+proc bits {name} {
+    set block [ord::get_db_block]
+    if {[$block findBTerm $name] ne "NULL"} {
+        return [list $name]
+    }
+    set result {}
+    for {set bit 0} {[$block findBTerm "$name\[$bit\]"] ne "NULL"} {incr bit} {
+        lappend result "$name\[$bit\]"
+    }
+    return $result
+}
+
+# North order from the hub's pin order: rx control, byte pairs with check bytes, fab control
+set north {}
+foreach port {link_flit_valid link_flit_head link_up link_credit link_ack_valid link_ack_seq link_ack_epoch} {
+    lappend north {*}[bits $port]
+}
+for {set byte 0} {$byte < 64} {incr byte} {
+    if {$byte < 32} {
+        lappend north {*}[lrange [bits link_flit] [expr {8 * $byte}] [expr {8 * $byte + 7}]]
+    }
+    lappend north {*}[lrange [bits line_data] [expr {8 * $byte}] [expr {8 * $byte + 7}]]
+    if {$byte % 8 == 7} {
+        lappend north {*}[lrange [bits line_check] [expr {$byte - 7}] $byte]
+    }
+}
+foreach port {line_valid line_addr line_tag line_credit line_cpl_valid line_cpl_tag} {
+    lappend north {*}[bits $port]
+}
+expect {[llength $north] == 943} "[llength $north] north pins, not 943"
+
+set last    ""
+set pitches {}
+set index   0
+foreach name $north {
+    set bpin [pin_of $name]
+    expect {[edge_of $bpin] eq "north"} "$name is on the [edge_of $bpin] edge"
+    set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+    expect {$layer eq [lindex $::north_layers [expr {$index % 2}]]} "$name is on $layer"
+    set x [expr {([[$bpin getBBox] xMin] + [[$bpin getBBox] xMax]) / 2}]
+    if {$last ne ""} {
+        lappend pitches [expr {$x - $last}]
+    }
+    set last $x
+    incr index
+}
+set low  [tcl::mathfunc::min {*}$pitches]
+set high [tcl::mathfunc::max {*}$pitches]
+
+# Tracks of M5 and M7 never share a 0.192 um grid, so each pin may sit 4 nm off the uniform pitch
+puts [format "floorplan: north pitch %.3f to %.3f um" [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+expect {$low > 0 && ($high - $low) <= round(0.008 * $dbu)} "north pins are out of order or their pitch is not uniform"
+
+set west {}
+foreach port {csr_req csr_write csr_addr csr_wdata csr_ack csr_rdata reg_clk scan_clk scan_en scan_in scan_out test_mode fab_rst_n rx_rst_n reg_rst_n} {
+    lappend west {*}[bits $port]
+}
+foreach name $west {
+    expect {[edge_of [pin_of $name]] eq "west"} "$name is on the [edge_of [pin_of $name]] edge"
+}
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach name {fab_clk rx_clk} {
+    set box [[pin_of $name] getBBox]
+    expect {[edge_of [pin_of $name]] eq "south"} "$name is on the [edge_of [pin_of $name]] edge"
+    expect {abs(([$box xMin] + [$box xMax]) / 2 - $middle) < 0.1 * [$die dx]} "$name is far from the middle of the south edge"
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set top_signal [[$tech findLayer $::max_signal_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                expect {[$layer getName] eq $::supply_pin_layer} "supply pin [$bterm getName] on [$layer getName]"
+            } else {
+                expect {[$layer getRoutingLevel] <= $top_signal} "signal pin [$bterm getName] on [$layer getName]"
+            }
+        }
+    }
+}
+expect {$::max_signal_layer eq "M7" && $::supply_layers eq {M8 M9}} "flow settings route signals to $::max_signal_layer and supplies on $::supply_layers"
+
+# Supply wires above M7 only on M8 and M9, and M7 only as via landings
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$layer eq "M7"} {
+                expect {[$box getDX] < 2 * $dbu && [$box getDY] < 2 * $dbu} "$net strap on M7 beyond a via landing"
+            }
+            expect {$level <= $top_signal || $layer in $::supply_layers} "$net wire on $layer"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Scan inputs and ports reached from a net, through the buffers and inverters that repair added
+proc scan_loads {net} {
+    set found {}
+    set nets  [list $net]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            lappend found [list port [$bterm getName]]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set chained {}
+set chains  0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set net     [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set domains {}
+    set flops   {}
+    set ends    0
+    while {$net ne "NULL" && [llength $flops] <= 2 * $::scan_max_length} {
+        set loads [scan_loads $net]
+        set next  [lsearch -all -inline -index 0 $loads flop]
+        if {[lsearch -exact $loads [list port "scan_out\[$index\]"]] >= 0} {
+            set ends 1
+        }
+        if {[llength $next] != 1} {
+            expect {[llength $next] == 0} "chain $index forks after [llength $flops] flops"
+            break
+        }
+        set flop [lindex $next 0 1]
+        lappend flops $flop
+        dict set domains [clock_domain $flop] 1
+        dict set chained [$flop getName] 1
+        set net [[$flop findITerm QN] getNet]
+    }
+    expect {$ends} "chain $index does not reach scan_out\[$index\]"
+    expect {[llength $flops] > 0 && [llength $flops] <= $::scan_max_length} "chain $index holds [llength $flops] flops"
+    expect {[dict size $domains] == 1 && [lindex [dict keys $domains] 0] in $::scan_domains} "chain $index spans [dict keys $domains]"
+    if {[llength $flops]} {
+        set last   [lindex $flops end]
+        set source [driving_register [[$last findITerm D] getNet]]
+        expect {$source eq "" || [clock_domain $source] eq [clock_domain $last]} "chain $index ends on synchronizer stage [$last getName]"
+    }
+    incr chains
+}
+set loose 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+        incr loose
+    }
+}
+expect {$loose == 0} "$loose scan flops on no chain"
+puts "floorplan: $chains chains, [dict size $chained] flops"
+
+if {$failures} {
+    puts "floorplan: fail ($failures findings)"
+    exit 1
+}
+puts "floorplan: pass"
