@@ -11,6 +11,12 @@ synth = "build/mra/1_synth.v"
 odb   = "build/mra/6_final.odb"
 gds   = "build/mra/6_final.gds"
 
+# Scan ports keep a tester budget of 40% of scan_clk
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Reorder buffer macros
 [[macro]]
 name  = "fakeregfile_128x64"
