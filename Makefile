@@ -12,6 +12,7 @@ OPENROAD    ?= openroad
 YOSYS       ?= yosys
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
+SIGNOFF_JOBS ?= 8
 
 FLOW_SDC    := constraints/mra_flow.sdc
 MODE_SDC    := constraints/mra_func.sdc constraints/mra_shift.sdc constraints/mra_capture.sdc
@@ -27,7 +28,7 @@ export FLOW_SDC
 SKIP_REPAIR_TIMING ?= 0
 export SKIP_REPAIR_TIMING
 
-.PHONY: all setup synth floorplan place ci early check-floorplan clean FORCE
+.PHONY: all setup synth floorplan place ci ci-bench ci-flow ci-early bench early check-floorplan clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -125,8 +126,17 @@ $(BUILD)/3_place.odb: $(STAMPS)/3_place.sha
 # Checks
 # ----------------------------------------------------------------------------
 
-# What CI runs: the flow through global placement, its own checks and the floorplan targets
-ci: $(BUILD)/3_1_place_gp.odb
+# What CI runs: the bench with mutants, the flow through global placement with its own checks and
+# the floorplan targets, and early sign-off on that placement
+ci: ci-bench ci-flow ci-early
+
+ci-bench:
+	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/mra.toml --early $(BUILD)/3_1_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
+
+ci-flow: $(BUILD)/3_1_place_gp.odb
 	CHECK_ODB=$(BUILD)/3_1_place_gp.odb $(OPENROAD) -exit -no_init flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
 	@grep -q '^ci: pass' $(LOGS)/ci_checks.log
 	CHECK_ODB=$(BUILD)/3_1_place_gp.odb $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -140,7 +150,16 @@ check-floorplan: $(BUILD)/3_place.odb
 	@grep -q '^floorplan: pass' $(LOGS)/check_floorplan.log
 
 early: $(BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/mra.toml -j 6 --early $(BUILD)/3_place.odb --out build/signoff/early
+	$(SIGNOFF) run signoff/mra.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+include model/Makefile.inc
 
 clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.sdc $(STAMPS) $(BUILD)/reports $(BUILD)/lib

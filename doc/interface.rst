@@ -63,8 +63,8 @@ link_ack_epoch[15:0] out   Epoch number of the newest committed epoch
 ==================== ===== ==========================================================
 
 ``link_ack_seq`` and ``link_ack_epoch`` hold their value between pulses of
-``link_ack_valid``. All link outputs are 0 while ``rx_rst_n`` is asserted and in
-the first cycle after it is released.
+``link_ack_valid``, and return to 0 while ``link_up`` is 0. All link outputs are 0 while ``rx_rst_n`` is asserted and in
+the first cycle after the reset ends (section 5).
 
 2.3 Line write interface (fab_clk)
 ----------------------------------
@@ -358,11 +358,14 @@ reg_rst_n    Returns the configuration registers to their defaults and clears
              domains as a normal transfer, so neither sees a mixed word.
 ============ ==================================================================
 
-In the first cycle after a reset is released, the port behind it behaves as
-follows: ``link_up`` and ``link_credit`` are 0 and a flit is dropped;
+A reset ends when the domain's reset synchronizer has released it, which is
+taken as the third rising edge of the domain's clock after the reset input
+rises (two synchronizer stages and one edge for the release to meet a setup
+window). In the first cycle after a reset ends, the port behind it behaves as
+follows. ``link_up`` and ``link_credit`` are 0 and a flit is dropped.
 ``line_valid`` is 0, a ``line_credit`` pulse is counted, and a completion is
-ignored as in section 4.2 because no tag is outstanding; a register request with
-``csr_req`` = 1 is accepted and acknowledged normally. No port accepts a
+ignored and counted as in section 4.2 because no tag is outstanding. A register
+request with ``csr_req`` = 1 is accepted and acknowledged normally. No port accepts a
 transfer while the logic behind it is in reset.
 
 6 Registers

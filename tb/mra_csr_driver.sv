@@ -1,0 +1,160 @@
+// ----------------------------------------------------------------------------
+// mra_csr_driver.sv : four-phase register port driver and checker
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module mra_csr_driver
+  import mra_bench_pkg::*;
+(
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  output logic        csr_req,
+  output logic        csr_write,
+  output logic [11:0] csr_addr,
+  output logic [31:0] csr_wdata,
+  input  logic        csr_ack,
+  input  logic [31:0] csr_rdata
+);
+
+  bit busy;
+  int accesses;
+
+  initial begin
+    csr_req   = 1'b0;
+    csr_write = 1'b0;
+    csr_addr  = '0;
+    csr_wdata = '0;
+  end
+
+  bit          trace;
+
+  // One process performs every access, so that callers only post a request
+  bit          pending;
+  bit          pending_write;
+  logic [11:0] pending_addr;
+  logic [31:0] pending_wdata;
+  logic [31:0] response;
+  bit          pending_first;
+
+  initial
+    forever begin
+      @(posedge reg_clk);
+      if (pending && !busy && (reg_rst_n || pending_first)) begin
+        access_from_edge(pending_write, pending_addr, pending_wdata, response);
+        if (pending_first && response !== 32'h4D52_4101)
+          fail($sformatf("ID read in the first cycle after reg_rst_n gave 0x%08h", response));
+        pending_first = 0;
+        pending       = 0;
+      end
+    end
+
+  initial
+    trace = $test$plusargs("trace_csr");
+
+  // An acknowledge with no request outstanding
+  always @(posedge reg_clk) begin
+    if (trace)
+      note($sformatf("csr edge: req %b write %b addr %03h ack %b rdata %08h", csr_req, csr_write, csr_addr,
+                     csr_ack, csr_rdata));
+    if (reg_rst_n && !busy && csr_ack === 1'b1)
+      fail("csr_ack high with no request");
+  end
+
+  // The requester shares reg_rst_n, so an access in flight is dropped
+  task automatic abandon(input logic [11:0] addr);
+    note($sformatf("register access to 0x%03h abandoned by reg_rst_n", addr));
+    csr_req <= #1.0 1'b0;
+    while (!reg_rst_n)
+      @(posedge reg_clk);
+    @(posedge reg_clk);
+    busy = 0;
+  endtask
+
+  // Access starting at a reg_clk edge that the caller has just seen
+  task automatic access_from_edge(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                  output logic [31:0] rdata);
+    int cycles;
+    busy       = 1;
+    csr_req   <= #1.0 1'b1;
+    csr_write <= #1.0 write;
+    csr_addr  <= #1.0 addr;
+    csr_wdata <= #1.0 wdata;
+
+    // Values are taken at the falling edge, as the next rising edge samples them
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+      if (trace)
+        note($sformatf("csr task: ack %b rdata %08h in cycle %0d", csr_ack, csr_rdata, cycles));
+      if (!reg_rst_n) begin
+        abandon(addr);
+        rdata = 'x;
+        return;
+      end
+      if (csr_ack !== 1'b1)
+        @(posedge reg_clk);
+    end while (csr_ack !== 1'b1 && cycles < 40);
+    if (csr_ack !== 1'b1)
+      fail($sformatf("no csr_ack for %s of 0x%03h", write ? "write" : "read", addr));
+    else if (cycles > 5)
+      fail($sformatf("csr_ack for 0x%03h came %0d cycles after the request was sampled", addr, cycles - 1));
+    rdata = csr_rdata;
+    if (write && csr_ack === 1'b1 && csr_rdata !== 32'h0)
+      fail($sformatf("csr_rdata 0x%08h during a write acknowledge, expected 0", csr_rdata));
+
+    // Release: the acknowledge falls in the cycle after csr_req is seen low
+    @(posedge reg_clk);
+    csr_req   <= #1.0 1'b0;
+    csr_wdata <= #1.0 32'(random32());
+    @(negedge reg_clk);
+    if (reg_rst_n && csr_ack !== 1'b1)
+      fail($sformatf("csr_ack for 0x%03h fell before csr_req was lowered", addr));
+    @(negedge reg_clk);
+    if (reg_rst_n && csr_ack !== 1'b0)
+      fail($sformatf("csr_ack for 0x%03h still high in the cycle after csr_req fell", addr));
+    @(posedge reg_clk);
+    busy = 0;
+    accesses++;
+  endtask
+
+  task automatic transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                          output logic [31:0] rdata);
+    while (pending)
+      @(posedge reg_clk);
+    pending_write = write;
+    pending_addr  = addr;
+    pending_wdata = wdata;
+    pending       = 1;
+    while (pending)
+      @(posedge reg_clk);
+    rdata = response;
+  endtask
+
+  // ID read sampled in the first cycle after reg_rst_n is released
+  function automatic void post_first_access();
+    pending_write = 0;
+    pending_addr  = '0;
+    pending_wdata = '0;
+    pending_first = 1;
+    pending       = 1;
+  endfunction
+
+  task automatic read(input logic [11:0] addr, output logic [31:0] rdata);
+    transfer(0, addr, '0, rdata);
+  endtask
+
+  task automatic write(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    transfer(1, addr, wdata, rdata);
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] expected, input string name);
+    logic [31:0] rdata;
+    read(addr, rdata);
+    if (rdata !== expected)
+      fail($sformatf("register %s (0x%03h) reads 0x%08h, expected 0x%08h", name, addr, rdata, expected));
+  endtask
+
+endmodule

@@ -1,0 +1,252 @@
+// ----------------------------------------------------------------------------
+// mra_fabric.sv : memory fabric model on the line write port
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module mra_fabric
+  import mra_pkg::*;
+  import mra_bench_pkg::*;
+(
+  input  logic         fab_clk,
+  input  logic         fab_rst_n,
+  input  logic         line_valid,
+  input  logic [39:0]  line_addr,
+  input  logic [511:0] line_data,
+  input  logic [63:0]  line_check,
+  input  logic [6:0]   line_tag,
+  output logic         line_credit,
+  output logic         line_cpl_valid,
+  output logic [6:0]   line_cpl_tag
+);
+
+  typedef struct {
+    int     tag;
+    longint due;
+  } pending_t;
+
+  // ==========================================================================
+  // Settings and state
+  // ==========================================================================
+
+  int       order          = ORDER_RANDOM;
+  int       latency_min    = 4;
+  int       latency_max    = 60;
+  int       reverse_batch  = 6;
+  int       reverse_wait   = 6;
+  bit       hold;
+  int       credit_pool    = 160;
+  int       credit_percent = 100;
+  bit       stingy;
+  bit       first_access_request;
+
+  pending_t pending [$];
+  int       stack [$];
+  int       quiet;
+  longint   cycle;
+  longint   last_due;
+  int       credits_to_give;
+  bit       stingy_active;
+  bit       in_reset;
+  longint   last_edge_ps;
+  bit       driven_credit;
+  bit       driven_completion;
+  int       driven_tag;
+  logic [2:0] reset_history;
+  longint   first_write_ps [$];
+  longint   last_write_ps;
+  int       write_count;
+  int       stingy_cycles;
+
+  initial begin
+    line_credit    = 1'b0;
+    line_cpl_valid = 1'b0;
+    line_cpl_tag   = '0;
+    reset_history  = '0;
+    in_reset       = 1;
+  end
+
+  // ==========================================================================
+  // Completion scheduling
+  // ==========================================================================
+
+  function automatic void schedule(int tag);
+    pending_t entry;
+    entry.tag = tag;
+    case (order)
+      ORDER_EXACT:   entry.due = cycle + OUTSTANDING;
+      ORDER_INORDER: begin
+        entry.due = cycle + random_range(latency_min, latency_max);
+        if (entry.due <= last_due)
+          entry.due = last_due + 1;
+        last_due = entry.due;
+      end
+      ORDER_REVERSE: begin
+        stack.push_back(tag);
+        return;
+      end
+      default:       entry.due = cycle + random_range(latency_min, latency_max);
+    endcase
+    pending.push_back(entry);
+  endfunction
+
+  // Reverse order: release a batch newest first
+  function automatic void release_stack();
+    pending_t entry;
+    longint   due;
+    due = cycle + 1;
+    foreach (pending[i])
+      if (pending[i].due >= due)
+        due = pending[i].due + 1;
+    while (stack.size() > 0) begin
+      entry.tag = stack.pop_back();
+      entry.due = due;
+      due++;
+      pending.push_back(entry);
+    end
+  endfunction
+
+  // Earliest completion due by the next edge, or -1
+  function automatic int pick();
+    int     best;
+    longint best_due;
+    best     = -1;
+    best_due = cycle + 2;
+    foreach (pending[i])
+      if (pending[i].due < best_due) begin
+        best     = i;
+        best_due = pending[i].due;
+      end
+    return best;
+  endfunction
+
+  // ==========================================================================
+  // Every fab_clk edge
+  // ==========================================================================
+
+  always @(posedge fab_clk) begin
+    longint t;
+    int     index;
+    bit     credit;
+    bit     completion;
+    int     tag;
+    logic [6:0] idle_tag;
+    t = now_ps();
+    cycle++;
+    reset_history = {reset_history[1:0], !fab_rst_n};
+
+    if ((reset_history[1] || reset_history[2]) && line_valid !== 1'b0)
+      fail("line_valid not 0 while fab_rst_n is asserted or in the first cycle after it");
+
+    // Reset of the fabric side
+    if (!fab_rst_n) begin
+      if (!in_reset) begin
+        note("fab_rst_n asserted, fabric side cleared");
+        pending.delete();
+        stack.delete();
+      end
+      in_reset = 1;
+      fab_reset_seen();
+      credits_to_give = stingy ? 1 : credit_pool;
+      stingy_active   = stingy;
+      stingy_cycles   = 0;
+      driven_credit   = 0;
+      driven_completion = 0;
+    end
+    else begin
+      in_reset = 0;
+
+      // Write launched at the previous edge
+      if (line_valid === 1'b1) begin
+        if (credits_seen - writes_seen <= 0)
+          fail($sformatf("line write tag %0d issued without a write credit", line_tag));
+        if (tag_busy[line_tag])
+          fail($sformatf("line write reuses tag %0d while it is outstanding", line_tag));
+        if (outstanding + 1 > TAGS)
+          fail($sformatf("%0d writes outstanding, more than %0d", outstanding + 1, TAGS));
+        /* verilator unroll_disable */
+        for (int i = 0; i < 128; i++)
+          if (tag_busy[i] && tag_addr[i] == line_addr)
+            fail($sformatf("line write to 0x%010h while tag %0d to that address is outstanding", line_addr, i));
+        writes_seen++;
+        tag_busy[line_tag] = 1;
+        tag_addr[line_tag] = line_addr;
+        outstanding++;
+        write_count++;
+        last_write_ps = last_edge_ps;
+        write_seen(line_addr, line_data, line_check, line_tag, last_edge_ps);
+        schedule(int'(line_tag));
+        quiet = 0;
+        if (stingy_active) begin
+          stingy_active   = 0;
+          credits_to_give += credit_pool - 1;
+        end
+      end
+      else if (line_valid !== 1'b0)
+        fail("line_valid is unknown");
+      else
+        quiet++;
+
+      // Credit and completion presented in the cycle that ends here
+      if (driven_credit)
+        credits_seen++;
+      if (driven_completion) begin
+        if (tag_busy[driven_tag]) begin
+          tag_busy[driven_tag] = 0;
+          outstanding--;
+          credits_to_give++;
+          completion_seen(driven_tag, t);
+        end
+        else
+          expect_completion_errors++;
+      end
+    end
+
+    // Next cycle's credit and completion
+    credit     = 0;
+    completion = 0;
+    tag        = 0;
+    idle_tag   = 7'(random_range(0, 127));
+    if (first_access_request) begin
+      first_access_request = 0;
+      credit     = 1;
+      completion = 1;
+      tag        = random_range(0, 127);
+      credits_to_give--;
+    end
+    else if (fab_rst_n) begin
+      // One credit only until the first write; give the rest if it never comes
+      if (stingy_active && session_up && !all_acked()) begin
+        stingy_cycles++;
+        if (stingy_cycles == 3000) begin
+          fail("no line write within 3000 fab_clk cycles while the only credit was the one given in the first cycle after fab_rst_n");
+          stingy_active    = 0;
+          credits_to_give += credit_pool - 1;
+        end
+      end
+      if (order == ORDER_REVERSE && stack.size() > 0 && (stack.size() >= reverse_batch || quiet >= reverse_wait))
+        release_stack();
+      if (credits_to_give > 0 && chance(credit_percent) && credits_seen - writes_seen < 250) begin
+        credit = 1;
+        credits_to_give--;
+      end
+      if (!hold) begin
+        index = pick();
+        if (index >= 0) begin
+          completion = 1;
+          tag        = pending[index].tag;
+          pending.delete(index);
+        end
+      end
+    end
+
+    driven_credit     = credit;
+    driven_completion = completion;
+    driven_tag        = tag;
+    line_credit      <= #0.1 credit;
+    line_cpl_valid   <= #0.1 completion;
+    line_cpl_tag     <= #0.1 completion ? tag[6:0] : idle_tag;
+    last_edge_ps      = t;
+  end
+
+endmodule

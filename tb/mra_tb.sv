@@ -1,0 +1,1529 @@
+// ----------------------------------------------------------------------------
+// mra_tb.sv : self-checking top-level testbench of mra
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module mra_tb;
+
+  import mra_pkg::*;
+  import mra_ref::*;
+  import mra_bench_pkg::*;
+
+  // ==========================================================================
+  // Ports of the block
+  // ==========================================================================
+
+  logic                   fab_clk;
+  logic                   rx_clk;
+  logic                   reg_clk;
+  logic                   scan_clk;
+  logic                   fab_rst_n;
+  logic                   rx_rst_n;
+  logic                   reg_rst_n;
+  logic                   test_mode;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic [255:0]           link_flit;
+  logic                   link_flit_valid;
+  logic                   link_flit_head;
+  logic                   link_up;
+  logic [1:0]             link_credit;
+  logic                   link_ack_valid;
+  logic [31:0]            link_ack_seq;
+  logic [15:0]            link_ack_epoch;
+
+  logic                   line_valid;
+  logic [39:0]            line_addr;
+  logic [511:0]           line_data;
+  logic [63:0]            line_check;
+  logic [6:0]             line_tag;
+  logic                   line_credit;
+  logic                   line_cpl_valid;
+  logic [6:0]             line_cpl_tag;
+
+  logic                   csr_req;
+  logic                   csr_write;
+  logic [11:0]            csr_addr;
+  logic [31:0]            csr_wdata;
+  logic                   csr_ack;
+  logic [31:0]            csr_rdata;
+
+  mra dut (
+    .fab_clk         (fab_clk),
+    .rx_clk          (rx_clk),
+    .reg_clk         (reg_clk),
+    .scan_clk        (scan_clk),
+    .fab_rst_n       (fab_rst_n),
+    .rx_rst_n        (rx_rst_n),
+    .reg_rst_n       (reg_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .link_flit       (link_flit),
+    .link_flit_valid (link_flit_valid),
+    .link_flit_head  (link_flit_head),
+    .link_up         (link_up),
+    .link_credit     (link_credit),
+    .link_ack_valid  (link_ack_valid),
+    .link_ack_seq    (link_ack_seq),
+    .link_ack_epoch  (link_ack_epoch),
+    .line_valid      (line_valid),
+    .line_addr       (line_addr),
+    .line_data       (line_data),
+    .line_check      (line_check),
+    .line_tag        (line_tag),
+    .line_credit     (line_credit),
+    .line_cpl_valid  (line_cpl_valid),
+    .line_cpl_tag    (line_cpl_tag),
+    .csr_req         (csr_req),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata)
+  );
+
+  mra_hub u_hub (
+    .rx_clk          (rx_clk),
+    .rx_rst_n        (rx_rst_n),
+    .link_flit       (link_flit),
+    .link_flit_valid (link_flit_valid),
+    .link_flit_head  (link_flit_head),
+    .link_up         (link_up),
+    .link_credit     (link_credit),
+    .link_ack_valid  (link_ack_valid),
+    .link_ack_seq    (link_ack_seq),
+    .link_ack_epoch  (link_ack_epoch)
+  );
+
+  mra_fabric u_fabric (
+    .fab_clk         (fab_clk),
+    .fab_rst_n       (fab_rst_n),
+    .line_valid      (line_valid),
+    .line_addr       (line_addr),
+    .line_data       (line_data),
+    .line_check      (line_check),
+    .line_tag        (line_tag),
+    .line_credit     (line_credit),
+    .line_cpl_valid  (line_cpl_valid),
+    .line_cpl_tag    (line_cpl_tag)
+  );
+
+  mra_csr_driver u_csr (
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .csr_req         (csr_req),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata)
+  );
+
+  // Clock pins of every line buffer macro, for the capture run
+  bind fakeregfile_128x64 mra_clock_probe u_clock_probe (
+    .rclk (rclk),
+    .wclk (wclk)
+  );
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  localparam logic [11:0] REG_ID                = 12'h000;
+  localparam logic [11:0] REG_CTRL              = 12'h001;
+  localparam logic [11:0] REG_STATUS            = 12'h002;
+  localparam logic [11:0] REG_CRC_ERRORS        = 12'h010;
+  localparam logic [11:0] REG_FRAMING_ERRORS    = 12'h011;
+  localparam logic [11:0] REG_DROPPED_LINES     = 12'h012;
+  localparam logic [11:0] REG_WINDOW_ERRORS     = 12'h013;
+  localparam logic [11:0] REG_RESTARTS          = 12'h014;
+  localparam logic [11:0] REG_ECC_CORRECTED     = 12'h018;
+  localparam logic [11:0] REG_ECC_UNCORRECTABLE = 12'h019;
+  localparam logic [11:0] REG_HEADER_ERRORS     = 12'h01A;
+  localparam logic [11:0] REG_COMPLETION_ERRORS = 12'h01B;
+  localparam logic [11:0] REG_LINES_APPLIED     = 12'h01C;
+  localparam logic [11:0] REG_EPOCHS_COMMITTED  = 12'h01D;
+
+  localparam logic [31:0] ID_VALUE              = 32'h4D52_4101;
+  localparam logic [31:0] CTRL_DEFAULT          = 32'h0000_8003;
+
+  localparam int DOMAIN_FAB = 0;
+  localparam int DOMAIN_RX  = 1;
+  localparam int DOMAIN_REG = 2;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    fab_period_ns;
+  real    fab_high_ns;
+  real    fab_low_ns;
+  bit     scan_clock_free = 1;
+  int     seed;
+  int     timeout_us;
+  int     window_errors_expected;
+  bit     window_error_allowed;
+  int     figure_ingress = -1;
+  int     figure_apply   = -1;
+  bit     want_counters;
+  bit     skip_finish;
+
+  task automatic run_clock_fab(real phase);
+    #(phase);
+    fab_t0_ps = now_ps();
+    forever begin
+      fab_clk = 1'b1;
+      #(fab_high_ns);
+      fab_clk = 1'b0;
+      #(fab_low_ns);
+    end
+  endtask
+
+  task automatic run_clock_rx(real phase);
+    #(phase);
+    rx_t0_ps = now_ps();
+    forever begin
+      rx_clk = 1'b1;
+      #0.5;
+      rx_clk = 1'b0;
+      #0.5;
+    end
+  endtask
+
+  task automatic run_clock_reg(real phase);
+    #(phase);
+    forever begin
+      reg_clk = 1'b1;
+      #5;
+      reg_clk = 1'b0;
+      #5;
+    end
+  endtask
+
+  task automatic run_clock_scan(real phase);
+    #(phase);
+    forever begin
+      if (scan_clock_free)
+        scan_clk = 1'b1;
+      #5;
+      if (scan_clock_free)
+        scan_clk = 1'b0;
+      #5;
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset tasks
+  // ==========================================================================
+
+  task automatic wait_edge(int domain);
+    case (domain)
+      DOMAIN_FAB: @(posedge fab_clk);
+      DOMAIN_RX:  @(posedge rx_clk);
+      default:    @(posedge reg_clk);
+    endcase
+  endtask
+
+  function automatic real period_of(int domain);
+    case (domain)
+      DOMAIN_FAB: return fab_period_ps / 1000.0;
+      DOMAIN_RX:  return 1.0;
+      default:    return 10.0;
+    endcase
+  endfunction
+
+  function automatic real minimum_length(int domain);
+    case (domain)
+      DOMAIN_FAB: return 3.6;
+      DOMAIN_RX:  return 4.0;
+      default:    return 40.0;
+    endcase
+  endfunction
+
+  task automatic set_reset(int domain, logic value);
+    if (domain == DOMAIN_RX && value == 1'b1)
+      rx_reset_seen();
+    case (domain)
+      DOMAIN_FAB: fab_rst_n = value;
+      DOMAIN_RX:  rx_rst_n  = value;
+      default:    reg_rst_n = value;
+    endcase
+  endtask
+
+  // Ask the models for an access in the cycle after the next edge
+  task automatic request_first_access(int domain);
+    case (domain)
+      DOMAIN_FAB: u_fabric.first_access_request = 1;
+      DOMAIN_RX:  u_hub.probe_request           = 1;
+      default:    u_csr.post_first_access();
+    endcase
+  endtask
+
+  // Release 0.2 ns after an edge, with an access sampled at the next edge
+  task automatic release_with_access(int domain);
+    wait_edge(domain);
+    #0.3;
+    request_first_access(domain);
+    wait_edge(domain);
+    #0.2;
+    set_reset(domain, 1'b1);
+  endtask
+
+  // Reset of exactly length_ns, released 0.2 ns after an edge, with an access
+  // sampled in the first cycle after the release
+  task automatic pulse_reset(int domain, real length_ns, bit access);
+    real period;
+    int  edges;
+    period = period_of(domain);
+    edges  = int'($ceil(length_ns / period)) + 1;
+    wait_edge(domain);
+    #(edges * period + 0.2 - length_ns);
+    note($sformatf("reset of domain %0d asserted for %0.3f ns", domain, length_ns));
+    set_reset(domain, 1'b0);
+    #(length_ns - period + 0.1);
+    if (access)
+      request_first_access(domain);
+    wait_edge(domain);
+    #0.2;
+    set_reset(domain, 1'b1);
+  endtask
+
+  // Reset asserted now, released after length_ns at whatever phase that gives
+  task automatic pulse_reset_now(int domain, real length_ns);
+    note($sformatf("reset of domain %0d asserted for %0.3f ns", domain, length_ns));
+    set_reset(domain, 1'b0);
+    #(length_ns);
+    set_reset(domain, 1'b1);
+  endtask
+
+  task automatic power_up(bit random_release);
+    fab_rst_n = 1'b0;
+    rx_rst_n  = 1'b0;
+    reg_rst_n = 1'b0;
+    #(40.0 + random_range(0, 2000) / 100.0);
+    if (random_release) begin
+      fork
+        #(random_range(0, 3000) / 100.0) reg_rst_n = 1'b1;
+        #(random_range(0, 3000) / 100.0) rx_rst_n  = 1'b1;
+        #(random_range(0, 3000) / 100.0) fab_rst_n = 1'b1;
+      join
+    end
+    else begin
+      fork
+        release_with_access(DOMAIN_REG);
+        release_with_access(DOMAIN_RX);
+        release_with_access(DOMAIN_FAB);
+      join
+    end
+  endtask
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  task automatic wait_ns(real duration);
+    #(duration);
+  endtask
+
+  task automatic wait_link_up(real timeout_ns);
+    real start;
+    start = $realtime;
+    while (!session_up) begin
+      @(posedge rx_clk);
+      if ($realtime - start > timeout_ns) begin
+        fail("link_up did not rise");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_acked(real timeout_ns, string what);
+    real start;
+    start = $realtime;
+    while (!all_acked()) begin
+      #20;
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%s: %0d of %0d lines acknowledged after %0.0f ns", what, acked_lines, lines.size(),
+                       timeout_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_writes(int count, real timeout_ns, string what);
+    real start;
+    start = $realtime;
+    while (u_fabric.write_count < count) begin
+      #10;
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("%s: %0d writes seen, expected %0d", what, u_fabric.write_count, count));
+        return;
+      end
+    end
+  endtask
+
+  // Window credits settle at the read sequence plus credit_limit once idle
+  task automatic check_idle_credits(string what);
+    real start;
+    if (!session_up)
+      return;
+    start = $realtime;
+    while (u_hub.limit != u_hub.next_seq + credit_limit && $realtime - start < 500.0)
+      @(posedge rx_clk);
+    if (u_hub.limit != u_hub.next_seq + credit_limit)
+      fail($sformatf("%s: credit limit %0d when idle, expected %0d lines read plus credit_limit %0d", what,
+                     u_hub.limit, u_hub.next_seq, credit_limit));
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] value);
+    u_csr.read(addr, value);
+  endtask
+
+  task automatic write_ctrl(bit link_enable, bit apply_enable, int limit);
+    logic [31:0] value;
+    value       = '0;
+    value[0]    = link_enable;
+    value[1]    = apply_enable;
+    value[15:8] = limit[7:0];
+    u_csr.write(REG_CTRL, value);
+  endtask
+
+  task automatic wait_config(string what);
+    logic [31:0] value;
+    real         start;
+    start = $realtime;
+    do begin
+      read_reg(REG_STATUS, value);
+      if ($realtime - start > 3000.0) begin
+        fail($sformatf("%s: STATUS.config_pending still 1", what));
+        return;
+      end
+    end while (value[4] !== 1'b0);
+  endtask
+
+  task automatic expect_counter(logic [11:0] addr, string name, int low, int high);
+    logic [31:0] value;
+    read_reg(addr, value);
+    if (value[31:16] !== 16'h0 || int'(value) < low || int'(value) > high) begin
+      if (low == high)
+        fail($sformatf("%s reads %0d, expected %0d", name, value, low));
+      else
+        fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
+    end
+    else
+      note($sformatf("%s = %0d", name, value));
+  endtask
+
+  function automatic int cap(int value);
+    return (value > 16'hFFFF) ? 16'hFFFF : value;
+  endfunction
+
+  // Counters after 2.2 us of idle, since a snapshot may be 2 us old
+  task automatic check_counters();
+    int crc_low;
+    wait_ns(2200.0);
+    if (rx_counts_exact) begin
+      expect_counter(REG_CRC_ERRORS, "CRC_ERRORS", cap(expect_crc_errors),
+                     cap(expect_crc_errors + expect_crc_ambiguous));
+      expect_counter(REG_FRAMING_ERRORS, "FRAMING_ERRORS", cap(expect_framing_errors), cap(expect_framing_errors));
+      expect_counter(REG_DROPPED_LINES, "DROPPED_LINES", cap(expect_dropped_lines), cap(expect_dropped_lines));
+    end
+    else
+      note("rx_clk error counters not compared: a session ended with flits in flight");
+    expect_counter(REG_WINDOW_ERRORS, "WINDOW_ERRORS", window_errors_expected, window_errors_expected);
+    if (restarts_exact)
+      expect_counter(REG_RESTARTS, "RESTARTS", restarts_expected, restarts_expected + restarts_slack);
+    else
+      expect_counter(REG_RESTARTS, "RESTARTS", restarts_expected, 16'hFFFF);
+    expect_counter(REG_ECC_CORRECTED, "ECC_CORRECTED", cap(model.corrected_lines),
+                   cap(model.corrected_lines + model.header_single_lines));
+    expect_counter(REG_ECC_UNCORRECTABLE, "ECC_UNCORRECTABLE", cap(model.uncorrectable_lines),
+                   cap(model.uncorrectable_lines));
+    expect_counter(REG_HEADER_ERRORS, "HEADER_ERRORS", model.header_errors, model.header_errors);
+    expect_counter(REG_COMPLETION_ERRORS, "COMPLETION_ERRORS", expect_completion_errors, expect_completion_errors);
+    expect_counter(REG_LINES_APPLIED, "LINES_APPLIED", writes_since_fab_reset % 65536,
+                   writes_since_fab_reset % 65536);
+    if (fab_counts_exact)
+      expect_counter(REG_EPOCHS_COMMITTED, "EPOCHS_COMMITTED", epochs_since_fab_reset % 65536,
+                     epochs_since_fab_reset % 65536);
+    else
+      expect_counter(REG_EPOCHS_COMMITTED, "EPOCHS_COMMITTED", epochs_acked_since_fab_reset % 65536,
+                     epochs_since_fab_reset % 65536);
+  endtask
+
+  // ==========================================================================
+  // Traffic tasks
+  // ==========================================================================
+
+  task automatic add_lines(int count, int min_size, int max_size, int reuse_percent, int idle_percent,
+                           int idle_cycles);
+    int target;
+    int first;
+    target = lines.size() + count;
+    while (lines.size() < target) begin
+      first = add_epoch(random_range(min_size, max_size), reuse_percent);
+      if (chance(idle_percent))
+        lines[first].gap_before = random_range(idle_cycles / 2, idle_cycles);
+    end
+  endtask
+
+  // Line index in the current session
+  function automatic int seq_of(int index);
+    return index - session_base;
+  endfunction
+
+  task automatic set_fabric(int order, int latency_min, int latency_max);
+    u_fabric.order       = order;
+    u_fabric.latency_min = latency_min;
+    u_fabric.latency_max = latency_max;
+  endtask
+
+  // A reset that restarts the link; the hub resends what was not acknowledged
+  task automatic expect_restart();
+    restarts_expected++;
+  endtask
+
+  // ==========================================================================
+  // Run end
+  // ==========================================================================
+
+  task automatic finish_run(bit counters);
+    logic [31:0] status;
+    wait_acked(40000.0, "end of run");
+    if (session_up && u_hub.credit_check)
+      check_idle_credits("end of run");
+    if (model.next_write != model.size())
+      fail($sformatf("%0d lines sent in the last session, %0d written", model.size(), model.next_write));
+    if (outstanding != 0)
+      fail($sformatf("%0d writes still outstanding at the end", outstanding));
+    if (counters) begin
+      check_counters();
+      read_reg(REG_STATUS, status);
+      if (!window_error_allowed && status !== 32'h1)
+        fail($sformatf("STATUS reads 0x%08h at the end, expected 0x00000001", status));
+    end
+    report();
+  endtask
+
+  task automatic report();
+    if (figure_ingress >= 0) begin
+      $display("FIGURE ingress_lines_per_kcycle %0d", figure_ingress);
+      if (figure_ingress < 400)
+        fail($sformatf("ingress_lines_per_kcycle %0d below 400", figure_ingress));
+    end
+    if (figure_apply >= 0) begin
+      $display("FIGURE apply_lines_per_kcycle %0d", figure_apply);
+      if (figure_apply < 1000)
+        fail($sformatf("apply_lines_per_kcycle %0d below 1000", figure_apply));
+    end
+    if (barrier_samples > 0) begin
+      $display("FIGURE barrier_to_write_cycles %0d", barrier_worst);
+      note($sformatf("barrier latency measured on %0d epochs", barrier_samples));
+      if (barrier_worst > 22)
+        fail($sformatf("barrier_to_write_cycles %0d above 22", barrier_worst));
+    end
+    if (ack_samples > 0) begin
+      $display("FIGURE completion_to_ack_cycles %0d", ack_worst);
+      note($sformatf("acknowledge latency measured on %0d epochs", ack_samples));
+      if (ack_worst > 10)
+        fail($sformatf("completion_to_ack_cycles %0d above 10", ack_worst));
+    end
+    note($sformatf("%0d lines, %0d sessions, %0d writes, %0d register accesses", lines.size(), session_count,
+                   u_fabric.write_count, u_csr.accesses));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Watchdogs
+  // ==========================================================================
+
+  task automatic watchdog();
+    longint limit_ps;
+    bit     stop;
+    limit_ps = longint'(timeout_us) * 1000000;
+    stop     = 0;
+    while (!stop) begin
+      #1000;
+      check_ack_overdue();
+      if (now_ps() > limit_ps) begin
+        fail($sformatf("watchdog: run exceeded %0d us", timeout_us));
+        stop = 1;
+      end
+      if (!all_acked() && now_ps() - last_progress_ps > 40000000) begin
+        fail($sformatf("watchdog: no write, completion or acknowledge for 40 us, %0d of %0d lines acknowledged",
+                       acked_lines, lines.size()));
+        stop = 1;
+      end
+      if (errors > 40) begin
+        $display("bench: too many errors, stopping");
+        stop = 1;
+      end
+    end
+    report();
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int first;
+    int last;
+    int cycles;
+    int rate;
+    int worst;
+
+    pair_percent   = 100;
+    gap_percent    = 0;
+    resend_timeout = 3000;
+    u_fabric.credit_pool = 200;
+    set_fabric(ORDER_EXACT, 0, 0);
+    power_up(0);
+    wait_link_up(2000.0);
+
+    // Ingress at two lines per five rx_clk cycles
+    first = lines.size();
+    add_lines(1200, 8, 40, 0, 0, 0);
+    if ((lines.size() - first) % 2 != 0)
+      void'(add_epoch(1, 0));
+    last = lines.size() - 1;
+    wait_acked(20000.0, "ingress");
+    if (u_hub.header_ps[seq_of(first)] > 0 && intact_ps[seq_of(last)] > 0) begin
+      cycles = edges_in(rx_t0_ps, rx_period_ps, u_hub.header_ps[seq_of(first)] - rx_period_ps,
+                        intact_ps[seq_of(last)]);
+      figure_ingress = (last - first + 1) * 1000 / cycles;
+      note($sformatf("ingress: %0d lines stored in %0d rx_clk cycles, %0d credit stalls, %0d single-line flits",
+                     last - first + 1, cycles, u_hub.credit_stalls, u_hub.single_groups));
+    end
+    else
+      fail("ingress window not measured");
+
+    // Backlogs released by a late barrier, completions exactly OUTSTANDING cycles later
+    worst = 100000;
+    /* verilator unroll_disable */
+    repeat (3) begin
+      first = add_epoch(128, 0);
+      last  = first + 127;
+      lines[last].gap_before = 400;
+      wait_acked(20000.0, "backlog");
+      cycles = edges_in(fab_t0_ps, fab_period_ps, write_launch_ps[seq_of(first)] - fab_period_ps,
+                        write_launch_ps[seq_of(last)]);
+      rate = 128 * 1000 / cycles;
+      note($sformatf("backlog: 128 lines issued in %0d fab_clk cycles", cycles));
+      if (rate < worst)
+        worst = rate;
+    end
+    figure_apply = worst;
+
+    // Mixed traffic with idle gaps, random completion order and address reuse
+    pair_percent = 50;
+    gap_percent  = 15;
+    set_fabric(ORDER_RANDOM, 4, 70);
+    add_lines(900, 1, 64, 15, 40, 200);
+    wait_acked(40000.0, "mixed traffic");
+    want_counters = 1;
+  endtask
+
+  // ==========================================================================
+  // Test: CRC failures, replays, duplicates, framing
+  // ==========================================================================
+
+  task automatic test_crc();
+    int first;
+    int broken;
+    pair_percent   = 50;
+    gap_percent    = 10;
+    resend_timeout = 500;
+    set_fabric(ORDER_RANDOM, 4, 50);
+    power_up(0);
+    wait_link_up(2000.0);
+
+    // Damaged first copies, forged copies and two headers naming one slot
+    first = lines.size();
+    add_lines(700, 1, 32, 10, 20, 100);
+    /* verilator unroll_disable */
+    for (int i = first; i < lines.size(); i++) begin
+      if (chance(6))
+        lines[i].corrupt = random_range(1, 3);
+      else if (chance(3))
+        lines[i].frame_cut = 1;
+      else if (chance(3))
+        lines[i].forge_copy = random_range(1, 2);
+      else if (chance(3))
+        lines[i].forge_pair = random_range(1, 2);
+    end
+    fork
+      /* verilator unroll_disable */
+      repeat (6) begin
+        wait_ns(random_range(200, 900));
+        u_hub.stray_data_request++;
+        wait_ns(random_range(200, 900));
+        u_hub.absent_header_request++;
+      end
+    join
+    wait_acked(60000.0, "damaged traffic");
+
+    // A full 128-line epoch with every credit used and one line lost
+    pair_percent = 50;
+    gap_percent  = 0;
+    first  = add_epoch(128, 0);
+    broken = first + random_range(20, 120);
+    lines[broken].corrupt = CORRUPT_DATA;
+    note($sformatf("full window with sequence %0d damaged", seq_of(broken)));
+    while (u_hub.next_seq < seq_of(first) + 128)
+      @(posedge rx_clk);
+    /* verilator unroll_disable */
+    repeat (100) @(posedge rx_clk);
+    if (u_hub.limit != seq_of(first) + 128)
+      fail($sformatf("credit limit %0d while the window is stalled, expected %0d", u_hub.limit,
+                     seq_of(first) + 128));
+    wait_acked(20000.0, "full window recovery");
+    want_counters = 1;
+  endtask
+
+  // ==========================================================================
+  // Test: single- and double-bit errors in stored words
+  // ==========================================================================
+
+  function automatic logic [71:0] word_flips(int count);
+    logic [71:0] flips;
+    int          a;
+    int          b;
+    flips = '0;
+    a     = random_range(0, 71);
+    flips[a] = 1'b1;
+    if (count == 2) begin
+      do
+        b = random_range(0, 71);
+      while (b == a);
+      flips[b] = 1'b1;
+    end
+    return flips;
+  endfunction
+
+  function automatic logic [63:0] header_flips(int count);
+    logic [63:0] flips;
+    int          a;
+    int          b;
+    flips = '0;
+    a     = random_range(0, 63);
+    flips[a] = 1'b1;
+    if (count == 2) begin
+      do
+        b = random_range(0, 63);
+      while (b == a);
+      flips[b] = 1'b1;
+    end
+    return flips;
+  endfunction
+
+  task automatic test_ecc();
+    int first;
+    int count;
+    int bad [$];
+    int word;
+    logic [575:0] flips;
+    pair_percent   = 50;
+    gap_percent    = 10;
+    resend_timeout = 1500;
+    set_fabric(ORDER_RANDOM, 4, 40);
+    power_up(0);
+    wait_link_up(2000.0);
+
+    first = lines.size();
+    add_lines(700, 1, 24, 10, 20, 100);
+    count = lines.size() - first;
+    bad.push_back(first + count / 4);
+    bad.push_back(first + count / 2);
+    bad.push_back(first + 3 * count / 4);
+    /* verilator unroll_disable */
+    for (int i = first; i < lines.size(); i++) begin
+      bit near;
+      near = 0;
+      foreach (bad[j])
+        if (i >= bad[j] && i <= bad[j] + 16)
+          near = 1;
+      if (near)
+        continue;
+      flips = '0;
+      if (chance(12)) begin
+        /* verilator unroll_disable */
+        repeat (random_range(1, 3)) begin
+          word = random_range(0, 7);
+          flips[72*word +: 72] = word_flips(1);
+        end
+      end
+      else if (chance(6)) begin
+        word = random_range(0, 7);
+        flips[72*word +: 72] = word_flips(2);
+        if (chance(50)) begin
+          word = (word + random_range(1, 7)) % 8;
+          flips[72*word +: 72] = word_flips(1);
+        end
+      end
+      lines[i].data_flips = flips;
+      if (chance(6))
+        lines[i].header_flip_mask = header_flips(1);
+    end
+    foreach (bad[j]) begin
+      lines[bad[j]].header_flip_mask = header_flips(2);
+      note($sformatf("line %0d gets a double-bit error in its stored header", bad[j]));
+    end
+    restarts_expected = bad.size();
+    wait_acked(60000.0, "stored word errors");
+    if (model.header_errors != bad.size())
+      fail($sformatf("%0d header errors reached, expected %0d", model.header_errors, bad.size()));
+    want_counters = 1;
+  endtask
+
+  // ==========================================================================
+  // Test: same-address writes and completion orders
+  // ==========================================================================
+
+  task automatic test_hazard();
+    pair_percent   = 50;
+    gap_percent    = 10;
+    resend_timeout = 4000;
+    power_up(0);
+    wait_link_up(2000.0);
+
+    set_fabric(ORDER_RANDOM, 10, 160);
+    add_lines(400, 1, 16, 60, 10, 100);
+    wait_acked(40000.0, "random order with reuse");
+
+    set_fabric(ORDER_INORDER, 20, 90);
+    add_lines(300, 1, 12, 60, 10, 100);
+    wait_acked(40000.0, "in order with reuse");
+
+    set_fabric(ORDER_REVERSE, 0, 0);
+    u_fabric.reverse_batch = 8;
+    add_lines(300, 1, 12, 60, 10, 100);
+    wait_acked(40000.0, "reverse order with reuse");
+    want_counters = 1;
+  endtask
+
+  task automatic test_order();
+    pair_percent   = 50;
+    gap_percent    = 5;
+    resend_timeout = 4000;
+    power_up(0);
+    wait_link_up(2000.0);
+
+    // Many small epochs completing newest first
+    set_fabric(ORDER_REVERSE, 0, 0);
+    u_fabric.reverse_batch = 5;
+    u_fabric.reverse_wait  = 4;
+    add_lines(300, 1, 1, 0, 10, 60);
+    wait_acked(30000.0, "one-line epochs, reverse completions");
+    u_fabric.reverse_batch = 22;
+    u_fabric.reverse_wait  = 8;
+    add_lines(300, 1, 3, 0, 10, 60);
+    wait_acked(30000.0, "small epochs, reverse completions");
+
+    // Completions exactly OUTSTANDING cycles after each write
+    set_fabric(ORDER_EXACT, 0, 0);
+    add_lines(400, 1, 6, 0, 10, 60);
+    wait_acked(30000.0, "small epochs, exact completions");
+
+    set_fabric(ORDER_RANDOM, 1, 30);
+    add_lines(300, 1, 4, 0, 10, 60);
+    wait_acked(30000.0, "small epochs, random completions");
+    want_counters = 1;
+  endtask
+
+  // ==========================================================================
+  // Test: fab_rst_n alone
+  // ==========================================================================
+
+  task automatic test_reset_fab();
+    pair_percent   = 50;
+    gap_percent    = 10;
+    resend_timeout = 1500;
+    stop_max       = 12;
+    u_fabric.stingy = 1;
+    set_fabric(ORDER_RANDOM, 4, 60);
+    power_up(0);
+    wait_link_up(2000.0);
+
+    // Mid-traffic, at the minimum length, with the hub still sending
+    /* verilator unroll_disable */
+    repeat (3) begin
+      add_lines(300, 1, 40, 10, 5, 50);
+      wait_ns(random_range(300, 900));
+      pulse_reset(DOMAIN_FAB, 3.6, 1);
+      expect_restart();
+      wait_acked(30000.0, "after fab_rst_n in mid-traffic");
+    end
+
+    // No acknowledge from an older session after a second session with two commits
+    add_lines(200, 4, 30, 0, 0, 0);
+    wait_acked(20000.0, "first session");
+    pulse_reset(DOMAIN_FAB, 3.6, 1);
+    expect_restart();
+    wait_link_up(5000.0);
+    void'(add_epoch(3, 0));
+    void'(add_epoch(2, 0));
+    wait_acked(10000.0, "second session");
+    wait_ns(200.0);
+    pulse_reset(DOMAIN_FAB, 3.6, 1);
+    expect_restart();
+    wait_ns(300.0);
+    wait_link_up(5000.0);
+    add_lines(60, 2, 10, 0, 0, 0);
+    wait_acked(10000.0, "third session");
+
+    // A programmed configuration survives fab_rst_n
+    write_ctrl(1, 0, 128);
+    wait_config("apply_enable = 0");
+    apply_enabled = 0;
+    pulse_reset(DOMAIN_FAB, 3.6, 1);
+    expect_restart();
+    wait_ns(100.0);
+    wait_link_up(5000.0);
+    begin
+      int earlier;
+      earlier = u_fabric.write_count;
+      add_lines(20, 4, 10, 0, 0, 0);
+      wait_ns(3000.0);
+      if (u_fabric.write_count != earlier)
+        fail("lines were written after fab_rst_n although CTRL.apply_enable is 0");
+    end
+    write_ctrl(1, 1, 128);
+    apply_enabled = 1;
+    wait_acked(10000.0, "apply_enable set again");
+    want_counters = 1;
+  endtask
+
+  // ==========================================================================
+  // Test: rx_rst_n alone
+  // ==========================================================================
+
+  task automatic test_reset_rx();
+    pair_percent   = 50;
+    gap_percent    = 10;
+    resend_timeout = 3000;
+    power_up(0);
+    wait_link_up(2000.0);
+
+    // Mid-traffic with writes outstanding and slow completions
+    set_fabric(ORDER_RANDOM, 200, 500);
+    /* verilator unroll_disable */
+    repeat (3) begin
+      add_lines(300, 1, 40, 10, 5, 50);
+      wait_ns(random_range(400, 900));
+      if (outstanding == 0)
+        note("no write outstanding at rx_rst_n");
+      note($sformatf("rx_rst_n with %0d writes outstanding", outstanding));
+      pulse_reset(DOMAIN_RX, 4.0, 1);
+      wait_acked(40000.0, "after rx_rst_n in mid-traffic");
+    end
+    set_fabric(ORDER_RANDOM, 4, 60);
+
+    // No stale ready pointer after a second session with two commits
+    add_lines(300, 4, 30, 0, 0, 0);
+    wait_acked(20000.0, "first session");
+    pulse_reset(DOMAIN_RX, 4.0, 1);
+    wait_link_up(5000.0);
+    void'(add_epoch(3, 0));
+    void'(add_epoch(2, 0));
+    wait_acked(10000.0, "second session");
+    wait_ns(100.0);
+    pulse_reset(DOMAIN_RX, 4.0, 1);
+    wait_ns(100.0);
+    wait_link_up(5000.0);
+    add_lines(60, 2, 10, 0, 0, 0);
+    wait_acked(10000.0, "third session");
+
+    // A programmed credit limit survives rx_rst_n
+    write_ctrl(1, 1, 8);
+    wait_config("credit_limit = 8");
+    pulse_reset(DOMAIN_RX, 4.0, 1);
+    credit_limit = 8;
+    wait_ns(100.0);
+    wait_link_up(5000.0);
+    add_lines(120, 1, 8, 0, 0, 0);
+    wait_acked(20000.0, "credit_limit 8");
+    check_idle_credits("credit_limit 8 after rx_rst_n");
+    credit_limit = 128;
+    write_ctrl(1, 1, 128);
+    wait_config("credit_limit = 128");
+    add_lines(100, 1, 30, 0, 0, 0);
+    restarts_exact = 1;
+    want_counters = 1;
+  endtask
+
+  // ==========================================================================
+  // Test: reset phase swept across the configuration transfer
+  // ==========================================================================
+
+  task automatic test_sweep_config();
+    logic [31:0] value;
+    int          limit_value;
+    pair_percent   = 50;
+    gap_percent    = 10;
+    resend_timeout = 2000;
+    u_hub.credit_check = 0;
+    set_fabric(ORDER_RANDOM, 4, 30);
+    power_up(1);
+    wait_link_up(2000.0);
+    add_lines(40, 1, 10, 0, 0, 0);
+    wait_acked(10000.0, "start");
+
+    // rx_rst_n at each phase of a transfer of credit_limit
+    /* verilator unroll_disable */
+    for (int step = 0; step < 10; step++) begin
+      limit_value = (step % 2 == 0) ? 100 : 120;
+      fork
+        write_ctrl(1, 1, limit_value);
+        begin
+          wait_ns(step * 9.7 + random_range(0, 100) / 100.0);
+          pulse_reset_now(DOMAIN_RX, 4.0);
+        end
+      join
+      credit_limit = limit_value;
+      wait_ns(100.0);
+      wait_link_up(5000.0);
+      add_lines(20, 1, 8, 0, 0, 0);
+      wait_acked(10000.0, "rx_rst_n during a transfer");
+      check_idle_credits($sformatf("rx_rst_n %0d steps into a transfer", step));
+    end
+
+    // fab_rst_n at each phase of a transfer clearing apply_enable
+    /* verilator unroll_disable */
+    for (int step = 0; step < 6; step++) begin
+      int earlier;
+      fork
+        write_ctrl(1, 0, 128);
+        begin
+          wait_ns(step * 14.3 + random_range(0, 100) / 100.0);
+          pulse_reset_now(DOMAIN_FAB, 3.6);
+        end
+      join
+      apply_enabled = 0;
+      credit_limit  = 128;
+      wait_ns(100.0);
+      wait_link_up(5000.0);
+      earlier = u_fabric.write_count;
+      add_lines(10, 1, 5, 0, 0, 0);
+      wait_ns(1500.0);
+      if (u_fabric.write_count != earlier)
+        fail($sformatf("fab_rst_n %0d steps into a transfer: lines written with apply_enable 0", step));
+      write_ctrl(1, 1, 128);
+      apply_enabled = 1;
+      wait_acked(10000.0, "apply_enable set after fab_rst_n");
+    end
+
+    // reg_rst_n at each phase of a transfer; defaults follow as a transfer
+    /* verilator unroll_disable */
+    for (int step = 0; step < 8; step++) begin
+      int falls;
+      falls = link_falls;
+      write_ctrl(1, 1, 60);
+      wait_ns(step * 9.3 + random_range(0, 100) / 100.0);
+      pulse_reset_now(DOMAIN_REG, 40.0);
+      wait_ns(400.0);
+      read_reg(REG_CTRL, value);
+      if (value !== CTRL_DEFAULT)
+        fail($sformatf("CTRL reads 0x%08h after reg_rst_n, expected the default", value));
+      credit_limit = 128;
+      add_lines(20, 1, 8, 0, 0, 0);
+      wait_acked(10000.0, "reg_rst_n during a transfer");
+      check_idle_credits($sformatf("reg_rst_n %0d steps into a transfer", step));
+      if (link_falls != falls)
+        fail("link_up fell during reg_rst_n");
+    end
+    restarts_exact = 0;
+    want_counters = 0;
+  endtask
+
+  // ==========================================================================
+  // Test: reset phase swept across the Gray count and restart handshakes
+  // ==========================================================================
+
+  task automatic test_sweep_gray();
+    int target;
+    pair_percent   = 50;
+    gap_percent    = 0;
+    resend_timeout = 2000;
+    set_fabric(ORDER_RANDOM, 4, 20);
+    power_up(1);
+    wait_link_up(2000.0);
+    add_lines(100, 2, 20, 0, 0, 0);
+    wait_acked(10000.0, "start");
+
+    // fab_rst_n k fab_clk cycles after an epoch's last completion
+    /* verilator unroll_disable */
+    for (int k = 0; k < 12; k++) begin
+      void'(add_epoch(random_range(2, 12), 0));
+      target = lines.size() - 1 - session_base;
+      while (!(model.next_write > target && model.complete_prefix > target))
+        @(posedge fab_clk);
+      /* verilator unroll_disable */
+      repeat (k) @(posedge fab_clk);
+      #(random_range(5, 80) / 100.0);
+      pulse_reset_now(DOMAIN_FAB, 3.6);
+      wait_ns(100.0);
+      wait_link_up(5000.0);
+      add_lines(8, 1, 4, 0, 0, 0);
+      wait_acked(10000.0, "fab_rst_n after a commit");
+    end
+
+    // rx_rst_n k rx_clk cycles after an epoch's last completion
+    /* verilator unroll_disable */
+    for (int k = 0; k < 12; k++) begin
+      void'(add_epoch(random_range(2, 12), 0));
+      target = lines.size() - 1 - session_base;
+      while (!(model.next_write > target && model.complete_prefix > target))
+        @(posedge rx_clk);
+      /* verilator unroll_disable */
+      repeat (k) @(posedge rx_clk);
+      #(random_range(5, 90) / 100.0);
+      pulse_reset_now(DOMAIN_RX, 4.0);
+      wait_ns(100.0);
+      wait_link_up(5000.0);
+      add_lines(8, 1, 4, 0, 0, 0);
+      wait_acked(10000.0, "rx_rst_n after a commit");
+    end
+
+    // rx_rst_n k rx_clk cycles after a barrier's last flit
+    /* verilator unroll_disable */
+    for (int k = 0; k < 14; k++) begin
+      void'(add_epoch(random_range(2, 12), 0));
+      target = lines.size() - 1 - session_base;
+      while (!(target < intact_ps.size() && intact_ps[target] > 0))
+        @(posedge rx_clk);
+      /* verilator unroll_disable */
+      repeat (k) @(posedge rx_clk);
+      #(random_range(5, 90) / 100.0);
+      pulse_reset_now(DOMAIN_RX, 4.0);
+      wait_ns(100.0);
+      wait_link_up(5000.0);
+      add_lines(8, 1, 4, 0, 0, 0);
+      wait_acked(10000.0, "rx_rst_n after a barrier");
+    end
+
+    // fab_rst_n k fab_clk cycles after a barrier's last flit
+    /* verilator unroll_disable */
+    for (int k = 0; k < 14; k++) begin
+      void'(add_epoch(random_range(2, 12), 0));
+      target = lines.size() - 1 - session_base;
+      while (!(target < intact_ps.size() && intact_ps[target] > 0))
+        @(posedge fab_clk);
+      /* verilator unroll_disable */
+      repeat (k) @(posedge fab_clk);
+      #(random_range(5, 80) / 100.0);
+      pulse_reset_now(DOMAIN_FAB, 3.6);
+      wait_ns(100.0);
+      wait_link_up(5000.0);
+      add_lines(8, 1, 4, 0, 0, 0);
+      wait_acked(10000.0, "fab_rst_n after a barrier");
+    end
+    restarts_exact = 0;
+    want_counters = 0;
+  endtask
+
+  // ==========================================================================
+  // Test: resets together, from a random start, and reg_rst_n alone
+  // ==========================================================================
+
+  task automatic test_reset_all();
+    logic [31:0] value;
+    pair_percent   = 50;
+    gap_percent    = 10;
+    resend_timeout = 2000;
+    set_fabric(ORDER_RANDOM, 4, 60);
+
+    // Power-up at the minimum length from whatever state the flops start in
+    fab_rst_n = 1'b0;
+    rx_rst_n  = 1'b0;
+    reg_rst_n = 1'b0;
+    #40.0;
+    fab_rst_n = 1'b1;
+    rx_rst_n  = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_link_up(3000.0);
+    add_lines(200, 1, 30, 10, 10, 50);
+
+    // All three together in mid-traffic, each at its own minimum length
+    wait_ns(random_range(300, 800));
+    fork
+      pulse_reset(DOMAIN_FAB, 3.6, 1);
+      pulse_reset(DOMAIN_RX, 4.0, 1);
+      pulse_reset(DOMAIN_REG, 40.0, 1);
+    join
+    wait_acked(20000.0, "after all resets");
+
+    // All three together for 40 ns at random phases
+    add_lines(200, 1, 30, 10, 10, 50);
+    wait_ns(random_range(300, 800));
+    fork
+      pulse_reset_now(DOMAIN_FAB, 40.0);
+      pulse_reset_now(DOMAIN_RX, 40.0);
+      pulse_reset_now(DOMAIN_REG, 40.0);
+    join
+    wait_acked(20000.0, "after all resets for 40 ns");
+
+    // reg_rst_n alone in mid-traffic: traffic continues
+    begin
+      int falls;
+      falls = link_falls;
+      add_lines(300, 1, 30, 10, 10, 50);
+      wait_ns(random_range(300, 800));
+      pulse_reset(DOMAIN_REG, 40.0, 1);
+      wait_ns(500.0);
+      pulse_reset(DOMAIN_REG, 40.0, 1);
+      wait_acked(20000.0, "after reg_rst_n");
+      if (link_falls != falls)
+        fail("link_up fell during reg_rst_n alone");
+      read_reg(REG_CTRL, value);
+      if (value !== CTRL_DEFAULT)
+        fail($sformatf("CTRL reads 0x%08h after reg_rst_n", value));
+    end
+
+    // fab_rst_n and rx_rst_n alone at the minimum length
+    add_lines(200, 1, 30, 10, 10, 50);
+    wait_ns(random_range(300, 800));
+    pulse_reset(DOMAIN_RX, 4.0, 1);
+    wait_ns(random_range(300, 800));
+    pulse_reset(DOMAIN_FAB, 3.6, 1);
+    wait_acked(20000.0, "after single resets");
+    restarts_exact = 0;
+    want_counters = 1;
+  endtask
+
+  // ==========================================================================
+  // Test: register port
+  // ==========================================================================
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int          falls;
+    int          earlier;
+    pair_percent   = 50;
+    gap_percent    = 10;
+    resend_timeout = 2000;
+    set_fabric(ORDER_RANDOM, 4, 40);
+    power_up(0);
+
+    // Map after reset
+    u_csr.expect_read(REG_ID, ID_VALUE, "ID");
+    u_csr.expect_read(REG_CTRL, CTRL_DEFAULT, "CTRL");
+    /* verilator unroll_disable */
+    for (int a = 12'h010; a <= 12'h01D; a++)
+      if (a != 12'h015 && a != 12'h016 && a != 12'h017)
+        u_csr.expect_read(12'(a), 32'h0, $sformatf("counter 0x%03h", a));
+    begin
+      logic [11:0] unmapped [13];
+      unmapped = '{12'h003, 12'h004, 12'h00F, 12'h015, 12'h016, 12'h017, 12'h01E, 12'h01F, 12'h020, 12'h100,
+                   12'h401, 12'h801, 12'hFFF};
+      foreach (unmapped[i]) begin
+        u_csr.write(unmapped[i], random32());
+        u_csr.expect_read(unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
+      end
+    end
+    u_csr.write(REG_ID, 32'h1234_5678);
+    u_csr.expect_read(REG_ID, ID_VALUE, "ID after a write");
+    u_csr.write(REG_CRC_ERRORS, 32'h0000_00FF);
+    u_csr.expect_read(REG_CRC_ERRORS, 32'h0, "CRC_ERRORS after a write");
+    wait_link_up(3000.0);
+    wait_ns(2200.0);
+    u_csr.expect_read(REG_STATUS, 32'h1, "STATUS with the link up");
+
+    // CTRL fields and credit_limit 0 reading as 128
+    write_ctrl(1, 1, 0);
+    u_csr.expect_read(REG_CTRL, 32'h0000_8003, "CTRL with credit_limit 0");
+    write_ctrl(1, 1, 37);
+    u_csr.expect_read(REG_CTRL, 32'h0000_2503, "CTRL with credit_limit 37");
+    wait_config("credit_limit 37");
+    add_lines(200, 1, 20, 10, 10, 50);
+    wait_ns(200.0);
+    credit_limit = 37;
+    wait_acked(20000.0, "credit_limit 37");
+    check_idle_credits("credit_limit 37");
+
+    // apply_enable reaches the fab_clk domain
+    write_ctrl(1, 0, 37);
+    wait_config("apply_enable 0");
+    apply_enabled = 0;
+    earlier = u_fabric.write_count;
+    add_lines(30, 2, 10, 0, 0, 0);
+    wait_ns(3000.0);
+    if (u_fabric.write_count != earlier)
+      fail("lines written while CTRL.apply_enable is 0");
+    credit_limit  = 128;
+    apply_enabled = 1;
+    write_ctrl(1, 1, 128);
+    wait_config("apply_enable 1");
+    wait_acked(20000.0, "apply_enable 1");
+    check_idle_credits("credit_limit 128");
+
+    // link_enable drops the link and restarts it
+    falls = link_falls;
+    add_lines(200, 1, 20, 10, 10, 50);
+    wait_ns(400.0);
+    write_ctrl(0, 1, 128);
+    wait_ns(600.0);
+    if (link_up !== 1'b0 || link_falls == falls)
+      fail("link_up still 1 with CTRL.link_enable 0");
+    wait_ns(2200.0);
+    read_reg(REG_STATUS, value);
+    if (value[0] !== 1'b0 || value[3] !== 1'b0 || value[4] !== 1'b0)
+      fail($sformatf("STATUS reads 0x%08h with link_enable 0, expected link_up, window_error and config_pending 0",
+                     value));
+    write_ctrl(1, 1, 128);
+    expect_restart();
+    wait_link_up(5000.0);
+    wait_acked(20000.0, "link_enable set again");
+
+    // reg_rst_n during a configuration transfer, with traffic running
+    falls = link_falls;
+    add_lines(200, 1, 20, 10, 10, 50);
+    write_ctrl(1, 1, 16);
+    wait_ns(random_range(5, 25));
+    pulse_reset_now(DOMAIN_REG, 45.0);
+    u_csr.expect_read(REG_CTRL, CTRL_DEFAULT, "CTRL after reg_rst_n");
+    u_hub.credit_check = 0;
+    wait_acked(20000.0, "reg_rst_n during a transfer");
+    u_hub.credit_check = 1;
+    check_idle_credits("defaults after reg_rst_n");
+    if (link_falls != falls)
+      fail("link_up fell during reg_rst_n");
+
+    // A full window without a barrier
+    resend_timeout = 100000;
+    earlier = lines.size();
+    void'(add_epoch(128, 0));
+    lines[lines.size() - 1].line.barrier = 0;
+    wait_ns(2500.0);
+    window_error_allowed   = 1;
+    window_errors_expected = 1;
+    u_csr.expect_read(REG_WINDOW_ERRORS, 32'h1, "WINDOW_ERRORS after a full window");
+    read_reg(REG_STATUS, value);
+    if (value[3] !== 1'b1 || value[0] !== 1'b1)
+      fail($sformatf("STATUS reads 0x%08h after a full window, expected window_error and link_up", value));
+    lines[lines.size() - 1].line.barrier = 1;
+    write_ctrl(0, 1, 128);
+    wait_ns(300.0);
+    write_ctrl(1, 1, 128);
+    expect_restart();
+    resend_timeout = 2000;
+    wait_link_up(5000.0);
+    wait_acked(20000.0, "after the window error");
+    add_lines(50, 1, 20, 0, 0, 0);
+    want_counters = 1;
+  endtask
+
+  // ==========================================================================
+  // Test: OCC capture pulses
+  // ==========================================================================
+
+  // Edges of every macro clock pin in (from_ps, to_ps)
+  task automatic check_capture_window(longint from_ps, longint to_ps, int window);
+    longint rises [$];
+    longint falls [$];
+    longint period;
+    string  name;
+    for (int m = 0; m < 10; m++)
+      for (int c = 0; c < 2; c++) begin
+        rises.delete();
+        falls.delete();
+        foreach (probe_events[i])
+          if (probe_events[i].macro == m && probe_events[i].clock == c && probe_events[i].time_ps > from_ps &&
+              probe_events[i].time_ps < to_ps) begin
+            if (probe_events[i].rising)
+              rises.push_back(probe_events[i].time_ps);
+            else
+              falls.push_back(probe_events[i].time_ps);
+          end
+        period = (c == 0) ? fab_period_ps : rx_period_ps;
+        name   = (c == 0) ? "read clock (fab_clk)" : "write clock (rx_clk)";
+        if (rises.size() != 2)
+          fail($sformatf("capture %0d: macro %0d %s saw %0d rising edges, expected 2", window, m, name,
+                         rises.size()));
+        else begin
+          if (rises[1] - rises[0] != period)
+            fail($sformatf("capture %0d: macro %0d %s pulses %0d ps apart, expected %0d", window, m, name,
+                           rises[1] - rises[0], period));
+          if (falls.size() != 2 || falls[0] - rises[0] < period * 4 / 10)
+            fail($sformatf("capture %0d: macro %0d %s pulse too short or not closed", window, m, name));
+        end
+      end
+  endtask
+
+  task automatic scan_pulse();
+    scan_clk = 1'b1;
+    #5;
+    scan_clk = 1'b0;
+    #5;
+  endtask
+
+  task automatic test_occ();
+    longint fall_ps;
+    longint rise_ps;
+    int     shift_edges;
+    power_up(0);
+    wait_link_up(3000.0);
+    add_lines(40, 2, 10, 0, 0, 0);
+    wait_acked(10000.0, "functional traffic earlier test mode");
+
+    // Macro clocks follow the fast clocks in functional mode
+    probe_enable = 1;
+    wait_ns(100.0);
+    probe_enable = 0;
+    if ($test$plusargs("trace_occ"))
+      foreach (probe_events[i])
+        if (probe_events[i].macro == 9 && probe_events[i].rising && probe_events[i].clock == 0 && i < 60)
+          note($sformatf("functional: clock %0d rise at %0d", probe_events[i].clock, probe_events[i].time_ps));
+    begin
+      int count [2];
+      count = '{0, 0};
+      foreach (probe_events[i])
+        if (probe_events[i].macro == 9 && probe_events[i].rising)
+          count[probe_events[i].clock]++;
+      if (count[0] < 100 || count[1] < 90)
+        fail($sformatf("functional mode: header macro clocks saw %0d and %0d edges in 100 ns", count[0],
+                       count[1]));
+    end
+    probe_events.delete();
+
+    // Shift, then capture requests with scan_clk low around scan_en edges
+    scan_clock_free = 0;
+    wait_ns(30.0);
+    scan_clk  = 1'b0;
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    wait_ns(30.0);
+    probe_enable = 1;
+    /* verilator unroll_disable */
+    for (int window = 0; window < 4; window++) begin
+      if ($test$plusargs("trace_occ"))
+        note($sformatf("window %0d starts", window));
+      /* verilator unroll_disable */
+      repeat (8) scan_pulse();
+      wait_ns(25.0);
+      fall_ps = now_ps();
+      scan_en = 1'b0;
+      wait_ns(25.0);
+      scan_pulse();
+      wait_ns(100.0);
+      rise_ps = now_ps();
+      scan_en = 1'b1;
+      wait_ns(25.0);
+      check_capture_window(fall_ps - 20000, rise_ps + 20000, window);
+      if ($test$plusargs("trace_occ")) begin
+        note($sformatf("scan_en fell at %0d ps, rose at %0d ps", fall_ps, rise_ps));
+        foreach (probe_events[i])
+          if (probe_events[i].macro == 9 && probe_events[i].rising)
+            note($sformatf("clock %0d rise at %0d", probe_events[i].clock, probe_events[i].time_ps));
+        probe_events.delete();
+      end
+    end
+
+    // Shift pulses reach the macros as scan_clk edges
+    shift_edges = 0;
+    foreach (probe_events[i])
+      if (probe_events[i].macro == 9 && probe_events[i].clock == 0 && probe_events[i].rising)
+        shift_edges++;
+    if (shift_edges != 4 * 8 + 4 * 2)
+      fail($sformatf("header macro read clock saw %0d rising edges over the run, expected %0d", shift_edges,
+                     4 * 8 + 4 * 2));
+    probe_enable = 0;
+    skip_finish  = 1;
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real phase_fab;
+    real phase_rx;
+    real phase_reg;
+    real phase_scan;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", fab_period_ns))
+      fab_period_ns = 0.888888;
+    if (!$value$plusargs("timeout_us=%d", timeout_us))
+      timeout_us = 400;
+    seed_random(seed);
+
+    fab_period_ps = longint'(fab_period_ns * 1000.0 + 0.5);
+    rx_period_ps  = 1000;
+    fab_high_ns   = (fab_period_ps / 2) / 1000.0;
+    fab_low_ns    = (fab_period_ps - fab_period_ps / 2) / 1000.0;
+
+    fab_clk   = 1'b0;
+    rx_clk    = 1'b0;
+    reg_clk   = 1'b0;
+    scan_clk  = 1'b0;
+    fab_rst_n = 1'b1;
+    rx_rst_n  = 1'b1;
+    reg_rst_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+
+    phase_fab  = random_range(0, 888) / 1000.0;
+    phase_rx   = random_range(0, 999) / 1000.0;
+    phase_reg  = random_range(0, 9999) / 1000.0;
+    phase_scan = random_range(0, 9999) / 1000.0;
+    note($sformatf("test %s seed %0d, fab_clk %0d ps", test_name, seed, fab_period_ps));
+
+    // Resets fall at 1 ps so that their synchronizers see an edge from any start state
+    #0.001;
+    fab_rst_n = 1'b0;
+    rx_rst_n  = 1'b0;
+    reg_rst_n = 1'b0;
+    note($sformatf("phases: fab %0.3f ns, rx %0.3f ns", phase_fab, phase_rx));
+
+    fork
+      run_clock_fab(phase_fab);
+      run_clock_rx(phase_rx);
+      run_clock_reg(phase_reg);
+      run_clock_scan(phase_scan);
+      watchdog();
+    join_none
+
+    case (test_name)
+      "workload":     test_workload();
+      "crc":          test_crc();
+      "ecc":          test_ecc();
+      "hazard":       test_hazard();
+      "order":        test_order();
+      "reset_fab":    test_reset_fab();
+      "reset_rx":     test_reset_rx();
+      "sweep_config": test_sweep_config();
+      "sweep_gray":   test_sweep_gray();
+      "reset_all":    test_reset_all();
+      "registers":    test_registers();
+      "occ":          test_occ();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        skip_finish = 1;
+      end
+    endcase
+    if (skip_finish)
+      report();
+    else
+      finish_run(want_counters);
+  end
+
+endmodule
