@@ -11,6 +11,7 @@ LOGS        := $(BUILD)/logs
 OPENROAD    ?= openroad
 YOSYS       ?= yosys
 PYTHON      ?= python3
+PYTHON_EXE  ?= /opt/eda/bin/python3
 SIGNOFF     ?= signoff
 SIGNOFF_JOBS ?= 8
 
@@ -28,7 +29,7 @@ export FLOW_SDC
 SKIP_REPAIR_TIMING ?= 0
 export SKIP_REPAIR_TIMING
 
-.PHONY: all setup synth floorplan place ci ci-bench ci-flow ci-early bench early check-floorplan clean FORCE
+.PHONY: all setup synth floorplan place ci ci-bench ci-flow ci-early bench early picture check-floorplan clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -151,6 +152,12 @@ check-floorplan: $(BUILD)/3_place.odb
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run signoff/mra.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Layout picture of the placed block, committed as doc/mra_placed.png
+picture: $(BUILD)/3_place.odb
+	PICTURE_ODB=$(BUILD)/3_place.odb PICTURE_DEF=$(BUILD)/3_place.def $(OPENROAD) -exit -no_init flow/write_def.tcl > $(LOGS)/picture.log 2>&1
+	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=doc/mra_placed.png PICTURE_WIDTH=1000 PICTURE_HEIGHT=440 $(PYTHON_EXE) flow/picture.py >> $(LOGS)/picture.log 2>&1
+	@test -s doc/mra_placed.png
 
 # ----------------------------------------------------------------------------
 # Verification

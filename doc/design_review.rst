@@ -28,36 +28,36 @@ The serious findings and their cover are listed below.
 ===== ========================================== ================================================ ==========================
 Id    Failing case                               Fix                                              Covered by
 ===== ========================================== ================================================ ==========================
-R1    A 40-line epoch whose barrier comes last   The ready pointer goes through an eight-entry    PENDING
+R1    A 40-line epoch whose barrier comes last   The ready pointer goes through an eight-entry    ``workload``
       is released one slot per rx_clk cycle,     table, and a Gray count steps once per new
       so apply runs at 889 lines per 1000        value. fab_clk takes the newest entry.
       fab_clk cycles.
-R2    Five one-line epochs completing newest     The leading run of finished epochs commits in    PENDING
+R2    Five one-line epochs completing newest     The leading run of finished epochs commits in    ``order``
       first commit one a cycle, and the ack      one cycle, and the ack table gets only the
       comes 10.2 to 25 rx_clk cycles late.       newest barrier.
-R3    Completions exactly 64 cycles after each   Tags, tag table and hazard entries number        PENDING
+R3    Completions exactly 64 cycles after each   Tags, tag table and hazard entries number        ``workload``, ``order``
       write, with 64 tags and a 2 to 4 cycle     OUTSTANDING plus the four-cycle tag loop.
       tag loop, give 0.94 to 0.97 lines a cycle.
-R4    A one-line epoch waiting behind a 40-line  The barrier latency is defined for an epoch      PENDING
+R4    A one-line epoch waiting behind a 40-line  The barrier latency is defined for an epoch      Every run
       epoch can never meet 22 cycles.            with nothing unissued ahead of it.
-R5    After link_up rises the hub holds no       The ack unit grants credits up to the read       PENDING
+R5    After link_up rises the hub holds no       The ack unit grants credits up to the read       Every run
       credit, so nothing is ever sent.           pointer plus 128, three a cycle.
-R6    Two headers of one flit name one slot,     Header 1 is refused when its slot equals         PENDING
+R6    Two headers of one flit name one slot,     Header 1 is refused when its slot equals         ``crc``
       and a corrupted copy overwrites the good   header 0's.
       line, which is then acked.
-R7    fab_rst_n during traffic: the rx side      Every flit is dropped while link_up is low, and  PENDING
+R7    fab_rst_n during traffic: the rx side      Every flit is dropped while link_up is low, and  ``reset_fab``, ``reset_all``
       stores old lines under the new numbering.  link_up stays low for the hub's stop latency.
-R8    rx_rst_n with writes outstanding: their    The fab side is empty only when every tag is     PENDING
+R8    rx_rst_n with writes outstanding: their    The fab side is empty only when every tag is     ``reset_rx``
       completions hit reused epoch counts.       free, and link_up waits for the drain.
-R9    A lost data flit leaves a slot reserved,   A head flit before a line's second data flit     PENDING
+R9    A lost data flit leaves a slot reserved,   A head flit before a line's second data flit     ``crc``
       and every replay is then dropped.          ends that line as a CRC failure.
-R10   A double-bit error in a stored header      Apply stops before the line, counts it and       PENDING
+R10   A double-bit error in a stored header      Apply stops before the line, counts it and       ``ecc``
       sends good data to a wrong address.        restarts the link.
-R11   OCC control flops on a scan chain shift    OCC control flops and reset synchronizers stay   PENDING
+R11   OCC control flops on a scan chain shift    OCC control flops and reset synchronizers stay   ``occ``, scan shift not run yet
       every fast cycle and can give 1 or 3       off the chains, the pulse counter is clear while
       pulses or a runt.                          scan_en is high, the OCC gate's test enable is
                                                  tied low.
-R12   Macro clock pins 40 ps late worsen the     Macro clock pins may be up to 40 ps early.       PENDING
+R12   Macro clock pins 40 ps late worsen the     Macro clock pins may be up to 40 ps early.       Not run yet
       50 ps hold of 1,440 macro inputs.
 ===== ========================================== ================================================ ==========================
 

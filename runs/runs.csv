@@ -3,3 +3,8 @@ placement_1,full RTL with SCAN_CHAINS=40 in a build copy of mra_pkg,3_place,fab_
 placement_1,full RTL with SCAN_CHAINS=40 in a build copy of mra_pkg,3_place,rx_clk,4.3,0.0,-11.7,0.0986,not run,9820.1,setup at SS and hold at FF with ideal clocks
 placement_1,full RTL with SCAN_CHAINS=40 in a build copy of mra_pkg,3_place,reg_clk,5074.3,0.0,15.6,0.0986,not run,9820.1,setup at SS and hold at FF with ideal clocks
 early_1,full RTL with SCAN_CHAINS=40 in a build copy of mra_pkg,early on 3_place,all,,,,,,,"lock, placement, constrained, exceptions pass; sdc fails on scan port budgets in shift and capture"
+placement_2_o32,full RTL at OUTSTANDING=32 (build/exp32),3_place,fab_clk,-36.0,-2711.6,-8.7,0.194,not run,7533.8,47030 placed cells; setup at SS and hold at FF with ideal clocks
+placement_2_o32,full RTL at OUTSTANDING=32 (build/exp32),3_place,rx_clk,26.0,0.0,-12.0,0.194,not run,7533.8,47030 placed cells
+placement_2_o35,full RTL at OUTSTANDING=35 (build/exp35),3_place,fab_clk,-96.9,-14842.4,-5.4,,not run,7772.6,48528 placed cells; worst path from the skid select u_apply.skid_one
+placement_2_o35,full RTL at OUTSTANDING=35 (build/exp35),3_place,rx_clk,21.0,0.0,-11.5,,not run,7772.6,48528 placed cells
+early_2,full RTL at OUTSTANDING=32 (build/exp32),early on 3_place,all,,,,,,,"lock, placement, constrained, exceptions, sdc pass: SIGNOFF PARTIAL"
