@@ -132,7 +132,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/3_place.sha
 ci: ci-bench ci-flow ci-early
 
 ci-bench:
-	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,goals,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/mra.toml --early $(BUILD)/3_1_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
@@ -164,7 +164,7 @@ picture: $(BUILD)/3_place.odb
 # ----------------------------------------------------------------------------
 
 bench:
-	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,goals -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 include model/Makefile.inc
 

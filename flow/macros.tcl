@@ -69,6 +69,7 @@ foreach target $targets {
     lassign $target centre inst
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     set left  [expr {max($centre - $width / 2, $limit)}]
+    set left  [expr {$core_left + ceil(($left - $core_left) / $site_width - 1e-6) * $site_width}]
     lappend lefts $left
     set limit [expr {$left + $width + $channel}]
 }
@@ -79,6 +80,7 @@ for {set index [expr {[llength $targets] - 1}]} {$index >= 0} {incr index -1} {
     set inst  [lindex $targets $index 1]
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     set left  [expr {min([lindex $lefts $index], $limit - $width)}]
+    set left  [expr {$core_left + floor(($left - $core_left) / $site_width + 1e-6) * $site_width}]
     lset lefts $index $left
     set limit [expr {$left - $channel}]
 }
@@ -86,10 +88,11 @@ if {[lindex $lefts 0] < $core_left + $channel} {
     error "macros: the row does not fit the core with $channel um channels"
 }
 
-# Flush with the south core edge, on the site grid
+# Flush with the south core edge; both passes keep each edge on the site grid, so the
+# channels above hold after rounding
 foreach target $targets left $lefts {
     set inst [lindex $target 1]
-    set x    [expr {$core_left + ceil(($left - $core_left) / $site_width) * $site_width}]
+    set x    $left
     place_macro -macro_name [$inst getName] -location [list $x $core_low] -orientation $::macro_orientation
     $inst setPlacementStatus FIRM
     puts [format "macros: %-28s at %8.3f (pins above at %8.3f)" [$inst getName] $x [lindex $target 0]]
