@@ -53,6 +53,7 @@ module mra_apply
   localparam int HEADER_BITS  = STORED_CHECK_LSB;
   localparam int HEADER_CHECK = 6;
   localparam int ENTRY_BITS   = WORD_BITS + CODEWORD_BITS;
+  localparam int SELECTS      = ENTRY_BITS / WORD_BITS;
   localparam int TABLE_BITS   = $clog2(TABLE_DEPTH);
 
   typedef logic [WORD_BITS*SYNDROME-1:0] position_table_t;
@@ -96,6 +97,7 @@ module mra_apply
   logic [ENTRY_BITS-1:0]         skid_1;
   logic                          skid_one;
   logic                          skid_two;
+  logic [SELECTS-1:0]            skid_select;
   logic [ENTRY_BITS-1:0]         front;
 
   // Check and correct stage
@@ -210,6 +212,21 @@ module mra_apply
     end
   end
 
+  // Copies of skid_one, one per 64-bit word of the front select. Each copy
+  // feeds back its own output, so synthesis keeps them apart and no single
+  // flop drives all 640 select inputs.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SELECTS; k++) begin
+      if (reset || flush) begin
+        skid_select[k] <= 1'b0;
+      end else if (hold) begin
+        skid_select[k] <= skid_select[k] || macro_reg_valid;
+      end else begin
+        skid_select[k] <= skid_two || (skid_select[k] && macro_reg_valid);
+      end
+    end
+  end
+
   // Each skid entry reloads from the macro register unless it holds a waiting line.
   always_ff @(posedge clk) begin
     if (!(hold && skid_one)) begin
@@ -220,7 +237,12 @@ module mra_apply
     end
   end
 
-  assign front          = skid_one ? skid_0 : macro_reg;
+  always_comb begin
+    for (int k = 0; k < SELECTS; k++) begin
+      front[k*WORD_BITS +: WORD_BITS] = skid_select[k] ? skid_0[k*WORD_BITS +: WORD_BITS] : macro_reg[k*WORD_BITS +: WORD_BITS];
+    end
+  end
+
   assign front_header   = front[CODEWORD_BITS +: WORD_BITS];
   assign front_codeword = front[CODEWORD_BITS-1:0];
 
@@ -363,6 +385,7 @@ module mra_apply
     if (!reset) begin
       assert (hold == (issue_valid && (hazard || !credit_ok || !tag_ok || (!epoch_open && !ring_free) || issue_header_bad)));
       assert (!(hold && skid_two && macro_reg_valid));
+      assert (skid_select == {SELECTS{skid_one}});
     end
   end
 
