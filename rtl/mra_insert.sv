@@ -453,9 +453,13 @@ module mra_insert
     end
   end
 
+  // One enable per entry. A variable part-select here was written out by Yosys
+  // with a negative start index, which reads as 0 in the netlist simulation.
   always_ff @(posedge clk) begin
-    if (ready_change) begin
-      ready_table[POINTER_BITS*table_index +: POINTER_BITS] <= ready_next;
+    for (int entry = 0; entry < TABLE_DEPTH; entry++) begin
+      if (ready_change && (table_index == 3'(entry))) begin
+        ready_table[POINTER_BITS*entry +: POINTER_BITS] <= ready_next;
+      end
     end
   end
 

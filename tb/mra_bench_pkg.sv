@@ -172,6 +172,7 @@ package mra_bench_pkg;
   // Knobs set by the test
   // ==========================================================================
 
+  bit frozen;
   int pair_percent    = 50;
   int gap_percent     = 10;
   int resend_timeout  = 800;
@@ -414,31 +415,6 @@ package mra_bench_pkg;
         ack_worst = latency;
       done_ps.delete(finished[i]);
     end
-  endfunction
-
-  // ==========================================================================
-  // Macro clock pin edges, recorded in the capture run only
-  // ==========================================================================
-
-  typedef struct {
-    int     macro;
-    int     clock;
-    bit     rising;
-    longint time_ps;
-  } probe_event_t;
-
-  bit           probe_enable;
-  probe_event_t probe_events [$];
-
-  function automatic void probe_edge(int macro, int clock, bit rising);
-    probe_event_t entry;
-    if (!probe_enable)
-      return;
-    entry.macro   = macro;
-    entry.clock   = clock;
-    entry.rising  = rising;
-    entry.time_ps = now_ps();
-    probe_events.push_back(entry);
   endfunction
 
   // Epochs that finished long ago and were never acknowledged

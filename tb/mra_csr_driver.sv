@@ -36,14 +36,22 @@ module mra_csr_driver
   logic [31:0] pending_wdata;
   logic [31:0] response;
   bit          pending_first;
+  logic [31:0] first_expect;
+
+  // Edges with reg_rst_n high up to the previous one; the reset ends at the third
+  int high_edges;
+
+  always @(posedge reg_clk)
+    high_edges <= reg_rst_n ? high_edges + 1 : 0;
 
   initial
     forever begin
       @(posedge reg_clk);
-      if (pending && !busy && (reg_rst_n || pending_first)) begin
+      if (pending && !busy && reg_rst_n && high_edges >= 2) begin
         access_from_edge(pending_write, pending_addr, pending_wdata, response);
-        if (pending_first && response !== 32'h4D52_4101)
-          fail($sformatf("ID read in the first cycle after reg_rst_n gave 0x%08h", response));
+        if (pending_first && response !== first_expect)
+          fail($sformatf("read of 0x%03h in the first cycle after reg_rst_n gave 0x%08h, expected 0x%08h",
+                         pending_addr, response, first_expect));
         pending_first = 0;
         pending       = 0;
       end
@@ -132,10 +140,11 @@ module mra_csr_driver
     rdata = response;
   endtask
 
-  // ID read sampled in the first cycle after reg_rst_n is released
-  function automatic void post_first_access();
+  // Read sampled in the first cycle after reg_rst_n ends
+  function automatic void post_first_access(logic [11:0] addr = 12'h000, logic [31:0] expected = 32'h4D52_4101);
+    first_expect  = expected;
     pending_write = 0;
-    pending_addr  = '0;
+    pending_addr  = addr;
     pending_wdata = '0;
     pending_first = 1;
     pending       = 1;

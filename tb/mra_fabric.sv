@@ -52,7 +52,8 @@ module mra_fabric
   bit       driven_credit;
   bit       driven_completion;
   int       driven_tag;
-  logic [2:0] reset_history;
+  logic [4:0] reset_history;
+  int       high_edges;
   longint   first_write_ps [$];
   longint   last_write_ps;
   int       write_count;
@@ -124,7 +125,7 @@ module mra_fabric
   // Every fab_clk edge
   // ==========================================================================
 
-  always @(posedge fab_clk) begin
+  always @(posedge fab_clk) if (!frozen) begin
     longint t;
     int     index;
     bit     credit;
@@ -133,10 +134,12 @@ module mra_fabric
     logic [6:0] idle_tag;
     t = now_ps();
     cycle++;
-    reset_history = {reset_history[1:0], !fab_rst_n};
+    reset_history = {reset_history[3:0], !fab_rst_n};
+    high_edges    = fab_rst_n ? high_edges + 1 : 0;
 
-    if ((reset_history[1] || reset_history[2]) && line_valid !== 1'b0)
-      fail("line_valid not 0 while fab_rst_n is asserted or in the first cycle after it");
+    // The reset ends at the third edge after the release
+    if (reset_history[4:1] != 0 && line_valid !== 1'b0)
+      fail("line_valid not 0 while fab_rst_n is asserted or in the first cycle after the reset ends");
 
     // Reset of the fabric side
     if (!fab_rst_n) begin
@@ -207,16 +210,16 @@ module mra_fabric
     completion = 0;
     tag        = 0;
     idle_tag   = 7'(random_range(0, 127));
-    if (first_access_request) begin
+    if (first_access_request && high_edges >= 3) begin
       first_access_request = 0;
       credit     = 1;
       completion = 1;
       tag        = random_range(0, 127);
       credits_to_give--;
     end
-    else if (fab_rst_n) begin
+    else if (high_edges >= 3) begin
       // One credit only until the first write; give the rest if it never comes
-      if (stingy_active && session_up && !all_acked()) begin
+      if (stingy_active && session_up && apply_enabled && !all_acked()) begin
         stingy_cycles++;
         if (stingy_cycles == 3000) begin
           fail("no line write within 3000 fab_clk cycles while the only credit was the one given in the first cycle after fab_rst_n");

@@ -55,8 +55,9 @@ module mra_hub
   int          up_cycles;
   logic [31:0] ack_seq_held;
   logic [15:0] ack_epoch_held;
-  logic [2:0]  reset_history;
+  logic [4:0]  reset_history;
   bit          link_up_before;
+  int          down_cycles;
   logic [511:0] idle_pattern;
 
   // Test requests
@@ -331,18 +332,19 @@ module mra_hub
   // Every rx_clk edge
   // ==========================================================================
 
-  always @(posedge rx_clk) begin
+  // The models stand still while the test freezes the block in test mode
+  always @(posedge rx_clk) if (!frozen) begin
     longint t;
     flit_t  next;
     bit     drive;
     t = now_ps();
     rx_cycle++;
-    reset_history = {reset_history[1:0], !rx_rst_n};
+    reset_history = {reset_history[3:0], !rx_rst_n};
 
-    // Outputs in and right after reset
-    if (reset_history[1] || reset_history[2]) begin
+    // Outputs in reset and in the first cycle after it ends, the third edge after the release
+    if (reset_history[4:1] != 0) begin
       if (link_up || link_credit != 0 || link_ack_valid || link_ack_seq != 0 || link_ack_epoch != 0)
-        fail("link outputs not 0 while rx_rst_n is asserted or in the first cycle after it");
+        fail("link outputs not 0 while rx_rst_n is asserted or in the first cycle after the reset ends");
     end
 
     // Flit presented in the cycle that ends here
@@ -363,7 +365,7 @@ module mra_hub
       ack_epoch_held = '0;
     end
     else if (link_ack_valid) begin
-      if (!session_up)
+      if (!session_up || link_up !== 1'b1)
         fail($sformatf("acknowledge of sequence %0d while link_up is 0", link_ack_seq));
       else begin
         int earlier;
@@ -377,18 +379,22 @@ module mra_hub
       ack_epoch_held = link_ack_epoch;
     end
     else if (link_ack_seq !== ack_seq_held || link_ack_epoch !== ack_epoch_held) begin
-      // A new session starts from nothing, so the held value may clear to zero
-      if (session_up && link_up && !(reset_history[0] || reset_history[1] || reset_history[2]) &&
-          (link_ack_seq != 0 || link_ack_epoch != 0))
-        fail($sformatf("link_ack_seq or link_ack_epoch changed to %0d, 0x%04h without link_ack_valid",
-                       link_ack_seq, link_ack_epoch));
+      // Without link_ack_valid the held values may only return to 0, and only while link_up is 0
+      if (reset_history == 0 && (link_up !== 1'b0 || link_ack_seq !== 0 || link_ack_epoch !== 0))
+        fail($sformatf("link_ack_seq or link_ack_epoch changed to %0d, 0x%04h without link_ack_valid, link_up %b",
+                       link_ack_seq, link_ack_epoch, link_up));
       ack_seq_held   = link_ack_seq;
       ack_epoch_held = link_ack_epoch;
     end
-    if (reset_history[0] || reset_history[1] || reset_history[2]) begin
+    if (reset_history != 0) begin
       ack_seq_held   = '0;
       ack_epoch_held = '0;
     end
+
+    // link_up stays 0 for at least 32 cycles
+    if (reset_history == 0 && link_up === 1'b1 && !link_up_before && down_cycles < 32)
+      fail($sformatf("link_up rose after %0d rx_clk cycles at 0, expected at least 32", down_cycles));
+    down_cycles = (link_up === 1'b1) ? 0 : down_cycles + 1;
 
     // Session start and end
     if (session_up && !link_up) begin

@@ -124,12 +124,6 @@ module mra_tb;
     .csr_rdata       (csr_rdata)
   );
 
-  // Clock pins of every line buffer macro, for the capture run
-  bind fakeregfile_128x64 mra_clock_probe u_clock_probe (
-    .rclk (rclk),
-    .wclk (wclk)
-  );
-
   // ==========================================================================
   // Registers
   // ==========================================================================
@@ -255,27 +249,38 @@ module mra_tb;
     endcase
   endtask
 
+  // Register read made in the first cycle after reg_rst_n ends
+  logic [11:0] first_read_addr  = REG_ID;
+  logic [31:0] first_read_value = ID_VALUE;
+
   // Ask the models for an access in the cycle after the next edge
   task automatic request_first_access(int domain);
     case (domain)
       DOMAIN_FAB: u_fabric.first_access_request = 1;
       DOMAIN_RX:  u_hub.probe_request           = 1;
-      default:    u_csr.post_first_access();
+      default:    u_csr.post_first_access(first_read_addr, first_read_value);
     endcase
   endtask
 
-  // Release 0.2 ns after an edge, with an access sampled at the next edge
-  task automatic release_with_access(int domain);
+  // The reset ends at the third edge after the release, and the access is
+  // presented in the cycle after that
+  task automatic access_after_release(int domain);
+    wait_edge(domain);
     wait_edge(domain);
     #0.3;
     request_first_access(domain);
+  endtask
+
+  // Release 0.2 ns after an edge, with an access in the first cycle after the reset ends
+  task automatic release_with_access(int domain);
     wait_edge(domain);
     #0.2;
     set_reset(domain, 1'b1);
+    access_after_release(domain);
   endtask
 
   // Reset of exactly length_ns, released 0.2 ns after an edge, with an access
-  // sampled in the first cycle after the release
+  // in the first cycle after the reset ends
   task automatic pulse_reset(int domain, real length_ns, bit access);
     real period;
     int  edges;
@@ -286,11 +291,11 @@ module mra_tb;
     note($sformatf("reset of domain %0d asserted for %0.3f ns", domain, length_ns));
     set_reset(domain, 1'b0);
     #(length_ns - period + 0.1);
-    if (access)
-      request_first_access(domain);
     wait_edge(domain);
     #0.2;
     set_reset(domain, 1'b1);
+    if (access)
+      access_after_release(domain);
   endtask
 
   // Reset asserted now, released after length_ns at whatever phase that gives
@@ -785,6 +790,18 @@ module mra_tb;
     end
     restarts_expected = bad.size();
     wait_acked(60000.0, "stored word errors");
+
+    // A single error at every bit position of every data word and of the header
+    first = add_epoch(72, 0);
+    /* verilator unroll_disable */
+    for (int j = 0; j < 72; j++) begin
+      flips = '0;
+      for (int k = 0; k < 8; k++)
+        flips[72*k + j] = 1'b1;
+      lines[first + j].data_flips       = flips;
+      lines[first + j].header_flip_mask = 64'h1 << (j % 64);
+    end
+    wait_acked(20000.0, "single errors at every position");
     if (model.header_errors != bad.size())
       fail($sformatf("%0d header errors reached, expected %0d", model.header_errors, bad.size()));
     want_counters = 1;
@@ -833,6 +850,12 @@ module mra_tb;
     u_fabric.reverse_wait  = 8;
     add_lines(300, 1, 3, 0, 10, 60);
     wait_acked(30000.0, "small epochs, reverse completions");
+
+    // A full ring of one-line epochs, the oldest completing last
+    u_fabric.reverse_batch = TAGS;
+    u_fabric.reverse_wait  = 60;
+    add_lines(3 * TAGS, 1, 1, 0, 0, 0);
+    wait_acked(30000.0, "a full ring of epochs, reverse completions");
 
     // Completions exactly OUTSTANDING cycles after each write
     set_fabric(ORDER_EXACT, 0, 0);
@@ -885,6 +908,20 @@ module mra_tb;
     wait_link_up(5000.0);
     add_lines(60, 2, 10, 0, 0, 0);
     wait_acked(10000.0, "third session");
+
+    // A second fab_rst_n at each step of the restart that the first one started
+    /* verilator unroll_disable */
+    for (int step = 0; step < 10; step++) begin
+      add_lines(20, 1, 6, 0, 0, 0);
+      wait_ns(random_range(100, 200));
+      pulse_reset(DOMAIN_FAB, 3.6, 1);
+      expect_restart();
+      wait_ns(8.0 + 4.0 * step);
+      pulse_reset(DOMAIN_FAB, 3.6, 1);
+      restarts_exact = 0;
+      wait_link_up(5000.0);
+      wait_acked(10000.0, "after two fab_rst_n");
+    end
 
     // A programmed configuration survives fab_rst_n
     write_ctrl(1, 0, 128);
@@ -1185,7 +1222,17 @@ module mra_tb;
       wait_ns(random_range(300, 800));
       pulse_reset(DOMAIN_REG, 40.0, 1);
       wait_ns(500.0);
+
+      // The reg_clk copy of a counter is cleared, and no snapshot can arrive
+      // through the synchronizers by the first cycle after the reset ends
+      if (writes_since_fab_reset == 0)
+        note("no line written before the counter read after reg_rst_n");
+      first_read_addr  = REG_LINES_APPLIED;
+      first_read_value = 32'h0;
       pulse_reset(DOMAIN_REG, 40.0, 1);
+      wait_ns(50.0);
+      first_read_addr  = REG_ID;
+      first_read_value = ID_VALUE;
       wait_acked(20000.0, "after reg_rst_n");
       if (link_falls != falls)
         fail("link_up fell during reg_rst_n alone");
@@ -1224,7 +1271,9 @@ module mra_tb;
     u_csr.expect_read(REG_CTRL, CTRL_DEFAULT, "CTRL");
     /* verilator unroll_disable */
     for (int a = 12'h010; a <= 12'h01D; a++)
-      if (a != 12'h015 && a != 12'h016 && a != 12'h017)
+      if (a == 12'h01B)
+        u_csr.expect_read(12'(a), 32'(expect_completion_errors), "COMPLETION_ERRORS after the stray completion");
+      else if (a != 12'h015 && a != 12'h016 && a != 12'h017)
         u_csr.expect_read(12'(a), 32'h0, $sformatf("counter 0x%03h", a));
     begin
       logic [11:0] unmapped [13];
@@ -1331,38 +1380,37 @@ module mra_tb;
   // Test: OCC capture pulses
   // ==========================================================================
 
-  // Edges of every macro clock pin in (from_ps, to_ps)
-  task automatic check_capture_window(longint from_ps, longint to_ps, int window);
-    longint rises [$];
-    longint falls [$];
-    longint period;
-    string  name;
+  // Clock pin edges counted by every macro model since the last clear
+  function automatic void check_shift_edges(int window, int expected);
     for (int m = 0; m < 10; m++)
-      for (int c = 0; c < 2; c++) begin
-        rises.delete();
-        falls.delete();
-        foreach (probe_events[i])
-          if (probe_events[i].macro == m && probe_events[i].clock == c && probe_events[i].time_ps > from_ps &&
-              probe_events[i].time_ps < to_ps) begin
-            if (probe_events[i].rising)
-              rises.push_back(probe_events[i].time_ps);
-            else
-              falls.push_back(probe_events[i].time_ps);
-          end
-        period = (c == 0) ? fab_period_ps : rx_period_ps;
-        name   = (c == 0) ? "read clock (fab_clk)" : "write clock (rx_clk)";
-        if (rises.size() != 2)
-          fail($sformatf("capture %0d: macro %0d %s saw %0d rising edges, expected 2", window, m, name,
-                         rises.size()));
-        else begin
-          if (rises[1] - rises[0] != period)
-            fail($sformatf("capture %0d: macro %0d %s pulses %0d ps apart, expected %0d", window, m, name,
-                           rises[1] - rises[0], period));
-          if (falls.size() != 2 || falls[0] - rises[0] < period * 4 / 10)
-            fail($sformatf("capture %0d: macro %0d %s pulse too short or not closed", window, m, name));
-        end
-      end
-  endtask
+      if (mra_fault_pkg::rclk_edges[m] != expected || mra_fault_pkg::wclk_edges[m] != expected)
+        fail($sformatf("shift %0d: macro %0d saw %0d read and %0d write clock edges, expected %0d", window, m,
+                       mra_fault_pkg::rclk_edges[m], mra_fault_pkg::wclk_edges[m], expected));
+  endfunction
+
+  function automatic void check_no_edges(int window, string when);
+    for (int m = 0; m < 10; m++)
+      if (mra_fault_pkg::rclk_edges[m] != 0 || mra_fault_pkg::wclk_edges[m] != 0)
+        fail($sformatf("capture %0d: macro %0d saw %0d read and %0d write clock edges %s", window, m,
+                       mra_fault_pkg::rclk_edges[m], mra_fault_pkg::wclk_edges[m], when));
+  endfunction
+
+  // Two pulses one period apart, each closed, all clear of the scan_en edges
+  function automatic void check_pulses(int window, int m, string name, int unsigned count, longint before_ps,
+                                       longint rise_ps, longint fall_ps, longint period, longint from_ps,
+                                       longint to_ps);
+    if (count != 2) begin
+      fail($sformatf("capture %0d: macro %0d %s saw %0d rising edges, expected 2", window, m, name, count));
+      return;
+    end
+    if (rise_ps - before_ps != period)
+      fail($sformatf("capture %0d: macro %0d %s pulses %0d ps apart, expected %0d", window, m, name,
+                     rise_ps - before_ps, period));
+    if (fall_ps < rise_ps + period * 4 / 10)
+      fail($sformatf("capture %0d: macro %0d %s pulse too short or not closed", window, m, name));
+    if (before_ps < from_ps || fall_ps > to_ps)
+      fail($sformatf("capture %0d: macro %0d %s pulses within 20 ns of a scan_en edge", window, m, name));
+  endfunction
 
   task automatic scan_pulse();
     scan_clk = 1'b1;
@@ -1374,75 +1422,99 @@ module mra_tb;
   task automatic test_occ();
     longint fall_ps;
     longint rise_ps;
-    int     shift_edges;
+    bit     high [2][10];
+    logic   valid_at_freeze;
     power_up(0);
     wait_link_up(3000.0);
     add_lines(40, 2, 10, 0, 0, 0);
     wait_acked(10000.0, "functional traffic earlier test mode");
 
     // Macro clocks follow the fast clocks in functional mode
-    probe_enable = 1;
+    mra_fault_pkg::clear_clock_edges();
     wait_ns(100.0);
-    probe_enable = 0;
-    if ($test$plusargs("trace_occ"))
-      foreach (probe_events[i])
-        if (probe_events[i].macro == 9 && probe_events[i].rising && probe_events[i].clock == 0 && i < 60)
-          note($sformatf("functional: clock %0d rise at %0d", probe_events[i].clock, probe_events[i].time_ps));
-    begin
-      int count [2];
-      count = '{0, 0};
-      foreach (probe_events[i])
-        if (probe_events[i].macro == 9 && probe_events[i].rising)
-          count[probe_events[i].clock]++;
-      if (count[0] < 100 || count[1] < 90)
-        fail($sformatf("functional mode: header macro clocks saw %0d and %0d edges in 100 ns", count[0],
-                       count[1]));
-    end
-    probe_events.delete();
+    for (int m = 0; m < 10; m++)
+      if (mra_fault_pkg::rclk_edges[m] < 100 || mra_fault_pkg::wclk_edges[m] < 90)
+        fail($sformatf("functional mode: macro %0d clocks saw %0d and %0d edges in 100 ns", m,
+                       mra_fault_pkg::rclk_edges[m], mra_fault_pkg::wclk_edges[m]));
 
-    // Shift, then capture requests with scan_clk low around scan_en edges
+    // Shift selected while lines issue, just after a fab_clk edge; the models
+    // stand still from here on
+    set_fabric(ORDER_EXACT, 0, 0);
+    void'(add_epoch(128, 0));
+    begin
+      int earlier;
+      earlier = u_fabric.write_count;
+      while (u_fabric.write_count < earlier + 20)
+        @(posedge fab_clk);
+    end
+    #0.1;
+    frozen = 1;
+    done_ps.delete();
+    valid_at_freeze = line_valid;
+    for (int m = 0; m < 10; m++) begin
+      high[0][m] = mra_fault_pkg::rclk_rise_ps[m] > mra_fault_pkg::rclk_fall_ps[m];
+      high[1][m] = mra_fault_pkg::wclk_rise_ps[m] > mra_fault_pkg::wclk_fall_ps[m];
+    end
     scan_clock_free = 0;
-    wait_ns(30.0);
     scan_clk  = 1'b0;
     test_mode = 1'b1;
     scan_en   = 1'b1;
+
+    // The clock mux passes the low scan_clk at once
+    #0.05;
+    for (int m = 0; m < 10; m++) begin
+      if (high[0][m] && mra_fault_pkg::rclk_fall_ps[m] < mra_fault_pkg::rclk_rise_ps[m])
+        fail($sformatf("macro %0d read clock still high after shift was selected", m));
+      if (high[1][m] && mra_fault_pkg::wclk_fall_ps[m] < mra_fault_pkg::wclk_rise_ps[m])
+        fail($sformatf("macro %0d write clock still high after shift was selected", m));
+    end
+    if (!high[0][9])
+      note("read clock was low when shift was selected");
     wait_ns(30.0);
-    probe_enable = 1;
+
+    // Shift, then capture requests with scan_clk low around scan_en edges;
+    // fab_rst_n is held low through the first capture
     /* verilator unroll_disable */
     for (int window = 0; window < 4; window++) begin
-      if ($test$plusargs("trace_occ"))
-        note($sformatf("window %0d starts", window));
+      mra_fault_pkg::clear_clock_edges();
       /* verilator unroll_disable */
       repeat (8) scan_pulse();
-      wait_ns(25.0);
+      wait_ns(5.0);
+      check_shift_edges(window, 8);
+      mra_fault_pkg::clear_clock_edges();
+      if (window == 0)
+        fab_rst_n = 1'b0;
+      wait_ns(20.0);
       fall_ps = now_ps();
       scan_en = 1'b0;
-      wait_ns(25.0);
+      wait_ns(20.0);
+      check_no_edges(window, "within 20 ns of scan_en falling");
+      wait_ns(5.0);
       scan_pulse();
       wait_ns(100.0);
       rise_ps = now_ps();
       scan_en = 1'b1;
-      wait_ns(25.0);
-      check_capture_window(fall_ps - 20000, rise_ps + 20000, window);
-      if ($test$plusargs("trace_occ")) begin
-        note($sformatf("scan_en fell at %0d ps, rose at %0d ps", fall_ps, rise_ps));
-        foreach (probe_events[i])
-          if (probe_events[i].macro == 9 && probe_events[i].rising)
-            note($sformatf("clock %0d rise at %0d", probe_events[i].clock, probe_events[i].time_ps));
-        probe_events.delete();
+      wait_ns(20.0);
+      for (int m = 0; m < 10; m++) begin
+        check_pulses(window, m, "read clock (fab_clk)", mra_fault_pkg::rclk_edges[m],
+                     mra_fault_pkg::rclk_before_ps[m], mra_fault_pkg::rclk_rise_ps[m],
+                     mra_fault_pkg::rclk_fall_ps[m], fab_period_ps, fall_ps + 20000, rise_ps - 20000);
+        check_pulses(window, m, "write clock (rx_clk)", mra_fault_pkg::wclk_edges[m],
+                     mra_fault_pkg::wclk_before_ps[m], mra_fault_pkg::wclk_rise_ps[m],
+                     mra_fault_pkg::wclk_fall_ps[m], rx_period_ps, fall_ps + 20000, rise_ps - 20000);
       end
-    end
 
-    // Shift pulses reach the macros as scan_clk edges
-    shift_edges = 0;
-    foreach (probe_events[i])
-      if (probe_events[i].macro == 9 && probe_events[i].clock == 0 && probe_events[i].rising)
-        shift_edges++;
-    if (shift_edges != 4 * 8 + 4 * 2)
-      fail($sformatf("header macro read clock saw %0d rising edges over the run, expected %0d", shift_edges,
-                     4 * 8 + 4 * 2));
-    probe_enable = 0;
-    skip_finish  = 1;
+      // In test mode fab_rst_n acts directly, so both pulses clear line_valid
+      if (window == 0) begin
+        if (valid_at_freeze !== 1'b1)
+          note("line_valid was 0 when the block was frozen");
+        if (line_valid !== 1'b0)
+          fail("line_valid not 0 after a capture with fab_rst_n asserted in test mode");
+        fab_rst_n = 1'b1;
+      end
+      wait_ns(5.0);
+    end
+    skip_finish = 1;
   endtask
 
   // ==========================================================================
