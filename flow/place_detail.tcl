@@ -16,15 +16,6 @@ set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock M4-$::
 estimate_parasitics -placement
 report_stage 3_1_place_gp
 
-# The clock muxes and gates stay as synthesized until the clock tree step. Without this,
-# repair_timing clones a clock mux of the OCCs and splits one domain's flops between copies.
-set clock_cells [get_cells -filter "ref_name =~ ICG*"]
-foreach pattern {u_fab_occ.u_mux.* u_rx_occ.u_mux.* u_reg_clock_mux.*} {
-    set clock_cells [concat $clock_cells [get_cells $pattern]]
-}
-set_dont_touch $clock_cells
-puts "place: [llength $clock_cells] clock cells held"
-
 repair_design
 
 detailed_placement
@@ -35,7 +26,9 @@ estimate_parasitics -placement
 report_stage 3_2_place_repaired
 
 if {![info exists ::env(SKIP_REPAIR_TIMING)] || !$::env(SKIP_REPAIR_TIMING)} {
-    repair_timing -setup -setup_margin 0 -max_passes 4
+    # No gate cloning: with ideal clocks it cloned an OCC's clock mux and split the domain's
+    # flops between the copies, ahead of the clock tree
+    repair_timing -setup -setup_margin 0 -max_passes 4 -skip_gate_cloning
     detailed_placement
     check_placement -verbose
     estimate_parasitics -placement
