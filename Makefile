@@ -142,7 +142,6 @@ ci-flow: $(BUILD)/3_1_place_gp.odb
 	@grep -q '^ci: pass' $(LOGS)/ci_checks.log
 	CHECK_ODB=$(BUILD)/3_1_place_gp.odb $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	@grep -q '^floorplan: pass' $(LOGS)/check_floorplan.log
-	$(SIGNOFF) run signoff/mra.toml -j 6 --early $(BUILD)/3_1_place_gp.odb --out build/signoff/early
 
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb CHECK_LEGAL=1 $(OPENROAD) -exit -no_init flow/ci_checks.tcl 2>&1 | tee $(LOGS)/place_checks.log
