@@ -8,3 +8,7 @@ placement_2_o32,full RTL at OUTSTANDING=32 (build/exp32),3_place,rx_clk,26.0,0.0
 placement_2_o35,full RTL at OUTSTANDING=35 (build/exp35),3_place,fab_clk,-96.9,-14842.4,-5.4,,not run,7772.6,48528 placed cells; worst path from the skid select u_apply.skid_one
 placement_2_o35,full RTL at OUTSTANDING=35 (build/exp35),3_place,rx_clk,21.0,0.0,-11.5,,not run,7772.6,48528 placed cells
 early_2,full RTL at OUTSTANDING=32 (build/exp32),early on 3_place,all,,,,,,,"lock, placement, constrained, exceptions, sdc pass: SIGNOFF PARTIAL"
+placement_3_before,OUTSTANDING=32 before the skid select copies (build/mra),3_place,fab_clk,-91.7,-13922.7,-8.7,,not run,,"worst path from u_apply.skid_one; 758 flops behind a cloned clock mux"
+placement_3_after,OUTSTANDING=32 with skid select copies and no gate cloning (build/exp_sel),3_place,fab_clk,1.2,0.0,-7.4,,not run,7464.1,46155 placed cells
+placement_3_after,OUTSTANDING=32 with skid select copies and no gate cloning (build/exp_sel),3_place,rx_clk,32.3,0.0,-11.3,,not run,7464.1,46155 placed cells
+ci_rehearsal_1,clean clone with empty HOME,early on 3_1_place_gp,all,,,,,,,"make ci passed in 18 min: bench, goals, mutants (28 of 30), flow and floorplan checks, early sign-off PARTIAL"
