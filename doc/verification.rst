@@ -164,10 +164,10 @@ first session that sends a line, so a resent line is clean.
 
 The twelve runs are listed below with what each covers. The duration is the
 wall-clock time of one run built as the sign-off bench check builds it, four
-runs at a time on this machine, against the RTL of the same date. All twelve
-together take about 1 s of wall-clock time. In
-``signoff run signoff/mra.toml --only lock,design,bench`` they simulated for
-2.8 s in all, and the whole command took 28 s with the build.
+runs at a time on this machine, against the RTL of the same date, before the
+slot release case was added to ``crc``. In the last
+``signoff run signoff/mra.toml --only lock,design,bench,goals`` the twelve runs
+simulated for 3.9 s in all, ``crc`` for 0.43 s.
 
 =============================== ========= ==============================================================
 Plusargs                        Duration  Covers
@@ -179,7 +179,9 @@ Plusargs                        Duration  Covers
 ``+test=crc +seed=2``           0.15 s    Damaged first copies (data, CRC, address), forged copies, two
                                           headers naming one slot, lines cut after one data flit, stray
                                           data flits, header 0 absent, time-out resends, a full 128-line
-                                          epoch with every credit used and one line lost
+                                          epoch with every credit used and one line lost, lines at slots
+                                          112 to 119 cut short or failing their CRC as header 0 and as
+                                          header 1, resent only after later lines
 ``+test=ecc +seed=3``           0.11 s    Single- and double-bit errors in data words and check bytes,
                                           single errors in stored headers, three double errors in stored
                                           headers with restart and resend, then one single error at each
@@ -389,18 +391,14 @@ holds for none of the six state codes that the unit uses.
 8 Mutants
 =========
 
-``signoff run signoff/mra.toml --only mutants`` does not run against the RTL
-of this date. Before drawing mutants it runs the bench on the RTL as Yosys
-reads it, and ``workload`` fails there with lines issued before their
-barrier. The Verilog that Yosys writes for the ready table write of
-``rtl/mra_insert.sv`` (line 458, a part-select with an index that changes at
-run time) reads the 8-bit ``ready_next`` at a negative start index, and
-Verilator returns 0 for such a select, so entries 1 to 7 of the ready table
-are written as 0. The RTL simulation and the bench are not involved. A
-form of the write with a constant index for each entry (a loop over the eight
-entries) would avoid the case.
+The first mutant runs could not start. Before drawing mutants, sign-off runs
+the bench on the RTL as Yosys reads it, and ``workload`` failed there because
+the Verilog that Yosys wrote for the ready table write of ``rtl/mra_insert.sv``
+(a part-select with an index that changes at run time) read the 8-bit value at
+a negative start index, which Verilator returns as 0. The RTL now writes the
+table with one enable per entry, and the check runs on the whole RTL.
 
-For a score, the same check was run from a configuration that includes
+Before that change, a score was taken from a configuration that includes
 ``signoff/mra.toml`` and keeps ``mra_insert`` unmutated (``[[mutants.keep]]``).
 It caught 29 of 30 mutants drawn over all modules and 20 of 20 in control logic
 (one more proved equivalent). The first draw left five survivors, and each got
@@ -427,3 +425,15 @@ copies return to 0 in the first cycle after the reset or flush ends, since the
 hold and the macro register valid bit are both 0 then, and no line can reach
 the check stage before the second cycle. No test at the ports can therefore
 see it, and it is left as a survivor.
+
+A later draw, against the RTL with the ready table written per entry, left
+one more survivor. Bit 14 of the slot group decode in the release mask of
+``rtl/mra_insert.sv`` (line 288) stuck at 0 loses the release of a line in
+slots 112 to 119, in the netlist that Yosys writes that of slot 113 in header
+1. ``crc`` now ends with five directed rounds over slots 112 to 119. Every
+slot is cut short as header 0 and as header 1 and fails its CRC as header 0
+and as header 1, the resend comes only with the time-out after the header
+flits of later lines, and every resend must be written and acknowledged. In
+``signoff run signoff/mra.toml --only mutants`` this draw then caught 29 of
+30 mutants and 20 of 20 in control logic, the mutant in ``crc``, with only the
+apply skid mutant above left.

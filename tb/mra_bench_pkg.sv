@@ -114,6 +114,7 @@ package mra_bench_pkg;
     int           forge_copy;
     int           forge_pair;
     int           gap_before;
+    int           group;
     logic [575:0] data_flips;
     logic [63:0]  header_flip_mask;
     bit           faults_used;
@@ -123,6 +124,10 @@ package mra_bench_pkg;
   localparam int CORRUPT_DATA    = 1;
   localparam int CORRUPT_CRC     = 2;
   localparam int CORRUPT_ADDRESS = 3;
+
+  // Header flit grouping of a first send
+  localparam int GROUP_ANY       = 0;
+  localparam int GROUP_WITH_NEXT = 1;   // header 0, the next line header 1
 
   hub_line_t    lines [$];
   int           acked_lines;

@@ -147,11 +147,11 @@ module mra_hub
     line_t        copy;
     int           bit_index;
     int           data_bit;
-    bit           cut;
+    int           cut_line;
     int           pair_copy;
     int           forge_copy;
 
-    cut        = 0;
+    cut_line   = -1;
     pair_copy  = 0;
     forge_copy = 0;
     /* verilator unroll_disable */
@@ -170,7 +170,8 @@ module mra_hub
           default: ;
         endcase
         damaged[i] = entry.corrupt != CORRUPT_NONE || entry.frame_cut;
-        cut        = entry.frame_cut;
+        if (entry.frame_cut)
+          cut_line = i;
         pair_copy  = entry.forge_pair;
         forge_copy = entry.forge_copy;
         lines[session_base + seq + i].corrupt    = CORRUPT_NONE;
@@ -198,7 +199,7 @@ module mra_hub
 
     queue.push_back(make_flit({(count == 2) ? header[1] : 128'h0, header[0]}, 1, seq, 0, first));
     queue.push_back(make_flit(data[0][255:0], 0, -1, 0, 0));
-    if (cut) begin
+    if (cut_line == 0) begin
       cut_pending = 1;
       if (session_up)
         expect_framing_errors++;
@@ -207,6 +208,12 @@ module mra_hub
     queue.push_back(make_flit(data[0][511:256], 0, seq, !damaged[0] && session_up, 0));
     if (count == 2) begin
       queue.push_back(make_flit(data[1][255:0], 0, -1, 0, 0));
+      if (cut_line == 1) begin
+        cut_pending = 1;
+        if (session_up)
+          expect_framing_errors++;
+        return;
+      end
       queue.push_back(make_flit(data[1][511:256], 0, (pair_copy != 0) ? -1 : seq + 1,
                                 (pair_copy == 0) && !damaged[1] && session_up, 0));
     end
@@ -229,7 +236,7 @@ module mra_hub
 
   function automatic bit plain(int index);
     return lines[index].frame_cut == 0 && lines[index].forge_pair == 0 && lines[index].forge_copy == 0 &&
-           lines[index].gap_before == 0;
+           lines[index].gap_before == 0 && lines[index].group == GROUP_ANY;
   endfunction
 
   // Next group of flits, or nothing for an idle cycle
@@ -301,7 +308,15 @@ module mra_hub
       return;
     end
     count = 1;
-    if (plain(index) && index + 1 < lines.size() && plain(index + 1) && seq + 1 < limit && chance(pair_percent))
+    if (lines[index].group == GROUP_WITH_NEXT && index + 1 < lines.size()) begin
+      if (seq + 1 >= limit) begin
+        credit_stalls++;
+        return;
+      end
+      count = 2;
+    end
+    else if (plain(index) && index + 1 < lines.size() && plain(index + 1) && seq + 1 < limit &&
+             chance(pair_percent))
       count = 2;
     if (count == 1)
       single_groups++;

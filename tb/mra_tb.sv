@@ -697,7 +697,85 @@ module mra_tb;
       fail($sformatf("credit limit %0d while the window is stalled, expected %0d", u_hub.limit,
                      seq_of(first) + 128));
     wait_acked(20000.0, "full window recovery");
+
+    release_cases();
     want_counters = 1;
+  endtask
+
+  // Lines at slots 112 to 119 cut short or failing their CRC, each slot as
+  // header 0 and as header 1. Their resends come only with the time-out,
+  // after the header flits of later lines, so the slot must have been
+  // released by then.
+  task automatic release_cases();
+    string what [5];
+    int    first;
+    int    next;
+    int    low;
+    int    index;
+    int    missed;
+
+    what[0] = "cut as header 0";
+    what[1] = "cut as header 1 at odd slots";
+    what[2] = "cut as header 1 at even slots";
+    what[3] = "CRC failures, header 0 at even slots";
+    what[4] = "CRC failures, header 0 at odd slots";
+    gap_percent = 0;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 5; round++) begin
+
+      // Epoch from slot 108 to 123
+      next = lines.size() - session_base;
+      if (next % 128 != 108)
+        void'(add_epoch((108 - next % 128 + 128) % 128, 0));
+      first = add_epoch(16, 0);
+      low   = first + 4;
+
+      // Damaged lines and their header flit places
+      /* verilator unroll_disable */
+      for (int s = 0; s < 8; s++) begin
+        index = low + s;
+        case (round)
+          0: lines[index].frame_cut = 1;
+          1, 2: begin
+            if (s % 2 == 2 - round) begin
+              lines[index - 1].group = GROUP_WITH_NEXT;
+              lines[index].frame_cut = 1;
+            end
+          end
+          default: begin
+            lines[index].corrupt = random_range(1, 3);
+            if (s % 2 == 4 - round)
+              lines[index - 1].group = GROUP_WITH_NEXT;
+          end
+        endcase
+      end
+      if (round == 4)
+        lines[low + 7].group = GROUP_WITH_NEXT;
+      wait_acked(20000.0, $sformatf("slots 112 to 119, %s", what[round]));
+
+      // Resends written and acknowledged, after later lines arrived
+      missed = 0;
+      /* verilator unroll_disable */
+      for (int s = 0; s < 8; s++) begin
+        index = low + s;
+        next  = seq_of(index);
+        if (round == 1 || round == 2)
+          if (s % 2 != 2 - round)
+            continue;
+        if (next >= write_launch_ps.size() || write_launch_ps[next] < 0 || acked_lines <= index) begin
+          fail($sformatf("sequence %0d (slot %0d, %s) not written and acknowledged", next, next % 128,
+                         what[round]));
+          missed++;
+        end
+        else if (intact_ps[next] <= intact_ps[seq_of(first + 13)]) begin
+          fail($sformatf("sequence %0d (slot %0d, %s) arrived intact before sequence %0d", next, next % 128,
+                         what[round], seq_of(first + 13)));
+          missed++;
+        end
+      end
+      if (missed == 0)
+        note($sformatf("slots 112 to 119, %s: resent after later lines, written and acknowledged", what[round]));
+    end
   endtask
 
   // ==========================================================================
