@@ -5,7 +5,7 @@
 package mra_pkg;
 
   // Sizing
-  localparam int OUTSTANDING  = 32;
+  localparam int OUTSTANDING  = 36;
   localparam int TAG_LOOP     = 4;
   localparam int TAGS         = OUTSTANDING + TAG_LOOP;
   localparam int TAG_BITS     = 7;
