@@ -498,8 +498,8 @@ Last completion to acknowledge               10 rx_clk   3 fab_clk + 5 rx_clk
 ``OUTSTANDING`` in ``mra_pkg`` sizes the tag pool, the tag table, the hazard
 entries and the commit ring, which hold most of the variable logic. The
 specification accepts 32 to 128, and the tag field of ``line_tag`` limits the
-pool to 128, so ``OUTSTANDING`` is at most 124. It is set to 32, which gives 36
-tags, 36 hazard entries and a 36-entry commit ring. The choice rests on the
+pool to 128, so ``OUTSTANDING`` is at most 124. It is set to 36, which gives 40
+tags, 40 hazard entries and a 40-entry commit ring. The choice rests on the
 placements of section 6.3.
 
 6.2 Reorder buffer
@@ -513,21 +513,23 @@ the peak ingress of two lines per five ``rx_clk`` cycles for 320 cycles.
 6.3 Cell counts
 ---------------
 
-The first synthesis at ``OUTSTANDING`` = 64 and two more at 32 and 35, each
-taken through placement with the same flow, gave the counts below.
+Placements at four sizes, each taken through placement with the same flow,
+gave the counts below. The placed count includes the repair buffers and
+excludes taps. The runs at 64, 32 (first) and 35 came before the skid select
+of the apply pipeline was replicated.
 
 ============= ============ ============ ============ ==========================
 OUTSTANDING   Synthesis    Flops        Placed       Placed fab_clk WNS at SS
 ============= ============ ============ ============ ==========================
 64            48,896       13,926       59,705       -221.9 ps
-32            39,072       10,345       47,030       -36.0 ps
+32 (first)    39,072       10,345       47,030       -36.0 ps
 35            40,041       not recorded 48,528       -96.9 ps
+32            39,113       10,345       46,155       +1.2 ps
+36            40,287       10,803       47,827       -36.7 ps
 ============= ============ ============ ============ ==========================
 
-The placed count includes the repair buffers and excludes taps. 35 lies
-nearest the planned 48,000 placed cells, but its placement missed the fab_clk
-target of -44 ps on the skid select of the apply pipeline, so 32 is used until
-that select is replicated.
+36 lies nearest the planned 48,000 placed cells with placed timing inside the
+targets (-44 ps on fab_clk and -50 ps on rx_clk), so it is used.
 
 7 Floorplan
 ===========

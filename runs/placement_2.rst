@@ -51,7 +51,7 @@ That path needs a replicated select register, and Yosys merges equal flops
 unless the synthesis script keeps them apart, so it was not done in this pass.
 ``OUTSTANDING`` = 32 is kept for the trial netlist, with 36 tags, 36 hazard
 entries and a 36-entry commit ring. Rerunning at 34 or 35 with a replicated
-skid select is listed as open in the README.
+skid select is taken up in ``placement_4``, which sets it to 36.
 
 Paths bounded by ``set_max_delay`` in the flow's own constraints are not part
 of the decision. At 35 they reached -582 ps from ``scan_en`` to the scan

@@ -12,3 +12,6 @@ placement_3_before,OUTSTANDING=32 before the skid select copies (build/mra),3_pl
 placement_3_after,OUTSTANDING=32 with skid select copies and no gate cloning (build/exp_sel),3_place,fab_clk,1.2,0.0,-7.4,,not run,7464.1,46155 placed cells
 placement_3_after,OUTSTANDING=32 with skid select copies and no gate cloning (build/exp_sel),3_place,rx_clk,32.3,0.0,-11.3,,not run,7464.1,46155 placed cells
 ci_rehearsal_1,clean clone with empty HOME,early on 3_1_place_gp,all,,,,,,,"make ci passed in 18 min: bench, goals, mutants (28 of 30), flow and floorplan checks, early sign-off PARTIAL"
+placement_4,OUTSTANDING=36 (build/exp36),3_place,fab_clk,-36.7,-289.7,-6.7,,not run,7757.0,47827 placed cells; worst path from u_fab_domain.hold
+placement_4,OUTSTANDING=36 (build/exp36),3_place,rx_clk,68.1,0.0,-11.1,,not run,7757.0,47827 placed cells
+coverage_1,commit d0299bd,signoff --only coverage,all,,,,,,,"lines 99.7% (771 of 773), branches 99.6% (273 of 274); the default of mra_fab_restart's state decode is not reached"
