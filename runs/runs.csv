@@ -15,3 +15,4 @@ ci_rehearsal_1,clean clone with empty HOME,early on 3_1_place_gp,all,,,,,,,"make
 placement_4,OUTSTANDING=36 (build/exp36),3_place,fab_clk,-36.7,-289.7,-6.7,,not run,7757.0,47827 placed cells; worst path from u_fab_domain.hold
 placement_4,OUTSTANDING=36 (build/exp36),3_place,rx_clk,68.1,0.0,-11.1,,not run,7757.0,47827 placed cells
 coverage_1,commit d0299bd,signoff --only coverage,all,,,,,,,"lines 99.7% (771 of 773), branches 99.6% (273 of 274); the default of mra_fab_restart's state decode is not reached"
+ci_rehearsal_2,clean clone of d0299bd with empty HOME,early on 3_1_place_gp,all,,,,,,,"make ci passed in 16 min: bench, goals, mutants (29 of 30, 20 of 20), flow and floorplan checks, early sign-off PARTIAL"
