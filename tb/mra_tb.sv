@@ -1169,6 +1169,15 @@ module mra_tb;
   // Test: reset phase swept across the Gray count and restart handshakes
   // ==========================================================================
 
+  // One reset in mid-session, then a short epoch that must be applied and acknowledged
+  task automatic reset_and_recover(int domain, real length_ns, string what);
+    pulse_reset_now(domain, length_ns);
+    wait_ns(100.0);
+    wait_link_up(5000.0);
+    add_lines(8, 1, 4, 0, 0, 0);
+    wait_acked(10000.0, what);
+  endtask
+
   task automatic test_sweep_gray();
     int target;
     pair_percent   = 50;
@@ -1190,11 +1199,7 @@ module mra_tb;
       /* verilator unroll_disable */
       repeat (k) @(posedge fab_clk);
       #(random_range(5, 80) / 100.0);
-      pulse_reset_now(DOMAIN_FAB, 3.6);
-      wait_ns(100.0);
-      wait_link_up(5000.0);
-      add_lines(8, 1, 4, 0, 0, 0);
-      wait_acked(10000.0, "fab_rst_n after a commit");
+      reset_and_recover(DOMAIN_FAB, 3.6, "fab_rst_n after a commit");
     end
 
     // rx_rst_n k rx_clk cycles after an epoch's last completion
@@ -1207,11 +1212,7 @@ module mra_tb;
       /* verilator unroll_disable */
       repeat (k) @(posedge rx_clk);
       #(random_range(5, 90) / 100.0);
-      pulse_reset_now(DOMAIN_RX, 4.0);
-      wait_ns(100.0);
-      wait_link_up(5000.0);
-      add_lines(8, 1, 4, 0, 0, 0);
-      wait_acked(10000.0, "rx_rst_n after a commit");
+      reset_and_recover(DOMAIN_RX, 4.0, "rx_rst_n after a commit");
     end
 
     // rx_rst_n k rx_clk cycles after a barrier's last flit
@@ -1224,11 +1225,7 @@ module mra_tb;
       /* verilator unroll_disable */
       repeat (k) @(posedge rx_clk);
       #(random_range(5, 90) / 100.0);
-      pulse_reset_now(DOMAIN_RX, 4.0);
-      wait_ns(100.0);
-      wait_link_up(5000.0);
-      add_lines(8, 1, 4, 0, 0, 0);
-      wait_acked(10000.0, "rx_rst_n after a barrier");
+      reset_and_recover(DOMAIN_RX, 4.0, "rx_rst_n after a barrier");
     end
 
     // fab_rst_n k fab_clk cycles after a barrier's last flit
@@ -1241,11 +1238,7 @@ module mra_tb;
       /* verilator unroll_disable */
       repeat (k) @(posedge fab_clk);
       #(random_range(5, 80) / 100.0);
-      pulse_reset_now(DOMAIN_FAB, 3.6);
-      wait_ns(100.0);
-      wait_link_up(5000.0);
-      add_lines(8, 1, 4, 0, 0, 0);
-      wait_acked(10000.0, "fab_rst_n after a barrier");
+      reset_and_recover(DOMAIN_FAB, 3.6, "fab_rst_n after a barrier");
     end
     restarts_exact = 0;
     want_counters = 0;
