@@ -38,7 +38,12 @@ hierarchy -check -top $top
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
-synth -top $top -flatten
+# Arrays are mapped to flops one element a word before synth, which would merge adjacent elements
+# into wider words (opt_mem_widen) and so give one counter's bits another's name. FSM recoding is
+# off because it renames the state register and leaves a copy of the old one without a name.
+yosys proc
+memory -nowiden
+synth -top $top -flatten -nofsm
 
 # Assertions and prints are for simulation only
 chformal -remove
