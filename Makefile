@@ -169,10 +169,8 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.sha
 
 final: $(BUILD)/6_final.odb
 
-# The ECO's detailed route rerouted every net over the existing wires (1.26 million markers at the
-# first iteration), so until that is mended the final views start from the detailed route. ECO=1
-# puts the ECO stage back in.
-ECO ?= 0
+# ECO=0 starts the final views from the detailed route, without the ECO
+ECO ?= 1
 FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 
 $(STAMPS)/6_final.sha: FORCE | setup $(BUILD)/$(FINISH_FROM).odb

@@ -79,7 +79,17 @@ set_output_delay {*}$outside -min 0    [get_ports {csr_ack csr_rdata[*]}]
 # The chains do not shift in this mode, but their ends keep a tester budget of 40% of scan_clk
 set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
+
+# Capture mode counts the scan_in hold budget from the register port's flops alone, which scan_clk
+# reaches about 170 ps before the mean over every flop. The minimum budget starts from such a flop,
+# so that hold repair covers shift and capture together.
+set early [at_mean_arrival reg_clk]
+if {[llength $early] == 4} {
+    set_input_delay -clock scan_clk -reference_pin [lindex $early 3] -min -add_delay 0 [get_ports {scan_in[*]}]
+} else {
+    set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+}
+
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
 

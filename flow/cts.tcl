@@ -56,6 +56,38 @@ clock_tree_synthesis \
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# OCC control flops
+# ----------------------------------------------------------------------------
+
+# The control flops share the clock pin's net with their gate. They get one buffer of their own,
+# beside them, so that each register of the block is clocked through a tree.
+foreach {port unit} {fab_clk u_fab_occ rx_clk u_rx_occ} {
+    set net   [[$block findBTerm $port] getNet]
+    set loads {}
+    set load_iterms {}
+    set x     0
+    set y     0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend load_iterms $iterm
+        incr x [lindex [$inst getLocation] 0]
+        incr y [lindex [$inst getLocation] 1]
+    }
+    if {![llength $loads]} {
+        error "cts: no control flops of $unit on $port"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $loads] / double($dbu)}] [expr {$y / [llength $loads] / double($dbu)}]]
+    insert_buffer -buffer_cell $::occ_flop_buffer -load_pins $loads -location $location \
+        -buffer_name ${unit}_control_buffer -net_name ${unit}_control_clock
+    set control [[lindex $load_iterms 0] getNet]
+    $control setSigType CLOCK
+    puts "cts: [llength $loads] control flops of $unit on [$control getName]"
+}
+
+# ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
 

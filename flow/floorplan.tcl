@@ -52,6 +52,14 @@ set row_height  [expr {[$site getHeight] / 1000.0}]
 set site_width  [expr {[$site getWidth] / 1000.0}]
 set core_height [expr {round(sqrt($core_area / $::aspect_ratio) / $row_height) * $row_height}]
 set core_width  [expr {round($core_height * $::aspect_ratio / $site_width) * $site_width}]
+puts [format "floorplan: estimate from the netlist %.3f x %.3f um" $core_width $core_height]
+
+# The fixed outline replaces the estimate, on the row and site grid
+lassign $::core_size core_width core_height
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is off the row or site grid"
+}
 set die_width   [expr {$core_width + 2 * $::core_margin}]
 set die_height  [expr {$core_height + 2 * $::core_margin}]
 

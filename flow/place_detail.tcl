@@ -16,6 +16,15 @@ set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock M4-$::
 estimate_parasitics -placement
 report_stage 3_1_place_gp
 
+# Port buffers and tie cells
+# Synthesis leaves one tie cell of each kind for the whole block, which drove pins across the die
+# with 2.7 ns of slew. Each load now gets its own tie cell beside it.
+buffer_ports -inputs -outputs -buffer_cell $::port_buffer
+foreach {cell pin} [list $::tie_low_cell L $::tie_high_cell H] {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation $::tie_separation $library/$cell/$pin
+}
+
 repair_design
 
 detailed_placement

@@ -42,8 +42,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Mesh, with the block's supply pins on M9. M8 runs in the gaps between M6 pairs, at a multiple of
-# their pitch, so that the stacked vias from M5 meet no M6 strap of the other supply.
-add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 0.8 -pitch 16.2 -offset 1.8
+# their pitch, so that the stacked vias from M5 meet no M6 strap of the other supply. The stacks
+# take M8's width on M6, which may be at most 640 nm tall (M6.W.2), so M8 is 0.6 um wide.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.8 -pitch 10.8 -offset 1.8
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -64,6 +65,10 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::macro_master
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Without stacks of their own the macros drew their current through the M6 straps from the core's
+# M5 stacks, and the drop over the macro row reached 6.4%
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 

@@ -9,6 +9,9 @@ set ::growth_allowance     0.08
 set ::core_margin          2.16
 set ::plan_core_size       {223.0 89.0}
 
+# Outline fixed at RTL freeze from the first routed database, 52% of the core with cells and macros
+set ::core_size            {236.25 94.50}
+
 # Macros
 set ::macro_channel        6.0
 set ::macro_orientation    R0
@@ -37,3 +40,5 @@ set ::scan_domains         {fab rx reg}
 
 # Placement
 set ::place_density        0.62
+set ::port_buffer          BUFx2_ASAP7_75t_L
+set ::tie_separation       1.0
