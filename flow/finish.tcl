@@ -47,3 +47,37 @@ foreach corner $::timing_corners {
 }
 report_stage 6_final
 report_clock_latencies 6_final
+
+# ----------------------------------------------------------------------------
+# Hold buffers on macro inputs
+# ----------------------------------------------------------------------------
+
+# Hold repair names its buffers hold*. Each macro input is traced back through them to its logic.
+set block      [ord::get_db_block]
+set pins       0
+set buffered   0
+set buffers    0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        incr pins
+        set chain 0
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} break
+            incr chain
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$chain} {
+            incr buffered
+            incr buffers $chain
+        }
+    }
+}
+set report [open $build_dir/reports/6_macro_hold.txt w]
+puts $report "macro input pins $pins, with hold buffers $buffered, hold buffers on them $buffers"
+close $report
+puts "finish: macro input pins $pins, with hold buffers $buffered, hold buffers on them $buffers"
