@@ -547,8 +547,9 @@ The first full pass placed a core of 225.45 x 90.18 um, and its routed database
 holds 8,654 um2 of standard cells, 125 um2 of taps and 2,809 um2 of macros,
 57.0% of that core. The clock trees, their hold buffers and the repair after
 routing added 13% to the placed cell area (7,666 um2). At 52% this area needs a core of
-236.25 x 94.50 um (22,284 um2) inside a die of 240.57 x 98.82 um (23,773 um2),
-which is the outline fixed at RTL freeze for the next pass.
+236.25 x 94.50 um (22,326 um2) inside a die of 240.57 x 98.82 um (23,773 um2).
+This outline was fixed at RTL freeze, and the floorplan stage now places it in
+place of the estimate, which it still prints for comparison.
 
 7.2 Pins
 --------
@@ -595,7 +596,10 @@ budget, to meet the 50 ps hold of the macro inputs with fewer delay cells.
 The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that
 carries the block's supply pins on M9, with M7 used only for via landings.
 Signals route on M1 to M7. Macros are joined by M5 straps over their M4 supply
-pins. Static IR drop must stay within 2% per rail with each macro counted at
+pins, and these straps are stacked up to the M8 mesh over each macro. The
+stacks from M5 to M8 take M8's width on M6, where a shape may be at most 640 nm
+tall, so M8 straps are 0.6 um wide at a pitch of 10.8 um, twice the M6 pitch,
+and run between the M6 pairs. Static IR drop must stay within 2% per rail with each macro counted at
 3 mW. Cells use LVT, with SLVT only on paths that need it and never more than
 32% of cells. Every flop has a scan twin and is swapped to SDFH after
 synthesis, and placement stitches the chains, each within one domain and never
@@ -616,9 +620,10 @@ The trees are built in the clock tree stage in the following order.
    after the ungated flops.
 3. A tree is built from each OCC mux output and the register port's clock mux,
    and one below each clock gate. The short nets from the clock pins to the
-   OCCs stay unbuffered. When the builder balanced the OCC control flops
+   OCCs are left out. When the builder balanced the OCC control flops
    against the whole domain, it delayed them to 600 ps and the OCC gate's
-   enable missed its check by 570 ps.
+   enable missed its check by 570 ps. The seven control flops of each OCC
+   are placed beside it and get one BUFx4f of their own after the tree.
 4. Nets that drive only clock buffers and gates take a rule of twice the
    spacing on M4 to M7. The plan's double width is not used, because ASAP7's
    M4 and M5 take rectangles of their own width only, and the router left 989
@@ -639,6 +644,14 @@ loads a stage. With slew repair alone it became a chain of over 900 buffers and
 4 ns. The tester moves ``scan_en`` while ``scan_clk`` is low, half a period
 before the next rising edge, so the flow bounds it to 4 ns. The sign-off modes
 hold it constant.
+
+In the flow's constraints ``scan_clk`` reaches every flop, since
+``test_mode`` is free, so its mean arrival lies about 170 ps after that of the
+register port's flops, against which capture mode counts the ``scan_in`` hold
+budget. The flow therefore counts the minimum ``scan_in`` delay from a
+register port flop, so that one hold repair covers shift and capture. The
+chains of the fast domains then get about 130 ps more hold delay at their
+inputs than shift needs.
 
 8.4 Timing exceptions
 ---------------------
@@ -670,3 +683,13 @@ Hold of every scan flop's   shift            ``scan_en`` is held at 1, so each S
 data pin                                     captures its scan input and never its data pin
                                              (the cell's function in its Liberty view)
 =========================== ================ ==================================================
+
+8.5 Ports and tie cells
+-----------------------
+
+The flow inserts a BUFx2 at every input and output port except the clocks
+before repair, so that the wires outside the block see one known load or
+driver. Synthesis leaves a single tie cell of each kind for the whole
+block. Placement then gives each tied pin its own tie cell, placed 1 um from it,
+because one tie-low cell drove the reset synchronizers across the die with
+2.7 ns of slew.

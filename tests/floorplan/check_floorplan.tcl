@@ -24,9 +24,9 @@ proc expect {condition message} {
 # Utilization
 # ----------------------------------------------------------------------------
 
-# The target is met on the final database. Placement comes before the clock tree and hold buffers,
-# which the floorplan allows 8% of cell area for, so the placed figure may lie up to 5 points below
-# the target, and 2 points above for legalization and rounding of the outline.
+# The target is met on the final database. Placement comes before port buffers, the clock tree, hold
+# buffers and repair, which added 13% of cell area in the first pass, so the placed figure may lie up
+# to 7 points below the target, and 2 points above for legalization and rounding of the outline.
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
 puts [format "floorplan: utilization %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $::target_utilization}]]
-expect {$utilization >= $::target_utilization - 0.05 && $utilization <= $::target_utilization + 0.02} \
-    [format "utilization %.1f%% outside %.0f%% -5/+2 points" [expr {100 * $utilization}] [expr {100 * $::target_utilization}]]
+expect {$utilization >= $::target_utilization - 0.07 && $utilization <= $::target_utilization + 0.02} \
+    [format "utilization %.1f%% outside %.0f%% -7/+2 points" [expr {100 * $utilization}] [expr {100 * $::target_utilization}]]
 
 set ratio [expr {[$core dx] / double([$core dy])}]
 expect {abs($ratio - $::aspect_ratio) < 0.02} [format "core aspect %.3f, not %.1f" $ratio $::aspect_ratio]
