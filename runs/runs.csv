@@ -40,3 +40,4 @@ signoff_2,mra.toml with crossings and allow entries,6_final,all,,,,,,,"--only cr
 checks_1,own checks after signoff_1,6_final,all,,,,,,,"scan, occ, latency, xprop pass; clock-tree fails (insertion 419.2 ps, skew 139.4 ps); cells and layers fail on 57.0% utilization"
 signoff_3,commit 102c511 configuration on the signoff_1 database,6_final,all,-4.8,,-37.4,0,105 (M6.W.2),8653.8,"whole command again with pending: SIGNOFF OPEN, 23 passed, open: rtl, ir, drc, slack, clocks, electrical; record passed; 19 min"
 ci_rehearsal_4,clean clone of 102c511 with empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 9 min 5 s: design, bench, coverage, mutants, goals, flow and floorplan checks, early sign-off PARTIAL"
+eco_2,ECO on drt_2 with the routed wires removed,6_final,all,3.7,0.0,-1.6,,0,,"flow report with extracted wires: setup met at SS, hold -1.6 ps at FF on 2 scan_clk endpoints; 448 hold buffers, DRT 31 min on 12 threads"
