@@ -32,7 +32,7 @@ export FLOW_SDC
 SKIP_REPAIR_TIMING ?= 0
 export SKIP_REPAIR_TIMING
 
-.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff ci ci-bench ci-flow ci-early bench early picture check-floorplan clean FORCE
+.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench early picture check-floorplan clean FORCE
 all: handoff
 
 # ----------------------------------------------------------------------------
@@ -265,17 +265,45 @@ picture: $(BUILD)/6_final.odb
 OWN_CHECKS := check-scan check-occ check-latency check-xprop check-clock-tree check-cells check-layers
 
 # Every step runs to its verdict. The command's verdict and each own check's result are printed at
-# the end, and any failure fails the target.
+# the end. The target fails on a failed command, and on an own check that fails without a row of its
+# name in the pending list or passes with one.
+PENDING ?= signoff/pending
+
 signoff: handoff
 	@mkdir -p build/checks
 	$(SIGNOFF) run signoff/mra.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mra; echo $$? > build/checks/signoff.rc
 	-$(MAKE) -k $(OWN_CHECKS)
-	@echo "signoff: command exit status $$(cat build/checks/signoff.rc)"
+	@$(MAKE) --no-print-directory signoff-verdict
+
+signoff-verdict:
+	@echo "signoff: command exit status $$(cat build/checks/signoff.rc 2>/dev/null || echo missing)"
 	@cat build/checks/*/result.txt 2>/dev/null || true
-	@test "$$(cat build/checks/signoff.rc)" = 0
-	@for check in $(patsubst check-%,%,$(OWN_CHECKS)); do \
-	    grep -qs "^$$check: pass" build/checks/$$check/result.txt || { echo "signoff: $$check did not pass"; exit 1; }; \
-	done
+	@test "$$(cat build/checks/signoff.rc 2>/dev/null)" = 0
+	@open=""; \
+	for check in $(patsubst check-%,%,$(OWN_CHECKS)); do \
+	    listed=0; grep -qs "^$$check[[:space:]]" $(PENDING) && listed=1; \
+	    if grep -qs "^$$check: pass" build/checks/$$check/result.txt; then \
+	        [ $$listed = 0 ] || { echo "signoff: $$check passes but has a row in $(PENDING)"; exit 1; }; \
+	    else \
+	        [ $$listed = 1 ] || { echo "signoff: $$check did not pass"; exit 1; }; \
+	        open="$$open $$check"; \
+	    fi; \
+	done; \
+	echo "signoff: own checks open:$${open:- none}"
+
+# Planted cases of the verdict on the present results, which need clock-tree failed and scan passed:
+# the row of clock-tree dropped from the pending list, and a row for scan added
+signoff-verdict-bad:
+	@mkdir -p build/checks/verdict
+	@grep -qs "^scan: pass" build/checks/scan/result.txt && ! grep -qs "^clock-tree: pass" build/checks/clock-tree/result.txt \
+	    || { echo "verdict: the planted cases need scan passed and clock-tree failed"; exit 1; }
+	@grep -v "^clock-tree[[:space:]]" $(PENDING) > build/checks/verdict/pending_dropped
+	@{ cat $(PENDING); echo "scan                           planted row"; } > build/checks/verdict/pending_added
+	@! $(MAKE) --no-print-directory signoff-verdict PENDING=build/checks/verdict/pending_dropped > build/checks/verdict/dropped.log 2>&1
+	@grep -q "clock-tree did not pass" build/checks/verdict/dropped.log
+	@! $(MAKE) --no-print-directory signoff-verdict PENDING=build/checks/verdict/pending_added > build/checks/verdict/added.log 2>&1
+	@grep -q "scan passes but has a row" build/checks/verdict/added.log
+	@echo "verdict: both planted cases failed as planted"
 
 # ----------------------------------------------------------------------------
 # Verification

@@ -644,7 +644,24 @@ The following are not covered, or are covered only in part.
 * The capture of functional data into the chains and the test patterns of a
   scan test are not checked.
 
-3 Results of the first full pass
+3 Verdict of make signoff
+=========================
+
+``make signoff`` runs the sign-off command and then every own check, and ends
+with ``make signoff-verdict``, which prints the command's exit status and each
+check's result line. The target fails when the command failed, when an own
+check failed and ``signoff/pending`` has no row of the check's name, and when
+a check passed and still has a row there, so that a stale row cannot hide a
+later failure. Otherwise it prints the own checks that are open and passes.
+
+``make signoff-verdict-bad`` plants both faults on the present results: a copy
+of the pending list without the ``clock-tree`` row, and one with a row for
+``scan``. It needs ``clock-tree`` failed and ``scan`` passed, and refuses to
+run otherwise. On the results of the clean run ``signoff_4`` both copies failed
+as planted (``signoff: clock-tree did not pass`` and ``signoff: scan passes
+but has a row in build/checks/verdict/pending_added``).
+
+4 Results of the first full pass
 ================================
 
 ``make signoff`` ran every check on the final database and netlist of the

@@ -41,3 +41,7 @@ checks_1,own checks after signoff_1,6_final,all,,,,,,,"scan, occ, latency, xprop
 signoff_3,commit 102c511 configuration on the signoff_1 database,6_final,all,-4.8,,-37.4,0,105 (M6.W.2),8653.8,"whole command again with pending: SIGNOFF OPEN, 23 passed, open: rtl, ir, drc, slack, clocks, electrical; record passed; 19 min"
 ci_rehearsal_4,clean clone of 102c511 with empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 9 min 5 s: design, bench, coverage, mutants, goals, flow and floorplan checks, early sign-off PARTIAL"
 eco_2,ECO on drt_2 with the routed wires removed,6_final,all,3.7,0.0,-1.6,,0,,"flow report with extracted wires: setup met at SS, hold -1.6 ps at FF on 2 scan_clk endpoints; 448 hold buffers, DRT 31 min on 12 threads"
+signoff_4,clean clone of b2e51a4 through make signoff,6_final,func,-12.6,-62.6,-7.2,0,105 (M6.W.2),8617.9,"SIGNOFF OPEN, 22 passed; open rtl, ir, drc, slack, clocks, electrical; 54,651 cells; IR 6.4% VDD; 100 min on a shared machine"
+signoff_4,clean clone of b2e51a4 through make signoff,6_final,shift,,,-12.1,0,105 (M6.W.2),8617.9,hold at FF from scan_in[4]
+signoff_4,clean clone of b2e51a4 through make signoff,6_final,capture,-12.6,-62.6,-33.4,0,105 (M6.W.2),8617.9,hold at SS from scan_in[39]
+checks_2,own checks after signoff_4,6_final,all,,,,,,,"scan, occ, latency, xprop pass; clock-tree fails (fab 397 ps, skew 113.9; rx 411 ps, skew 138.7); cells and layers fail on 56.8% utilization"
