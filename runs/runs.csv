@@ -45,3 +45,4 @@ signoff_4,clean clone of b2e51a4 through make signoff,6_final,func,-12.6,-62.6,-
 signoff_4,clean clone of b2e51a4 through make signoff,6_final,shift,,,-12.1,0,105 (M6.W.2),8617.9,hold at FF from scan_in[4]
 signoff_4,clean clone of b2e51a4 through make signoff,6_final,capture,-12.6,-62.6,-33.4,0,105 (M6.W.2),8617.9,hold at SS from scan_in[39]
 checks_2,own checks after signoff_4,6_final,all,,,,,,,"scan, occ, latency, xprop pass; clock-tree fails (fab 397 ps, skew 113.9; rx 411 ps, skew 138.7); cells and layers fail on 56.8% utilization"
+ci_rehearsal_5,clean clone of 899d09a with empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 14 min 7 s on a machine shared with a detailed route: design, bench, coverage, mutants, goals, flow and floorplan checks (utilization 46.8%), early sign-off PARTIAL"
