@@ -160,18 +160,24 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route.sha
 # ----------------------------------------------------------------------------
 
 # The ECO stage repairs the last misses on the routed database; fill and the final views follow it
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_vt.odb
 
 $(STAMPS)/5_3_eco.sha: FORCE | setup $(BUILD)/5_2_route.odb
 	$(call stamp,5_3_eco,$(BUILD)/5_2_route.odb flow/eco.tcl $(ROUTE_SETUP))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.sha
 	$(call openroad_stage,flow/eco.tcl,5_3_eco)
 
+# Threshold swap on the ECO's route, which needs no routing
+$(STAMPS)/5_4_vt.sha: FORCE | setup $(BUILD)/5_3_eco.odb
+	$(call stamp,5_4_vt,$(BUILD)/5_3_eco.odb flow/eco_vt.tcl $(ROUTE_SETUP))
+$(BUILD)/5_4_vt.odb: $(STAMPS)/5_4_vt.sha
+	$(call openroad_stage,flow/eco_vt.tcl,5_4_vt)
+
 final: $(BUILD)/6_final.odb
 
 # ECO=0 starts the final views from the detailed route, without the ECO
 ECO ?= 1
-FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
+FINISH_FROM := $(if $(filter 1,$(ECO)),5_4_vt,5_2_route)
 
 $(STAMPS)/6_final.sha: FORCE | setup $(BUILD)/$(FINISH_FROM).odb
 	$(call stamp,6_final,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(ROUTE_SETUP),$(FINISH_FROM))

@@ -100,12 +100,13 @@ from   = ["rx_snapshot", "fab_snapshot"]
 to     = ["u_csr.rx_copy", "u_csr.fab_copy", "u_csr.config_pending"]
 reason = "counter and status snapshot, held while the acknowledge is synchronized into reg_clk"
 
+# Placement orders the chains, so these are the last flops of the chains in the final database, and
+# the list changes with the placement
 [[crossing]]
 scheme = "other"
-from   = ["flit", "line_addr[1]", "line_check", "line_data", "link_ack_epoch[6]", "link_ack_seq", "u_csr.fab_copy[78]",
-          "u_fab_domain.outstanding_addr", "u_fab_domain.u_apply.issue_data", "u_fab_domain.u_commit.after_tail[11]",
-          "u_fab_domain.u_commit.entry_level", "u_fab_domain.u_commit.entry_sequence", "u_fab_domain.u_tags.cpl_tag[6]",
-          "ack_table"]
+from   = ["ack_table", "flit", "line_check", "line_data", "link_ack_epoch", "link_ack_seq", "u_csr.fab_copy[78]",
+          "u_fab_domain.outstanding_addr", "u_fab_domain.u_commit.entry_level",
+          "u_fab_domain.u_commit.entry_sequence", "u_rx_port.count[4][11]"]
 to     = ["scan_out"]
 reason = "the last flop of each chain drives its scan_out port, which the tester reads only in shift, on scan_clk"
 
