@@ -46,3 +46,18 @@ signoff_4,clean clone of b2e51a4 through make signoff,6_final,shift,,,-12.1,0,10
 signoff_4,clean clone of b2e51a4 through make signoff,6_final,capture,-12.6,-62.6,-33.4,0,105 (M6.W.2),8617.9,hold at SS from scan_in[39]
 checks_2,own checks after signoff_4,6_final,all,,,,,,,"scan, occ, latency, xprop pass; clock-tree fails (fab 397 ps, skew 113.9; rx 411 ps, skew 138.7); cells and layers fail on 56.8% utilization"
 ci_rehearsal_5,clean clone of 899d09a with empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 14 min 7 s on a machine shared with a detailed route: design, bench, coverage, mutants, goals, flow and floorplan checks (utilization 46.8%), early sign-off PARTIAL"
+pass2_place,clean clone of 84136fe (fixed outline),3_place,fab_clk,-1.7,-3.0,1.0,,,7773.9,"ideal clocks; 50,266 cells; port buffers 1,072, tie cells 597"
+pass2_place,clean clone of 84136fe (fixed outline),3_place,rx_clk,11.3,0.0,-11.5,,,7773.9,ideal clocks
+pass2_cts,clean clone of 84136fe,4_cts,fab_clk,2.9,0.0,2.5,,,8678.8,"58,300 cells after the tree and repair"
+pass2_cts,clean clone of 84136fe,4_cts,rx_clk,5.7,0.0,3.0,,,8678.8,
+pass2_grt,clean clone of 84136fe,5_1_grt,fab_clk,-5.4,-15.5,-4.3,0,,8730.4,"no overflow; 501,239 um"
+pass2_grt,clean clone of 84136fe,5_1_grt,rx_clk,-2.0,-4.1,-0.6,0,,8730.4,
+pass2_drt,clean clone of 84136fe,5_2_route,fab_clk,-5.2,-14.2,-3.3,,0,8730.4,"0 markers; 22 min on 12 threads"
+pass2_drt,clean clone of 84136fe,5_2_route,rx_clk,-2.1,-4.3,-0.0,,0,8730.4,
+pass2_eco,clean clone of 80bc826,6_final,fab_clk,7.3,0.0,0.3,,0,,"after the ECO, extracted: 1 resized, 34 hold buffers, route again 0 markers in 21 min"
+pass2_eco,clean clone of 80bc826,6_final,rx_clk,-8.5,-22.8,1.9,,0,,"4 endpoints header_seq to u_insert.reserved after the new route"
+signoff_5,clean clone of 80bc826 through make signoff,6_final,func,-8.5,-22.8,0.3,0,0,8609.7,"SIGNOFF FAIL on stale pending rows, two new chain ends and the record; hold met in every mode; IR 2.52% VDD; 54,668 cells; 114.4 mW"
+signoff_5,clean clone of 80bc826 through make signoff,6_final,shift,399.8,,0.3,0,0,8609.7,
+signoff_5,clean clone of 80bc826 through make signoff,6_final,capture,-8.5,-22.8,0.3,0,0,8609.7,
+checks_3,own checks after signoff_5,6_final,all,,,,,,,"scan, occ, latency, xprop, cells (51.72%, SLVT 1.03%), layers pass; clock-tree fails (fab 385 ps, skew 118.1; rx 388 ps, skew 142.5)"
+vt_1,threshold swap on the pass2 ECO database,5_4_vt,rx_clk,3.6,0.0,1.9,,0,,"5 cells to SLVT, no wire changed; flow report with extracted wires"
