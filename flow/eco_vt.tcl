@@ -33,12 +33,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The global router follows every swap, and crashes without its incremental state
+# The global router follows every swap and crashes without its incremental state. The incremental
+# route is never ended, since ending it removed the wires of the 20 nets on the swapped cells.
 set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_route_min_layer-$::max_signal_layer
 global_route -start_incremental
 repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -match_cell_footprint
-global_route -end_incremental
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -56,6 +56,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco_vt: $swapped cells swapped to another flavor"
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "eco_vt: [llength $unrouted] nets lost their wires, such as [lrange $unrouted 0 4]"
+}
 
 report_stage 5_4_vt
 save_stage 5_4_vt
