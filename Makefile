@@ -171,7 +171,12 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.sha
 $(STAMPS)/5_4_vt.sha: FORCE | setup $(BUILD)/5_3_eco.odb
 	$(call stamp,5_4_vt,$(BUILD)/5_3_eco.odb flow/eco_vt.tcl $(ROUTE_SETUP))
 $(BUILD)/5_4_vt.odb: $(STAMPS)/5_4_vt.sha
-	$(call openroad_stage,flow/eco_vt.tcl,5_4_vt)
+	@rm -f $(BUILD)/5_4_vt_swaps.txt
+	ECO_VT_STEP=find $(OPENROAD) -exit -no_init flow/eco_vt.tcl > $(LOGS)/5_4_vt_find.log 2>&1 \
+	    || { tail -20 $(LOGS)/5_4_vt_find.log; exit 1; }
+	@grep -E '^(\[ERROR|Error)' $(LOGS)/5_4_vt_find.log && exit 1 || true
+	@test -f $(BUILD)/5_4_vt_swaps.txt
+	ECO_VT_STEP=apply $(call openroad_stage,flow/eco_vt.tcl,5_4_vt)
 
 final: $(BUILD)/6_final.odb
 
