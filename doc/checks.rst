@@ -682,3 +682,29 @@ cells       fail   SLVT 1.05% of 55,136 cells; utilization 57.0% (10 s)
 layers      fail   signals on M2 to M7 and supplies on M8 and M9 pass; the floorplan part
                    fails on the same utilization (35 s)
 =========== ====== =======================================================================
+
+5 Results of the second pass
+============================
+
+``make signoff`` ran every check on the final database and netlist of the
+second pass, on the outline fixed at RTL freeze (run ``checks_4`` in
+``runs/``, after ``signoff_6``). The results are listed below.
+
+=========== ====== =======================================================================
+Check       Result Figures
+=========== ====== =======================================================================
+scan        pass   40 chains, 10,776 flops of 10,776 SDFH, lengths 233 to 272 (89 s)
+occ         pass   24 capture requests per OCC, two pulses each at 889 and 1000 ps (141 s)
+latency     pass   barrier to write 15 fab_clk cycles, completion to ack 7 rx_clk cycles
+                   over 11 bench runs (303 s)
+xprop       pass   every control output known in all 6,667 sampled cycles (30 s)
+clock-tree  fail   fab_clk 266.6 to 384.7 ps, skew 118.1 ps; rx_clk 245.8 to 388.2 ps,
+                   skew 142.5 ps; macro pins 64.7 ps early to 0.8 ps early (65 s)
+cells       pass   SLVT 1.04% of 54,668 cells; utilization 51.72% (12 s)
+layers      pass   signals on M2 to M7, supplies on M8 and M9, floorplan part passes (38 s)
+=========== ====== =======================================================================
+
+Every check but the clock tree's passed, and that one stands in
+``signoff/pending``, so ``make signoff-verdict`` ended with
+``signoff: own checks open: clock-tree``. ``make signoff-verdict-bad`` on
+these results again saw both planted cases fail.

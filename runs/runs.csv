@@ -61,3 +61,7 @@ signoff_5,clean clone of 80bc826 through make signoff,6_final,shift,399.8,,0.3,0
 signoff_5,clean clone of 80bc826 through make signoff,6_final,capture,-8.5,-22.8,0.3,0,0,8609.7,
 checks_3,own checks after signoff_5,6_final,all,,,,,,,"scan, occ, latency, xprop, cells (51.72%, SLVT 1.03%), layers pass; clock-tree fails (fab 385 ps, skew 118.1; rx 388 ps, skew 142.5)"
 vt_1,threshold swap on the pass2 ECO database,5_4_vt,rx_clk,3.6,0.0,1.9,,0,,"5 cells to SLVT, no wire changed; flow report with extracted wires"
+signoff_6,clone moved to ddd8e68 (threshold swap) through make signoff,6_final,func,3.6,0.0,0.3,0,0,8609.7,"SIGNOFF OPEN, 26 passed; open ir (VDD 2.52%); hold met everywhere; 54,668 cells; 114.4 mW; make signoff passed with clock-tree pending"
+signoff_6,clone moved to ddd8e68,6_final,shift,399.8,0.0,0.3,0,0,8609.7,
+signoff_6,clone moved to ddd8e68,6_final,capture,3.6,0.0,0.3,0,0,8609.7,
+checks_4,own checks after signoff_6,6_final,all,,,,,,,"scan, occ, latency, xprop, cells (51.72%, SLVT 1.04%), layers pass; clock-tree fails (fab 384.7 ps, skew 118.1; rx 388.2 ps, skew 142.5), listed pending"

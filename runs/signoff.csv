@@ -3,16 +3,16 @@ mra,bench_apply_lines_per_kcycle,1000
 mra,bench_barrier_to_write_cycles,15
 mra,bench_completion_to_ack_cycles,7
 mra,bench_ingress_lines_per_kcycle,400
-mra,cell_area_um2,8653.75
-mra,core_area_um2,20331.1
-mra,die_area_um2,21713.3
-mra,excepted_endpoints,14494
+mra,cell_area_um2,8609.65
+mra,core_area_um2,22325.6
+mra,die_area_um2,23773.1
+mra,excepted_endpoints,14488
 mra,exceptions,58
-mra,hold_slack_ns,-0.03744
+mra,hold_slack_ns,0.000273
 mra,max_delays_ns,11.8889
 mra,period_ns,0.888888
-mra,power_mw,114.234
-mra,setup_slack_ns,-0.004754
-mra,synth_cells,40277
-mra,timed_endpoints,69988
-mra,wire_length_um,419579
+mra,power_mw,114.432
+mra,setup_slack_ns,0.003638
+mra,synth_cells,40261
+mra,timed_endpoints,69952
+mra,wire_length_um,412576

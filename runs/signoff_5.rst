@@ -32,21 +32,21 @@ whose misses were gone, a ``scan_out`` crossing entry that named the first
 pass's chain ends, and the recorded figures of the old outline. The figures
 against the clean run of the first pass are listed below.
 
-================================== ===================== =====================
-Item                               ``signoff_4``         ``signoff_5``
-================================== ===================== =====================
-Setup at SS, func and capture      -12.6 ps, 14 endpoints -8.5 ps, 4 endpoints
-Hold, worst of every mode/corner   -33.4 ps              +0.3 ps (func FF)
-Slew and port buffers              18 pins, 50 ports     pass
-Clocks (tree, port skew, slew)     tree fails            pass, slew 59.3 ps
-IR drop VDD / VSS                  6.4% / 5.3%           2.52% / 1.68%
-DRC markers judged                 105 (M6.W.2)          0
-Netlist against RTL                68 registers          pass
-Utilization                        56.8%                 51.72%
-Standard cells                     54,651, 8,617.9 um2   54,668, 8,609.7 um2
-Power                              114.2 mW              114.4 mW
-Macro inputs behind hold buffers   not counted           90 of 1,440
-================================== ===================== =====================
+================================== ====================== =====================
+Item                               ``signoff_4``          ``signoff_5``
+================================== ====================== =====================
+Setup at SS, func and capture      -12.6 ps, 14 endpoints  -8.5 ps, 4 endpoints
+Hold, worst of every mode/corner   -33.4 ps               +0.3 ps (func FF)
+Slew and port buffers              18 pins, 50 ports      pass
+Clocks (tree, port skew, slew)     tree fails             pass, slew 59.3 ps
+IR drop VDD / VSS                  6.4% / 5.3%            2.52% / 1.68%
+DRC markers judged                 105 (M6.W.2)           0
+Netlist against RTL                68 registers           pass
+Utilization                        56.8%                  51.72%
+Standard cells                     54,651, 8,617.9 um2    54,668, 8,609.7 um2
+Power                              114.2 mW               114.4 mW
+Macro inputs behind hold buffers   not counted            90 of 1,440
+================================== ====================== =====================
 
 The setup misses are rx_clk paths from ``header_seq`` to
 ``u_insert.reserved``. The ECO met them at +0.15 ps with no margin, and its new
