@@ -65,3 +65,4 @@ signoff_6,clone moved to ddd8e68 (threshold swap) through make signoff,6_final,f
 signoff_6,clone moved to ddd8e68,6_final,shift,399.8,0.0,0.3,0,0,8609.7,
 signoff_6,clone moved to ddd8e68,6_final,capture,3.6,0.0,0.3,0,0,8609.7,
 checks_4,own checks after signoff_6,6_final,all,,,,,,,"scan, occ, latency, xprop, cells (51.72%, SLVT 1.04%), layers pass; clock-tree fails (fab 384.7 ps, skew 118.1; rx 388.2 ps, skew 142.5), listed pending"
+ci_rehearsal_6,clean clone of 31594a8 (tree of 978874f) with empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 9 min 50 s: design, bench, coverage, mutants, goals, flow and floorplan checks, early sign-off PARTIAL"
