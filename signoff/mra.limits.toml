@@ -85,3 +85,9 @@ max = 22                           # fab_clk cycles
 [[goal]]
 figure = "bench_max_completion_to_ack_cycles"
 max = 10                           # rx_clk cycles
+
+# Outline fixed at RTL freeze: a 2.5:1 die whose core holds the cells, taps
+# and macros at 52% utilization (23,773 um2 on the first routed database)
+[[goal]]
+figure = "die_area_um2"
+max = 23800
