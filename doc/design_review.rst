@@ -43,14 +43,22 @@ R4    A one-line epoch waiting behind a 40-line  The barrier latency is defined 
 R5    After link_up rises the hub holds no       The ack unit grants credits up to the read       Every run
       credit, so nothing is ever sent.           pointer plus 128, three a cycle.
 R6    Two headers of one flit name one slot,     Header 1 is refused when its slot equals         ``crc``, Murphi REFUSE_SAME_SLOT
-      and a corrupted copy overwrites the good   header 0's.
-      line, which is then acked.
+      and a corrupted copy overwrites the good   header 0's.                                      and its directed case
+      line, which is then acked.                                                                  ``REFUSE_SAME_SLOT trace``
+                                                                                                  (``crc``)
 R7    fab_rst_n during traffic: the rx side      Every flit is dropped while link_up is low, and  ``reset_fab``, ``reset_all``, Murphi STOP_BEFORE_UP
-      stores old lines under the new numbering.  link_up stays low for the hub's stop latency.
+      stores old lines under the new numbering.  link_up stays low for the hub's stop latency.    and its directed case
+                                                                                                  ``STOP_BEFORE_UP trace``
+                                                                                                  (``reset_rx``)
 R8    rx_rst_n with writes outstanding: their    The fab side is empty only when every tag is     ``reset_rx``, Murphi DRAIN_TAGS
-      completions hit reused epoch counts.       free, and link_up waits for the drain.
+      completions hit reused epoch counts.       free, and link_up waits for the drain.           and its directed case
+                                                                                                  ``DRAIN_TAGS trace``
+                                                                                                  (``reset_rx``)
 R9    A lost data flit leaves a slot reserved,   A head flit before a line's second data flit     ``crc``, Murphi FRAMING_END
-      and every replay is then dropped.          ends that line as a CRC failure.
+      and every replay is then dropped.          ends that line as a CRC failure.                 and its directed cases
+                                                                                                  ``FRAMING_END trace`` and
+                                                                                                  ``lost tail trace``
+                                                                                                  (``crc``)
 R10   A double-bit error in a stored header      Apply stops before the line, counts it and       ``ecc``
       sends good data to a wrong address.        restarts the link.
 R11   OCC control flops on a scan chain shift    OCC control flops and reset synchronizers stay   ``occ``, check-scan and
@@ -102,11 +110,16 @@ R18   fab_rst_n alone drops the commit count to  Each reset sets its restart not
       0 while the restart notice lags one        cycle as it clears its counts, and each          ``reset_rx``,
       rx_clk cycle, so the ack unit reads a      destination delays its synchronized counts by    ``sweep_gray``; Murphi
       stale entry of an old session and acks     one more stage, which the notice cancels.        link model, rule
-      lines never applied. The ready count has                                                    COUNT_DELAY
-      the same race on rx_rst_n.
+      lines never applied. The ready count has                                                    COUNT_DELAY and its
+      the same race on rx_rst_n.                                                                  directed case
+                                                                                                  ``COUNT_DELAY trace``
+                                                                                                  (``reset_rx``)
 R19   A resend after a CRC failure in a full     A credit raises the highest sequence the hub     ``crc``; Murphi link
       128-line epoch deadlocks if a resend       may send by one, and a resend below that limit   model, rule
-      spends a credit.                           uses no credit.                                  CREDIT_PER_SEQ
+      spends a credit.                           uses no credit.                                  CREDIT_PER_SEQ and its
+                                                                                                  directed case
+                                                                                                  ``CREDIT_PER_SEQ trace``
+                                                                                                  (``crc``)
 R20   After a fast-domain reset its copy of the  The domain's copy returns to the default and is  ``reset_fab``,
       configuration differs from what the        marked not loaded, the register block sends the  ``reset_rx``,
       register port reads.                       whole word again, and link_up stays low until    ``sweep_config``

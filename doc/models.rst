@@ -249,9 +249,13 @@ directed test a testbench takes from it.
    crosses first and the notice one fab_clk edge later. The fab side takes
    the drop from 1 to 0 as a new count and reads table entry 1, which was
    never written. This is the ready count case of design review finding R18.
-   The test forces the ``rx_restart`` synchronizer to resolve one edge after
-   the ready count synchronizer at an ``rx_rst_n`` and checks that the fab
-   side's ready pointer does not move and no line is read.
+   The test would force the ``rx_restart`` synchronizer to resolve one edge
+   after the ready count synchronizer at an ``rx_rst_n`` and check that the fab
+   side's ready pointer does not move and no line is read. The RTL simulation
+   has no metastability, so both synchronizers always take the values that
+   one rx_clk edge launched at the same fab_clk edge, and the directed case
+   of section 5.4 can only reach the trace's state and vary the reset's
+   timing.
 #. CREDIT_PER_SEQ false, deadlock. The hub counts a credit per header. With
    four credits it sends line 0 with a corrupted header 1 (two credits) and
    then line 1, the barrier, with both headers corrupted (two credits). Line
@@ -276,7 +280,11 @@ directed test a testbench takes from it.
    outstanding. The test sends two lines to one address back to back with one
    write credit, withholds the first completion, returns a credit, and checks
    that the second line stays in the correct stage until the completion
-   returns.
+   returns. The RTL keeps the wait that the output-stage compare finds until
+   that tag completes, where the model compares again in every cycle, so in
+   the RTL this order is held by the output-stage compare. The tag table
+   compare alone holds a second line only when that line is read after the
+   first has issued, and the directed case of section 5.4 sends both orders.
 
 5.3 Run figures
 ---------------
@@ -315,3 +323,70 @@ queued). An earlier apply run with a
 liveness property finished its exploration but not the liveness proof, so that
 property was replaced by the stuttering check. Neither model proves progress,
 and the properties hold only at the sizes of sections 2.1 and 3.
+
+5.4 Directed tests
+------------------
+
+Each counterexample above is a directed case of the testbench, in the run
+named below (DAWSONITE-MRA verification plan, section 4.1). Each case drives
+the trace's events at the ports, mostly with the fabric model in a scripted
+mode that gives credits and completions at set cycles after a write's launch,
+and checks the outcome that the property asks for. The reference model and
+the port checks of every run stay active as well.
+
+=================== ============ ============================================================
+Counterexample      Run          Directed case and its checks
+=================== ============ ============================================================
+Ack table (5.1)     ``order``    ``ack table trace``: three one-line epochs whose completions
+                                 are sampled on three consecutive fab_clk edges, in nine
+                                 rounds whose release moves by one fab_clk cycle each; every
+                                 acknowledge advances, at most three pulses, all acknowledged
+Lost tail (5.1)     ``crc``      ``lost tail trace``: the last two lines each lose both data
+                                 flits and nothing new is sent; both are resent after the
+                                 time-out, written and acknowledged, with no new line between
+REFUSE_SAME_SLOT    ``crc``      ``REFUSE_SAME_SLOT trace``: header 1 names header 0's
+                                 sequence, once with a bad and once with a good CRC;
+                                 ``DROPPED_LINES`` rises by exactly 1 each time, and the line
+                                 is written once with its own data and acknowledged
+STOP_BEFORE_UP      ``reset_rx`` ``STOP_BEFORE_UP trace``: after ``rx_rst_n`` at 4 ns with the
+                                 fab side idle, a header flit of a line at sequence 0 with a
+                                 good CRC and its two data flits arrive 14 to 16 rx_clk
+                                 cycles after ``link_up`` fell; ``link_up`` is still 0 then,
+                                 and the line is never written
+FRAMING_END         ``crc``      ``FRAMING_END trace``: line 0 loses both data flits, line 1
+                                 follows in its own header flit, and the time-out resend of
+                                 line 0 arrives after line 1 and is written and acknowledged
+DRAIN_TAGS          ``reset_rx`` ``DRAIN_TAGS trace``: two one-line epochs issued with both
+                                 completions withheld, ``rx_rst_n``, one completion 300 ns
+                                 later; 1 us after that ``link_up`` is still 0 and no line
+                                 has issued; the second completion returns, and both lines
+                                 are resent, written and acknowledged
+COUNT_DELAY         ``reset_rx`` ``COUNT_DELAY trace``: a two-line epoch in one header flit is
+                                 applied, then ``rx_rst_n`` 0 to 3 fab_clk cycles after the
+                                 second write; the lines are written once in the new session
+                                 and acknowledged (the synchronizer order of the trace cannot
+                                 be made in the RTL simulation, item 5)
+CREDIT_PER_SEQ      ``crc``      ``CREDIT_PER_SEQ trace``: a 128-line epoch sent two lines a
+                                 header flit, every CRC failing; the credit limit stays at
+                                 the window while stalled, and the resends go out without
+                                 new credit and are written and acknowledged
+HAZARD_OUTPUT_STAGE ``hazard``   ``HAZARD_OUTPUT_STAGE trace``: two lines to one address in
+                                 one header flit, two credits and every tag free, the first
+                                 completion sampled exactly 2, 3, 4, 5, 6 or 40 cycles after
+                                 the first launch; the second write launches after that
+                                 completion
+HAZARD_TAG_TABLE    ``hazard``   ``HAZARD_TAG_TABLE trace``: the block holds one credit, the
+                                 first completion is withheld, and a credit returns 2, 3, 4
+                                 or 6 cycles after the first launch, once with both lines in
+                                 one header flit and once with the second line sent as its
+                                 own epoch after the first write; the second line does not
+                                 issue in the next credit plus 60 cycles, and launches only
+                                 after the completion
+=================== ============ ============================================================
+
+The hazard cases were seen to fail on copies of ``rtl/mra_hazard.sv`` with
+one compare removed, built with the bench outside ``rtl/``. With the
+output-stage compare removed, ``hazard`` failed in the first
+``HAZARD_TAG_TABLE trace`` case with a write to an outstanding address. With
+the tag table compare removed, the one-header-flit order passed and the
+later-read order failed in its first case, as item 8 of section 5.2 explains.

@@ -26,6 +26,8 @@ File                             Content
 ``tb/mra_bench_pkg.sv``          Common state, random numbers, scoreboard, figure measurement
 ``tb/mra_fault_pkg.sv``          Bit masks inverted on every read of a line buffer slot, and the
                                  clock pin edges that each macro model counts
+``tb/mra_skid_check.sv``         Check of the apply skid select copies, bound into ``mra_apply``
+                                 and built only by ``make bench-skid`` (section 8)
 ``model/mra_ref.sv``             Reference model: CRC-32, SEC-DED, line writes and acknowledges
 ================================ ===================================================================
 
@@ -74,11 +76,13 @@ to 128 lines with the barrier on the last, addresses are random with a set
 share drawn from the last 12 addresses, and data is random.
 
 On demand the hub damages the first copy of a line (a data bit, the CRC field
-or the address field), ends a line after its first data flit (framing error),
-sends a stray data flit or a header flit with header 0 absent, follows a line
+or the address field), ends a line after its first data flit or loses both
+data flits of a one-line header flit (framing error), sends a stray data flit or a header flit with header 0 absent, follows a line
 with a forged copy (same sequence, other data, good or bad CRC), or puts a forged
-copy of a line into header 1 of the same flit. It keeps the expected values of
-``CRC_ERRORS``, ``FRAMING_ERRORS`` and ``DROPPED_LINES``.
+copy of a line into header 1 of the same flit. It can also send a line at
+sequence 0 with a good CRC a set number of cycles after ``link_up`` falls. It
+keeps the expected values of ``CRC_ERRORS``, ``FRAMING_ERRORS`` and
+``DROPPED_LINES``.
 
 1.3 Fabric model
 ----------------
@@ -89,6 +93,13 @@ completes writes in one of four orders: exactly ``OUTSTANDING`` cycles after
 each write, at a random latency, in order at a random latency, or in batches
 newest first. On ``fab_rst_n`` it drops its pending completions, since the
 fabric side of the interface is reset as well (interface section 3.8).
+
+For the directed cases of section 4.1 the model has a scripted mode. It then
+gives credits only when the test asks for them, and each write takes the
+cycle, counted from its launch edge, of the edge that samples its completion
+and of a credit returned for it, or holds its completion until the test
+releases it. The model records the launch cycle of every write and the
+sampling cycle of every completion, so a case can check its own timing.
 
 1.4 Checks
 ----------
@@ -167,7 +178,12 @@ wall-clock time of one run built as the sign-off bench check builds it, four
 runs at a time on this machine, against the RTL of the same date, before the
 slot release case was added to ``crc``. In the last
 ``signoff run signoff/mra.toml --only lock,design,bench,goals`` the twelve runs
-simulated for 3.9 s in all, ``crc`` for 0.43 s.
+simulated for 3.9 s in all, ``crc`` for 0.43 s. With the directed cases of
+section 4.1 added to ``crc``, ``hazard``, ``order`` and ``reset_rx``, the
+twelve runs of the ``bench`` check of
+``signoff run signoff/mra.toml --only lock,design,bench,goals,mutants,coverage -j 2``
+took 3.0 s in all, ``crc`` 0.36 s and ``reset_rx`` 0.57 s, and ``crc``
+simulated 28 us against 17 us before.
 
 =============================== ========= ==============================================================
 Plusargs                        Duration  Covers
@@ -181,15 +197,19 @@ Plusargs                        Duration  Covers
                                           data flits, header 0 absent, time-out resends, a full 128-line
                                           epoch with every credit used and one line lost, lines at slots
                                           112 to 119 cut short or failing their CRC as header 0 and as
-                                          header 1, resent only after later lines
+                                          header 1, resent only after later lines; the
+                                          directed cases of REFUSE_SAME_SLOT, FRAMING_END,
+                                          CREDIT_PER_SEQ and the lost tail (section 4.1)
 ``+test=ecc +seed=3``           0.11 s    Single- and double-bit errors in data words and check bytes,
                                           single errors in stored headers, three double errors in stored
                                           headers with restart and resend, then one single error at each
                                           of the 72 bit positions of every data word and at each of the
                                           64 header bits
-``+test=hazard +seed=4``        0.24 s    Addresses reused within and across epochs under random, in-order
-                                          and reverse completions
-``+test=order +seed=5``         0.20 s    One- to three-line epochs completing newest first in batches of
+``+test=hazard +seed=4``        0.24 s    The directed cases of HAZARD_TAG_TABLE and HAZARD_OUTPUT_STAGE
+                                          (section 4.1), then addresses reused within and across epochs
+                                          under random, in-order and reverse completions
+``+test=order +seed=5``         0.20 s    The ack table case (section 4.1), one- to three-line epochs
+                                          completing newest first in batches of
                                           5 and 22, a full commit ring of ``TAGS`` one-line epochs whose
                                           oldest completes last, exactly ``OUTSTANDING`` cycles, and at
                                           random
@@ -200,7 +220,9 @@ Plusargs                        Duration  Covers
                                           ``apply_enable`` = 0 kept over ``fab_rst_n``
 ``+test=reset_rx +seed=7``      0.38 s    ``rx_rst_n`` alone at 4 ns in mid-traffic with completions 200 to
                                           500 cycles late; no stale ready pointer after a second session
-                                          with two commits; ``credit_limit`` = 8 kept over ``rx_rst_n``
+                                          with two commits; the directed cases of DRAIN_TAGS,
+                                          STOP_BEFORE_UP and COUNT_DELAY (section 4.1); ``credit_limit``
+                                          = 8 kept over ``rx_rst_n``
 ``+test=sweep_config +seed=8``  0.26 s    ``rx_rst_n`` (10 phases), ``fab_rst_n`` (6) and ``reg_rst_n`` (8)
                                           swept across a configuration transfer; the fast domains end with
                                           the value written or the defaults
@@ -311,6 +333,35 @@ No  Case                                                     Run
     ``rx_rst_n``                                             (``credit_limit`` = 8), ``sweep_config``
 === ======================================================== ==============================================
 
+4.1 Model counterexamples
+-------------------------
+
+Each counterexample of the Murphi models is a directed case, named in
+DAWSONITE-MRA protocol models, section 5.4, which gives the events and checks
+of each. The cases run inside the runs below, because the bench is limited to
+twelve runs, and each prints a ``bench:`` line with its name when it passes.
+
+=================================== =============
+Case                                Run
+=================================== =============
+``ack table trace`` (9 rounds)      ``order``
+``REFUSE_SAME_SLOT trace`` (2)      ``crc``
+``FRAMING_END trace``               ``crc``
+``lost tail trace``                 ``crc``
+``CREDIT_PER_SEQ trace``            ``crc``
+``DRAIN_TAGS trace``                ``reset_rx``
+``STOP_BEFORE_UP trace``            ``reset_rx``
+``COUNT_DELAY trace`` (4)           ``reset_rx``
+``HAZARD_TAG_TABLE trace`` (8)      ``hazard``
+``HAZARD_OUTPUT_STAGE trace`` (6)   ``hazard``
+=================================== =============
+
+The two hazard cases were seen to fail on copies of ``rtl/mra_hazard.sv``
+with the output-stage compare or the tag table compare removed (protocol
+models, section 5.4). The other cases were not run against a faulty design.
+The ``COUNT_DELAY trace`` cannot make the synchronizer order of its trace,
+because the RTL simulation has no metastability.
+
 5 Results against the current RTL
 =================================
 
@@ -389,7 +440,10 @@ The following were not covered by these runs.
 the RTL of this date reached 99.7% of the RTL's lines (770 of 772) and 99.6% of
 its branches (273 of 274). The only points not reached are the default branch
 of the state decode in ``rtl/mra_fab_restart.sv`` (lines 76 and 77), which
-holds for none of the six state codes that the unit uses.
+holds for none of the six state codes that the unit uses. With the directed
+cases of section 4.1, the coverage check of the run of section 8 reached
+99.7% of the lines (771 of 773) and 99.6% of the branches (273 of 274), with
+the same points not reached.
 
 8 Mutants
 =========
@@ -422,12 +476,52 @@ not made                                          positions of every data word
                                                   cycles at every restart (caught in ``sweep_gray``)
 ================================================= =================================================
 
-One mutant survives. It sets the word select copies of the apply skid
-(``rtl/mra_apply.sv`` line 221) to 1 instead of 0 during reset and flush. The
-copies return to 0 in the first cycle after the reset or flush ends, since the
-hold and the macro register valid bit are both 0 then, and no line can reach
-the check stage before the second cycle. No test at the ports can therefore
-see it, and it is left as a survivor.
+One mutant of that draw survives (number 4). It sets the word select copies
+of the apply skid (``rtl/mra_apply.sv`` line 221) to 1 instead of 0 during
+reset and flush. Each copy is cleared with ``skid_one`` by reset and flush and
+takes the same next-state expression, so every copy must equal ``skid_one``
+at each fab_clk edge at which the apply reset is low (line 388 asserts this
+in the RTL). With the mutant the copies read 1 against 0 at the first edge
+after a reset ends and at every edge of a flush, and the front stage then
+selects the skid entry instead of the macro register. No line is valid in
+those cycles, so ``line_valid``, the acknowledge and the counters do not
+change. Reading the RTL shows that the values of ``line_addr``, ``line_data``
+and ``line_check`` can change while ``line_valid`` is 0, which the interface
+description leaves free, so no port check can see the mutant. That port
+difference was not simulated.
+
+The invariant is checked by the testbench in ``tb/mra_skid_check.sv``, bound
+into ``mra_apply``. The bind reaches inside the block, which the sign-off
+bench does not allow, and the sign-off mutant and netlist runs simulate a
+flattened netlist that holds no ``mra_apply``, none of its signal names and
+none of the RTL's assertions. The check therefore has its own targets.
+``make bench-skid`` builds the bench with the check against ``rtl/`` in
+Verilator on two threads, runs the twelve runs of ``design.json`` one after
+another, and passes when every run ends with ``BENCH PASS``, has no error and
+has compared the copies. ``make bench`` and ``make ci`` run it before the
+sign-off command. ``make bench-skid-bad`` builds the same bench on a copy of
+``rtl/mra_apply.sv`` with the mutant planted and the RTL's assertions left
+out, as the mutant runs see it, and passes only when the check stops
+``hazard`` with its own error.
+
+The run of each target below used two threads, and its time includes the
+build (about a minute).
+
+================== =========================================================== =====
+Target             Result                                                      Time
+================== =========================================================== =====
+``bench-skid``     12 of 12 runs pass, the copies compared at 837 (``occ``)    65 s
+                   to 35,352 (``reset_rx``) fab_clk edges a run
+``bench-skid-bad`` ``hazard`` ends in ``BENCH FAIL`` with 48 errors, and the    61 s
+                   40 printed all come from the check, the first at 44.881 ns:
+                   ``skid select copies 1111111111 differ from skid_one 0``
+================== =========================================================== =====
+
+The sign-off mutant check cannot see this test, so the mutant stays a
+survivor there. In the run of this change,
+``signoff run signoff/mra.toml --only lock,design,bench,goals,mutants,coverage -j 2``,
+the draw again caught 29 of 30 mutants and 20 of 20 in control logic, with
+number 4 the only survivor.
 
 A later draw, against the RTL with the ready table written per entry, left
 one more survivor. Bit 14 of the slot group decode in the release mask of

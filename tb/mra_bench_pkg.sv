@@ -110,7 +110,7 @@ package mra_bench_pkg;
   typedef struct {
     line_t        line;
     int           corrupt;
-    bit           frame_cut;
+    int           frame_cut;
     int           forge_copy;
     int           forge_pair;
     int           gap_before;

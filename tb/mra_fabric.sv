@@ -40,6 +40,19 @@ module mra_fabric
   bit       stingy;
   bit       first_access_request;
 
+  // Scripted mode for directed cases. Each write takes the next entry of
+  // each script: the cycles from its launch edge to the edge that samples its
+  // completion (or credit), -1 for none. A withheld completion is sampled
+  // only after the test asks for it, one a cycle in write order. Credits
+  // come only from the scripts and from script_grant.
+  bit       scripted;
+  int       script_latency [$];
+  int       script_credit [$];
+  int       script_grant;
+  int       release_withheld;
+  longint   launch_cycles [$];
+  longint   completion_cycles [$];
+
   pending_t pending [$];
   int       stack [$];
   int       quiet;
@@ -58,6 +71,8 @@ module mra_fabric
   longint   last_write_ps;
   int       write_count;
   int       stingy_cycles;
+  longint   credit_due [$];
+  int       withheld [$];
 
   initial begin
     line_credit    = 1'b0;
@@ -73,7 +88,22 @@ module mra_fabric
 
   function automatic void schedule(int tag);
     pending_t entry;
+    int       latency;
+    int       credit;
     entry.tag = tag;
+    if (scripted) begin
+      latency = (script_latency.size() > 0) ? script_latency.pop_front() : -1;
+      credit  = (script_credit.size() > 0) ? script_credit.pop_front() : -1;
+      if (credit >= 0)
+        credit_due.push_back(cycle - 1 + ((credit < 2) ? 2 : credit));
+      if (latency < 0)
+        withheld.push_back(tag);
+      else begin
+        entry.due = cycle - 1 + ((latency < 2) ? 2 : latency);
+        pending.push_back(entry);
+      end
+      return;
+    end
     case (order)
       ORDER_EXACT:   entry.due = cycle + OUTSTANDING;
       ORDER_INORDER: begin
@@ -121,6 +151,28 @@ module mra_fabric
     return best;
   endfunction
 
+  // Back to the settings of the test, with the credits of the pool that the
+  // block does not hold or have in use
+  function automatic void end_script();
+    pending_t entry;
+    longint   due;
+    due = cycle + 2;
+    while (withheld.size() > 0) begin
+      entry.tag = withheld.pop_front();
+      entry.due = due++;
+      pending.push_back(entry);
+    end
+    credit_due.delete();
+    script_latency.delete();
+    script_credit.delete();
+    script_grant     = 0;
+    release_withheld = 0;
+    scripted         = 0;
+    credits_to_give  = credit_pool - int'(credits_seen - writes_seen) - outstanding;
+    if (credits_to_give < 0)
+      credits_to_give = 0;
+  endfunction
+
   // ==========================================================================
   // Every fab_clk edge
   // ==========================================================================
@@ -147,6 +199,8 @@ module mra_fabric
         note("fab_rst_n asserted, fabric side cleared");
         pending.delete();
         stack.delete();
+        withheld.delete();
+        credit_due.delete();
       end
       in_reset = 1;
       fab_reset_seen();
@@ -172,6 +226,7 @@ module mra_fabric
           if (tag_busy[i] && tag_addr[i] == line_addr)
             fail($sformatf("line write to 0x%010h while tag %0d to that address is outstanding", line_addr, i));
         writes_seen++;
+        launch_cycles.push_back(cycle - 1);
         tag_busy[line_tag] = 1;
         tag_addr[line_tag] = line_addr;
         outstanding++;
@@ -198,6 +253,7 @@ module mra_fabric
           tag_busy[driven_tag] = 0;
           outstanding--;
           credits_to_give++;
+          completion_cycles.push_back(cycle);
           completion_seen(driven_tag, t);
         end
         else
@@ -216,6 +272,29 @@ module mra_fabric
       completion = 1;
       tag        = random_range(0, 127);
       credits_to_give--;
+    end
+    else if (high_edges >= 3 && scripted) begin
+      pending_t entry;
+      if (release_withheld > 0 && withheld.size() > 0) begin
+        release_withheld--;
+        entry.tag = withheld.pop_front();
+        entry.due = cycle + 1;
+        pending.push_back(entry);
+      end
+      if (credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
+        void'(credit_due.pop_front());
+        credit = 1;
+      end
+      else if (script_grant > 0) begin
+        script_grant--;
+        credit = 1;
+      end
+      index = pick();
+      if (index >= 0) begin
+        completion = 1;
+        tag        = pending[index].tag;
+        pending.delete(index);
+      end
     end
     else if (high_edges >= 3) begin
       // One credit only until the first write; give the rest if it never comes

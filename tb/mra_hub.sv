@@ -69,6 +69,9 @@ module mra_hub
   int          credit_stalls;
   bit          trace_stalls = $test$plusargs("trace_stalls");
   int          single_groups;
+  int          late_probe;
+  int          late_probe_left;
+  int          ack_pulses;
 
   initial begin
     link_flit       = '0;
@@ -148,10 +151,12 @@ module mra_hub
     int           bit_index;
     int           data_bit;
     int           cut_line;
+    int           cut_kind;
     int           pair_copy;
     int           forge_copy;
 
     cut_line   = -1;
+    cut_kind   = 0;
     pair_copy  = 0;
     forge_copy = 0;
     /* verilator unroll_disable */
@@ -170,8 +175,10 @@ module mra_hub
           default: ;
         endcase
         damaged[i] = entry.corrupt != CORRUPT_NONE || entry.frame_cut;
-        if (entry.frame_cut)
+        if (entry.frame_cut) begin
           cut_line = i;
+          cut_kind = entry.frame_cut;
+        end
         pair_copy  = entry.forge_pair;
         forge_copy = entry.forge_copy;
         lines[session_base + seq + i].corrupt    = CORRUPT_NONE;
@@ -198,6 +205,14 @@ module mra_hub
     end
 
     queue.push_back(make_flit({(count == 2) ? header[1] : 128'h0, header[0]}, 1, seq, 0, first));
+
+    // Both data flits of a one-line header flit lost
+    if (cut_line == 0 && cut_kind == 2 && count == 1) begin
+      cut_pending = 1;
+      if (session_up)
+        expect_framing_errors++;
+      return;
+    end
     queue.push_back(make_flit(data[0][255:0], 0, -1, 0, 0));
     if (cut_line == 0) begin
       cut_pending = 1;
@@ -385,6 +400,7 @@ module mra_hub
       else begin
         int earlier;
         earlier = errors;
+        ack_pulses++;
         ack_seen(int'(link_ack_seq), link_ack_epoch, last_edge_ps);
         if (errors == earlier && session_base + int'(link_ack_seq) + 1 > acked_lines)
           acked_lines = session_base + int'(link_ack_seq) + 1;
@@ -417,6 +433,7 @@ module mra_hub
       stopping   = 1;
       stop_left  = random_range(0, stop_max);
       link_falls++;
+      late_probe_left = late_probe;
       if (writes_since_fab_reset > 0)
         fab_counts_exact = 0;
       if (queue.size() > 0 || current_valid)
@@ -467,6 +484,11 @@ module mra_hub
 
     // Flit for the next cycle
     drive = 0;
+    if (late_probe_left > 0) begin
+      late_probe_left--;
+      if (late_probe_left == 0)
+        probe_request = 1;
+    end
     if (probe_request) begin
       probe_request = 0;
       push_probe();

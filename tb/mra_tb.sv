@@ -147,6 +147,11 @@ module mra_tb;
   localparam logic [31:0] ID_VALUE              = 32'h4D52_4101;
   localparam logic [31:0] CTRL_DEFAULT          = 32'h0000_8003;
 
+  // Credit return and first completion of the hazard traces, in cycles after
+  // the first write's launch
+  localparam int TAG_TABLE_CREDIT [4]        = '{2, 3, 4, 6};
+  localparam int OUTPUT_STAGE_COMPLETION [6] = '{2, 3, 4, 5, 6, 40};
+
   localparam int DOMAIN_FAB = 0;
   localparam int DOMAIN_RX  = 1;
   localparam int DOMAIN_REG = 2;
@@ -583,6 +588,389 @@ module mra_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases from the model counterexamples
+  // ==========================================================================
+
+  // Scripted fabric: grant credits until the block holds exactly count
+  task automatic hold_credits(int count, string what);
+    int  held;
+    real start;
+    held = int'(credits_seen - writes_seen);
+    if (held > count) begin
+      fail($sformatf("%s: the block holds %0d credits, expected at most %0d", what, held, count));
+      return;
+    end
+    u_fabric.script_grant += count - held;
+    start = $realtime;
+    while (credits_seen - writes_seen != count || u_fabric.script_grant != 0) begin
+      @(posedge fab_clk);
+      if ($realtime - start > 500.0) begin
+        fail($sformatf("%s: %0d credits held, expected %0d", what, credits_seen - writes_seen, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_fabric_writes(int count, int cycles, string what);
+    int waited;
+    waited = 0;
+    while (u_fabric.write_count < count && waited < cycles) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    if (u_fabric.write_count < count)
+      fail($sformatf("%s: %0d writes after %0d fab_clk cycles, expected %0d", what, u_fabric.write_count, cycles,
+                     count));
+  endtask
+
+  // Two lines to one address in one header flit, the barrier on the second
+  function automatic int add_same_address_pair();
+    int first;
+    first = add_epoch(2, 0);
+    lines[first + 1].line.addr = lines[first].line.addr;
+    lines[first].group         = GROUP_WITH_NEXT;
+    return first;
+  endfunction
+
+  // HAZARD_TAG_TABLE: the first write holds the only credit and its
+  // completion, and a credit returns credit_after cycles after its launch. The
+  // second line must wait for the completion, not for the credit. In the
+  // trace's order both lines come in one header flit. Because the block keeps
+  // the wait that the output-stage compare finds, only a second line read
+  // after the first has issued (later = 1, a one-line epoch sent once the
+  // first write is seen) meets the tag table compare alone.
+  task automatic trace_tag_table(int credit_after, bit later);
+    string  what;
+    int     base;
+    int     done;
+    int     first;
+    longint launch [2];
+    longint complete;
+    if (later)
+      what = $sformatf("HAZARD_TAG_TABLE trace, second line read later, credit %0d cycles after the first write",
+                       credit_after);
+    else
+      what = $sformatf("HAZARD_TAG_TABLE trace, one header flit, credit %0d cycles after the first write",
+                       credit_after);
+    wait_acked(5000.0, what);
+    hold_credits(1, what);
+    base = u_fabric.write_count;
+    done = u_fabric.completion_cycles.size();
+    u_fabric.script_latency = '{-1, 2};
+    u_fabric.script_credit  = '{credit_after, -1};
+    if (later)
+      first = add_epoch(1, 0);
+    else
+      first = add_same_address_pair();
+    wait_fabric_writes(base + 1, 3000, what);
+    if (errors > 0)
+      return;
+    if (later)
+      lines[add_epoch(1, 0)].line.addr = lines[first].line.addr;
+    /* verilator unroll_disable */
+    repeat (credit_after + 60) @(posedge fab_clk);
+    if (u_fabric.write_count != base + 1)
+      fail($sformatf("%s: second line issued while the first write to its address is outstanding", what));
+    if (credits_seen - writes_seen != 1)
+      fail($sformatf("%s: %0d credits held while the second line waits, expected 1", what,
+                     credits_seen - writes_seen));
+    u_fabric.release_withheld = 1;
+    wait_fabric_writes(base + 2, 200, what);
+    if (errors > 0)
+      return;
+    launch[0] = u_fabric.launch_cycles[base];
+    launch[1] = u_fabric.launch_cycles[base + 1];
+    complete  = u_fabric.completion_cycles[done];
+    if (launch[1] < complete)
+      fail($sformatf("%s: second write launched at cycle %0d, before the completion at %0d", what, launch[1],
+                     complete));
+    else
+      note($sformatf("%s: second write %0d cycles after the first, %0d after its completion", what,
+                     launch[1] - launch[0], launch[1] - complete));
+    wait_acked(5000.0, what);
+  endtask
+
+  // HAZARD_OUTPUT_STAGE: credits and tags free, the two lines read back to
+  // back, the first completing exactly complete_after cycles after its launch
+  task automatic trace_output_stage(int complete_after);
+    string  what;
+    int     base;
+    int     done;
+    longint launch [2];
+    longint complete;
+    what = $sformatf("HAZARD_OUTPUT_STAGE trace, completion %0d cycles after the first write", complete_after);
+    wait_acked(5000.0, what);
+    hold_credits(2, what);
+    base = u_fabric.write_count;
+    done = u_fabric.completion_cycles.size();
+    u_fabric.script_latency = '{complete_after, 2};
+    u_fabric.script_credit  = '{-1, -1};
+    void'(add_same_address_pair());
+    wait_fabric_writes(base + 2, 3000 + complete_after, what);
+    if (errors > 0)
+      return;
+    launch[0] = u_fabric.launch_cycles[base];
+    launch[1] = u_fabric.launch_cycles[base + 1];
+    complete  = u_fabric.completion_cycles[done];
+    if (complete != launch[0] + complete_after)
+      fail($sformatf("%s: completion sampled %0d cycles after the launch", what, complete - launch[0]));
+    if (launch[1] < complete)
+      fail($sformatf("%s: second write launched at cycle %0d, before the completion at %0d", what, launch[1],
+                     complete));
+    else
+      note($sformatf("%s: second write %0d cycles after the first, %0d after its completion", what,
+                     launch[1] - launch[0], launch[1] - complete));
+    wait_acked(5000.0, what);
+  endtask
+
+  task automatic hazard_traces();
+    u_fabric.scripted = 1;
+    gap_percent = 0;
+    foreach (TAG_TABLE_CREDIT[i]) begin
+      trace_tag_table(TAG_TABLE_CREDIT[i], 0);
+      trace_tag_table(TAG_TABLE_CREDIT[i], 1);
+    end
+    foreach (OUTPUT_STAGE_COMPLETION[i])
+      trace_output_stage(OUTPUT_STAGE_COMPLETION[i]);
+    u_fabric.end_script();
+  endtask
+
+  // Ack table trace of models section 5.1: three one-line epochs whose
+  // completions are sampled on three consecutive fab_clk edges, so the commit
+  // count steps three times within two rx_clk cycles
+  task automatic trace_ack_table(int round);
+    string  what;
+    int     base;
+    int     done;
+    int     pulses;
+    longint span;
+    what = $sformatf("ack table trace %0d", round);
+    wait_acked(5000.0, what);
+    hold_credits(3, what);
+    base = u_fabric.write_count;
+    done = u_fabric.completion_cycles.size();
+    u_fabric.script_latency = '{-1, -1, -1};
+    u_fabric.script_credit  = '{-1, -1, -1};
+    /* verilator unroll_disable */
+    repeat (3) void'(add_epoch(1, 0));
+    wait_fabric_writes(base + 3, 3000, what);
+    /* verilator unroll_disable */
+    repeat (20 + round) @(posedge fab_clk);
+    pulses = u_hub.ack_pulses;
+    u_fabric.release_withheld = 3;
+    wait_acked(2000.0, what);
+    /* verilator unroll_disable */
+    repeat (40) @(posedge rx_clk);
+    if (u_fabric.completion_cycles.size() != done + 3) begin
+      fail($sformatf("%s: %0d completions taken, expected 3", what, u_fabric.completion_cycles.size() - done));
+      return;
+    end
+    span = u_fabric.completion_cycles[done + 2] - u_fabric.completion_cycles[done];
+    if (span != 2)
+      fail($sformatf("%s: completions spread over %0d cycles, expected 2", what, span));
+    pulses = u_hub.ack_pulses - pulses;
+    if (pulses < 1 || pulses > 3)
+      fail($sformatf("%s: %0d acknowledge pulses for three epochs", what, pulses));
+    else
+      note($sformatf("%s: three commits within two rx_clk cycles, %0d acknowledge pulses", what, pulses));
+  endtask
+
+  task automatic ack_table_traces();
+    u_fabric.scripted = 1;
+    gap_percent = 0;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 9; round++)
+      trace_ack_table(round);
+    u_fabric.end_script();
+  endtask
+
+  // Counter change over one case, each read after 2.2 us of idle
+  task automatic read_after_idle(logic [11:0] addr, output int value);
+    logic [31:0] data;
+    wait_ns(2200.0);
+    read_reg(addr, data);
+    value = int'(data);
+  endtask
+
+  // REFUSE_SAME_SLOT: header 1 names header 0's sequence with a bad CRC, then
+  // with a good one; it is refused and counted once in DROPPED_LINES
+  task automatic trace_same_slot(int kind);
+    string what;
+    int    first;
+    int    earlier;
+    int    later;
+    if (kind == 2)
+      what = "REFUSE_SAME_SLOT trace, header 1 with a bad CRC";
+    else
+      what = "REFUSE_SAME_SLOT trace, header 1 with a good CRC";
+    wait_acked(5000.0, what);
+    read_after_idle(REG_DROPPED_LINES, earlier);
+    first = add_epoch(1, 0);
+    lines[first].forge_pair = kind;
+    wait_acked(5000.0, what);
+    read_after_idle(REG_DROPPED_LINES, later);
+    if (later - earlier != 1)
+      fail($sformatf("%s: DROPPED_LINES rose by %0d, expected 1", what, later - earlier));
+    else
+      note($sformatf("%s: header 1 refused, line written once and acknowledged", what));
+  endtask
+
+  // FRAMING_END: line 0 loses both data flits, line 1 follows in its own
+  // header flit, and the time-out resend of line 0 must be taken
+  task automatic trace_framing_end();
+    string what;
+    int    first;
+    what = "FRAMING_END trace";
+    wait_acked(5000.0, what);
+    first = add_epoch(2, 0);
+    lines[first].frame_cut = 2;
+    wait_acked(10000.0, what);
+    if (intact_ps[seq_of(first)] <= intact_ps[seq_of(first + 1)])
+      fail($sformatf("%s: line 0 arrived intact before line 1", what));
+    else
+      note($sformatf("%s: line 0 resent after line 1, written and acknowledged", what));
+  endtask
+
+  // Deadlock trace of models section 5.1: the last two lines each lose both
+  // data flits and nothing new follows, so only the time-out resend can
+  // release the second reservation
+  task automatic trace_lost_tail();
+    string what;
+    int    first;
+    int    sent;
+    what = "lost tail trace";
+    wait_acked(5000.0, what);
+    first = add_epoch(2, 0);
+    lines[first].frame_cut     = 2;
+    lines[first + 1].frame_cut = 2;
+    while (u_hub.next_seq < seq_of(first) + 2)
+      @(posedge rx_clk);
+    sent = u_hub.next_seq;
+    wait_acked(10000.0, what);
+    if (u_hub.next_seq != sent)
+      fail($sformatf("%s: new lines sent before the resend", what));
+    else
+      note($sformatf("%s: both lines resent after the time-out, written and acknowledged", what));
+  endtask
+
+  // CREDIT_PER_SEQ: the whole window spent on header flits of two lines whose
+  // CRCs fail, the barrier last; the resends must go out without new credit
+  task automatic trace_credit_per_seq();
+    string what;
+    int    first;
+    what  = "CREDIT_PER_SEQ trace";
+    wait_acked(5000.0, what);
+    first = add_epoch(128, 0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 128; i++) begin
+      lines[first + i].corrupt = CORRUPT_CRC;
+      if (i % 2 == 0)
+        lines[first + i].group = GROUP_WITH_NEXT;
+    end
+    while (u_hub.next_seq < seq_of(first) + 128)
+      @(posedge rx_clk);
+    /* verilator unroll_disable */
+    repeat (100) @(posedge rx_clk);
+    if (u_hub.limit != seq_of(first) + 128)
+      fail($sformatf("%s: credit limit %0d with every header failed, expected %0d", what, u_hub.limit,
+                     seq_of(first) + 128));
+    wait_acked(20000.0, what);
+    note($sformatf("%s: 128 lines resent within the credit limit, written and acknowledged", what));
+  endtask
+
+  task automatic link_traces();
+    gap_percent = 0;
+    trace_same_slot(2);
+    trace_same_slot(1);
+    trace_framing_end();
+    trace_lost_tail();
+    trace_credit_per_seq();
+  endtask
+
+  // DRAIN_TAGS: two writes of the earlier session held across rx_rst_n, one
+  // returned; link_up stays 0 and nothing issues until the second returns
+  task automatic trace_drain_tags();
+    string what;
+    int    base;
+    what = "DRAIN_TAGS trace";
+    wait_acked(10000.0, what);
+    u_fabric.scripted = 1;
+    u_fabric.script_latency = '{-1, -1};
+    u_fabric.script_credit  = '{-1, -1};
+    base = u_fabric.write_count;
+    void'(add_epoch(1, 0));
+    void'(add_epoch(1, 0));
+    wait_fabric_writes(base + 2, 3000, what);
+    pulse_reset(DOMAIN_RX, 4.0, 1);
+    wait_ns(300.0);
+    u_fabric.release_withheld = 1;
+    wait_ns(1000.0);
+    if (link_up !== 1'b0)
+      fail($sformatf("%s: link_up is 1 with a write of the earlier session outstanding", what));
+    if (u_fabric.write_count != base + 2)
+      fail($sformatf("%s: a line issued while a write of the earlier session is outstanding", what));
+    u_fabric.release_withheld = 1;
+    wait_link_up(5000.0);
+    u_fabric.end_script();
+    wait_acked(20000.0, what);
+    note($sformatf("%s: link_up waited for the second completion", what));
+  endtask
+
+  // STOP_BEFORE_UP: after the shortest restart from rx_rst_n, a header flit
+  // and its data flits of a line at sequence 0 arrive at the last cycles of
+  // the hub's stop latency. link_up must still be 0, and the line is never
+  // written.
+  task automatic trace_stop_before_up();
+    string what;
+    what = "STOP_BEFORE_UP trace";
+    wait_acked(10000.0, what);
+    u_hub.late_probe = 14;
+    pulse_reset(DOMAIN_RX, 4.0, 0);
+    while (u_hub.late_probe_left > 0 || u_hub.probe_queue.size() > 0)
+      @(posedge rx_clk);
+    /* verilator unroll_disable */
+    repeat (2) @(posedge rx_clk);
+    u_hub.late_probe = 0;
+    if (link_up !== 1'b0)
+      fail($sformatf("%s: link_up is 1 when the hub's last flit of the earlier session arrives", what));
+    wait_link_up(5000.0);
+    add_lines(20, 1, 6, 0, 0, 0);
+    wait_acked(10000.0, what);
+    note($sformatf("%s: flits within the stop latency dropped", what));
+  endtask
+
+  // COUNT_DELAY: a two-line epoch in one header flit is applied, so the fab
+  // side has taken its ready count, and rx_rst_n follows k fab_clk cycles
+  // after the second write
+  task automatic trace_count_delay(int k);
+    string what;
+    int    base;
+    what = $sformatf("COUNT_DELAY trace, rx_rst_n %0d cycles after the second write", k);
+    wait_acked(10000.0, what);
+    base = u_fabric.write_count;
+    lines[add_epoch(2, 0)].group = GROUP_WITH_NEXT;
+    wait_fabric_writes(base + 2, 3000, what);
+    /* verilator unroll_disable */
+    repeat (k) @(posedge fab_clk);
+    #0.3;
+    pulse_reset_now(DOMAIN_RX, 4.0);
+    wait_ns(100.0);
+    wait_link_up(5000.0);
+    wait_acked(10000.0, what);
+    note($sformatf("%s: both lines written once in the new session and acknowledged", what));
+  endtask
+
+  task automatic restart_traces();
+    gap_percent = 0;
+    trace_drain_tags();
+    trace_stop_before_up();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++)
+      trace_count_delay(k);
+    gap_percent = 10;
+  endtask
+
+  // ==========================================================================
   // Test: sustained workload
   // ==========================================================================
 
@@ -700,6 +1088,7 @@ module mra_tb;
     wait_acked(20000.0, "full window recovery");
 
     release_cases();
+    link_traces();
     want_counters = 1;
   endtask
 
@@ -894,8 +1283,11 @@ module mra_tb;
     pair_percent   = 50;
     gap_percent    = 10;
     resend_timeout = 4000;
+    u_fabric.scripted = 1;
     power_up(0);
     wait_link_up(2000.0);
+    hazard_traces();
+    gap_percent = 10;
 
     set_fabric(ORDER_RANDOM, 10, 160);
     add_lines(400, 1, 16, 60, 10, 100);
@@ -916,8 +1308,11 @@ module mra_tb;
     pair_percent   = 50;
     gap_percent    = 5;
     resend_timeout = 4000;
+    u_fabric.scripted = 1;
     power_up(0);
     wait_link_up(2000.0);
+    ack_table_traces();
+    gap_percent = 5;
 
     // Many small epochs completing newest first
     set_fabric(ORDER_REVERSE, 0, 0);
@@ -1063,6 +1458,7 @@ module mra_tb;
     wait_link_up(5000.0);
     add_lines(60, 2, 10, 0, 0, 0);
     wait_acked(10000.0, "third session");
+    restart_traces();
 
     // A programmed credit limit survives rx_rst_n
     write_ctrl(1, 1, 8);
