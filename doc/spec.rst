@@ -546,10 +546,26 @@ at RTL freeze from the routed database.
 The first full pass placed a core of 225.45 x 90.18 um, and its routed database
 holds 8,654 um2 of standard cells, 125 um2 of taps and 2,809 um2 of macros,
 57.0% of that core. The clock trees, their hold buffers and the repair after
-routing added 13% to the placed cell area (7,666 um2). At 52% this area needs a core of
-236.25 x 94.50 um (22,326 um2) inside a die of 240.57 x 98.82 um (23,773 um2).
-This outline was fixed at RTL freeze, and the floorplan stage now places it in
-place of the estimate, which it still prints for comparison.
+routing added 13% to the placed cell area (7,666 um2).
+
+The outline was fixed at RTL freeze from the second full pass
+(``signoff_6``), whose routed database holds 11,547 um2 of cells, taps and
+macros. The die, which integration sees in the LEF, is the 2.5:1 rectangle.
+The core margin is 2.16 um on every side, the smallest distance that is a
+multiple of the row height (0.27 um), the site width (0.054 um) and the track
+pitches of M1 to M3 (0.036 um) and of M4 and M5 (0.048 um), so that rows, sites
+and tracks start on their grids at the core edge. The outline is given below.
+
+============ ================= ============ ==================================
+Item         Size (um)         Area (um2)   Derivation
+============ ================= ============ ==================================
+Die          243.00 x 97.20    23,620       2.5:1, within the goal of 23,800
+Core         238.68 x 92.88    22,169       die less 2.16 um a side
+Utilization                    52.1%        11,547 um2 of ``signoff_6``
+============ ================= ============ ==================================
+
+The floorplan stage places this outline in place of the first estimate, which
+it still prints for comparison.
 
 7.2 Pins
 --------
@@ -595,15 +611,99 @@ budget, to meet the 50 ps hold of the macro inputs with fewer delay cells.
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that
 carries the block's supply pins on M9, with M7 used only for via landings.
-Signals route on M1 to M7. Macros are joined by M5 straps over their M4 supply
-pins, and these straps are stacked up to the M8 mesh over each macro. The
-stacks from M5 to M8 take M8's width on M6, where a shape may be at most 640 nm
-tall, so M8 straps are 0.6 um wide at a pitch of 10.8 um, twice the M6 pitch,
-and run between the M6 pairs. Static IR drop must stay within 2% per rail with each macro counted at
-3 mW. Cells use LVT, with SLVT only on paths that need it and never more than
-32% of cells. Every flop has a scan twin and is swapped to SDFH after
-synthesis, and placement stitches the chains, each within one domain and never
-ending on a synchronizer's first stage.
+Signals route on M1 to M7. The layers of the grid are listed below. A pair is
+one VSS and one VDD strap, VSS to the west or south.
+
+======== =========== ============= ========= =========================================
+Layer    Direction   Width, pair   Pitch     Placement
+                     pitch (um)    (um)
+======== =========== ============= ========= =========================================
+M1, M2   east-west   0.018         0.54      On every row boundary
+M5       north-south 0.12, 0.192   5.4 max   From the macro row (below)
+M5       north-south 0.12, 0.192   1.08      Across each macro's M4 supply bars
+M6       east-west   0.288, 0.384  5.4
+M8       east-west   0.6, 1.4      5.4       In the gaps between M6 pairs
+M9       north-south 1.6, 3.2      16.2      Block supply pins
+======== =========== ============= ========= =========================================
+
+A rail is fed only where an M5 strap of its own supply crosses it, and a row's
+cells draw their current over both of its rails. Both supplies therefore need
+the same number of straps over every stretch of rows, and the rails of both
+supplies must reach a strap over the same distance. A fixed strap
+pattern does not give this beside the macros, because the rows there are cut
+2 um clear of each macro and the macro halo removes whichever strap of a pair
+falls inside it. In ``signoff_6`` the channel between data macros 3 and 4 kept
+one VDD strap against two VSS straps, the cells at the east end of its rows drew
+VDD over 5 um of rail, and VDD dropped 2.52% (17.6 mV) against 1.68% on VSS.
+
+The M5 pairs are therefore placed from the macro row. A pair stands against each
+end of every stretch of rows, with its first strap on the first M5 track clear
+of the halo, and further pairs split each wider gap evenly, one M5 track closer
+than 5.4 um. Every rail then lies within half the pitch of a strap of its own
+supply, and the two supplies have equal strap counts over every stretch. The
+stretches of the floorplan are given below, with the farthest point of any rail
+from a strap of its supply.
+
+==================================== ================ ====== =========
+Stretch of rows                      x (um)           Pairs  Farthest
+                                                             (um)
+==================================== ================ ====== =========
+West of data macro 0                 2.16 to 48.22    10     2.54
+Data macros 0 and 1                  60.64 to 71.28   3      2.57
+Data macros 1 and 2                  83.70 to 94.50   3      2.59
+Data macros 2 and 3                  106.92 to 117.72 3      2.59
+Data macros 3 and 4                  130.14 to 139.05 3      2.11
+Each 6 um channel, macro 4 to header 1.94 wide        2      0.77
+East of the header macro             223.29 to 240.84 5      2.11
+Above the macros                     2.16 to 240.84   57     2.59
+==================================== ================ ====== =========
+
+The even fill also places two pairs across each macro, which the halo limits to
+the rows above it. The macro grid's halo is 2 um on the west, east and south
+sides and 1.9 um on the north side. The first rail above a macro lies at least
+2 um above it, since the rows are cut 2 um clear, and with a 2 um halo and the
+0.072 um strap spacing the VSS straps stopped 0.03 um short of that rail, which
+was then fed from the channels 6.4 um away. The grid check
+(``tests/physical/check_grid_straps.tcl``) holds every database to this rule.
+It fails a span of rails whose VDD and VSS strap counts differ, or any rail
+farther than 2.892 um (half the pitch plus the pair pitch) from a strap of its
+supply.
+
+The macros draw most of the current. Each is counted at its Liberty power plus
+3 mW, so the ten macros take 88 of the 113 mW in ``ir_2``. Their M5 straps are
+stacked to the M8 mesh over each macro, and a macro, 33.6 um tall, is crossed
+by three M8 straps of each supply at a pitch of 10.8 um and by six at 5.4 um.
+M8 therefore runs at the M6 pitch of 5.4 um. The stacks from M5 to M8 take M8's
+width on M6, where a shape may be at most 640 nm tall, so M8 straps are 0.6 um
+wide and run in the gaps between the M6 pairs.
+
+Static IR drop must stay within 2% per rail with each macro counted at 3 mW.
+The drop of each grid is given below. ``signoff_6`` is the sign-off check on
+the routed database of the previous outline. ``ir_2`` is an estimate, because
+the sign-off check reads only a routed database. It is analyze_power_grid on a
+clock tree database of the current placement, with the activity of the sign-off
+workload, at TT and 0.7 V, fed over the M9 straps. It draws each macro's
+current at one point, so its worst spots are the macros, and the worst
+standard cells are listed apart. Its worst spots are in ``runs/ir_2_worst.txt``.
+
+========== ====================================== =============== ================
+Run        Grid                                   Worst drop      Worst standard
+                                                  VDD / VSS       cell VDD / VSS
+========== ====================================== =============== ================
+signoff_6  Fixed M5 pattern, M8 at 10.8 um        2.52% / 1.68%   2.52% / not kept
+ir_2       Fixed M5 pattern, M8 at 10.8 um        2.41% / 2.54%   1.63% / 1.33%
+ir_2       M5 from the macro row, M8 at 10.8 um   2.40% / 2.52%   0.90% / 0.93%
+ir_2       Fixed M5 pattern, M8 at 5.4 um         1.28% / 1.34%   1.06% / 0.93%
+ir_2       M5 from the macro row, M8 at 5.4 um,   1.27% / 1.33%   0.55% / 0.80%
+           2 um north halo
+ir_2       M5 from the macro row, M8 at 5.4 um,   1.27% / 1.33%   0.55% / 0.53%
+           1.9 um north halo (the flow's grid)
+========== ====================================== =============== ================
+
+Cells use LVT, with SLVT only on paths that need it and never more than 32% of
+cells. Every flop has a scan twin and is swapped to SDFH after synthesis, and
+placement stitches the chains, each within one domain and never ending on a
+synchronizer's first stage.
 
 8.2 Clock trees as built
 ------------------------

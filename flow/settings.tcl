@@ -9,8 +9,8 @@ set ::growth_allowance     0.08
 set ::core_margin          2.16
 set ::plan_core_size       {223.0 89.0}
 
-# Outline fixed at RTL freeze from the first routed database, 52% of the core with cells and macros
-set ::core_size            {236.25 94.50}
+# Outline fixed at RTL freeze: a 2.5:1 die whose core holds the routed cells, taps and macros at 52%
+set ::core_size            {238.68 92.88}
 
 # Macros
 set ::macro_channel        6.0

@@ -37,8 +37,8 @@ puts [format "floorplan: utilization %.1f%%, target %.0f%%" [expr {100 * $utiliz
 expect {$utilization >= $::target_utilization - 0.07 && $utilization <= $::target_utilization + 0.02} \
     [format "utilization %.1f%% outside %.0f%% -7/+2 points" [expr {100 * $utilization}] [expr {100 * $::target_utilization}]]
 
-set ratio [expr {[$core dx] / double([$core dy])}]
-expect {abs($ratio - $::aspect_ratio) < 0.02} [format "core aspect %.3f, not %.1f" $ratio $::aspect_ratio]
+set ratio [expr {[$die dx] / double([$die dy])}]
+expect {abs($ratio - $::aspect_ratio) < 0.001} [format "die aspect %.4f, not %.1f" $ratio $::aspect_ratio]
 
 # ----------------------------------------------------------------------------
 # Macros
