@@ -80,12 +80,62 @@ set_output_delay {*}$outside -min 0    [get_ports {csr_ack csr_rdata[*]}]
 set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max 4000 [get_ports {scan_in[*]}]
 
-# Capture mode counts the scan_in hold budget from the register port's flops alone, which scan_clk
-# reaches about 170 ps before the mean over every flop. The minimum budget starts from such a flop,
-# so that hold repair covers shift and capture together.
+# Shift times the hold of every chain's input against the mean scan_clk arrival over all flops, and
+# capture times the register port's chains against the mean over that port's flops alone, which
+# comes about 160 ps earlier. Each chain's minimum budget therefore starts from a flop of its own
+# domain: a fast domain's flop nearest the mean over all flops, or the register port's flop nearest
+# its own mean. A fast domain's own mean is not used, because fab_clk's lies up to 6 ps after the
+# mean over all flops, which would leave shift short by that much.
 set early [at_mean_arrival reg_clk]
 if {[llength $early] == 4} {
-    set_input_delay -clock scan_clk -reference_pin [lindex $early 3] -min -add_delay 0 [get_ports {scan_in[*]}]
+    set members {}
+    foreach clock {fab_clk rx_clk reg_clk} {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            dict set members [get_full_name $pin] $clock
+        }
+    }
+
+    set references [dict create reg_clk [lindex $early 3]]
+    lassign [::clock_arrival::measure scan_clk] name arrivals means
+    foreach clock {fab_clk rx_clk} {
+        set best ""
+        dict for {pin corners} $arrivals {
+            set pin_name [get_full_name $pin]
+            if {![dict exists $members $pin_name] || [dict get $members $pin_name] ne $clock} continue
+            set off 0
+            dict for {corner time} $corners {
+                set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+            }
+            if {$best eq "" || $off < $nearest} {
+                set best    $pin
+                set nearest $off
+            }
+        }
+        if {$best eq ""} {
+            error "mra_flow.sdc: no flop of $clock on scan_clk"
+        }
+        dict set references $clock $best
+    }
+
+    # First flop of each chain, through the buffers that repair added
+    set chain_references {}
+    foreach port [get_ports {scan_in[*]}] {
+        set domain ""
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {[get_name $pin] ne "SI"} continue
+            set clock_pin [get_full_name [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]]
+            if {[dict exists $members $clock_pin]} {
+                set domain [dict get $members $clock_pin]
+            }
+        }
+        if {$domain eq ""} {
+            error "mra_flow.sdc: [get_full_name $port] reaches no scan flop of fab_clk, rx_clk or reg_clk"
+        }
+        dict set chain_references [get_full_name $port] [dict get $references $domain]
+    }
+    dict for {port reference} $chain_references {
+        set_input_delay -clock scan_clk -reference_pin $reference -min -add_delay 0 [get_ports $port]
+    }
 } else {
     set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 }

@@ -9,10 +9,18 @@ set ::domain_roots {
     reg {^u_reg_clock_mux[./]u_cell$}
 }
 
+# Register whose bits end each domain's chains. The sign-off crossing entry for scan_out names these
+# registers, so it holds for every placement.
+set ::chain_end_registers {
+    fab line_data
+    rx  flit
+    reg csr_rdata
+}
+
 # Domain of a register: the clock mux its clock comes from, through gates, buffers and inverters.
 # A register on a raw clock port, such as an OCC control flop, gets that port's name.
-proc clock_domain {inst} {
-    set net [[$inst findITerm CLK] getNet]
+proc clock_domain {inst {pin CLK}} {
+    set net [[$inst findITerm $pin] getNet]
     for {set depth 0} {$depth < 32} {incr depth} {
         if {$net eq "NULL"} {
             return none
@@ -302,20 +310,62 @@ proc order_by_location {elements count} {
                 lappend ordered {*}[lindex $item 2]
             }
         }
-        lappend chains [end_on_plain_flop $ordered]
+        lappend chains $ordered
     }
     return $chains
 }
 
-# A chain whose last flop takes data from another domain starts with it instead
-proc end_on_plain_flop {flops} {
-    for {set turn 0} {$turn < [llength $flops]} {incr turn} {
-        if {![dict exists $::chain_avoid_end [[lindex $flops end] getName]]} {
-            return $flops
+# Register of a flop, its name without bit index or cell suffix
+proc register_name {inst} {
+    regexp {^[^\\\[$]+} [$inst getName] name
+    return $name
+}
+
+# Each chain ends on the free bit of the end register nearest its last flop, and a bit taken from
+# another chain leaves that chain. A flop that takes data from another domain never ends a chain.
+proc end_on_register {chains register} {
+    set bits {}
+    foreach chain $chains {
+        foreach flop $chain {
+            if {[register_name $flop] eq $register && ![dict exists $::chain_avoid_end [$flop getName]]} {
+                lappend bits $flop
+            }
         }
-        set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
     }
-    error "scan: every flop of a chain takes data from another domain"
+    if {[llength $bits] < [llength $chains]} {
+        error "scan: $register has [llength $bits] bits for [llength $chains] chains"
+    }
+
+    set taken {}
+    set ends  {}
+    foreach chain $chains {
+        lassign [[lindex $chain end] getLocation] x y
+        set best ""
+        foreach bit $bits {
+            if {[dict exists $taken [$bit getName]]} continue
+            lassign [$bit getLocation] bit_x bit_y
+            set distance [expr {abs($bit_x - $x) + abs($bit_y - $y)}]
+            if {$best eq "" || $distance < $nearest} {
+                set best    $bit
+                set nearest $distance
+            }
+        }
+        dict set taken [$best getName] 1
+        lappend ends $best
+    }
+
+    set ended {}
+    foreach chain $chains end $ends {
+        set flops {}
+        foreach flop $chain {
+            if {![dict exists $taken [$flop getName]]} {
+                lappend flops $flop
+            }
+        }
+        lappend flops $end
+        lappend ended $flops
+    }
+    return $ended
 }
 
 # Each chain runs from scan_in[i] through the flops' SI and QN to scan_out[i]
@@ -381,12 +431,18 @@ proc stitch_chains {} {
 
     set index 0
     foreach domain $::scan_domains {
-        foreach flops [order_by_location [dict get $elements $domain] [dict get $counts $domain]] {
+        if {![dict exists $::chain_end_registers $domain]} {
+            error "scan: no end register for the chains of $domain"
+        }
+        set register [dict get $::chain_end_registers $domain]
+        set chains   [order_by_location [dict get $elements $domain] [dict get $counts $domain]]
+        foreach flops [end_on_register $chains $register] {
             if {[llength $flops] > $::scan_max_length} {
                 error "scan: chain $index of $domain holds [llength $flops] flops"
             }
             connect_chain $index $flops
-            puts [format "scan: chain %2d  %-4s %4d flops" $index $domain [llength $flops]]
+            puts [format "scan: chain %2d  %-4s %4d flops, ends on %s" $index $domain [llength $flops] \
+                [[lindex $flops end] getName]]
             incr index
         }
     }

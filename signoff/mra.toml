@@ -100,13 +100,10 @@ from   = ["rx_snapshot", "fab_snapshot"]
 to     = ["u_csr.rx_copy", "u_csr.fab_copy", "u_csr.config_pending"]
 reason = "counter and status snapshot, held while the acknowledge is synchronized into reg_clk"
 
-# Placement orders the chains, so these are the last flops of the chains in the final database, and
-# the list changes with the placement
+# Every chain ends on a bit of its domain's end register, which the scan stage chooses by rule
 [[crossing]]
 scheme = "other"
-from   = ["ack_table", "flit", "line_check", "line_data", "link_ack_epoch", "link_ack_seq", "u_csr.fab_copy[78]",
-          "u_fab_domain.outstanding_addr", "u_fab_domain.u_commit.entry_level",
-          "u_fab_domain.u_commit.entry_sequence", "u_rx_port.count[4][11]"]
+from   = ["line_data", "flit", "csr_rdata"]
 to     = ["scan_out"]
 reason = "the last flop of each chain drives its scan_out port, which the tester reads only in shift, on scan_clk"
 
