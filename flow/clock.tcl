@@ -130,3 +130,222 @@ proc size_occ_gates {master_name} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Gates as leaf drivers
+# ----------------------------------------------------------------------------
+
+# Each gate drives its flops itself, so it is sized for their number
+proc size_clock_gates {} {
+    set block [ord::get_db_block]
+    set sizes {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[regexp {_occ[./]u_gate[./]u_cell$} [$inst getName]]} continue
+        set count [llength [clock_sinks [[$inst findITerm GCLK] getNet]]]
+        set name  [lindex $::clock_gate_sizes end 1]
+        foreach {limit master} $::clock_gate_sizes {
+            if {$count <= $limit} {
+                set name $master
+                break
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        dict incr sizes $name
+    }
+    puts "clock: gates sized $sizes"
+}
+
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
+
+# Groups of clock sinks of the fast domains that share one driver: a gate, a leaf buffer, or a
+# macro clock pin of its own. Each group is {domain driver input arrivals}, where input is the pin
+# at which delay can be added.
+proc clock_groups {} {
+    set block  [ord::get_db_block]
+    set groups {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master]} {
+            set pins CLK
+        } elseif {$master eq $::macro_master} {
+            set pins {rclk wclk}
+        } else {
+            continue
+        }
+        foreach pin $pins {
+            set iterm  [$inst findITerm $pin]
+            set domain [clock_domain $inst $pin]
+            if {$domain ni {fab rx}} continue
+            set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+            if {$master eq $::macro_master} {
+                dict set groups [$iterm getName] [list $domain $inst $iterm [list $arrival]]
+                continue
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            set key    [[$driver getInst] getName]
+            if {![dict exists $groups $key]} {
+                set input [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]
+                dict set groups $key [list $domain [$driver getInst] [[$driver getInst] findITerm $input] {}]
+            }
+            dict set groups $key [lreplace [dict get $groups $key] 3 3 [concat [lindex [dict get $groups $key] 3] $arrival]]
+        }
+    }
+    return $groups
+}
+
+# Gates whose flops arrive after the domain's ungated flops are split in two, and every group whose
+# first flop arrives more than the window ahead of its domain's last one gets delay buffers at its
+# input. The builder balances the gates' clock pins against the flops, not the flops behind them.
+proc balance_clock_groups {window buffer_name rounds} {
+    set block [ord::get_db_block]
+
+    # Functional clocks only, since scan_clk reaches every flop through the OCC muxes too. Case
+    # analysis on test_mode would hold the OCC gates open, and OpenSTA passes no edge through a gate
+    # whose enable is constant, so the muxes' other inputs are disabled instead.
+    set disabled {}
+    foreach inst [$block getInsts] {
+        if {![regexp {_occ[./]u_mux[./]u_cell$} [$inst getName]]} continue
+        set gate [$block findInst [regsub {u_mux([./])u_cell$} [$inst getName] {u_gate\1u_cell}]]
+        set gated [[$gate findITerm GCLK] getNet]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $gated} continue
+            if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+            lappend disabled [get_pins [$iterm getName]]
+        }
+    }
+    set_disable_timing $disabled
+
+    # Late gates
+    estimate_parasitics -placement
+    set latest {}
+    dict for {key group} [clock_groups] {
+        lassign $group domain driver input arrivals
+        if {[string match ICG* [[$driver getMaster] getName]]} continue
+        set high [tcl::mathfunc::max {*}$arrivals]
+        if {![dict exists $latest $domain] || $high > [dict get $latest $domain]} {
+            dict set latest $domain $high
+        }
+    }
+    set split 0
+    dict for {key group} [clock_groups] {
+        lassign $group domain driver input arrivals
+        if {![string match ICG* [[$driver getMaster] getName]]} continue
+        if {[tcl::mathfunc::max {*}$arrivals] <= [dict get $latest $domain] || [llength $arrivals] < 8} continue
+        incr split [clone_gate $driver [expr {([llength $arrivals] + 1) / 2}]]
+    }
+    if {$split} {
+        size_clock_gates
+        detailed_placement
+    }
+    puts "clock: $split late gates split"
+
+    # Early groups
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set groups [clock_groups]
+        set last {}
+        dict for {key group} $groups {
+            lassign $group domain driver input arrivals
+            if {[[$driver getMaster] isBlock]} continue
+            set high [tcl::mathfunc::max {*}$arrivals]
+            if {![dict exists $last $domain] || $high > [dict get $last $domain]} {
+                dict set last $domain $high
+            }
+        }
+        set padded 0
+        dict for {key group} $groups {
+            lassign $group domain driver input arrivals
+            if {[[$driver getMaster] isBlock]} continue
+            if {[tcl::mathfunc::min {*}$arrivals] >= [dict get $last $domain] - $window} continue
+            if {[tcl::mathfunc::max {*}$arrivals] > [dict get $last $domain] - $::clock_delay_step} continue
+            set name "clkdelay_${round}_$padded"
+            insert_buffer -buffer_cell $buffer_name -load_pins [get_pins [$input getName]] \
+                -buffer_name $name -net_name $name
+            [$input getNet] setSigType CLOCK
+            incr padded
+        }
+        puts [format "clock: round %d, last arrivals %s ps, %d early groups padded" $round $last $padded]
+        if {!$padded} break
+        detailed_placement
+    }
+    unset_disable_timing $disabled
+}
+
+# One more copy of a gate, taking the half of its flops nearest each other
+proc clone_gate {inst limit} {
+    set block [ord::get_db_block]
+    set net   [[$inst findITerm GCLK] getNet]
+    set sinks [clock_sinks $net]
+    set groups [cluster_sinks $sinks 2]
+    if {[llength $groups] < 2} {
+        return 0
+    }
+    lassign [lindex $groups 1] centre members
+    set index 1
+    while {[$block findInst "[$inst getName]_split_$index"] ne "NULL"} {
+        incr index
+    }
+    set copy  [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+    set gated [odb::dbNet_create $block "[$net getName]_split_$index"]
+    $gated setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $gated
+    foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $gated
+    }
+    $copy setLocation {*}$centre
+    $copy setPlacementStatus PLACED
+    return 1
+}
+
+# ----------------------------------------------------------------------------
+# OCC placement
+# ----------------------------------------------------------------------------
+
+# Flops and macro clock pins below a clock net, through the clock gates
+proc leaf_sinks {net} {
+    set leaves {}
+    foreach iterm [clock_sinks $net] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend leaves {*}[leaf_sinks [[$inst findITerm GCLK] getNet]]
+        } else {
+            lappend leaves $iterm
+        }
+    }
+    return $leaves
+}
+
+# Each OCC is moved whole into the channel beside its clock pin, so that the tree's root buffer
+# takes the long wire to the domain's sinks. Left where placement put them, the gate sat by the pin
+# and the mux drove about 50 um of wire from it. Moved to the sinks' centroid, the pin's own wire
+# took 105 ps to the control flops, and 60 ps just north of the macro row.
+proc place_occ_units {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach {unit port} {u_fab_occ fab_clk u_rx_occ rx_clk} {
+        set members {}
+        foreach inst [$block getInsts] {
+            if {[regexp "^${unit}\[./\]" [$inst getName]]} {
+                lappend members $inst
+            }
+        }
+        if {![llength $members]} {
+            error "clock: no cells in $unit"
+        }
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y   [[$block getCoreArea] yMin]
+        foreach inst $members {
+            $inst setLocation $x $y
+        }
+        puts [format "clock: %s, %d cells, beside %s at (%.1f, %.1f um)" $unit [llength $members] $port \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}

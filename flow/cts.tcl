@@ -7,6 +7,7 @@ source flow/report.tcl
 source flow/report_clock.tcl
 source flow/settings_route.tcl
 source flow/clock.tcl
+source flow/scan.tcl
 load_design $build_dir/3_place.odb
 read_sdc $::env(FLOW_SDC)
 
@@ -17,7 +18,9 @@ set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clo
 # ----------------------------------------------------------------------------
 
 size_occ_gates $::occ_gate_cell
+place_occ_units
 clone_clock_gates $::clock_gate_limit
+size_clock_gates
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -28,18 +31,16 @@ detailed_placement
 # is built against M5.
 set_wire_rc -clock -layer $::clock_min_layer
 
-# Each domain's tree starts at its clock mux, and every gate below it gets a tree of its own. The
-# nets from the clock pins to the OCCs stay short and unbuffered, so that the OCC control flops are
-# not padded out to the latency of the whole domain, which would break the gates' enable timing.
+# Each domain's tree starts at its clock mux and ends at the clock gates, which drive their flops
+# directly. Gate trees of their own came out 35 to 45 ps after the ungated flops, since the builder
+# does not balance a gate's tree against its parent. The nets from the clock pins to the OCCs stay
+# unbuffered, so that the OCC control flops are not padded out to the latency of the whole domain,
+# which would break the gates' enable timing.
 set block [ord::get_db_block]
 set tree_nets {}
 foreach inst [$block getInsts] {
-    set name   [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[regexp {(_occ[./]u_mux|u_reg_clock_mux)[./]u_cell$} $name]} {
+    if {[regexp {(_occ[./]u_mux|u_reg_clock_mux)[./]u_cell$} [$inst getName]]} {
         lappend tree_nets [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $master] && ![regexp {_occ[./]u_gate[./]u_cell$} $name]} {
-        lappend tree_nets [[$inst findITerm GCLK] getNet]
     }
 }
 puts "cts: [llength $tree_nets] clock nets"
@@ -49,11 +50,21 @@ clock_tree_synthesis \
     -root_buf        $::clock_root_buffer \
     -buf_list        $::clock_buffers \
     -sink_clustering_enable \
+    -sink_clustering_size         $::clock_cluster_size \
+    -sink_clustering_max_diameter $::clock_cluster_diameter \
     -apply_ndr       none \
     -repair_clock_nets
 
 # The scan clock runs from the west edge to both OCCs
 repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
+
+# The builder balances the gates' clock pins, not the flops behind them, so early groups are padded
+set_propagated_clock [all_clocks]
+balance_clock_groups $::clock_balance_window $::clock_delay_buffer $::clock_balance_rounds
 
 # ----------------------------------------------------------------------------
 # OCC control flops
@@ -138,6 +149,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_stage 4_1_cts_built
 report_clock_latencies 4_1_cts_built
+write_db $build_dir/4_1_cts_built.odb
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -23,6 +23,7 @@ set out_dir    [setting CHECK_OUT        build/checks/clock-tree]
 set insertion_limit 350.0
 set skew_limit      80.0
 set macro_early     40.0
+set band_depth      15.0
 if {[setting CHECK_LIMITS ""] ne ""} {
     source $::env(CHECK_LIMITS)
 }
@@ -113,7 +114,9 @@ switch $parasitics {
         }
     }
     placement {
+        # Wires of an ideal clock get no estimate, so the clocks are propagated first
         note "parasitics estimated from placement, not extracted: not a sign-off figure"
+        set_propagated_clock [all_clocks]
         estimate_parasitics -placement
     }
     default {
@@ -408,6 +411,48 @@ foreach {domain clock} $domains {
     } else {
         set macro_text "no macros"
     }
+
+    # Groups of the latency plan, with a histogram of 10 ps bins (information)
+    set core      [$block getCoreArea]
+    set band_low  [expr {[$core yMax] - $band_depth * [$block getDbUnitsPerMicron]}]
+    set groups    {}
+    foreach item $all {
+        lassign $item late early name
+        set iterm [$block findITerm $name]
+        set inst  [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::macro_master} {
+            dict lappend groups "macro row" $late
+            continue
+        }
+        set gated 0
+        foreach pin [dict get $paths $name] {
+            regexp {^(.*)/[^/]+$} $pin -> inst_name
+            if {[string match ICG* [[[$block findInst $inst_name] getMaster] getName]]} {
+                set gated 1
+            }
+        }
+        dict lappend groups [expr {$gated ? "gated flops" : "ungated flops"}] $late
+        if {[lindex [$inst getLocation] 1] >= $band_low} {
+            dict lappend groups "north band" $late
+        }
+    }
+    set histogram [open $out_dir/${mode}_${clock}_groups.txt w]
+    puts $histogram "# $clock, $mode, late rising arrival in ps, 10 ps bins; north band is within $band_depth um of the core's north edge"
+    foreach group {"ungated flops" "gated flops" "north band" "macro row"} {
+        if {![dict exists $groups $group]} continue
+        set values [lsort -real [dict get $groups $group]]
+        set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        note [format "  %-18s %6d  %7.1f to %7.1f ps, mean %7.1f" $group [llength $values] [lindex $values 0] [lindex $values end] $mean]
+        set bins {}
+        foreach value $values {
+            dict incr bins [expr {int(floor($value / 10.0)) * 10}]
+        }
+        puts $histogram [format "%-14s %5d %7.1f %7.1f %7.1f" [string map {" " _} $group] [llength $values] [lindex $values 0] $mean [lindex $values end]]
+        dict for {bin count} $bins {
+            puts $histogram [format "  %4d %6d %s" $bin $count [string repeat # [expr {int(ceil(60.0 * $count / [llength $values]))}]]]
+        }
+    }
+    close $histogram
 
     if {[lindex $high 0] > $insertion_limit} {
         finding [format "%s insertion %.1f ps at %s exceeds %.0f ps" $clock [lindex $high 0] [lindex $high 2] $insertion_limit]
