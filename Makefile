@@ -32,7 +32,7 @@ export FLOW_SDC
 SKIP_REPAIR_TIMING ?= 0
 export SKIP_REPAIR_TIMING
 
-.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench early picture check-floorplan clean FORCE
+.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan clean FORCE
 all: handoff
 
 # ----------------------------------------------------------------------------
@@ -241,7 +241,7 @@ $(HANDOFF)/mra.lef: $(STAMPS)/handoff.sha
 # the floorplan targets, and early sign-off on that placement
 ci: ci-bench ci-flow ci-early
 
-ci-bench:
+ci-bench: bench-skid
 	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,goals,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 ci-early: ci-flow
@@ -320,8 +320,62 @@ signoff-verdict-bad:
 # Verification
 # ----------------------------------------------------------------------------
 
-bench:
-	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,goals -j $(SIGNOFF_JOBS) --out build/signoff/bench
+BENCH_OUT      ?= build/signoff/bench
+SKID_DIR       ?= build/bench_skid
+SKID_BAD_DIR   ?= build/bench_skid_bad
+SKID_JOBS      ?= 2
+SKID_BAD_RUN   ?= +test=hazard +seed=4
+BENCH_FILES     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_PERIOD    = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+bench: bench-skid
+	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,goals -j $(SIGNOFF_JOBS) --out $(BENCH_OUT)
+
+# The bench with the skid select check bound into mra_apply: folder, apply source
+define skid_build
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(PYTHON) tests/netlist/cell_models.py --out $(1)/asap7_cells.v > $(1)/models.log 2>&1 || { cat $(1)/models.log; exit 1; }
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(SKID_JOBS) --x-initial unique --x-assign unique \
+	    -Wno-fatal -Wno-lint -Wno-style --top-module mra_tb -Mdir $(1)/obj -o bench $(1)/asap7_cells.v \
+	    model/fakeregfile_128x64.sv $(filter-out rtl/mra_apply.sv,$(RTL_FILES)) $(2) $(BENCH_FILES) \
+	    tb/mra_skid_check.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# The runs listed in a file, one a line: folder, list. A run passes on BENCH PASS with no error and no
+# failed assertion, and with the check seen at work.
+define skid_runs
+	@(failed=0; while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); log=$(1)/run.$$name.log; \
+	    timeout 120 $(1)/obj/bench $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    if [ $$status = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH (FAIL|ERROR)|%Error' $$log \
+	        && grep -q -E 'skid select copies compared at [1-9]' $$log; then \
+	        echo "bench-skid: pass $$name, $$(grep -o -E 'compared at [0-9]+' $$log) fab_clk edges"; \
+	    else echo "bench-skid: FAIL $$name (exit $$status), see $$log"; failed=1; fi; \
+	done < $(2); exit $$failed)
+endef
+
+# Every run of the bench with the skid select check
+bench-skid:
+	$(call skid_build,$(SKID_DIR),rtl/mra_apply.sv)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
+	    > $(SKID_DIR)/runs.txt
+	$(call skid_runs,$(SKID_DIR),$(SKID_DIR)/runs.txt)
+
+# The surviving mutant of the sign-off draw as its mutant runs see it, with the copies reset to 1 and
+# the design's own assertions left out. The check must stop the run.
+bench-skid-bad:
+	@rm -rf $(SKID_BAD_DIR) && mkdir -p $(SKID_BAD_DIR)
+	@sed -e "s/skid_select\[k\] <= 1'b0;/skid_select[k] <= 1'b1;/" -e '/^ *assert (/d' rtl/mra_apply.sv \
+	    > $(SKID_BAD_DIR)/mra_apply_mutant.sv
+	@grep -q "skid_select\[k\] <= 1'b1;" $(SKID_BAD_DIR)/mra_apply_mutant.sv && \
+	    ! grep -q 'assert (' $(SKID_BAD_DIR)/mra_apply_mutant.sv || { echo "bench-skid-bad: FAIL mutant not planted"; exit 1; }
+	$(call skid_build,$(SKID_BAD_DIR)/sim,$(SKID_BAD_DIR)/mra_apply_mutant.sv)
+	@echo '$(SKID_BAD_RUN)' > $(SKID_BAD_DIR)/runs.txt
+	-$(call skid_runs,$(SKID_BAD_DIR)/sim,$(SKID_BAD_DIR)/runs.txt) > $(SKID_BAD_DIR)/check.log 2>&1
+	@reason=$$(cat $(SKID_BAD_DIR)/sim/run.*.log | grep -m 1 'BENCH ERROR.*skid select copies'); \
+	if grep -q '^bench-skid: FAIL' $(SKID_BAD_DIR)/check.log && [ -n "$$reason" ]; then \
+	    echo "bench-skid-bad: pass check failed as planted: $${reason#BENCH ERROR }"; \
+	else echo "bench-skid-bad: FAIL check did not fail as planted: $$(cat $(SKID_BAD_DIR)/check.log)"; exit 1; fi
 
 include model/Makefile.inc
 include tests/Makefile.inc
