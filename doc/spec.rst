@@ -601,13 +601,38 @@ output staging of write bytes 40 to 63 move up against the port band there.
 8.1 Plan
 --------
 
-Each fast tree starts at its south pin, passes its OCC, and runs a trunk north
-to a spine under the port band, from which leaves reach the port registers and
-the clock pins of all ten macros. The budget from pin to every flop and macro
-clock pin is 350 ps with 80 ps of skew in func and capture at SS. About 60 ps of
-it is the OCC, so trunks route on M5 to M7 with a double-width, double-spacing
-rule. Macro clock pins may be clocked up to 40 ps early, within the skew
-budget, to meet the 50 ps hold of the macro inputs with fewer delay cells.
+Each fast tree starts at its pin in the channel nearest the middle of the south
+edge, passes its OCC beside the pin, and runs a trunk north and along the die
+to branches over the three sink groups: the port band within 15 um of the north
+edge (2,804 fab_clk flops), the macro row along the south edge, and the tag,
+hazard and commit tables in the east above data macros 6 to 8. The farthest
+sinks lie about 90 um north and 130 um east or west of the pin. The budget from
+pin to every flop and macro clock pin is 350 ps with 80 ps of skew in func and
+capture at SS with the 5% derate. It is divided as follows, from the delays of
+the cells on that outline measured on placement parasitics.
+
+=================== ========= ========= ============================================
+Stage               fab_clk   rx_clk    Derivation
+                    (ps)      (ps)
+=================== ========= ========= ============================================
+Pin to OCC          15        15        pin and OCC in the same channel, under 5 um
+OCC                 95        110       ICGx4 and the AO22x2 clock mux beside it
+Trunk               90        75        root and two levels of BUFx12f and BUFx16f,
+                                        about 35 um of wire each on M5 to M7
+Branches            60        50        two levels, one for each sink region
+Leaves              90        80        a leaf buffer or a clock gate, with up to
+                                        50 ps of balancing delay
+Total               350       330
+=================== ========= ========= ============================================
+
+The skew budget is spent within the leaves. Every group of sinks behind one
+leaf buffer or clock gate must arrive within 50 ps of its domain's latest
+group, and the spread inside a group is about 20 ps. Gated flops must not
+arrive later than ungated ones, so each clock gate drives its flops directly
+and is sized for their number. Macro clock pins may be clocked up to 40 ps
+early and never late, within the skew budget, to meet the 50 ps hold of the
+macro inputs with fewer delay cells. Trunks route on M4 to M7 with a
+double-spacing rule.
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that
 carries the block's supply pins on M9, with M7 used only for via landings.
@@ -710,31 +735,43 @@ synchronizer's first stage.
 
 The trees are built in the clock tree stage in the following order.
 
-1. The OCC clock gates are sized from ICGx1 to ICGx4 in layout, because each
-   drives its domain's root through the clock mux. With ICGx1 the OCC took
-   128 ps at SS, and with ICGx4 it takes about 95 ps.
+1. The OCC clock gates are sized to ICGx4, and each OCC (gate, mux, control
+   flops and synchronizer) is moved into the channel beside its clock pin.
+   Where placement left it, the gate sat by the pin and the AO22x2 mux drove
+   about 50 um of wire. At the sinks' centroid the pin's own wire took 105 ps
+   to the control flops.
 2. Synthesis infers 106 clock gates (one per enable of at least 8 flops). A
-   gate of more than 64 flops is cloned, one copy for each group of nearby
-   flops, so that no gate hangs a deep tree of its own below the main tree.
-   With the stock builder, the three gates of about 640 flops arrived 160 ps
-   after the ungated flops.
-3. A tree is built from each OCC mux output and the register port's clock mux,
-   and one below each clock gate. The short nets from the clock pins to the
-   OCCs are left out. When the builder balanced the OCC control flops
-   against the whole domain, it delayed them to 600 ps and the OCC gate's
-   enable missed its check by 570 ps. The seven control flops of each OCC
-   are placed beside it and get one BUFx4f of their own after the tree.
-4. Nets that drive only clock buffers and gates take a rule of twice the
+   gate of more than 20 flops is cloned, one copy for each group of nearby
+   flops, and each gate is sized for its flops (ICGx2 up to 6, ICGx3 up to 14,
+   else ICGx4).
+3. One tree is built from each OCC mux output and from the register port's
+   clock mux, with leaf clusters of at most 32 sinks and 60 um. Each clock
+   gate is a sink of its domain's tree and drives its flops directly, because
+   the builder does not balance a gate's own tree against its parent, and such
+   trees arrived 35 to 45 ps after the ungated flops. The short nets from the
+   clock pins to the OCCs are left out. The seven control flops of each OCC get
+   one BUFx4f of their own after the tree.
+4. The sinks are then balanced on placement parasitics. A gate whose flops
+   arrive after its domain's latest ungated flop is split in two, and every
+   leaf group that starts more than 50 ps before its domain's latest group, and
+   ends more than 25 ps before it, gets a BUFx2 at its input. Three rounds are
+   run. Macro clock pins are not padded.
+5. Nets that drive only clock buffers and gates take a rule of twice the
    spacing on M4 to M7. The plan's double width is not used, because ASAP7's
    M4 and M5 take rectangles of their own width only, and the router left 989
-   rectangle-only markers on the wider trunks. Every clock net routes on M4 to
-   M7, since with M5 to M7 the gates' trees over the tag tables met only M6
-   going east-west and overflowed. The tree is built against the M5 wire
-   resistance.
+   rectangle-only markers on the wider trunks. The tree is built against the
+   M5 wire resistance.
 
-The gated flops arrive about 50 ps after the ungated ones, which is the gate's
-own delay, because the builder does not balance a gate's tree against its
-parent. This is the main part of the skew that the targets table reports.
+The builder still puts the macro clock pins on a branch of their own, whose
+arrivals it does not balance against the flops. With the tree of ``cts_2`` on
+placement parasitics, the fab_clk flops arrive at 315 to 387 ps (mean 345 ps),
+and its macro pins from 43 ps early to 21 ps late. The rx_clk flops arrive at
+298 to 351 ps, and its macro pins from 47 ps early to 86 ps late, since the
+rx_clk flops lie in the west half and the tree reaches the header macro at the
+east end last. The extracted figures of the sign-off run are given in the
+README. Taking the macro pins off the builder's tree and hanging them on the
+nearest leaf net was tried and left the rx_clk macros up to 448 ps, because
+several macros then loaded one net.
 
 8.3 Scan enable
 ---------------
@@ -746,12 +783,22 @@ before the next rising edge, so the flow bounds it to 4 ns. The sign-off modes
 hold it constant.
 
 In the flow's constraints ``scan_clk`` reaches every flop, since
-``test_mode`` is free, so its mean arrival lies about 170 ps after that of the
-register port's flops, against which capture mode counts the ``scan_in`` hold
-budget. The flow therefore counts the minimum ``scan_in`` delay from a
-register port flop, so that one hold repair covers shift and capture. The
-chains of the fast domains then get about 130 ps more hold delay at their
-inputs than shift needs.
+``test_mode`` is free. Shift counts the ``scan_in`` hold budget from the mean
+``scan_clk`` arrival over all flops, and capture counts the register port's
+chains from the mean over that port's flops alone, which lies about 160 ps
+earlier. Each chain's minimum ``scan_in`` delay in the flow therefore counts
+from a flop of its own domain: for a fast domain, its flop nearest the mean
+over all flops, and for the register port, its flop nearest its own mean. A
+fast domain's own mean is not used, because fab_clk's lies up to 6 ps after
+the mean over all flops, which would leave shift short by that much. Before,
+every chain counted from a register port flop, which gave the fast domains'
+chain inputs about 130 ps more hold delay than they need.
+
+Each chain ends on a bit of its domain's port register (``line_data`` for
+fab_clk, ``flit`` for rx_clk, ``csr_rdata`` for reg_clk), the free bit nearest
+the chain's last flop. The scan stage enforces this rule, so the sign-off
+crossing entry for ``scan_out`` names these three registers and holds for any
+placement.
 
 8.4 Timing exceptions
 ---------------------
@@ -793,3 +840,31 @@ driver. Synthesis leaves a single tie cell of each kind for the whole
 block. Placement then gives each tied pin its own tie cell, placed 1 um from it,
 because one tie-low cell drove the reset synchronizers across the die with
 2.7 ns of slew.
+
+8.6 Repair margins
+------------------
+
+Each repair after placement keeps back the slack that the next, more exact
+estimate is expected to take away. The margins come from the run table, which
+holds the worst slack of each stage. They are given below, with the worst slack
+of the two fast clocks at each step.
+
+============================= ================ ================ ===================
+Step (run)                    Setup, fab / rx  Hold, fab / rx   Margin of the
+                              (ps)             (ps)             repair before it
+============================= ================ ================ ===================
+Tree estimate (``pass2_cts``) +2.9 / +5.7      +2.5 / +3.0
+Global route (``pass2_grt``)  -5.4 / -2.0      -4.3 / -0.6      tree: setup 10,
+                                                                hold 8
+Detailed route on global      -7.0 / -4.8      -28.2 / -4.4
+route wires (``drt_2``)
+Same database extracted       -4.1 / -4.8      -7.7 / -1.3      global route:
+(``eco_1``)                                                     setup 5, hold 5
+============================= ================ ================ ===================
+
+From the tree's estimate to global route, setup fell by 7.7 to 8.3 ps and hold
+by 3.6 to 6.8 ps on the same netlist, so the tree's repair keeps 10 ps of setup
+and 8 ps of hold. Extraction read setup equal or up to 2.9 ps better than the
+global route wires, and hold better, so global route keeps 5 ps of each for
+what detailed routing moves. The ECO on the routed database keeps 3 ps of each,
+for the difference between its own extraction and sign-off's.
