@@ -48,6 +48,12 @@ placement``), func mode, SS with the 5% derate, on one placement of the
    away, and rx_clk reached 448 ps. Dropped. Removing the extra root stage
    alone saved 6 ps on the fab_clk mean and 12 ps on rx_clk, and moved no
    latest arrival.
+5. Macro clock pins more than 35 ps ahead of their domain's flop mean padded
+   with a BUFx2 placed beside the pin, after the flop balancing. The buffer
+   drives the macro's clock pin alone, and moved the fab_clk header macro from
+   43 ps early to 23 ps late and rx_clk data macro 3 from 47 ps early to 22 ps
+   late, while the late macro pins stayed (rx_clk header +83 ps). Dropped,
+   since one cell's step is wider than the window it must hit.
 
 3. Figures
 ----------
