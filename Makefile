@@ -264,8 +264,11 @@ early: $(BUILD)/3_place.odb
 
 # Layout picture of the routed block, committed as doc/mra_routed.png
 picture: $(BUILD)/6_final.odb
-	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=doc/mra_routed.png PICTURE_WIDTH=1000 PICTURE_HEIGHT=440 PICTURE_HIDE=OUTLINE,M8,M9,V7,V8 \
-	    $(PYTHON_EXE) flow/picture.py > $(LOGS)/picture.log 2>&1
+	PICTURE_ODB=$(BUILD)/6_final.odb PICTURE_DATA=$(BUILD)/reports/picture.txt \
+	    $(OPENROAD) -exit -no_init flow/picture_data.tcl > $(LOGS)/picture_data.log 2>&1 || { tail -20 $(LOGS)/picture_data.log; exit 1; }
+	@grep -E '^(\[ERROR|Error)' $(LOGS)/picture_data.log && exit 1 || true
+	PICTURE_DATA=$(BUILD)/reports/picture.txt PICTURE_PNG=doc/mra_routed.png PICTURE_WIDTH=1000 PICTURE_HEIGHT=440 \
+	    $(PYTHON_EXE) flow/picture.py > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 	@test -s doc/mra_routed.png
 
 # ----------------------------------------------------------------------------
