@@ -66,3 +66,7 @@ signoff_6,clone moved to ddd8e68,6_final,shift,399.8,0.0,0.3,0,0,8609.7,
 signoff_6,clone moved to ddd8e68,6_final,capture,3.6,0.0,0.3,0,0,8609.7,
 checks_4,own checks after signoff_6,6_final,all,,,,,,,"scan, occ, latency, xprop, cells (51.72%, SLVT 1.04%), layers pass; clock-tree fails (fab 384.7 ps, skew 118.1; rx 388.2 ps, skew 142.5), listed pending"
 ci_rehearsal_6,clean clone of 31594a8 (tree of 978874f) with empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 9 min 50 s: design, bench, coverage, mutants, goals, flow and floorplan checks, early sign-off PARTIAL"
+signoff_7,clean clone of 516e9fa through make signoff,6_final,func,11.9,0.0,-0.6,0,0,8285.6,"SIGNOFF FAIL, 24 passed; failed slack (hold), clocks (slew 82.3 ps at TT), electrical (slew at the fab_clk OCC); IR 0.88%; 52,685 cells; 111.9 mW"
+signoff_7,clean clone of 516e9fa,6_final,shift,356.0,,-8.5,0,0,8285.6,hold at SS from scan_in[9]
+signoff_7,clean clone of 516e9fa,6_final,capture,11.9,0.0,-0.6,0,0,8285.6,
+checks_5,own checks after signoff_7,6_final,all,,,,,,,"scan, occ, latency, xprop, cells (50.62%, SLVT 0.79%), layers pass; clock-tree fails on fab_clk (273.4 to 369.4 ps, skew 95.9); rx_clk 259.6 to 333.5 ps, skew 73.9"
