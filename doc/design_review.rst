@@ -66,13 +66,14 @@ R11   OCC control flops on a scan chain shift    OCC control flops and reset syn
       pulses or a runt.                          scan_en is high, the OCC gate's test enable is   netlist (pass)
                                                  tied low.
 R12   Macro clock pins 40 ps late worsen the     Macro clock pins may be up to 40 ps early.       Routed timing at FF in
-      50 ps hold of 1,440 macro inputs.                                                           ``signoff_6`` (hold met),
-                                                                                                  90 of 1,440 macro inputs
-                                                                                                  behind one hold buffer
-                                                                                                  (``runs/signoff_6.rst``);
-                                                                                                  check-clock-tree: pins
-                                                                                                  none late, up to 64.7 ps
-                                                                                                  early (README 1.1)
+      50 ps hold of 1,440 macro inputs.                                                           ``signoff_7``: macro
+                                                                                                  inputs met, worst +2.8
+                                                                                                  ps; check-clock-tree
+                                                                                                  (``checks_5``): fab_clk
+                                                                                                  pins 45.5 ps early to
+                                                                                                  14.3 ps late, rx_clk
+                                                                                                  32.6 early to 40.0 late
+                                                                                                  (open, README 1.1)
 ===== ========================================== ================================================ ==========================
 
 2.2 Minor findings
@@ -91,7 +92,8 @@ R15   reg_rst_n lands while a fast domain takes  A transfer in flight completes,
       a configuration word.                      follow as a normal transfer.
 R16   The first outline estimate gives 47.8%     The outline is recomputed from the synthesized
       utilization, not 52%.                      area and fixed at RTL freeze from the routed
-                                                 database (51.72% in the second pass).
+                                                 database (51.72% in the second pass, 50.62% in
+                                                 the third).
 R17   The strip east of the header macro is too  Hazard, tags and commit sit above data macros 6
       small for the hazard entries.              to 8 and the header macro.
 ===== ========================================== ================================================
