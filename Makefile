@@ -215,23 +215,172 @@ $(BUILD)/6_final.gds: $(STAMPS)/6_gds.sha
 	@test -s $@
 
 # ----------------------------------------------------------------------------
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and the mode constraints
+# Hand-off views, each read back by the tool that takes it
 # ----------------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_WORK   := $(BUILD)/reports/handoff
+HANDOFF_MODES  := func shift capture
+HANDOFF_VIEWS  := mra.odb mra.def mra.gds mra.lef mra.v mra.spef mra_scan_chains.txt mra_north_pins.txt \
+                  $(HANDOFF_MODES:%=mra_%.sdc) mra_SS.lib mra_TT.lib mra_FF.lib
+HANDOFF_FLOW   := flow/handoff.tcl flow/port_latency.tcl flow/mode_sdc.tcl flow/scan_chains.tcl flow/pin_order.tcl \
+                  flow/scan.tcl
+HANDOFF_CHECKS := $(wildcard tests/handoff/*) tests/netlist/netlist.py tests/netlist/cell_models.py tests/scan/check_scan.py
+TCLSH          ?= tclsh
+STA            ?= sta
 
-handoff: $(HANDOFF)/mra.lef
+handoff: $(HANDOFF_WORK)/readback.txt
 
 $(STAMPS)/handoff.sha: FORCE | setup $(BUILD)/6_final.gds
-	$(call stamp,handoff,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.gds flow/handoff.tcl constraints/mra_func.sdc $(FLOW_SETUP))
-$(HANDOFF)/mra.lef: $(STAMPS)/handoff.sha
-	@mkdir -p $(HANDOFF)
-	for corner in SS TT FF; do \
-	    TIMING_CORNERS=$$corner $(OPENROAD) -exit -no_init flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
-	        || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	$(call stamp,handoff,$(addprefix $(BUILD)/6_final.,odb def v spef gds) $(HANDOFF_FLOW) $(MODE_SDC) $(FLOW_SETUP))
+
+# One OpenROAD session for each step, and for each mode and corner of the clock arrivals and the
+# timing views, so that no corner sees another's delays
+define handoff_session
+	$(2) > $(LOGS)/handoff_$(1).log 2>&1 || { tail -20 $(LOGS)/handoff_$(1).log; exit 1; }; \
+	! grep -E '^(\[ERROR|Error)' $(LOGS)/handoff_$(1).log
+endef
+
+$(HANDOFF_WORK)/views.txt: $(STAMPS)/handoff.sha
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	cp $(BUILD)/6_final.odb $(HANDOFF)/mra.odb
+	cp $(BUILD)/6_final.gds $(HANDOFF)/mra.gds
+	cp $(BUILD)/6_final.v $(HANDOFF)/mra.v
+	cp $(BUILD)/6_final.spef $(HANDOFF)/mra.spef
+	$(call handoff_session,views,TIMING_CORNERS=SS HANDOFF_STEP=views $(OPENROAD) -exit -no_init flow/handoff.tcl)
+	@for mode in $(HANDOFF_MODES); do \
+	    for corner in SS FF; do \
+	        echo "handoff: clock arrivals of $$mode at $$corner"; \
+	        $(call handoff_session,latency_$${mode}_$$corner,HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	            HANDOFF_LATENCY=$(HANDOFF_WORK)/latency_$${mode}_$$corner.txt HANDOFF_SLACKS=$(HANDOFF_WORK)/slack_$${mode}_$$corner.txt \
+	            $(OPENROAD) -exit -no_init flow/port_latency.tcl) || exit 1; \
+	    done; \
+	    $(TCLSH) flow/mode_sdc.tcl $$mode constraints/mra_$$mode.sdc $(HANDOFF_WORK)/latency_$${mode}_SS.txt \
+	        $(HANDOFF_WORK)/latency_$${mode}_FF.txt $(BUILD)/6_final.odb $(HANDOFF)/mra_$$mode.sdc || exit 1; \
 	done
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(MODE_SDC) $(HANDOFF)/
-	@test -s $@
+	@for corner in SS TT FF; do \
+	    echo "handoff: timing view at $$corner"; \
+	    $(call handoff_session,liberty_$$corner,TIMING_CORNERS=$$corner HANDOFF_STEP=liberty $(OPENROAD) -exit -no_init flow/handoff.tcl) \
+	        || exit 1; \
+	done
+	@cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view not written"; exit 1; }; done
+	@cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
+	    printf '%-22s %12s %s\n' $$view $$(stat -c %s $$view) $$(sha1sum < $$view | cut -c1-40); done > $@.new && mv $@.new $@
+	@cat $@
+
+# The read-back runs again when a view or a check changes, and a view that has gone missing since
+# fails it
+$(STAMPS)/handoff_readback.sha: FORCE | setup $(HANDOFF_WORK)/views.txt
+	$(call stamp,handoff_readback,$(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS) 2> /dev/null)
+$(HANDOFF_WORK)/readback.txt: $(STAMPS)/handoff_readback.sha
+	@rm -f $@
+	$(MAKE) --no-print-directory handoff-check
+	cp $(HANDOFF_WORK)/check/result.txt $@
+
+# ----------------------------------------------------------------------------
+# Hand-off read-back
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff-check handoff-bad
+
+HANDOFF_DIR       ?= $(HANDOFF)
+HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/check
+HANDOFF_REFERENCE ?= $(HANDOFF_WORK)
+HANDOFF_PARTS     ?= views odb def gds chains pins sdc_func_SS sdc_func_FF sdc_shift_SS sdc_shift_FF \
+                     sdc_capture_SS sdc_capture_FF liberty
+
+# A part of the read-back, which writes one result line: its log and exit status go under the
+# check's folder
+define handoff_part
+	$(if $(filter $(1),$(HANDOFF_PARTS)),@echo "handoff-check: $(1)"; \
+	    { $(2); } > $(HANDOFF_CHECK_DIR)/$(1).log 2>&1; echo $$? > $(HANDOFF_CHECK_DIR)/$(1).rc; \
+	    grep -E '^$(1): (FAIL|verdict)' $(HANDOFF_CHECK_DIR)/$(1).log || tail -5 $(HANDOFF_CHECK_DIR)/$(1).log)
+endef
+
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_REFERENCE=$(HANDOFF_REFERENCE)
+
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_part,views,missing=$$(for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF_DIR)/$$view || printf ' %s' $$view; done); \
+	    if [ -n "$$missing" ]; then echo "views: fail missing or empty:$$missing"; else echo "views: pass all $(words $(HANDOFF_VIEWS)) views"; fi \
+	    | tee $(HANDOFF_CHECK_DIR)/views.result | sed 's/^views: /views: verdict /'; test -z "$$missing")
+	$(call handoff_part,odb,HANDOFF_VIEW=odb $(HANDOFF_ENV) $(OPENROAD) -exit -no_init tests/handoff/check_database.tcl)
+	$(call handoff_part,def,HANDOFF_VIEW=def $(HANDOFF_ENV) $(OPENROAD) -exit -no_init tests/handoff/check_database.tcl)
+	$(call handoff_part,gds,$(PYTHON_EXE) tests/handoff/check_gds.py --gds $(HANDOFF_DIR)/mra.gds --def $(HANDOFF_DIR)/mra.def \
+	    --out $(HANDOFF_CHECK_DIR))
+	$(call handoff_part,chains,$(PYTHON) tests/netlist/cell_models.py --out $(HANDOFF_CHECK_DIR)/asap7_cells.v && \
+	    $(PYTHON) tests/handoff/check_chains.py --chains $(HANDOFF_DIR)/mra_scan_chains.txt --netlist $(HANDOFF_DIR)/mra.v \
+	    --models $(HANDOFF_CHECK_DIR)/asap7_cells.v model/fakeregfile_128x64.sv --out $(HANDOFF_CHECK_DIR))
+	$(call handoff_part,pins,$(PYTHON) tests/handoff/check_pins.py --pins $(HANDOFF_DIR)/mra_north_pins.txt \
+	    --netlist $(HANDOFF_DIR)/mra.v --out $(HANDOFF_CHECK_DIR))
+	$(call handoff_part,sdc_func_SS,HANDOFF_MODE=func HANDOFF_CORNER=SS $(HANDOFF_ENV) $(STA) -no_init -exit tests/handoff/check_sdc.tcl)
+	$(call handoff_part,sdc_func_FF,HANDOFF_MODE=func HANDOFF_CORNER=FF $(HANDOFF_ENV) $(STA) -no_init -exit tests/handoff/check_sdc.tcl)
+	$(call handoff_part,sdc_shift_SS,HANDOFF_MODE=shift HANDOFF_CORNER=SS $(HANDOFF_ENV) $(STA) -no_init -exit tests/handoff/check_sdc.tcl)
+	$(call handoff_part,sdc_shift_FF,HANDOFF_MODE=shift HANDOFF_CORNER=FF $(HANDOFF_ENV) $(STA) -no_init -exit tests/handoff/check_sdc.tcl)
+	$(call handoff_part,sdc_capture_SS,HANDOFF_MODE=capture HANDOFF_CORNER=SS $(HANDOFF_ENV) $(STA) -no_init -exit tests/handoff/check_sdc.tcl)
+	$(call handoff_part,sdc_capture_FF,HANDOFF_MODE=capture HANDOFF_CORNER=FF $(HANDOFF_ENV) $(STA) -no_init -exit tests/handoff/check_sdc.tcl)
+	$(call handoff_part,liberty,$(HANDOFF_ENV) $(STA) -no_init -exit tests/handoff/check_liberty.tcl)
+	@failed=""; \
+	for part in $(HANDOFF_PARTS); do \
+	    cat $(HANDOFF_CHECK_DIR)/$$part.result 2>/dev/null || echo "$$part: fail no result"; \
+	    { [ "$$(cat $(HANDOFF_CHECK_DIR)/$$part.rc 2>/dev/null)" = 0 ] && grep -qs "^$$part: pass" $(HANDOFF_CHECK_DIR)/$$part.result; } \
+	        || failed="$$failed $$part"; \
+	done > $(HANDOFF_CHECK_DIR)/parts.txt; \
+	cat $(HANDOFF_CHECK_DIR)/parts.txt; \
+	if [ -n "$$failed" ]; then echo "handoff-check: fail$$failed" | tee $(HANDOFF_CHECK_DIR)/result.txt; exit 1; fi; \
+	echo "handoff-check: pass $(words $(HANDOFF_PARTS)) parts read back from $(HANDOFF_DIR)" | tee $(HANDOFF_CHECK_DIR)/result.txt
+
+# Planted views beside links to the real ones, one fault for each part that reads them back. Each
+# part must fail for its planted reason.
+HANDOFF_BAD     := $(HANDOFF_WORK)/bad
+HANDOFF_PLANT    = $(PYTHON) tests/handoff/plant_views.py
+HANDOFF_PLANTED := views odb def gds chains pins sdc_func_SS sdc_shift_SS liberty
+
+handoff-bad:
+	@test -s $(HANDOFF_WORK)/views.txt || { echo "handoff-bad: no views in $(HANDOFF), make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
+	@for view in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_BAD)/views/$$view; done
+	@cd $(HANDOFF_BAD)/views && rm mra.lef mra.def mra.gds mra_scan_chains.txt mra_north_pins.txt mra_func.sdc \
+	    mra_shift.sdc mra_FF.lib
+
+# LEF left out, DEF and GDS cut short
+	head -c 4000000 $(HANDOFF)/mra.def > $(HANDOFF_BAD)/views/mra.def
+	head -c 1000000 $(HANDOFF)/mra.gds > $(HANDOFF_BAD)/views/mra.gds
+
+# Two neighbours swapped in a chain and on the north edge, link byte 5's last bit and write byte 5's first
+	$(HANDOFF_PLANT) chains --chain 5 --position 10 --source $(HANDOFF)/mra_scan_chains.txt \
+	    --out $(HANDOFF_BAD)/views/mra_scan_chains.txt
+	$(HANDOFF_PLANT) pins --first 'link_flit[47]' --second 'line_data[40]' --source $(HANDOFF)/mra_north_pins.txt \
+	    --out $(HANDOFF_BAD)/views/mra_north_pins.txt
+
+# One port delay 5 ps off, a file of the tool installation sourced, a fast view with the slow delays
+	$(HANDOFF_PLANT) delay --ports 'link_flit[*]' --change 5 --source $(HANDOFF)/mra_func.sdc --out $(HANDOFF_BAD)/views/mra_func.sdc
+	$(HANDOFF_PLANT) source --file /opt/signoff/sdc.tcl --source $(HANDOFF)/mra_shift.sdc --out $(HANDOFF_BAD)/views/mra_shift.sdc
+	$(HANDOFF_PLANT) liberty --slow $(HANDOFF)/mra_SS.lib --fast $(HANDOFF)/mra_FF.lib --out $(HANDOFF_BAD)/views/mra_FF.lib
+
+	-@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_BAD)/views HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/check \
+	    HANDOFF_PARTS='$(HANDOFF_PLANTED)'; echo $$? > $(HANDOFF_BAD)/check.rc
+	@status=0; \
+	for planted in 'views:missing or empty: mra.lef$$' \
+	               'odb:mra.lef not found' \
+	               'def:OpenROAD cannot read mra.def' \
+	               'gds:KLayout cannot read mra.gds' \
+	               'chains:chain 5 differs from the netlist at position 10' \
+	               "pins:pin [0-9]+ is line_data\[40\], not in the hub's order, which puts link_flit\[47\] there" \
+	               "sdc_func_SS:port slacks differ from the committed constraints', such as link_flit" \
+	               'sdc_shift_SS:depends on a session: source' \
+	               'liberty:insertion is not slowest at SS and fastest at FF'; do \
+	    part=$${planted%%:*}; reason=$${planted#*:}; \
+	    if grep -Eqs "^$$part: fail .*$$reason" $(HANDOFF_BAD)/check/$$part.result; then \
+	        echo "handoff-bad: $$part failed as planted: $$(cut -d' ' -f3- $(HANDOFF_BAD)/check/$$part.result)"; \
+	    else \
+	        echo "handoff-bad: $$part did not fail as planted: $$(cat $(HANDOFF_BAD)/check/$$part.result 2>/dev/null || echo no result)"; \
+	        status=1; \
+	    fi; \
+	done; \
+	[ "$$(cat $(HANDOFF_BAD)/check.rc)" != 0 ] || { echo "handoff-bad: handoff-check passed the planted views"; status=1; }; \
+	[ $$status = 0 ] && echo "handoff-bad: pass every planted view failed its read-back" | tee $(HANDOFF_BAD)/result.txt \
+	    || { echo "handoff-bad: fail" | tee $(HANDOFF_BAD)/result.txt; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,414 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : outline, clocks, test and views of mra for the chip
+.. ---------------------------------------------------------------------------
+
+==================================
+DAWSONITE-MRA integration notes
+==================================
+
+1 Block
+=======
+
+``mra`` is the mirror receive and apply engine of the node controller, which
+holds two of them, one per mirror link. It is a hard block in ASAP7 with one
+cell ``mra``, four clock inputs, three resets, a test port of 40 scan chains
+and 1,111 signal pins, 943 of them on its north edge. The ports and their
+protocols are given in the DAWSONITE-MRA interface description, and the
+internal design in the DAWSONITE-MRA design specification. This document gives
+what the chip needs to place, clock, power, test and time the block.
+
+The figures come from the final database of ``signoff_7``, the sign-off run of
+the third pass, and from ``handoff_1``, the hand-off views built from it. That
+pass is not signed off (README, section 1).
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is fixed by ``flow/settings.tcl`` and placed by the floorplan stage.
+Its dimensions are listed below.
+
+==================== =============================== ==========================
+Item                 Value                           Note
+==================== =============================== ==========================
+Die                  243.00 x 97.20 um (23,620 um2)  origin at the south-west
+                                                     corner, long side north
+Core                 238.68 x 92.88 um               2.16 um margin on every side
+Rows                 344 rows of 0.27 um             ``asap7sc7p5t`` site
+Orientation          R0 only                         the hub's bit order runs
+                                                     west to east
+==================== =============================== ==========================
+
+2.2 Signal pins
+---------------
+
+Every signal pin lies on the die edge. Pins of one edge alternate between two
+layers at a uniform pitch, as listed below.
+
+======= ================================================== ========= ======== ===========================
+Edge    Ports                                              Layers    Pitch    Extent
+======= ================================================== ========= ======== ===========================
+North   ``link_*`` and ``line_*``, 943 pins in the hub's   M5, M7    0.192 um x = 31.116 to 211.980 um
+        order (section 2.3)
+West    register port, ``reg_clk``, ``scan_clk``,          M4, M6    0.384 um y = 80.272 (``csr_req``)
+        ``scan_en``, ``scan_in``, ``scan_out``,                               to 16.908 um (``reg_rst_n``)
+        ``test_mode`` and the three resets, 166 pins
+South   ``rx_clk`` and ``fab_clk``                         M5        1.920 um x = 111.372 and 113.292 um
+======= ================================================== ========= ======== ===========================
+
+The west edge runs from north to south in the order ``csr_req``,
+``csr_write``, ``csr_addr``, ``csr_wdata``, ``csr_ack``, ``csr_rdata``,
+``reg_clk``, ``scan_clk``, ``scan_en``, ``scan_in``, ``scan_out``,
+``test_mode``, ``fab_rst_n``, ``rx_rst_n``, ``reg_rst_n``, each bus from bit 0.
+The LEF abstract holds the place of every pin.
+
+2.3 North pin order
+-------------------
+
+The north edge follows the hub's order from west to east: the rx_clk control
+group (``link_flit_valid``, ``link_flit_head``, ``link_up``, ``link_credit``,
+``link_ack_valid``, ``link_ack_seq``, ``link_ack_epoch``), then link byte n
+beside write byte n for n = 0 to 31 with check byte k after write byte 8k+7,
+then write bytes 32 to 63 with their check bytes, and the fab_clk control
+group (``line_valid``, ``line_addr``, ``line_tag``, ``line_credit``,
+``line_cpl_valid``, ``line_cpl_tag``). Each byte runs from its bit 0 in the
+west. The port registers of both fast domains therefore alternate along the
+edge.
+
+``mra_north_pins.txt`` lists every north pin with its port, bit, clock domain,
+layer and x position (the centre of the pin in um). It is generated from the
+final database by ``flow/pin_order.tcl``, and ``tests/handoff/check_pins.py``
+holds it to the order above, one pitch apart with the layers alternating, and
+to the clock of each interface. ``line_tag[6]`` is driven by a tie cell,
+because 40 tags need six bits, and is listed with the domain ``constant``.
+
+2.4 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are pins on M9 only. Each supply has 15 vertical straps,
+1.6 um wide at a pitch of 16.2 um, from y = 2.151 to 95.049 um. The first
+``VSS`` strap starts at x = 5.36 um and each ``VDD`` strap lies 3.2 um east of
+its ``VSS`` strap. The chip grid must meet every strap of both supplies from
+above or by abutment on M9. The block's own grid (M1 and M2 rails, M5 and M6
+straps, M8 and M9 mesh) is complete, so no other supply connection is needed.
+
+2.5 Keep-outs
+-------------
+
+The abstract obstructs every layer from M1 to M9 from x = 0 to 240.84 um over
+the whole height, so the chip can route over the block on no layer and reaches
+its pins at the edges only. The 2.16 um strip at the east edge holds no shape
+of the block. The chip must leave room outside the north edge for 943 pins at
+0.192 um on M5 and M7, because each leaves the block straight north on its own
+track.
+
+Inside the block the ten register file macros stand in one row on the south
+core edge with 2 um halos and channels of at least 6 um. These keep-outs are
+internal and need nothing from the chip.
+
+3 Clocks
+========
+
+3.1 Clock pins and insertion delay
+----------------------------------
+
+The clocks enter at the pins listed below. Each fast clock passes its OCC at
+the south edge, then its tree reaches the port registers along the north edge
+and the clock pins of all ten macros. ``reg_clk`` and, in test mode,
+``scan_clk`` pass the register port's clock mux.
+
+========= ========== =========== ==================================================
+Clock     Pin        Period      Reaches
+========= ========== =========== ==================================================
+fab_clk   south, M5  888.888 ps  apply, hazard, tags, commit, macro read ports
+rx_clk    south, M5  1000 ps     link receiver, insert, acknowledge, macro write ports
+reg_clk   west, M4   10 ns       register port
+scan_clk  west, M6   10 ns       every flop in shift, reg_clk domain in capture, OCCs
+========= ========== =========== ==================================================
+
+The insertion delay of each domain as built is given below. It is the clock
+arrival at the reference register of the domain, the register nearest the
+mean arrival over all its registers, measured from the clock pin with the
+SPEF of the final database and the 5% derates. The late arrival at SS and the
+early arrival at FF are the figures that the chip's port budgets count from
+(section 3.2). The macro clock pins are left out of the mean, as the committed
+constraints leave them out when OpenROAD reads them.
+
+========= ======= =============== =============== =============== ===============
+Clock     Mode    Mean at SS (ps) Late at SS (ps) Mean at FF (ps) Early at FF (ps)
+========= ======= =============== =============== =============== ===============
+fab_clk   func    292.2           319.3           170.7           157.5
+rx_clk    func    267.8           290.6           154.2           142.0
+reg_clk   func    161.9           175.4           92.2            84.9
+fab_clk   capture 292.2           319.3           170.7           157.5
+rx_clk    capture 267.8           290.6           154.2           142.0
+scan_clk  capture 163.1           177.5           92.2            85.0
+scan_clk  shift   311.9           340.3           188.4           173.7
+========= ======= =============== =============== =============== ===============
+
+The specification allows at most 350 ps from pin to every flop and macro clock
+pin of each fast domain, with 80 ps of skew, in func and capture at SS. The
+reference register of each row and the figures to three decimals are in the
+header of the mode's constraints file.
+
+3.2 Port budgets and the stand-alone constraints
+------------------------------------------------
+
+The link ports are timed with 450 ps of input and output delay and the line
+ports with 400 ps, both counted from the mean clock arrival at the port
+registers, and the register port with 4 ns. The committed constraints
+(``constraints/mra_{func,shift,capture}.sdc``) find that arrival in the
+session with a helper of the installed sign-off command, so they only run
+where that command is installed.
+
+The hand-off constraints ``mra_func.sdc``, ``mra_shift.sdc`` and
+``mra_capture.sdc`` stand alone. ``flow/port_latency.tcl`` measures the
+arrivals of section 3.1 for each mode at SS and at FF, and
+``flow/mode_sdc.tcl`` writes every port delay as a number relative to the
+clock edge at the block's clock pin, with the clocks propagated. The numbers
+assume the following clock latency:
+
+* every maximum input or output delay holds the late arrival at SS of its
+  clock's reference register, 5% derate included,
+* every minimum input or output delay holds the early arrival at FF of that
+  register, 5% derate included,
+* a ``set_max_delay -ignore_clock_latency`` to output ports is shortened by
+  the late arrival at SS, because the committed form leaves the arrival out of
+  the required time there.
+
+An input delay thus grows by the arrival (for example, a link input must
+arrive within 450 ps plus the late arrival of rx_clk after the rx_clk edge at
+the pin) and an output delay shrinks by it. Setup at SS and hold at FF then
+match the committed constraints. ``tests/handoff/check_sdc.tcl`` compares the
+setup slack at SS and the hold slack at FF of all 1,111 ports under the
+stand-alone files with the slacks that the committed files give on the same
+database, and allows 0.01 ps for the rounding. At TT, and for hold at SS and
+setup at FF, the budgets differ from the committed ones by the difference of
+the arrivals.
+
+OpenSTA passes no rising edge through an ICG cell whose ``ENA`` or ``SE`` pin
+is held at 1, which ``test_mode`` = 0 does to each OCC gate in func and
+``scan_en`` = 1 does to every inferred clock gate in shift. The ICG views must
+therefore be read with the condition of their fall arc removed, as the flow's
+own timing does, or the registers behind those gates stay untimed in these
+modes. The header of each file says so.
+
+4 Test
+======
+
+4.1 Modes
+---------
+
+``test_mode`` and ``scan_en`` select the mode as listed below.
+
+======== ========= ======= ===================================================
+Mode     test_mode scan_en Clocking
+======== ========= ======= ===================================================
+func     0         x       each fast domain on its pin through its OCC
+shift    1         1       every chain flop on ``scan_clk``
+capture  1         0       two pulses of each fast clock through its OCC per
+                           capture request, the reg_clk domain on ``scan_clk``
+======== ========= ======= ===================================================
+
+In test mode each reset synchronizer passes its reset pin directly, so the
+tester holds all three resets released (1) through shift and capture.
+
+4.2 Scan chains
+---------------
+
+The block has 40 chains (``SCAN_CHAINS`` in ``mra_pkg``), each within one
+clock domain and at most 400 flops long, as the specification requires. Chain
+k runs from ``scan_in[k]`` to ``scan_out[k]``. The OCC control flops and the
+reset synchronizers, 21 flops in all, have no scan input and stay off the
+chains. The chains of the final database are listed below.
+
+======== ====================== ====================== ======================
+Domain   Chains                 Flops per chain        Flops
+======== ====================== ====================== ======================
+fab_clk  0 to 30                266 to 273             8,407
+rx_clk   31 to 38               265 to 268             2,136
+reg_clk  39                     233                    233
+======== ====================== ====================== ======================
+
+``mra_scan_chains.txt`` gives the tester each chain's ``scan_in`` and
+``scan_out`` ports, domain, length and inversion, and its flops in shift order
+from the flop next to ``scan_in``. Each SDFH flop passes its bit on from
+``QN``, so the description marks the flops that hold the complement of the bit
+shifted in, and a chain of odd length delivers the complement at
+``scan_out``. The description is generated from the final database by
+``flow/scan_chains.tcl``, and ``tests/handoff/check_chains.py`` traces every
+chain in ``mra.v`` again and compares order, inversion and domain.
+
+4.3 Shift
+---------
+
+In shift the tester drives ``test_mode`` = 1 and ``scan_en`` = 1 and pulses
+``scan_clk`` at 100 MHz. The functional clocks may keep running, because the
+OCC and register port muxes pass ``scan_clk`` alone. ``scan_in`` changes while
+``scan_clk`` is low, and ``scan_out`` is valid after each rising edge, with
+40% of the period (4 ns) given to the tester on either side.
+
+4.4 Capture
+-----------
+
+A capture request is the first rising edge of ``scan_clk`` after ``scan_en``
+falls. Each OCC synchronizes the request to its raw fast clock and then opens
+its clock gate for exactly two fast cycles, so its domain receives one launch
+and one capture pulse at the functional period. The first pulse follows the
+request by three to four fast cycles. The reg_clk domain captures on the
+request edge of ``scan_clk`` itself. One capture window runs as follows.
+
+==== ========================================================= =====================
+Step Tester action                                             Timing
+==== ========================================================= =====================
+1    Last shift pulse, then ``scan_clk`` stays low
+2    ``scan_en`` falls                                         at least 20 ns after
+                                                               ``scan_clk`` fell
+3    Capture request: ``scan_clk`` rises                       at least 20 ns after
+                                                               ``scan_en`` fell
+4    ``scan_clk`` falls                                        5 ns later
+5    ``scan_en`` rises                                         at least 20 ns after
+                                                               ``scan_clk`` fell
+6    Next shift burst                                          at least 20 ns after
+                                                               ``scan_en`` rose
+==== ========================================================= =====================
+
+The two fast pulses end within 5 ns of the request, before step 5 at the
+latest. A request can be made once per window, because the OCC count is held
+clear only while the synchronized ``scan_en`` is 1.
+
+4.5 scan_en timing
+------------------
+
+``scan_en`` reaches about 10,900 loads through a buffer tree that the flow
+bounds to 4 ns. The tester must keep ``scan_clk`` low for at least 20 ns around
+every edge of ``scan_en``, so that each OCC output mux switches only between
+two low inputs and the tree has settled before the next rising edge. Sign-off
+holds ``scan_en`` constant within each mode, so this timing is the tester's
+to keep and is not checked at the block.
+
+5 Resets
+========
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage synchronizer. Each reset must be held with its clock
+running for at least the lengths below.
+
+============ ========= ================= =====================================
+Reset        Clock     Minimum length    Ends
+============ ========= ================= =====================================
+fab_rst_n    fab_clk   4 cycles, 3.6 ns  third fab_clk edge after release
+rx_rst_n     rx_clk    4 cycles, 4 ns    third rx_clk edge after release
+reg_rst_n    reg_clk   4 cycles, 40 ns   third reg_clk edge after release
+============ ========= ================= =====================================
+
+At power-up all three are asserted together for at least 40 ns and may be
+released in any order. After the releases the register port loads the
+configuration into both fast domains, about 0.2 us, and ``link_up`` rises no
+sooner than 32 ``rx_clk`` cycles after it fell and only when both copies are
+loaded. Each reset may also be asserted alone in operation, with the effects
+given in the DAWSONITE-MRA interface description, section 5.
+
+6 Power
+=======
+
+6.1 IR-drop share
+-----------------
+
+The block takes 2% of the supply per rail of the chip's static IR-drop budget,
+the specification's limit, measured from its M9 pins to every cell with each
+macro counted at 3 mW. Drops of the levels add, so the chip grid must hold its
+own static drop to the block's M9 straps within the chip's budget less 2% per
+rail. The block's figures as built are listed below.
+
+================================= ============== ==========================
+Figure                            Limit          As built
+================================= ============== ==========================
+Static IR drop, VDD               2%             0.84% (``signoff_7``)
+Static IR drop, VSS               2%             0.88% (``signoff_7``)
+Power at TT                       none           111.9 mW (``signoff_7``)
+================================= ============== ==========================
+
+7 Views
+=======
+
+7.1 Hand-off views
+------------------
+
+``make handoff`` builds every view below into ``build/mra/handoff`` from the
+final database (``build/mra/6_final.*``), then reads each back with the tool
+that consumes it. A view that is missing or cannot be read fails the target.
+
+============================ ======================================== ==================================== ===============================
+View                         Content                                  Made by                              Read back by
+============================ ======================================== ==================================== ===============================
+``mra.odb``                  routed database                          copy of ``6_final.odb``              OpenROAD ``read_db``
+``mra.def``                  routed DEF                               ``flow/handoff.tcl``                 OpenROAD ``read_def``, counts
+                                                                                                           against ``mra.odb``
+``mra.gds``                  layout                                   copy of ``6_final.gds``              KLayout, top cell and outline
+                                                                                                           against the DEF
+``mra.lef``                  abstract with the die as its size        ``flow/handoff.tcl``                 OpenROAD ``read_lef``, size,
+                                                                                                           pins and pin layers
+``mra.v``                    final netlist with its scan chains       copy of ``6_final.v``                OpenSTA, with each check
+``mra.spef``                 extracted parasitics                     copy of ``6_final.spef``             OpenSTA ``read_spef``
+``mra_scan_chains.txt``      chain description (section 4.2)          ``flow/scan_chains.tcl``             ``check_chains.py``
+``mra_north_pins.txt``       north pin order (section 2.3)            ``flow/pin_order.tcl``               ``check_pins.py``
+``mra_func.sdc``,            stand-alone mode constraints             ``flow/port_latency.tcl``,           OpenSTA, at SS and FF
+``mra_shift.sdc``,           (section 3.2)                            ``flow/mode_sdc.tcl``                (section 3.2)
+``mra_capture.sdc``
+``mra_SS.lib``,              timing views of the block                ``flow/handoff.tcl``, one session    OpenSTA, ports, arcs, operating
+``mra_TT.lib``,                                                       per corner                           point and insertion by corner
+``mra_FF.lib``
+============================ ======================================== ==================================== ===============================
+
+The timing views are written from the func constraints with the port drivers
+left out, because the chip times its own drivers. Each corner is written in an
+OpenROAD session of its own, since with several corners loaded the fast view
+takes the slow delays. The read-back requires the clock insertion of each view
+to fall from SS to TT to FF for that reason. Outputs held by a tie cell
+(``line_tag[6]`` and the bits of ``csr_rdata`` that no register drives) have no
+arc, and neither have the bits of ``csr_wdata`` that reach no register (bits 2
+to 7 and 16 to 31, where ``CTRL`` holds no field). The read-back log lists
+both.
+
+7.2 Rebuilding
+--------------
+
+The targets below build and check the views. Each read-back part writes its
+log and a one-line result under ``build/mra/reports/handoff/check``.
+
+======================= ==========================================================
+Target                  Does
+======================= ==========================================================
+``make handoff``        Views from ``build/mra/6_final.*``, then their read-back
+``make handoff-check``  Read-back alone, of ``HANDOFF_DIR`` (default the views)
+``make handoff-bad``    Read-back of planted views, which must fail each part for
+                        its planted reason
+======================= ==========================================================
+
+``make handoff-bad`` plants one fault for each part: the LEF left out, the DEF
+and the GDS cut short, two neighbouring flops of chain 5 swapped in the chain
+description, ``link_flit[47]`` and ``line_data[40]`` swapped on the north edge,
+one link input delay moved by 5 ps, a ``source`` of the sign-off command's
+helper added to the shift constraints, and an FF timing view with the SS
+delays. ``make signoff`` runs ``make handoff`` first. The views of ``handoff_1``, built from the final database of
+``signoff_7``, are listed in ``runs/handoff_1.rst`` with their sizes.
+
+8 Estimates
+===========
+
+The register file macros have a typical timing view only, which every corner
+reads with a derate of 10% instead of 5%. The figures below rest on it and are
+estimates.
+
+* Setup and hold at SS and FF of every path into and out of the macros, which
+  includes the read paths of the apply pipeline and the write paths of the
+  insert unit. No port path passes a macro, because every port is registered.
+* The clock pin load of the macros at SS and FF, and with it the insertion
+  delays of section 3.1 and the skew of both fast trees.
+* The power and IR-drop figures of section 6, which count each macro at the
+  specification's 3 mW rather than a figure of the model.
+* The timing views ``mra_SS.lib`` and ``mra_FF.lib``, so far as their clock
+  insertion and port arcs depend on the items above.
