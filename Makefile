@@ -390,8 +390,10 @@ handoff-bad:
 # the floorplan targets, and early sign-off on that placement
 ci: ci-bench ci-flow ci-early
 
+# The goals are judged by make signoff only, since the die area goal needs a layout that CI does not
+# build, and the goals check fails on a figure that the run did not measure
 ci-bench: bench-skid
-	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,goals,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/mra.toml --early $(BUILD)/3_1_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
@@ -481,7 +483,7 @@ BENCH_FILES     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 BENCH_PERIOD    = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 bench: bench-skid
-	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,goals -j $(SIGNOFF_JOBS) --out $(BENCH_OUT)
+	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BENCH_OUT)
 
 # The bench with the skid select check bound into mra_apply: folder, apply source
 define skid_build
