@@ -70,3 +70,4 @@ signoff_7,clean clone of 516e9fa through make signoff,6_final,func,11.9,0.0,-0.6
 signoff_7,clean clone of 516e9fa,6_final,shift,356.0,,-8.5,0,0,8285.6,hold at SS from scan_in[9]
 signoff_7,clean clone of 516e9fa,6_final,capture,11.9,0.0,-0.6,0,0,8285.6,
 checks_5,own checks after signoff_7,6_final,all,,,,,,,"scan, occ, latency, xprop, cells (50.62%, SLVT 0.79%), layers pass; clock-tree fails on fab_clk (273.4 to 369.4 ps, skew 95.9); rx_clk 259.6 to 333.5 ps, skew 73.9"
+ci_rehearsal_7,clean clone of 14b68db with empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 14 min 2 s: bench-skid, design, bench, coverage, mutants, flow and floorplan checks, early sign-off PARTIAL; the clone of 7147c4b had failed on the goals check (die_area_um2 not measured)"
