@@ -75,6 +75,26 @@ proc cluster_sinks {sinks count} {
 # Clock gates
 # ----------------------------------------------------------------------------
 
+# A copy of a gate on the same clock, enable and test enable, placed at centre, which takes over the
+# given sinks on a gated net of its own
+proc copy_gate {inst suffix members centre} {
+    set block [ord::get_db_block]
+    set net   [[$inst findITerm GCLK] getNet]
+    set copy  [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
+    set gated [odb::dbNet_create $block "[$net getName]$suffix"]
+    $gated setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $gated
+    foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $gated
+    }
+    $copy setLocation {*}$centre
+    $copy setPlacementStatus PLACED
+}
+
 # A gate of many flops would hang a deep tree of its own below the main tree and arrive late, so each
 # inferred gate with more than limit flops is cloned, one copy for each group of nearby flops. Every
 # copy shares the gate's clock, enable and test enable.
@@ -97,20 +117,7 @@ proc clone_clock_gates {limit} {
                 incr index
                 continue
             }
-            set name  "[$inst getName]_clone_$index"
-            set copy  [odb::dbInst_create $block [$inst getMaster] $name]
-            set gated [odb::dbNet_create $block "[$net getName]_clone_$index"]
-            $gated setSigType CLOCK
-            foreach pin {CLK ENA SE} {
-                [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-            }
-            [$copy findITerm GCLK] connect $gated
-            foreach iterm $members {
-                $iterm disconnect
-                $iterm connect $gated
-            }
-            $copy setLocation {*}$centre
-            $copy setPlacementStatus PLACED
+            copy_gate $inst _clone_$index $members $centre
             incr index
             incr clones
         }
@@ -196,7 +203,7 @@ proc clock_groups {} {
     return $groups
 }
 
-# Gates whose flops arrive after the domain's ungated flops are split in two, and every group whose
+# Gates whose flops arrive after the domain's latest ungated flop or macro pin are split in two, and every group whose
 # first flop arrives more than the window ahead of its domain's last one gets delay buffers at its
 # input. The builder balances the gates' clock pins against the flops, not the flops behind them.
 proc balance_clock_groups {window buffer_name rounds} {
@@ -234,7 +241,7 @@ proc balance_clock_groups {window buffer_name rounds} {
         lassign $group domain driver input arrivals
         if {![string match ICG* [[$driver getMaster] getName]]} continue
         if {[tcl::mathfunc::max {*}$arrivals] <= [dict get $latest $domain] || [llength $arrivals] < 8} continue
-        incr split [clone_gate $driver [expr {([llength $arrivals] + 1) / 2}]]
+        incr split [clone_gate $driver]
     }
     if {$split} {
         size_clock_gates
@@ -275,11 +282,9 @@ proc balance_clock_groups {window buffer_name rounds} {
 }
 
 # One more copy of a gate, taking the half of its flops nearest each other
-proc clone_gate {inst limit} {
-    set block [ord::get_db_block]
-    set net   [[$inst findITerm GCLK] getNet]
-    set sinks [clock_sinks $net]
-    set groups [cluster_sinks $sinks 2]
+proc clone_gate {inst} {
+    set block  [ord::get_db_block]
+    set groups [cluster_sinks [clock_sinks [[$inst findITerm GCLK] getNet]] 2]
     if {[llength $groups] < 2} {
         return 0
     }
@@ -288,19 +293,7 @@ proc clone_gate {inst limit} {
     while {[$block findInst "[$inst getName]_split_$index"] ne "NULL"} {
         incr index
     }
-    set copy  [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
-    set gated [odb::dbNet_create $block "[$net getName]_split_$index"]
-    $gated setSigType CLOCK
-    foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    [$copy findITerm GCLK] connect $gated
-    foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $gated
-    }
-    $copy setLocation {*}$centre
-    $copy setPlacementStatus PLACED
+    copy_gate $inst _split_$index $members $centre
     return 1
 }
 
