@@ -160,7 +160,7 @@ The link ports are timed with 450 ps of input and output delay and the line
 ports with 400 ps, both counted from the mean clock arrival at the port
 registers, and the register port with 4 ns. The committed constraints
 (``constraints/mra_{func,shift,capture}.sdc``) find that arrival in the
-session with a helper of the installed sign-off command, so they only run
+session with a procedure of the installed sign-off command, so they only run
 where that command is installed.
 
 The hand-off constraints ``mra_func.sdc``, ``mra_shift.sdc`` and
@@ -392,9 +392,10 @@ Target                  Does
 and the GDS cut short, two neighbouring flops of chain 5 swapped in the chain
 description, ``link_flit[47]`` and ``line_data[40]`` swapped on the north edge,
 one link input delay moved by 5 ps, a ``source`` of the sign-off command's
-helper added to the shift constraints, and an FF timing view with the SS
-delays. ``make signoff`` runs ``make handoff`` first. The views of ``handoff_1``, built from the final database of
-``signoff_7``, are listed in ``runs/handoff_1.rst`` with their sizes.
+SDC procedures added to the shift constraints, and an FF timing view with the
+SS delays. ``make signoff`` runs ``make handoff`` first. The views of
+``handoff_1``, built from the final database of ``signoff_7``, are listed in
+``runs/handoff_1.rst`` with their sizes.
 
 8 Estimates
 ===========
