@@ -739,11 +739,15 @@ The trees are built in the clock tree stage in the following order.
    flops and synchronizer) is moved into the channel beside its clock pin.
    Where placement left it, the gate sat by the pin and the AO22x2 mux drove
    about 50 um of wire. At the sinks' centroid the pin's own wire took 105 ps
-   to the control flops.
+   to the control flops. The cells that synthesis left without the unit's name
+   but whose every signal net reaches the unit (inverters after the
+   synchronizer, the enable's NAND) move with it; left behind, they drove 85 um
+   of wire, and the gate's enable came to 358 ps of slew at SS against the
+   constraints' 320 ps.
 2. Synthesis infers 106 clock gates (one per enable of at least 8 flops). A
    gate of more than 20 flops is cloned, one copy for each group of nearby
    flops, and each gate is sized for its flops (ICGx2 up to 6, ICGx3 up to 14,
-   else ICGx4).
+   else ICGx4) as a start.
 3. One tree is built from each OCC mux output and from the register port's
    clock mux, with leaf clusters of at most 32 sinks and 60 um. Each clock
    gate is a sink of its domain's tree and drives its flops directly, because
@@ -751,12 +755,24 @@ The trees are built in the clock tree stage in the following order.
    trees arrived 35 to 45 ps after the ungated flops. The short nets from the
    clock pins to the OCCs are left out. The seven control flops of each OCC get
    one BUFx4f of their own after the tree.
-4. The sinks are then balanced on placement parasitics. A gate whose flops
+4. Clock slew is repaired at every sink against 65 ps at SS on placement
+   parasitics, which keeps the 60 ps limit at TT on extracted wires: on the
+   pins over it in the third pass, TT extracted read 0.64 to 0.77 of SS
+   estimated. Each gate or clock buffer whose sinks see more is sized up one
+   step (ICGx2 to ICGx5, BUFx2 to BUFx16f), and one that is already the largest
+   is split in two by location. The third pass, with gates sized by count
+   alone, left 396 flop clock pins over the limit at TT (82.3 ps at worst),
+   behind gates of 14 to 46 flops, and the macro clock pins, at 25 fF each,
+   behind leaf buffers of three to seven macros. A clock mux whose sinks see
+   more gets one BUFx16f beside it that takes over its loads: the rx_clk mux
+   otherwise drove 28.6 fF at 187 ps of slew and took 104 ps. The repair runs
+   before the balancing and again after it, up to six rounds each.
+5. The sinks are then balanced on placement parasitics. A gate whose flops
    arrive after its domain's latest ungated flop is split in two, and every
    leaf group that starts more than 50 ps before its domain's latest group, and
    ends more than 25 ps before it, gets a BUFx2 at its input. Three rounds are
    run. Macro clock pins are not padded.
-5. Nets that drive only clock buffers and gates take a rule of twice the
+6. Nets that drive only clock buffers and gates take a rule of twice the
    spacing on M4 to M7. The plan's double width is not used, because ASAP7's
    M4 and M5 take rectangles of their own width only, and the router left 989
    rectangle-only markers on the wider trunks. The tree is built against the
@@ -866,5 +882,23 @@ From the tree's estimate to global route, setup fell by 7.7 to 8.3 ps and hold
 by 3.6 to 6.8 ps on the same netlist, so the tree's repair keeps 10 ps of setup
 and 8 ps of hold. Extraction read setup equal or up to 2.9 ps better than the
 global route wires, and hold better, so global route keeps 5 ps of each for
-what detailed routing moves. The ECO on the routed database keeps 3 ps of each,
-for the difference between its own extraction and sign-off's.
+what detailed routing moves. The ECO on the routed database keeps 3 ps of
+setup and 6 ps of hold. It routes the whole block again after its repair, and
+in the third pass (``signoff_7``) the hold paths that it had repaired to a 3 ps
+margin came out at -0.6 ps at FF after that route, while setup came out at
++11.9 ps.
+
+Every stage after the clock tree reads the constraints once the parasitics of
+its wires are in place (the estimate from global routing, or the extraction),
+because the port budgets count from the registers' mean clock arrival, which is
+measured when the constraints are read. Read before the parasitics, on the
+third pass's final database, they gave the worst shift hold of a chain input at
+SS as +5.4 ps; read after them, -6.2 ps, where sign-off found -8.5 ps.
+
+The ECO routes the whole block again and not only the nets that it touched.
+The first ECO (``eco_1``) kept the untouched nets' wires and destroyed those of
+the 201 changed cells' nets; the router then assigned tracks for every net
+again and routed them over the kept wires, with 784,851 markers at 40% of its
+first iteration and 1,257,386 at 60%, and was stopped. A metal-only change on
+this flow therefore needs the changed nets routed apart and spliced back, which
+the flow does not do.

@@ -75,18 +75,31 @@ proc cluster_sinks {sinks count} {
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# A copy of a gate on the same clock, enable and test enable, placed at centre, which takes over the
-# given sinks on a gated net of its own
-proc copy_gate {inst suffix members centre} {
-    set block [ord::get_db_block]
-    set net   [[$inst findITerm GCLK] getNet]
-    set copy  [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
-    set gated [odb::dbNet_create $block "[$net getName]$suffix"]
-    $gated setSigType CLOCK
-    foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+# Output terminal of a clock gate or buffer
+proc driver_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
     }
-    [$copy findITerm GCLK] connect $gated
+    error "clock: [$inst getName] has no output"
+}
+
+# A copy of a gate or clock buffer on the same inputs (a gate's clock, enable and test enable),
+# placed at centre, which takes over the given sinks on a clock net of its own
+proc copy_gate {inst suffix members centre} {
+    set block  [ord::get_db_block]
+    set output [driver_output $inst]
+    set net    [$output getNet]
+    set copy   [odb::dbInst_create $block [$inst getMaster] "[$inst getName]$suffix"]
+    set gated  [odb::dbNet_create $block "[$net getName]$suffix"]
+    $gated setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+        if {$iterm eq $output || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    [$copy findITerm [[$output getMTerm] getName]] connect $gated
     foreach iterm $members {
         $iterm disconnect
         $iterm connect $gated
@@ -161,6 +174,105 @@ proc size_clock_gates {} {
         dict incr sizes $name
     }
     puts "clock: gates sized $sizes"
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Worst slew at the sinks of a net, ps, at the loaded corners
+proc net_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [clock_sinks $net] {
+        set pin [get_pins [$iterm getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+# A clock mux is an AO22x2, too weak for the roots of a tree away from it: with the split macro
+# leaves, the rx_clk mux drove 28.6 fF at 187 ps of slew and took 104 ps. A root buffer beside it
+# takes over its loads, once, and is never split, since a copy would load the mux again.
+proc mux_root_buffer {inst net} {
+    set block [ord::get_db_block]
+    set sinks [clock_sinks $net]
+    foreach iterm $sinks {
+        if {[string match clkroot_* [[$iterm getInst] getName]]} {
+            return 0
+        }
+    }
+    set loads [lmap iterm $sinks {get_pins [$iterm getName]}]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [iterm_location [$inst findITerm Y]] x y
+    set name  "clkroot_[regsub -all {[./]} [$inst getName] _]"
+    insert_buffer -buffer_cell $::clock_root_buffer -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    set root [[lindex $sinks 0] getNet]
+    $root setSigType CLOCK
+    puts "clock: [[[$root getFirstOutput] getInst] getName] drives the [llength $loads] loads of [$inst getName]"
+    return 1
+}
+
+# Every clock gate and clock buffer whose sinks see more than the target slew is sized up one step,
+# and one that is already the largest is split in two. Gates start sized by their flop count,
+# which left 396 clock pins over the limit: a gate's load is set by its flops' spread as much as by
+# their count, and the clustering can give one copy more flops than the cloning limit.
+proc repair_clock_slews {target rounds} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set resized 0
+        set split   0
+        set stuck   {}
+        set worst   0.0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst   [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {(_occ[./]u_mux|u_reg_clock_mux)[./]u_cell$} [$inst getName]]} {
+                set slew [net_sink_slew $net]
+                set worst [expr {max($worst, $slew)}]
+                if {$slew > $target && [mux_root_buffer $inst $net]} {
+                    incr resized
+                } elseif {$slew > $target} {
+                    lappend stuck [format "%s %.1f ps" [$inst getName] $slew]
+                }
+                continue
+            }
+            set steps  {}
+            foreach sizes [list $::clock_gate_steps $::clock_buffer_steps] {
+                if {$master in $sizes} {
+                    set steps $sizes
+                }
+            }
+            if {![llength $steps]} continue
+            if {[regexp {_occ[./]u_gate[./]u_cell$} [$inst getName]]} continue
+            set slew [net_sink_slew $net]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew <= $target} continue
+            set index [lsearch -exact $steps $master]
+            if {$index < [llength $steps] - 1} {
+                $inst swapMaster [$db findMaster [lindex $steps [expr {$index + 1}]]]
+                incr resized
+            } elseif {![string match clkroot_* [$inst getName]] && [clone_gate $inst]} {
+                incr split
+            } else {
+                lappend stuck [format "%s %.1f ps" [$inst getName] $slew]
+            }
+        }
+        puts [format "clock: slew round %d, worst %.1f ps, %d drivers sized up, %d split, %d left" \
+            $round $worst $resized $split [llength $stuck]]
+        if {!$resized && !$split} break
+        detailed_placement
+    }
+    foreach item $stuck {
+        puts "clock: slew over $target ps at the largest driver: $item"
+    }
+    return [llength $stuck]
 }
 
 # ----------------------------------------------------------------------------
@@ -244,8 +356,7 @@ proc balance_clock_groups {window buffer_name rounds} {
         incr split [clone_gate $driver]
     }
     if {$split} {
-        size_clock_gates
-        detailed_placement
+        repair_clock_slews $::clock_slew_target $::clock_slew_rounds
     }
     puts "clock: $split late gates split"
 
@@ -281,10 +392,10 @@ proc balance_clock_groups {window buffer_name rounds} {
     unset_disable_timing $disabled
 }
 
-# One more copy of a gate, taking the half of its flops nearest each other
+# One more copy of a gate or clock buffer, taking the half of its sinks nearest each other
 proc clone_gate {inst} {
     set block  [ord::get_db_block]
-    set groups [cluster_sinks [clock_sinks [[$inst findITerm GCLK] getNet]] 2]
+    set groups [cluster_sinks [clock_sinks [[driver_output $inst] getNet]] 2]
     if {[llength $groups] < 2} {
         return 0
     }
@@ -315,6 +426,59 @@ proc leaf_sinks {net} {
     return $leaves
 }
 
+# Cells that synthesis left without the unit's name but that sit between its cells: every signal
+# net of such a cell reaches a cell of the unit. Left behind, an inverter and a NAND of the fab_clk
+# OCC drove 85 um of wire to the moved unit, and its enable came to 358 ps of slew at SS.
+proc occ_glue_cells {members} {
+    set inside {}
+    foreach inst $members {
+        dict set inside [$inst getName] 1
+    }
+    set glue {}
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set found {}
+        foreach inst $members {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {[dict exists $inside [$cell getName]] || [$cell isBlock]} continue
+                    if {[dict exists $found [$cell getName]]} continue
+                    set enclosed 1
+                    set signals 0
+                    foreach pin [$cell getITerms] {
+                        set pin_net [$pin getNet]
+                        if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} continue
+                        incr signals
+                        set touches 0
+                        foreach far [$pin_net getITerms] {
+                            if {[dict exists $inside [[$far getInst] getName]]} {
+                                set touches 1
+                                break
+                            }
+                        }
+                        if {!$touches} {
+                            set enclosed 0
+                            break
+                        }
+                    }
+                    if {$enclosed && $signals} {
+                        dict set found [$cell getName] $cell
+                    }
+                }
+            }
+        }
+        if {![dict size $found]} break
+        dict for {name cell} $found {
+            dict set inside $name 1
+            lappend glue $cell
+        }
+        set members [dict values $found]
+    }
+    return $glue
+}
+
 # Each OCC is moved whole into the channel beside its clock pin, so that the tree's root buffer
 # takes the long wire to the domain's sinks. Left where placement put them, the gate sat by the pin
 # and the mux drove about 50 um of wire from it. Moved to the sinks' centroid, the pin's own wire
@@ -332,13 +496,17 @@ proc place_occ_units {} {
         if {![llength $members]} {
             error "clock: no cells in $unit"
         }
+        set glue [occ_glue_cells $members]
+        foreach inst $glue {
+            puts "clock: $unit takes [$inst getName] ([[$inst getMaster] getName])"
+        }
         set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
         set x   [expr {([$box xMin] + [$box xMax]) / 2}]
         set y   [[$block getCoreArea] yMin]
-        foreach inst $members {
+        foreach inst [concat $members $glue] {
             $inst setLocation $x $y
         }
-        puts [format "clock: %s, %d cells, beside %s at (%.1f, %.1f um)" $unit [llength $members] $port \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        puts [format "clock: %s, %d cells and %d cells between them, beside %s at (%.1f, %.1f um)" $unit \
+            [llength $members] [llength $glue] $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
 }

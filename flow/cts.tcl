@@ -64,7 +64,9 @@ repair_clock_nets
 
 # The builder balances the gates' clock pins, not the flops behind them, so early groups are padded
 set_propagated_clock [all_clocks]
+repair_clock_slews $::clock_slew_target $::clock_slew_rounds
 balance_clock_groups $::clock_balance_window $::clock_delay_buffer $::clock_balance_rounds
+repair_clock_slews $::clock_slew_target $::clock_slew_rounds
 
 # ----------------------------------------------------------------------------
 # OCC control flops

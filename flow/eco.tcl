@@ -8,7 +8,6 @@ source flow/settings_route.tcl
 set_thread_count $::route_threads
 load_design $build_dir/5_2_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 
 set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_route_min_layer-$::max_signal_layer
 
@@ -23,6 +22,11 @@ write_spef $build_dir/5_3_eco_before.spef
 foreach corner $::timing_corners {
     read_spef -corner $corner $build_dir/5_3_eco_before.spef
 }
+# The constraints count port budgets from the registers' mean clock arrival, measured when they are
+# read, so they are read once the wires' parasitics are in place. On the third pass's final
+# database, read before the parasitics they gave the worst shift hold at SS as +5.4 ps, and read
+# after them -6.2 ps, on a chain input that sign-off found at -8.5 ps.
+read_sdc $::env(FLOW_SDC)
 report_stage 5_3_eco_before
 
 # ----------------------------------------------------------------------------

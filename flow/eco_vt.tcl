@@ -7,7 +7,6 @@ source flow/report.tcl
 source flow/settings_route.tcl
 load_design $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 set swaps $build_dir/5_4_vt_swaps.txt
@@ -29,6 +28,9 @@ if {$step eq "find"} {
     foreach corner $::timing_corners {
         read_spef -corner $corner $build_dir/5_4_vt_before.spef
     }
+    # The constraints measure the port budgets' reference arrivals when they are read, so they are
+    # read once the extracted parasitics are in place (flow/eco.tcl)
+    read_sdc $::env(FLOW_SDC)
     report_stage 5_4_vt_before
 
     set before {}
@@ -100,5 +102,6 @@ if {[llength $unrouted]} {
 foreach corner $::timing_corners {
     read_spef -corner $corner $build_dir/5_4_vt_before.spef
 }
+read_sdc $::env(FLOW_SDC)
 report_stage 5_4_vt
 save_stage 5_4_vt

@@ -8,7 +8,6 @@ source flow/report_clock.tcl
 source flow/settings_route.tcl
 load_design $build_dir/$::env(FINISH_FROM).odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -37,14 +36,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
 write_verilog -remove_cells $physical_only -include_pwr_gnd $build_dir/6_final_pg.v
-write_sdc $build_dir/6_final.sdc
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach corner $::timing_corners {
     read_spef -corner $corner $build_dir/6_final.spef
 }
+# The constraints count port budgets from the registers' mean clock arrival, measured when they are
+# read, so they are read once the wires' parasitics are in place. On the third pass's final
+# database, read before the parasitics they gave the worst shift hold at SS as +5.4 ps, and read
+# after them -6.2 ps, on a chain input that sign-off found at -8.5 ps.
+read_sdc $::env(FLOW_SDC)
+write_sdc $build_dir/6_final.sdc
 report_stage 6_final
 report_clock_latencies 6_final
 

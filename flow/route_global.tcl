@@ -8,7 +8,6 @@ source flow/report_clock.tcl
 source flow/settings_route.tcl
 load_design $build_dir/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -32,6 +31,11 @@ global_route \
     -verbose
 
 estimate_parasitics -global_routing
+# The constraints count port budgets from the registers' mean clock arrival, measured when they are
+# read, so they are read once the wires' parasitics are in place. On the third pass's final
+# database, read before the parasitics they gave the worst shift hold at SS as +5.4 ps, and read
+# after them -6.2 ps, on a chain input that sign-off found at -8.5 ps.
+read_sdc $::env(FLOW_SDC)
 report_stage 5_1_grt_routed
 
 # ----------------------------------------------------------------------------

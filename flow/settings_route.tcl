@@ -32,14 +32,25 @@ set ::route_seed           7
 # Fill, widest first, in both flavors, since a row is filled next to its own cells' implant
 set ::fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO on the routed database, ps
+# ECO on the routed database, ps. The whole block is routed again after the repair, and in the third
+# pass the hold paths repaired to a margin of 3 ps came out at -0.6 ps at FF, so hold keeps 6 ps.
+# Setup came out at +11.9 ps after the same route with 3 ps.
 set ::eco_setup_margin     3
-set ::eco_hold_margin      3
+set ::eco_hold_margin      6
 
 # Clock gates: the OCC gates drive each domain's root, and no inferred gate drives more than the limit
 set ::occ_gate_cell        ICGx4_ASAP7_75t_L
 set ::clock_gate_limit     20
 set ::clock_gate_sizes     {6 ICGx2_ASAP7_75t_L 14 ICGx3_ASAP7_75t_L 999 ICGx4_ASAP7_75t_L}
+
+# Clock slew at every sink, ps, at SS on the placement estimate. The limit is 60 ps at TT on
+# extracted wires; on the pins over it in the third pass, TT extracted read 0.64 to 0.77 of SS
+# estimated, so 65 ps here comes to at most 50 ps there. Gates and clock buffers are sized up in these
+# steps, and a gate past the last is split.
+set ::clock_slew_target      65
+set ::clock_slew_rounds      6
+set ::clock_gate_steps       {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set ::clock_buffer_steps     {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Leaf clusters of the tree, and the window within which each domain's sink groups are balanced, ps
 set ::clock_cluster_size     32
