@@ -71,3 +71,8 @@ signoff_7,clean clone of 516e9fa,6_final,shift,356.0,,-8.5,0,0,8285.6,hold at SS
 signoff_7,clean clone of 516e9fa,6_final,capture,11.9,0.0,-0.6,0,0,8285.6,
 checks_5,own checks after signoff_7,6_final,all,,,,,,,"scan, occ, latency, xprop, cells (50.62%, SLVT 0.79%), layers pass; clock-tree fails on fab_clk (273.4 to 369.4 ps, skew 95.9); rx_clk 259.6 to 333.5 ps, skew 73.9"
 ci_rehearsal_7,clean clone of 14b68db with empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 14 min 2 s: bench-skid, design, bench, coverage, mutants, flow and floorplan checks, early sign-off PARTIAL; the clone of 7147c4b had failed on the goals check (die_area_um2 not measured)"
+cts_3,dev build of 78394c9 on one placement,4_cts,fab_clk,11.1,0.0,5.7,,,,"clock-tree check on placement parasitics: 282.8 to 371.6 ps, skew 88.8; worst clock sink slew 64.9 ps at SS estimated"
+cts_3,dev build of 78394c9 on one placement,4_cts,rx_clk,12.8,0.0,6.2,,,,"clock-tree check on placement parasitics: 253.5 to 337.1 ps, skew 83.7; OCC mux root buffer"
+grt_3,dev build of 78394c9,5_1_grt,fab_clk,-0.3,-0.3,-3.3,,,,"after repair on global route wires, constraints read after the estimate; -20.7 ps setup before repair"
+grt_3,dev build of 78394c9,5_1_grt,rx_clk,5.7,0.0,-0.1,,,,"-37.3 ps setup before repair"
+drt_3,dev build of 78394c9,5_2_route,all,-0.3,-0.3,-3.3,,0,,"0 markers after the 6th stubborn tiles iteration; global route estimate"
