@@ -264,8 +264,8 @@ $(HANDOFF_WORK)/views.txt: $(STAMPS)/handoff.sha
 	        || exit 1; \
 	done
 	@cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view not written"; exit 1; }; done
-	@cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
-	    printf '%-22s %12s %s\n' $$view $$(stat -c %s $$view) $$(sha1sum < $$view | cut -c1-40); done > $@.new && mv $@.new $@
+	@(cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
+	    printf '%-22s %12s %s\n' $$view $$(stat -c %s $$view) $$(sha1sum < $$view | cut -c1-40); done) > $@.new && mv $@.new $@
 	@cat $@
 
 # The read-back runs again when a view or a check changes, and a view that has gone missing since
