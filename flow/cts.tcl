@@ -157,7 +157,7 @@ write_db $build_dir/4_1_cts_built.odb
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $::repair_slew_margin
 detailed_placement
 estimate_parasitics -placement
 

@@ -41,6 +41,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin $::repair_slew_margin
 repair_timing -setup -setup_margin $::eco_setup_margin -max_passes 4 -skip_gate_cloning
 repair_timing -hold -hold_margin $::eco_hold_margin -skip_gate_cloning
 

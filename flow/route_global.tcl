@@ -43,7 +43,7 @@ report_stage 5_1_grt_routed
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::repair_slew_margin
 repair_timing -setup -setup_margin $::route_setup_margin -max_passes 4 -skip_gate_cloning
 repair_timing -hold -hold_margin $::route_hold_margin -skip_gate_cloning
 detailed_placement

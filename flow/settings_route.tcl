@@ -18,6 +18,11 @@ set ::cts_setup_margin     10
 set ::cts_hold_margin      8
 set ::hold_buffer_percent  25
 
+# Slew and capacitance repair keeps this share of each limit back, %. In the fourth pass ten enable
+# pins of clock gate copies, on the nets that fan one enable out to a gate's copies, read 338 ps
+# extracted at SS against the constraints' 320 ps, after repairs that kept no margin.
+set ::repair_slew_margin   10
+
 # Global route
 set ::route_adjustments    {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set ::route_congestion_iterations 100
@@ -44,11 +49,12 @@ set ::clock_gate_limit     20
 set ::clock_gate_sizes     {6 ICGx2_ASAP7_75t_L 14 ICGx3_ASAP7_75t_L 999 ICGx4_ASAP7_75t_L}
 
 # Clock slew at every sink, ps, at SS on the placement estimate. The limit is 60 ps at TT on
-# extracted wires; on the pins over it in the third pass, TT extracted read 0.64 to 0.77 of SS
-# estimated, so 65 ps here comes to at most 50 ps there. Gates and clock buffers are sized up in these
-# steps, and a gate past the last is split.
-set ::clock_slew_target      65
-set ::clock_slew_rounds      6
+# extracted wires. On the pins over it in the third pass, TT extracted read 0.64 to 0.77 of SS
+# estimated; in the fourth pass, with a target of 65 ps here, five flops behind one ICGx5 of 17 flops
+# read 61.2 ps here and 65.5 ps at TT extracted, 1.07 times as much. At 50 ps here, that ratio comes
+# to 53.5 ps. Gates and clock buffers are sized up in these steps, and one past the last is split.
+set ::clock_slew_target      50
+set ::clock_slew_rounds      8
 set ::clock_gate_steps       {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set ::clock_buffer_steps     {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
