@@ -76,3 +76,7 @@ cts_3,dev build of 78394c9 on one placement,4_cts,rx_clk,12.8,0.0,6.2,,,,"clock-
 grt_3,dev build of 78394c9,5_1_grt,fab_clk,-0.3,-0.3,-3.3,,,,"after repair on global route wires, constraints read after the estimate; -20.7 ps setup before repair"
 grt_3,dev build of 78394c9,5_1_grt,rx_clk,5.7,0.0,-0.1,,,,"-37.3 ps setup before repair"
 drt_3,dev build of 78394c9,5_2_route,all,-0.3,-0.3,-3.3,,0,,"0 markers after the 6th stubborn tiles iteration; global route estimate"
+signoff_8,clean clone of 78394c9 (stages) moved to 6375eb7 for hand-off and sign-off,6_final,func,5.6,0.0,4.2,0,0,8307.7,"SIGNOFF FAIL, 25 passed; failed clocks (slew 65.5 ps at TT, 5 pins), electrical (gate enable slew 338 ps at SS, 10 pins); IR 0.88%; 52,138 cells; 112.1 mW"
+signoff_8,clean clone of 78394c9 moved to 6375eb7,6_final,shift,395.6,,4.2,0,0,8307.7,hold SS/TT/FF +6.0/+9.9/+4.2 ps
+signoff_8,clean clone of 78394c9 moved to 6375eb7,6_final,capture,5.6,0.0,4.2,0,0,8307.7,hold SS/TT/FF +13.5/+9.9/+4.2 ps
+checks_6,own checks after signoff_8,6_final,all,,,,,,,"all seven pass; clock-tree extracted fab 265.4 to 338.7 ps skew 73.3, rx 236.2 to 308.3 ps skew 72.2; macro pins 26.0 to 48.3 ps early (7 over 40); SLVT 0.59%; utilization 50.72%"
