@@ -81,3 +81,6 @@ signoff_8,clean clone of 78394c9 moved to 6375eb7,6_final,shift,395.6,,4.2,0,0,8
 signoff_8,clean clone of 78394c9 moved to 6375eb7,6_final,capture,5.6,0.0,4.2,0,0,8307.7,hold SS/TT/FF +13.5/+9.9/+4.2 ps
 checks_6,own checks after signoff_8,6_final,all,,,,,,,"all seven pass; clock-tree extracted fab 265.4 to 338.7 ps skew 73.3, rx 236.2 to 308.3 ps skew 72.2; macro pins 26.0 to 48.3 ps early (7 over 40); SLVT 0.59%; utilization 50.72%"
 ci_rehearsal_8,clean clone of d490c0a with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 14 min 44 s: bench-skid, design, bench, coverage, mutants, flow and floorplan checks, early sign-off PARTIAL"
+signoff_9,clean clone of 74cdbae through make signoff,6_final,func,10.5,0.0,2.8,0,0,8395.9,"SIGNOFF FAIL, 26 passed; failed clocks (slew 85.1 ps at TT, 127 pins behind nine inferred gates that the slew repair skipped as signal nets); IR 0.88%; 53,339 cells; 113.1 mW"
+signoff_9,clean clone of 74cdbae,6_final,shift,443.9,,2.8,0,0,8395.9,hold SS/TT/FF +9.3/+8.9/+2.8 ps
+signoff_9,clean clone of 74cdbae,6_final,capture,10.5,0.0,2.8,0,0,8395.9,hold SS/TT/FF +16.0/+8.9/+2.8 ps
