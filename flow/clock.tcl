@@ -228,13 +228,11 @@ proc repair_clock_slews {target rounds} {
         set stuck   {}
         set worst   0.0
         foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} continue
             set inst   [$driver getInst]
             set master [[$inst getMaster] getName]
-            # Synthesis leaves the inferred gates' own output nets as signal nets, so a gate's net is
-            # taken by its driver, and a buffer's only on a clock net
-            if {[$net getSigType] ne "CLOCK" && ![string match ICG* $master]} continue
             if {[regexp {(_occ[./]u_mux|u_reg_clock_mux)[./]u_cell$} [$inst getName]]} {
                 set slew [net_sink_slew $net]
                 set worst [expr {max($worst, $slew)}]

@@ -34,8 +34,19 @@ database until the ECO stage (read in the 4_1_cts_built, 4_cts and 5_1_grt
 databases), and ``repair_clock_slews`` took only clock nets, so it never
 measured them; the gate copies, whose nets the flow creates as clock nets,
 were repaired. In ``signoff_8`` the same gates had mostly been split by the
-balancing as late gates, which hid the fault. The next commit takes every net
-that a clock gate drives, whatever its type; no sign-off run has judged it.
+balancing as late gates, which hid the fault.
+
+Two fixes were tried on a dev build's clock tree stage: taking every net that
+a clock gate drives into the repair whatever its type (commit 4ccb4d6), and
+marking each gate's output net a clock net where the gates are sized. Both
+stopped the stage in the repair's first round, before any gate was reported::
+
+    [INFO RSZ-0058] Using max wire length 151um.
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: cts.tcl, 67 EST-0104
+
+The cause was not found in this session. ``flow/clock.tcl`` went back to its
+code of 74cdbae, and the fix is open.
 
 The gate enable slew of ``signoff_8`` passed (electrical, 19 of 19), as did
 every setup and hold item.
