@@ -759,7 +759,8 @@ The trees are built in the clock tree stage in the following order.
    parasitics, which keeps the 60 ps limit at TT on extracted wires: on the
    pins over it in the third pass, TT extracted read 0.64 to 0.77 of SS
    estimated, and in the fourth, with a target of 65 ps, five flops behind one
-   ICGx5 read 61.2 ps estimated and 65.5 ps at TT extracted (1.07 times). Each gate or clock buffer whose sinks see more is sized up one
+   ICGx5 read 61.2 ps estimated and 65.5 ps at TT extracted (1.07 times).
+   Each gate or clock buffer whose sinks see more is sized up one
    step (ICGx2 to ICGx5, BUFx2 to BUFx16f), and one that is already the largest
    is split in two by location. The third pass, with gates sized by count
    alone, left 396 flop clock pins over the limit at TT (82.3 ps at worst),
@@ -767,7 +768,11 @@ The trees are built in the clock tree stage in the following order.
    behind leaf buffers of three to seven macros. A clock mux whose sinks see
    more gets one BUFx16f beside it that takes over its loads: the rx_clk mux
    otherwise drove 28.6 fF at 187 ps of slew and took 104 ps. The repair runs
-   before the balancing and again after it, up to eight rounds each.
+   before the balancing and again after it, up to eight rounds each. It takes
+   clock nets only, and the output nets of the gates as synthesis inferred
+   them stay signal nets until the ECO stage, so those gates are not repaired
+   unless a copy or a split made them clock nets; in the fifth pass that left
+   127 flop clock pins at up to 85.1 ps at TT. This is open.
 5. The sinks are then balanced on placement parasitics. A gate whose flops
    arrive after its domain's latest ungated flop is split in two, and every
    leaf group that starts more than 50 ps before its domain's latest group, and
@@ -889,8 +894,8 @@ in the third pass (``signoff_7``) the hold paths that it had repaired to a 3 ps
 margin came out at -0.6 ps at FF after that route, while setup came out at
 +11.9 ps.
 
-Slew and capacitance repair in the clock tree, global route and ECO stages keeps
-10% of each limit back: in the fourth pass, with no margin, ten enable pins of
+Design repair in the clock tree, global route and ECO stages keeps 10% of the
+slew limit back (the capacitance limit keeps none): in the fourth pass, with no margin, ten enable pins of
 clock gate copies read 338 ps extracted at SS against the constraints' 320 ps.
 
 Every stage after the clock tree reads the constraints once the parasitics of

@@ -18,7 +18,7 @@ set ::cts_setup_margin     10
 set ::cts_hold_margin      8
 set ::hold_buffer_percent  25
 
-# Slew and capacitance repair keeps this share of each limit back, %. In the fourth pass ten enable
+# Design repair keeps this share of the slew limit back, %. In the fourth pass ten enable
 # pins of clock gate copies, on the nets that fan one enable out to a gate's copies, read 338 ps
 # extracted at SS against the constraints' 320 ps, after repairs that kept no margin.
 set ::repair_slew_margin   10
