@@ -768,16 +768,30 @@ The trees are built in the clock tree stage in the following order.
    behind leaf buffers of three to seven macros. A clock mux whose sinks see
    more gets one BUFx16f beside it that takes over its loads: the rx_clk mux
    otherwise drove 28.6 fF at 187 ps of slew and took 104 ps. The repair runs
-   before the balancing and again after it, up to eight rounds each. It takes
-   clock nets only, and the output nets of the gates as synthesis inferred
-   them stay signal nets until the ECO stage, so those gates are not repaired
-   unless a copy or a split made them clock nets; in the fifth pass that left
-   127 flop clock pins at up to 85.1 ps at TT. This is open.
+   before the balancing and again after it, up to eight rounds each. Each
+   round measures every clock net on one estimate before it changes anything,
+   since a resized cell leaves the estimate pending and a buffer inserted after
+   it stops with EST-0104 (inconsistent parasitics state). The gates' output
+   nets, which synthesis leaves as signal nets, are marked as clock nets when
+   the gates are sized, as their copies are. Before that, the repair took clock
+   nets only and never measured nine gates of 14 to 20 flops, which left 127
+   flop clock pins at up to 85.1 ps at TT in the fifth pass (``signoff_9``).
 5. The sinks are then balanced on placement parasitics. A gate whose flops
-   arrive after its domain's latest ungated flop is split in two, and every
-   leaf group that starts more than 50 ps before its domain's latest group, and
-   ends more than 25 ps before it, gets a BUFx2 at its input. Three rounds are
-   run. Macro clock pins are not padded.
+   arrive after its domain's latest ungated flop or macro pin is sped up: the
+   leaf buffer that drives it is sized up one step, or else the gate, or else
+   a gate of at least 8 flops is split in two; up to four rounds. The sizing
+   and splitting for slew load the leaf buffers that drive gates more than
+   those that drive flops. In ``cts_4`` (this clock tree stage on the
+   placement of ``signoff_9``, own clock-tree check on placement parasitics),
+   the latest gated fab_clk flops
+   hung off six BUFx8 leaf buffers whose gate pins came 11 to 26 ps after the
+   other gates', and set the insertion at 384.6 ps (skew 84.4 ps) with gates
+   only split; with the leaf buffers sized first, 371.7 ps (skew 82.4 ps).
+   On the same estimate the tree of ``signoff_8``, which passed the check on
+   extracted wires at 338.7 ps (skew 73.3 ps), read 371.6 ps (skew 88.8 ps).
+   Every leaf group that starts more than 50 ps before its domain's latest
+   group, and ends more than 25 ps before it, then gets a BUFx2 at its input.
+   Three rounds are run. Macro clock pins are not padded.
 6. Nets that drive only clock buffers and gates take a rule of twice the
    spacing on M4 to M7. The plan's double width is not used, because ASAP7's
    M4 and M5 take rectangles of their own width only, and the router left 989

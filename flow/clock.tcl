@@ -155,7 +155,10 @@ proc size_occ_gates {master_name} {
 # Gates as leaf drivers
 # ----------------------------------------------------------------------------
 
-# Each gate drives its flops itself, so it is sized for their number
+# Each gate drives its flops itself, so it is sized for their number. Synthesis leaves a gate's
+# output as a signal net; it is marked a clock net here, as its copies are, so that the slew repair,
+# the clock layers and the clock wire estimate take it too. Left as signal nets, the outputs of nine
+# gates of 14 to 20 flops were never measured and reached 85.1 ps of slew at TT (signoff_9).
 proc size_clock_gates {} {
     set block [ord::get_db_block]
     set sizes {}
@@ -171,6 +174,7 @@ proc size_clock_gates {} {
             }
         }
         $inst swapMaster [[ord::get_db] findMaster $name]
+        [[$inst findITerm GCLK] getNet] setSigType CLOCK
         dict incr sizes $name
     }
     puts "clock: gates sized $sizes"
@@ -222,10 +226,11 @@ proc repair_clock_slews {target rounds} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     for {set round 1} {$round <= $rounds} {incr round} {
+        # Every net is measured on one estimate before anything changes: a resized cell leaves the
+        # estimate pending, and insert_buffer then stops with EST-0104 (inconsistent parasitics state)
         estimate_parasitics -placement
-        set resized 0
-        set split   0
-        set stuck   {}
+        set muxes   {}
+        set drivers {}
         set worst   0.0
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK"} continue
@@ -236,10 +241,8 @@ proc repair_clock_slews {target rounds} {
             if {[regexp {(_occ[./]u_mux|u_reg_clock_mux)[./]u_cell$} [$inst getName]]} {
                 set slew [net_sink_slew $net]
                 set worst [expr {max($worst, $slew)}]
-                if {$slew > $target && [mux_root_buffer $inst $net]} {
-                    incr resized
-                } elseif {$slew > $target} {
-                    lappend stuck [format "%s %.1f ps" [$inst getName] $slew]
+                if {$slew > $target} {
+                    lappend muxes [list $inst $net $slew]
                 }
                 continue
             }
@@ -253,7 +256,24 @@ proc repair_clock_slews {target rounds} {
             if {[regexp {_occ[./]u_gate[./]u_cell$} [$inst getName]]} continue
             set slew [net_sink_slew $net]
             set worst [expr {max($worst, $slew)}]
-            if {$slew <= $target} continue
+            if {$slew > $target} {
+                lappend drivers [list $inst $steps $slew]
+            }
+        }
+        set resized 0
+        set split   0
+        set stuck   {}
+        foreach item $muxes {
+            lassign $item inst net slew
+            if {[mux_root_buffer $inst $net]} {
+                incr resized
+            } else {
+                lappend stuck [format "%s %.1f ps" [$inst getName] $slew]
+            }
+        }
+        foreach item $drivers {
+            lassign $item inst steps slew
+            set master [[$inst getMaster] getName]
             set index [lsearch -exact $steps $master]
             if {$index < [llength $steps] - 1} {
                 $inst swapMaster [$db findMaster [lindex $steps [expr {$index + 1}]]]
@@ -315,7 +335,7 @@ proc clock_groups {} {
     return $groups
 }
 
-# Gates whose flops arrive after the domain's latest ungated flop or macro pin are split in two, and every group whose
+# Gates whose flops arrive after the domain's latest ungated flop or macro pin are sped up, and every group whose
 # first flop arrives more than the window ahead of its domain's last one gets delay buffers at its
 # input. The builder balances the gates' clock pins against the flops, not the flops behind them.
 proc balance_clock_groups {window buffer_name rounds} {
@@ -337,23 +357,65 @@ proc balance_clock_groups {window buffer_name rounds} {
     }
     set_disable_timing $disabled
 
-    # Late gates
-    estimate_parasitics -placement
-    set latest {}
-    dict for {key group} [clock_groups] {
-        lassign $group domain driver input arrivals
-        if {[string match ICG* [[$driver getMaster] getName]]} continue
-        set high [tcl::mathfunc::max {*}$arrivals]
-        if {![dict exists $latest $domain] || $high > [dict get $latest $domain]} {
-            dict set latest $domain $high
-        }
-    }
+    # Late gates. The builder balances the gates' clock pins, and the sizing and splitting for slew
+    # after it load the leaf buffers that drive gates more than those that drive flops: in the sixth
+    # pass the latest gated flops of fab_clk hung off six BUFx8 leaf buffers whose gate pins came
+    # 11 to 26 ps after the other gates', and they set the domain's insertion (384.6 ps on the
+    # placement estimate against 350.7 for the latest ungated flop). A late gate's leaf buffer is
+    # sized up first, then the gate, and a gate that is largest and drives at least 8 flops is split.
     set split 0
-    dict for {key group} [clock_groups] {
-        lassign $group domain driver input arrivals
-        if {![string match ICG* [[$driver getMaster] getName]]} continue
-        if {[tcl::mathfunc::max {*}$arrivals] <= [dict get $latest $domain] || [llength $arrivals] < 8} continue
-        incr split [clone_gate $driver]
+    for {set round 1} {$round <= $::clock_late_rounds} {incr round} {
+        estimate_parasitics -placement
+        set groups [clock_groups]
+        set latest {}
+        dict for {key group} $groups {
+            lassign $group domain driver input arrivals
+            if {[string match ICG* [[$driver getMaster] getName]]} continue
+            set high [tcl::mathfunc::max {*}$arrivals]
+            if {![dict exists $latest $domain] || $high > [dict get $latest $domain]} {
+                dict set latest $domain $high
+            }
+        }
+        set parents {}
+        set gates   {}
+        set late    {}
+        dict for {key group} $groups {
+            lassign $group domain driver input arrivals
+            if {![string match ICG* [[$driver getMaster] getName]]} continue
+            if {[tcl::mathfunc::max {*}$arrivals] <= [dict get $latest $domain]} continue
+            set parent [[[$driver findITerm CLK] getNet] getFirstOutput]
+            if {$parent ne "NULL"} {
+                set index [lsearch -exact $::clock_buffer_steps [[[$parent getInst] getMaster] getName]]
+                if {$index >= 0 && $index < [llength $::clock_buffer_steps] - 1} {
+                    dict set parents [[$parent getInst] getName] [$parent getInst]
+                    continue
+                }
+            }
+            set index [lsearch -exact $::clock_gate_steps [[$driver getMaster] getName]]
+            if {$index >= 0 && $index < [llength $::clock_gate_steps] - 1} {
+                lappend gates $driver
+            } elseif {[llength $arrivals] >= 8} {
+                lappend late $driver
+            }
+        }
+        set db [ord::get_db]
+        dict for {name inst} $parents {
+            set index [lsearch -exact $::clock_buffer_steps [[$inst getMaster] getName]]
+            $inst swapMaster [$db findMaster [lindex $::clock_buffer_steps [expr {$index + 1}]]]
+        }
+        foreach inst $gates {
+            set index [lsearch -exact $::clock_gate_steps [[$inst getMaster] getName]]
+            $inst swapMaster [$db findMaster [lindex $::clock_gate_steps [expr {$index + 1}]]]
+        }
+        set count 0
+        foreach inst $late {
+            incr count [clone_gate $inst]
+        }
+        incr split $count
+        puts [format "clock: late round %d, latest ungated %s ps, %d leaf buffers and %d gates sized up, %d gates split" \
+            $round $latest [dict size $parents] [llength $gates] $count]
+        if {![dict size $parents] && ![llength $gates] && !$count} break
+        detailed_placement
     }
     if {$split} {
         repair_clock_slews $::clock_slew_target $::clock_slew_rounds

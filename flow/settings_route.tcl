@@ -63,5 +63,6 @@ set ::clock_cluster_size     32
 set ::clock_cluster_diameter 60
 set ::clock_balance_window   50
 set ::clock_balance_rounds   3
+set ::clock_late_rounds      4
 set ::clock_delay_buffer     BUFx2_ASAP7_75t_L
 set ::clock_delay_step       25

@@ -84,3 +84,4 @@ ci_rehearsal_8,clean clone of d490c0a with an empty HOME through .ci/run,early o
 signoff_9,clean clone of 74cdbae through make signoff,6_final,func,10.5,0.0,2.8,0,0,8395.9,"SIGNOFF FAIL, 26 passed; failed clocks (slew 85.1 ps at TT, 127 pins behind nine inferred gates that the slew repair skipped as signal nets); IR 0.88%; 53,339 cells; 113.1 mW"
 signoff_9,clean clone of 74cdbae,6_final,shift,443.9,,2.8,0,0,8395.9,hold SS/TT/FF +9.3/+8.9/+2.8 ps
 signoff_9,clean clone of 74cdbae,6_final,capture,10.5,0.0,2.8,0,0,8395.9,hold SS/TT/FF +16.0/+8.9/+2.8 ps
+cts_4,74cdbae placement with this commit's clock tree stage,4_cts,fab_clk,14.1,0.0,6.0,,not run,,"dev run; own clock-tree check on placement parasitics: fab_clk max 371.7 ps, skew 82.4 ps (384.6 and 84.4 with gates only split); rx_clk 333.0 ps, skew 65.9 ps"
