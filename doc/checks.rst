@@ -708,3 +708,31 @@ Every check but the clock tree's passed, and that one stands in
 ``signoff/pending``, so ``make signoff-verdict`` ended with
 ``signoff: own checks open: clock-tree``. ``make signoff-verdict-bad`` on
 these results again saw both planted cases fail.
+
+6 Results of the sixth pass
+===========================
+
+``make signoff`` ran every check on the final database and netlist of the
+sixth pass, in the same command as the sign-off run ``signoff_10`` (fresh
+clone of commit a90a036). The results are listed below.
+
+=========== ====== =======================================================================
+Check       Result Figures
+=========== ====== =======================================================================
+scan        pass   40 chains, 10,776 flops of 10,776 SDFH, lengths 233 to 273 (87 s)
+occ         pass   24 capture requests per OCC, two pulses each at 889 and 1000 ps (185 s)
+latency     pass   barrier to write 15 fab_clk cycles, completion to ack 7 rx_clk cycles
+                   over 11 bench runs (336 s)
+xprop       pass   every control output known in all 6,667 sampled cycles (30 s)
+clock-tree  pass   fab_clk 268.4 to 328.0 ps, skew 59.6 ps; rx_clk 242.0 to 310.9 ps,
+                   skew 69.0 ps; macro pins 45 to 21 ps early, none late (81 s)
+cells       pass   SLVT 0.95% of 51,715 cells; utilization 50.73% (13 s)
+layers      pass   signals on M2 to M7, supplies on M8 and M9, floorplan and grid strap
+                   parts pass (58 s)
+=========== ====== =======================================================================
+
+Every check passed with ``signoff/pending`` empty, and ``make
+signoff-verdict`` ended with ``signoff: own checks open: none``. ``make
+signoff-verdict-bad`` needs a failed ``clock-tree`` result to plant its cases
+on, so it refuses to run on these results and was not run; its planted cases
+were last seen to fail on the results of ``checks_4`` (section 5).

@@ -66,14 +66,16 @@ R11   OCC control flops on a scan chain shift    OCC control flops and reset syn
       pulses or a runt.                          scan_en is high, the OCC gate's test enable is   netlist (pass)
                                                  tied low.
 R12   Macro clock pins 40 ps late worsen the     Macro clock pins may be up to 40 ps early.       Routed timing at FF in
-      50 ps hold of 1,440 macro inputs.                                                           ``signoff_7``: macro
-                                                                                                  inputs met, worst +2.8
-                                                                                                  ps; check-clock-tree
-                                                                                                  (``checks_5``): fab_clk
-                                                                                                  pins 45.5 ps early to
-                                                                                                  14.3 ps late, rx_clk
-                                                                                                  32.6 early to 40.0 late
-                                                                                                  (open, README 1.1)
+      50 ps hold of 1,440 macro inputs.                                                           ``signoff_10``: every
+                                                                                                  hold path met, macro
+                                                                                                  inputs included, worst
+                                                                                                  +4.3 ps; check-clock-tree
+                                                                                                  (``signoff_10``):
+                                                                                                  fab_clk pins 39 to 21 ps
+                                                                                                  early, rx_clk 45 to 29
+                                                                                                  ps early, none late
+                                                                                                  (rx_clk past 40: open,
+                                                                                                  README 1.1)
 ===== ========================================== ================================================ ==========================
 
 2.2 Minor findings

@@ -17,9 +17,10 @@ protocols are given in the DAWSONITE-MRA interface description, and the
 internal design in the DAWSONITE-MRA design specification. This document gives
 what the chip needs to place, clock, power, test and time the block.
 
-The figures come from the final database of ``signoff_7``, the sign-off run of
-the third pass, and from ``handoff_1``, the hand-off views built from it. That
-pass is not signed off (README, section 1).
+The figures come from the final database of ``signoff_10``, the sign-off run
+of the sixth pass (a fresh clone of commit a90a036, one ``make signoff``), and
+from the hand-off views that the same run built from it. That run ended in
+SIGNOFF PASS (README, section 1).
 
 2 Outline and pins
 ==================
@@ -139,13 +140,13 @@ constraints leave them out when OpenROAD reads them.
 ========= ======= =============== =============== =============== ===============
 Clock     Mode    Mean at SS (ps) Late at SS (ps) Mean at FF (ps) Early at FF (ps)
 ========= ======= =============== =============== =============== ===============
-fab_clk   func    292.2           319.3           170.7           157.5
-rx_clk    func    267.8           290.6           154.2           142.0
-reg_clk   func    161.9           175.4           92.2            84.9
-fab_clk   capture 292.2           319.3           170.7           157.5
-rx_clk    capture 267.8           290.6           154.2           142.0
-scan_clk  capture 163.1           177.5           92.2            85.0
-scan_clk  shift   311.9           340.3           188.4           173.7
+fab_clk   func    281.7           306.1           169.3           154.6
+rx_clk    func    262.8           285.3           157.2           144.8
+reg_clk   func    168.6           182.2           98.5            90.8
+fab_clk   capture 281.7           306.1           169.3           154.6
+rx_clk    capture 262.8           285.3           157.2           144.8
+scan_clk  capture 173.3           188.0           100.0           92.3
+scan_clk  shift   306.7           332.8           188.5           173.7
 ========= ======= =============== =============== =============== ===============
 
 The specification allows at most 350 ps from pin to every flop and macro clock
@@ -326,9 +327,9 @@ rail. The block's figures as built are listed below.
 ================================= ============== ==========================
 Figure                            Limit          As built
 ================================= ============== ==========================
-Static IR drop, VDD               2%             0.84% (``signoff_7``)
-Static IR drop, VSS               2%             0.88% (``signoff_7``)
-Power at TT                       none           111.9 mW (``signoff_7``)
+Static IR drop, VDD               2%             0.84% (``signoff_10``)
+Static IR drop, VSS               2%             0.88% (``signoff_10``)
+Power at TT                       none           112.6 mW (``signoff_10``)
 ================================= ============== ==========================
 
 7 Views
@@ -393,9 +394,9 @@ and the GDS cut short, two neighbouring flops of chain 5 swapped in the chain
 description, ``link_flit[47]`` and ``line_data[40]`` swapped on the north edge,
 one link input delay moved by 5 ps, a ``source`` of the sign-off command's
 SDC procedures added to the shift constraints, and an FF timing view with the
-SS delays. ``make signoff`` runs ``make handoff`` first. The views of
-``handoff_1``, built from the final database of ``signoff_7``, are listed in
-``runs/handoff_1.rst`` with their sizes.
+SS delays. ``make signoff`` runs ``make handoff`` first. The views that
+``signoff_10`` built and read back are listed in ``runs/signoff_10.rst`` with
+their sizes.
 
 8 Estimates
 ===========

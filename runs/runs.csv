@@ -85,3 +85,8 @@ signoff_9,clean clone of 74cdbae through make signoff,6_final,func,10.5,0.0,2.8,
 signoff_9,clean clone of 74cdbae,6_final,shift,443.9,,2.8,0,0,8395.9,hold SS/TT/FF +9.3/+8.9/+2.8 ps
 signoff_9,clean clone of 74cdbae,6_final,capture,10.5,0.0,2.8,0,0,8395.9,hold SS/TT/FF +16.0/+8.9/+2.8 ps
 cts_4,74cdbae placement with this commit's clock tree stage,4_cts,fab_clk,14.1,0.0,6.0,,not run,,"dev run; own clock-tree check on placement parasitics: fab_clk max 371.7 ps, skew 82.4 ps (384.6 and 84.4 with gates only split); rx_clk 333.0 ps, skew 65.9 ps"
+signoff_10,clean clone of a90a036 through make signoff,6_final,func,6.1,0.0,4.3,0,0,8310.6,"SIGNOFF PASS, 27 passed; clock slew 49.2 ps at TT; IR 0.84%/0.88%; 51,715 cells; 112.6 mW; all seven own checks passed (clock-tree fab 268.4-328.0 ps skew 59.6, rx 242.0-310.9 ps skew 69.0)"
+signoff_10,clean clone of a90a036,6_final,shift,434.9,,4.3,0,0,8310.6,hold SS/TT/FF +13.4/+10.1/+4.3 ps
+signoff_10,clean clone of a90a036,6_final,capture,6.1,0.0,4.3,0,0,8310.6,hold SS/TT/FF +16.5/+10.4/+4.3 ps
+ci_rehearsal_9,clean clone of a90a036 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 12 min 46 s: bench-skid, design, bench, coverage, mutants, flow and floorplan checks, early sign-off PARTIAL"
+release_1.0,clean clone of a90a036 (build of signoff_10),6_final,all,6.1,0.0,4.3,0,0,8310.6,"signoff run --release: SIGNOFF PASS, 28 passed (record 19 of 19); 29.5 min"

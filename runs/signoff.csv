@@ -3,16 +3,16 @@ mra,bench_apply_lines_per_kcycle,1000
 mra,bench_barrier_to_write_cycles,15
 mra,bench_completion_to_ack_cycles,7
 mra,bench_ingress_lines_per_kcycle,400
-mra,cell_area_um2,8609.65
-mra,core_area_um2,22325.6
-mra,die_area_um2,23773.1
+mra,cell_area_um2,8310.57
+mra,core_area_um2,22168.6
+mra,die_area_um2,23619.6
 mra,excepted_endpoints,14488
 mra,exceptions,58
-mra,hold_slack_ns,0.000273
+mra,hold_slack_ns,0.004298
 mra,max_delays_ns,11.8889
 mra,period_ns,0.888888
-mra,power_mw,114.432
-mra,setup_slack_ns,0.003638
+mra,power_mw,112.628
+mra,setup_slack_ns,0.006123
 mra,synth_cells,40261
-mra,timed_endpoints,69952
-mra,wire_length_um,412576
+mra,timed_endpoints,71569
+mra,wire_length_um,411835
