@@ -73,3 +73,16 @@ root buffer at 67.5 ps (it is never split, since a copy would load the mux
 again). In ``signoff_9`` the same root and leaf buffers were within the limit
 at TT extracted. Timing at the end of the stage: setup +14.1 ps (fab_clk) and
 +16.4 ps (rx_clk) at SS, hold at least +6.0 ps (FF).
+
+4. Latency histograms on extracted wires
+----------------------------------------
+
+``runs/cts_4/`` holds the histograms by group (ungated flops, gated flops,
+north band, macro row) that the own clock-tree check (``make
+check-clock-tree``, ``tests/physical/check_clock_tree.tcl``) wrote in func
+mode at SS on the extracted wires, copied unedited: ``signoff_9_*`` for the
+routed tree of ``signoff_9`` (the check run on that run's clone after it),
+``signoff_10_*`` for the routed tree of ``signoff_10``, which this record's
+changes built. fab_clk went from 265.5 to 360.9 ps (skew 95.3 ps, fail) to
+268.4 to 328.0 ps (skew 59.6 ps, pass), and the prediction of section 3
+held with more margin than expected.
