@@ -89,8 +89,9 @@ own checks open: none``. The whole command took 126.8 minutes.
   to 328.0 ps, skew 59.6 ps; rx_clk 242.0 to 310.9 ps, skew 69.0 ps (limits
   350 ps and 80 ps). The macro offsets, which the check reports for
   information, are 39 to 21 ps early on fab_clk and 45 to 29 ps early on
-  rx_clk, so some rx_clk macro pins lie more than the plan's 40 ps early;
-  none is late;
+  rx_clk: two rx_clk pins lie more than the plan's 40 ps early
+  (``u_data_2`` ``wclk`` 44.9 ps, ``u_data_5`` ``wclk`` 41.0 ps), and none
+  is late;
 * cells: SLVT 0.95% of 51,715 cells (limit 32%), utilization 50.73% (limit
   54%);
 * layers: signal nets on M2 to M7, none above M7, supplies on M8 and M9;
