@@ -769,9 +769,12 @@ The trees are built in the clock tree stage in the following order.
    more gets one BUFx16f beside it that takes over its loads: the rx_clk mux
    otherwise drove 28.6 fF at 187 ps of slew and took 104 ps. The repair runs
    before the balancing and again after it, up to eight rounds each. Each
-   round measures every clock net on one estimate before it changes anything,
-   since a resized cell leaves the estimate pending and a buffer inserted after
-   it stops with EST-0104 (inconsistent parasitics state). The gates' output
+   round measures every clock net on one estimate before it changes anything.
+   Resizing while the nets were walked stopped the stage with EST-0104
+   (inconsistent parasitics state) at a root buffer inserted later in the same
+   walk; that a resized cell leaves the estimate pending is inferred from the
+   message and the walk's order, and measuring first removed the stop
+   (``runs/cts_4.rst``). The gates' output
    nets, which synthesis leaves as signal nets, are marked as clock nets when
    the gates are sized, as their copies are. Before that, the repair took clock
    nets only and never measured nine gates of 14 to 20 flops, which left 127
@@ -783,12 +786,15 @@ The trees are built in the clock tree stage in the following order.
    and splitting for slew load the leaf buffers that drive gates more than
    those that drive flops. In ``cts_4`` (this clock tree stage on the
    placement of ``signoff_9``, own clock-tree check on placement parasitics),
-   the latest gated fab_clk flops
-   hung off six BUFx8 leaf buffers whose gate pins came 11 to 26 ps after the
-   other gates', and set the insertion at 384.6 ps (skew 84.4 ps) with gates
-   only split; with the leaf buffers sized first, 371.7 ps (skew 82.4 ps).
-   On the same estimate the tree of ``signoff_8``, which passed the check on
-   extracted wires at 338.7 ps (skew 73.3 ps), read 371.6 ps (skew 88.8 ps).
+   the latest gated fab_clk flops hung off six BUFx8 leaf buffers whose gate
+   pins came 11 to 26 ps after the other gates', and set the insertion at
+   384.6 ps (skew 84.4 ps) with gates only split; with the leaf buffers sized
+   first, 371.7 ps (skew 82.4 ps). On the same estimate the tree of
+   ``signoff_8``, which passed the check on extracted wires at 338.7 ps (skew
+   73.3 ps), read 371.6 ps (skew 88.8 ps). The loop does not settle within its
+   four rounds: in ``signoff_10`` the last round still sized one leaf buffer
+   and three gates and split 36 gates (120 splits in all). The tree passed the
+   check on extracted wires all the same (``runs/signoff_10.rst``).
    Every leaf group that starts more than 50 ps before its domain's latest
    group, and ends more than 25 ps before it, then gets a BUFx2 at its input.
    Three rounds are run. Macro clock pins are not padded.
@@ -909,8 +915,9 @@ margin came out at -0.6 ps at FF after that route, while setup came out at
 +11.9 ps.
 
 Design repair in the clock tree, global route and ECO stages keeps 10% of the
-slew limit back (the capacitance limit keeps none): in the fourth pass, with no margin, ten enable pins of
-clock gate copies read 338 ps extracted at SS against the constraints' 320 ps.
+slew limit back (the capacitance limit keeps none): in the fourth pass, with no
+margin, ten enable pins of clock gate copies read 338 ps extracted at SS
+against the constraints' 320 ps.
 
 Every stage after the clock tree reads the constraints once the parasitics of
 its wires are in place (the estimate from global routing, or the extraction),
