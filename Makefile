@@ -32,7 +32,7 @@ export FLOW_SDC
 SKIP_REPAIR_TIMING ?= 0
 export SKIP_REPAIR_TIMING
 
-.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan clean FORCE
+.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-bench-eco1 ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan clean FORCE
 all: handoff
 
 # ----------------------------------------------------------------------------
@@ -215,6 +215,71 @@ $(BUILD)/6_final.gds: $(STAMPS)/6_gds.sha
 	@test -s $@
 
 # ----------------------------------------------------------------------------
+# ECO 1: counter clear, as a functional ECO on the final database of release 1.0
+# ----------------------------------------------------------------------------
+
+# Release 1.0 is built as above and is never changed. ECO 1 patches a copy of the sources, synthesizes
+# it, carries the changed registers' cones into a copy of the 1.0 database, and finishes that copy
+# in its own build folder with the stages above.
+RELEASE_BUILD := build/mra
+ECO1          := build/mra_eco1
+ECO1_SRC      := $(ECO1)/src
+ECO1_PATCHES  := eco/eco1/rtl.patch eco/eco1/tb.patch
+ECO1_SOURCES   = $(sort $(wildcard rtl/* tb/* model/*)) design.json
+ECO1_MAKE      = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN_JSON=$(ECO1_SRC)/design.json FINISH_FROM=5_5_eco1
+ASAP7_LEFS     = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+ASAP7_SS_LIBS  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)
+
+.PHONY: eco1 eco1-src
+eco1: handoff
+	$(ECO1_MAKE) eco1-src
+	$(ECO1_MAKE) handoff
+
+eco1-src: $(ECO1_SRC)/design.json
+
+$(ECO1)/stamps/src.sha: FORCE
+	@mkdir -p $(ECO1)/stamps $(ECO1)/reports $(ECO1)/logs
+	@sha256sum eco/apply.py $(ECO1_PATCHES) $(ECO1_SOURCES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco1 sources changed"; fi
+$(ECO1_SRC)/design.json: $(ECO1)/stamps/src.sha
+	$(PYTHON) eco/apply.py --out $(ECO1_SRC) $(ECO1_PATCHES)
+
+# The patch: which registers changed, and the cells and connections that carry their new cones
+$(ECO1)/stamps/5_5_eco1_plan.sha: FORCE | $(ECO1)/1_synth.v
+	@sha256sum $(RELEASE_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.v $(ECO1)/1_synth.v flow/eco_cones.py \
+	    | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: 5_5_eco1_plan inputs changed"; fi
+$(ECO1)/5_5_eco1_plan.json: $(ECO1)/stamps/5_5_eco1_plan.sha
+	$(PYTHON) flow/eco_cones.py --old $(RELEASE_BUILD)/1_synth.v --new $(ECO1)/1_synth.v --final $(RELEASE_BUILD)/6_final.v \
+	    --lef $(ASAP7_LEFS) --liberty $(ASAP7_SS_LIBS) --out $@ | tee $(ECO1)/reports/5_5_eco1_plan.txt
+
+$(ECO1)/stamps/5_5_eco1_placed.sha: FORCE | $(ECO1)/5_5_eco1_plan.json
+	@sha256sum $(ECO1)/5_5_eco1_plan.json $(RELEASE_BUILD)/6_final.odb flow/eco_functional.tcl flow/scan.tcl \
+	    flow/scan_chains.tcl $(ROUTE_SETUP) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: 5_5_eco1_placed inputs changed"; fi
+$(ECO1)/5_5_eco1_placed.odb: $(ECO1)/stamps/5_5_eco1_placed.sha
+	ECO_START_ODB=$(RELEASE_BUILD)/6_final.odb ECO_PLAN=$(ECO1)/5_5_eco1_plan.json \
+	    $(call openroad_stage,flow/eco_functional.tcl,5_5_eco1_placed)
+
+# An attempt that stops at DRT-1231 or leaves markers lists the nets to route again, and the next
+# attempt routes those alone on the wires of the last attempt that finished
+ECO1_ROUTE_ATTEMPTS := 10
+
+$(ECO1)/stamps/5_5_eco1.sha: FORCE | $(ECO1)/5_5_eco1_placed.odb
+	@sha256sum $(ECO1)/5_5_eco1_placed.odb flow/eco_route.tcl $(ROUTE_SETUP) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: 5_5_eco1 inputs changed"; fi
+$(ECO1)/5_5_eco1.odb: $(ECO1)/stamps/5_5_eco1.sha
+	@rm -f $(ECO1)/5_5_eco1_again.txt $(ECO1)/5_5_eco1_attempt.odb $(ECO1)/reports/5_5_eco1_drc_*.rpt $@
+	@for attempt in $$(seq $(ECO1_ROUTE_ATTEMPTS)); do \
+	    log=$(LOGS)/5_5_eco1_route_$$attempt.log; \
+	    echo "eco1: route attempt $$attempt"; \
+	    ECO_ATTEMPT=$$attempt $(OPENROAD) -exit -no_init flow/eco_route.tcl > $$log 2>&1 && ! grep -qE '^(\[ERROR|Error)' $$log && break; \
+	    grep "routed again in the next attempt" $$log || { tail -20 $$log; exit 1; }; \
+	done
+	@test -s $@
+
+# ----------------------------------------------------------------------------
 # Hand-off views, each read back by the tool that takes it
 # ----------------------------------------------------------------------------
 
@@ -388,12 +453,16 @@ handoff-bad:
 
 # What CI runs: the bench with mutants, the flow through global placement with its own checks and
 # the floorplan targets, and early sign-off on that placement
-ci: ci-bench ci-flow ci-early
+ci: ci-bench ci-bench-eco1 ci-flow ci-early
 
 # The goals are judged by make signoff only, since the die area goal needs a layout that CI does not
 # build, and the goals check fails on a figure that the run did not measure
 ci-bench: bench-skid
 	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+
+# The ECO's patched bench on its patched RTL
+ci-bench-eco1: eco1-src
+	$(SIGNOFF) run signoff/mra_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_eco1
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/mra.toml --early $(BUILD)/3_1_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
@@ -434,27 +503,43 @@ OWN_CHECKS := check-scan check-occ check-latency check-xprop check-clock-tree ch
 # name in the pending list or passes with one.
 PENDING ?= signoff/pending
 
-signoff: handoff
-	@mkdir -p build/checks
+# Release 1.0 and then ECO 1, each with the command and the own checks on its own views. The 1.0
+# verdict is printed first, and the target fails if either fails.
+ECO1_CHECKS_ARGS = CHECKS_DIR=build/checks_eco1 NETLIST=$(ECO1)/6_final.v CHECK_ODB=$(ECO1)/6_final.odb \
+                   CHECK_SPEF=$(ECO1)/6_final.spef DESIGN_JSON=$(ECO1_SRC)/design.json \
+                   LATENCY_LIMITS=signoff/mra_eco1.limits.toml NETLIST_PKG=$(ECO1_SRC)/rtl/mra_pkg.sv
+
+signoff: handoff eco1
+	@mkdir -p build/checks build/checks_eco1
 	$(SIGNOFF) run signoff/mra.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mra; echo $$? > build/checks/signoff.rc
 	-$(MAKE) -k $(OWN_CHECKS)
-	@$(MAKE) --no-print-directory signoff-verdict
+	$(SIGNOFF) run signoff/mra_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mra_eco1; \
+	    echo $$? > build/checks_eco1/signoff.rc
+	-$(MAKE) -k $(OWN_CHECKS) $(ECO1_CHECKS_ARGS)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-verdict || status=1; \
+	$(MAKE) --no-print-directory signoff-verdict VERDICT_DIR=build/checks_eco1 VERDICT_PREFIX=eco1- || status=1; \
+	exit $$status
+
+# The own checks of ECO 1 have rows of their own in the pending list, such as eco1-scan
+VERDICT_DIR    ?= build/checks
+VERDICT_PREFIX ?=
 
 signoff-verdict:
-	@echo "signoff: command exit status $$(cat build/checks/signoff.rc 2>/dev/null || echo missing)"
-	@cat build/checks/*/result.txt 2>/dev/null || true
-	@test "$$(cat build/checks/signoff.rc 2>/dev/null)" = 0
+	@echo "signoff: $(VERDICT_DIR) command exit status $$(cat $(VERDICT_DIR)/signoff.rc 2>/dev/null || echo missing)"
+	@cat $(VERDICT_DIR)/*/result.txt 2>/dev/null || true
+	@test "$$(cat $(VERDICT_DIR)/signoff.rc 2>/dev/null)" = 0
 	@open=""; \
 	for check in $(patsubst check-%,%,$(OWN_CHECKS)); do \
-	    listed=0; grep -qs "^$$check[[:space:]]" $(PENDING) && listed=1; \
-	    if grep -qs "^$$check: pass" build/checks/$$check/result.txt; then \
-	        [ $$listed = 0 ] || { echo "signoff: $$check passes but has a row in $(PENDING)"; exit 1; }; \
+	    listed=0; grep -qs "^$(VERDICT_PREFIX)$$check[[:space:]]" $(PENDING) && listed=1; \
+	    if grep -qs "^$$check: pass" $(VERDICT_DIR)/$$check/result.txt; then \
+	        [ $$listed = 0 ] || { echo "signoff: $(VERDICT_PREFIX)$$check passes but has a row in $(PENDING)"; exit 1; }; \
 	    else \
-	        [ $$listed = 1 ] || { echo "signoff: $$check did not pass"; exit 1; }; \
-	        open="$$open $$check"; \
+	        [ $$listed = 1 ] || { echo "signoff: $(VERDICT_PREFIX)$$check did not pass"; exit 1; }; \
+	        open="$$open $(VERDICT_PREFIX)$$check"; \
 	    fi; \
 	done; \
-	echo "signoff: own checks open:$${open:- none}"
+	echo "signoff: $(VERDICT_DIR) own checks open:$${open:- none}"
 
 # Planted cases of the verdict on the present results, which need clock-tree failed and scan passed:
 # the row of clock-tree dropped from the pending list, and a row for scan added

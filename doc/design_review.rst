@@ -129,3 +129,47 @@ R20   After a fast-domain reset its copy of the  The domain's copy returns to th
       register port reads.                       whole word again, and link_up stays low until    ``sweep_config``
                                                  both copies are loaded.
 ===== ========================================== ================================================ ==========================
+
+2.4 Review of ECO 1
+-------------------
+
+The counter clear of ECO 1 (design specification, section 4.6) was reviewed
+before its RTL patch was written, by a reviewer who had no part in it and was
+given only the requirements, the specification and the change. The reviewer
+worked each phase of the transfer, each reset alone and the snapshot through
+the documents and recomputed the times of the interface description (1, 6, 7,
+16 and 20 ``reg_clk`` cycles), which held. None of the findings is serious.
+Each was fixed in the documents, and the cover runs are those of the
+verification plan, section 9.
+
+===== ========================================== ================================================ ==========================
+Id    Failing case                               Fix                                              Covered by
+===== ========================================== ================================================ ==========================
+E1    A ``CTRL`` write that clears and sets      Stated: the restart is counted after the         ``registers``
+      link_enable to 0 leaves ``RESTARTS`` at 0  clear, so ``RESTARTS`` reads 1. The restart
+      or 1 depending on the cycle of the         event is registered one cycle after the
+      restart event.                             state change.
+E2    A fast reset while a clear is pending      Stated: a domain that finds the request up as    ``sweep_config``
+      can lose events of the first cycles after  its reset ends clears before its first event
+      the reset, against the reset table.        after the reset reaches a counter. The bench
+                                                 found the first version of this row wrong and
+                                                 it was corrected.
+E3    A fast domain held in reset holds back     Stated: a clear written during a held fast       ``reset_rx``,
+      the other domain's clear until the reset   reset may wait for its end, and then reaches     ``reset_fab``
+      ends.                                      the running domain within 7 cycles.
+E4    The scan treatment of the new flops is     Stated: every new flop is a scan flop in a       Own scan check on the
+      unstated.                                  chain of its own domain, at most 400 long.       ECO database
+E5    Two merged ``CTRL`` writes were said to    Reworded: the second write's fields and one      ``registers``
+      both be carried.                           clear are carried.
+E6    ``RESTARTS`` was described as counting     Reworded: since the rx_clk reset or the last     ``registers``
+      since the rx_clk reset.                    clear.
+E7    Early reads were said to return the last   Reworded: a snapshot taken before the clear.     ``registers``
+      snapshot before the clear.
+E8    "The counter reads 0" confused the         Reworded: the counter holds 0 at the end of the  ``registers``
+      counter with the register read.            clear's cycle, and reads follow section 6.3.
+E9    The reset table said that a transfer in    Reworded: a transfer completes in each domain    ``sweep_config``
+      flight completes on ``reg_rst_n``, while   that has seen its request, and a clear not yet
+      a domain that has not seen it does not     taken is lost there.
+      take it.
+===== ========================================== ================================================ ==========================
+

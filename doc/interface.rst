@@ -16,6 +16,10 @@ applied from a cumulative acknowledge and may send new lines as window credits
 return. This document gives everything that is visible at the ports and
 registers. Internal structure is in the design specification.
 
+This description is of release 1.1, which is release 1.0 with ECO 1. ECO 1 adds
+the counter clear of section 6.3 and raises the revision in ``ID`` from 0x01 to
+0x02. Everything else is as in release 1.0.
+
 All multi-bit fields are little-endian: bit 0 is the least significant bit, and
 byte n of a bus is bits 8n+7 to 8n.
 
@@ -347,15 +351,21 @@ rx_rst_n     Clears the link receiver, the reorder state and the acknowledge
              unit. ``link_up`` falls and the link restarts (section 3.8). The
              fab_clk side stops reading, lets its outstanding writes complete,
              and then empties. The rx_clk copy of the configuration returns to
-             its default and is loaded again from the register block.
+             its default and is loaded again from the register block. A
+             counter clear whose request is still up is taken after the
+             reset (section 7).
 fab_rst_n    Clears the apply engine, tags, credits and commit state, and the
              fabric side of the line interface with them. ``line_valid`` is 0
              from the assertion on. The link restarts. The fab_clk copy of the
-             configuration is loaded again from the register block.
+             configuration is loaded again from the register block. A counter
+             clear whose request is still up is taken after the reset
+             (section 7).
 reg_rst_n    Returns the configuration registers to their defaults and clears
              the register port. Traffic continues. A configuration transfer in
-             flight completes first, and the defaults then reach the fast
-             domains as a normal transfer, so neither sees a mixed word.
+             flight completes in each fast domain that has seen its request,
+             and the defaults then reach the fast domains as a normal
+             transfer, so neither sees a mixed word. A counter clear not yet
+             taken by a domain is lost there (section 7).
 ============ ==================================================================
 
 A reset ends when the domain's reset synchronizer has released it, which is
@@ -386,15 +396,17 @@ to them, or to read-only registers, are ignored and acknowledged.
 ----------------
 
 The registers are listed below. Counters are 16 bits wide, saturate at 0xFFFF,
-are cleared by the reset of the domain that counts them, and are read as a
-snapshot that is at most 0.1 us old. After ``reg_rst_n`` alone a counter can read
+are cleared by the reset of the domain that counts them and by
+``CTRL.clear_counters`` (section 6.3), and are read as a snapshot that is at most
+0.1 us old. After ``reg_rst_n`` alone a counter can read
 0 for up to 0.1 us, until the first snapshot arrives.
 
 ======= ================== ===== ============ ======================================================
 Address Name               Type  Reset        Description
 ======= ================== ===== ============ ======================================================
-0x000   ID                 RO    0x4D52_4101  Block identifier and revision
+0x000   ID                 RO    0x4D52_4102  Block identifier and revision (0x02)
 0x001   CTRL               RW    0x0000_8003  Bit 0 link_enable, bit 1 apply_enable,
+                                              bit 2 clear_counters (write 1 to clear, reads 0),
                                               bits 15:8 credit_limit (1 to 128; 0 reads as 128)
 0x002   STATUS             RO    0            Bit 0 link_up, bit 1 rx_restarting,
                                               bit 2 fab_restarting, bit 3 window_error,
@@ -403,7 +415,7 @@ Address Name               Type  Reset        Description
 0x011   FRAMING_ERRORS     RO    0            Framing errors (rx_clk)
 0x012   DROPPED_LINES      RO    0            Lines outside the window, duplicates, refused (rx_clk)
 0x013   WINDOW_ERRORS      RO    0            Full windows without a barrier (rx_clk)
-0x014   RESTARTS           RO    0            Link restarts since the rx_clk reset (rx_clk)
+0x014   RESTARTS           RO    0            Link restarts since the rx_clk reset or clear (rx_clk)
 0x018   ECC_CORRECTED      RO    0            Lines with a corrected data or header word (fab_clk)
 0x019   ECC_UNCORRECTABLE  RO    0            Lines with an uncorrectable data word (fab_clk)
 0x01A   HEADER_ERRORS      RO    0            Uncorrectable stored headers (fab_clk)
@@ -417,6 +429,50 @@ set again. ``CTRL.apply_enable`` = 0 stops the apply engine before its next read
 Lines already read are still issued, and the hub stalls once the window fills.
 A write to ``CTRL`` reaches both fast domains through one configuration transfer.
 ``STATUS.config_pending`` is 1 while a transfer has not been taken by both.
+
+6.3 Clearing the counters
+-------------------------
+
+A write to ``CTRL`` with bit 2 (``clear_counters``) set clears every counter of
+the register map, from ``CRC_ERRORS`` to ``EPOCHS_COMMITTED``, while traffic
+runs. No link restarts. The other ``CTRL`` fields take the written value as in
+any ``CTRL`` write, and bit 2 always reads as 0.
+
+The clear travels with the configuration transfer that carries the write. Each
+fast domain takes the transfer at a rising edge of its own clock, and at its
+next rising edge every counter of that domain loads 0 in place of its count.
+Events of the cycle that ends at that edge are not counted, and events of every
+later cycle are. A saturated counter and a wrapping counter are cleared alike.
+With both fast domains out of reset, the two clear independently, a few
+nanoseconds apart.
+
+Software reads the counters through snapshots (section 6.2), so a read shortly
+after the write can still return a count taken before the clear. The times
+below are counted in ``reg_clk`` cycles from the edge at which the block
+accepts the write, which is the edge after which ``csr_ack`` rises. They hold
+with both fast domains out of reset and their clocks at their specified
+frequencies.
+
+=================================================== ============================
+Event                                               ``reg_clk`` cycles after the
+                                                    write is accepted
+=================================================== ============================
+Transfer starts, none in flight                     1
+Transfer starts, one already in flight              6 at most
+Counters of both domains cleared                    7 at most
+Read sure to return only events after the clear     20 and later
+=================================================== ============================
+
+A read that the block accepts 20 or more ``reg_clk`` cycles after it accepted
+the write returns, for each counter, the number of events counted after that
+counter's domain cleared it. An earlier read may return either that number or
+the count of a snapshot taken before the clear.
+
+``clear_counters`` is held in the register block from the write until a transfer
+carries it. A later ``CTRL`` write with bit 2 = 0 does not cancel it, and
+writes of 1 that are accepted before one transfer starts share one clear. A
+write of 1 that is accepted after a transfer has started is carried by the next
+transfer, and so clears the counters once more.
 
 7 Outcomes where requests meet
 ==============================
@@ -438,4 +494,31 @@ A register write during a transfer               The new value follows as the ne
 A header error and a completion in one cycle     The completion is counted, and the restart waits
                                                  for the remaining writes
 A flit while link_up is 0                        Dropped, not counted
+A counted event and a counter clear in one cycle The counter holds 0 at the end of that cycle,
+                                                 so the event is lost. Reads follow section 6.3.
+A counter clear and a saturated counter          The counter loads 0 and counts again
+A counter clear and a link restart by the same   The restart is counted after the clear, so
+``CTRL`` write (link_enable 0)                   ``RESTARTS`` reads 1
+A counter clear and a fast-domain reset          The reset clears the domain's counters. A domain
+                                                 that finds the request still up when its reset
+                                                 ends takes it as the reset ends and clears before
+                                                 an event of its first cycle after the reset
+                                                 reaches a counter, so every event after the reset
+                                                 is counted.
+A counter clear while a fast domain is held in   The clear may wait for that reset to end, since
+reset                                            a transfer requested before or during the reset
+                                                 (including the reload that the reset itself can
+                                                 start) holds the next one back. It then reaches
+                                                 the running domain within 7 ``reg_clk`` cycles of
+                                                 the end of the reset.
+A counter clear and ``reg_rst_n``                A clear whose transfer has not started is lost. A
+                                                 transfer in flight is taken by each fast domain
+                                                 that had seen its request, and may be lost in the
+                                                 other. Software writes the bit again after reset.
+Two ``CTRL`` writes, the first with              The writes are merged. One transfer carries the
+clear_counters, before its transfer starts       second write's fields and one clear, and the first
+                                                 write's other fields never reach the fast domains.
+A counter read and a clear in flight             The read returns the count before or after the
+                                                 clear, and only after it from 20 ``reg_clk``
+                                                 cycles after the write (section 6.3)
 ================================================ =====================================================

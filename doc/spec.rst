@@ -469,6 +469,50 @@ cleared by ``reg_rst_n``, so a counter read within about 0.1 us after
 lowers it in the cycle after ``csr_req`` falls, with ``csr_rdata`` returning to
 0 then.
 
+4.6 Counter clear (ECO 1)
+-------------------------
+
+Release 1.1 adds ``CTRL.clear_counters`` (interface description, section 6.3)
+as an ECO on the routed database of release 1.0. The RTL of release 1.0 stays
+as it is, and the change is a patch that the build applies to a copy.
+
+In ``mra_csr``, bit 2 of the control register is a held request. A write with
+bit 2 = 1 sets it, and it is cleared at the edge that loads the held word for a
+transfer, unless a write with bit 2 = 1 is accepted at that same edge. Bit 2 of
+the held word carries it to both fast domains, and ``CTRL`` reads the bit as 0.
+The revision byte of ``ID`` is 0x02.
+
+In ``mra_domain_port``, a new flop ``counter_clear`` is loaded with bit 2 of the
+held word at the edge at which the domain copies the word (request seen,
+acknowledge low), and is 0 at every other edge and in reset. While it is 1,
+every counter of the domain loads 0 at the next edge in place of its sum. The
+flop reads the held word under the same qualification as the configuration
+copy, so its crossing is the held-word scheme of section 2.4. A domain whose
+reset ends with the request still up copies the word as its reset ends, as in
+release 1.0, and so clears once more, before an event of its first cycle after
+the reset reaches a counter.
+
+The three new flops (the held request in ``mra_csr`` on ``reg_clk``, and
+``counter_clear`` in each fast domain) are scan flops like every other. Each
+joins a chain of its own domain next to a flop that it lies beside, and no
+chain grows past 400 flops. The held word's bit 2 is a fourth new flop, on the
+clock gate of the other held word bits.
+
+The times of the interface description follow from the handshakes. With the
+write accepted at ``reg_clk`` edge 0, a transfer starts at edge 1 when none is
+in flight. A transfer that started at edge 0 raises its acknowledges within
+4 ns, which reach ``mra_csr`` through two synchronizer stages after edge 2. The
+request falls at edge 3, the acknowledges fall within 4 ns and are seen low
+after edge 5, so the next transfer starts at edge 6 at the latest. A fast domain
+sees the request after two or three of its edges, copies the word at the next
+and clears at the one after, within five cycles (5 ns at ``rx_clk``), so both
+domains are clear before edge 7. A snapshot round starts every six ``reg_clk``
+cycles and captures within 4 ns of its start, so the first round that starts
+after the clear starts by edge 12 and is copied at edge 15. A read accepted at
+edge 16 or later returns counts taken after the clear. The interface
+description gives 20 cycles, which leaves four cycles for a synchronizer that
+resolves one edge late in each handshake.
+
 5 Latency budgets
 =================
 

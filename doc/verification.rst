@@ -534,3 +534,314 @@ flits of later lines, and every resend must be written and acknowledged. In
 ``signoff run signoff/mra.toml --only mutants`` this draw then caught 29 of
 30 mutants and 20 of 20 in control logic, the mutant in ``crc``, with only the
 apply skid mutant above left.
+
+9 ECO 1 counter clear
+=====================
+
+Release 1.1 adds ``CTRL.clear_counters`` and raises the revision in ``ID`` to
+0x02 (interface description, sections 6.2, 6.3 and 7, and the reset table of
+section 5). Its testbench is the bench above with the additions of this
+section. They are kept as a patch to the bench beside the RTL patch of ECO 1
+and are applied with it to a copy of the sources, so release 1.0 builds and
+runs the bench of sections 1 to 8 unchanged. The cases were written from the
+interface description and the design specification, section 4.6, and not from
+the RTL. The bench already has twelve runs, so the cases run inside existing
+runs. No run was renamed, and no figure moved.
+
+Every run except ``sweep_config`` and ``sweep_gray`` reads ``ID`` in the first
+cycle after ``reg_rst_n`` ends, and now expects 0x4D52_4102.
+
+9.1 Bench additions
+-------------------
+
+The models gained the stimulus and bookkeeping below.
+
+=================== ==================================================================
+Part                Addition
+=================== ==================================================================
+Fabric model        Completions with a tag that is not outstanding, each counted in
+                    ``COMPLETION_ERRORS``: at a chosen sampling edge, in every cycle
+                    for a chosen number of cycles, or in a chosen share of cycles
+Hub model           Stray data flits, each a framing error, at a chosen sampling edge
+                    or in a chosen share of the cycles between flit groups. Runs of
+                    header flits of two lines, each ending the two lines of the one
+                    before as CRC failures (interface section 3.3), closed by data
+                    flits that fail their CRC
+Register driver     Accesses back to back from a chosen ``reg_clk`` edge. The next
+                    request is raised in the cycle in which ``csr_ack`` is seen low,
+                    so the accesses are accepted two cycles apart. The driver records
+                    the edge that accepted each access, and ``csr_rdata`` must be 0 in
+                    the cycle after ``csr_ack`` falls (specification section 4.5)
+Scoreboard          The sampling edge of every completion error, stray data flit,
+                    line write and epoch completion, and expected counts that restart
+                    at a counter clear
+=================== ==================================================================
+
+9.2 Counts across a clear
+-------------------------
+
+A port shows neither the edge at which a domain clears nor the cycle in which
+an event reaches its counter, so most checks bracket the count. Let T0 be the
+edge that accepts the ``CTRL`` write. With no transfer in flight the transfer
+starts at T0 + 1 cycle, and both domains are cleared by T0 + 7 cycles
+(interface section 6.3). The interface description gives no latency from a
+port to a counter, and the bench allows 10 ns either way. A read accepted at
+Tr, 20 or more cycles after T0, returns a snapshot taken after the clear and at
+most 0.1 us old. Its count must therefore lie between the number of events
+sampled from T0 + 7 cycles + 10 ns to Tr - 110 ns and the number sampled from
+T0 to Tr + 10 ns. A case that allows a clear to be taken or lost compares the
+count with this bracket and with the bracket of the previous clear, and the
+two must not overlap. Counters that see no event in a case must read exactly 0.
+
+9.3 Cases
+---------
+
+The cases, their runs and the review findings that they cover are listed
+below. The findings F1 to F9 are those of the design review of ECO 1.
+
+============================== ================ ===================================================== ============
+Case                           Run              Drives and checks                                     Covers
+============================== ================ ===================================================== ============
+New ``ID``                     all but          ``ID`` = 0x4D52_4102 in the first cycle after         Change
+                               ``sweep_config`` ``reg_rst_n`` ends, and in ``registers`` after reset
+                               and              and after a write to ``ID``
+                               ``sweep_gray``
+Every counter from non-zero    ``registers``    All eleven counters made non-zero and checked         Change, F6
+in mid-traffic                                  exactly: damaged, forged, corrected and
+                                                uncorrectable lines, a stored header error, the full
+                                                window of the ``registers`` case, three restarts,
+                                                stray flits and completions. Then 0x0000_8007 while
+                                                lines flow and stray events come in 10% of cycles on
+                                                both links. At 20 cycles the seven counters with no
+                                                event read 0 (``RESTARTS`` from 3), the other four
+                                                lie in their bracket, ``CTRL`` reads 0x0000_8003 and
+                                                ``link_up`` stays 1. The counts at the end of the run
+                                                are exact from the clear on
+Saturated counters             ``registers``    32,771 cutting header flits, then 32,770 stray data   Change
+                                                flits, with 65,540 stray completions: ``CRC_ERRORS``,
+                                                ``FRAMING_ERRORS`` and ``COMPLETION_ERRORS`` read
+                                                0xFFFF. 0x0000_8007 while lines flow: 0 and the
+                                                brackets at 20 cycles, then one event of each is
+                                                counted
+Clear that drops the link      ``registers``    ``RESTARTS`` = 1, then 0x0000_8006: ``RESTARTS`` = 1  F1, F6
+                                                at 20 cycles, ``link_up`` falls, ``CTRL`` reads
+                                                0x0000_8002. 0x0000_8003: the link comes up and
+                                                ``RESTARTS`` stays 1. 0x0000_8007: ``RESTARTS`` = 0
+                                                and ``link_up`` stays 1
+Merged writes                  ``registers``    0x0000_8003, 0x0000_8006 and 0x0000_8003 accepted two F5, change
+                                                cycles apart: both counters lie in the bracket of the
+                                                second write, ``RESTARTS`` = 0, ``CTRL`` reads
+                                                0x0000_8003 and ``link_up`` stays 1 for 0.6 us
+Two clears                     ``registers``    Clears accepted four cycles apart with events in      Change
+                                                every cycle on both links: both counters lie in the
+                                                bracket of the second
+Clear, then other fields       ``registers``    0x0000_8007, then 0x0000_2503 two cycles later: the   Change
+                                                bracket of the first, ``CTRL`` reads 0x0000_2503
+Clear on a load edge           ``registers``    0x0000_8003 twice, then 0x0000_8007 at each cycle     Change
+                                                from 4 to 10 after the first, so that one clear meets
+                                                the edge that loads the pending word: the bracket of
+                                                each clear
+Early reads                    ``registers``    Events in every cycle for 0.5 us, then in 20%. A      F7, change
+                                                clear, then reads of ``COMPLETION_ERRORS`` or of
+                                                ``FRAMING_ERRORS`` at every other cycle from 2 to 24
+                                                and from 3 to 25. Before cycle 20 a read must lie in
+                                                the bracket of this clear or of the one before, from
+                                                cycle 20 only in this one
+Event in the clear's cycle     ``registers``    One stray completion, or one stray data flit with the F8, change
+                                                link idle, at each offset from -4 to 12 edges from
+                                                the domain's first edge after the transfer start,
+                                                one before the write is accepted and one after cycle
+                                                7, with two earlier events. Each read at 20 cycles is
+                                                0 or 1, 0 before the write, 1 after cycle 7, and
+                                                rises once. Events at the last lost offset and the
+                                                next one read 1
+``fab_rst_n`` with a clear     ``sweep_config`` ``fab_rst_n`` held 40 ns from before the write over   F2, change
+                                                the transfer start, 20 ns from the first ``fab_clk``
+                                                edge after it, 3.6 ns after the transfer, and 3.6 ns
+                                                from each ``fab_clk`` edge 0 to 12 of it. One stray
+                                                completion in each of the six cycles after the reset
+                                                ends, and ``COMPLETION_ERRORS`` must read 6 (section
+                                                9.5). ``FRAMING_ERRORS`` reads 0 after the first
+``rx_rst_n`` with a clear      ``sweep_config`` ``rx_rst_n`` for 4 ns from -3, 0, 3, 6 and 9 ns after Change
+                                                the first ``rx_clk`` edge after the transfer start:
+                                                ``COMPLETION_ERRORS`` lies in its bracket, and three
+                                                stray data flits once the link is up read exactly 3
+``reg_rst_n`` with a clear     ``sweep_config`` ``reg_rst_n`` for 40 ns from 2 ns after each edge     F9, change
+                                                from -1 to 4 of the acceptance, events in 20% of
+                                                cycles on both links. Before the transfer start
+                                                neither domain clears, from cycle 2 both do, and at
+                                                cycle 1 either may. A cleared count must fit a clear
+                                                no later than 10 ns after the assertion, so none
+                                                comes with the defaults. ``CTRL`` reads 0x0000_8003
+                                                and ``link_up`` stays 1
+``rx_rst_n`` held 2 us         ``reset_rx``     Lines in flight and stray completions in 10% of       F3, change
+                                                cycles. A clear 0.3 us into the reset must clear the
+                                                fab_clk counters within 7 cycles or not at all
+                                                (section 9.5). A second clear at 1 us must not reach
+                                                them, and must clear them within 7 cycles of the end
+                                                of the reset
+``fab_rst_n`` held 2 us        ``reset_fab``    The same with ``fab_rst_n``. ``FRAMING_ERRORS`` and   F3, change
+                                                ``RESTARTS`` read 0 (first clear taken) or their
+                                                values before the reset, ``RESTARTS`` one higher
+                                                (held back), and do not change at the second clear.
+                                                Stray completions and
+                                                data flits after the reset lie in the bracket of a
+                                                clear within 7 cycles of its end
+============================== ================ ===================================================== ============
+
+9.4 Results
+-----------
+
+Against the RTL of ECO 1 (the RTL patch applied to a copy of release 1.0),
+``signoff run signoff/mra_eco1.toml --only lock,design,bench -j 4`` printed the
+lines below.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        18 of 18 items passed, 44 s
+    figures: bench_ingress_lines_per_kcycle=400 bench_apply_lines_per_kcycle=1000 bench_barrier_to_write_cycles=15 bench_completion_to_ack_cycles=7
+    SIGNOFF PARTIAL mra_eco1 (not signed off): 3 passed; not run: coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The four figures, and their minimum and maximum over the runs, equal those of
+release 1.0. The twelve runs simulated for 4.42 s in all against 2.49 s for
+release 1.0 in the same kind of run, far inside the 40 s of the bench check.
+The runs that gained cases are listed below, with the simulated time and the
+wall-clock time of each in that run.
+
+================= ======================= ================== ===========
+Run               Simulated, release 1.0  Simulated, ECO 1   Wall, ECO 1
+================= ======================= ================== ===========
+``registers``     20 us                   120 us             1.93 s
+``sweep_config``  19 us                   38 us              0.48 s
+``reset_rx``      31 us                   34 us              0.46 s
+``reset_fab``     14 us                   17 us              0.23 s
+================= ======================= ================== ===========
+
+Of the 100 us that ``registers`` gained, 66 us are the saturation case.
+
+``signoff run signoff/mra_eco1.toml --only mutants,coverage -j 4`` passed both
+checks. Coverage reached 99.746% of the lines (784 of 786) and 99.643% of the
+branches (279 of 280), with only the default branch of the state decode in
+``mra_fab_restart`` missed, as in section 7.1. The mutant draw caught 29 of 30
+mutants (96.667%) and 20 of 20 in control logic. The one survivor, number 4,
+is the apply skid mutant of section 8. One mutant of the draw lay in the logic
+of ECO 1 (``counter_clear`` of the rx_clk port with its request inverted), and
+``reset_fab`` caught it.
+
+The default draw holds few mutants of the ECO, so faults were also planted by
+hand, each on one line of the RTL patch in a copy of the patched sources, and
+the twelve runs were made against each. The table quotes the first
+``BENCH ERROR`` text of the first failing run.
+
+=============================== ================================ ===========================================================
+Fault                           Runs that failed                 First error
+=============================== ================================ ===========================================================
+``ID`` left at 0x4D52_4101      every run but ``sweep_config``   read of 0x000 in the first cycle after reg_rst_n gave
+                                and ``sweep_gray``               0x4d524101, expected 0x4d524102
+Counters never loaded with 0    ``registers``, ``reset_fab``,    register counter after the clear (0x010) reads
+                                ``reset_rx``, ``sweep_config``   0x00000002, expected 0x00000000
+Held request never cleared      ``registers``, ``sweep_config``  RESTARTS after link_enable is set again reads 0,
+                                                                 expected 1
+Load takes priority over a      ``registers``                    clear 7 cycles after a CTRL write: COMPLETION_ERRORS
+clear written at the same edge                                   reads 786, expected 22 to 258 after the clear
+Clear held while the            ``registers``, ``reset_fab``,    RESTARTS after a clear with link_enable 0 reads 0,
+acknowledge is high             ``sweep_config``                 expected 1
+``CTRL`` stores bit 2           ``registers``                    register CTRL after a write of 0x0000_8007 (0x001)
+                                                                 reads 0x00008007, expected 0x00008003
+Every ``CTRL`` write clears     ``registers``                    WINDOW_ERRORS reads 0, expected 1
+``counter_clear`` without reset none                             (see below)
+=============================== ================================ ===========================================================
+
+The load-edge fault first passed every run, because no clear met a load edge.
+The case "clear on a load edge" was added for it. ``counter_clear`` without its
+reset is equivalent at the ports. While its domain is in reset the counters are
+held at 0 and the acknowledge is held low, so the flop takes the same value at
+the first edge after the reset as with its reset.
+
+The two faults of the first rows were planted in copies of the patched
+sources outside the build folder and built with Verilator as the bench check
+builds them. ``registers`` gave the error above for the counters at 21.217 us,
+``reset_rx`` gave ``second clear after the held reset: COMPLETION_ERRORS reads
+312, expected 23 to 53 after the clear``, and ``sweep_config`` gave
+``FRAMING_ERRORS after a clear during fab_rst_n reads 2, expected 0``.
+
+A second draw, ``signoff run signoff/mra_eco1.toml --only mutants --seed 2``,
+was made as a probe. It first left ten survivors. One of them, ``csr_rdata``
+kept after ``csr_ack`` falls, was answered with the ``csr_rdata`` check of
+section 9.1 and is now caught in ``occ``. The draw then caught 25 of 30
+(83.333%, under the bar of 85%) and 16 of 20 in control logic (80%), and the
+check fails. None of the nine survivors lies in the logic of ECO 1. They are
+the skid select of ``mra_apply`` (as in section 8), bit 14 of the
+``RESTARTS`` snapshot, the restarting status of ``mra_fab_restart``, the fab_clk
+term of ``not_loaded`` in ``mra_csr``, the ``reg_clk`` clock mux in test mode,
+the acknowledge clear of ``mra_restart``, the commit count after a restart,
+``waiting_all`` of ``mra_hazard`` and the ready count taken by ``mra_apply``.
+They are weaknesses of the release 1.0 bench and were not answered here.
+
+``signoff run signoff/mra.toml --only design,bench -j 4`` still passes on
+release 1.0, whose RTL and bench were not changed (design 14 of 14, bench 18
+of 18, the same four figures).
+
+9.5 Where the bench departs from the interface description
+----------------------------------------------------------
+
+The points below were found while the cases were written and run. The bench
+follows what the ports show in each, and the interface description needs the
+change named.
+
+* Section 7, a counter clear and a fast-domain reset, says that a domain that
+  finds the request still up when its reset ends loses the events of its
+  first two cycles after the reset. At the ports none is lost. In all 16
+  placements of ``fab_rst_n`` in the ``sweep_config`` case, with one
+  completion error in each of the six cycles after the reset ends,
+  ``COMPLETION_ERRORS`` reads 6. A first version of the case expected 4, as
+  the row reads, and failed with ``COMPLETION_ERRORS reads 6``. The domain
+  takes the request at the edge that ends its reset and clears one edge
+  later, before the first event presented after the reset reaches its
+  counter. That agrees with section 5, which counts a completion in the first
+  cycle after the reset. The bench now requires 6, and the row should say
+  that no event after the reset is lost.
+* Section 7, a clear while the other fast domain is held in reset, speaks of a
+  request that is up. A fast-domain reset can raise such a request itself. When
+  the reset meets a snapshot whose acknowledge is high, the snapshot shows the
+  domain's copy not loaded, and a reload transfer starts that waits for the
+  end of the reset (design specification, section 4.4). A clear written during
+  the reset then reaches neither domain until the reset ends. In ``reset_fab``
+  the first clear was held back in this way, in ``reset_rx`` it was taken. The
+  ports do not show which, so the bench accepts both for the first clear. The
+  row should say that any clear written while a fast domain is held in reset
+  may wait for the end of that reset.
+* The interface description gives no latency from an event at a port to its
+  counter. The bench allows 10 ns (section 9.2), and states the clear's
+  cycle only through the swept offsets.
+* Section 6.3 gives its times with both fast domains out of reset. For a
+  clear written while one fast domain is in reset with no request up, the
+  bench takes the transfer to start as usual (design specification, section
+  4.4), and checks that the running domain clears within 7 cycles.
+
+9.6 Not tested
+--------------
+
+The following were not tested, or not exactly.
+
+* The edge at which a domain clears. The event sweep places the last lost
+  event at offset 1 of the first edge after the transfer start in both
+  domains, and checks only that the step is single and lies between the
+  write's acceptance and cycle 7.
+* Saturation of the other eight counters, and the 16-bit wrap of
+  ``LINES_APPLIED`` and ``EPOCHS_COMMITTED``. Each needs 65,536 events at
+  rates that take 160 us or more of traffic.
+* Events in the first cycles after ``rx_rst_n`` with a clear pending (F2 for
+  rx_clk), and rx_clk events while ``fab_rst_n`` is held (the rx_clk half of
+  F3). Flits are dropped uncounted while ``link_up`` is 0, and the link stays
+  down through both.
+* Two events of one counter in the clear's cycle. The cutting header flits add
+  two CRC failures a cycle, but not at the clear's edge.
+* A synchronizer that resolves one edge late, since the RTL simulation has no
+  metastability. The 20-cycle bound is checked only as the RTL times it.
+* The scan treatment of the new flops (F4), which is a matter for the scan
+  shift check on the netlist of ECO 1.
+* The gate-level runs of these cases, since no netlist of ECO 1 existed when
+  they were written. The bench reaches only the ports, so the same runs apply.

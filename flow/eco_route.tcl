@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl : detailed route of the nets that a functional ECO touched
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/report.tcl
+source flow/settings_route.tcl
+set_thread_count $::route_threads
+set ::clock_tree_built 1
+
+proc read_list {path} {
+    set names {}
+    if {[file exists $path]} {
+        set channel [open $path]
+        foreach line [split [read $channel] \n] {
+            if {[string trim $line] ne ""} {
+                lappend names [string trim $line]
+            }
+        }
+        close $channel
+    }
+    return $names
+}
+
+# The first attempt routes the nets that the ECO touched. Each later one starts from the wires of
+# the last attempt that finished, and routes again only the nets listed since: those in the
+# markers it left, and the net of a pin that stopped the router (DRT-1231).
+set attempt_odb $build_dir/5_5_eco1_attempt.odb
+set again_file  $build_dir/5_5_eco1_again.txt
+set attempt     $::env(ECO_ATTEMPT)
+set routed {}
+if {[file exists $attempt_odb]} {
+    load_design $attempt_odb
+} else {
+    load_design $build_dir/5_5_eco1_placed.odb
+    foreach name [read_list $build_dir/5_5_eco1_touched.txt] {
+        dict set routed $name 1
+    }
+}
+foreach name [read_list $again_file] {
+    dict set routed $name 1
+}
+set block [ord::get_db_block]
+
+set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_route_min_layer-$::max_signal_layer
+
+# The router routes every net that has a guide, and routes it again over any wires it has. Only the
+# routed nets have guides, from the ECO's global route, and lose their wires, so that every other
+# net keeps its wires as they are.
+set channel [open $build_dir/5_5_eco1.guide]
+set guide_text "\n[read $channel]"
+close $channel
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    $net clearGuides
+    if {![dict exists $routed [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set name  [$net getName]
+    set start [string first "\n$name\n(\n" $guide_text]
+    if {$start < 0} {
+        error "eco1: no guide for net $name"
+    }
+    set body [string range $guide_text [expr {$start + [string length $name] + 4}] end]
+    set body [string range $body 0 [expr {[string first ")" $body] - 1}]]
+    foreach line [split [string trim $body] \n] {
+        lassign $line x0 y0 x1 y1 layer
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        odb::dbGuide_create $net $tech_layer $tech_layer [odb::Rect x $x0 $y0 $x1 $y1] 0
+    }
+}
+puts "eco1: attempt $attempt routes [dict size $routed] nets"
+
+proc route_again {names reason} {
+    set channel [open $::again_file a]
+    foreach name $names {
+        puts $channel $name
+    }
+    close $channel
+    puts "eco1: $reason, [llength $names] nets are routed again in the next attempt"
+}
+
+# A kept wire that blocks a new one leaves markers that no number of iterations clears, so each
+# attempt stops early
+set eco_route_iterations 20
+set drc_report $build_dir/reports/5_5_eco1_drc_$attempt.rpt
+utl::teeStringBegin
+set failed [catch {
+    detailed_route \
+        -droute_end_iter $eco_route_iterations \
+        -or_seed         $::route_seed \
+        -output_drc      $drc_report \
+        -verbose         1
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+)/(\w+) does not have access point} $output -> name pin]} {
+        set net [[[$block findInst $name] findITerm $pin] getNet]
+        route_again [list [$net getName]] "DRT-1231 on $name/$pin"
+    }
+    error "eco1: detailed route stopped: $message"
+}
+
+# Every net in a marker is routed again in the next attempt, new or kept
+set channel [open $drc_report]
+set markers 0
+set nets {}
+foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        foreach source $sources {
+            regsub {^net:} $source {} source
+            if {[$block findNet $source] ne "NULL"} {
+                dict set nets $source 1
+            }
+        }
+    }
+}
+close $channel
+puts "eco1: attempt $attempt left $markers markers"
+file delete $again_file
+if {$markers} {
+    save_stage 5_5_eco1_attempt
+    if {![dict size $nets]} {
+        error "eco1: $markers markers name no net"
+    }
+    route_again [lsort [dict keys $nets]] "$markers markers"
+    error "eco1: detailed route left $markers markers"
+}
+
+check_antennas -report_file $build_dir/reports/5_5_eco1_antenna.txt
+save_stage 5_5_eco1
