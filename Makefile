@@ -231,10 +231,25 @@ ASAP7_LEFS     = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x
                  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 ASAP7_SS_LIBS  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)
 
-.PHONY: eco1 eco1-src
+.PHONY: eco1 eco1-src eco1-lef-bad
 eco1: handoff
 	$(ECO1_MAKE) eco1-src
 	$(ECO1_MAKE) handoff
+	@$(PYTHON) tests/eco/compare_lef.py $(HANDOFF)/mra.lef $(ECO1)/handoff/mra.lef > $(ECO1)/reports/lef_compare.txt; \
+	    status=$$?; cat $(ECO1)/reports/lef_compare.txt; exit $$status
+	$(PYTHON) flow/eco_frozen.py --check --plan $(ECO1)/5_5_eco1_plan.json --removed $(ECO1)/reports/5_5_eco1_removed.txt \
+	    --config signoff/mra_eco1.toml
+
+# The comparison must fail on a view whose csr_req pin moved by one track
+eco1-lef-bad:
+	@mkdir -p $(ECO1)/reports
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("PIN csr_req\n"); \
+	    print(text[:start] + re.sub(r"RECT +(\S+) (\S+)", lambda m: f"RECT {m[1]} {float(m[2]) + 0.192:.3f}", text[start:], count=1), end="")' \
+	    $(HANDOFF)/mra.lef > $(ECO1)/reports/lef_bad.lef
+	@! cmp -s $(HANDOFF)/mra.lef $(ECO1)/reports/lef_bad.lef || { echo "eco1-lef-bad: fault not planted"; exit 1; }
+	@! $(PYTHON) tests/eco/compare_lef.py $(HANDOFF)/mra.lef $(ECO1)/reports/lef_bad.lef > $(ECO1)/reports/lef_bad.txt
+	@grep -q "fail 1 differences, such as pin csr_req differs" $(ECO1)/reports/lef_bad.txt && \
+	    echo "eco1-lef-bad: pass the comparison failed as planted: $$(cat $(ECO1)/reports/lef_bad.txt)"
 
 eco1-src: $(ECO1_SRC)/design.json
 
@@ -255,11 +270,11 @@ $(ECO1)/5_5_eco1_plan.json: $(ECO1)/stamps/5_5_eco1_plan.sha
 	    --lef $(ASAP7_LEFS) --liberty $(ASAP7_SS_LIBS) --out $@ | tee $(ECO1)/reports/5_5_eco1_plan.txt
 
 $(ECO1)/stamps/5_5_eco1_placed.sha: FORCE | $(ECO1)/5_5_eco1_plan.json
-	@sha256sum $(ECO1)/5_5_eco1_plan.json $(RELEASE_BUILD)/6_final.odb flow/eco_functional.tcl flow/scan.tcl \
-	    flow/scan_chains.tcl $(ROUTE_SETUP) | sha256sum > $@.new
+	@sha256sum $(ECO1)/5_5_eco1_plan.json $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.spef flow/eco_functional.tcl \
+	    flow/scan.tcl flow/scan_chains.tcl $(ROUTE_SETUP) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: 5_5_eco1_placed inputs changed"; fi
 $(ECO1)/5_5_eco1_placed.odb: $(ECO1)/stamps/5_5_eco1_placed.sha
-	ECO_START_ODB=$(RELEASE_BUILD)/6_final.odb ECO_PLAN=$(ECO1)/5_5_eco1_plan.json \
+	ECO_START_ODB=$(RELEASE_BUILD)/6_final.odb ECO_START_SPEF=$(RELEASE_BUILD)/6_final.spef ECO_PLAN=$(ECO1)/5_5_eco1_plan.json \
 	    $(call openroad_stage,flow/eco_functional.tcl,5_5_eco1_placed)
 
 # An attempt that stops at DRT-1231 or leaves markers lists the nets to route again, and the next

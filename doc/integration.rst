@@ -414,3 +414,29 @@ estimates.
   specification's 3 mW rather than a figure of the model.
 * The timing views ``mra_SS.lib`` and ``mra_FF.lib``, so far as their clock
   insertion and port arcs depend on the items above.
+
+9 Release 1.1
+=============
+
+Release 1.1 is release 1.0 with ECO 1, the counter clear of the interface
+description (section 6.3). It is made as an ECO on the final database of
+release 1.0 (design specification, section 9), so its outline, pins, pin
+order, grid and clock trees are those of release 1.0, and sections 2 to 8
+hold for it with the changes below.
+
+======================== ================================================================
+Item                     Change in release 1.1
+======================== ================================================================
+Register map             ``ID`` reads 0x4D52_4102. ``CTRL`` bit 2 is ``clear_counters``:
+                         writing 1 clears every counter, and the bit reads 0 (interface
+                         description, sections 6.2, 6.3 and 7)
+``csr_wdata[2]``         Now read, through a port buffer like every other input, and
+                         timed in the timing views
+Scan chains              Four more scan flops, one in a fab_clk chain, one in an rx_clk
+                         chain and two in the reg_clk chain. Lengths and inversions are
+                         in the chain description of release 1.1
+Abstract view            Equal to release 1.0 in size and in every pin (``make eco1``
+                         compares them)
+Views                    Built by ``make eco1`` into ``build/mra_eco1/handoff`` and read
+                         back as in section 7
+======================== ================================================================

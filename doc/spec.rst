@@ -977,3 +977,104 @@ again and routed them over the kept wires, with 784,851 markers at 40% of its
 first iteration and 1,257,386 at 60%, and was stopped. A metal-only change on
 this flow therefore needs the changed nets routed apart and spliced back, which
 the flow does not do.
+
+9 ECO 1
+=======
+
+9.1 Method
+----------
+
+ECO 1 (section 4.6) is made on the final database of release 1.0 as the build
+makes it. The RTL and scripts of release 1.0 are not changed. The build
+applies the RTL patch to a copy of the sources, synthesizes the copy with the
+synthesis script of release 1.0, and then runs the steps below in a build
+folder of its own. The final stage, the GDS and the hand-off views of release
+1.0 then finish the ECO's database unchanged.
+
+1. The changed registers are found by simulation. Both synthesized netlists
+   are evaluated on the same random values of every register output, macro
+   output and input, in five groups of 1,024 patterns whose share of ones is
+   0.5, 0.125, 0.03, 0.875 and 0.97, so that rare conditions such as a decoded
+   register address are met. A register whose next state differs in any
+   pattern is changed. ECO 1 changes 178 registers (the 176 counter bits and
+   ``csr_rdata`` bits 0 and 1) and adds 4. The step fails on a register that
+   moves to another clock, on a clock gate whose enable changes, and on a
+   changed output that no register drives, which ECO 1 does not need.
+2. Each changed register's new next-state cone is carried into the database.
+   A node of the cone is taken from a net of the database when both have the
+   same word over all patterns, the same leaves, and the same value under
+   every assignment of those leaves (at most 22 of them, else the node is
+   copied). Only the rest becomes new cells, 233 for ECO 1. The words alone
+   once took, for ``csr_rdata`` bits 0 and 1, a read multiplexer of other
+   register bits, which the patterns never told apart, and sign-off's
+   equivalence check failed on those two registers.
+3. The registers' old next-state nets, and every cell that then drives
+   nothing, are removed (219 cells for ECO 1).
+4. A new flop takes its clock from the leaf net of the nearest flop with the
+   same clock in the new synthesis (the same clock gate, or the same ungated
+   domain root), so no tree is rebuilt. It joins a scan chain of its own domain
+   after the nearest flop of that domain that neither ends a chain nor is a
+   synchronizer's first stage, and takes that flop's scan enable net.
+5. Each new cell starts at the mean position of the cells it connects to and
+   is legalized with every start cell locked, one site clear of its
+   neighbours.
+6. The touched nets (those of new cells, and old nets that lost or gained a
+   pin) are routed globally, incrementally.
+7. Only the touched nets are routed in detail. The router routes every net
+   that has a guide, and routes it again over any wires that the net still
+   has. The final database of release 1.0 holds a guide for every net, which
+   is why the first ECO (``eco_1``) routed the whole block over its kept
+   wires. Here every other net loses its guides and keeps its wires.
+8. A new cell that drives more than 16 loads gets a BUFx4f for each 16 of
+   them, taken in order of position. The new ``counter_clear`` flops drive
+   every counter bit of their domain (96 loads on fab_clk, 80 on rx_clk), and
+   without the buffers the first database read 364 ps of slew at SS against
+   the 320 ps limit. The resizer's design repair, with every start cell fixed,
+   stopped on a touched net (RSZ-3006). ECO 1 adds 11 such buffers.
+9. Before routing, the touched paths are repaired. The start database's
+   extracted wires stand for its nets and the placement estimate for the new
+   ones. Every touched endpoint (a register pin on a touched net) whose hold
+   slack at SS or FF is under the tree stage's margin of 8 ps gets a hold cell
+   (HB4xp67), one a round, until none is short. The cell goes in front of the
+   first new cell on the endpoint's worst hold path, so that it delays that
+   branch alone: at the endpoint it also delayed the reset path into the
+   ``counter_clear`` flops, which then missed its one-period bound by 12.2 ps. No start cell
+   is resized. The stage fails if a touched endpoint's setup slack is under
+   10 ps. The resizer's own hold repair was tried first. With every start cell
+   fixed it stopped on the new counter clear flop (RSZ-3009, insert_buffer
+   failed on its output, with no loads left to it).
+10. The router stops at DRT-1231 on a pin of a net that was not touched,
+    ``line_data[489]``'s scan enable, whose access point lies under kept
+    wires. It also leaves a few markers between new wires and kept ones, and
+    the incremental global route strips the wires of some nets beside the
+    touched ones, which the router then leaves unrouted. Each attempt
+    therefore runs at most 20 iterations. An attempt that stops at DRT-1231
+    lists that pin's net, and one that leaves markers or nets without a wire
+    lists those nets. The next attempt starts from the wires of the last
+    attempt that finished and routes the listed nets alone, from the ECO's
+    global route. The router still moves the wires of nets beside the ones it
+    routes, and sign-off counts every net whose wires changed.
+11. The final stage of release 1.0 fills the rows, writes the netlist and
+    extracts the wires, and the GDS and hand-off views follow as for release
+    1.0.
+
+9.2 Targets
+-----------
+
+The ECO's own targets stand as goals in its sign-off configuration, on the
+figures of the frozen check, which compares the final database with the
+final database of release 1.0.
+
+================ ========= ==============================================================
+Figure           Target    Derivation
+================ ========= ==============================================================
+cells_added      260       One cell for each of the 178 changed and 4 new registers at
+                           least. Synthesis gives the new cones about 1.3 cells a
+                           register, and hold and port buffers add up to a tenth more:
+                           182 x 1.3 x 1.1 = 260
+cells_removed    260       The old cones that the new ones replace, on the same count
+cells_moved      0         Every start cell is locked while the new cells are placed
+cells_resized    0         The repair adds hold cells and resizes no start cell
+nets_rerouted    2,625     One net in twenty of the block's 52,500. An ECO that rewires
+                           more is no longer local
+================ ========= ==============================================================

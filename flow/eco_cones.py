@@ -183,7 +183,9 @@ def liberty_functions(paths):
         compiled[cell] = {}
         for pin, text in pins.items():
             expression = re.sub(r"!\s*", "~", text).replace("*", "&").replace("+", "|")
-            names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
+            # A tie cell's function is a constant, which stands for every pattern at once
+            expression = re.sub(r"(?<!\w)1(?!\w)", "MASK", expression)
+            names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)) - {"MASK"})
             compiled[cell][pin] = (names, compile(f"({expression}) & MASK", cell, "eval"))
     return compiled
 
@@ -260,6 +262,56 @@ class Simulation:
         return value
 
 
+# Nets with at most this many leaves are compared under every assignment of them
+EXHAUSTIVE = 22
+
+
+def leaf_key(netlist, bit):
+    if bit in netlist.inputs or bit not in netlist.driver:
+        return f"in {bit}"
+    name, pin, offset = netlist.driver[bit]
+    cell = netlist.cells[name][0]
+    if is_register(cell) or is_macro(cell) or cell.startswith("ICG"):
+        return f"leaf {name} {pin} {offset}"
+    return None
+
+
+def support(netlist, bit, memo):
+    if bit.startswith("'"):
+        return frozenset()
+    if bit not in memo:
+        memo[bit] = frozenset()
+        key = leaf_key(netlist, bit)
+        if key:
+            memo[bit] = frozenset([key])
+        else:
+            name, pin, offset = netlist.driver[bit]
+            cell, pins = netlist.cells[name]
+            leaves = frozenset()
+            for pin_name, bits in pins.items():
+                if netlist.directions[cell].get(pin_name) != "OUTPUT":
+                    leaves |= support(netlist, bits[0], memo)
+            memo[bit] = leaves
+    return memo[bit]
+
+
+def evaluate(netlist, bit, values, mask, memo, functions):
+    if bit.startswith("'"):
+        return mask if bit == "'1" else 0
+    if bit not in memo:
+        key = leaf_key(netlist, bit)
+        if key:
+            memo[bit] = values[key]
+        else:
+            name, pin, offset = netlist.driver[bit]
+            cell, pins = netlist.cells[name]
+            names, code = functions[cell][pin]
+            inputs = {pin_name: evaluate(netlist, pins[pin_name][0], values, mask, memo, functions) for pin_name in names}
+            inputs["MASK"] = mask
+            memo[bit] = eval(code, {}, inputs)
+    return memo[bit]
+
+
 def hashed(value):
     return hashlib.sha1(value.to_bytes(len(DENSITY) * WORD // 8, "little")).hexdigest()
 
@@ -285,6 +337,10 @@ class Patch:
         self.old_words = Simulation(old, functions, leaves)
         self.new_words = Simulation(new, functions, leaves)
         self.final_words = Simulation(final, functions, leaves)
+        self.functions = functions
+        self.new_support = {}
+        self.final_support = {}
+        self.unproved = 0
         self.cells = []
         self.connections = []
         self.flops = []
@@ -351,7 +407,29 @@ class Patch:
             word = self.final_words.net(bit)
             if word in (0, MASK):
                 continue
-            self.final_by_word.setdefault(hashed(word), bit)
+            candidates = self.final_by_word.setdefault(hashed(word), [])
+            if len(candidates) < 8:
+                candidates.append(bit)
+
+    # Random words agree on rare conditions, such as two decoded addresses that the patterns never
+    # meet. A net is taken only with the same leaves, and where they are few, with the same value
+    # under every assignment of them.
+    def same_function(self, bit, candidate):
+        leaves = support(self.new, bit, self.new_support)
+        if leaves != support(self.final, candidate, self.final_support):
+            return False
+        if len(leaves) > EXHAUSTIVE:
+            self.unproved += 1
+            return True
+        count = 1 << len(leaves)
+        mask = (1 << count) - 1
+        values = {}
+        for index, leaf in enumerate(sorted(leaves)):
+            period = 1 << (index + 1)
+            block = ((1 << (1 << index)) - 1) << (1 << index)
+            values[leaf] = block * (mask // ((1 << period) - 1))
+        return (evaluate(self.new, bit, values, mask, {}, self.functions)
+                == evaluate(self.final, candidate, values, mask, {}, self.functions))
 
     def new_net(self, hint):
         name = f"eco1_net_{len(self.nets)}"
@@ -362,8 +440,10 @@ class Patch:
         if bit.startswith("'"):
             return self.tie(bit)
         word = self.new_words.net(bit)
-        if not top and word not in (0, MASK) and hashed(word) in self.final_by_word:
-            return self.final_by_word[hashed(word)]
+        if not top and word not in (0, MASK):
+            for candidate in self.final_by_word.get(hashed(word), []):
+                if self.same_function(bit, candidate):
+                    return candidate
         if bit in self.new.inputs:
             return bit
         name, pin, offset = self.new.driver[bit]
@@ -423,7 +503,7 @@ class Patch:
             for bit in self.new.expand(port):
                 if self.new_words.net(bit) != self.final_words.net(bit) and port not in ("scan_out",):
                     raise SystemExit(f"eco_cones: output {bit} changed without a register: not handled")
-        return {"changed": changed, "added": added, "cells": self.cells, "flops": self.flops,
+        return {"changed": changed, "added": added, "unproved": self.unproved, "cells": self.cells, "flops": self.flops,
                 "connections": self.connections, "nets": sorted(self.nets)}
 
 
@@ -444,7 +524,8 @@ def main():
     pathlib.Path(args.out).write_text(json.dumps(plan, indent=1) + "\n")
     masters = collections.Counter(cell["master"] for cell in plan["cells"])
     print(f"eco_cones: {len(plan['changed'])} registers changed, {len(plan['added'])} added, "
-          f"{len(plan['cells'])} cells to add, {len(plan['nets'])} nets to add")
+          f"{len(plan['cells'])} cells to add, {len(plan['nets'])} nets to add, "
+          f"{plan['unproved']} nets taken on equal leaves and words alone")
     print("eco_cones: cells " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
 
 

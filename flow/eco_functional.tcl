@@ -130,6 +130,39 @@ proc sweep {net} {
 foreach net [lsort -unique $old_nets] {
     sweep $net
 }
+# An input port that had no load gets the port buffer that every other input has (specification,
+# section 8.5), so the cone loads a buffer and not the pin
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {![llength $loads]} continue
+    set old_load 0
+    foreach iterm $loads {
+        if {[lsearch -exact $new_insts [$iterm getInst]] < 0} {
+            set old_load 1
+        }
+    }
+    if {$old_load} continue
+    set index  [llength $new_insts]
+    set buffer [odb::dbInst_create $block [find_master $::port_buffer] eco1_port_buffer_$index]
+    set output [odb::dbNet_create $block eco1_port_net_$index]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend new_insts $buffer
+    note "port [$bterm getName] takes its first loads through [$buffer getName]"
+}
+
 set channel [open $build_dir/reports/5_5_eco1_removed.txt w]
 puts $channel [join [lsort $removed] \n]
 close $channel
@@ -149,6 +182,12 @@ proc anchor_of {inst positions} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
         foreach other [$net getITerms] {
             set peer [$other getInst]
             if {$peer eq $inst} continue
@@ -263,8 +302,195 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Repair of the touched paths
+# ----------------------------------------------------------------------------
+
+# The start database's extracted wires stand for the nets it had, and the placement estimate for the
+# new ones. Repair may change only new cells and the nets whose pins changed, so it works on the
+# paths that the ECO touched alone, with the margins of the stage that repairs on placement estimates.
+proc touched_nets {} {
+    set touched {}
+    foreach inst $::new_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net $::old_nets {
+        if {![catch {$net getName} name] && [$::block findNet $name] ne "NULL"} {
+            dict set touched $name $net
+        }
+    }
+    return $touched
+}
+
+estimate_parasitics -placement
+foreach corner $::timing_corners {
+    read_spef -corner $corner $::env(ECO_START_SPEF)
+}
+read_sdc $::env(FLOW_SDC)
+
+set touched [touched_nets]
+
+# Worst slack over the endpoints whose data net the ECO touched
+proc worst_touched {delay} {
+    set worst ""
+    foreach corner $::timing_corners {
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max 100] {
+            set iterm [sta::sta_to_db_pin [$path pin]]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![dict exists $::touched [$net getName]]} continue
+            if {$worst eq "" || [$path slack] < $worst} {
+                set worst [$path slack]
+            }
+        }
+    }
+    return [expr {$worst eq "" ? "above 100" : [format %.1f [sta::time_sta_ui $worst]]}]
+}
+
+# Touched endpoints whose hold slack is under the margin, each with the pins of its worst path
+proc short_touched {} {
+    set found {}
+    foreach corner $::timing_corners {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $::cts_hold_margin] {
+            set iterm [sta::sta_to_db_pin [$path pin]]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![dict exists $::touched [$net getName]]} continue
+            if {![dict exists $found $iterm]} {
+                dict set found $iterm [[$path path] pins]
+            }
+        }
+    }
+    return $found
+}
+
+# Repair adds hold cells before the touched endpoints alone, one a round on each endpoint that is
+# still short. The resizer's own hold repair rebuffers drivers, and with every start cell fixed it
+# stopped on the new counter clear flop (RSZ-3009). A new net has no wire yet, which reads hold a
+# little short and never long.
+# A new cell that drives more than 16 loads gets a buffer for each 16 of them, taken in order of
+# position. The new counter clear flops drive every counter bit of their domain, 96 loads on
+# fab_clk, and read 364 ps of slew without it (limit 320 ps). The resizer's design repair, with
+# every start cell fixed, stopped on a touched net (RSZ-3006).
+set fanout_limit  16
+set fanout_buffer BUFx4f_ASAP7_75t_L
+set fanout_cells  0
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net   [$iterm getNet]
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads [list [lindex [[$load getInst] getLocation] 0] [lindex [[$load getInst] getLocation] 1] $load]
+            }
+        }
+        if {[llength $loads] <= $fanout_limit} continue
+        set loads [lsort -integer -index 0 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first $fanout_limit} {
+            set group  [lrange $loads $first [expr {$first + $fanout_limit - 1}]]
+            set buffer [odb::dbInst_create $block [find_master $fanout_buffer] eco1_fanout_$fanout_cells]
+            set output [odb::dbNet_create $block eco1_fanout_net_$fanout_cells]
+            incr fanout_cells
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                lassign $entry x y load
+                incr sum_x $x
+                incr sum_y $y
+                $load disconnect
+                $load connect $output
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            lappend fanout_new $buffer
+        }
+    }
+}
+if {[info exists fanout_new]} {
+    lappend new_insts {*}$fanout_new
+}
+global_connect
+set touched [touched_nets]
+note "fanout buffers $fanout_cells"
+
+set worst_setup [worst_touched max]
+set worst_hold  [worst_touched min]
+note "worst setup $worst_setup ps, worst hold $worst_hold ps at touched endpoints before repair"
+if {[string is double $worst_setup] && $worst_setup < $::cts_setup_margin} {
+    error "eco1: a touched endpoint has $worst_setup ps of setup slack, under the margin of $::cts_setup_margin ps"
+}
+# A hold cell goes in front of the first new cell on the endpoint's worst hold path, so that it
+# delays that path's branch alone. At the endpoint itself it also delayed the reset path into the
+# new counter clear flops, which then missed its one-period bound.
+proc hold_points {short} {
+    set points {}
+    dict for {iterm pins} $short {
+        set point $iterm
+        foreach pin [lrange [lreverse $pins] 1 end] {
+            set candidate [sta::sta_to_db_pin $pin]
+            if {$candidate eq "NULL" || $candidate eq "" || ![$candidate isInputSignal]} continue
+            if {[[$candidate getMTerm] getSigType] eq "CLOCK" || [[$candidate getMTerm] getName] eq "CLK"} continue
+            if {[lsearch -exact $::new_insts [$candidate getInst]] >= 0} {
+                set point $candidate
+                break
+            }
+        }
+        dict set points $point 1
+    }
+    return [dict keys $points]
+}
+
+set hold_cell  HB4xp67_ASAP7_75t_L
+set hold_cells 0
+for {set round 1} {$round <= 12} {incr round} {
+    set short [short_touched]
+    if {![dict size $short]} break
+    foreach iterm [hold_points $short] {
+        set load   [$iterm getInst]
+        set buffer [odb::dbInst_create $block [find_master $hold_cell] eco1_hold_$hold_cells]
+        set net    [odb::dbNet_create $block eco1_hold_net_$hold_cells]
+        incr hold_cells
+        [$buffer findITerm A] connect [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[$load getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        dict set touched [$net getName] $net
+    }
+}
+if {[dict size [short_touched]]} {
+    error "eco1: touched endpoints still short of hold after 12 rounds"
+}
+global_connect
+note "repair added $hold_cells hold cells, worst setup [worst_touched max] ps, worst hold [worst_touched min] ps at touched endpoints after it"
+
+foreach inst $new_insts {
+    dpl::set_padding_inst $inst 1 1
+}
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 set moved 0
 foreach inst $new_insts {
+    if {![dict exists $positions [$inst getName]]} continue
     set moved_by [distance $inst [dict get $positions [$inst getName]]]
     if {$moved_by > $moved} {
         set moved $moved_by
@@ -278,20 +504,7 @@ note "placement: largest move from the anchor [format %.2f [expr {$moved / 1000.
 
 # The nets whose pins changed or moved: those of the new cells, and the old nets that lost or
 # gained a pin
-set touched {}
-foreach inst $new_insts {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net $old_nets {
-    if {![catch {$net getName} name] && [$block findNet $name] ne "NULL"} {
-        dict set touched $name $net
-    }
-}
+set touched [touched_nets]
 global_route -end_incremental -verbose
 
 # The route stage keeps the wires of every other net, and takes each net's guides from here

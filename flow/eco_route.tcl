@@ -42,6 +42,24 @@ foreach name [read_list $again_file] {
 }
 set block [ord::get_db_block]
 
+# A net that has pins but no wire is routed too. The incremental global route strips the wires of
+# some nets next to the touched ones.
+proc unrouted_nets {} {
+    set names {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+set unrouted [unrouted_nets]
+foreach name $unrouted {
+    dict set routed $name 1
+}
+puts "eco1: [llength $unrouted] nets without a wire are routed too"
+
 set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_route_min_layer-$::max_signal_layer
 
 # The router routes every net that has a guide, and routes it again over any wires it has. Only the
@@ -120,15 +138,16 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-puts "eco1: attempt $attempt left $markers markers"
+set unrouted [unrouted_nets]
+puts "eco1: attempt $attempt left $markers markers and [llength $unrouted] nets without a wire"
 file delete $again_file
-if {$markers} {
+if {$markers || [llength $unrouted]} {
     save_stage 5_5_eco1_attempt
-    if {![dict size $nets]} {
+    if {$markers && ![dict size $nets]} {
         error "eco1: $markers markers name no net"
     }
-    route_again [lsort [dict keys $nets]] "$markers markers"
-    error "eco1: detailed route left $markers markers"
+    route_again [lsort [concat [dict keys $nets] $unrouted]] "$markers markers, [llength $unrouted] nets without a wire"
+    error "eco1: detailed route left $markers markers and [llength $unrouted] nets without a wire"
 }
 
 check_antennas -report_file $build_dir/reports/5_5_eco1_antenna.txt

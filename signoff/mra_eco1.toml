@@ -162,23 +162,19 @@ except = [
     "u_fab_port.counter_clear$_SDFF_PP0_",
     "u_rx_port.counter_clear$_SDFF_PP0_",
     # Old next-state cells of the changed registers, swept once nothing read them
+    "_61624_",
+    "_61626_",
+    "_61627_",
+    "_61628_",
+    "_61629_",
     "_61630_",
     "_61631_",
     "_61632_",
     "_61633_",
     "_61634_",
     "_61635_",
-    "_61636_",
-    "_61637_",
-    "_61638_",
     "_61639_",
     "_61640_",
-    "_61641_",
-    "_61642_",
-    "_61643_",
-    "_61644_",
-    "_61645_",
-    "_61646_",
     "_61647_",
     "_61648_",
     "_61649_",
@@ -387,3 +383,24 @@ except = [
     "place9287",
 ]
 # End of the list written by flow/eco_frozen.py
+
+# ECO targets (specification, section 9.2)
+[[goal]]
+figure = "cells_added"
+max    = 260
+
+[[goal]]
+figure = "cells_removed"
+max    = 260
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2625
