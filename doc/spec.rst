@@ -974,9 +974,11 @@ The ECO routes the whole block again and not only the nets that it touched.
 The first ECO (``eco_1``) kept the untouched nets' wires and destroyed those of
 the 201 changed cells' nets; the router then assigned tracks for every net
 again and routed them over the kept wires, with 784,851 markers at 40% of its
-first iteration and 1,257,386 at 60%, and was stopped. A metal-only change on
-this flow therefore needs the changed nets routed apart and spliced back, which
-the flow does not do.
+first iteration and 1,257,386 at 60%, and was stopped. The cause is that the
+router routes every net that has a guide, and the database held one for every
+net. ECO 1 removes the other nets' guides and routes the touched nets alone
+(section 9.1). The timing ECO of release 1.0 is left as it is, so that the
+release 1.0 database is rebuilt unchanged.
 
 9 ECO 1
 =======
