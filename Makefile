@@ -260,14 +260,19 @@ $(ECO1)/stamps/src.sha: FORCE
 $(ECO1_SRC)/design.json: $(ECO1)/stamps/src.sha
 	$(PYTHON) eco/apply.py --out $(ECO1_SRC) $(ECO1_PATCHES)
 
-# The patch: which registers changed, and the cells and connections that carry their new cones
+# The patch: which registers changed, and the cells and connections that carry their new cones. The
+# same change on the synthesized netlist of release 1.0 is the ECO's netlist, which sign-off's
+# equivalence check compares with the final database.
 $(ECO1)/stamps/5_5_eco1_plan.sha: FORCE | $(ECO1)/1_synth.v
 	@sha256sum $(RELEASE_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.v $(ECO1)/1_synth.v flow/eco_cones.py \
 	    | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: 5_5_eco1_plan inputs changed"; fi
 $(ECO1)/5_5_eco1_plan.json: $(ECO1)/stamps/5_5_eco1_plan.sha
 	$(PYTHON) flow/eco_cones.py --old $(RELEASE_BUILD)/1_synth.v --new $(ECO1)/1_synth.v --final $(RELEASE_BUILD)/6_final.v \
-	    --lef $(ASAP7_LEFS) --liberty $(ASAP7_SS_LIBS) --out $@ | tee $(ECO1)/reports/5_5_eco1_plan.txt
+	    --lef $(ASAP7_LEFS) --liberty $(ASAP7_SS_LIBS) --out $@ --netlist-out $(ECO1)/1_synth_eco.v \
+	    > $(ECO1)/reports/5_5_eco1_plan.txt
+	@cat $(ECO1)/reports/5_5_eco1_plan.txt
+	@test -s $(ECO1)/1_synth_eco.v
 
 $(ECO1)/stamps/5_5_eco1_placed.sha: FORCE | $(ECO1)/5_5_eco1_plan.json
 	@sha256sum $(ECO1)/5_5_eco1_plan.json $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.spef flow/eco_functional.tcl \

@@ -1011,7 +1011,14 @@ folder of its own. The final stage, the GDS and the hand-off views of release
    register bits, which the patterns never told apart, and sign-off's
    equivalence check failed on those two registers.
 3. The registers' old next-state nets, and every cell that then drives
-   nothing, are removed (219 cells for ECO 1).
+   nothing, are removed (219 cells for ECO 1). The same change, planned the
+   same way against the synthesized netlist of release 1.0, gives the ECO's
+   netlist, with which sign-off's equivalence check compares the final
+   database. Against the resynthesized netlist itself that check left 654
+   registers undecided after 47 minutes (``eco1_2``), because synthesis had
+   mapped the untouched CRC and commit logic into other XOR trees than the
+   netlist that the database keeps. The netlist-against-RTL check compares
+   the final database with the patched RTL directly.
 4. A new flop takes its clock from the leaf net of the nearest flop with the
    same clock in the new synthesis (the same clock gate, or the same ungated
    domain root), so no tree is rebuilt. It joins a scan chain of its own domain

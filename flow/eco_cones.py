@@ -331,7 +331,8 @@ def scan_twin(cell):
 
 
 class Patch:
-    def __init__(self, old, new, final, functions):
+    def __init__(self, old, new, final, functions, scan=True):
+        self.scan = scan
         self.old, self.new, self.final = old, new, final
         leaves = {}
         self.old_words = Simulation(old, functions, leaves)
@@ -482,7 +483,7 @@ class Patch:
             if flop["name"] == name:
                 return flop["pins"]["QN"]
         cell, pins = self.new.cells[name]
-        flop = {"name": name, "master": scan_twin(cell), "pins": {"QN": self.new_net(name)}}
+        flop = {"name": name, "master": scan_twin(cell) if self.scan else cell, "pins": {"QN": self.new_net(name)}}
         self.flops.append(flop)
         return flop["pins"]["QN"]
 
@@ -507,6 +508,42 @@ class Patch:
                 "connections": self.connections, "nets": sorted(self.nets)}
 
 
+# ----------------------------------------------------------------------------
+# Patched netlist
+# ----------------------------------------------------------------------------
+
+def verilog_name(name):
+    plain = name.replace("\\[", "[").replace("\\]", "]")
+    if plain != name or not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?", plain):
+        return "\\" + plain + " "
+    return plain
+
+
+def write_patched(source, netlist, plan, out):
+    """The synthesized netlist with the plan applied: new cells and flops, and the changed registers'
+    data pins on their new nets. Cells that no longer drive anything are left in."""
+    text = pathlib.Path(source).read_text()
+    for connection in plan["connections"]:
+        instance = verilog_name(connection["inst"])
+        start = text.index(f" {instance} (") if instance.endswith(" ") else text.index(f" {instance} (")
+        end = text.index(");", start)
+        block = text[start:end]
+        changed, count = re.subn(r"\.D\([^)]*\)", f".D({verilog_name(connection['net'])})", block)
+        if count != 1:
+            raise SystemExit(f"eco_cones: no single D pin on {connection['inst']} in {source}")
+        text = text[:start] + changed + text[end:]
+    lines = [f"  wire {verilog_name(net)};" for net in plan["nets"]]
+    for cell in plan["cells"] + plan["flops"]:
+        pins = dict(cell["pins"])
+        if "siblings" in cell:
+            pins["CLK"] = netlist.cells[cell["siblings"][0]][1]["CLK"][0]
+        connections = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in sorted(pins.items()))
+        lines.append(f"  {cell['master']} {verilog_name(cell['name'])} ({connections});")
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(lines) + "\n" + text[end:]
+    pathlib.Path(out).write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="netlist synthesized from the frozen RTL")
@@ -515,6 +552,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--netlist-out", help="the frozen synthesized netlist with the same change applied")
     args = parser.parse_args()
 
     directions = lef_directions(args.lef)
@@ -527,6 +565,15 @@ def main():
           f"{len(plan['cells'])} cells to add, {len(plan['nets'])} nets to add, "
           f"{plan['unproved']} nets taken on equal leaves and words alone")
     print("eco_cones: cells " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
+
+    # The same change on the frozen synthesized netlist, which keeps its structure wherever the
+    # change does not reach
+    if args.netlist_out:
+        old = Netlist(args.old, directions)
+        netlist_plan = Patch(old, Netlist(args.new, directions), old, functions, scan=False).run()
+        write_patched(args.old, old, netlist_plan, args.netlist_out)
+        print(f"eco_cones: {args.netlist_out} with {len(netlist_plan['cells'])} cells and "
+              f"{len(netlist_plan['flops'])} flops added, {netlist_plan['unproved']} nets taken on words alone")
 
 
 if __name__ == "__main__":

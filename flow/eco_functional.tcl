@@ -371,10 +371,6 @@ proc short_touched {} {
     return $found
 }
 
-# Repair adds hold cells before the touched endpoints alone, one a round on each endpoint that is
-# still short. The resizer's own hold repair rebuffers drivers, and with every start cell fixed it
-# stopped on the new counter clear flop (RSZ-3009). A new net has no wire yet, which reads hold a
-# little short and never long.
 # A new cell that drives more than 16 loads gets a buffer for each 16 of them, taken in order of
 # position. The new counter clear flops drive every counter bit of their domain, 96 loads on
 # fab_clk, and read 364 ps of slew without it (limit 320 ps). The resizer's design repair, with
@@ -382,6 +378,7 @@ proc short_touched {} {
 set fanout_limit  16
 set fanout_buffer BUFx4f_ASAP7_75t_L
 set fanout_cells  0
+set fanout_new    {}
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -416,9 +413,7 @@ foreach inst $new_insts {
         }
     }
 }
-if {[info exists fanout_new]} {
-    lappend new_insts {*}$fanout_new
-}
+lappend new_insts {*}$fanout_new
 global_connect
 set touched [touched_nets]
 note "fanout buffers $fanout_cells"
@@ -429,6 +424,7 @@ note "worst setup $worst_setup ps, worst hold $worst_hold ps at touched endpoint
 if {[string is double $worst_setup] && $worst_setup < $::cts_setup_margin} {
     error "eco1: a touched endpoint has $worst_setup ps of setup slack, under the margin of $::cts_setup_margin ps"
 }
+
 # A hold cell goes in front of the first new cell on the endpoint's worst hold path, so that it
 # delays that path's branch alone. At the endpoint itself it also delayed the reset path into the
 # new counter clear flops, which then missed its one-period bound.
@@ -450,6 +446,10 @@ proc hold_points {short} {
     return [dict keys $points]
 }
 
+# Hold cells go in front of the short touched endpoints' paths, one a round on each path that is
+# still short. The resizer's own hold repair rebuffers drivers, and with every start cell fixed it
+# stopped on the new counter clear flop (RSZ-3009). A new net has no wire yet, which reads hold a
+# little short and never long.
 set hold_cell  HB4xp67_ASAP7_75t_L
 set hold_cells 0
 for {set round 1} {$round <= 12} {incr round} {

@@ -91,3 +91,27 @@ The own checks all passed: scan (40 chains of 235 to 273 flops, 10,780
 flops), OCC, latency (15 and 7 cycles), four-state outputs, clock tree (fab_clk
 insertion 268.4 to 328.0 ps, skew 59.6 ps), cells (SLVT 0.95%, utilization
 50.75%) and layers.
+
+4. The ECO's netlist
+--------------------
+
+The equivalence check was then given the ECO's netlist in place of the
+resynthesized one: the same change, planned by ``flow/eco_cones.py`` against
+the synthesized netlist of release 1.0 (233 cells and 4 flops added, every
+reused net proved under all assignments of its leaves), written as
+``1_synth_eco.v``. Against it the final database of ``eco1_2``, unchanged,
+passed::
+
+    PASS  equiv        6 of 6 items passed, 114 s
+
+A whole run with ``--record`` on the same build (``eco1_3``) then ended::
+
+    SIGNOFF FAIL mra_eco1 (not signed off): 29 passed; failed: record;
+    not applicable: antenna, rebuilt, levels, faults
+
+where ``record`` failed only because the pending row for it no longer
+covered a failure (``nothing fails under the pending row mra_eco1:record:
+remove the row``). The run wrote the 17 figures of ``mra_eco1`` to
+``runs/signoff.csv``, and the row was removed. The comments of
+``flow/eco_functional.tcl`` were reordered after this database was built,
+with no change to what the stage does.

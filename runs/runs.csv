@@ -93,3 +93,4 @@ release_1.0,clean clone of a90a036 (build of signoff_10),6_final,all,6.1,0.0,4.3
 eco1_1,ECO 1 plan on the final database of signoff_10 (development build),6_final,fab_clk,6.1,0.0,-107.4,,0,8310.6,"first ECO database: equiv failed on csr_rdata[0:1], 65 nets open, scan_clk hold -107.4 ps at SS on the flow constraints; runs/eco1_1.rst"
 eco1_2,commit e5258fc (development build on signoff_10's release build),6_final,all,6.1,0.0,4.3,,0,8315.5,"signoff run mra_eco1: SIGNOFF FAIL, 28 passed, failed equiv (654 registers undecided) and record; own checks all pass; 255 cells added, 219 removed, 1,380 nets rerouted"
 ci_rehearsal_10,clean clone of e5258fc with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 17 min 18 s while the machine ran eco1_2's sign-off: bench-skid, both benches with mutants and coverage, flow and floorplan checks, early sign-off PARTIAL"
+eco1_3,eco1_2's database with the ECO's netlist as files.synth (development build),6_final,all,6.1,0.0,4.3,,0,8315.5,"signoff run mra_eco1 --record: 29 passed, failed record only on its stale pending row; equiv passes in 114 s; 17 figures recorded"

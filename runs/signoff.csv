@@ -16,3 +16,20 @@ mra,setup_slack_ns,0.006123
 mra,synth_cells,40261
 mra,timed_endpoints,71569
 mra,wire_length_um,411835
+mra_eco1,bench_apply_lines_per_kcycle,1000
+mra_eco1,bench_barrier_to_write_cycles,15
+mra_eco1,bench_completion_to_ack_cycles,7
+mra_eco1,bench_ingress_lines_per_kcycle,400
+mra_eco1,cell_area_um2,8315.54
+mra_eco1,core_area_um2,22168.6
+mra_eco1,die_area_um2,23619.6
+mra_eco1,excepted_endpoints,14504
+mra_eco1,exceptions,58
+mra_eco1,hold_slack_ns,0.004287
+mra_eco1,max_delays_ns,11.8889
+mra_eco1,period_ns,0.888888
+mra_eco1,power_mw,112.636
+mra_eco1,setup_slack_ns,0.006119
+mra_eco1,synth_cells,40498
+mra_eco1,timed_endpoints,71593
+mra_eco1,wire_length_um,415940

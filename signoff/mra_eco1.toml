@@ -7,7 +7,7 @@ design  = "build/mra_eco1/src/design.json"
 patience = 4
 
 [files]
-synth = "build/mra_eco1/1_synth.v"
+synth = "build/mra_eco1/1_synth_eco.v"
 odb   = "build/mra_eco1/6_final.odb"
 gds   = "build/mra_eco1/6_final.gds"
 
