@@ -115,3 +115,15 @@ remove the row``). The run wrote the 17 figures of ``mra_eco1`` to
 ``runs/signoff.csv``, and the row was removed. The comments of
 ``flow/eco_functional.tcl`` were reordered after this database was built,
 with no change to what the stage does.
+
+5. Sign-off of the ECO database
+-------------------------------
+
+A whole run without ``--record``, with ``signoff/pending`` empty, on the same
+build and commit 71b9bc8 (``eco1_4``) ended::
+
+    SIGNOFF PASS mra_eco1: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+This signs off the ECO database of a development build, not release 1.1:
+the one ``make signoff`` from a fresh clone has not been run.
