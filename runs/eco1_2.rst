@@ -127,3 +127,11 @@ build and commit 71b9bc8 (``eco1_4``) ended::
 
 This signs off the ECO database of a development build, not release 1.1:
 the one ``make signoff`` from a fresh clone has not been run.
+
+``signoff run signoff/mra_eco1.toml --release`` on the same build at commit
+e00114f (``eco1_release``) ended, in 21 minutes::
+
+    SIGNOFF PASS mra_eco1: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+with the run records compared (``record``, 19 of 19 items).
