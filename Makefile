@@ -253,6 +253,9 @@ eco1-lef-bad:
 
 eco1-src: $(ECO1_SRC)/design.json
 
+# The sources' stamp is made by the top-level make, whose stamp macro writes under release 1.0's
+# stamps, so it is written here. The stages below run in the ECO's make, where the macro writes
+# under the ECO's own stamps.
 $(ECO1)/stamps/src.sha: FORCE
 	@mkdir -p $(ECO1)/stamps $(ECO1)/reports $(ECO1)/logs
 	@sha256sum eco/apply.py $(ECO1_PATCHES) $(ECO1_SOURCES) | sha256sum > $@.new
@@ -264,9 +267,7 @@ $(ECO1_SRC)/design.json: $(ECO1)/stamps/src.sha
 # same change on the synthesized netlist of release 1.0 is the ECO's netlist, which sign-off's
 # equivalence check compares with the final database.
 $(ECO1)/stamps/5_5_eco1_plan.sha: FORCE | $(ECO1)/1_synth.v
-	@sha256sum $(RELEASE_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.v $(ECO1)/1_synth.v flow/eco_cones.py \
-	    | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: 5_5_eco1_plan inputs changed"; fi
+	$(call stamp,5_5_eco1_plan,$(RELEASE_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.v $(ECO1)/1_synth.v flow/eco_cones.py)
 $(ECO1)/5_5_eco1_plan.json: $(ECO1)/stamps/5_5_eco1_plan.sha
 	$(PYTHON) flow/eco_cones.py --old $(RELEASE_BUILD)/1_synth.v --new $(ECO1)/1_synth.v --final $(RELEASE_BUILD)/6_final.v \
 	    --lef $(ASAP7_LEFS) --liberty $(ASAP7_SS_LIBS) --out $@ --netlist-out $(ECO1)/1_synth_eco.v \
@@ -275,9 +276,8 @@ $(ECO1)/5_5_eco1_plan.json: $(ECO1)/stamps/5_5_eco1_plan.sha
 	@test -s $(ECO1)/1_synth_eco.v
 
 $(ECO1)/stamps/5_5_eco1_placed.sha: FORCE | $(ECO1)/5_5_eco1_plan.json
-	@sha256sum $(ECO1)/5_5_eco1_plan.json $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.spef flow/eco_functional.tcl \
-	    flow/scan.tcl flow/scan_chains.tcl $(ROUTE_SETUP) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: 5_5_eco1_placed inputs changed"; fi
+	$(call stamp,5_5_eco1_placed,$(ECO1)/5_5_eco1_plan.json $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.spef \
+	    flow/eco_functional.tcl flow/scan.tcl flow/scan_chains.tcl $(ROUTE_SETUP))
 $(ECO1)/5_5_eco1_placed.odb: $(ECO1)/stamps/5_5_eco1_placed.sha
 	ECO_START_ODB=$(RELEASE_BUILD)/6_final.odb ECO_START_SPEF=$(RELEASE_BUILD)/6_final.spef ECO_PLAN=$(ECO1)/5_5_eco1_plan.json \
 	    $(call openroad_stage,flow/eco_functional.tcl,5_5_eco1_placed)
@@ -287,8 +287,7 @@ $(ECO1)/5_5_eco1_placed.odb: $(ECO1)/stamps/5_5_eco1_placed.sha
 ECO1_ROUTE_ATTEMPTS := 10
 
 $(ECO1)/stamps/5_5_eco1.sha: FORCE | $(ECO1)/5_5_eco1_placed.odb
-	@sha256sum $(ECO1)/5_5_eco1_placed.odb flow/eco_route.tcl $(ROUTE_SETUP) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: 5_5_eco1 inputs changed"; fi
+	$(call stamp,5_5_eco1,$(ECO1)/5_5_eco1_placed.odb flow/eco_route.tcl $(ROUTE_SETUP))
 $(ECO1)/5_5_eco1.odb: $(ECO1)/stamps/5_5_eco1.sha
 	@rm -f $(ECO1)/5_5_eco1_again.txt $(ECO1)/5_5_eco1_attempt.odb $(ECO1)/reports/5_5_eco1_drc_*.rpt $@
 	@for attempt in $$(seq $(ECO1_ROUTE_ATTEMPTS)); do \

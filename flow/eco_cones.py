@@ -241,25 +241,7 @@ class Simulation:
         return self.leaves[key]
 
     def net(self, bit):
-        if bit.startswith("'"):
-            return MASK if bit == "'1" else 0
-        if bit in self.values:
-            return self.values[bit]
-        netlist = self.netlist
-        if bit in netlist.inputs or bit not in netlist.driver:
-            value = self.leaf(f"in {bit}")
-        else:
-            name, pin, offset = netlist.driver[bit]
-            cell, pins = netlist.cells[name]
-            if is_register(cell) or is_macro(cell) or cell.startswith("ICG"):
-                value = self.leaf(f"leaf {name} {pin} {offset}")
-            else:
-                names, code = self.functions[cell][pin]
-                inputs = {pin_name: self.net(pins[pin_name][0]) for pin_name in names}
-                inputs["MASK"] = MASK
-                value = eval(code, {}, inputs)
-        self.values[bit] = value
-        return value
+        return evaluate(self.netlist, bit, self.leaf, MASK, self.values, self.functions)
 
 
 # Nets with at most this many leaves are compared under every assignment of them
@@ -295,18 +277,19 @@ def support(netlist, bit, memo):
     return memo[bit]
 
 
-def evaluate(netlist, bit, values, mask, memo, functions):
+# Word of a net, with each leaf's word from leaf(key)
+def evaluate(netlist, bit, leaf, mask, memo, functions):
     if bit.startswith("'"):
         return mask if bit == "'1" else 0
     if bit not in memo:
         key = leaf_key(netlist, bit)
         if key:
-            memo[bit] = values[key]
+            memo[bit] = leaf(key)
         else:
             name, pin, offset = netlist.driver[bit]
             cell, pins = netlist.cells[name]
             names, code = functions[cell][pin]
-            inputs = {pin_name: evaluate(netlist, pins[pin_name][0], values, mask, memo, functions) for pin_name in names}
+            inputs = {pin_name: evaluate(netlist, pins[pin_name][0], leaf, mask, memo, functions) for pin_name in names}
             inputs["MASK"] = mask
             memo[bit] = eval(code, {}, inputs)
     return memo[bit]
@@ -429,8 +412,8 @@ class Patch:
             period = 1 << (index + 1)
             block = ((1 << (1 << index)) - 1) << (1 << index)
             values[leaf] = block * (mask // ((1 << period) - 1))
-        return (evaluate(self.new, bit, values, mask, {}, self.functions)
-                == evaluate(self.final, candidate, values, mask, {}, self.functions))
+        return (evaluate(self.new, bit, values.__getitem__, mask, {}, self.functions)
+                == evaluate(self.final, candidate, values.__getitem__, mask, {}, self.functions))
 
     def new_net(self, hint):
         name = f"eco1_net_{len(self.nets)}"
@@ -525,7 +508,7 @@ def write_patched(source, netlist, plan, out):
     text = pathlib.Path(source).read_text()
     for connection in plan["connections"]:
         instance = verilog_name(connection["inst"])
-        start = text.index(f" {instance} (") if instance.endswith(" ") else text.index(f" {instance} (")
+        start = text.index(f" {instance} (")
         end = text.index(");", start)
         block = text[start:end]
         changed, count = re.subn(r"\.D\([^)]*\)", f".D({verilog_name(connection['net'])})", block)

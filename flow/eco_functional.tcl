@@ -335,40 +335,35 @@ read_sdc $::env(FLOW_SDC)
 
 set touched [touched_nets]
 
-# Worst slack over the endpoints whose data net the ECO touched
-proc worst_touched {delay} {
-    set worst ""
-    foreach corner $::timing_corners {
-        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
-                          -endpoint_path_count 1 -slack_max 100] {
-            set iterm [sta::sta_to_db_pin [$path pin]]
-            if {$iterm eq "NULL" || $iterm eq ""} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![dict exists $::touched [$net getName]]} continue
-            if {$worst eq "" || [$path slack] < $worst} {
-                set worst [$path slack]
-            }
-        }
-    }
-    return [expr {$worst eq "" ? "above 100" : [format %.1f [sta::time_sta_ui $worst]]}]
-}
-
-# Touched endpoints whose hold slack is under the margin, each with the pins of its worst path
-proc short_touched {} {
+# Endpoints on a touched net with a path at SS or FF of at most slack_max: the worst slack of each,
+# and the pins of its first path found
+proc touched_paths {delay slack_max} {
     set found {}
     foreach corner $::timing_corners {
-        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                          -endpoint_path_count 1 -slack_max $::cts_hold_margin] {
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $slack_max] {
             set iterm [sta::sta_to_db_pin [$path pin]]
             if {$iterm eq "NULL" || $iterm eq ""} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || ![dict exists $::touched [$net getName]]} continue
             if {![dict exists $found $iterm]} {
-                dict set found $iterm [[$path path] pins]
+                dict set found $iterm [list [$path slack] [[$path path] pins]]
+            } elseif {[$path slack] < [lindex [dict get $found $iterm] 0]} {
+                dict set found $iterm [lreplace [dict get $found $iterm] 0 0 [$path slack]]
             }
         }
     }
     return $found
+}
+
+proc worst_touched {delay} {
+    set worst ""
+    foreach entry [dict values [touched_paths $delay 100]] {
+        if {$worst eq "" || [lindex $entry 0] < $worst} {
+            set worst [lindex $entry 0]
+        }
+    }
+    return [expr {$worst eq "" ? "above 100" : [format %.1f [sta::time_sta_ui $worst]]}]
 }
 
 # A new cell that drives more than 16 loads gets a buffer for each 16 of them, taken in order of
@@ -430,8 +425,9 @@ if {[string is double $worst_setup] && $worst_setup < $::cts_setup_margin} {
 # new counter clear flops, which then missed its one-period bound.
 proc hold_points {short} {
     set points {}
-    dict for {iterm pins} $short {
+    dict for {iterm entry} $short {
         set point $iterm
+        set pins  [lindex $entry 1]
         foreach pin [lrange [lreverse $pins] 1 end] {
             set candidate [sta::sta_to_db_pin $pin]
             if {$candidate eq "NULL" || $candidate eq "" || ![$candidate isInputSignal]} continue
@@ -453,7 +449,7 @@ proc hold_points {short} {
 set hold_cell  HB4xp67_ASAP7_75t_L
 set hold_cells 0
 for {set round 1} {$round <= 12} {incr round} {
-    set short [short_touched]
+    set short [touched_paths min $::cts_hold_margin]
     if {![dict size $short]} break
     foreach iterm [hold_points $short] {
         set load   [$iterm getInst]
@@ -470,7 +466,7 @@ for {set round 1} {$round <= 12} {incr round} {
         dict set touched [$net getName] $net
     }
 }
-if {[dict size [short_touched]]} {
+if {[dict size [touched_paths min $::cts_hold_margin]]} {
     error "eco1: touched endpoints still short of hold after 12 rounds"
 }
 global_connect
