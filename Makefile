@@ -32,7 +32,7 @@ export FLOW_SDC
 SKIP_REPAIR_TIMING ?= 0
 export SKIP_REPAIR_TIMING
 
-.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-bench-eco1 ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan clean FORCE
+.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-bench-eco1 ci-flow ci-early bench bench-skid bench-skid-bad early picture picture-eco1 check-floorplan clean FORCE
 all: handoff
 
 # ----------------------------------------------------------------------------
@@ -509,6 +509,17 @@ picture: $(BUILD)/6_final.odb
 	PICTURE_DATA=$(BUILD)/reports/picture.txt PICTURE_PNG=doc/mra_routed.png PICTURE_WIDTH=1000 PICTURE_HEIGHT=440 \
 	    $(PYTHON_EXE) flow/picture.py > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 	@test -s doc/mra_routed.png
+
+# Picture of ECO 1's changes against release 1.0, committed as doc/mra_eco1_changes.png
+picture-eco1: eco1
+	@mkdir -p $(ECO1)/reports $(ECO1)/logs
+	PICTURE_ODB=$(ECO1)/6_final.odb PICTURE_BASE_ODB=$(RELEASE_BUILD)/6_final.odb PICTURE_DATA=$(ECO1)/reports/picture.txt \
+	    $(OPENROAD) -exit -no_init flow/picture_data.tcl > $(ECO1)/logs/picture_data.log 2>&1 || { tail -20 $(ECO1)/logs/picture_data.log; exit 1; }
+	@grep -E '^(\[ERROR|Error)' $(ECO1)/logs/picture_data.log && exit 1 || true
+	@grep '^picture_data: .* against' $(ECO1)/logs/picture_data.log
+	PICTURE_MODE=eco PICTURE_DATA=$(ECO1)/reports/picture.txt PICTURE_PNG=doc/mra_eco1_changes.png PICTURE_WIDTH=1000 PICTURE_HEIGHT=440 \
+	    $(PYTHON_EXE) flow/picture.py > $(ECO1)/logs/picture.log 2>&1 || { tail -20 $(ECO1)/logs/picture.log; exit 1; }
+	@test -s doc/mra_eco1_changes.png
 
 # ----------------------------------------------------------------------------
 # Sign-off

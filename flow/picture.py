@@ -29,6 +29,24 @@ styles = {
     "text":          (30, None,     "#000000", 1),
 }
 
+# Against an earlier database, the cells are drawn pale, and the changed cells and wires over them.
+# A changed cell is drawn as a 1.6 um square around its centre, to stay visible at this scale.
+eco = os.environ.get("PICTURE_MODE", "domains") == "eco"
+if eco:
+    for kind in [kind for kind in styles if kind.startswith(("logic", "register"))]:
+        pale = "#e3e3e3" if kind.startswith("logic") else "#c8c8c8"
+        styles[kind] = (styles[kind][0], pale, pale, 0)
+    for kind in ("wire none", "wire fab", "wire rx", "wire reg"):
+        styles[kind] = (styles[kind][0], "#a8a8a8", "#a8a8a8", 1)
+    styles.update({
+        "rerouted": (24, "#2171b5", "#2171b5", 1),
+        "removed":  (25, None,      "#000000", 2),
+        "added":    (26, "#e31a1c", "#e31a1c", 0),
+    })
+    styles["macro"] = styles.pop("macro")
+    styles["text"] = styles.pop("text")
+marker = 0.8
+
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("mra_picture")
@@ -46,6 +64,7 @@ def add_text(words, x, y, size, vertical=False, centred=True):
 
 # Picture data
 die = None
+changes = {}
 with open(os.environ["PICTURE_DATA"]) as data:
     for line in data:
         fields = line.split()
@@ -63,7 +82,15 @@ with open(os.environ["PICTURE_DATA"]) as data:
             add_box(f"{fields[0]} {fields[1]}", *fields[2:6])
         elif fields[0] == "wire":
             add_box(f"wire {fields[1]}", *fields[3:7])
-        elif fields[0] != "trunk":
+        elif fields[0] == "rerouted" and eco:
+            add_box("rerouted", *fields[2:6])
+        elif fields[0] in ("added", "removed") and eco:
+            x0, y0, x1, y1 = (float(value) for value in fields[1:5])
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            add_box(fields[0], x - marker, y - marker, x + marker, y + marker)
+        elif fields[0] == "changes":
+            changes[" ".join(fields[1:-1])] = int(fields[-1])
+        elif fields[0] not in ("trunk", "rerouted", "added", "removed"):
             raise SystemExit("picture: unknown line in picture data: " + line.strip())
 if die is None:
     raise SystemExit("picture: no die line in " + os.environ["PICTURE_DATA"])
@@ -78,6 +105,15 @@ legend = [
     (["wire fab", "wire rx", "wire reg"], "clock trunks"),
     (["band"], "north port band"),
 ]
+if eco:
+    if not changes:
+        raise SystemExit("picture: no changes line in " + os.environ["PICTURE_DATA"])
+    legend = [
+        (["logic fab"], "kept cells"),
+        (["added"], f"{changes['added']} added cells"),
+        (["removed"], f"{changes['removed']} removed cells"),
+        (["rerouted"], f"{changes['rerouted nets'] + changes['new nets']} rerouted or new nets"),
+    ]
 x = die[0] + 2
 y = die[1] - 5
 for kinds, words in legend:

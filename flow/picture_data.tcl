@@ -159,6 +159,71 @@ foreach net [$block getNets] {
     }
     incr trunks
 }
+# ----------------------------------------------------------------------------
+# Changes against an earlier database
+# ----------------------------------------------------------------------------
+
+# A net counts as rerouted when its wire encoding differs from the earlier database's, or when the
+# net is new. Cells are matched by instance name, and fill is left out.
+proc wire_words {wire} {
+    set words {}
+    if {$wire ne "NULL"} {
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            lappend words [$wire getOpcode $index] [$wire getData $index]
+        }
+    }
+    return $words
+}
+
+set changes {}
+if {[info exists ::env(PICTURE_BASE_ODB)]} {
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $::env(PICTURE_BASE_ODB)
+    set base_block [[$base_db getChip] getBlock]
+
+    foreach inst [$base_block getInsts] {
+        set base_cells([$inst getName]) 1
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+        if {[$block findInst [$inst getName]] eq "NULL"} {
+            puts $data "removed [microns [$inst getBBox]]"
+            dict incr changes removed
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+        if {![info exists base_cells([$inst getName])]} {
+            puts $data "added [microns [$inst getBBox]]"
+            dict incr changes added
+        }
+    }
+
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set base_net [$base_block findNet [$net getName]]
+        set wire [$net getWire]
+        if {$base_net ne "NULL"} {
+            if {[wire_words $wire] eq [wire_words [$base_net getWire]]} continue
+            dict incr changes "rerouted nets"
+        } else {
+            dict incr changes "new nets"
+        }
+        if {$wire eq "NULL"} continue
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $segment]} {
+                set shape [$segment cget -shape]
+                if {[$shape isVia]} continue
+                puts $data "rerouted [[$shape getTechLayer] getName] [microns $shape]"
+            }
+        }
+    }
+    foreach kind {added removed "rerouted nets" "new nets"} {
+        puts $data "changes $kind [expr {[dict exists $changes $kind] ? [dict get $changes $kind] : 0}]"
+    }
+    if {![dict exists $changes added] && ![dict exists $changes removed]} {
+        error "picture_data: no cell differs from $::env(PICTURE_BASE_ODB)"
+    }
+}
 close $data
 
 if {$macros != 10 || $trunks == 0 || $segments == 0} {
@@ -172,4 +237,7 @@ foreach domain $::scan_domains {
 puts "picture_data: $macros macros, $trunks trunk nets with $segments segments"
 dict for {key count} $counts {
     puts "picture_data: $count cells, $key"
+}
+dict for {key count} $changes {
+    puts "picture_data: $count $key against $::env(PICTURE_BASE_ODB)"
 }
