@@ -689,6 +689,56 @@ Event in the clear's cycle     ``registers``    One stray completion, or one str
                                                 clear within 7 cycles of its end
 ============================== ================ ===================================================== ============
 
+The cases below answer the survivors of the seed-2 mutant draw (section 9.4).
+They were written after reading the RTL around each survivor, but they check
+only release 1.0 behaviour that the interface description and the design
+specification (sections 2.3, 4.2, 4.4 and 4.5) give. They run only in the
+release 1.1 bench, since the bench of release 1.0 is not changed. The last
+column gives the survivor's number in the draw.
+
+============================== ================ ===================================================== ========
+Case                           Run              Drives and checks                                     Survivor
+============================== ================ ===================================================== ========
+``RESTARTS`` across            ``reset_rx``     Ten ``rx_rst_n`` of 40 ns, released at each of the    5
+``rx_rst_n``                                    ten ``rx_clk`` cycles of a ``reg_clk`` period, with
+                                                ``RESTARTS`` read at every other ``reg_clk`` cycle
+                                                from the assertion to 0.2 us after the end. Each
+                                                read is the count before the reset, or 0 or 1 after
+                                                it
+``STATUS`` during the drain    ``reset_rx``     In the ``DRAIN_TAGS`` trace, 1.3 us after             11
+                                                ``rx_rst_n`` with a write of the earlier session
+                                                still withheld, ``STATUS`` bits 2 to 0 read 110
+                                                (both sides restarting, ``link_up`` 0)
+``config_pending`` during      ``reset_fab``    Six ``fab_rst_n`` of 0.3 us, each after the first     13
+``fab_rst_n``                                   asserted 1.5 us plus 0, 10, 20, 30 or 40 ns after
+                                                the one before, so that they meet the snapshot
+                                                handshake at successive ``reg_clk`` cycles of its
+                                                round. ``STATUS`` is read 0.2 us into each. A domain
+                                                in reset raises no acknowledge, so only a snapshot
+                                                already acknowledged can start a transfer, and
+                                                ``config_pending`` must read 0 in at least one
+Register port in capture       ``occ``          Two capture windows with no shift pulse between       19
+                                                them: ``reg_rst_n`` low over the first, a read of
+                                                ``ID`` held over the second. ``csr_ack`` reads 0
+                                                after the first, and 1 with 0x4D52_4102 after the
+                                                second
+Acknowledge as ``link_up``     every run        In the first ``rx_clk`` cycle with ``link_up`` 0,     93
+falls                                           ``link_ack_seq`` and ``link_ack_epoch`` read 0,
+                                                unless a ``CTRL`` write with ``link_enable`` 0 was
+                                                accepted in the 2 us before. Only such a restart
+                                                clears them one cycle later
+Ack table with eight epochs    ``order``        Nine more rounds of the ack table trace with eight    94
+                                                one-line epochs, whose completions are sampled on
+                                                eight consecutive ``fab_clk`` edges, so the commit
+                                                count steps eight times in a row. Every acknowledge
+                                                must advance
+Held line of another address   ``hazard``       The first write holds the only credit and its         95
+                                                completion. The second line, at another address,
+                                                waits only for a credit returned 2, 3, 4 or 6 cycles
+                                                after the first write, and must issue within 60
+                                                cycles of it while the first is still outstanding
+============================== ================ ===================================================== ========
+
 9.4 Results
 -----------
 
@@ -772,13 +822,103 @@ was made as a probe. It first left ten survivors. One of them, ``csr_rdata``
 kept after ``csr_ack`` falls, was answered with the ``csr_rdata`` check of
 section 9.1 and is now caught in ``occ``. The draw then caught 25 of 30
 (83.333%, under the bar of 85%) and 16 of 20 in control logic (80%), and the
-check fails. None of the nine survivors lies in the logic of ECO 1. They are
-the skid select of ``mra_apply`` (as in section 8), bit 14 of the
-``RESTARTS`` snapshot, the restarting status of ``mra_fab_restart``, the fab_clk
-term of ``not_loaded`` in ``mra_csr``, the ``reg_clk`` clock mux in test mode,
-the acknowledge clear of ``mra_restart``, the commit count after a restart,
-``waiting_all`` of ``mra_hazard`` and the ready count taken by ``mra_apply``.
-They are weaknesses of the release 1.0 bench and were not answered here.
+check failed. None of the nine survivors lies in the logic of ECO 1. Seven were
+answered with the cases at the end of section 9.3, and two change nothing that
+a port check may judge.
+
+Each answered survivor was planted by hand in a copy of the patched RTL outside
+the build folder, behind a plusarg so that one Verilator build served all of
+them, and the twelve runs were made against each. The table quotes the first
+``BENCH ERROR`` of the first failing run. With no fault planted, all twelve
+runs passed. The new bench was also run on the sign-off command's own mutant
+netlist of the draw, one mutant at a time, and each of the seven failed with
+the same check.
+
+=== ================================ ============================ =====================================================
+No  Survivor                         Runs that failed             First error
+=== ================================ ============================ =====================================================
+5   Bit 14 of the ``RESTARTS``       ``reset_rx``                 RESTARTS 89 ns after rx_rst_n, release phase 0, reads
+    snapshot held inverted                                        16384, expected 0 or 0 to 1
+11  ``restarting`` of                ``reset_rx``                 DRAIN_TAGS trace: STATUS reads 0x00000002 while the
+    ``mra_fab_restart`` stuck at 0                                restart waits for a write, expected bits 2:0 = 110
+13  fab_clk term of ``not_loaded``   ``reset_fab``                STATUS.config_pending reads 1 during each of six
+    taken without a finished                                      fab_rst_n at successive phases, expected 0 in one
+    snapshot
+19  ``reg_clk`` clock mux passing 1  ``occ``                      csr_ack 0, csr_rdata 0x00000000 after a capture with
+    in test mode                                                  a read of ID held, expected 1 and 0x4d524102
+93  Receive clear without the        ``ecc``, ``registers``,      link_ack_seq 163, link_ack_epoch 0x000c in the first
+    synchronized restart request     ``reset_fab``,               cycle with link_up 0, expected 0
+                                     ``sweep_config``,
+                                     ``sweep_gray``
+94  Bit 0 of the commit count's next ``order``                    acknowledge 31 does not advance beyond 34
+    value stuck at 1
+95  ``waiting_all`` of               ``hazard``                   held line of another address, credit 2 cycles after
+    ``mra_hazard`` stuck at 1                                     the first write: second line not issued within 60
+                                                                  cycles of the credit, the first still outstanding
+=== ================================ ============================ =====================================================
+
+Survivor 94 holds bit 0 of the commit count at 1 in every cycle, not only at
+a restart, so the count steps by two, only four of the eight ack table entries
+are used, and an entry is rewritten four commits after it was written. With
+commits on consecutive ``fab_clk`` edges the ``rx_clk`` side can then read an
+entry that a later commit has already rewritten, and the next acknowledge goes
+back. The three commits in a row of the ack table trace are too few, so the
+rounds with eight were added.
+
+Survivor 25 clears the skid select copies of ``mra_apply`` on ``flush`` alone,
+not on the apply reset. A ``fab_clk`` reset sets ``restarting`` at its first
+edge, so ``flush`` clears the copies from the second edge on, and the two
+designs differ only between those edges. The front stage then takes the skid
+entry for one cycle, and ``line_addr``, ``line_data`` and ``line_check`` hold
+other values for one cycle while ``line_valid`` is 0. The interface description
+leaves those outputs free while ``line_valid`` is 0, so no port check may judge
+them. The fault was planted and the outputs were logged at each change in all
+twelve runs, with ``line_data`` and ``line_check`` folded to 32 bits by
+exclusive or. The only differences were three single cycles, at the
+``fab_clk`` edges of 766.521 ns in ``reset_all`` and of 1733.709 ns and
+3424.587 ns in ``reset_fab``, each sampled at the fourth edge after
+``fab_rst_n`` fell and each with ``line_valid`` 0. At 1733.709 ns ``line_addr`` read
+0x3F_D753_90A2 against 0x66_E092_A6BC. It still survives.
+
+Survivor 103 loads ``ready_count_taken`` of ``mra_apply`` in every cycle out of
+reset and clear, while ``ready_pointer`` keeps its own enable. The two designs
+can differ in the count only while ``flush`` is 1, when neither loads the
+pointer, and every flush runs through the ``EMPTY`` state of
+``mra_fab_restart``, whose clear sets the count to 0 in both before ``flush``
+falls. The count is used only in the pointer's enable, so the pointer and every
+output are the same in every cycle. A k-induction proof with SymbiYosys
+(``sby``, depth 20) passed on a miter that drives one ``mra_fab_restart`` and
+both versions of the ready count logic from free inputs after a reset, and
+asserts the two pointers equal. The same miter with the pointer's ``flush``
+term also removed failed at step 8. With the fault planted and the outputs
+logged as for survivor 25, no output differed in any of the twelve runs. The
+mutant is equivalent, and it still survives, since the sign-off command does
+not decide it.
+
+With these cases, the runs of ``signoff run signoff/mra_eco1.toml`` below were
+made on the patched sources of ``make eco1-src``, each with ``-j 4`` and its
+own folder under ``build/signoff``, and then ``make ci-bench-eco1``.
+
+=========================================== ==================================================================
+Run                                         Result
+=========================================== ==================================================================
+``--only design,bench``                     design 14 of 14 and bench 18 of 18 PASS, figures 400, 1000, 15
+                                            and 7 as in ``runs/signoff.csv``, twelve runs simulated in
+                                            7.298 s (``rtl_simulation_s``, on a machine shared with
+                                            another long run)
+``--only mutants --seed 2``                 PASS, 29 of 30 (96.667%) and 19 of 20 in control logic (95%),
+                                            survivors 25 and 103, 218 s
+``--only mutants``, the default draw        PASS, 29 of 30 (96.667%) and 20 of 20 in control logic,
+                                            survivor 4 (the skid mutant of section 8), 173 s
+``make ci-bench-eco1 SIGNOFF_JOBS=4``       design, bench, coverage and mutants PASS, lock N/A since this
+                                            checkout has no ``../shared/lock``, 784 of 786 lines and 279
+                                            of 280 branches, the default draw as above, 3 min 39 s
+=========================================== ==================================================================
+
+Four runs simulate longer than before. ``hazard`` went from 16 to 17 us,
+``order`` from 11 to 12 us, ``reset_fab`` from 17 to 25 us and ``reset_rx``
+from 34 to 40 us. No other run changed, and neither did the workload or any
+figure.
 
 ``signoff run signoff/mra.toml --only design,bench -j 4`` still passes on
 release 1.0, whose RTL and bench were not changed (design 14 of 14, bench 18
@@ -845,3 +985,8 @@ The following were not tested, or not exactly.
   shift check on the netlist of ECO 1.
 * The gate-level runs of these cases, since no netlist of ECO 1 existed when
   they were written. The bench reaches only the ports, so the same runs apply.
+* The gate-level runs of the cases for the seed-2 survivors, which were run on
+  the RTL and on the sign-off command's mutant netlist only. On a netlist with
+  scan chains the register port's flops shift, so the register port case of
+  ``occ`` starts with a capture under ``reg_rst_n`` and puts no shift pulse
+  between its two windows.
