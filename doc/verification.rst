@@ -960,6 +960,20 @@ change named.
   clear written while one fast domain is in reset with no request up, the
   bench takes the transfer to start as usual (design specification, section
   4.4), and checks that the running domain clears within 7 cycles.
+* Section 2.2 says that ``link_ack_seq`` and ``link_ack_epoch`` return to 0
+  while ``link_up`` is 0. After a restart started by a ``CTRL`` write with
+  ``link_enable`` 0 they keep their value in the first cycle with ``link_up``
+  0 and read 0 from the next cycle. After the other restarts they read 0 in
+  that first cycle. The acknowledge check of section 9.3 therefore accepts
+  the later clear within 2 us of an accepted ``CTRL`` write with
+  ``link_enable`` 0, which is wider than the one cycle seen. The sentence
+  should allow the one cycle after such a restart.
+* Section 3.4 reads as if every header flit taken with ``link_up`` 1 is
+  either accepted or counted in ``DROPPED_LINES``. A trace made while the
+  seed-2 cases were written showed a header taken in the last cycles before
+  a restart requested by the fab_clk domain that was neither. No case checks
+  this, and the bench's counts already allow for lines lost around a
+  restart.
 
 9.6 Not tested
 --------------
@@ -985,6 +999,9 @@ The following were not tested, or not exactly.
   shift check on the netlist of ECO 1.
 * The gate-level runs of these cases, since no netlist of ECO 1 existed when
   they were written. The bench reaches only the ports, so the same runs apply.
+* The age of a counter snapshot while a fast domain is held in reset. Its
+  snapshot is not refreshed during the reset, so a read can be older than the
+  0.1 us of section 6.2.
 * The gate-level runs of the cases for the seed-2 survivors, which were run on
   the RTL and on the sign-off command's mutant netlist only. On a netlist with
   scan chains the register port's flops shift, so the register port case of
