@@ -231,7 +231,7 @@ ASAP7_LEFS     = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x
                  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 ASAP7_SS_LIBS  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)
 
-.PHONY: eco1 eco1-src eco1-lef-bad
+.PHONY: eco1 eco1-src eco1-lef-bad eco1-proof
 eco1: handoff
 	$(ECO1_MAKE) eco1-src
 	$(ECO1_MAKE) handoff
@@ -252,6 +252,21 @@ eco1-lef-bad:
 	    echo "eco1-lef-bad: pass the comparison failed as planted: $$(cat $(ECO1)/reports/lef_bad.txt)"
 
 eco1-src: $(ECO1_SRC)/design.json
+
+# Mutant 103 of the seed-2 draw (ready_count_taken loaded in every cycle) is proved equivalent on
+# a miter driven by the patched mra_fab_restart, whose state is brought out for the induction's
+# invariants. The miter with the flush term also removed must fail.
+eco1-proof: eco1-src
+	@rm -rf $(ECO1)/proof && mkdir -p $(ECO1)/proof
+	@cp $(ECO1_SRC)/rtl/mra_sync.sv $(ECO1)/proof/
+	@sed -e 's/^\(  output logic header_error_event\)$$/\1,\n  output logic [2:0] state_out/' \
+	    -e 's/^endmodule/  assign state_out = state;\nendmodule/' $(ECO1_SRC)/rtl/mra_fab_restart.sv > $(ECO1)/proof/mra_fab_restart.sv
+	@test $$(grep -c state_out $(ECO1)/proof/mra_fab_restart.sv) -eq 2 || { echo "eco1-proof: state not brought out"; exit 1; }
+	@sby -f -d $(ECO1)/proof/proof tests/eco/ready_count.sby proof > $(ECO1)/proof/proof.log 2>&1; \
+	    grep -q 'DONE (PASS' $(ECO1)/proof/proof.log || { tail -20 $(ECO1)/proof/proof.log; echo "eco1-proof: fail, not proved"; exit 1; }
+	@sby -f -d $(ECO1)/proof/flush_removed tests/eco/ready_count.sby flush_removed > $(ECO1)/proof/flush_removed.log 2>&1; \
+	    grep -q 'DONE (FAIL' $(ECO1)/proof/flush_removed.log || { tail -20 $(ECO1)/proof/flush_removed.log; echo "eco1-proof: fail, the bad miter did not fail"; exit 1; }
+	@echo "eco1-proof: pass ready pointer equal under mutant 103 by k-induction, depth 20; the miter without the flush term failed"
 
 # The sources' stamp is made by the top-level make, whose stamp macro writes under release 1.0's
 # stamps, so it is written here. The stages below run in the ECO's make, where the macro writes
@@ -480,7 +495,7 @@ ci-bench: bench-skid
 	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 # The ECO's patched bench on its patched RTL
-ci-bench-eco1: eco1-src
+ci-bench-eco1: eco1-src eco1-proof
 	$(SIGNOFF) run signoff/mra_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_eco1
 
 ci-early: ci-flow

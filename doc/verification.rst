@@ -890,7 +890,10 @@ output are the same in every cycle. A k-induction proof with SymbiYosys
 (``sby``, depth 20) passed on a miter that drives one ``mra_fab_restart`` and
 both versions of the ready count logic from free inputs after a reset, and
 asserts the two pointers equal. The same miter with the pointer's ``flush``
-term also removed failed at step 8. With the fault planted and the outputs
+term also removed failed at step 8. ``make eco1-proof`` runs both
+(``tests/eco/ready_count.sv``), and CI runs it with the bench. The miter writes
+the ready count logic out again rather than reading ``mra_apply``, so it must
+follow any change there. With the fault planted and the outputs
 logged as for survivor 25, no output differed in any of the twelve runs. The
 mutant is equivalent, and it still survives, since the sign-off command does
 not decide it.
