@@ -97,3 +97,4 @@ eco1_3,eco1_2's database with the ECO's netlist as files.synth (development buil
 eco1_4,eco1_2's database at commit 71b9bc8 (development build),6_final,all,6.1,0.0,4.3,,0,8315.5,"signoff run mra_eco1 with signoff/pending empty: SIGNOFF PASS, 30 passed"
 eco1_release,eco1_2's database at commit e00114f (development build),6_final,all,6.1,0.0,4.3,,0,8315.5,"signoff run mra_eco1 --release: SIGNOFF PASS, 30 passed (record 19 of 19); 21 min"
 ci_rehearsal_11,clean clone of 9d98de0 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 13 min 50 s: bench-skid, both benches with mutants and coverage, flow and floorplan checks, early sign-off PARTIAL"
+ci_rehearsal_12,clean clone of 34c9675 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 14 min 35 s while the machine ran signoff_11: bench-skid, both benches with mutants and coverage, the ready count proof, flow and floorplan checks, early sign-off PARTIAL"
