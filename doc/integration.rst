@@ -422,7 +422,9 @@ Release 1.1 is release 1.0 with ECO 1, the counter clear of the interface
 description (section 6.3). It is made as an ECO on the final database of
 release 1.0 (design specification, section 9), so its outline, pins, pin
 order, grid and clock trees are those of release 1.0, and sections 2 to 8
-hold for it with the changes below.
+hold for it with the changes below. Its views were built and read back, and
+its abstract view compared with that of release 1.0, in the sign-off run
+``signoff_11`` (``runs/signoff_11.rst``).
 
 ======================== ================================================================
 Item                     Change in release 1.1

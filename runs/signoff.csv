@@ -32,4 +32,4 @@ mra_eco1,power_mw,112.636
 mra_eco1,setup_slack_ns,0.006119
 mra_eco1,synth_cells,40498
 mra_eco1,timed_endpoints,71593
-mra_eco1,wire_length_um,415940
+mra_eco1,wire_length_um,415919
