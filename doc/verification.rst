@@ -1005,8 +1005,11 @@ The following were not tested, or not exactly.
 * The age of a counter snapshot while a fast domain is held in reset. Its
   snapshot is not refreshed during the reset, so a read can be older than the
   0.1 us of section 6.2.
-* The gate-level runs of the cases for the seed-2 survivors, which were run on
-  the RTL and on the sign-off command's mutant netlist only. On a netlist with
-  scan chains the register port's flops shift, so the register port case of
-  ``occ`` starts with a capture under ``reg_rst_n`` and puts no shift pulse
-  between its two windows.
+* The gate-level runs of the cases for the seed-2 survivors were first made
+  only on the RTL and on the sign-off command's mutant netlist. They were
+  then run at gate level within ``signoff run signoff/mra_eco1.toml
+  --release`` on the build of ``signoff_11`` at commit 1bcb8a3, whose
+  ``gatesim`` check passed the twelve runs on the ECO's netlist and on the
+  final netlist (24 of 24). On a netlist with scan chains the register port's
+  flops shift, so the register port case of ``occ`` starts with a capture
+  under ``reg_rst_n`` and puts no shift pulse between its two windows.

@@ -146,6 +146,21 @@ with the run records compared (``record``, 19 of 19 items).
 
 It ran while the own checks of the ECO ran. Commit 93a5807 is release 1.1.
 
+The clone was then moved forward to commit 1bcb8a3, which adds the bench
+cases for the survivors of the second mutant draw, the proof of ``make
+eco1-proof``, the ECO picture and these records. ``make eco1`` found every
+stage unchanged except the patched sources (``stamp: eco1 sources
+changed``), and ``signoff run signoff/mra_eco1.toml --release -j 8 --out
+build/signoff/mra_eco1_release_head`` ended, 17 minutes later::
+
+    SIGNOFF PASS mra_eco1: 29 passed; not applicable: lock, antenna,
+    rebuilt, levels, faults
+
+with bench 18 of 18, gate-level simulation 24 of 24 (the twelve runs on the
+ECO's netlist and on the final netlist), coverage 99.7% of lines and 99.6% of
+branches, mutants 29 of 30 (the skid survivor) and record 19 of 19. This is not a run from
+scratch of 1bcb8a3; its layout stages are those of 93a5807.
+
 7. Not run or not checked
 -------------------------
 
