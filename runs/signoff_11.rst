@@ -63,10 +63,21 @@ Route attempts                  3          3
 =============================== ========== ========== ==========
 
 The plan, the ECO's netlist, the touched-net list and the route guides were
-byte for byte those of ``eco1_2``, but the placed database file was not (the
-same size, with bytes that differ, not traced), and the routes then differed
-from the first attempt's track assignment on (141 vertical wires against 132
-in ``eco1_2``). The route attempts::
+byte for byte those of ``eco1_2``, but the routes differed from the first
+attempt's track assignment on (141 vertical wires against 132 in
+``eco1_2``). A dump of both placed databases (every cell's master, location,
+orientation and status, every net's connections) is the same except for the
+order in which the 18 nets of the port buffer, the 11 fanout buffers and
+the 6 hold cells were created. ``eco1_2``
+was placed before commit 5ff9476, which merged the stage's two queries of
+touched paths, and the router's result depends on the order of the nets.
+Run again after this run from its own inputs, the placed stage gave the same
+dump, and route attempts 1 and 2 gave the same logs apart from times (the
+same DRT-1231 net, then 72 markers and the same 47 nets), so the ECO repeats
+at its fixed thread count. Two placed database files of repeated runs still
+differ in 4,973 bytes with the same dump, which was not traced.
+
+The route attempts::
 
     eco1: DRT-1231 on line_data\[489\]$_DFF_P_/SE, 1 nets are routed again in the next attempt
     eco1: 72 markers, 0 nets without a wire, 47 nets are routed again in the next attempt
@@ -167,6 +178,6 @@ scratch of 1bcb8a3; its layout stages are those of 93a5807.
 * ``signoff run signoff/mra.toml --release`` was not run again. Release 1.0
   keeps its release run of ``signoff_10``, and this run's figures for it
   equal those of ``signoff_10``.
-* The cause of the different placed database file, and so of the different
-  route, was not traced. ``make`` rebuilds a valid ECO database, but not
-  byte for byte the one of an earlier build.
+* Route attempt 3 and the later stages were not repeated. The bytes that
+  differ between two placed database files with the same content were not
+  traced.
