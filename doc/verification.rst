@@ -914,7 +914,7 @@ Run                                         Result
 ``--only mutants``, the default draw        PASS, 29 of 30 (96.667%) and 20 of 20 in control logic,
                                             survivor 4 (the skid mutant of section 8), 173 s
 ``make ci-bench-eco1 SIGNOFF_JOBS=4``       design, bench, coverage and mutants PASS, lock N/A since this
-                                            checkout has no ``../shared/lock``, 784 of 786 lines and 279
+                                            checkout has no locked limits to compare, 784 of 786 lines and 279
                                             of 280 branches, the default draw as above, 3 min 39 s
 =========================================== ==================================================================
 
