@@ -255,13 +255,19 @@ eco1-src: $(ECO1_SRC)/design.json
 
 # Mutant 103 of the seed-2 draw (ready_count_taken loaded in every cycle) is proved equivalent on
 # a miter driven by the patched mra_fab_restart, whose state is brought out for the induction's
-# invariants. The miter with the flush term also removed must fail.
+# invariants. The miter writes the ready count logic out again, so the lines it models are looked
+# for in mra_apply first. The miter with the flush term also removed must fail.
 eco1-proof: eco1-src
 	@rm -rf $(ECO1)/proof && mkdir -p $(ECO1)/proof
 	@cp $(ECO1_SRC)/rtl/mra_sync.sv $(ECO1)/proof/
 	@sed -e 's/^\(  output logic header_error_event\)$$/\1,\n  output logic [2:0] state_out/' \
 	    -e 's/^endmodule/  assign state_out = state;\nendmodule/' $(ECO1_SRC)/rtl/mra_fab_restart.sv > $(ECO1)/proof/mra_fab_restart.sv
 	@test $$(grep -c state_out $(ECO1)/proof/mra_fab_restart.sv) -eq 2 || { echo "eco1-proof: state not brought out"; exit 1; }
+	@for line in 'if (reset || flush) begin' 'if (reset || clear) begin' \
+	    'end else if (!flush && ready_count_delay != ready_count_taken) begin' \
+	    'ready_pointer     <= ready_table[ready_newest*POINTER_BITS +: POINTER_BITS];'; do \
+	    grep -qF "$$line" $(ECO1_SRC)/rtl/mra_apply.sv || { echo "eco1-proof: mra_apply.sv no longer holds '$$line' as the miter models it"; exit 1; }; \
+	done
 	@sby -f -d $(ECO1)/proof/proof tests/eco/ready_count.sby proof > $(ECO1)/proof/proof.log 2>&1; \
 	    grep -q 'DONE (PASS' $(ECO1)/proof/proof.log || { tail -20 $(ECO1)/proof/proof.log; echo "eco1-proof: fail, not proved"; exit 1; }
 	@sby -f -d $(ECO1)/proof/flush_removed tests/eco/ready_count.sby flush_removed > $(ECO1)/proof/flush_removed.log 2>&1; \

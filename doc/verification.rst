@@ -723,10 +723,11 @@ Register port in capture       ``occ``          Two capture windows with no shif
                                                 after the first, and 1 with 0x4D52_4102 after the
                                                 second
 Acknowledge as ``link_up``     every run        In the first ``rx_clk`` cycle with ``link_up`` 0,     93
-falls                                           ``link_ack_seq`` and ``link_ack_epoch`` read 0,
-                                                unless a ``CTRL`` write with ``link_enable`` 0 was
-                                                accepted in the 2 us before. Only such a restart
-                                                clears them one cycle later
+falls                                           ``link_ack_seq`` and ``link_ack_epoch`` read 0. If
+                                                a ``CTRL`` write with ``link_enable`` 0 was
+                                                accepted in the 2 us before, they read 0 from the
+                                                second cycle, since only such a restart clears them
+                                                one cycle later
 Ack table with eight epochs    ``order``        Nine more rounds of the ack table trace with eight    94
                                                 one-line epochs, whose completions are sampled on
                                                 eight consecutive ``fab_clk`` edges, so the commit
@@ -918,6 +919,14 @@ Run                                         Result
                                             of 280 branches, the default draw as above, 3 min 39 s
 =========================================== ==================================================================
 
+The acknowledge check was then made to expect the clear in the second cycle
+after a ``link_enable`` restart, where it had left such falls out (section
+9.5). With it, ``--only design,bench`` passed again (design 14 of 14, bench 18
+of 18, the same four figures), the seed-2 draw caught 29 of 30 with the same
+two survivors, and ``make ci-bench-eco1 SIGNOFF_JOBS=8`` passed in 2 min 14 s
+(lock, design, bench, coverage, and the default draw with the skid survivor
+alone), with ``make eco1-proof`` ahead of it.
+
 Four runs simulate longer than before. ``hazard`` went from 16 to 17 us,
 ``order`` from 11 to 12 us, ``reset_fab`` from 17 to 25 us and ``reset_rx``
 from 34 to 40 us. No other run changed, and neither did the workload or any
@@ -967,10 +976,15 @@ change named.
   while ``link_up`` is 0. After a restart started by a ``CTRL`` write with
   ``link_enable`` 0 they keep their value in the first cycle with ``link_up``
   0 and read 0 from the next cycle. After the other restarts they read 0 in
-  that first cycle. The acknowledge check of section 9.3 therefore accepts
-  the later clear within 2 us of an accepted ``CTRL`` write with
-  ``link_enable`` 0, which is wider than the one cycle seen. The sentence
-  should allow the one cycle after such a restart.
+  that first cycle. The acknowledge check of section 9.3 therefore expects
+  the clear in the second cycle after a fall within 2 us of an accepted
+  ``CTRL`` write with ``link_enable`` 0, and in the first cycle otherwise.
+  With the clear of ``mra_restart`` planted two cycles late for every restart
+  that ``link_enable`` starts, in a copy of the patched RTL under the build
+  folder, ``signoff run --only bench`` failed in ``registers`` with
+  ``link_ack_seq 346, link_ack_epoch 0x0021 in the second cycle with link_up
+  0, expected 0``. The sentence should allow the one cycle after such a
+  restart.
 * Section 3.4 reads as if every header flit taken with ``link_up`` 1 is
   either accepted or counted in ``DROPPED_LINES``. A trace made while the
   seed-2 cases were written showed a header taken in the last cycles before

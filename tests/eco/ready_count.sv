@@ -69,7 +69,7 @@ module miter (
 
   always_comb if (started) begin
     assert (pointer == pointer_mutant);
-    // Helper invariants for the induction
+    // Invariants for the induction
     assert (restarting == (state != 3'd0));
     assert (clear == (state == 3'd3));
     assert (state <= 3'd5);
