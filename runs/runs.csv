@@ -102,3 +102,4 @@ signoff_11,clean clone of 93a5807: release 1.0 and ECO 1 from scratch,6_final,al
 release_1.1,clean clone of 93a5807 (build of signoff_11),6_final,all,6.1,0.0,4.3,,0,8315.5,"signoff run mra_eco1 --release: SIGNOFF PASS, 29 passed (record 19 of 19); 18 min"
 release_1.1_head,signoff_11's build moved forward to 1bcb8a3 (make eco1 found every stage unchanged but the patched sources),6_final,all,6.1,0.0,4.3,,0,8315.5,"signoff run mra_eco1 --release with the bench cases for the seed-2 survivors: SIGNOFF PASS, 29 passed (record 19 of 19), mutants 29 of 30; 17 min"
 bench_ack_check,patched sources of ECO 1 (bench only),bench,all,,,,,,,"acknowledge check expects the clear in the second cycle after a link_enable restart: design 14/14, bench 18/18, seed-2 mutants 29/30, ci-bench-eco1 pass in 2 min 14 s; planted late clear failed registers with the second-cycle message"
+ci_rehearsal_13,clean clone of 377e632 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 12 min 22 s: bench-skid, both benches with mutants and coverage, the ready count proof with its line guard, flow and floorplan checks, early sign-off PARTIAL"
