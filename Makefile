@@ -1,10 +1,12 @@
 # ----------------------------------------------------------------------------
-# Makefile : mra build, from RTL to placement and early sign-off
+# Makefile : mra build at the 1.25 GHz speed grade, RTL to hand-off
 # ----------------------------------------------------------------------------
 
 DESIGN      := mra
+LEVEL       := mra_1250
+CONFIG      := signoff/$(LEVEL).toml
 DESIGN_JSON ?= design.json
-BUILD       ?= build/$(DESIGN)
+BUILD       ?= build/$(LEVEL)
 STAMPS      := $(BUILD)/stamps
 LOGS        := $(BUILD)/logs
 
@@ -32,7 +34,7 @@ export FLOW_SDC
 SKIP_REPAIR_TIMING ?= 0
 export SKIP_REPAIR_TIMING
 
-.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-bench-eco1 ci-flow ci-early bench bench-skid bench-skid-bad early picture picture-eco1 check-floorplan clean FORCE
+.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan check-floorplan-bad release-1.1 abstract-compare abstract-compare-bad clean FORCE
 all: handoff
 
 # ----------------------------------------------------------------------------
@@ -117,7 +119,7 @@ $(BUILD)/2_5_scan.odb: $(STAMPS)/2_5_scan.sha
 place: $(BUILD)/3_place.odb
 
 $(STAMPS)/3_1_place_gp.sha: FORCE | setup $(BUILD)/2_5_scan.odb
-	$(call stamp,3_1_place_gp,$(BUILD)/2_5_scan.odb flow/place_global.tcl flow/scan.tcl $(FLOW_SDC) $(FLOW_SETUP))
+	$(call stamp,3_1_place_gp,$(BUILD)/2_5_scan.odb flow/place_global.tcl flow/scan.tcl flow/port_band.tcl $(FLOW_SDC) $(FLOW_SETUP))
 $(BUILD)/3_1_place_gp.odb: $(STAMPS)/3_1_place_gp.sha
 	$(call openroad_stage,flow/place_global.tcl,3_1_place_gp)
 
@@ -212,111 +214,6 @@ $(BUILD)/6_final.gds: $(STAMPS)/6_gds.sha
 	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_LYT) -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; rm -f $@; exit 1; }
 	@! grep -q ERROR $(LOGS)/6_gds.log || { grep ERROR $(LOGS)/6_gds.log; rm -f $@; exit 1; }
-	@test -s $@
-
-# ----------------------------------------------------------------------------
-# ECO 1: counter clear, as a functional ECO on the final database of release 1.0
-# ----------------------------------------------------------------------------
-
-# Release 1.0 is built as above and is never changed. ECO 1 patches a copy of the sources, synthesizes
-# it, carries the changed registers' cones into a copy of the 1.0 database, and finishes that copy
-# in its own build folder with the stages above.
-RELEASE_BUILD := build/mra
-ECO1          := build/mra_eco1
-ECO1_SRC      := $(ECO1)/src
-ECO1_PATCHES  := eco/eco1/rtl.patch eco/eco1/tb.patch
-ECO1_SOURCES   = $(sort $(wildcard rtl/* tb/* model/*)) design.json
-ECO1_MAKE      = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN_JSON=$(ECO1_SRC)/design.json FINISH_FROM=5_5_eco1
-ASAP7_LEFS     = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-                 $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-ASAP7_SS_LIBS  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)
-
-.PHONY: eco1 eco1-src eco1-lef-bad eco1-proof
-eco1: handoff
-	$(ECO1_MAKE) eco1-src
-	$(ECO1_MAKE) handoff
-	@$(PYTHON) tests/eco/compare_lef.py $(HANDOFF)/mra.lef $(ECO1)/handoff/mra.lef > $(ECO1)/reports/lef_compare.txt; \
-	    status=$$?; cat $(ECO1)/reports/lef_compare.txt; exit $$status
-	$(PYTHON) flow/eco_frozen.py --check --plan $(ECO1)/5_5_eco1_plan.json --removed $(ECO1)/reports/5_5_eco1_removed.txt \
-	    --config signoff/mra_eco1.toml
-
-# The comparison must fail on a view whose csr_req pin moved by one track
-eco1-lef-bad:
-	@mkdir -p $(ECO1)/reports
-	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("PIN csr_req\n"); \
-	    print(text[:start] + re.sub(r"RECT +(\S+) (\S+)", lambda m: f"RECT {m[1]} {float(m[2]) + 0.192:.3f}", text[start:], count=1), end="")' \
-	    $(HANDOFF)/mra.lef > $(ECO1)/reports/lef_bad.lef
-	@! cmp -s $(HANDOFF)/mra.lef $(ECO1)/reports/lef_bad.lef || { echo "eco1-lef-bad: fault not planted"; exit 1; }
-	@! $(PYTHON) tests/eco/compare_lef.py $(HANDOFF)/mra.lef $(ECO1)/reports/lef_bad.lef > $(ECO1)/reports/lef_bad.txt
-	@grep -q "fail 1 differences, such as pin csr_req differs" $(ECO1)/reports/lef_bad.txt && \
-	    echo "eco1-lef-bad: pass the comparison failed as planted: $$(cat $(ECO1)/reports/lef_bad.txt)"
-
-eco1-src: $(ECO1_SRC)/design.json
-
-# Mutant 103 of the seed-2 draw (ready_count_taken loaded in every cycle) is proved equivalent on
-# a miter driven by the patched mra_fab_restart, whose state is brought out for the induction's
-# invariants. The miter writes the ready count logic out again, so the lines it models are looked
-# for in mra_apply first. The miter with the flush term also removed must fail.
-eco1-proof: eco1-src
-	@rm -rf $(ECO1)/proof && mkdir -p $(ECO1)/proof
-	@cp $(ECO1_SRC)/rtl/mra_sync.sv $(ECO1)/proof/
-	@sed -e 's/^\(  output logic header_error_event\)$$/\1,\n  output logic [2:0] state_out/' \
-	    -e 's/^endmodule/  assign state_out = state;\nendmodule/' $(ECO1_SRC)/rtl/mra_fab_restart.sv > $(ECO1)/proof/mra_fab_restart.sv
-	@test $$(grep -c state_out $(ECO1)/proof/mra_fab_restart.sv) -eq 2 || { echo "eco1-proof: state not brought out"; exit 1; }
-	@for line in 'if (reset || flush) begin' 'if (reset || clear) begin' \
-	    'end else if (!flush && ready_count_delay != ready_count_taken) begin' \
-	    'ready_pointer     <= ready_table[ready_newest*POINTER_BITS +: POINTER_BITS];'; do \
-	    grep -qF "$$line" $(ECO1_SRC)/rtl/mra_apply.sv || { echo "eco1-proof: mra_apply.sv no longer holds '$$line' as the miter models it"; exit 1; }; \
-	done
-	@sby -f -d $(ECO1)/proof/proof tests/eco/ready_count.sby proof > $(ECO1)/proof/proof.log 2>&1; \
-	    grep -q 'DONE (PASS' $(ECO1)/proof/proof.log || { tail -20 $(ECO1)/proof/proof.log; echo "eco1-proof: fail, not proved"; exit 1; }
-	@sby -f -d $(ECO1)/proof/flush_removed tests/eco/ready_count.sby flush_removed > $(ECO1)/proof/flush_removed.log 2>&1; \
-	    grep -q 'DONE (FAIL' $(ECO1)/proof/flush_removed.log || { tail -20 $(ECO1)/proof/flush_removed.log; echo "eco1-proof: fail, the bad miter did not fail"; exit 1; }
-	@echo "eco1-proof: pass ready pointer equal under mutant 103 by k-induction, depth 20; the miter without the flush term failed"
-
-# The sources' stamp is made by the top-level make, whose stamp macro writes under release 1.0's
-# stamps, so it is written here. The stages below run in the ECO's make, where the macro writes
-# under the ECO's own stamps.
-$(ECO1)/stamps/src.sha: FORCE
-	@mkdir -p $(ECO1)/stamps $(ECO1)/reports $(ECO1)/logs
-	@sha256sum eco/apply.py $(ECO1_PATCHES) $(ECO1_SOURCES) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco1 sources changed"; fi
-$(ECO1_SRC)/design.json: $(ECO1)/stamps/src.sha
-	$(PYTHON) eco/apply.py --out $(ECO1_SRC) $(ECO1_PATCHES)
-
-# The patch: which registers changed, and the cells and connections that carry their new cones. The
-# same change on the synthesized netlist of release 1.0 is the ECO's netlist, which sign-off's
-# equivalence check compares with the final database.
-$(ECO1)/stamps/5_5_eco1_plan.sha: FORCE | $(ECO1)/1_synth.v
-	$(call stamp,5_5_eco1_plan,$(RELEASE_BUILD)/1_synth.v $(RELEASE_BUILD)/6_final.v $(ECO1)/1_synth.v flow/eco_cones.py)
-$(ECO1)/5_5_eco1_plan.json: $(ECO1)/stamps/5_5_eco1_plan.sha
-	$(PYTHON) flow/eco_cones.py --old $(RELEASE_BUILD)/1_synth.v --new $(ECO1)/1_synth.v --final $(RELEASE_BUILD)/6_final.v \
-	    --lef $(ASAP7_LEFS) --liberty $(ASAP7_SS_LIBS) --out $@ --netlist-out $(ECO1)/1_synth_eco.v \
-	    > $(ECO1)/reports/5_5_eco1_plan.txt
-	@cat $(ECO1)/reports/5_5_eco1_plan.txt
-	@test -s $(ECO1)/1_synth_eco.v
-
-$(ECO1)/stamps/5_5_eco1_placed.sha: FORCE | $(ECO1)/5_5_eco1_plan.json
-	$(call stamp,5_5_eco1_placed,$(ECO1)/5_5_eco1_plan.json $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.spef \
-	    flow/eco_functional.tcl flow/scan.tcl flow/scan_chains.tcl $(ROUTE_SETUP))
-$(ECO1)/5_5_eco1_placed.odb: $(ECO1)/stamps/5_5_eco1_placed.sha
-	ECO_START_ODB=$(RELEASE_BUILD)/6_final.odb ECO_START_SPEF=$(RELEASE_BUILD)/6_final.spef ECO_PLAN=$(ECO1)/5_5_eco1_plan.json \
-	    $(call openroad_stage,flow/eco_functional.tcl,5_5_eco1_placed)
-
-# An attempt that stops at DRT-1231 or leaves markers lists the nets to route again, and the next
-# attempt routes those alone on the wires of the last attempt that finished
-ECO1_ROUTE_ATTEMPTS := 10
-
-$(ECO1)/stamps/5_5_eco1.sha: FORCE | $(ECO1)/5_5_eco1_placed.odb
-	$(call stamp,5_5_eco1,$(ECO1)/5_5_eco1_placed.odb flow/eco_route.tcl $(ROUTE_SETUP))
-$(ECO1)/5_5_eco1.odb: $(ECO1)/stamps/5_5_eco1.sha
-	@rm -f $(ECO1)/5_5_eco1_again.txt $(ECO1)/5_5_eco1_attempt.odb $(ECO1)/reports/5_5_eco1_drc_*.rpt $@
-	@for attempt in $$(seq $(ECO1_ROUTE_ATTEMPTS)); do \
-	    log=$(LOGS)/5_5_eco1_route_$$attempt.log; \
-	    echo "eco1: route attempt $$attempt"; \
-	    ECO_ATTEMPT=$$attempt $(OPENROAD) -exit -no_init flow/eco_route.tcl > $$log 2>&1 && ! grep -qE '^(\[ERROR|Error)' $$log && break; \
-	    grep "routed again in the next attempt" $$log || { tail -20 $$log; exit 1; }; \
-	done
 	@test -s $@
 
 # ----------------------------------------------------------------------------
@@ -491,21 +388,18 @@ handoff-bad:
 # Checks
 # ----------------------------------------------------------------------------
 
-# What CI runs: the bench with mutants, the flow through global placement with its own checks and
-# the floorplan targets, and early sign-off on that placement
-ci: ci-bench ci-bench-eco1 ci-flow ci-early
+# What CI runs: the bench with mutants, the commit unit's equivalence proof, the flow through global
+# placement with its own checks and the floorplan targets, their planted failure, and early sign-off
+# on that placement
+ci: ci-bench ci-flow check-floorplan-bad ci-early
 
 # The goals are judged by make signoff only, since the die area goal needs a layout that CI does not
 # build, and the goals check fails on a figure that the run did not measure
 ci-bench: bench-skid
-	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
-
-# The ECO's patched bench on its patched RTL
-ci-bench-eco1: eco1-src eco1-proof
-	$(SIGNOFF) run signoff/mra_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench_eco1
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 ci-early: ci-flow
-	$(SIGNOFF) run signoff/mra.toml --early $(BUILD)/3_1_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_1_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
 
 ci-flow: $(BUILD)/3_1_place_gp.odb
 	CHECK_ODB=$(BUILD)/3_1_place_gp.odb $(OPENROAD) -exit -no_init flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
@@ -519,8 +413,20 @@ check-floorplan: $(BUILD)/3_place.odb
 	CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	@grep -q '^floorplan: pass' $(LOGS)/check_floorplan.log
 
+# The floorplan check must fail on a placement with one link port register 40 um below the north edge
+check-floorplan-bad: $(BUILD)/3_1_place_gp.odb
+	@mkdir -p $(BUILD)/reports/plant
+	CHECK_ODB=$(BUILD)/3_1_place_gp.odb PLANT_ODB=$(BUILD)/reports/plant/band.odb \
+	    $(OPENROAD) -exit -no_init tests/cases/plant_band.tcl > $(LOGS)/plant_band.log 2>&1 || { tail -20 $(LOGS)/plant_band.log; exit 1; }
+	-CHECK_ODB=$(BUILD)/reports/plant/band.odb $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl \
+	    > $(LOGS)/check_floorplan_bad.log 2>&1
+	@grep -q '^floorplan: FAIL rx port register .* stands 40.0 um below the north edge' $(LOGS)/check_floorplan_bad.log && \
+	    grep -q '^floorplan: fail' $(LOGS)/check_floorplan_bad.log || \
+	    { tail -20 $(LOGS)/check_floorplan_bad.log; echo "check-floorplan-bad: the check did not fail as planted"; exit 1; }
+	@echo "check-floorplan-bad: pass the check failed as planted: $$(grep -m 1 'below the north edge' $(LOGS)/check_floorplan_bad.log)"
+
 early: $(BUILD)/3_place.odb
-	$(SIGNOFF) run signoff/mra.toml --early $(BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Layout picture of the routed block, committed as doc/mra_routed.png
 picture: $(BUILD)/6_final.odb
@@ -530,17 +436,6 @@ picture: $(BUILD)/6_final.odb
 	PICTURE_DATA=$(BUILD)/reports/picture.txt PICTURE_PNG=doc/mra_routed.png PICTURE_WIDTH=1000 PICTURE_HEIGHT=440 \
 	    $(PYTHON_EXE) flow/picture.py > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 	@test -s doc/mra_routed.png
-
-# Picture of ECO 1's changes against release 1.0, committed as doc/mra_eco1_changes.png
-picture-eco1: eco1
-	@mkdir -p $(ECO1)/reports $(ECO1)/logs
-	PICTURE_ODB=$(ECO1)/6_final.odb PICTURE_BASE_ODB=$(RELEASE_BUILD)/6_final.odb PICTURE_DATA=$(ECO1)/reports/picture.txt \
-	    $(OPENROAD) -exit -no_init flow/picture_data.tcl > $(ECO1)/logs/picture_data.log 2>&1 || { tail -20 $(ECO1)/logs/picture_data.log; exit 1; }
-	@grep -E '^(\[ERROR|Error)' $(ECO1)/logs/picture_data.log && exit 1 || true
-	@grep '^picture_data: .* against' $(ECO1)/logs/picture_data.log
-	PICTURE_MODE=eco PICTURE_DATA=$(ECO1)/reports/picture.txt PICTURE_PNG=doc/mra_eco1_changes.png PICTURE_WIDTH=1000 PICTURE_HEIGHT=440 \
-	    $(PYTHON_EXE) flow/picture.py > $(ECO1)/logs/picture.log 2>&1 || { tail -20 $(ECO1)/logs/picture.log; exit 1; }
-	@test -s doc/mra_eco1_changes.png
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -552,27 +447,15 @@ OWN_CHECKS := check-scan check-occ check-latency check-xprop check-clock-tree ch
 # Every step runs to its verdict. The command's verdict and each own check's result are printed at
 # the end. The target fails on a failed command, and on an own check that fails without a row of its
 # name in the pending list or passes with one.
-PENDING ?= signoff/pending
+PENDING ?= tb/pending
 
-# Release 1.0 and then ECO 1, each with the command and the own checks on its own views. The 1.0
-# verdict is printed first, and the target fails if either fails.
-ECO1_CHECKS_ARGS = CHECKS_DIR=build/checks_eco1 NETLIST=$(ECO1)/6_final.v CHECK_ODB=$(ECO1)/6_final.odb \
-                   CHECK_SPEF=$(ECO1)/6_final.spef DESIGN_JSON=$(ECO1_SRC)/design.json \
-                   LATENCY_LIMITS=signoff/mra_eco1.limits.toml NETLIST_PKG=$(ECO1_SRC)/rtl/mra_pkg.sv
-
-signoff: handoff eco1
-	@mkdir -p build/checks build/checks_eco1
-	$(SIGNOFF) run signoff/mra.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mra; echo $$? > build/checks/signoff.rc
+signoff: handoff
+	@mkdir -p build/checks
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL); echo $$? > build/checks/signoff.rc
 	-$(MAKE) -k $(OWN_CHECKS)
-	$(SIGNOFF) run signoff/mra_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mra_eco1; \
-	    echo $$? > build/checks_eco1/signoff.rc
-	-$(MAKE) -k $(OWN_CHECKS) $(ECO1_CHECKS_ARGS)
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-verdict || status=1; \
-	$(MAKE) --no-print-directory signoff-verdict VERDICT_DIR=build/checks_eco1 VERDICT_PREFIX=eco1- || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory signoff-verdict
 
-# The own checks of ECO 1 have rows of their own in the pending list, such as eco1-scan
+# A later ECO's own checks get rows of their own in the pending list, such as eco2-scan
 VERDICT_DIR    ?= build/checks
 VERDICT_PREFIX ?=
 
@@ -607,6 +490,40 @@ signoff-verdict-bad:
 	@echo "verdict: both planted cases failed as planted"
 
 # ----------------------------------------------------------------------------
+# Releases 1.0 and 1.1
+# ----------------------------------------------------------------------------
+
+# Releases 1.0 and 1.1 stay frozen in their release commit, whose make signoff builds release 1.0
+# from RTL and ECO 1 on its final database. The commit is checked out into a worktree under build/
+# and built there, with its own build folder. RELEASE_GOAL=synth stops after release 1.0's synthesis.
+RELEASE_COMMIT := 93a5807c473fb1d40218600e49cce0607fcc9559
+RELEASE        := build/release_1.1
+RELEASE_GOAL   ?= signoff
+RELEASE_LEF    ?= $(RELEASE)/build/mra_eco1/handoff/mra.lef
+
+release-1.1:
+	@if [ ! -e $(RELEASE)/.git ]; then git worktree prune && git worktree add --detach $(RELEASE) $(RELEASE_COMMIT); fi
+	@test "$$(git -C $(RELEASE) rev-parse HEAD)" = $(RELEASE_COMMIT) || { echo "release-1.1: $(RELEASE) is not at $(RELEASE_COMMIT)"; exit 1; }
+	@test -z "$$(git -C $(RELEASE) status --porcelain --untracked-files=no)" || { echo "release-1.1: $(RELEASE) holds changes"; exit 1; }
+	$(MAKE) -C $(RELEASE) $(RELEASE_GOAL)
+
+# The abstract view must equal release 1.1's, which make release-1.1 writes
+abstract-compare: handoff
+	@test -s $(RELEASE_LEF) || { echo "abstract-compare: fail $(RELEASE_LEF) not found, make release-1.1 first"; exit 1; }
+	@$(PYTHON) tests/handoff/compare_lef.py $(RELEASE_LEF) $(HANDOFF)/mra.lef > $(BUILD)/reports/abstract_compare.txt; \
+	    status=$$?; cat $(BUILD)/reports/abstract_compare.txt; exit $$status
+
+# The comparison must fail on a view whose csr_req pin moved by one track
+abstract-compare-bad: handoff
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("PIN csr_req\n"); \
+	    print(text[:start] + re.sub(r"RECT +(\S+) (\S+)", lambda m: f"RECT {m[1]} {float(m[2]) + 0.192:.3f}", text[start:], count=1), end="")' \
+	    $(HANDOFF)/mra.lef > $(BUILD)/reports/abstract_bad.lef
+	@! cmp -s $(HANDOFF)/mra.lef $(BUILD)/reports/abstract_bad.lef || { echo "abstract-compare-bad: fault not planted"; exit 1; }
+	@! $(PYTHON) tests/handoff/compare_lef.py $(HANDOFF)/mra.lef $(BUILD)/reports/abstract_bad.lef > $(BUILD)/reports/abstract_bad.txt
+	@grep -q "fail 1 differences, such as pin csr_req differs" $(BUILD)/reports/abstract_bad.txt && \
+	    echo "abstract-compare-bad: pass the comparison failed as planted: $$(cat $(BUILD)/reports/abstract_bad.txt)"
+
+# ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
 
@@ -619,7 +536,7 @@ BENCH_FILES     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 BENCH_PERIOD    = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 bench: bench-skid
-	$(SIGNOFF) run signoff/mra.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BENCH_OUT)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BENCH_OUT)
 
 # The bench with the skid select check bound into mra_apply: folder, apply source
 define skid_build

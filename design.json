@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "fab_clk",
-      "period_ns": 0.888888,
-      "target_ns": 0.888888
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "rx_clk",

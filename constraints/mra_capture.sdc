@@ -17,7 +17,7 @@ set_case_analysis 1 [get_ports {fab_rst_n rx_rst_n reg_rst_n}]
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name fab_clk  -period 888.888 [get_ports fab_clk]
+create_clock -name fab_clk  -period 800     [get_ports fab_clk]
 create_clock -name rx_clk   -period 1000    [get_ports rx_clk]
 create_clock -name scan_clk -period 10000   [get_ports scan_clk]
 
@@ -99,8 +99,11 @@ set_false_path -hold -to   $register_outputs
 # fab_clk and rx_clk are asynchronous. Between them cross only Gray counts behind two-stage
 # synchronizers and table words that are stable for eight cycles before they are read, so each path
 # is bounded to the shorter period to keep the bits of one Gray count apart, and has no hold check.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks fab_clk] -to [get_clocks rx_clk]
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks rx_clk] -to [get_clocks fab_clk]
+# The read pointer and the commit count can step every fab_clk cycle, so their bits take 700 ps, the
+# period less the 80 ps skew budget and 20 ps, and two steps' bits never arrive out of order.
+set_max_delay -ignore_clock_latency 800     -from [get_clocks fab_clk] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency 800     -from [get_clocks rx_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency 700     -from [get_cells {read_pointer_gray* commit_count_gray*}] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks fab_clk]
 
@@ -108,8 +111,8 @@ set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks fab_clk]
 # synchronizer on the raw fast clock, and configuration words and counters cross between the
 # register port on scan_clk and the fast domains by handshake, so each path is bounded to the fast
 # period and has no hold check.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks scan_clk] -to [get_clocks fab_clk]
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks fab_clk] -to [get_clocks scan_clk]
+set_max_delay -ignore_clock_latency 800     -from [get_clocks scan_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency 800     -from [get_clocks fab_clk] -to [get_clocks scan_clk]
 set_max_delay -ignore_clock_latency 1000    -from [get_clocks scan_clk] -to [get_clocks rx_clk]
 set_max_delay -ignore_clock_latency 1000    -from [get_clocks rx_clk] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {fab_clk rx_clk}]

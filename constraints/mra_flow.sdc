@@ -6,7 +6,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name fab_clk  -period 888.888 [get_ports fab_clk]
+create_clock -name fab_clk  -period 800     [get_ports fab_clk]
 create_clock -name rx_clk   -period 1000    [get_ports rx_clk]
 create_clock -name reg_clk  -period 10000   [get_ports reg_clk]
 create_clock -name scan_clk -period 10000   [get_ports scan_clk]
@@ -161,15 +161,22 @@ set_false_path -hold -from [get_ports {test_mode scan_en}]
 # Resets
 # ----------------------------------------------------------------------------
 
-# Each reset is asserted asynchronously and reaches only its domain's two-stage reset synchronizer,
-# so it is bounded to one period of that domain and has no hold check. The zero input delays only
-# give the paths a clock, so that their ends count as constrained.
+# Each reset is asserted asynchronously and reaches only its domain's two-stage reset synchronizers,
+# and has no hold check. The release (rising edge) must reach each synchronizer within one period of
+# its domain, so that the domain leaves reset by the edge that the interface description states. The
+# assertion (falling edge) also runs on through the synchronizers' clear arcs into the domain, and is
+# bounded to the reset's minimum held length less one period (3.6 ns less 0.8, 4 less 1, 40 less 10),
+# so that every register of a domain sees the reset together for at least one cycle. The zero input
+# delays only give the paths a clock, so that their ends count as constrained.
 set_input_delay 0 {*}[at_mean_arrival fab_clk] [get_ports fab_rst_n]
 set_input_delay 0 {*}[at_mean_arrival rx_clk]  [get_ports rx_rst_n]
 set_input_delay 0 {*}[at_mean_arrival reg_clk] [get_ports reg_rst_n]
-set_max_delay -ignore_clock_latency 888.888 -from [get_ports fab_rst_n]
-set_max_delay -ignore_clock_latency 1000    -from [get_ports rx_rst_n]
-set_max_delay -ignore_clock_latency 10000   -from [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency 800     -rise_from [get_ports fab_rst_n]
+set_max_delay -ignore_clock_latency 1000    -rise_from [get_ports rx_rst_n]
+set_max_delay -ignore_clock_latency 10000   -rise_from [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency 2800    -fall_from [get_ports fab_rst_n]
+set_max_delay -ignore_clock_latency 3000    -fall_from [get_ports rx_rst_n]
+set_max_delay -ignore_clock_latency 30000   -fall_from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {fab_rst_n rx_rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------
@@ -179,16 +186,19 @@ set_false_path -hold -from [get_ports {fab_rst_n rx_rst_n reg_rst_n}]
 # fab_clk and rx_clk are asynchronous. Between them cross only Gray counts behind two-stage
 # synchronizers and table words that are stable for eight cycles before they are read, so each path
 # is bounded to the shorter period to keep the bits of one Gray count apart, and has no hold check.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks fab_clk] -to [get_clocks rx_clk]
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks rx_clk] -to [get_clocks fab_clk]
+# The read pointer and the commit count can step every fab_clk cycle, so their bits take 700 ps, the
+# period less the 80 ps skew budget and 20 ps, and two steps' bits never arrive out of order.
+set_max_delay -ignore_clock_latency 800     -from [get_clocks fab_clk] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency 800     -from [get_clocks rx_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency 700     -from [get_cells {read_pointer_gray* commit_count_gray*}] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks fab_clk]
 
 # reg_clk is asynchronous to both fast clocks. Configuration words are held while a synchronized
 # handshake qualifies them, and counters cross by handshake, so each path is bounded to the fast
 # period and has no hold check.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks reg_clk] -to [get_clocks fab_clk]
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks fab_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 800     -from [get_clocks reg_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency 800     -from [get_clocks fab_clk] -to [get_clocks reg_clk]
 set_max_delay -ignore_clock_latency 1000    -from [get_clocks reg_clk] -to [get_clocks rx_clk]
 set_max_delay -ignore_clock_latency 1000    -from [get_clocks rx_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks {fab_clk rx_clk}]
@@ -198,8 +208,8 @@ set_false_path -hold -from [get_clocks {fab_clk rx_clk}] -to [get_clocks reg_clk
 # synchronizer on the raw fast clock, and with test_mode free both clocks reach every fast flop
 # through its OCC mux, of which only one is selected, so each path is bounded to the fast period
 # and has no hold check.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks scan_clk] -to [get_clocks fab_clk]
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks fab_clk] -to [get_clocks scan_clk]
+set_max_delay -ignore_clock_latency 800     -from [get_clocks scan_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency 800     -from [get_clocks fab_clk] -to [get_clocks scan_clk]
 set_max_delay -ignore_clock_latency 1000    -from [get_clocks scan_clk] -to [get_clocks rx_clk]
 set_max_delay -ignore_clock_latency 1000    -from [get_clocks rx_clk] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {fab_clk rx_clk}]

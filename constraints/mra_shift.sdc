@@ -18,7 +18,7 @@ set_case_analysis 1 [get_ports {fab_rst_n rx_rst_n reg_rst_n}]
 # ----------------------------------------------------------------------------
 
 # The fast clocks run on to the OCC control flops, which stay off the chains
-create_clock -name fab_clk  -period 888.888 [get_ports fab_clk]
+create_clock -name fab_clk  -period 800     [get_ports fab_clk]
 create_clock -name rx_clk   -period 1000    [get_ports rx_clk]
 create_clock -name scan_clk -period 10000   [get_ports scan_clk]
 
@@ -82,7 +82,7 @@ set_false_path -hold -to   $functional_outputs
 # scan_clk is asynchronous to the fast clocks, which reach only the OCC control flops here. The
 # capture request reaches each OCC through a synchronizer, so each path is bounded to the fast
 # period and has no hold check. Nothing on a fast clock reaches a scan_clk flop in this mode.
-set_max_delay -ignore_clock_latency 888.888 -from [get_clocks scan_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency 800     -from [get_clocks scan_clk] -to [get_clocks fab_clk]
 set_max_delay -ignore_clock_latency 1000    -from [get_clocks scan_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {fab_clk rx_clk}]
 

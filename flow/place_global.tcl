@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/port_band.tcl
 load_design $build_dir/2_5_scan.odb
 read_sdc $::env(FLOW_SDC)
 
@@ -17,10 +18,24 @@ set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock M4-$::
 # Regions
 # ----------------------------------------------------------------------------
 
+# Port registers of both fast domains stand in the band along the north edge, beside their pins
+set die        [$block getDieArea]
+set band       [odb::dbRegion_create $block north_band]
+array set in_band {}
+odb::dbBox_create $band [$core xMin] [expr {[$die yMax] - round($::band_depth * $dbu)}] [$core xMax] [$core yMax]
+dict for {domain registers} [port_registers] {
+    foreach inst $registers {
+        $band addInst $inst
+        set in_band([$inst getName]) 1
+    }
+    puts "place: [llength $registers] $domain port registers held in the north band"
+}
+
 # Hazard match, tags and commit sit in the east, above data macros 6 to 8 and the header macro
 set east_units {u_hazard u_tags u_commit}
 set east_cells {}
 foreach inst [$block getInsts] {
+    if {[info exists in_band([$inst getName])]} continue
     foreach unit $east_units {
         if {[regexp "(^|\[./\])$unit\[./\]" [$inst getName]]} {
             lappend east_cells $inst

@@ -74,8 +74,8 @@ foreach lib $slow_libs {
     lappend liberty_args -liberty $lib
 }
 
-# Delay target a little under the fab_clk period in ps
-abc {*}$liberty_args {*}$dont_use_args -D 800
+# Delay target 90% of the fab_clk period in ps, the share left for logic after uncertainty, setup and wire
+abc {*}$liberty_args {*}$dont_use_args -D 720
 opt_clean -purge
 
 setundef -zero

@@ -63,6 +63,22 @@ module mra_domain_port
   end
 
   // ---------------------------------------------------------------------------
+  // Counter clear
+  // ---------------------------------------------------------------------------
+
+  // Taken with the word, under the same qualification
+  logic counter_clear;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counter_clear <= 1'b0;
+    end
+    else begin
+      counter_clear <= config_req_sync && !config_ack && config_word[CONFIG_CLEAR];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
 
@@ -78,7 +94,7 @@ module mra_domain_port
   // A saturating counter forces every bit high on a carry
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (reset) begin
+      if (reset || counter_clear) begin
         count[i] <= '0;
       end
       else begin

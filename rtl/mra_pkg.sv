@@ -48,5 +48,6 @@ package mra_pkg;
   // Configuration word
   localparam int CONFIG_BITS = 16;
   localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULT = 16'h8003;
+  localparam int                     CONFIG_CLEAR   = 2;
 
 endpackage

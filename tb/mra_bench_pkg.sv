@@ -103,6 +103,82 @@ package mra_bench_pkg;
     return int'(floor_div(to_ps - t0, period) - floor_div(from_ps - t0, period));
   endfunction
 
+  longint reg_t0_ps;
+
+  // First rising edge of a clock after t_ps
+  function automatic longint edge_after(longint t0, longint period, longint t_ps);
+    return t0 + (floor_div(t_ps - t0, period) + 1) * period;
+  endfunction
+
+  // ==========================================================================
+  // Counted events seen at the ports
+  // ==========================================================================
+
+  // Sampling edge of every event of a kind that the bench times, so that a
+  // count across a counter clear can be bracketed
+  localparam int EVENT_COMPLETION = 0;   // completion with no outstanding tag
+  localparam int EVENT_FRAMING    = 1;   // stray data flit
+  localparam int EVENT_WRITE      = 2;   // line write launch
+  localparam int EVENT_EPOCH      = 3;   // completion that finished an epoch
+
+  longint completion_event_ps [$];
+  longint framing_event_ps [$];
+  longint write_event_ps [$];
+  longint epoch_event_ps [$];
+
+  // An event may reach its counter up to this long before or after its port edge
+  localparam longint PORT_SLACK_PS = 10000;
+
+  // Snapshot age of the register map
+  localparam longint SNAPSHOT_AGE_PS = 100000;
+
+  function automatic void record_event(int kind, longint t_ps);
+    case (kind)
+      EVENT_COMPLETION: completion_event_ps.push_back(t_ps);
+      EVENT_FRAMING:    framing_event_ps.push_back(t_ps);
+      EVENT_WRITE:      write_event_ps.push_back(t_ps);
+      default:          epoch_event_ps.push_back(t_ps);
+    endcase
+  endfunction
+
+  // Events of a kind sampled in (after_ps, upto_ps]
+  function automatic int events_in(int kind, longint after_ps, longint upto_ps);
+    int count;
+    count = 0;
+    case (kind)
+      EVENT_COMPLETION: foreach (completion_event_ps[i])
+                          if (completion_event_ps[i] > after_ps && completion_event_ps[i] <= upto_ps) count++;
+      EVENT_FRAMING:    foreach (framing_event_ps[i])
+                          if (framing_event_ps[i] > after_ps && framing_event_ps[i] <= upto_ps) count++;
+      EVENT_WRITE:      foreach (write_event_ps[i])
+                          if (write_event_ps[i] > after_ps && write_event_ps[i] <= upto_ps) count++;
+      default:          foreach (epoch_event_ps[i])
+                          if (epoch_event_ps[i] > after_ps && epoch_event_ps[i] <= upto_ps) count++;
+    endcase
+    return count;
+  endfunction
+
+  function automatic void forget_events(longint before_ps);
+    while (completion_event_ps.size() > 0 && completion_event_ps[0] < before_ps)
+      void'(completion_event_ps.pop_front());
+    while (framing_event_ps.size() > 0 && framing_event_ps[0] < before_ps)
+      void'(framing_event_ps.pop_front());
+    while (write_event_ps.size() > 0 && write_event_ps[0] < before_ps)
+      void'(write_event_ps.pop_front());
+    while (epoch_event_ps.size() > 0 && epoch_event_ps[0] < before_ps)
+      void'(epoch_event_ps.pop_front());
+  endfunction
+
+  // Count a read at read_ps may show for a counter cleared at an edge in
+  // (clear_min_ps, clear_max_ps], with the snapshot taken after the clear
+  function automatic int cleared_low(int kind, longint clear_max_ps, longint read_ps);
+    return events_in(kind, clear_max_ps + PORT_SLACK_PS, read_ps - SNAPSHOT_AGE_PS - PORT_SLACK_PS);
+  endfunction
+
+  function automatic int cleared_high(int kind, longint clear_min_ps, longint read_ps);
+    return events_in(kind, clear_min_ps - PORT_SLACK_PS, read_ps + PORT_SLACK_PS);
+  endfunction
+
   // ==========================================================================
   // Lines the hub has to deliver
   // ==========================================================================
@@ -195,6 +271,9 @@ package mra_bench_pkg;
   longint intact_ps [$];
   int     link_falls;
 
+  // Edge that accepted the last CTRL write with link_enable 0
+  longint link_disable_ps = -1;
+
   // Expected rx_clk counters; exact while no session ended with flits in flight
   int     expect_crc_errors;
   int     expect_framing_errors;
@@ -223,6 +302,12 @@ package mra_bench_pkg;
   bit          fab_counts_exact = 1;
   longint      last_progress_ps;
 
+  // Events that fell within the window of the last counter clear
+  int          completion_slack = 0;
+  int          framing_slack    = 0;
+  int          writes_slack     = 0;
+  int          epochs_slack     = 0;
+
   // Figures
   int          barrier_worst = -1;
   int          barrier_samples;
@@ -244,6 +329,9 @@ package mra_bench_pkg;
     epochs_since_fab_reset = 0;
     epochs_acked_since_fab_reset = 0;
     expect_completion_errors = 0;
+    completion_slack       = 0;
+    writes_slack           = 0;
+    epochs_slack           = 0;
     model.corrected_lines     = 0;
     model.uncorrectable_lines = 0;
     model.header_single_lines = 0;
@@ -261,9 +349,41 @@ package mra_bench_pkg;
     expect_framing_errors = 0;
     expect_dropped_lines  = 0;
     expect_crc_ambiguous  = 0;
+    framing_slack         = 0;
     rx_counts_exact       = 1;
     restarts_expected     = 0;
     restarts_slack        = 1;
+  endfunction
+
+  // Expected counts restart at a counter clear whose edge lies in
+  // (clear_min_ps, clear_max_ps]. Events of the timed kinds in that window
+  // may fall either side, and the test keeps every other kind away from it.
+  function automatic void counters_cleared(longint clear_min_ps, longint clear_max_ps);
+    longint from_ps;
+    longint to_ps;
+    from_ps = clear_min_ps - PORT_SLACK_PS;
+    to_ps   = clear_max_ps + PORT_SLACK_PS;
+    expect_completion_errors     = events_in(EVENT_COMPLETION, from_ps, now_ps());
+    completion_slack             = events_in(EVENT_COMPLETION, from_ps, to_ps);
+    expect_framing_errors        = events_in(EVENT_FRAMING, from_ps, now_ps());
+    framing_slack                = events_in(EVENT_FRAMING, from_ps, to_ps);
+    writes_since_fab_reset       = events_in(EVENT_WRITE, from_ps, now_ps());
+    writes_slack                 = events_in(EVENT_WRITE, from_ps, to_ps);
+    epochs_since_fab_reset       = events_in(EVENT_EPOCH, from_ps, now_ps());
+    epochs_acked_since_fab_reset = epochs_since_fab_reset;
+    epochs_slack                 = events_in(EVENT_EPOCH, from_ps, to_ps);
+    fab_counts_exact             = 1;
+    expect_crc_errors            = 0;
+    expect_dropped_lines         = 0;
+    expect_crc_ambiguous         = 0;
+    rx_counts_exact              = 1;
+    restarts_expected            = 0;
+    restarts_slack               = 0;
+    restarts_exact               = 1;
+    model.corrected_lines        = 0;
+    model.uncorrectable_lines    = 0;
+    model.header_single_lines    = 0;
+    model.header_errors          = 0;
   endfunction
 
   function automatic void session_start();
@@ -328,6 +448,7 @@ package mra_bench_pkg;
     int     latency;
 
     writes_since_fab_reset++;
+    record_event(EVENT_WRITE, launch_ps);
     last_progress_ps = now_ps();
     message = model.expect_write(expected, seq);
     tag_seq[tag]     = seq;
@@ -390,6 +511,7 @@ package mra_bench_pkg;
     foreach (done[i]) begin
       done_ps[done[i]] = sample_ps;
       epochs_since_fab_reset++;
+      record_event(EVENT_EPOCH, sample_ps);
     end
   endfunction
 

@@ -40,6 +40,12 @@ module mra_fabric
   bit       stingy;
   bit       first_access_request;
 
+  // Completions with a tag that is not outstanding: at set sampling edges,
+  // in every cycle for a number of cycles, or at random
+  longint   stray_ps [$];
+  int       stray_cycles   = 0;
+  int       stray_percent  = 0;
+
   // Scripted mode for directed cases. Each write takes the next entry of
   // each script: the cycles from its launch edge to the edge that samples its
   // completion (or credit), -1 for none. A withheld completion is sampled
@@ -173,6 +179,14 @@ module mra_fabric
       credits_to_give = 0;
   endfunction
 
+  // Highest tag with no write outstanding
+  function automatic int free_tag();
+    for (int x = 127; x > 0; x--)
+      if (!tag_busy[x])
+        return x;
+    return 0;
+  endfunction
+
   // ==========================================================================
   // Every fab_clk edge
   // ==========================================================================
@@ -182,6 +196,7 @@ module mra_fabric
     int     index;
     bit     credit;
     bit     completion;
+    bit     stray;
     int     tag;
     logic [6:0] idle_tag;
     t = now_ps();
@@ -256,8 +271,10 @@ module mra_fabric
           completion_cycles.push_back(cycle);
           completion_seen(driven_tag, t);
         end
-        else
+        else begin
           expect_completion_errors++;
+          record_event(EVENT_COMPLETION, t);
+        end
       end
     end
 
@@ -266,6 +283,23 @@ module mra_fabric
     completion = 0;
     tag        = 0;
     idle_tag   = 7'(random_range(0, 127));
+    stray      = 0;
+    while (stray_ps.size() > 0 && stray_ps[0] < t + fab_period_ps) begin
+      fail($sformatf("stray completion for the edge at %0d ps could not be placed", stray_ps[0]));
+      void'(stray_ps.pop_front());
+    end
+    if (high_edges >= 3 && !first_access_request) begin
+      if (stray_ps.size() > 0 && stray_ps[0] == t + fab_period_ps) begin
+        void'(stray_ps.pop_front());
+        stray = 1;
+      end
+      else if (stray_cycles > 0) begin
+        stray_cycles--;
+        stray = 1;
+      end
+      else if (stray_percent > 0 && chance(stray_percent))
+        stray = 1;
+    end
     if (first_access_request && high_edges >= 3) begin
       first_access_request = 0;
       credit     = 1;
@@ -289,7 +323,7 @@ module mra_fabric
         script_grant--;
         credit = 1;
       end
-      index = pick();
+      index = stray ? -1 : pick();
       if (index >= 0) begin
         completion = 1;
         tag        = pending[index].tag;
@@ -312,7 +346,7 @@ module mra_fabric
         credit = 1;
         credits_to_give--;
       end
-      if (!hold) begin
+      if (!hold && !stray) begin
         index = pick();
         if (index >= 0) begin
           completion = 1;
@@ -320,6 +354,11 @@ module mra_fabric
           pending.delete(index);
         end
       end
+    end
+
+    if (stray) begin
+      completion = 1;
+      tag        = free_tag();
     end
 
     driven_credit     = credit;

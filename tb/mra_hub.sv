@@ -73,6 +73,17 @@ module mra_hub
   int          late_probe_left;
   int          ack_pulses;
 
+  // Stray data flits at set sampling edges or at random between groups
+  longint      stray_ps [$];
+  int          stray_percent = 0;
+
+  // Header flits of two lines that each cut the two lines before them, then
+  // stray data flits
+  int          cut_headers   = 0;
+  int          cut_strays    = 0;
+  bit          cut_started   = 0;
+  logic [255:0] cut_flit;
+
   initial begin
     link_flit       = '0;
     link_flit_valid = 1'b0;
@@ -273,8 +284,10 @@ module mra_hub
     if (!cut_pending && stray_data_request > 0) begin
       stray_data_request--;
       queue.push_back(make_flit(random512(), 0, -1, 0, 0));
-      if (session_up)
+      if (session_up) begin
         expect_framing_errors++;
+        record_event(EVENT_FRAMING, now_ps() + rx_period_ps);
+      end
       return;
     end
     if (absent_header_request > 0) begin
@@ -358,6 +371,51 @@ module mra_hub
     probe_queue.push_back(make_flit(probe.data[511:256], 0, -1, 0, 0));
   endfunction
 
+  // No data flit is due and none of the hub's own flits is waiting
+  function automatic bit between_groups();
+    return session_up && link_up === 1'b1 && !stopping && queue.size() == 0 && !cut_pending && !resending;
+  endfunction
+
+  // Data flit that no header asked for, sampled at the next edge
+  function automatic flit_t stray_flit(longint t);
+    expect_framing_errors++;
+    record_event(EVENT_FRAMING, t + rx_period_ps);
+    return make_flit(random512(), 0, -1, 0, 0);
+  endfunction
+
+  // Each header flit ends the two lines of the one before as CRC failures,
+  // the last one's lines fail their CRC, and stray data flits follow
+  function automatic flit_t cut_flit_next(longint t);
+    line_t line [2];
+    if (cut_headers == 0) begin
+      cut_strays--;
+      return stray_flit(t);
+    end
+    if (!cut_started) begin
+      foreach (line[i]) begin
+        line[i]         = '{default: '0};
+        line[i].addr    = random64();
+        line[i].data    = random512();
+        line[i].epoch   = next_epoch;
+      end
+      cut_flit    = {line_header(next_seq + 1, line[1]), line_header(next_seq, line[0])};
+      cut_started = 1;
+    end
+    else begin
+      expect_framing_errors++;
+      expect_crc_errors += 2;
+      record_event(EVENT_FRAMING, t + rx_period_ps);
+    end
+    cut_headers--;
+    if (cut_headers == 0) begin
+      /* verilator unroll_disable */
+      repeat (4) queue.push_back(make_flit(random512(), 0, -1, 0, 0));
+      expect_crc_errors += 2;
+      cut_started = 0;
+    end
+    return make_flit(cut_flit, 1, -1, 0, 0);
+  endfunction
+
   // ==========================================================================
   // Every rx_clk edge
   // ==========================================================================
@@ -420,6 +478,19 @@ module mra_hub
     if (reset_history != 0) begin
       ack_seq_held   = '0;
       ack_epoch_held = '0;
+    end
+
+    // A restart that the fab_clk side requests clears the acknowledge at the
+    // edge at which link_up falls. One that link_enable starts clears it an
+    // edge later, so a fall within 2 us of such a write is checked in the
+    // second cycle with link_up 0 instead of the first.
+    if (reset_history == 0 && link_up === 1'b0 && (link_ack_seq !== 0 || link_ack_epoch !== 0)) begin
+      if (link_up_before && (link_disable_ps < 0 || t - link_disable_ps > 2000000))
+        fail($sformatf("link_ack_seq %0d, link_ack_epoch 0x%04h in the first cycle with link_up 0, expected 0",
+                       link_ack_seq, link_ack_epoch));
+      else if (!link_up_before && down_cycles == 1)
+        fail($sformatf("link_ack_seq %0d, link_ack_epoch 0x%04h in the second cycle with link_up 0, expected 0",
+                       link_ack_seq, link_ack_epoch));
     end
 
     // link_up stays 0 for at least 32 cycles
@@ -493,8 +564,25 @@ module mra_hub
       probe_request = 0;
       push_probe();
     end
+    while (stray_ps.size() > 0 && stray_ps[0] < t + rx_period_ps) begin
+      fail($sformatf("stray data flit for the edge at %0d ps could not be placed", stray_ps[0]));
+      void'(stray_ps.pop_front());
+    end
     if (probe_queue.size() > 0) begin
       next  = probe_queue.pop_front();
+      drive = 1;
+    end
+    else if (between_groups() && stray_ps.size() > 0 && stray_ps[0] == t + rx_period_ps) begin
+      void'(stray_ps.pop_front());
+      next  = stray_flit(t);
+      drive = 1;
+    end
+    else if (between_groups() && (cut_headers > 0 || cut_strays > 0)) begin
+      next  = cut_flit_next(t);
+      drive = 1;
+    end
+    else if (between_groups() && stray_percent > 0 && chance(stray_percent)) begin
+      next  = stray_flit(t);
       drive = 1;
     end
     else if (session_up || stopping) begin

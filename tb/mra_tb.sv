@@ -144,7 +144,7 @@ module mra_tb;
   localparam logic [11:0] REG_LINES_APPLIED     = 12'h01C;
   localparam logic [11:0] REG_EPOCHS_COMMITTED  = 12'h01D;
 
-  localparam logic [31:0] ID_VALUE              = 32'h4D52_4101;
+  localparam logic [31:0] ID_VALUE              = 32'h4D52_4102;
   localparam logic [31:0] CTRL_DEFAULT          = 32'h0000_8003;
 
   // Credit return and first completion of the hazard traces, in cycles after
@@ -197,6 +197,7 @@ module mra_tb;
 
   task automatic run_clock_reg(real phase);
     #(phase);
+    reg_t0_ps = now_ps();
     forever begin
       reg_clk = 1'b1;
       #5;
@@ -439,13 +440,14 @@ module mra_tb;
   endfunction
 
   // Counters after 2.2 us of idle, since a snapshot may be 2 us old
-  task automatic check_counters();
+  task automatic check_counters(real idle_ns = 2200.0);
     int crc_low;
-    wait_ns(2200.0);
+    wait_ns(idle_ns);
     if (rx_counts_exact) begin
       expect_counter(REG_CRC_ERRORS, "CRC_ERRORS", cap(expect_crc_errors),
                      cap(expect_crc_errors + expect_crc_ambiguous));
-      expect_counter(REG_FRAMING_ERRORS, "FRAMING_ERRORS", cap(expect_framing_errors), cap(expect_framing_errors));
+      expect_counter(REG_FRAMING_ERRORS, "FRAMING_ERRORS", cap(expect_framing_errors - framing_slack),
+                     cap(expect_framing_errors));
       expect_counter(REG_DROPPED_LINES, "DROPPED_LINES", cap(expect_dropped_lines), cap(expect_dropped_lines));
     end
     else
@@ -460,15 +462,16 @@ module mra_tb;
     expect_counter(REG_ECC_UNCORRECTABLE, "ECC_UNCORRECTABLE", cap(model.uncorrectable_lines),
                    cap(model.uncorrectable_lines));
     expect_counter(REG_HEADER_ERRORS, "HEADER_ERRORS", model.header_errors, model.header_errors);
-    expect_counter(REG_COMPLETION_ERRORS, "COMPLETION_ERRORS", expect_completion_errors, expect_completion_errors);
-    expect_counter(REG_LINES_APPLIED, "LINES_APPLIED", writes_since_fab_reset % 65536,
+    expect_counter(REG_COMPLETION_ERRORS, "COMPLETION_ERRORS", cap(expect_completion_errors - completion_slack),
+                   cap(expect_completion_errors));
+    expect_counter(REG_LINES_APPLIED, "LINES_APPLIED", (writes_since_fab_reset - writes_slack) % 65536,
                    writes_since_fab_reset % 65536);
     if (fab_counts_exact)
-      expect_counter(REG_EPOCHS_COMMITTED, "EPOCHS_COMMITTED", epochs_since_fab_reset % 65536,
+      expect_counter(REG_EPOCHS_COMMITTED, "EPOCHS_COMMITTED", (epochs_since_fab_reset - epochs_slack) % 65536,
                      epochs_since_fab_reset % 65536);
     else
-      expect_counter(REG_EPOCHS_COMMITTED, "EPOCHS_COMMITTED", epochs_acked_since_fab_reset % 65536,
-                     epochs_since_fab_reset % 65536);
+      expect_counter(REG_EPOCHS_COMMITTED, "EPOCHS_COMMITTED",
+                     (epochs_acked_since_fab_reset - epochs_slack) % 65536, epochs_since_fab_reset % 65536);
   endtask
 
   // ==========================================================================
@@ -690,6 +693,37 @@ module mra_tb;
     wait_acked(5000.0, what);
   endtask
 
+  // A line of another address behind the first write, held only for a
+  // credit. Once the credit returns it must issue, although the first write's
+  // completion is still withheld.
+  task automatic trace_other_address(int credit_after);
+    string what;
+    int    base;
+    int    first;
+    what = $sformatf("held line of another address, credit %0d cycles after the first write", credit_after);
+    wait_acked(5000.0, what);
+    hold_credits(1, what);
+    base = u_fabric.write_count;
+    u_fabric.script_latency = '{-1, 2};
+    u_fabric.script_credit  = '{credit_after, -1};
+    first = add_epoch(2, 0);
+    lines[first].group = GROUP_WITH_NEXT;
+    if (lines[first + 1].line.addr == lines[first].line.addr)
+      lines[first + 1].line.addr = ~lines[first].line.addr;
+    wait_fabric_writes(base + 1, 3000, what);
+    if (errors > 0)
+      return;
+    /* verilator unroll_disable */
+    repeat (credit_after + 60) @(posedge fab_clk);
+    if (u_fabric.write_count != base + 2)
+      fail($sformatf("%s: second line not issued within 60 cycles of the credit, the first still outstanding",
+                     what));
+    else
+      note($sformatf("%s: issued with the first write outstanding", what));
+    u_fabric.release_withheld = 1;
+    wait_acked(5000.0, what);
+  endtask
+
   // HAZARD_OUTPUT_STAGE: credits and tags free, the two lines read back to
   // back, the first completing exactly complete_after cycles after its launch
   task automatic trace_output_stage(int complete_after);
@@ -729,6 +763,7 @@ module mra_tb;
     foreach (TAG_TABLE_CREDIT[i]) begin
       trace_tag_table(TAG_TABLE_CREDIT[i], 0);
       trace_tag_table(TAG_TABLE_CREDIT[i], 1);
+      trace_other_address(TAG_TABLE_CREDIT[i]);
     end
     foreach (OUTPUT_STAGE_COMPLETION[i])
       trace_output_stage(OUTPUT_STAGE_COMPLETION[i]);
@@ -737,42 +772,52 @@ module mra_tb;
 
   // Ack table trace of models section 5.1: three one-line epochs whose
   // completions are sampled on three consecutive fab_clk edges, so the commit
-  // count steps three times within two rx_clk cycles
-  task automatic trace_ack_table(int round);
+  // count steps three times within two rx_clk cycles. With eight epochs the
+  // count steps eight times in a row, as often as the eight-entry table
+  // allows, and every acknowledge must still advance.
+  task automatic trace_ack_table(int round, int epochs);
     string  what;
     int     base;
     int     done;
     int     pulses;
     longint span;
-    what = $sformatf("ack table trace %0d", round);
+    if (epochs == 3)
+      what = $sformatf("ack table trace %0d", round);
+    else
+      what = $sformatf("ack table trace %0d with %0d epochs", round, epochs);
     wait_acked(5000.0, what);
-    hold_credits(3, what);
+    hold_credits(epochs, what);
     base = u_fabric.write_count;
     done = u_fabric.completion_cycles.size();
-    u_fabric.script_latency = '{-1, -1, -1};
-    u_fabric.script_credit  = '{-1, -1, -1};
+    u_fabric.script_latency.delete();
+    u_fabric.script_credit.delete();
     /* verilator unroll_disable */
-    repeat (3) void'(add_epoch(1, 0));
-    wait_fabric_writes(base + 3, 3000, what);
+    repeat (epochs) begin
+      u_fabric.script_latency.push_back(-1);
+      u_fabric.script_credit.push_back(-1);
+      void'(add_epoch(1, 0));
+    end
+    wait_fabric_writes(base + epochs, 3000, what);
     /* verilator unroll_disable */
     repeat (20 + round) @(posedge fab_clk);
     pulses = u_hub.ack_pulses;
-    u_fabric.release_withheld = 3;
+    u_fabric.release_withheld = epochs;
     wait_acked(2000.0, what);
     /* verilator unroll_disable */
     repeat (40) @(posedge rx_clk);
-    if (u_fabric.completion_cycles.size() != done + 3) begin
-      fail($sformatf("%s: %0d completions taken, expected 3", what, u_fabric.completion_cycles.size() - done));
+    if (u_fabric.completion_cycles.size() != done + epochs) begin
+      fail($sformatf("%s: %0d completions taken, expected %0d", what, u_fabric.completion_cycles.size() - done,
+                     epochs));
       return;
     end
-    span = u_fabric.completion_cycles[done + 2] - u_fabric.completion_cycles[done];
-    if (span != 2)
-      fail($sformatf("%s: completions spread over %0d cycles, expected 2", what, span));
+    span = u_fabric.completion_cycles[done + epochs - 1] - u_fabric.completion_cycles[done];
+    if (span != epochs - 1)
+      fail($sformatf("%s: completions spread over %0d cycles, expected %0d", what, span, epochs - 1));
     pulses = u_hub.ack_pulses - pulses;
-    if (pulses < 1 || pulses > 3)
-      fail($sformatf("%s: %0d acknowledge pulses for three epochs", what, pulses));
+    if (pulses < 1 || pulses > epochs)
+      fail($sformatf("%s: %0d acknowledge pulses for %0d epochs", what, pulses, epochs));
     else
-      note($sformatf("%s: three commits within two rx_clk cycles, %0d acknowledge pulses", what, pulses));
+      note($sformatf("%s: %0d commits on consecutive fab_clk edges, %0d acknowledge pulses", what, epochs, pulses));
   endtask
 
   task automatic ack_table_traces();
@@ -780,7 +825,10 @@ module mra_tb;
     gap_percent = 0;
     /* verilator unroll_disable */
     for (int round = 0; round < 9; round++)
-      trace_ack_table(round);
+      trace_ack_table(round, 3);
+    /* verilator unroll_disable */
+    for (int round = 0; round < 9; round++)
+      trace_ack_table(round, 8);
     u_fabric.end_script();
   endtask
 
@@ -890,8 +938,9 @@ module mra_tb;
   // DRAIN_TAGS: two writes of the earlier session held across rx_rst_n, one
   // returned; link_up stays 0 and nothing issues until the second returns
   task automatic trace_drain_tags();
-    string what;
-    int    base;
+    string       what;
+    int          base;
+    logic [31:0] status;
     what = "DRAIN_TAGS trace";
     wait_acked(10000.0, what);
     u_fabric.scripted = 1;
@@ -909,6 +958,12 @@ module mra_tb;
       fail($sformatf("%s: link_up is 1 with a write of the earlier session outstanding", what));
     if (u_fabric.write_count != base + 2)
       fail($sformatf("%s: a line issued while a write of the earlier session is outstanding", what));
+
+    // Both sides are still restarting, the fab_clk side draining its writes
+    read_reg(REG_STATUS, status);
+    if (status[2:0] !== 3'b110)
+      fail($sformatf("%s: STATUS reads 0x%08h while the restart waits for a write, expected bits 2:0 = 110", what,
+                     status));
     u_fabric.release_withheld = 1;
     wait_link_up(5000.0);
     u_fabric.end_script();
@@ -1396,6 +1451,7 @@ module mra_tb;
       wait_link_up(5000.0);
       wait_acked(10000.0, "after two fab_rst_n");
     end
+    config_over_fab_reset();
 
     // A programmed configuration survives fab_rst_n
     write_ctrl(1, 0, 128);
@@ -1416,6 +1472,7 @@ module mra_tb;
     write_ctrl(1, 1, 128);
     apply_enabled = 1;
     wait_acked(10000.0, "apply_enable set again");
+    clear_over_held_reset(DOMAIN_FAB);
     want_counters = 1;
   endtask
 
@@ -1459,6 +1516,7 @@ module mra_tb;
     add_lines(60, 2, 10, 0, 0, 0);
     wait_acked(10000.0, "third session");
     restart_traces();
+    restarts_around_rx_reset();
 
     // A programmed credit limit survives rx_rst_n
     write_ctrl(1, 1, 8);
@@ -1474,6 +1532,7 @@ module mra_tb;
     write_ctrl(1, 1, 128);
     wait_config("credit_limit = 128");
     add_lines(100, 1, 30, 0, 0, 0);
+    clear_over_held_reset(DOMAIN_RX);
     restarts_exact = 1;
     want_counters = 1;
   endtask
@@ -1558,6 +1617,7 @@ module mra_tb;
       if (link_falls != falls)
         fail("link_up fell during reg_rst_n");
     end
+    clear_reset_cases();
     restarts_exact = 0;
     want_counters = 0;
   endtask
@@ -1840,8 +1900,924 @@ module mra_tb;
     resend_timeout = 2000;
     wait_link_up(5000.0);
     wait_acked(20000.0, "after the window error");
+    counter_clear_cases();
     add_lines(50, 1, 20, 0, 0, 0);
     want_counters = 1;
+  endtask
+
+  // ==========================================================================
+  // Counter clear
+  // ==========================================================================
+
+  localparam logic [31:0] CTRL_CLEAR     = 32'h0000_8007;
+  localparam longint      REG_PERIOD_PS  = 10000;
+
+  // Window of the last clear of each domain's timed counter: the clear edge
+  // lies in (min, max]
+  longint last_clear_min [2] = '{0, 0};
+  longint last_clear_max [2] = '{0, 0};
+
+  function automatic logic [11:0] timed_counter(int kind);
+    return (kind == EVENT_COMPLETION) ? REG_COMPLETION_ERRORS : REG_FRAMING_ERRORS;
+  endfunction
+
+  function automatic string timed_name(int kind);
+    return (kind == EVENT_COMPLETION) ? "COMPLETION_ERRORS" : "FRAMING_ERRORS";
+  endfunction
+
+  function automatic longint clock_t0(int kind);
+    return (kind == EVENT_COMPLETION) ? fab_t0_ps : rx_t0_ps;
+  endfunction
+
+  function automatic longint clock_period(int kind);
+    return (kind == EVENT_COMPLETION) ? fab_period_ps : rx_period_ps;
+  endfunction
+
+  // Counted event presented so that the block samples it at the edge at t_ps
+  function automatic void event_at(int kind, longint t_ps);
+    if (kind == EVENT_COMPLETION)
+      u_fabric.stray_ps.push_back(t_ps);
+    else
+      u_hub.stray_ps.push_back(t_ps);
+  endfunction
+
+  function automatic void event_rate(int percent);
+    u_fabric.stray_percent = percent;
+    u_hub.stray_percent    = percent;
+  endfunction
+
+  // A reg_clk edge at or after not_before_ps to start a write, chosen so that
+  // no fab_clk edge lies within 50 ps of the transfer start one cycle after
+  // the write is accepted. Edges that close could land either side of the
+  // request in simulation.
+  function automatic longint clear_start(longint not_before_ps);
+    longint e;
+    longint start;
+    longint next;
+    e = edge_after(reg_t0_ps, REG_PERIOD_PS, not_before_ps - 1);
+    forever begin
+      start = e + 2 * REG_PERIOD_PS;
+      next  = edge_after(fab_t0_ps, fab_period_ps, start - 50);
+      if (next > start + 50)
+        return e;
+      e += REG_PERIOD_PS;
+    end
+  endfunction
+
+  // Register accesses back to back from the reg_clk edge at start_ps
+  task automatic ctrl_writes(int count, logic [31:0] values [16], int gap [16], longint start_ps,
+                             output longint accepted [16]);
+    bit          is_write [16];
+    logic [11:0] addr [16];
+    logic [31:0] rdata [16];
+    foreach (is_write[i]) begin
+      is_write[i] = 1;
+      addr[i]     = REG_CTRL;
+    end
+    u_csr.burst(count, is_write, addr, values, gap, start_ps, rdata, accepted);
+  endtask
+
+  task automatic clear_at(longint start_ps, logic [31:0] value, output longint accepted);
+    logic [31:0] values [16];
+    int          gap [16];
+    longint      times [16];
+    values    = '{default: '0};
+    gap       = '{default: 0};
+    values[0] = value;
+    ctrl_writes(1, values, gap, start_ps, times);
+    accepted = times[0];
+    if (accepted >= 0 && accepted != start_ps + REG_PERIOD_PS)
+      fail($sformatf("CTRL write raised at %0d ps accepted at %0d ps, expected the next edge", start_ps,
+                     accepted));
+  endtask
+
+  task automatic wait_until(longint t_ps);
+    if (t_ps > now_ps())
+      #((t_ps - now_ps()) / 1000.0);
+  endtask
+
+  // Both domains' expectations restart at a clear in (min_ps, max_ps]
+  function automatic void clear_taken(longint min_ps, longint max_ps);
+    counters_cleared(min_ps, max_ps);
+    window_errors_expected = 0;
+    foreach (last_clear_min[k]) begin
+      last_clear_min[k] = min_ps;
+      last_clear_max[k] = max_ps;
+    end
+  endfunction
+
+  // A counter read 20 or more cycles after a clear in (min_ps, max_ps] must
+  // count only the events after it
+  task automatic check_cleared(int kind, longint min_ps, longint max_ps, string what);
+    logic [31:0] value;
+    int          low;
+    int          high;
+    read_reg(timed_counter(kind), value);
+    low  = cap(cleared_low(kind, max_ps, u_csr.accept_ps));
+    high = cap(cleared_high(kind, min_ps, u_csr.accept_ps));
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("%s: %s reads %0d, expected %0d to %0d after the clear", what, timed_name(kind), value, low,
+                     high));
+  endtask
+
+  task automatic check_cleared_kind(int kind, longint min_ps, longint max_ps, string what);
+    if (kind == EVENT_WRITE || kind == EVENT_EPOCH) begin
+      logic [31:0] value;
+      int          low;
+      int          high;
+      read_reg((kind == EVENT_WRITE) ? REG_LINES_APPLIED : REG_EPOCHS_COMMITTED, value);
+      low  = cleared_low(kind, max_ps, u_csr.accept_ps);
+      high = cleared_high(kind, min_ps, u_csr.accept_ps);
+      if (int'(value) < low || int'(value) > high)
+        fail($sformatf("%s: %s reads %0d, expected %0d to %0d after the clear", what,
+                       (kind == EVENT_WRITE) ? "LINES_APPLIED" : "EPOCHS_COMMITTED", value, low, high));
+    end
+    else
+      check_cleared(kind, min_ps, max_ps, what);
+  endtask
+
+  // 1 when value fits a clear in (min_ps, max_ps], 0 when it fits no clear
+  // since the last one, -1 for neither
+  function automatic int clear_seen(int kind, longint min_ps, longint max_ps, longint read_ps, int value);
+    bit cleared;
+    bit kept;
+    cleared = value >= cap(cleared_low(kind, max_ps, read_ps)) && value <= cap(cleared_high(kind, min_ps, read_ps));
+    kept    = value >= cap(cleared_low(kind, last_clear_max[kind], read_ps))
+           && value <= cap(cleared_high(kind, last_clear_min[kind], read_ps));
+    if (cleared && kept)
+      fail($sformatf("%s of %0d fits both a clear and none: the case has too few events", timed_name(kind), value));
+    return cleared ? 1 : kept ? 0 : -1;
+  endfunction
+
+  function automatic string outcome(int seen);
+    string text;
+    text = "kept";
+    if (seen == 1)
+      text = "cleared";
+    return text;
+  endfunction
+
+  // Link idle with every line acknowledged, so that stray data flits can be placed
+  task automatic quiet_link(string what);
+    wait_acked(20000.0, what);
+    while (!session_up || u_hub.queue.size() > 0 || u_hub.resending || u_hub.cut_pending)
+      @(posedge rx_clk);
+    /* verilator unroll_disable */
+    repeat (4) @(posedge rx_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Every counter cleared in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic clear_every_counter();
+    logic [11:0] address [11];
+    logic [31:0] value;
+    longint      start;
+    longint      accepted;
+    int          first;
+    int          falls;
+    address = '{REG_CRC_ERRORS, REG_FRAMING_ERRORS, REG_DROPPED_LINES, REG_WINDOW_ERRORS, REG_RESTARTS,
+                REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE, REG_HEADER_ERRORS, REG_COMPLETION_ERRORS,
+                REG_LINES_APPLIED, REG_EPOCHS_COMMITTED};
+
+    // Every count above 0: damaged, forged and corrected lines, a stored
+    // header error with its restart, stray flits and completions
+    first = add_epoch(40, 0);
+    lines[first + 3].corrupt          = CORRUPT_DATA;
+    lines[first + 9].forge_copy       = 1;
+    lines[first + 14].data_flips      = {504'h0, word_flips(1)};
+    lines[first + 20].data_flips      = {504'h0, word_flips(2)};
+    lines[first + 27].corrupt         = CORRUPT_CRC;
+    lines[first + 33].header_flip_mask = header_flips(2);
+    expect_restart();
+    u_hub.stray_data_request += 2;
+    wait_acked(20000.0, "counts before the clear");
+    quiet_link("counts before the clear");
+    event_at(EVENT_COMPLETION, edge_after(fab_t0_ps, fab_period_ps, now_ps() + 2000));
+    check_counters(300.0);
+    foreach (address[i]) begin
+      read_reg(address[i], value);
+      if (value == 0)
+        fail($sformatf("counter 0x%03h is 0 before the clear", address[i]));
+    end
+
+    // Clear with lines flowing and stray events on both links
+    falls = link_falls;
+    add_lines(300, 1, 20, 10, 10, 50);
+    event_rate(10);
+    wait_ns(400.0);
+    start = clear_start(now_ps() + 2000);
+    clear_at(start, CTRL_CLEAR, accepted);
+    wait_until(accepted + 20 * REG_PERIOD_PS);
+    foreach (address[i])
+      case (address[i])
+        REG_FRAMING_ERRORS:    check_cleared_kind(EVENT_FRAMING, accepted + REG_PERIOD_PS,
+                                                  accepted + 7 * REG_PERIOD_PS, "every counter");
+        REG_COMPLETION_ERRORS: check_cleared_kind(EVENT_COMPLETION, accepted + REG_PERIOD_PS,
+                                                  accepted + 7 * REG_PERIOD_PS, "every counter");
+        REG_LINES_APPLIED:     check_cleared_kind(EVENT_WRITE, accepted + REG_PERIOD_PS,
+                                                  accepted + 7 * REG_PERIOD_PS, "every counter");
+        REG_EPOCHS_COMMITTED:  check_cleared_kind(EVENT_EPOCH, accepted + REG_PERIOD_PS,
+                                                  accepted + 7 * REG_PERIOD_PS, "every counter");
+        default:               u_csr.expect_read(address[i], 32'h0, "counter after the clear");
+      endcase
+    u_csr.expect_read(REG_CTRL, CTRL_DEFAULT, "CTRL after a write of 0x0000_8007");
+    event_rate(0);
+    clear_taken(accepted + REG_PERIOD_PS, accepted + 7 * REG_PERIOD_PS);
+    wait_acked(20000.0, "after the clear");
+    if (link_falls != falls)
+      fail("link_up fell at a counter clear");
+    note("every counter cleared in mid-traffic");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A clear that also drops the link, then one that keeps it
+  // --------------------------------------------------------------------------
+
+  task automatic restart_by_clear();
+    longint accepted;
+    int     falls;
+
+    // RESTARTS at 1 before the clear
+    quiet_link("restart by a clear");
+    write_ctrl(0, 1, 128);
+    wait_ns(300.0);
+    write_ctrl(1, 1, 128);
+    expect_restart();
+    wait_link_up(5000.0);
+    quiet_link("restart by a clear");
+    expect_counter(REG_RESTARTS, "RESTARTS before the clear", 1, 1);
+
+    // The restart that the clearing write makes is counted after the clear
+    falls = link_falls;
+    clear_at(clear_start(now_ps() + 2000), 32'h0000_8006, accepted);
+    wait_until(accepted + 20 * REG_PERIOD_PS);
+    expect_counter(REG_RESTARTS, "RESTARTS after a clear with link_enable 0", 1, 1);
+    if (link_falls == falls)
+      fail("link_up did not fall after a write of 0x0000_8006");
+    u_csr.expect_read(REG_CTRL, 32'h0000_8002, "CTRL after a write of 0x0000_8006");
+    clear_taken(accepted + REG_PERIOD_PS, accepted + 7 * REG_PERIOD_PS);
+    expect_restart();
+    write_ctrl(1, 1, 128);
+    wait_link_up(5000.0);
+    quiet_link("restart by a clear");
+    wait_ns(200.0);
+    expect_counter(REG_RESTARTS, "RESTARTS after link_enable is set again", 1, 1);
+
+    // A clear with link_enable 1 restarts nothing
+    falls = link_falls;
+    clear_at(clear_start(now_ps() + 2000), CTRL_CLEAR, accepted);
+    wait_until(accepted + 20 * REG_PERIOD_PS);
+    expect_counter(REG_RESTARTS, "RESTARTS after a clear with link_enable 1", 0, 0);
+    clear_taken(accepted + REG_PERIOD_PS, accepted + 7 * REG_PERIOD_PS);
+    wait_ns(300.0);
+    if (link_falls != falls || link_up !== 1'b1)
+      fail("link_up fell after a write of 0x0000_8007");
+    note("restart by the clearing write counted after the clear");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Two and three CTRL writes back to back
+  // --------------------------------------------------------------------------
+
+  task automatic back_to_back_writes();
+    logic [31:0] values [16];
+    int          gap [16];
+    longint      accepted [16];
+    int          falls;
+
+    // The clear and link_enable 0 of the second write merge with the third
+    // write's fields while the first write's transfer is in flight
+    quiet_link("merged writes");
+    event_rate(20);
+    wait_ns(400.0);
+    falls     = link_falls;
+    values    = '{default: '0};
+    gap       = '{default: 0};
+    values[0] = 32'h0000_8003;
+    values[1] = 32'h0000_8006;
+    values[2] = 32'h0000_8003;
+    ctrl_writes(3, values, gap, clear_start(now_ps() + 2000), accepted);
+    if (accepted[1] - accepted[0] != 2 * REG_PERIOD_PS || accepted[2] - accepted[1] != 2 * REG_PERIOD_PS)
+      fail($sformatf("merged writes accepted at %0d, %0d and %0d ps, expected two cycles apart", accepted[0],
+                     accepted[1], accepted[2]));
+    wait_until(accepted[1] + 20 * REG_PERIOD_PS);
+    check_cleared(EVENT_COMPLETION, accepted[1] + REG_PERIOD_PS, accepted[1] + 7 * REG_PERIOD_PS, "merged writes");
+    check_cleared(EVENT_FRAMING, accepted[1] + REG_PERIOD_PS, accepted[1] + 7 * REG_PERIOD_PS, "merged writes");
+    expect_counter(REG_RESTARTS, "RESTARTS after merged writes", 0, 0);
+    u_csr.expect_read(REG_CTRL, CTRL_DEFAULT, "CTRL after merged writes");
+    wait_ns(600.0);
+    if (link_falls != falls || link_up !== 1'b1)
+      fail("link_up fell although the write with link_enable 0 was merged");
+
+    // A second clear accepted after the first one's transfer started clears again
+    event_rate(100);
+    wait_ns(200.0);
+    values[0] = CTRL_CLEAR;
+    values[1] = CTRL_CLEAR;
+    gap[1]    = 2;
+    ctrl_writes(2, values, gap, clear_start(now_ps() + 2000), accepted);
+    wait_until(accepted[1] + 20 * REG_PERIOD_PS);
+    check_cleared(EVENT_COMPLETION, accepted[1] + REG_PERIOD_PS, accepted[1] + 7 * REG_PERIOD_PS, "second clear");
+    check_cleared(EVENT_FRAMING, accepted[1] + REG_PERIOD_PS, accepted[1] + 7 * REG_PERIOD_PS, "second clear");
+
+    // A write without the clear accepted then brings no second clear
+    values[1] = 32'h0000_2503;
+    gap[1]    = 0;
+    ctrl_writes(2, values, gap, clear_start(now_ps() + 2000), accepted);
+    wait_until(accepted[0] + 20 * REG_PERIOD_PS);
+    check_cleared(EVENT_COMPLETION, accepted[0] + REG_PERIOD_PS, accepted[0] + 7 * REG_PERIOD_PS, "clear then CTRL");
+    check_cleared(EVENT_FRAMING, accepted[0] + REG_PERIOD_PS, accepted[0] + 7 * REG_PERIOD_PS, "clear then CTRL");
+    u_csr.expect_read(REG_CTRL, 32'h0000_2503, "CTRL after a clear and a write of 0x0000_2503");
+
+    // A clear at each cycle from 4 to 10 after a CTRL write, with a second
+    // write pending behind that write's transfer, so that one of them meets
+    // the edge that loads the pending word. No clear is lost.
+    values[0] = 32'h0000_8003;
+    values[1] = 32'h0000_8003;
+    values[2] = CTRL_CLEAR;
+    gap[1]    = 0;
+    /* verilator unroll_disable */
+    for (int g = 0; g <= 6; g++) begin
+      wait_ns(200.0);
+      gap[2] = g;
+      ctrl_writes(3, values, gap, clear_start(now_ps() + 2000), accepted);
+      wait_until(accepted[2] + 20 * REG_PERIOD_PS);
+      check_cleared(EVENT_COMPLETION, accepted[2], accepted[2] + 7 * REG_PERIOD_PS,
+                    $sformatf("clear %0d cycles after a CTRL write", 4 + g));
+      check_cleared(EVENT_FRAMING, accepted[2], accepted[2] + 7 * REG_PERIOD_PS,
+                    $sformatf("clear %0d cycles after a CTRL write", 4 + g));
+    end
+    event_rate(0);
+    clear_taken(accepted[2], accepted[2] + 7 * REG_PERIOD_PS);
+    write_ctrl(1, 1, 128);
+    wait_config("credit_limit 128 after back-to-back writes");
+    note("back-to-back CTRL writes: merged, cleared twice, cleared once, clears during a transfer");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reads while a clear is in flight
+  // --------------------------------------------------------------------------
+
+  // A clear, then reads of one counter at every other cycle from cycle 2 or
+  // 3 to 25 after it. Each returns a snapshot from before the clear or the
+  // count after it, and from cycle 20 only the count after it.
+  task automatic early_reads(int kind, int parity);
+    bit          is_write [16];
+    logic [11:0] addr [16];
+    logic [31:0] data [16];
+    logic [31:0] rdata [16];
+    int          gap [16];
+    longint      accepted [16];
+    longint      clear_min;
+    longint      clear_max;
+    int          cycle;
+    int          value;
+    int          earlier;
+    int          later;
+    bit          is_earlier;
+    bit          is_later;
+
+    event_rate(100);
+    wait_ns(500.0);
+    event_rate(20);
+    is_write = '{default: 0};
+    data     = '{default: '0};
+    gap      = '{default: 0};
+    foreach (addr[i])
+      addr[i] = timed_counter(kind);
+    is_write[0] = 1;
+    addr[0]     = REG_CTRL;
+    data[0]     = CTRL_CLEAR;
+    gap[1]      = parity;
+    u_csr.burst(13, is_write, addr, data, gap, clear_start(now_ps() + 2000), rdata, accepted);
+    clear_min = accepted[0] + REG_PERIOD_PS;
+    clear_max = accepted[0] + 7 * REG_PERIOD_PS;
+    earlier = 0;
+    later   = 0;
+    /* verilator unroll_disable */
+    for (int i = 1; i < 13; i++) begin
+      cycle     = int'((accepted[i] - accepted[0]) / REG_PERIOD_PS);
+      value     = int'(rdata[i]);
+      is_earlier = value >= cap(events_in(kind, last_clear_max[kind] + PORT_SLACK_PS,
+                                         accepted[i] - SNAPSHOT_AGE_PS - PORT_SLACK_PS))
+               && value <= cap(events_in(kind, last_clear_min[kind] - PORT_SLACK_PS, clear_max + PORT_SLACK_PS));
+      is_later  = value >= cap(cleared_low(kind, clear_max, accepted[i]))
+               && value <= cap(cleared_high(kind, clear_min, accepted[i]));
+      if (is_earlier && is_later)
+        fail($sformatf("early read %0d: before and after counts overlap", cycle));
+      if (is_later)
+        later++;
+      else if (is_earlier && cycle < 20)
+        earlier++;
+      else
+        fail($sformatf("%s read %0d cycles after a clear gives %0d, expected %s", timed_name(kind), cycle, value,
+                       (cycle < 20) ? "a count from before the clear or after it" : "the count after the clear"));
+    end
+    event_rate(0);
+    clear_taken(clear_min, clear_max);
+    note($sformatf("%s read from cycle %0d to %0d after a clear: %0d counts from before it, %0d after",
+                   timed_name(kind), 2 + parity, 24 + parity, earlier, later));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Event offset swept across the clear edge
+  // --------------------------------------------------------------------------
+
+  localparam int OFFSET_BEFORE_WRITE = -1000;
+  localparam int OFFSET_AFTER_WINDOW = 1000;
+
+  // Two events ahead of a clear and one at each given offset, counted in edges
+  // of the event's domain from its first edge after the transfer start. The
+  // counter is read 20 cycles after the write.
+  task automatic clear_with_events(int kind, int offsets [$], output int value);
+    longint      period;
+    longint      start;
+    longint      accepted;
+    longint      first;
+    longint      times [$];
+    longint      t;
+    logic [31:0] data;
+    period = clock_period(kind);
+    t      = edge_after(clock_t0(kind), period, now_ps() + 2000);
+    event_at(kind, t);
+    event_at(kind, t + 3 * period);
+    start = clear_start(now_ps() + 60000);
+    first = edge_after(clock_t0(kind), period, start + 2 * REG_PERIOD_PS);
+    foreach (offsets[i]) begin
+      if (offsets[i] == OFFSET_BEFORE_WRITE)
+        t = edge_after(clock_t0(kind), period, start + REG_PERIOD_PS - period);
+      else if (offsets[i] == OFFSET_AFTER_WINDOW)
+        t = edge_after(clock_t0(kind), period, start + 8 * REG_PERIOD_PS);
+      else
+        t = first + offsets[i] * period;
+      times.push_back(t);
+    end
+    times.sort();
+    foreach (times[i])
+      event_at(kind, times[i]);
+    clear_at(start, CTRL_CLEAR, accepted);
+    wait_until(accepted + 20 * REG_PERIOD_PS);
+    read_reg(timed_counter(kind), data);
+    value = int'(data);
+    clear_taken(accepted + REG_PERIOD_PS, accepted + 7 * REG_PERIOD_PS);
+    wait_ns(50.0);
+  endtask
+
+  // The count after the clear is 0 or 1, rises once as the offset grows,
+  // and an event at the last lost offset followed by one in the next cycle
+  // counts 1
+  task automatic clear_event_sweep(int kind);
+    int offsets [$];
+    int results [$];
+    int value;
+    int last_lost;
+    int rises;
+    int k;
+    offsets.push_back(OFFSET_BEFORE_WRITE);
+    for (int i = -4; i <= 12; i++)
+      offsets.push_back(i);
+    offsets.push_back(OFFSET_AFTER_WINDOW);
+    last_lost = OFFSET_BEFORE_WRITE - 1;
+    foreach (offsets[i]) begin
+      clear_with_events(kind, '{offsets[i]}, value);
+      results.push_back(value);
+      if (value > 1)
+        fail($sformatf("%s reads %0d after a clear with one event at offset %0d", timed_name(kind), value,
+                       offsets[i]));
+      if (value == 0)
+        last_lost = offsets[i];
+    end
+
+    // Monotone, with the step inside the swept offsets
+    rises = 0;
+    foreach (results[i])
+      if (i > 0 && results[i] != results[i - 1]) begin
+        if (results[i] < results[i - 1])
+          fail($sformatf("%s: an event at offset %0d counted, at %0d lost", timed_name(kind), offsets[i - 1],
+                         offsets[i]));
+        rises++;
+      end
+    if (results[0] != 0)
+      fail($sformatf("%s: an event before the write was accepted counted after the clear", timed_name(kind)));
+    if (results[results.size() - 1] != 1)
+      fail($sformatf("%s: an event after cycle 7 of the write lost", timed_name(kind)));
+    if (rises != 1)
+      fail($sformatf("%s: %0d changes of the count over the offsets, expected 1", timed_name(kind), rises));
+    if (last_lost <= -4 || last_lost >= 12) begin
+      fail($sformatf("%s: the last lost event lies at offset %0d, outside the swept offsets", timed_name(kind),
+                     last_lost));
+      return;
+    end
+
+    // The event in the clear's cycle is lost and the next one counted
+    k = last_lost;
+    clear_with_events(kind, '{k, k + 1}, value);
+    if (value != 1)
+      fail($sformatf("%s reads %0d with events at offsets %0d and %0d, expected 1", timed_name(kind), value, k,
+                     k + 1));
+    note($sformatf("%s: events up to offset %0d of the first edge after the transfer start lost, later ones counted",
+                   timed_name(kind), k));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Saturated counters cleared in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic saturated_clear();
+    longint accepted;
+    int     falls;
+    quiet_link("saturation");
+
+    // 32,771 header flits add two CRC failures each, and 65,540 framing
+    // errors and completion errors follow in as many cycles
+    u_hub.cut_headers       = 32771;
+    u_hub.cut_strays        = 32770;
+    u_fabric.stray_cycles   = 65540;
+    while (u_hub.cut_headers > 0 || u_hub.cut_strays > 0 || u_fabric.stray_cycles > 0)
+      wait_ns(1000.0);
+    wait_ns(300.0);
+    expect_counter(REG_CRC_ERRORS, "CRC_ERRORS saturated", 16'hFFFF, 16'hFFFF);
+    expect_counter(REG_FRAMING_ERRORS, "FRAMING_ERRORS saturated", 16'hFFFF, 16'hFFFF);
+    expect_counter(REG_COMPLETION_ERRORS, "COMPLETION_ERRORS saturated", 16'hFFFF, 16'hFFFF);
+    forget_events(now_ps());
+
+    // Cleared with lines flowing, then counting again
+    falls = link_falls;
+    add_lines(200, 1, 20, 10, 10, 50);
+    wait_ns(300.0);
+    clear_at(clear_start(now_ps() + 2000), CTRL_CLEAR, accepted);
+    wait_until(accepted + 20 * REG_PERIOD_PS);
+    expect_counter(REG_CRC_ERRORS, "CRC_ERRORS after clearing it saturated", 0, 0);
+    check_cleared(EVENT_FRAMING, accepted + REG_PERIOD_PS, accepted + 7 * REG_PERIOD_PS, "saturated");
+    check_cleared(EVENT_COMPLETION, accepted + REG_PERIOD_PS, accepted + 7 * REG_PERIOD_PS, "saturated");
+    clear_taken(accepted + REG_PERIOD_PS, accepted + 7 * REG_PERIOD_PS);
+    wait_acked(20000.0, "after clearing saturated counters");
+    event_at(EVENT_COMPLETION, edge_after(fab_t0_ps, fab_period_ps, now_ps() + 2000));
+    u_hub.stray_data_request++;
+    lines[add_epoch(4, 0) + 1].corrupt = CORRUPT_DATA;
+    wait_acked(20000.0, "after clearing saturated counters");
+    if (link_falls != falls)
+      fail("link_up fell at the clear of saturated counters");
+    note("saturated counters cleared in mid-traffic");
+  endtask
+
+  task automatic counter_clear_cases();
+    resend_timeout = 2000;
+    clear_every_counter();
+    restart_by_clear();
+    back_to_back_writes();
+    quiet_link("early reads");
+    early_reads(EVENT_COMPLETION, 0);
+    early_reads(EVENT_COMPLETION, 1);
+    early_reads(EVENT_FRAMING, 0);
+    early_reads(EVENT_FRAMING, 1);
+    add_lines(400, 1, 20, 10, 10, 50);
+    clear_event_sweep(EVENT_COMPLETION);
+    quiet_link("clear sweep");
+    clear_event_sweep(EVENT_FRAMING);
+    saturated_clear();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clear and resets
+  // --------------------------------------------------------------------------
+
+  // fab_rst_n from assert_ps for at least length_ns, released 0.2 ns after a
+  // fab_clk edge; returns the edge at which the reset ends
+  task automatic fab_reset_at(longint assert_ps, real length_ns, output longint ends_ps);
+    wait_until(assert_ps);
+    fab_rst_n = 1'b0;
+    wait_ns(length_ns);
+    @(posedge fab_clk);
+    ends_ps = now_ps() + 3 * fab_period_ps;
+    #0.2;
+    fab_rst_n = 1'b1;
+  endtask
+
+  // Completion errors in the six cycles after the fab_clk reset ends
+  function automatic void events_after_reset(longint ends_ps);
+    for (int i = 1; i <= 6; i++)
+      event_at(EVENT_COMPLETION, ends_ps + i * fab_period_ps);
+  endfunction
+
+  task automatic clear_over_fab_reset(longint assert_ps, real length_ns, longint start_ps, string what);
+    longint      accepted;
+    longint      ends;
+    logic [31:0] data;
+    fork
+      clear_at(start_ps, CTRL_CLEAR, accepted);
+      begin
+        fab_reset_at(assert_ps, length_ns, ends);
+        events_after_reset(ends);
+      end
+    join
+    wait_until(ends + 300000);
+    read_reg(REG_COMPLETION_ERRORS, data);
+    if (data != 6)
+      fail($sformatf("%s: COMPLETION_ERRORS reads %0d with one event in each of the six cycles after fab_rst_n ends",
+                     what, data));
+    expect_restart();
+    wait_link_up(5000.0);
+    quiet_link(what);
+  endtask
+
+  // A clear taken again after fab_rst_n acts before the first completion
+  // after the reset reaches the counter, so every event of the cycles after
+  // the reset ends is counted, as section 5 of the interface description
+  // states for the first cycle
+  task automatic clear_reset_cases();
+    longint      start;
+    longint      accepted;
+    longint      assert_ps;
+    longint      clear_max;
+    int          seen [2];
+    int          falls;
+    logic [31:0] data;
+
+    quiet_link("clear and resets");
+    set_fabric(ORDER_RANDOM, 4, 30);
+
+    // fab_rst_n from before the write to after the transfer start, just
+    // after it, after the transfer, and at each fab_clk cycle of it
+    u_hub.stray_data_request += 2;
+    wait_ns(100.0);
+    start = clear_start(now_ps() + 10000);
+    clear_over_fab_reset(edge_after(fab_t0_ps, fab_period_ps, start + 5000) + 200, 40.0, start,
+                         "fab_rst_n held over the transfer start");
+    expect_counter(REG_FRAMING_ERRORS, "FRAMING_ERRORS after a clear during fab_rst_n", 0, 0);
+    start = clear_start(now_ps() + 10000);
+    clear_over_fab_reset(edge_after(fab_t0_ps, fab_period_ps, start + 2 * REG_PERIOD_PS) + 200, 20.0, start,
+                         "fab_rst_n just after the transfer start");
+    start = clear_start(now_ps() + 10000);
+    clear_over_fab_reset(edge_after(fab_t0_ps, fab_period_ps, start + 20 * REG_PERIOD_PS) + 200, 3.6, start,
+                         "fab_rst_n after the transfer");
+    /* verilator unroll_disable */
+    for (int j = 0; j <= 12; j++) begin
+      start     = clear_start(now_ps() + 10000);
+      assert_ps = edge_after(fab_t0_ps, fab_period_ps, start + 2 * REG_PERIOD_PS) + j * fab_period_ps + 200;
+      clear_over_fab_reset(assert_ps, 3.6, start, $sformatf("fab_rst_n %0d cycles into the transfer", j));
+    end
+
+    // rx_rst_n at each rx_clk phase of the transfer: the fab_clk clear is
+    // unaffected and the rx_clk counters count every event once the link is up
+    /* verilator unroll_disable */
+    for (int j = -3; j <= 9; j += 3) begin
+      event_rate(20);
+      u_hub.stray_percent = 0;
+      wait_ns(300.0);
+      start = clear_start(now_ps() + 10000);
+      fork
+        clear_at(start, CTRL_CLEAR, accepted);
+        begin
+          wait_until(edge_after(rx_t0_ps, rx_period_ps, start + 2 * REG_PERIOD_PS + j * 1000 - 1) + 300);
+          pulse_reset_now(DOMAIN_RX, 4.0);
+        end
+      join
+      wait_until(accepted + 30 * REG_PERIOD_PS);
+      check_cleared(EVENT_COMPLETION, accepted + REG_PERIOD_PS, accepted + 7 * REG_PERIOD_PS,
+                    $sformatf("rx_rst_n %0d ns into the transfer", j));
+      event_rate(0);
+      clear_taken(accepted + REG_PERIOD_PS, accepted + 7 * REG_PERIOD_PS);
+      wait_link_up(5000.0);
+      quiet_link("rx_rst_n during a clear");
+      /* verilator unroll_disable */
+      for (int i = 0; i < 3; i++)
+        event_at(EVENT_FRAMING, edge_after(rx_t0_ps, rx_period_ps, now_ps() + 2000 + i * 7000));
+      wait_ns(300.0);
+      expect_counter(REG_FRAMING_ERRORS, $sformatf("FRAMING_ERRORS after rx_rst_n %0d ns into a clear", j), 3, 3);
+    end
+
+    // reg_rst_n at each reg_clk cycle of the write and transfer: lost when it
+    // comes before the transfer starts, taken by both domains from a cycle
+    // after, and never sent again with the defaults
+    falls = link_falls;
+    /* verilator unroll_disable */
+    for (int d = -1; d <= 4; d++) begin
+      event_rate(20);
+      wait_ns(600.0);
+      start     = clear_start(now_ps() + 10000);
+      assert_ps = start + REG_PERIOD_PS + d * REG_PERIOD_PS + 2000;
+      clear_max = (start + 8 * REG_PERIOD_PS < assert_ps + PORT_SLACK_PS) ? start + 8 * REG_PERIOD_PS
+                                                                          : assert_ps + PORT_SLACK_PS;
+      fork
+        clear_at(start, CTRL_CLEAR, accepted);
+        begin
+          wait_until(assert_ps);
+          pulse_reset_now(DOMAIN_REG, 40.0);
+        end
+      join
+      wait_ns(300.0);
+      /* verilator unroll_disable */
+      for (int kind = 0; kind < 2; kind++) begin
+        read_reg(timed_counter(kind), data);
+        seen[kind] = clear_seen(kind, start + 2 * REG_PERIOD_PS, clear_max, u_csr.accept_ps, int'(data));
+        if (seen[kind] < 0)
+          fail($sformatf("reg_rst_n %0d cycles after the write: %s reads %0d, neither cleared nor kept", d,
+                         timed_name(kind), data));
+        else if (d <= 0 && seen[kind] == 1)
+          fail($sformatf("reg_rst_n before the transfer start: %s cleared", timed_name(kind)));
+        else if (d >= 2 && seen[kind] == 0)
+          fail($sformatf("reg_rst_n %0d cycles after the write: %s not cleared", d, timed_name(kind)));
+        if (seen[kind] == 1) begin
+          last_clear_min[kind] = start + 2 * REG_PERIOD_PS;
+          last_clear_max[kind] = clear_max;
+        end
+      end
+      note($sformatf("reg_rst_n %0d cycles after the write: fab_clk counters %s, rx_clk counters %s", d,
+                     outcome(seen[0]), outcome(seen[1])));
+      u_csr.expect_read(REG_CTRL, CTRL_DEFAULT, "CTRL after reg_rst_n during a clear");
+      event_rate(0);
+    end
+    if (link_falls != falls)
+      fail("link_up fell during reg_rst_n");
+  endtask
+
+  // One fast domain held in reset. A clear may start while it is held, or
+  // may wait for a request that the reset itself left up, which the ports do
+  // not show. A second clear always waits, and reaches the running domain
+  // within 7 cycles of the end of the reset.
+  task automatic clear_over_held_reset(int domain);
+    longint      first;
+    longint      second;
+    longint      ends;
+    longint      assert_ps;
+    logic [31:0] framing;
+    logic [31:0] restarts;
+    logic [31:0] value;
+    int          taken;
+    quiet_link("held reset");
+    if (domain == DOMAIN_FAB) begin
+      u_hub.stray_data_request += 3;
+      wait_ns(200.0);
+      read_reg(REG_FRAMING_ERRORS, framing);
+      read_reg(REG_RESTARTS, restarts);
+    end
+    else begin
+      add_lines(200, 1, 20, 10, 10, 50);
+      event_rate(10);
+      u_hub.stray_percent = 0;
+      wait_ns(300.0);
+    end
+    wait_edge(domain);
+    #0.2;
+    assert_ps = now_ps();
+    note($sformatf("reset of domain %0d held for 2 us", domain));
+    if (domain == DOMAIN_RX)
+      rx_rst_n = 1'b0;
+    else
+      fab_rst_n = 1'b0;
+
+    // First clear: the running domain clears at once or not at all
+    clear_at(clear_start(assert_ps + 300000), CTRL_CLEAR, first);
+    wait_until(first + 20 * REG_PERIOD_PS);
+    if (domain == DOMAIN_RX) begin
+      read_reg(REG_COMPLETION_ERRORS, value);
+      taken = clear_seen(EVENT_COMPLETION, first + REG_PERIOD_PS, first + 7 * REG_PERIOD_PS, u_csr.accept_ps,
+                         int'(value));
+      if (taken < 0)
+        fail($sformatf("first clear with rx_rst_n held: COMPLETION_ERRORS reads %0d, neither cleared nor kept",
+                       value));
+      if (taken == 1) begin
+        last_clear_min[EVENT_COMPLETION] = first + REG_PERIOD_PS;
+        last_clear_max[EVENT_COMPLETION] = first + 7 * REG_PERIOD_PS;
+      end
+    end
+    else begin
+      read_reg(REG_FRAMING_ERRORS, value);
+      taken = (value == 0) ? 1 : (value == framing) ? 0 : -1;
+      if (taken < 0)
+        fail($sformatf("first clear with fab_rst_n held: FRAMING_ERRORS reads %0d, expected 0 or %0d", value,
+                       framing));
+      if (taken == 1)
+        expect_counter(REG_RESTARTS, "RESTARTS after the first clear with fab_rst_n held", 0, 0);
+      else
+        expect_counter(REG_RESTARTS, "RESTARTS with the first clear held back", int'(restarts) + 1,
+                       int'(restarts) + 1);
+    end
+    note($sformatf("first clear with the reset of domain %0d held: %s", domain, outcome(taken)));
+
+    // Second clear: held back until the reset ends
+    clear_at(clear_start(assert_ps + 1000000), CTRL_CLEAR, second);
+    wait_until(second + 30 * REG_PERIOD_PS);
+    if (domain == DOMAIN_RX) begin
+      read_reg(REG_COMPLETION_ERRORS, value);
+      if (clear_seen(EVENT_COMPLETION, second + REG_PERIOD_PS, second + 7 * REG_PERIOD_PS, u_csr.accept_ps,
+                     int'(value)) != 0)
+        fail($sformatf("second clear with rx_rst_n held: COMPLETION_ERRORS reads %0d, expected no new clear", value));
+    end
+    else begin
+      read_reg(REG_FRAMING_ERRORS, value);
+      if (value != ((taken == 1) ? 0 : framing))
+        fail($sformatf("second clear with fab_rst_n held: FRAMING_ERRORS reads %0d", value));
+    end
+
+    // Release, then the second clear within 7 cycles of the end of the reset
+    wait_until(assert_ps + 2000000);
+    wait_edge(domain);
+    ends = now_ps() + 3 * clock_period((domain == DOMAIN_RX) ? EVENT_FRAMING : EVENT_COMPLETION);
+    #0.2;
+    set_reset(domain, 1'b1);
+    if (domain == DOMAIN_FAB)
+      event_rate(20);
+    wait_until(ends + 40 * REG_PERIOD_PS);
+    check_cleared(EVENT_COMPLETION, ends, ends + 7 * REG_PERIOD_PS, "second clear after the held reset");
+    if (domain == DOMAIN_FAB)
+      check_cleared(EVENT_FRAMING, ends, ends + 7 * REG_PERIOD_PS, "second clear after the held reset");
+    event_rate(0);
+    clear_taken(ends, ends + 7 * REG_PERIOD_PS);
+    wait_link_up(5000.0);
+    wait_acked(20000.0, "after the held reset");
+    note($sformatf("second clear held back by the reset of domain %0d", domain));
+  endtask
+
+  // ==========================================================================
+  // Snapshots across fast-domain resets
+  // ==========================================================================
+
+  // RESTARTS read at every other reg_clk cycle from the assertion of a 40 ns
+  // rx_rst_n to 0.2 us after its end, with the release placed at each of the
+  // ten rx_clk cycles of a reg_clk period. Each read is a snapshot of the
+  // count before the reset or of the count since it.
+  task automatic restarts_around_rx_reset();
+    bit          is_write [16];
+    logic [11:0] addr [16];
+    logic [31:0] wdata [16];
+    logic [31:0] rdata [16];
+    int          gap [16];
+    longint      accepted [16];
+    logic [31:0] prior;
+    longint      start;
+    longint      assert_ps;
+    foreach (is_write[i]) begin
+      is_write[i] = 0;
+      addr[i]     = REG_RESTARTS;
+      wdata[i]    = '0;
+      gap[i]      = 0;
+    end
+    /* verilator unroll_disable */
+    for (int k = 0; k < 10; k++) begin
+      wait_link_up(5000.0);
+      wait_acked(20000.0, "RESTARTS around rx_rst_n");
+      wait_ns(200.0);
+      read_reg(REG_RESTARTS, prior);
+      start     = edge_after(reg_t0_ps, REG_PERIOD_PS, now_ps() + 2000);
+      assert_ps = edge_after(rx_t0_ps, rx_period_ps, start + k * rx_period_ps) + 200;
+      fork
+        u_csr.burst(14, is_write, addr, wdata, gap, start, rdata, accepted);
+        begin
+          wait_until(assert_ps);
+          set_reset(DOMAIN_RX, 1'b0);
+          wait_ns(40.0);
+          set_reset(DOMAIN_RX, 1'b1);
+        end
+      join
+      /* verilator unroll_disable */
+      for (int i = 0; i < 14; i++)
+        if (rdata[i] !== prior && !(rdata[i] >= 32'(restarts_expected) &&
+                                     rdata[i] <= 32'(restarts_expected + restarts_slack)))
+          fail($sformatf("RESTARTS %0d ns after rx_rst_n, release phase %0d, reads %0d, expected %0d or %0d to %0d",
+                         (accepted[i] - assert_ps) / 1000, k, rdata[i], prior, restarts_expected,
+                         restarts_expected + restarts_slack));
+    end
+    note("RESTARTS around rx_rst_n at ten release phases");
+  endtask
+
+  // Six fab_rst_n of 0.3 us, each after the first asserted 1.5 us plus 0,
+  // 10, ... 40 ns after the one before, so that they meet the snapshot
+  // handshake at successive reg_clk cycles from its restart at the previous
+  // release. A domain in reset raises no acknowledge, so only a snapshot
+  // whose acknowledge was already up can show its copy not loaded and start
+  // a transfer. STATUS.config_pending must therefore read 0 during at least
+  // one of the resets.
+  task automatic config_over_fab_reset();
+    logic [31:0] status;
+    longint      assert_ps;
+    int          idle;
+    idle = 0;
+    wait_acked(20000.0, "config_pending during fab_rst_n");
+    wait_config("config_pending during fab_rst_n");
+    assert_ps = edge_after(reg_t0_ps, REG_PERIOD_PS, now_ps() + 2000) + 2000;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 6; k++) begin
+      if (now_ps() > assert_ps)
+        fail($sformatf("fab_rst_n %0d of the config_pending case placed at %0d ps, already past", k, assert_ps));
+      wait_until(assert_ps);
+      set_reset(DOMAIN_FAB, 1'b0);
+      wait_ns(200.0);
+      read_reg(REG_STATUS, status);
+      if (status[4] === 1'b0)
+        idle++;
+      note($sformatf("fab_rst_n %0d of the config_pending case: STATUS 0x%08h", k, status));
+      wait_until(assert_ps + 300000);
+      set_reset(DOMAIN_FAB, 1'b1);
+      expect_restart();
+      wait_link_up(5000.0);
+      assert_ps += 1500000 + k * REG_PERIOD_PS;
+    end
+    if (idle == 0)
+      fail("STATUS.config_pending reads 1 during each of six fab_rst_n at successive phases, expected 0 in one");
   endtask
 
   // ==========================================================================
@@ -1982,6 +2958,34 @@ module mra_tb;
       end
       wait_ns(5.0);
     end
+
+    // The register port captures on the capture request's scan_clk edge. Two
+    // windows without shift pulses, so that no chain moves between them:
+    // reg_rst_n low over the first clears csr_ack, and a read of ID held over
+    // the second is acknowledged.
+    /* verilator unroll_disable */
+    for (int window = 4; window < 6; window++) begin
+      if (window == 4)
+        reg_rst_n = 1'b0;
+      else begin
+        reg_rst_n       = 1'b1;
+        u_csr.csr_req   = 1'b1;
+        u_csr.csr_write = 1'b0;
+        u_csr.csr_addr  = REG_ID;
+      end
+      wait_ns(20.0);
+      scan_en = 1'b0;
+      wait_ns(25.0);
+      scan_pulse();
+      wait_ns(100.0);
+      scan_en = 1'b1;
+      wait_ns(20.0);
+      if (window == 4 && csr_ack !== 1'b0)
+        fail("csr_ack not 0 after a capture with reg_rst_n low in test mode");
+    end
+    if (csr_ack !== 1'b1 || csr_rdata !== ID_VALUE)
+      fail($sformatf("csr_ack %b, csr_rdata 0x%08h after a capture with a read of ID held, expected 1 and 0x%08h",
+                     csr_ack, csr_rdata, ID_VALUE));
     skip_finish = 1;
   endtask
 

@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/port_band.tcl
 load_design $::env(CHECK_ODB)
 
 set block [ord::get_db_block]
@@ -191,6 +192,48 @@ foreach net {VDD VSS} {
             expect {$level <= $top_signal || $layer in $::supply_layers} "$net wire on $layer"
         }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Port band
+# ----------------------------------------------------------------------------
+
+# Every bit of the link and line interfaces has a register, unless a tie cell drives it, and each
+# such register stands within the band's depth of the north die edge.
+set band_bottom [expr {[$die yMax] - round($::band_depth * $dbu)}]
+set registers   [port_registers]
+dict for {domain ports} $::band_ports {
+    foreach port $ports {
+        foreach name [bits $port] {
+            set net [[$block findBTerm $name] getNet]
+            if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
+                set found [loaded_registers $net]
+            } else {
+                set found [driving_register $net]
+            }
+            set tied 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            expect {[llength $found] || $tied} "$name has no port register"
+        }
+    }
+    set inside  0
+    set offsets {}
+    foreach inst [dict get $registers $domain] {
+        set box [$inst getBBox]
+        if {[$box yMin] >= $band_bottom} {
+            incr inside
+        } else {
+            expect 0 [format "%s port register %s stands %.1f um below the north edge" $domain [$inst getName] \
+                [expr {([$die yMax] - [$box yMin]) / double($dbu)}]]
+        }
+    }
+    set total [llength [dict get $registers $domain]]
+    puts [format "floorplan: %s port registers in the north band %d of %d" $domain $inside $total]
+    expect {$total > 0} "no $domain port registers found"
 }
 
 # ----------------------------------------------------------------------------

@@ -76,7 +76,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", help="bench built against the netlist; without it the logs in --out are judged")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--limits", default="signoff/mra.limits.toml")
+    parser.add_argument("--limits", default="signoff/mra_1250.limits.toml")
     parser.add_argument("--out", required=True)
     parser.add_argument("--logs", help="run logs to judge, default --out")
     parser.add_argument("--skip", default="", help="runs whose plusargs hold one of these words are left out")

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import netlist as nl
 
 # Test clocks of occ_tb.sv, in picoseconds: period and high time
-CLOCKS = {"fab": (889, 444), "rx": (1000, 500)}
+CLOCKS = {"fab": (800, 400), "rx": (1000, 500)}
 GUARD  = 20000                      # scan_clk is low this long around each scan_en edge
 BURST  = 8                          # shift pulses per burst in occ_tb.sv
 PROBES = ("mux", "flop", "macro")
@@ -211,7 +211,7 @@ def main():
         if phases:
             lines.append(f"occ: {domain} requests at phases {min(phases)} to {max(phases)} ps of {period} ps")
 
-    summary = (f"{requests} capture requests per OCC, two pulses each at 889 and 1000 ps on mux, flop and macro "
+    summary = (f"{requests} capture requests per OCC, two pulses each at 800 and 1000 ps on mux, flop and macro "
                f"clock pins, none within {GUARD // 1000} ns of a scan_en edge, functional clocks passed unchanged, "
                f"reg_clk domain on scan_clk in test mode")
     if failures:

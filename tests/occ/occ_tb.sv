@@ -29,8 +29,8 @@ module occ_tb;
   // Clocks
   // ==========================================================================
 
-  // Times are in picoseconds. fab_clk runs at 889 ps (444 ps high), the
-  // functional period rounded to 1 ps.
+  // Times are in picoseconds. fab_clk runs at 800 ps (400 ps high), the
+  // functional period.
   int fab_phase_ps;
   int rx_phase_ps;
 
@@ -40,9 +40,9 @@ module occ_tb;
     #(fab_phase_ps);
     forever begin
       fab_clk = 1'b1;
-      #444;
+      #400;
       fab_clk = 1'b0;
-      #445;
+      #400;
     end
   end
 

@@ -13,8 +13,8 @@ proc setting {name default} {
     return $default
 }
 
-set odb        [setting CHECK_ODB        build/mra/6_final.odb]
-set spef       [setting CHECK_SPEF       build/mra/6_final.spef]
+set odb        [setting CHECK_ODB        build/mra_1250/6_final.odb]
+set spef       [setting CHECK_SPEF       build/mra_1250/6_final.spef]
 set parasitics [setting CHECK_PARASITICS spef]
 set mode       [setting CHECK_MODE       func]
 set out_dir    [setting CHECK_OUT        build/checks/clock-tree]

@@ -11,7 +11,7 @@ proc setting {name default} {
     return $default
 }
 
-set odb     [setting CHECK_ODB build/mra/6_final.odb]
+set odb     [setting CHECK_ODB build/mra_1250/6_final.odb]
 set out_dir [setting CHECK_OUT build/checks/grid-straps]
 
 # Half the strap pitch, plus the distance from a pair's first strap to its second

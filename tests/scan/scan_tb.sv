@@ -31,7 +31,7 @@ module scan_tb;
 
   // The fast clocks and reg_clk run through the shift to show that no flop
   // on a chain takes them while shift is selected
-  always #0.444 fab_clk = ~fab_clk;
+  always #0.4   fab_clk = ~fab_clk;
   always #0.5   rx_clk  = ~rx_clk;
   always #5     reg_clk = ~reg_clk;
 

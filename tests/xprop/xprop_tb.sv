@@ -31,14 +31,14 @@ module xprop_tb;
   // Clocks
   // ==========================================================================
 
-  // fab_clk at 889 ps, each clock with its own start phase
+  // fab_clk at 800 ps, each clock with its own start phase
   initial begin
     #311;
     forever begin
       fab_clk = 1'b1;
-      #444;
+      #400;
       fab_clk = 1'b0;
-      #445;
+      #400;
     end
   end
 

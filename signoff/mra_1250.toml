@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------------
-# mra.toml : sign-off configuration of the receive and apply engine
+# mra_1250.toml : sign-off configuration of the 1.25 GHz speed grade
 # ----------------------------------------------------------------------------
 
-include = "signoff/mra.limits.toml"
+include = "signoff/mra_1250.limits.toml"
 design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/mra/1_synth.v"
-odb   = "build/mra/6_final.odb"
-gds   = "build/mra/6_final.gds"
+synth = "build/mra_1250/1_synth.v"
+odb   = "build/mra_1250/6_final.odb"
+gds   = "build/mra_1250/6_final.gds"
 
 # Scan ports keep a tester budget of 40% of scan_clk
 [[timing.port]]
@@ -91,7 +91,8 @@ reason = "acknowledge table entry, stable for eight fab_clk cycles and read afte
 [[crossing]]
 scheme = "qualified"
 from   = ["config_word"]
-to     = ["rx_config", "u_fab_domain.apply_enable", "u_restart.link_enable"]
+to     = ["rx_config", "u_fab_domain.apply_enable", "u_restart.link_enable", "u_rx_port.counter_clear",
+          "u_fab_port.counter_clear"]
 reason = "configuration word, held while the four-phase request is synchronized into each fast domain"
 
 [[crossing]]
@@ -130,7 +131,7 @@ reason = "OUTSTANDING = 36 gives 40 tags, which six bits name, so the top bit of
 [[allow]]
 what   = "unread_input"
 names  = ["csr_wdata"]
-reason = "only CTRL is writable, and it holds bits 0, 1 and 15:8; the other write data bits are ignored (register map)"
+reason = "only CTRL is writable, and it takes bits 0, 1, 2 and 15:8; the other write data bits are ignored (register map)"
 
 # ----------------------------------------------------------------------------
 # Inserted test logic

@@ -1,4 +1,5 @@
-# mra: the specification's limits (DAWSONITE-MRA implementation specification)
+# mra_1250: the specification's limits for the 1.25 GHz speed grade of the block:
+# those of mra, with fab_clk at 800 ps in the modes where it runs at speed
 kind = "block"
 kit = "asap7"
 cells = 96000                      # twice the planned 48,000 placed cells
@@ -17,7 +18,7 @@ macro_mw = { fakeregfile_128x64 = 3.0 }
 [[timing.clock]]
 name = "fab_clk*"
 modes = ["func", "capture"]
-period_ns = 0.88889                # 1.125 GHz
+period_ns = 0.8                    # 1.25 GHz speed grade
 
 [[timing.clock]]
 name = "rx_clk*"
@@ -86,8 +87,8 @@ max = 22                           # fab_clk cycles
 figure = "bench_max_completion_to_ack_cycles"
 max = 10                           # rx_clk cycles
 
-# Outline fixed at RTL freeze: a 2.5:1 die whose core holds the cells, taps
-# and macros at 52% utilization (23,773 um2 on the first routed database)
+# Outline of the block's releases 1.0 and 1.1, kept so that the speed grade
+# is a drop-in: a 2.5:1 die of at most 23,800 um2
 [[goal]]
 figure = "die_area_um2"
 max = 23800
