@@ -34,7 +34,7 @@ export FLOW_SDC
 SKIP_REPAIR_TIMING ?= 0
 export SKIP_REPAIR_TIMING
 
-.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan check-floorplan-bad release-1.1 abstract-compare abstract-compare-bad clean FORCE
+.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan check-floorplan-bad release-1.1 abstract-compare abstract-compare-bad eco-repeat clean FORCE
 all: handoff
 
 # ----------------------------------------------------------------------------
@@ -164,10 +164,51 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route.sha
 # The ECO stage repairs the last misses on the routed database; fill and the final views follow it
 eco: $(BUILD)/5_4_vt.odb
 
-$(STAMPS)/5_3_eco.sha: FORCE | setup $(BUILD)/5_2_route.odb
-	$(call stamp,5_3_eco,$(BUILD)/5_2_route.odb flow/eco.tcl $(ROUTE_SETUP))
+$(STAMPS)/5_3_eco_placed.sha: FORCE | setup $(BUILD)/5_2_route.odb
+	$(call stamp,5_3_eco_placed,$(BUILD)/5_2_route.odb flow/eco.tcl $(ROUTE_SETUP))
+$(BUILD)/5_3_eco_placed.odb: $(STAMPS)/5_3_eco_placed.sha
+	$(call openroad_stage,flow/eco.tcl,5_3_eco_placed)
+
+# The repair's nets are routed alone on the wires of the detailed route. An attempt that stops at
+# DRT-1231 or leaves markers lists the nets to route again, and the next attempt routes those alone
+# on the wires of the last attempt that finished.
+ECO_ROUTE_ATTEMPTS := 10
+
+define eco_route
+	@rm -f $(1)/$(2)_again.txt $(1)/$(2)_attempt.odb $(1)/reports/$(2)_drc_*.rpt $(1)/$(2).odb
+	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	    log=$(1)/logs/$(2)_route_$$attempt.log; \
+	    echo "eco: $(2) route attempt $$attempt"; \
+	    BUILD_DIR=$(1) ECO_STAGE=$(2) ECO_ATTEMPT=$$attempt $(OPENROAD) -exit -no_init flow/eco_route.tcl > $$log 2>&1 \
+	        && ! grep -qE '^(\[ERROR|Error)' $$log && break; \
+	    grep "routed again in the next attempt" $$log || { tail -20 $$log; exit 1; }; \
+	done
+	@test -s $(1)/$(2).odb
+endef
+
+$(STAMPS)/5_3_eco.sha: FORCE | setup $(BUILD)/5_3_eco_placed.odb
+	$(call stamp,5_3_eco,$(BUILD)/5_3_eco_placed.odb $(BUILD)/5_3_eco.guide $(BUILD)/5_3_eco_touched.txt flow/eco_route.tcl $(ROUTE_SETUP))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.sha
-	$(call openroad_stage,flow/eco.tcl,5_3_eco)
+	$(call eco_route,$(BUILD),5_3_eco)
+
+# The ECO route repeated in a folder of its own from the same placed database and guides, with the
+# wires of every net compared with the stage's
+ECO_REPEAT := $(BUILD)/eco_repeat
+
+eco-repeat: $(BUILD)/5_3_eco.odb
+	@rm -rf $(ECO_REPEAT) && mkdir -p $(ECO_REPEAT)/logs $(ECO_REPEAT)/reports
+	cp $(BUILD)/5_3_eco_placed.odb $(BUILD)/5_3_eco.guide $(BUILD)/5_3_eco_touched.txt $(ECO_REPEAT)/
+	$(call eco_route,$(ECO_REPEAT),5_3_eco)
+	BUILD_DIR=$(ECO_REPEAT) DIGEST_ODB=$(BUILD)/5_3_eco.odb DIGEST_OUT=$(ECO_REPEAT)/stage_wires.txt \
+	    $(OPENROAD) -exit -no_init tests/eco/wire_digest.tcl > $(ECO_REPEAT)/logs/digest_stage.log 2>&1
+	BUILD_DIR=$(ECO_REPEAT) DIGEST_ODB=$(ECO_REPEAT)/5_3_eco.odb DIGEST_OUT=$(ECO_REPEAT)/repeat_wires.txt \
+	    $(OPENROAD) -exit -no_init tests/eco/wire_digest.tcl > $(ECO_REPEAT)/logs/digest_repeat.log 2>&1
+	@test -s $(ECO_REPEAT)/stage_wires.txt && test -s $(ECO_REPEAT)/repeat_wires.txt
+	@if cmp -s $(ECO_REPEAT)/stage_wires.txt $(ECO_REPEAT)/repeat_wires.txt; then \
+	    echo "eco-repeat: pass the repeated route gave every net's wires as the stage did ($$(wc -l < $(ECO_REPEAT)/stage_wires.txt) nets)"; \
+	else \
+	    echo "eco-repeat: fail $$(diff $(ECO_REPEAT)/stage_wires.txt $(ECO_REPEAT)/repeat_wires.txt | grep -c '^<') nets differ"; exit 1; \
+	fi
 
 # Threshold swap on the ECO's route, which needs no routing
 $(STAMPS)/5_4_vt.sha: FORCE | setup $(BUILD)/5_3_eco.odb

@@ -515,7 +515,7 @@ The testbench of ``design.json`` (``tb/mra_tb.sv`` with its files) is built
 with Verilator against the netlist in place of the RTL, with
 ``rtl/mra_pkg.sv`` for the sizes that the bench imports and the macro model.
 ``tests/latency/check_latency.py`` runs the bench runs of ``design.json``, four
-at a time, each with ``+period_ns=0.888888`` added as the sign-off bench check
+at a time, each with ``+period_ns=0.8`` added as the sign-off bench check
 adds it, and reads their ``FIGURE`` and ``BENCH`` lines. The figures are
 ``barrier_to_write_cycles`` and ``completion_to_ack_cycles``, defined in the
 DAWSONITE-MRA design specification, section 5, and measured as the

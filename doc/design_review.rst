@@ -173,3 +173,156 @@ E9    The reset table said that a transfer in    Reworded: a transfer completes 
       take it.
 ===== ========================================== ================================================ ==========================
 
+
+3 Review of the speed grade
+===========================
+
+3.1 Review
+----------
+
+The speed grade of release 2.0, which runs ``fab_clk`` at 800 ps in every mode
+(level ``mra_1250``), was reviewed before any RTL change. One reviewer, who had
+no part in its plan, received the requirements, the plan, the locked limits and
+the built design's records, and reported S1 to S10. A second reviewer, who also
+had no part in the plan and received the same documents with release 1.1 as
+built (its RTL with the counter clear, the constraints already at 800 ps, the
+documents and the sign-off records at 888.888 ps), worked the plan and S1 to
+S10 through again and reported V1 to V3. The second reviewer's figures were
+recomputed from those records, and none was measured on a new layout. S7 and
+S10 rest on runs of the locked bench at 800 ps on a copy of the project.
+
+3.2 Serious findings
+--------------------
+
+The serious findings of the speed grade and their cover are listed below.
+
+===== ========================================== ================================================ ==========================
+Id    Failing case                               Fix                                              Covered by
+===== ========================================== ================================================ ==========================
+S1    The commit unit's search for the leading   Loops take log-depth or lookahead forms, with    The locked bench's apply
+      run of finished entries has 817 ps of data the leading run as a parallel prefix over the    figure at 800 ps (at least
+      path in release 1.1. At 800 ps that path   ring, never an added stage. A stage in the tag   1000) and its commit and
+      has 734 ps (25 ps uncertainty, 18.5 ps     loop adds a tag and a commit ring entry for each acknowledge checks, and
+      setup, 50.6 ps skew less 28 ps             cycle, within the 128 tags of line_tag.          the commit equivalence
+      reconvergence credit), so it fails by 83                                                    proof (make proof-commit)
+      ps. A register stage in the search commits
+      a run twice or commits every other cycle.
+      In the tag loop (39 cycles against 40
+      tags) two added stages give 40 lines in 41
+      cycles, or 976 per 1000.
+S2    The locked bench holds fab_rst_n for       The interface description states the fab_rst_n   The locked bench's reset
+      exactly 3.6 ns, which is 4.5 cycles at 800 minimum as 3.6 ns for both speed grades.         runs and the interface
+      ps. A minimum stated as four cycles (3.2                                                    reset table
+      ns) would never be tested.
+S3    Release 1.1 left two rx_clk macro clock    A tree step measures each macro clock pin        The clock-tree check on
+      pins 44.9 and 41.0 ps early, so a          against its domain's flop mean and pads an early extracted wires and its
+      clock-tree check that fails outside 0 to   pin or speeds a late one, aiming at 5 to 35 ps   planted failure
+      40 ps early fails in a domain that the     early.
+      speed grade leaves as it is.
+S4    A one-period bound from fab_rst_n at 800   The bound through the clear arc follows from the Setup at SS on the release
+      ps takes 89 ps from a path that crosses    held length (2.8 ns) with its reason. The        paths in func and capture,
+      the die through the synchronizer's clear   release from the synchronizer is a one-cycle     and the locked bench's
+      arc, and after ECO 1 such a path was       path class at 800 ps. The bound into the         reset runs
+      within one hold cell of its bound.         synchronizer is that of V1, and copies of the
+                                                 release follow V2.
+V1    The bounds of 2.8, 3 and 30 ns from the    Each reset pin is bounded to its synchronizer's  Timing at SS in func of
+      reset pins also bound the release into     clear pins at one period of its domain (800,     each reset pin to its
+      each synchronizer's clear pin. fab_rst_n   1000 and 10,000 ps), which keeps the third-edge  synchronizer against one
+      released 0.2 ns after edge 0, as the       end of the interface description. The            period, with the figure in
+      locked bench releases it, may then reach   held-length bound stays only on the paths        the run record, and the
+      the synchronizer at 3.0 ns, after edge 3   through the clear arc beyond the synchronizer.   interface reset table
+      (2.4 ns). The domain runs from edge 6
+      instead of edge 4 at the latest, so the
+      events sampled at edges 4 and 5, in the
+      first cycles after the reset ends, are
+      lost. COMPLETION_ERRORS then reads 4 where
+      the interface description and the bench's
+      clear cases expect 6, and a line_credit
+      pulse there is lost for good. The rx_rst_n
+      and reg_rst_n bounds allow the same late
+      end. Runs without delays cannot show it.
+V2    A registered copy of the release adds one  A far region gets its own two-stage              The release path class at
+      edge. When the release misses edge 1,      synchronizer, cleared by the pin within one      SS in func and capture,
+      which the third-edge end allows, a region  period (V1), rather than a registered copy, so   with every flop behind a
+      behind a copy runs from edge 5. A          every region runs by edge 4. A registered copy   copy in the run record
+      completion or line_credit pulse sampled at feeds only flops whose first cycle after a reset against the
+      edge 4, in the first cycle after the reset no port register or counter observes, and the    specification's list
+      ends, is lost there. Runs without delays   specification lists them.
+      release the copy at edge 4 and pass.
+===== ========================================== ================================================ ==========================
+
+3.3 Minor findings
+------------------
+
+The minor findings of the speed grade and their cover are listed below.
+
+===== ========================================== ================================================ ==========================
+Id    Failing case                               Fix                                              Covered by
+===== ========================================== ================================================ ==========================
+S5    Sizing the drop-in outline by whatever the Cells, taps and macros stay within 52% of the    The cells check on the
+      cells need lets it pass 52%. The fixed     fixed core, so speed comes from structure and    final database and the
+      core of 238.68 x 92.88 um holds 11,528 um2 threshold voltage before area.                   abstract comparison (make
+      at 52%, and release 1.1 used 11,251 um2                                                     abstract-compare)
+      (50.75%), which leaves 277 um2.
+S6    ECO 1's incremental route held every start The touched nets are every net on a changed      The timing ECO stage's
+      cell fixed. A setup repair resizes and     cell's pins, and the route is shown to repeat    repeat run
+      moves cells, and ECO 1's route changed     before it replaces the whole-block route.
+      1,579 nets and depended on the order in
+      which nets were created.
+S7    The latency margin was quoted at the old   At 800 ps release 1.1's RTL measures 16 of 22    The locked bench's latency
+      clock ratio.                               fab_clk cycles and 7 of 10 rx_clk cycles on the  figures and the latency
+                                                 locked bench.                                    check on the final netlist
+S8    A line input has about 355 ps to its first Corrected in the port row of the plan.           Port budgets of the
+      register (800 less 400, 25 and about 20 ps                                                  sign-off command in func
+      of setup), not 375 ps.                                                                      and capture
+S9    The shift constraints still declared       Every mode file declares fab_clk at 800 ps.      Sign-off timing in shift
+      fab_clk at 888.888 ps, while the OCC
+      control flops run on the raw clock in that
+      mode.
+S10   The locked bench rounds the period plus    Within the command's 1% tolerance. It cannot     Every bench run prints
+      0.5 ps, so 0.8 ns runs at 801 ps (and      change while the bench is locked, so the         fab_clk 801 ps
+      0.888888 ns ran at 889 ps).                verification plan states it.
+V3    The read pointer and the commit count step The bits of each count that steps on fab_clk are Timing at SS of the
+      on fab_clk, at most once every 800 ps, and bounded to 700 ps (800 ps less the 80 ps skew    crossings in func and
+      their bits are bounded to 800 ps with no   budget and 20 ps), with the reason. The ready    capture, with each count's
+      skew bound. A bit launched 40 ps late over count steps at most once every 1000 ps, so its   widest bit spread in the
+      790 ps arrives after the next step's bit   800 ps bound leaves 200 ps.                      run record
+      launched 40 ps early over 30 ps, so rx_clk
+      can take commit count 0 as 3 (Gray 010)
+      and acknowledge an entry not yet written.
+      The bound equalled the step in release 1.1
+      too.
+===== ========================================== ================================================ ==========================
+
+3.4 Budgets at 800 ps
+---------------------
+
+The budgets that the second reviewer recomputed at 800 ps are listed below.
+For the ready and acknowledge tables the figure is the time from an entry's
+write to its earliest overwrite, and the note gives the latest read on the far
+side with a full crossing path and one metastable sample. The acknowledge table
+keeps 600 ps (1,222 ps at 888.888 ps), so no stage may be added on the
+``rx_clk`` side of the commit count. The worst completion to acknowledge, with
+the same crossing and sample, is about 9 ``rx_clk`` cycles against 10.
+
+============================== ================= ============================
+Item                           At 800 ps         Note
+============================== ================= ============================
+Worst reg to reg path of 1.1   817 ps of 734 ps  Fails by 83 ps (S1)
+Line output after mean arrival 375 ps            Clock to output and wire
+Line input to first register   about 355 ps      S8
+Crossings of fab_clk           800 ps            Every mode, shift included
+Ready table entry life         8,000 ps          Read within 4,800 ps
+Acknowledge table entry life   6,400 ps          Read within 5,800 ps
+Ready count bit spread         200 ps            Step 1000, bound 800
+Read pointer, commit count     0 ps              Step 800, bound 800 (V3)
+fab_rst_n minimum              3.6 ns            4.5 cycles (S2)
+Barrier to first write         16 of 22 cycles   Locked bench (S7)
+Completion to acknowledge      7 of 10 cycles    Locked bench, about 9 worst
+Tag loop                       39 of 40 tags     One spare (S1)
+Room below 52%                 277 um2           S5
+============================== ================= ============================
+
+Hold at FF, the macro clock pin offsets after the new tree step, the area of
+the restructured commit search and the OCC pulses on a netlist at 800 ps were
+not recomputed, because they need the new layout.

@@ -123,7 +123,7 @@ and the clock pins of all ten macros. ``reg_clk`` and, in test mode,
 ========= ========== =========== ==================================================
 Clock     Pin        Period      Reaches
 ========= ========== =========== ==================================================
-fab_clk   south, M5  888.888 ps  apply, hazard, tags, commit, macro read ports
+fab_clk   south, M5  800 ps      apply, hazard, tags, commit, macro read ports
 rx_clk    south, M5  1000 ps     link receiver, insert, acknowledge, macro write ports
 reg_clk   west, M4   10 ns       register port
 scan_clk  west, M6   10 ns       every flop in shift, reg_clk domain in capture, OCCs
@@ -300,7 +300,7 @@ running for at least the lengths below.
 ============ ========= ================= =====================================
 Reset        Clock     Minimum length    Ends
 ============ ========= ================= =====================================
-fab_rst_n    fab_clk   4 cycles, 3.6 ns  third fab_clk edge after release
+fab_rst_n    fab_clk   3.6 ns            third fab_clk edge after release
 rx_rst_n     rx_clk    4 cycles, 4 ns    third rx_clk edge after release
 reg_rst_n    reg_clk   4 cycles, 40 ns   third reg_clk edge after release
 ============ ========= ================= =====================================

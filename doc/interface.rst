@@ -16,9 +16,13 @@ applied from a cumulative acknowledge and may send new lines as window credits
 return. This document gives everything that is visible at the ports and
 registers. Internal structure is in the design specification.
 
-This description is of release 1.1, which is release 1.0 with ECO 1. ECO 1 adds
-the counter clear of section 6.3 and raises the revision in ``ID`` from 0x01 to
-0x02. Everything else is as in release 1.0.
+This description is of release 1.1, which is release 1.0 with ECO 1, and of
+release 2.0. ECO 1 adds the counter clear of section 6.3 and raises the
+revision in ``ID`` from 0x01 to 0x02. Everything else is as in release 1.0.
+Release 2.0 is the speed grade at 1.25 GHz. It has the function, ports, pins,
+register map and ``ID`` revision of release 1.1, and differs from it only in
+the ``fab_clk`` frequency (section 2.1). Everything in this description holds
+for both speed grades.
 
 All multi-bit fields are little-endian: bit 0 is the least significant bit, and
 byte n of a bus is bits 8n+7 to 8n.
@@ -34,7 +38,8 @@ The clock, reset and test ports are listed below.
 =============== ===== ==================================================================
 Port            Dir   Description
 =============== ===== ==================================================================
-fab_clk         in    Fabric clock, 1.125 GHz (888.888 ps)
+fab_clk         in    Fabric clock, 1.125 GHz (888.888 ps) in releases 1.0 and 1.1,
+                      1.25 GHz (800 ps) in release 2.0
 rx_clk          in    Link clock, 1.0 GHz, asynchronous to fab_clk
 reg_clk         in    Register port clock, 100 MHz, asynchronous to both fast clocks
 scan_clk        in    Tester clock, 100 MHz, for scan shift and capture sequencing
@@ -337,10 +342,21 @@ the overall parity as check bit 6. The 57 header bits are the address (bits
 =================
 
 Each domain has its own reset input, asserted asynchronously and released
-through a two-stage synchronizer. Each reset must be held for at least four
-cycles of its own clock (3.6 ns for ``fab_rst_n``, 4 ns for ``rx_rst_n`` and 40 ns
-for ``reg_rst_n``), with that clock running. At power-up all three are asserted
+through a two-stage synchronizer. Each reset must be held for at least the
+length below, with its clock running. At power-up all three are asserted
 together for at least the longest of these.
+
+=========== ========= =================================================
+Reset       Minimum   Cycles of its clock
+=========== ========= =================================================
+fab_rst_n   3.6 ns    4 at 1.125 GHz (releases 1.0 and 1.1), 4.5 at
+                      1.25 GHz (release 2.0)
+rx_rst_n    4 ns      4
+reg_rst_n   40 ns     4
+=========== ========= =================================================
+
+The ``fab_rst_n`` minimum is a time and not a number of cycles, so one system
+reset serves both speed grades.
 
 The effect of each reset alone is listed below.
 
@@ -450,8 +466,8 @@ Software reads the counters through snapshots (section 6.2), so a read shortly
 after the write can still return a count taken before the clear. The times
 below are counted in ``reg_clk`` cycles from the edge at which the block
 accepts the write, which is the edge after which ``csr_ack`` rises. They hold
-with both fast domains out of reset and their clocks at their specified
-frequencies.
+with both fast domains out of reset and their clocks at the frequencies of
+section 2.1, at either speed grade.
 
 =================================================== ============================
 Event                                               ``reg_clk`` cycles after the

@@ -19,19 +19,27 @@ configuration, error counters and status. The ports, formats and registers are
 given in the DAWSONITE-MRA interface description. The block is implemented flat
 in ASAP7 as one level.
 
+Releases 1.0 and 1.1 run ``fab_clk`` at 1.125 GHz. Release 1.1 is release 1.0
+with ECO 1 (sections 4.6 and 9). Release 2.0 is the function of release 1.1
+implemented again from RTL with ``fab_clk`` at 1.25 GHz, as a drop-in for
+release 1.1 (section 10). The figures of runs in sections 6 to 9 are those of
+releases 1.0 and 1.1, with ``fab_clk`` at 888.888 ps.
+
 2 Clocking
 ==========
 
 2.1 Clocks
 ----------
 
-The block has four clocks, listed below with their sources and loads.
+The block has four clocks, listed below with their loads. The periods are those
+of release 2.0. Releases 1.0 and 1.1 run ``fab_clk`` at 888.888 ps and the
+other clocks at the same periods (section 10.1).
 
 ========= ========== ============ ====================================================
 Clock     Period     Uncertainty  Reaches
                      setup / hold
 ========= ========== ============ ====================================================
-fab_clk   888.888 ps 25 / 8 ps    Apply, hazard, tags, commit, macro read ports
+fab_clk   800 ps     25 / 8 ps    Apply, hazard, tags, commit, macro read ports
 rx_clk    1000 ps    30 / 8 ps    Link receiver, CRC, insert, acknowledge, macro write ports
 reg_clk   10 ns      300 / 8 ps   Register port, through a test clock mux
 scan_clk  10 ns      300 / 8 ps   Every flop in shift, reg_clk domain in capture, OCC trigger
@@ -108,14 +116,45 @@ resets             1 each     pin      each     Asynchronous assertion, two-stag
 
 A destination takes a table entry only after its synchronized count has changed,
 and then takes the newest entry, ``table[(count - 1) % 8]``. The ready table
-writes each entry one cycle before its count steps, and the ack table writes
-each entry on the edge that steps its count. With one step a cycle at most and
-eight entries, an entry is rewritten no sooner than seven source cycles after
-the step that named it. The destination reads it within four of its own cycles
-of the step (3.6 ns on ``fab_clk``, 4 ns on ``rx_clk``), so the entry is stable
-when it is read. The synchronized count passes one further register stage
-before it is used, so that a restart notice launched in the same cycle as a
-count reset always arrives first (section 4.3).
+writes each entry in ``rx_clk`` one cycle before its count steps, and the ack
+table writes each entry in ``fab_clk`` on the edge that steps its count. With
+one step a cycle at most and eight entries, an entry is rewritten no sooner
+than eight source cycles after it is written. A ready table entry therefore
+holds for seven ``rx_clk`` cycles after the step that names it, and an ack
+table entry for eight ``fab_clk`` cycles.
+
+The synchronized count passes one further register stage before it is used, so
+that a restart notice launched in the same cycle as a count reset always
+arrives first (section 4.3). The entry is read at the fourth destination edge
+after the first synchronizer flop takes the new count: two synchronizer
+stages, the delay stage, and the register that takes the entry (the ready
+pointer in ``mra_apply``, the link outputs in ``mra_ack``). Every path between
+``fab_clk`` and ``rx_clk`` is bounded to 800 ps, and the first synchronizer
+flop takes the new count at the first destination edge after it arrives, or at
+the next when it resolves late. The latest read thus falls 800 ps and five
+destination cycles after the step. The earliest read falls three destination
+cycles after the step, when the entry, bounded to the same 800 ps, is already
+in place. The times of both speed grades are given below. In releases 1.0 and
+1.1 the bound was 888.888 ps.
+
+============ ================ =========== ============================ ==========
+Table        fab_clk period   Entry holds Latest read after the step   Margin
+             and bound        after the
+                              step
+============ ================ =========== ============================ ==========
+ready_table  800 ps           7.0 ns      0.8 + 5 x 0.8 = 4.8 ns       2.2 ns
+ready_table  888.888 ps       7.0 ns      0.889 + 5 x 0.889 = 5.33 ns  1.67 ns
+ack_table    800 ps           6.4 ns      0.8 + 5 x 1.0 = 5.8 ns       0.6 ns
+ack_table    888.888 ps       7.11 ns     0.889 + 5 x 1.0 = 5.89 ns    1.22 ns
+============ ================ =========== ============================ ==========
+
+The times count from the clock pins. Each fast tree's insertion delay is at most
+350 ps (section 8.1), so the difference between the two trees moves a margin by
+less than 350 ps, which is less than the smallest margin. Each entry is stable
+when it is read at either speed grade. The ack table keeps the smaller margin,
+because its entries last eight of the faster cycles while the slower clock reads
+them, so no register stage may be added between the synchronized commit count
+and the read of the ack table.
 
 3 Units and pipeline
 ====================
@@ -203,8 +242,10 @@ The insert unit keeps the full 32-bit read sequence ``R``. It extends the
 synchronized 8-bit Gray read pointer by the distance between the two, at most
 four slots a cycle, and clears the valid bits of exactly those slots in the
 same cycle, so the window check and the valid bits always agree. The read
-pointer advances at most three slots in one ``rx_clk`` cycle, so the limit of
-four never holds ``R`` back. The window test ``seq - R < 128`` compares the
+pointer advances at most three slots in one ``rx_clk`` cycle at either speed
+grade, because one ``rx_clk`` cycle and the crossing bound of 800 ps (888.888
+ps in releases 1.0 and 1.1) hold at most three ``fab_clk`` steps, so the limit
+of four never holds ``R`` back. The window test ``seq - R < 128`` compares the
 upper 25 bits of ``seq`` with those of ``R`` when the low seven bits of ``seq``
 are at or above those of ``R``, and otherwise with a registered copy of the
 upper bits of ``R`` plus one, so no 32-bit subtraction lies in the path. The
@@ -343,10 +384,11 @@ next cycle the newest ack table entry is registered into the link outputs, with
 ``link_ack_valid`` high for that one cycle. From the ``fab_clk`` edge that steps
 the commit count, the acknowledge is launched by the fourth ``rx_clk`` edge, or
 the fifth when the first synchronizer flop resolves late. With the fab_clk
-side's three cycles (2.7 ns) the acknowledge follows the last completion within
-eight ``rx_clk`` cycles, nine in the late case. No acknowledge is sent in the
-cycle in which ``link_up`` falls, and ``link_ack_seq`` and ``link_ack_epoch``
-return to 0 while the link restarts.
+side's three cycles (2.4 ns at 1.25 GHz, 2.7 ns at 1.125 GHz) the acknowledge
+follows the last completion within eight ``rx_clk`` cycles, nine in the late
+case, at either speed grade. No acknowledge is sent in the cycle in which
+``link_up`` falls, and ``link_ack_seq`` and ``link_ack_epoch`` return to 0 while
+the link restarts.
 
 The acknowledge unit keeps the credit limit ``L`` and its target
 ``R + CTRL.credit_limit`` modulo 512, because their distance stays between -127
@@ -367,13 +409,16 @@ Each domain has its own active-low reset input, asserted asynchronously and
 released through ``mra_reset_sync``. The reset synchronizer's flops carry an
 asynchronous reset. Every other flop has a synchronous reset from the
 synchronizer's output or none, because no ASAP7 scan flop has an asynchronous
-reset. Each reset must be held for at least four cycles of its own clock with
-the clock running, so that the synchronizer output is asserted for at least two
-clock edges and every synchronous reset acts. The restart and configuration
-handshakes that a reset starts run after the reset ends, so they add nothing to
-its length. In ``test_mode`` the output of ``mra_reset_sync`` follows its reset
-pin directly, so the tester controls the reset of every domain in shift and
-capture.
+reset. Each reset must be held, with its clock running, for at least the minimum
+of the interface description: 3.6 ns for ``fab_rst_n`` at either speed grade
+(four cycles at 1.125 GHz, 4.5 at 1.25 GHz), and four cycles of its clock for
+``rx_rst_n`` and ``reg_rst_n``. The synchronizer output is then asserted for at
+least two clock edges and every synchronous reset acts. The constraints bound
+each reset pin to that length less one period of its domain (section 10.4). The
+restart and configuration handshakes that a reset starts run after the reset
+ends, so they add nothing to its length. In ``test_mode`` the output of
+``mra_reset_sync`` follows its reset pin directly, so the tester controls the
+reset of every domain in shift and capture.
 
 4.2 Link restart
 ----------------
@@ -533,6 +578,9 @@ Barrier's last flit to epoch's first write   22 fab_clk  6 rx_clk + 10 fab_clk
 Last completion to acknowledge               10 rx_clk   3 fab_clk + 5 rx_clk
 ============================================ =========== ==============================
 
+The budgets stay in cycles at both speed grades. Section 10.5 gives the plans
+in the budget's own cycles at 1.125 GHz and 1.25 GHz.
+
 6 Sizing
 ========
 
@@ -560,7 +608,8 @@ the peak ingress of two lines per five ``rx_clk`` cycles for 320 cycles.
 Placements at four sizes, each taken through placement with the same flow,
 gave the counts below. The placed count includes the repair buffers and
 excludes taps. The runs at 64, 32 (first) and 35 came before the skid select
-of the apply pipeline was replicated.
+of the apply pipeline was replicated. These placements were made for release
+1.0, with ``fab_clk`` at 888.888 ps.
 
 ============= ============ ============ ============ ==========================
 OUTSTANDING   Synthesis    Flops        Placed       Placed fab_clk WNS at SS
@@ -841,7 +890,8 @@ The trees are built in the clock tree stage in the following order.
    check on extracted wires all the same (``runs/signoff_10.rst``).
    Every leaf group that starts more than 50 ps before its domain's latest
    group, and ends more than 25 ps before it, then gets a BUFx2 at its input.
-   Three rounds are run. Macro clock pins are not padded.
+   Three rounds are run. Macro clock pins are not padded in releases 1.0 and
+   1.1. Release 2.0 adds a step for them (section 10.8).
 6. Nets that drive only clock buffers and gates take a rule of twice the
    spacing on M4 to M7. The plan's double width is not used, because ASAP7's
    M4 and M5 take rectangles of their own width only, and the router left 989
@@ -898,14 +948,18 @@ Exception                   Modes            Reason
 =========================== ================ ==================================================
 Case analysis on test_mode  all              selects the mode (section 2.2)
 and scan_en
-Resets, bound to one period all              asynchronous assertion, release through each
-and no hold                                  domain's reset synchronizer (section 4.1)
+Resets, bound to the held   all              asynchronous assertion, release through each
+length less one period, no                   domain's reset synchronizer (sections 4.1 and
+hold                                         10.4)
 fab_clk and rx_clk, both    func, capture    Gray counts into two-stage synchronizers and
-ways                                         table words stable for eight cycles (section 2.4)
-reg_clk and each fast clock func             configuration and counters cross by four-phase
-                                             handshake (section 4.4)
+ways, bound to 800 ps                        table words stable for seven or eight cycles
+                                             (section 2.4)
+reg_clk and each fast       func             configuration and counters cross by four-phase
+clock, bound to the fast                     handshake (section 4.4)
+period
 scan_clk and each fast      all              capture request into the OCC synchronizers
-clock
+clock, bound to the fast
+period
 scan_in and scan_out to a   func, capture    the tester reads the chains only in shift
 fast clock, one scan_clk
 period
@@ -1087,3 +1141,192 @@ cells_resized    0         The repair adds hold cells and resizes no start cell
 nets_rerouted    2,625     One net in twenty of the block's 52,500. An ECO that rewires
                            more is no longer local
 ================ ========= ==============================================================
+
+10 Speed grade at 1.25 GHz
+==========================
+
+The node controller's faster bin runs the memory fabric at 1.25 GHz. Release
+2.0 (level ``mra_1250``) is the function of release 1.1, the counter clear of
+ECO 1 included, implemented again from RTL with ``fab_clk`` at 800 ps in every
+constraint file that declares it (``func``, ``shift``, ``capture`` and the
+flow's own). The register map and the revision of ``ID`` (0x02) are those of
+release 1.1. The RTL takes ECO 1's change, and then only changes for which a
+timing report gives the reason (section 10.9). Every other clock, port budget
+in ns, mode and target stays as it is. Releases 1.0 and 1.1 stay frozen at
+their release commit (tag ``v1.1``), and ``make release-1.1`` rebuilds them
+from that commit under ``build/release_1.1``.
+
+10.1 Clocks
+-----------
+
+The clocks of both speed grades are listed below. The uncertainties are the
+same in both, and in capture each OCC passes its two pulses at the functional
+period.
+
+========= ======================== ===================== ============
+Clock     Releases 1.0 and 1.1     Release 2.0           Uncertainty
+                                                         setup / hold
+========= ======================== ===================== ============
+fab_clk   888.888 ps (1.125 GHz)   800 ps (1.25 GHz)     25 / 8 ps
+rx_clk    1000 ps                  1000 ps               30 / 8 ps
+reg_clk   10 ns                    10 ns                 300 / 8 ps
+scan_clk  10 ns                    10 ns                 300 / 8 ps
+========= ======================== ===================== ============
+
+10.2 Abstract and area
+----------------------
+
+Release 2.0 is a drop-in for release 1.1. It keeps the die of 243.00 x 97.20
+um, the pins, their order, their layers and the supply pins, so its abstract
+view must compare equal to release 1.1's. ``make abstract-compare`` checks
+this against the view that ``make release-1.1`` writes. Cells, taps and macros
+stay within 52% of the fixed core of section 7.1, about 11,530 um2, which is
+about 280 um2 above release 1.1. Speed therefore comes from structure and
+threshold voltage before area. SLVT cells stay at most 32% of cells.
+
+10.3 Timing budgets
+-------------------
+
+A ``fab_clk`` register-to-register path loses 25 ps of uncertainty, about 20 ps
+of setup and the skew left after reconvergence credit from its 800 ps. That
+leaves about 720 ps for logic and wire at SS with the 5% derate. Release 1.1's
+worst path had 817 ps of data path, most of it a linear chain of AND5 cells in
+the commit unit's search for the leading run of finished entries. Every path
+class over about 700 ps at the trial placement is fixed in the RTL first, then
+by placement, and by SLVT last. The budgets of release 2.0 are listed below.
+
+================================== ============ ===============================================
+Path                               Budget       Derivation
+================================== ============ ===============================================
+fab_clk register to register       about 720 ps 800 less 25 uncertainty, about 20 setup and
+                                                the skew left after reconvergence credit
+Line output, clock to output and   375 ps       800 less 400 output delay and 25 uncertainty,
+wire                                            from the mean clock arrival at the port
+                                                registers
+Line input to its first register   about 355 ps 800 less 400 input delay, 25 uncertainty and
+                                                about 20 setup
+Link ports                         450 ps       Input and output delay on rx_clk, unchanged
+Crossings into and out of fab_clk  800 ps       The shorter period of each pair of clocks, so
+                                                that the bits of a Gray count stay apart
+Read pointer and commit count into 700 ps       Both can step every fab_clk cycle, so 800 less
+rx_clk                                          the 80 ps skew budget and 20 ps keeps two
+                                                steps' bits in order
+Crossings of rx_clk with reg_clk   1000 ps      Unchanged
+and scan_clk
+================================== ============ ===============================================
+
+The crossing bounds are datapath-only (``set_max_delay -ignore_clock_latency``)
+and stand in every mode file, shift included, because the OCC control flops run
+on the raw fast clock there. The Gray and handshake depths are those of release
+1.1. The table-entry margins at 800 ps are given in section 2.4.
+
+10.4 Resets
+-----------
+
+Each reset pin has two bounds and no hold check. The release (rising edge)
+reaches the clear pins of its domain's reset synchronizer within one period of
+the domain, so that the domain leaves reset by the third rising edge that the
+interface description states. The assertion (falling edge) runs on through the
+synchronizer's clear arcs to the registers of the domain, and is bounded to the
+minimum held length less one period. The bounds are listed below.
+
+=========== ============ ========= ========== ==========
+Reset       Minimum      Period    Release    Assertion
+            held length            bound      bound
+=========== ============ ========= ========== ==========
+fab_rst_n   3.6 ns       800 ps    800 ps     2800 ps
+rx_rst_n    4 ns         1000 ps   1000 ps    3000 ps
+reg_rst_n   40 ns        10 ns     10000 ps   30000 ps
+=========== ============ ========= ========== ==========
+
+The assertion reaches every register of a domain within its bound, and the
+release comes no sooner than the held length after it, so every register of
+the domain sees the reset together for at least one cycle. A release bound
+taken from the held length would let a release 0.2 ns after an edge reach the
+synchronizer after the fourth edge, and the domain would then start two cycles
+late and lose the first inputs after the reset (design review, finding V1). The
+one-period bound of releases 1.0 and 1.1 on the assertion would take 89 ps, at
+800 ps, from paths that cross the die through the synchronizer's clear arc, and
+ECO 1 had such a path within one hold cell of its bound (section 9.1, step 9).
+A region far from its synchronizer gets a synchronizer of its own, never a
+registered copy of the release, which would start that region one edge late
+(finding V2).
+
+The ``fab_rst_n`` minimum stays 3.6 ns at both speed grades, which is four
+cycles at 1.125 GHz and 4.5 cycles at 1.25 GHz, so one system reset serves
+both. The release from each reset synchronizer to the flops of its domain is a
+one-cycle path, at 800 ps on ``fab_clk``, and is reported as a path class of
+its own.
+
+10.5 Latency
+------------
+
+The latency budgets stay in cycles at both speed grades: 22 ``fab_clk`` cycles
+from the barrier's last flit to the epoch's first write, and 10 ``rx_clk``
+cycles from the last completion to the acknowledge (section 5). At 800 ps the
+receive side's six ``rx_clk`` cycles count as 7.5 ``fab_clk`` cycles instead of
+6.75, while the three ``fab_clk`` cycles of the acknowledge path take 2.4 ns
+instead of 2.7 ns. The plans of section 5, counted in the cycles of each
+budget, and the worst figures of release 1.1's RTL on release 1.1's
+testbench, which release 2.0 keeps locked, are given below.
+
+================================ ========== ============ ============ =========== ===========
+Path                             Budget     Plan at      Plan at      Release 1.1 Release 1.1
+                                            1.125 GHz    1.25 GHz     RTL at      RTL at
+                                                                      888.888 ps  800 ps
+================================ ========== ============ ============ =========== ===========
+Barrier's last flit to epoch's   22 fab_clk 6.75 + 10,   7.5 + 10,    15          16
+first write                                 about 17     about 18
+Last completion to acknowledge   10 rx_clk  2.7 + 5,     2.4 + 5,     7           7
+                                            about 8      about 8
+================================ ========== ============ ============ =========== ===========
+
+10.6 Loops
+----------
+
+The commit search and the flags that it clears, tag release and ``next_tag``,
+the issue hold, the credit count and the in-order pointer are loops, each of
+which reads in one cycle the state that it writes for the next. They take
+log-depth or lookahead forms, such as the leading run of finished entries as a
+parallel prefix over the ring, and never an added register stage. A stage in
+the commit search would commit one run twice or commit only every other cycle.
+The tag loop takes 39 cycles against 40 tags (section 3.4), so one stage in it
+uses the spare tag and a second drops apply to about 976 lines per 1000
+cycles. A stage anywhere in the tag loop must therefore add one tag and one
+commit ring entry for each cycle that it adds, within the 128 tags that
+``line_tag`` names, and the apply figure is measured again. A stage elsewhere
+must stay inside the latency budgets of section 10.5.
+
+10.7 Port band
+--------------
+
+The port registers of both fast domains stand in the north band of section
+7.3, within 15 um of the north edge and beside their pins. On ``rx_clk`` these are the flit,
+valid and head input registers and the acknowledge, credit and ``link_up``
+output registers. On ``fab_clk`` they are the line output registers and the
+credit and completion input registers.
+
+10.8 Macro clock pins
+---------------------
+
+The clock tree stage adds one step after the balancing of section 8.2. Each
+macro clock pin is measured against the mean arrival of its domain's flops.
+An early pin is padded on its branch and a late one has its leaf sped up, so
+that every macro clock pin arrives 5 to 35 ps before that mean. The project's
+clock-tree check fails a macro clock pin outside 0 to 40 ps early. Release 1.1
+left two ``rx_clk`` macro clock pins 44.9 and 41.0 ps early, so without this
+step the check would fail in a domain that the speed grade leaves as it is.
+
+10.9 RTL changes for the speed grade
+------------------------------------
+
+Each change to the RTL of release 1.1 is listed below, with the reason that
+the placed timing report gives and the proof that the change keeps the
+function.
+
+=================================== ======================================== =====================
+Change                              Reason                                   Proof
+=================================== ======================================== =====================
+Commit unit's leading-run search    Release 1.1's worst path, 817 ps of data ``make proof-commit``
+restructured as a log-depth prefix  path in a linear chain of AND5 cells
+=================================== ======================================== =====================

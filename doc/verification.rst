@@ -44,7 +44,8 @@ every simulator.
 ---------------------
 
 ``fab_clk`` runs at the period given by ``+period_ns`` rounded to 1 ps
-(889 ps), ``rx_clk`` at 1000 ps, ``reg_clk`` and ``scan_clk`` at 10 ns, each
+(801 ps at the 800 ps of release 2.0, since the bench adds 0.5 ps before it
+rounds, and 889 ps at the 888.888 ps of releases 1.0 and 1.1), ``rx_clk`` at 1000 ps, ``reg_clk`` and ``scan_clk`` at 10 ns, each
 with a random start phase. All three resets are asserted 1 ps after time 0 and
 held for at least 40 ns. Inputs change 100 ps (1 ns on the register port)
 after the rising edge of their clock, because the block samples on clocks that
@@ -388,7 +389,7 @@ eight shift pulses, ``scan_clk`` low for 25 ns around each ``scan_en`` edge,
 and one ``scan_clk`` pulse as the capture request. Every macro must see the
 eight shift edges on both pins. In each capture window every macro must see
 no edge within 20 ns of ``scan_en`` falling, exactly two rising edges of each
-pin, one period apart (889 ps or 1000 ps), the last pulse at least 40% of a
+pin, one period apart (800 ps or 1000 ps), the last pulse at least 40% of a
 period high, and no edge within 20 ns before or after ``scan_en`` rises.
 
 ``occ`` selects shift 0.1 ns after a fab_clk edge while lines issue one per

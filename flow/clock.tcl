@@ -451,7 +451,72 @@ proc balance_clock_groups {window buffer_name rounds} {
         if {!$padded} break
         detailed_placement
     }
+    step_macro_clock_pins $::macro_early_low $::macro_early_high $::macro_step_rounds
     unset_disable_timing $disabled
+}
+
+# Each macro clock pin is set between low and high ps ahead of its domain's flop mean, which keeps
+# the macros' input hold with few delay cells. An early pin gets a delay buffer. A late or nearly
+# late pin moves to the net ahead of its driver, and a delay buffer left without loads is removed.
+proc step_macro_clock_pins {low high rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set sums   {}
+        set counts {}
+        set pins   {}
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(DFF|SDF)} $master]} {
+                set domain [clock_domain $inst CLK]
+                if {$domain ni {fab rx}} continue
+                set arrival [get_property [get_pins [[$inst findITerm CLK] getName]] arrival_max_rise]
+                if {![dict exists $sums $domain]} {
+                    dict set sums $domain 0.0
+                }
+                dict set sums $domain [expr {[dict get $sums $domain] + $arrival}]
+                dict incr counts $domain
+            } elseif {$master eq $::macro_master} {
+                foreach pin {rclk wclk} {
+                    lappend pins [$inst findITerm $pin]
+                }
+            }
+        }
+        set padded 0
+        set moved  0
+        set offsets {}
+        foreach iterm $pins {
+            set domain [clock_domain [$iterm getInst] [[$iterm getMTerm] getName]]
+            if {$domain ni {fab rx}} continue
+            set mean    [expr {[dict get $sums $domain] / [dict get $counts $domain]}]
+            set offset  [expr {[get_property [get_pins [$iterm getName]] arrival_max_rise] - $mean}]
+            lappend offsets $offset
+            if {$offset < -$high} {
+                set name "clkmacro_${round}_$padded"
+                insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins [$iterm getName]] \
+                    -buffer_name $name -net_name $name
+                [$iterm getNet] setSigType CLOCK
+                incr padded
+            } elseif {$offset > -$low} {
+                set driver [[[$iterm getNet] getFirstOutput] getInst]
+                set master [[$driver getMaster] getName]
+                if {![regexp {^(BUF|HB)} $master]} continue
+                set parent [[$driver findITerm A] getNet]
+                $iterm disconnect
+                $iterm connect $parent
+                incr moved
+                set output [[$driver findITerm Y] getNet]
+                if {[llength [$output getITerms]] == 1} {
+                    odb::dbInst_destroy $driver
+                    odb::dbNet_destroy $output
+                }
+            }
+        }
+        puts [format "clock: macro round %d, pins %+.1f to %+.1f ps from the flop mean, %d padded, %d moved ahead" \
+            $round [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $padded $moved]
+        if {!$padded && !$moved} break
+        detailed_placement
+    }
 }
 
 # One more copy of a gate or clock buffer, taking the half of its sinks nearest each other

@@ -62,32 +62,23 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# The router takes every net's guide and cannot keep other nets' wires as they are: on a routed
-# database it routed each net again over its old wires. So every signal wire goes, the guides stay,
-# and the whole block is routed again in detail. New and resized cells keep the guides of the
-# incremental global route.
+# The touched nets are every net on a pin of an added or resized cell, which are the only cells that
+# moved. The route stage routes them alone on their guides from the incremental global route, and
+# every other net keeps its wires.
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] 1
+    }
+}
 global_route -end_incremental
 global_connect
 
-if {[llength $changed]} {
-    set removed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr removed
-        }
-    }
-    puts "eco: wires of $removed nets removed"
-
-    detailed_route \
-        -droute_end_iter $::route_detail_iterations \
-        -or_seed         $::route_seed \
-        -output_drc      $build_dir/reports/5_3_eco_drc.rpt \
-        -verbose         1
-}
-check_antennas -report_file $build_dir/reports/5_3_antenna.txt
-
-estimate_parasitics -global_routing
-save_stage 5_3_eco
+write_guides $build_dir/5_3_eco.guide
+set channel [open $build_dir/5_3_eco_touched.txt w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
+puts "eco: [dict size $touched] nets touched"
+save_stage 5_3_eco_placed

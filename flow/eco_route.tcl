@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl : detailed route of the nets that a functional ECO touched
+# eco_route.tcl : detailed route of the nets that an ECO touched
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -25,15 +25,16 @@ proc read_list {path} {
 # The first attempt routes the nets that the ECO touched. Each later one starts from the wires of
 # the last attempt that finished, and routes again only the nets listed since: those in the
 # markers it left, and the net of a pin that stopped the router (DRT-1231).
-set attempt_odb $build_dir/5_5_eco1_attempt.odb
-set again_file  $build_dir/5_5_eco1_again.txt
+set stage       $::env(ECO_STAGE)
+set attempt_odb $build_dir/${stage}_attempt.odb
+set again_file  $build_dir/${stage}_again.txt
 set attempt     $::env(ECO_ATTEMPT)
 set routed {}
 if {[file exists $attempt_odb]} {
     load_design $attempt_odb
 } else {
-    load_design $build_dir/5_5_eco1_placed.odb
-    foreach name [read_list $build_dir/5_5_eco1_touched.txt] {
+    load_design $build_dir/${stage}_placed.odb
+    foreach name [read_list $build_dir/${stage}_touched.txt] {
         dict set routed $name 1
     }
 }
@@ -58,14 +59,14 @@ set unrouted [unrouted_nets]
 foreach name $unrouted {
     dict set routed $name 1
 }
-puts "eco1: [llength $unrouted] nets without a wire are routed too"
+puts "eco: [llength $unrouted] nets without a wire are routed too"
 
 set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_route_min_layer-$::max_signal_layer
 
 # The router routes every net that has a guide, and routes it again over any wires it has. Only the
 # routed nets have guides, from the ECO's global route, and lose their wires, so that every other
 # net keeps its wires as they are.
-set channel [open $build_dir/5_5_eco1.guide]
+set channel [open $build_dir/$stage.guide]
 set guide_text "\n[read $channel]"
 close $channel
 foreach net [$block getNets] {
@@ -79,7 +80,7 @@ foreach net [$block getNets] {
     set name  [$net getName]
     set start [string first "\n$name\n(\n" $guide_text]
     if {$start < 0} {
-        error "eco1: no guide for net $name"
+        error "eco: no guide for net $name"
     }
     set body [string range $guide_text [expr {$start + [string length $name] + 4}] end]
     set body [string range $body 0 [expr {[string first ")" $body] - 1}]]
@@ -89,7 +90,7 @@ foreach net [$block getNets] {
         odb::dbGuide_create $net $tech_layer $tech_layer [odb::Rect x $x0 $y0 $x1 $y1] 0
     }
 }
-puts "eco1: attempt $attempt routes [dict size $routed] nets"
+puts "eco: attempt $attempt routes [dict size $routed] nets"
 
 proc route_again {names reason} {
     set channel [open $::again_file a]
@@ -97,13 +98,13 @@ proc route_again {names reason} {
         puts $channel $name
     }
     close $channel
-    puts "eco1: $reason, [llength $names] nets are routed again in the next attempt"
+    puts "eco: $reason, [llength $names] nets are routed again in the next attempt"
 }
 
 # A kept wire that blocks a new one leaves markers that no number of iterations clears, so each
 # attempt stops early
 set eco_route_iterations 20
-set drc_report $build_dir/reports/5_5_eco1_drc_$attempt.rpt
+set drc_report $build_dir/reports/${stage}_drc_$attempt.rpt
 utl::teeStringBegin
 set failed [catch {
     detailed_route \
@@ -118,7 +119,7 @@ if {$failed} {
         set net [[[$block findInst $name] findITerm $pin] getNet]
         route_again [list [$net getName]] "DRT-1231 on $name/$pin"
     }
-    error "eco1: detailed route stopped: $message"
+    error "eco: detailed route stopped: $message"
 }
 
 # Every net in a marker is routed again in the next attempt, new or kept
@@ -139,16 +140,16 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set unrouted [unrouted_nets]
-puts "eco1: attempt $attempt left $markers markers and [llength $unrouted] nets without a wire"
+puts "eco: attempt $attempt left $markers markers and [llength $unrouted] nets without a wire"
 file delete $again_file
 if {$markers || [llength $unrouted]} {
-    save_stage 5_5_eco1_attempt
+    save_stage ${stage}_attempt
     if {$markers && ![dict size $nets]} {
-        error "eco1: $markers markers name no net"
+        error "eco: $markers markers name no net"
     }
     route_again [lsort [concat [dict keys $nets] $unrouted]] "$markers markers, [llength $unrouted] nets without a wire"
-    error "eco1: detailed route left $markers markers and [llength $unrouted] nets without a wire"
+    error "eco: detailed route left $markers markers and [llength $unrouted] nets without a wire"
 }
 
-check_antennas -report_file $build_dir/reports/5_5_eco1_antenna.txt
-save_stage 5_5_eco1
+check_antennas -report_file $build_dir/reports/${stage}_antenna.txt
+save_stage $stage

@@ -16,6 +16,9 @@ set out      $::env(CLASS_OUT)
 set worst    20
 set bins     {-100 -50 -25 0 25 50 100}
 
+# Classes whose worst slack is at least this many ps are counted on one line
+set show_below 250
+
 # Unit of a pin: the innermost u_ level of its instance, with the macros' wrappers under the line
 # buffer and the reset synchronizers as a class of their own. Ports go by their interface prefix.
 proc unit_of {pin} {
@@ -86,7 +89,7 @@ foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_
 }
 
 set channel [open $out w]
-puts $channel "# Setup slack at $corner of every endpoint's worst path by start and end unit, ps"
+puts $channel "# Written by flow/path_classes.tcl: setup slack at $corner of every endpoint's worst path by start and end unit, ps"
 puts $channel "# database [file tail $::env(CLASS_ODB)], constraints [file tail $::env(CLASS_SDC)]"
 set header [format "%-36s %6s %8s %8s" class paths worst data]
 append header [format " %7s" "<-100"]
@@ -95,8 +98,15 @@ foreach low [lrange $bins 0 end-1] high [lrange $bins 1 end] {
 }
 append header [format " %7s" ">=100"]
 puts $channel $header
+set shown 0
+set others 0
 foreach item [lsort -real -index 1 [lmap {class entry} $classes {list $class [dict get $entry worst]}]] {
     set entry [dict get $classes [lindex $item 0]]
+    if {[dict get $entry worst] >= $show_below} {
+        incr others [dict get $entry count]
+        continue
+    }
+    incr shown
     set line [format "%-36s %6d %8.1f %8.1f" [lindex $item 0] [dict get $entry count] [dict get $entry worst] [dict get $entry data]]
     foreach count [dict get $entry bins] {
         append line [format " %7d" $count]
@@ -104,6 +114,7 @@ foreach item [lsort -real -index 1 [lmap {class entry} $classes {list $class [di
     puts $channel $line
 }
 
+puts $channel [format "# %d more classes of %d endpoints, each with at least %.0f ps" [expr {[dict size $classes] - $shown}] $others $show_below]
 puts $channel ""
 puts $channel "# The $worst worst endpoints: slack, data path, start, end, clock"
 foreach path [lrange [lsort -real -index 0 $paths] 0 [expr {$worst - 1}]] {

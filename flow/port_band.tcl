@@ -11,11 +11,14 @@ set ::band_ports {
 # Depth of the band below the north die edge, in um
 set ::band_depth 15.0
 
-# Registers whose D pin a net reaches, looking forward through buffers and inverters
-proc loaded_registers {net} {
+# Registers whose D pin a net reaches, looking forward through buffers and inverters. A port whose
+# register takes it through one gate, such as a valid bit qualified by link_up, is followed through
+# any one cell when buffers and inverters reach no register.
+proc loaded_registers {net {through {^(BUF|INV|HB)}} {levels 4}} {
     set result {}
+    set start  $net
     set nets   [list $net]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < $levels && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
@@ -24,7 +27,7 @@ proc loaded_registers {net} {
                 set master [[$inst getMaster] getName]
                 if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
                     lappend result $inst
-                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                } elseif {[regexp $through $master] && [$inst findITerm Y] ne "NULL"} {
                     set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} {
                         lappend next $output
@@ -34,12 +37,28 @@ proc loaded_registers {net} {
         }
         set nets $next
     }
+    if {![llength $result] && $through ne "."} {
+        return [loaded_registers $start . 3]
+    }
     return $result
 }
 
 # Port registers of each fast domain, as a dict of domain and instances. An input port's register
 # takes the port on its D pin, and an output port's register drives it through buffers and inverters.
 proc port_registers {} {
+    set result [dict create rx {} fab {}]
+    dict for {domain pairs} [port_register_pins] {
+        foreach pair $pairs {
+            if {[lsearch -exact [dict get $result $domain] [lindex $pair 0]] < 0} {
+                dict lappend result $domain [lindex $pair 0]
+            }
+        }
+    }
+    return $result
+}
+
+# Port registers with the port of each, as a dict of domain and {instance port} pairs
+proc port_register_pins {} {
     set block  [ord::get_db_block]
     set result [dict create rx {} fab {}]
     foreach bterm [$block getBTerms] {
@@ -58,9 +77,7 @@ proc port_registers {} {
             set registers [driving_register [$bterm getNet]]
         }
         foreach inst $registers {
-            if {[lsearch -exact [dict get $result $domain] $inst] < 0} {
-                dict lappend result $domain $inst
-            }
+            dict lappend result $domain [list $inst $bterm]
         }
     }
     return $result

@@ -40,5 +40,8 @@ set ::scan_domains         {fab rx reg}
 
 # Placement
 set ::place_density        0.62
+
+# Rows below the north core edge over which the port registers are first set out
+set ::band_start_rows      8
 set ::port_buffer          BUFx2_ASAP7_75t_L
 set ::tie_separation       1.0

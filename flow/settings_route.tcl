@@ -66,3 +66,9 @@ set ::clock_balance_rounds   3
 set ::clock_late_rounds      4
 set ::clock_delay_buffer     BUFx2_ASAP7_75t_L
 set ::clock_delay_step       25
+
+# Macro clock pins are set 5 to 35 ps ahead of their domain's flop mean, inside the clock-tree
+# check's 0 to 40 ps, since extraction moves them by a few ps against the placement estimate
+set ::macro_early_low        5
+set ::macro_early_high       35
+set ::macro_step_rounds      4

@@ -103,3 +103,5 @@ release_1.1,clean clone of 93a5807 (build of signoff_11),6_final,all,6.1,0.0,4.3
 release_1.1_head,signoff_11's build moved forward to 1bcb8a3 (make eco1 found every stage unchanged but the patched sources),6_final,all,6.1,0.0,4.3,,0,8315.5,"signoff run mra_eco1 --release with the bench cases for the seed-2 survivors: SIGNOFF PASS, 29 passed (record 19 of 19), mutants 29 of 30; 17 min"
 bench_ack_check,patched sources of ECO 1 (bench only),bench,all,,,,,,,"acknowledge check expects the clear in the second cycle after a link_enable restart: design 14/14, bench 18/18, seed-2 mutants 29/30, ci-bench-eco1 pass in 2 min 14 s; planted late clear failed registers with the second-cycle message"
 ci_rehearsal_13,clean clone of 377e632 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 12 min 22 s: bench-skid, both benches with mutants and coverage, the ready count proof with its line guard, flow and floorplan checks, early sign-off PARTIAL"
+trial_1,release 1.1's RTL at fab_clk 800 ps (tree of f4a8791) without the port band,3_place,all,-5.2,-27.2,-7.1,,,7870.3,"placed with ideal clocks; 51,425 cells; utilization 48.2%; SLVT 0.78%; rx port registers in the band 58 of 310, fab 400 of 632; worst class tags -> commit; runs/trial_1.rst"
+trial_2,trial_1's netlist with the port registers set out in the north band,3_place,all,-21.0,-39.5,-13.7,,,7923.9,"placed with ideal clocks; 51,937 cells; utilization 48.4%; SLVT 1.03%; port registers in the band 310 of 310 and 632 of 632; worst line_valid port output, then tags -> commit 698.2 ps and apply -> fab_domain 699.2 ps of data path; runs/trial_1.rst"

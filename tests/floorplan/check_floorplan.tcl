@@ -212,10 +212,15 @@ dict for {domain ports} $::band_ports {
                 set found [driving_register $net]
             }
             set tied 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set master [[[$driver getInst] getMaster] getName]
+                if {[string match TIE* $master]} {
                     set tied 1
                 }
+                if {![regexp {^(BUF|INV|HB)} $master]} break
+                set net [[[$driver getInst] findITerm A] getNet]
             }
             expect {[llength $found] || $tied} "$name has no port register"
         }

@@ -385,7 +385,7 @@ foreach {domain clock} $domains {
     note [format "  skew               %8.1f ps  (max minus min)" $skew]
     note [format "  early arrivals     %8.1f to %.1f ps  (information)" $early_low $early_high]
 
-    # Macro clock pins against the flops' mean: early is allowed, late is not
+    # Macro clock pins against the flops' mean: up to 40 ps early is allowed, late is not
     if {[llength $flops] && [llength $macros]} {
         set flop_mean [expr {[tcl::mathop::+ {*}[lmap item $flops {lindex $item 0}]] / [llength $flops]}]
         set offsets {}
@@ -405,8 +405,15 @@ foreach {domain clock} $domains {
                 incr late_pins
             }
         }
-        note [format "  macro offset       %+7.1f to %+.1f ps from the flop mean, %d of %d late (information)" \
+        note [format "  macro offset       %+7.1f to %+.1f ps from the flop mean, %d of %d late" \
             [lindex $offsets 0 0] [lindex $offsets end 0] $late_pins [llength $offsets]]
+        foreach item $offsets {
+            lassign $item offset name
+            if {$offset > 0 || $offset < -$macro_early} {
+                finding [format "%s macro clock pin %s at %+.1f ps from the flop mean, outside 0 to %.0f ps early" \
+                    $clock $name $offset $macro_early]
+            }
+        }
         set macro_text [format "macros %+.0f to %+.0f" [lindex $offsets 0 0] [lindex $offsets end 0]]
     } else {
         set macro_text "no macros"
