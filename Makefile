@@ -429,10 +429,10 @@ handoff-bad:
 # Checks
 # ----------------------------------------------------------------------------
 
-# What CI runs: the bench with mutants, the commit unit's equivalence proof, the flow through global
-# placement with its own checks and the floorplan targets, their planted failure, and early sign-off
-# on that placement
-ci: ci-bench ci-flow check-floorplan-bad ci-early
+# What CI runs: the bench with mutants, the equivalence proofs of the restructured units and their
+# planted failures, the flow through global placement with its own checks and the floorplan targets,
+# their planted failure, and early sign-off on that placement
+ci: ci-bench proof proof-bad ci-flow check-floorplan-bad ci-early
 
 # The goals are judged by make signoff only, since the die area goal needs a layout that CI does not
 # build, and the goals check fails on a figure that the run did not measure
@@ -626,6 +626,7 @@ bench-skid-bad:
 	else echo "bench-skid-bad: FAIL check did not fail as planted: $$(cat $(SKID_BAD_DIR)/check.log)"; exit 1; fi
 
 include model/Makefile.inc
+include tests/proof/Makefile.inc
 include tests/Makefile.inc
 include tests/physical/Makefile.inc
 

@@ -75,6 +75,18 @@ module mra_apply
 
   localparam position_table_t POSITION = data_positions();
 
+  // Header syndrome and overall parity of one stored header word
+  function automatic logic [HEADER_CHECK:0] header_check(input logic [WORD_BITS-1:0] word);
+    logic [HEADER_CHECK-1:0] syndrome;
+    syndrome = word[STORED_CHECK_LSB +: HEADER_CHECK];
+    for (int j = 0; j < HEADER_BITS; j++) begin
+      if (word[j]) begin
+        syndrome = syndrome ^ POSITION[j*SYNDROME +: HEADER_CHECK];
+      end
+    end
+    return {^word, syndrome};
+  endfunction
+
   // Ready pointer
   logic [COUNT_BITS-1:0]         ready_count_sync;
   logic [COUNT_BITS-1:0]         ready_count_delay;
@@ -106,6 +118,8 @@ module mra_apply
   logic                          front_valid;
   logic [HEADER_CHECK-1:0]       header_syndrome;
   logic                          header_parity;
+  logic [HEADER_CHECK:0]         skid_header_check;
+  logic [HEADER_CHECK:0]         macro_header_check;
   logic [HEADER_BITS-1:0]        header_fixed;
   logic                          header_bad;
   logic [WORDS-1:0][SYNDROME-1:0] word_syndrome;
@@ -252,15 +266,14 @@ module mra_apply
 
   assign front_valid = skid_one || macro_reg_valid;
 
-  // Header (64,57) check and correction
+  // Header (64,57) check and correction. The syndrome of each skid source is
+  // taken ahead of the front select, which then picks one of the two, so the
+  // select's fan-out is not in front of the check tree on the issue hold path.
+  assign skid_header_check  = header_check(skid_0[CODEWORD_BITS +: WORD_BITS]);
+  assign macro_header_check = header_check(macro_reg[CODEWORD_BITS +: WORD_BITS]);
+
   always_comb begin
-    header_syndrome = front_header[STORED_CHECK_LSB +: HEADER_CHECK];
-    for (int j = 0; j < HEADER_BITS; j++) begin
-      if (front_header[j]) begin
-        header_syndrome = header_syndrome ^ POSITION[j*SYNDROME +: HEADER_CHECK];
-      end
-    end
-    header_parity = ^front_header;
+    {header_parity, header_syndrome} = skid_select[CODEWORD_BITS / WORD_BITS] ? skid_header_check : macro_header_check;
     for (int j = 0; j < HEADER_BITS; j++) begin
       header_fixed[j] = front_header[j] ^ (header_parity && header_syndrome == POSITION[j*SYNDROME +: HEADER_CHECK]);
     end

@@ -26,6 +26,8 @@ module mra_commit
   localparam int LEVEL_BITS = TAG_BITS + 1;
   localparam int ACK_BITS   = EPOCH_BITS + SEQ_BITS;
   localparam int TABLE_BITS = $clog2(TABLE_DEPTH);
+  localparam int STEPS      = $clog2(TAGS);
+  localparam int NODES      = STEPS * TAGS + 1 - (1 << STEPS);
 
   logic                               restart;
 
@@ -60,6 +62,10 @@ module mra_commit
   // Leading run
   logic [TAGS-1:0]                    unfinished;
   logic [TAGS-1:0]                    upper;
+  (* keep *)
+  logic [NODES-1:0]                   upper_node;
+  (* keep *)
+  logic [NODES-1:0]                   unfinished_node;
   logic [TAGS-1:0]                    upper_prefix;
   logic [TAGS-1:0]                    unfinished_prefix;
   logic [TAGS-1:0]                    committed;
@@ -179,14 +185,21 @@ module mra_commit
   // Leading run of finished epochs
   // ==========================================================================
 
+  // Every OR of the prefix is kept as a wire, the bits that each level changes packed level by
+  // level. Without the keep attributes the area rewriting in ABC folds the levels into one chain
+  // of AND5 cells (817 ps in release 1.1), and a tighter delay target does not undo it.
   always_comb begin
     unfinished        = ~entry_finished;
     upper             = unfinished & head_mask;
     upper_prefix      = upper;
     unfinished_prefix = unfinished;
-    for (int step = 1; step < TAGS; step = step + step) begin
-      upper_prefix      = upper_prefix | (upper_prefix << step);
-      unfinished_prefix = unfinished_prefix | (unfinished_prefix << step);
+    for (int step = 0; step < STEPS; step++) begin
+      upper_prefix      = upper_prefix | (upper_prefix << (1 << step));
+      unfinished_prefix = unfinished_prefix | (unfinished_prefix << (1 << step));
+      for (int i = 1 << step; i < TAGS; i++) begin
+        upper_node[step * TAGS + i + 1 - (2 << step)]      = upper_prefix[i];
+        unfinished_node[step * TAGS + i + 1 - (2 << step)] = unfinished_prefix[i];
+      end
     end
   end
 
