@@ -491,15 +491,21 @@ proc step_macro_clock_pins {low high rounds} {
             set mean    [expr {[dict get $sums $domain] / [dict get $counts $domain]}]
             set offset  [expr {[get_property [get_pins [$iterm getName]] arrival_max_rise] - $mean}]
             lappend offsets $offset
+            set driver [[[$iterm getNet] getFirstOutput] getInst]
+            set master [[$driver getMaster] getName]
+            set index  [lsearch -exact $::clock_buffer_steps $master]
             if {$offset < -$high} {
                 set name "clkmacro_${round}_$padded"
-                insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins [$iterm getName]] \
+                insert_buffer -buffer_cell $::macro_delay_buffer -load_pins [get_pins [$iterm getName]] \
                     -buffer_name $name -net_name $name
                 [$iterm getNet] setSigType CLOCK
                 incr padded
+            } elseif {$offset > -$low && [string match clkmacro_* [$driver getName]] \
+                          && $index >= 0 && $index < [llength $::clock_buffer_steps] - 1} {
+                # A pad that overshoots is sized up before it is taken out
+                $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffer_steps [expr {$index + 1}]]]
+                incr moved
             } elseif {$offset > -$low} {
-                set driver [[[$iterm getNet] getFirstOutput] getInst]
-                set master [[$driver getMaster] getName]
                 if {![regexp {^(BUF|HB)} $master]} continue
                 set parent [[$driver findITerm A] getNet]
                 $iterm disconnect
@@ -512,7 +518,7 @@ proc step_macro_clock_pins {low high rounds} {
                 }
             }
         }
-        puts [format "clock: macro round %d, pins %+.1f to %+.1f ps from the flop mean, %d padded, %d moved ahead" \
+        puts [format "clock: macro round %d, pins %+.1f to %+.1f ps from the flop mean, %d padded, %d sped up or moved ahead" \
             $round [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $padded $moved]
         if {!$padded && !$moved} break
         detailed_placement

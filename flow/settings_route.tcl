@@ -71,4 +71,8 @@ set ::clock_delay_step       25
 # check's 0 to 40 ps, since extraction moves them by a few ps against the placement estimate
 set ::macro_early_low        5
 set ::macro_early_high       35
-set ::macro_step_rounds      4
+set ::macro_step_rounds      6
+
+# A BUFx2 pad on a macro clock pin added 60 to 100 ps on the placement estimate in trial_2, more
+# than the window, so pads start at BUFx8
+set ::macro_delay_buffer     BUFx8_ASAP7_75t_L
