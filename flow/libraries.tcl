@@ -60,6 +60,10 @@ set ::dont_use_layout {
     *_ASAP7_75t_R
 }
 
+# The delay cells are freed again from the xp rule above, so that hold repair can take them. With
+# BUFx2 alone, the tree stage of trial_2b put 5,005 hold buffers (about 290 um2) on 2,994 endpoints.
+set ::hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 set ::tie_high_cell  TIEHIx1_ASAP7_75t_L
 set ::tie_low_cell   TIELOx1_ASAP7_75t_L
 set ::tap_cell       TAPCELL_ASAP7_75t_L

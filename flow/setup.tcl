@@ -41,6 +41,7 @@ foreach lef $::cell_lefs {
 # Cell choices and parasitic estimates, once a design is linked
 proc prepare_design {} {
     set_dont_use $::dont_use_layout
+    unset_dont_use $::hold_cells
     source $::platform_dir/setRC.tcl
 
     # The platform leaves M8 and M9 without resistance, which stops the grid checks
