@@ -459,8 +459,8 @@ check-floorplan-bad: $(BUILD)/3_1_place_gp.odb
 	@mkdir -p $(BUILD)/reports/plant
 	CHECK_ODB=$(BUILD)/3_1_place_gp.odb PLANT_ODB=$(BUILD)/reports/plant/band.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/plant_band.tcl > $(LOGS)/plant_band.log 2>&1 || { tail -20 $(LOGS)/plant_band.log; exit 1; }
-	-CHECK_ODB=$(BUILD)/reports/plant/band.odb $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl \
-	    > $(LOGS)/check_floorplan_bad.log 2>&1
+	CHECK_ODB=$(BUILD)/reports/plant/band.odb $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl \
+	    > $(LOGS)/check_floorplan_bad.log 2>&1 || true
 	@grep -q '^floorplan: FAIL rx port register .* stands 40.0 um below the north edge' $(LOGS)/check_floorplan_bad.log && \
 	    grep -q '^floorplan: fail' $(LOGS)/check_floorplan_bad.log || \
 	    { tail -20 $(LOGS)/check_floorplan_bad.log; echo "check-floorplan-bad: the check did not fail as planted"; exit 1; }

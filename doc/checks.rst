@@ -71,9 +71,9 @@ OCC and are listed apart (``port:fab_clk``, ``port:rx_clk``), not measured.
 The insertion delay of a sink is the late arrival of the rising clock edge at
 its pin, counted from the clock port. The skew of a domain is its largest
 insertion delay minus its smallest. The macro offset of each macro clock pin is
-its insertion delay minus the mean of the domain's flops, reported as early or
-late for information, since the plan allows a macro clock pin up to 40 ps
-early and never late.
+its insertion delay minus the mean of the domain's flops. The plan allows a
+macro clock pin up to 40 ps early and never late, and the tree stage aims at 5
+to 35 ps early.
 
 The check passes in a mode when, for both fast clocks, the conditions below
 hold. The run passes when both modes pass.
@@ -89,6 +89,7 @@ Sinks of the domain that the rising edge of its clock       none
 does not reach
 Largest insertion delay                                     350 ps
 Skew                                                        80 ps
+Macro clock pin against the domain's flop mean              0 to 40 ps early
 =========================================================== ===================
 
 With ``CHECK_PARASITICS=placement`` the parasitics are estimated from the
@@ -185,15 +186,17 @@ The check passes under the conditions below.
 Condition                            Limit
 ==================================== =========
 SLVT share of standard cells         32%
-Utilization                          54%
+Utilization                          52%
 ==================================== =========
 
-The outline is fixed at RTL freeze for 52%. The limit of 54% allows the same 2
-points above the plan that the placed floorplan check allows for legalization
-and for the rounding of the outline to whole rows and sites. A final database
-beyond it holds more cell area than the outline was sized for, from repair,
-hold or ECO buffers, and the outline must then be sized again. A utilization
-below the plan costs area but no target, so it is reported and not failed.
+The outline was fixed at RTL freeze of release 1.0 for 52%. Releases 1.0 and
+1.1 allowed 54%, the same 2 points above the plan that the placed floorplan
+check allows for legalization and for the rounding of the outline to whole
+rows and sites. Release 2.0 keeps that outline as a drop-in, so its cells,
+taps and macros must stay within the plan's 52% of the fixed core, and speed
+must come from structure and threshold voltage before area (design review,
+finding S5). A utilization below the plan costs area but no target, so it is
+reported and not failed.
 
 The figures seen so far are given below. The placed and clock tree databases
 are the flow's ``build/mra/3_place.odb`` and ``build/mra/4_cts.odb``. The third
@@ -246,8 +249,19 @@ read), or when a net of two or more pins has none. For ``VDD`` and ``VSS`` it
 requires wires on both M8 and M9 and none above M9. Signal wire length per
 layer is reported for information. It then writes a copy of the database
 without fill and decap, and ``tests/floorplan/check_floorplan.tcl`` runs on
-that copy for the floorplan, macro, pin, supply layer and scan chain targets,
-because that check counts every instance in its utilization. The check passes
+that copy for the floorplan, macro, pin, port band, supply layer and scan
+chain targets, because that check counts every instance in its utilization.
+The port band part finds the register of every bit of the link and line
+interfaces (through buffers and inverters, or through one gate where the port
+is qualified before its register, such as ``link_flit_valid`` by ``link_up``),
+and fails on a bit without a register, unless a tie cell drives it, and on a
+register whose lower edge lies more than 15 um below the north die edge. It
+prints the count of each domain's port registers in the band.
+``check-floorplan-bad`` moves the register of ``link_flit[0]`` 40 um south in
+a copy of the placed database, and the check must fail on it. On
+``trial_2``'s placement it did (``rx port register flit[0]$_DFF_P_ stands 40.0
+um below the north edge``), and the unplanted database passed with 310 of 310
+and 632 of 632 port registers in the band. The check passes
 when both scripts pass.
 
 Note that the sign-off command's routing check also keeps signal nets at or
@@ -469,8 +483,8 @@ Next shift burst                    25 ns later
 
 Three simulations start ``fab_clk`` and ``rx_clk`` at different phases, so the
 24 capture requests of each OCC fall at varied phases of its fast clock.
-``fab_clk`` runs at 889 ps (444 ps high), the functional period rounded to
-1 ps as in the testbench, and ``rx_clk`` at 1000 ps.
+``fab_clk`` runs at 800 ps (400 ps high), the functional period of release
+2.0, and ``rx_clk`` at 1000 ps.
 
 The check passes under the conditions below, at every probe of both OCCs,
 and when the reg_clk probes show the edges of ``reg_clk`` in functional mode
@@ -574,7 +588,8 @@ power-up minimum of the DAWSONITE-MRA interface description, section 5 (the
 longest of four cycles of each clock, four reg_clk cycles). Each output is
 sampled at the falling edge of its domain's clock from the first cycle after
 its reset ends, which is the third rising edge after the reset input rises, for
-3 us, so 3,372 fab_clk, 2,997 rx_clk and 298 reg_clk cycles are sampled.
+3 us, so about 3,750 fab_clk, 2,997 rx_clk and 298 reg_clk cycles are sampled
+(3,372 fab_clk cycles at the 889 ps of releases 1.0 and 1.1).
 
 Icarus reads no call of a package function as a statement, so the Makefile
 copies the macro model with its four calls of ``mra_fault_pkg::clock_edge`` left
@@ -644,13 +659,31 @@ The following are not covered, or are covered only in part.
 * The capture of functional data into the chains and the test patterns of a
   scan test are not checked.
 
-3 Verdict of make signoff
+3 Equivalence of restructured units
+===================================
+
+``make proof`` proves each unit that the speed grade restructured equal to its
+release 1.1 form (``tests/cases/mra_commit_1_1.sv``, ``mra_apply_1_1.sv``,
+written from commit 93a5807 by ``make proof-references``).
+``tests/proof/unit_equiv.tcl`` reads both with ``read_slang``, removes the
+immediate assertions, flattens both, requires the same set of register names
+in each, and runs Yosys ``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct -seq 2`` and ``equiv_status -assert``. A unit passes only when
+every equivalence point is proven. A time-out (300 s), a crash or an unread
+status fails. ``make proof-bad`` changes one line in a copy of each unit (an OR
+of the commit prefix into an AND, the header parity of ``mra_apply``
+inverted), and passes only when the proof fails on the planted point. On commit
+1692f4f both proofs passed (commit 4,400 of 4,400 points with 22 registers,
+apply 5,395 of 5,395 with 31) and both plants failed as planted
+(``upper_prefix[39]``, ``header_parity``).
+
+4 Verdict of make signoff
 =========================
 
 ``make signoff`` runs the sign-off command and then every own check, and ends
 with ``make signoff-verdict``, which prints the command's exit status and each
 check's result line. The target fails when the command failed, when an own
-check failed and ``signoff/pending`` has no row of the check's name, and when
+check failed and ``tb/pending`` has no row of the check's name, and when
 a check passed and still has a row there, so that a stale row cannot hide a
 later failure. Otherwise it prints the own checks that are open and passes.
 
@@ -661,7 +694,7 @@ run otherwise. On the results of the clean run ``signoff_4`` both copies failed
 as planted (``signoff: clock-tree did not pass`` and ``signoff: scan passes
 but has a row in build/checks/verdict/pending_added``).
 
-4 Results of the first full pass
+5 Results of the first full pass
 ================================
 
 ``make signoff`` ran every check on the final database and netlist of the
@@ -683,7 +716,7 @@ layers      fail   signals on M2 to M7 and supplies on M8 and M9 pass; the floor
                    fails on the same utilization (35 s)
 =========== ====== =======================================================================
 
-5 Results of the second pass
+6 Results of the second pass
 ============================
 
 ``make signoff`` ran every check on the final database and netlist of the
@@ -709,7 +742,7 @@ Every check but the clock tree's passed, and that one stands in
 ``signoff: own checks open: clock-tree``. ``make signoff-verdict-bad`` on
 these results again saw both planted cases fail.
 
-6 Results of the sixth pass
+7 Results of the sixth pass
 ===========================
 
 ``make signoff`` ran every check on the final database and netlist of the

@@ -15,9 +15,10 @@ proc setting {name default} {
 set odb     [setting CHECK_ODB build/mra_1250/6_final.odb]
 set out_dir [setting CHECK_OUT build/checks/cells]
 
-# Limits
+# Limits. The speed grade keeps release 1.1's outline, so cells, taps and macros stay within the
+# plan's 52% of that core rather than sizing a new one.
 set slvt_limit        0.32
-set utilization_limit 0.54
+set utilization_limit 0.52
 if {[setting CHECK_LIMITS ""] ne ""} {
     source $::env(CHECK_LIMITS)
 }
