@@ -135,7 +135,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/3_place.sha
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/4_cts.sha: FORCE | setup $(BUILD)/3_place.odb
-	$(call stamp,4_cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock.tcl flow/report.tcl flow/report_clock.tcl flow/settings_route.tcl $(FLOW_SDC) $(FLOW_SETUP))
+	$(call stamp,4_cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock.tcl flow/hold.tcl flow/report.tcl flow/report_clock.tcl flow/settings_route.tcl $(FLOW_SDC) $(FLOW_SETUP))
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha
 	$(call openroad_stage,flow/cts.tcl,4_cts)
 
@@ -165,7 +165,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route.sha
 eco: $(BUILD)/5_4_vt.odb
 
 $(STAMPS)/5_3_eco_placed.sha: FORCE | setup $(BUILD)/5_2_route.odb
-	$(call stamp,5_3_eco_placed,$(BUILD)/5_2_route.odb flow/eco.tcl $(ROUTE_SETUP))
+	$(call stamp,5_3_eco_placed,$(BUILD)/5_2_route.odb flow/eco.tcl flow/hold.tcl $(ROUTE_SETUP))
 $(BUILD)/5_3_eco_placed.odb: $(STAMPS)/5_3_eco_placed.sha
 	$(call openroad_stage,flow/eco.tcl,5_3_eco_placed)
 

@@ -8,6 +8,7 @@ source flow/report_clock.tcl
 source flow/settings_route.tcl
 source flow/clock.tcl
 source flow/scan.tcl
+source flow/hold.tcl
 load_design $build_dir/3_place.odb
 read_sdc $::env(FLOW_SDC)
 
@@ -168,6 +169,8 @@ estimate_parasitics -placement
 # Hold is repaired at both corners, with a margin for the estimate against extracted wires
 repair_timing -hold -hold_margin $::cts_hold_margin -max_buffer_percent $::hold_buffer_percent -skip_gate_cloning
 detailed_placement
+estimate_parasitics -placement
+mend_hold $::hold_mend_cell $::hold_mend_rounds $::hold_mend_setup_reserve
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

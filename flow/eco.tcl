@@ -5,6 +5,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/settings_route.tcl
+source flow/hold.tcl
 set_thread_count $::route_threads
 load_design $build_dir/5_2_route.odb
 set ::clock_tree_built 1
@@ -44,6 +45,7 @@ global_route -start_incremental
 repair_design -slew_margin $::repair_slew_margin
 repair_timing -setup -setup_margin $::eco_setup_margin -max_passes 4 -skip_gate_cloning
 repair_timing -hold -hold_margin $::eco_hold_margin -skip_gate_cloning
+mend_hold $::hold_mend_cell $::hold_mend_rounds $::hold_mend_setup_reserve 0
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -43,6 +43,12 @@ set ::fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP
 set ::eco_setup_margin     3
 set ::eco_hold_margin      6
 
+# Endpoints that hold repair leaves short take one delay cell a round, while their setup slack keeps
+# this reserve, ps
+set ::hold_mend_cell           HB4xp67_ASAP7_75t_L
+set ::hold_mend_rounds         8
+set ::hold_mend_setup_reserve  60
+
 # Clock gates: the OCC gates drive each domain's root, and no inferred gate drives more than the limit
 set ::occ_gate_cell        ICGx4_ASAP7_75t_L
 set ::clock_gate_limit     20

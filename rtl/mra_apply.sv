@@ -54,6 +54,7 @@ module mra_apply
   localparam int HEADER_CHECK = 6;
   localparam int ENTRY_BITS   = WORD_BITS + CODEWORD_BITS;
   localparam int SELECTS      = ENTRY_BITS / WORD_BITS;
+  localparam int HEADER_WORD  = CODEWORD_BITS / WORD_BITS;
   localparam int TABLE_BITS   = $clog2(TABLE_DEPTH);
 
   typedef logic [WORD_BITS*SYNDROME-1:0] position_table_t;
@@ -111,6 +112,9 @@ module mra_apply
   logic                          skid_two;
   logic [SELECTS-1:0]            skid_select;
   logic [ENTRY_BITS-1:0]         front;
+  logic                          header_select_next;
+  logic [ADDR_BITS-1:0]          skid_addr_next;
+  logic [ADDR_BITS-1:0]          front_addr;
 
   // Check and correct stage
   logic [WORD_BITS-1:0]          front_header;
@@ -260,6 +264,31 @@ module mra_apply
   assign front_header   = front[CODEWORD_BITS +: WORD_BITS];
   assign front_codeword = front[CODEWORD_BITS-1:0];
 
+  // Front address copy. The candidate address goes to the hazard match of
+  // every tag, so it is registered from the next-state terms of the header
+  // select, skid_0 and the macro register, and the select's fan-out and the
+  // front mux are not in front of the match on the issue hold path.
+  always_comb begin
+    if (reset || flush) begin
+      header_select_next = 1'b0;
+    end else if (hold) begin
+      header_select_next = skid_select[HEADER_WORD] || macro_reg_valid;
+    end else begin
+      header_select_next = skid_two || (skid_select[HEADER_WORD] && macro_reg_valid);
+    end
+    if (hold && skid_one) begin
+      skid_addr_next = skid_0[CODEWORD_BITS +: ADDR_BITS];
+    end else if (!hold && skid_two) begin
+      skid_addr_next = skid_1[CODEWORD_BITS +: ADDR_BITS];
+    end else begin
+      skid_addr_next = macro_reg[CODEWORD_BITS +: ADDR_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_addr <= header_select_next ? skid_addr_next : read_header[ADDR_BITS-1:0];
+  end
+
   // ==========================================================================
   // Check and correct stage
   // ==========================================================================
@@ -273,7 +302,7 @@ module mra_apply
   assign macro_header_check = header_check(macro_reg[CODEWORD_BITS +: WORD_BITS]);
 
   always_comb begin
-    {header_parity, header_syndrome} = skid_select[CODEWORD_BITS / WORD_BITS] ? skid_header_check : macro_header_check;
+    {header_parity, header_syndrome} = skid_select[HEADER_WORD] ? skid_header_check : macro_header_check;
     for (int j = 0; j < HEADER_BITS; j++) begin
       header_fixed[j] = front_header[j] ^ (header_parity && header_syndrome == POSITION[j*SYNDROME +: HEADER_CHECK]);
     end
@@ -281,7 +310,7 @@ module mra_apply
 
   assign header_bad     = (header_syndrome != '0) && !header_parity;
   assign header_clean   = (header_syndrome == '0) && !header_parity;
-  assign candidate_addr = front_header[ADDR_BITS-1:0];
+  assign candidate_addr = front_addr;
 
   // Data word (72,64) check and correction. A double error leaves the word
   // and its check byte as read.
@@ -399,6 +428,7 @@ module mra_apply
       assert (hold == (issue_valid && (hazard || !credit_ok || !tag_ok || (!epoch_open && !ring_free) || issue_header_bad)));
       assert (!(hold && skid_two && macro_reg_valid));
       assert (skid_select == {SELECTS{skid_one}});
+      assert (front_addr == front_header[ADDR_BITS-1:0]);
     end
   end
 

@@ -45,15 +45,27 @@ proc register_names {out_dir module} {
     return [lsort $names]
 }
 
+# A register that the design adds as a copy is named in PROOF_ADDED. Its value is left free in the
+# first step, and the induction over two steps ties it to the logic it copies.
+set added               [expr {[info exists ::env(PROOF_ADDED)] ? $::env(PROOF_ADDED) : {}}]
 set reference_registers [register_names $out_dir ${unit}_1_1]
 set design_registers    [register_names $out_dir $unit]
 if {[llength $design_registers] == 0} {
     error "unit_equiv: no registers found in $unit"
 }
-if {$reference_registers ne $design_registers} {
+foreach name $added {
+    if {$name ni $design_registers || $name in $reference_registers} {
+        error "unit_equiv: added register $name is not a register of the design alone"
+    }
+}
+set paired [lmap name $design_registers {expr {$name in $added ? [continue] : $name}}]
+if {$reference_registers ne $paired} {
     error "unit_equiv: registers differ, release 1.1 {$reference_registers}, design {$design_registers}"
 }
-puts "unit_equiv: [llength $design_registers] registers paired by name"
+puts "unit_equiv: [llength $paired] registers paired by name"
+if {[llength $added]} {
+    puts "unit_equiv: [llength $added] registers added in the design: $added"
+}
 
 # ----------------------------------------------------------------------------
 # Equivalence
