@@ -1328,5 +1328,21 @@ function.
 Change                              Reason                                   Proof
 =================================== ======================================== =====================
 Commit unit's leading-run search    Release 1.1's worst path, 817 ps of data ``make proof-commit``
-restructured as a log-depth prefix  path in a linear chain of AND5 cells
+kept as a log-depth prefix: every   path in a linear chain of AND5 cells,
+OR of the doubling prefix is a kept  which ABC's area rewriting made of the
+wire                                RTL's log-depth loop
+Header syndrome and parity of       trial_2: the front select's fan-out      ``make proof-apply``
+``mra_apply`` taken from skid_0     (about 110 ps) stood ahead of the seven
+and from the macro register, then   XNOR levels on the issue hold and issue
+selected                            header paths, 699 ps of data path
+Registered copy of the front        pass_1: skid_select[9] to the issue      ``make proof-apply``
+address (``front_addr``) for the    hold through the front mux and the       (``front_addr`` as an
+hazard match, loaded from the       hazard match of every tag, 731 ps of     added copy)
+next-state terms                    data path, -51.9 ps at placement
 =================================== ======================================== =====================
+
+No register stage was added, so the latency figures of the locked bench stand
+(barrier to write 16 of 22 fab_clk cycles, completion to acknowledge 7 of 10
+rx_clk cycles), and the tag loop keeps 40 tags for 39 cycles. The copy
+``front_addr`` always equals the front header's address, which an assertion in
+``mra_apply`` checks in every bench run.

@@ -1028,3 +1028,51 @@ The following were not tested, or not exactly.
   final netlist (24 of 24). On a netlist with scan chains the register port's
   flops shift, so the register port case of ``occ`` starts with a capture
   under ``reg_rst_n`` and puts no shift pulse between its two windows.
+
+10 Speed grade at 1.25 GHz
+==========================
+
+10.1 Bench
+----------
+
+Release 2.0 is judged by the bench that signed off release 1.1 (the bench of
+release 1.0 with ECO 1's cases), which stays as it is for the whole speed
+grade. The sign-off command passes it ``+period_ns=0.8`` from
+``design.json``, so ``fab_clk`` runs at 801 ps, because the bench adds 0.5 ps
+before it rounds the period to 1 ps (design review, finding S10). The 1%
+tolerance of the command covers the difference, and the bench cannot change
+while it is locked. ``fab_rst_n`` is held for 3.6 ns, which is the minimum that
+the interface description states for both speed grades (finding S2).
+
+The runs on the RTL of release 2.0 are listed below. Each is ``signoff run
+signoff/mra_1250.toml`` with the checks named.
+
+=================== ========= ================================== =================================
+Run                 Commit    Checks                             Result
+=================== ========= ================================== =================================
+``ci_bench_1``      f4a8791   lock, design, bench, mutants,      all pass; one survivor, the skid
+                              coverage (release 1.1's RTL)       select copy
+``bench_rtl``       a363664   design, bench (kept prefix,        12 of 12 runs pass
+                              header check)
+``ci_bench_2``      a363664   lock, design, bench, mutants,      all pass; mutants 29 of 30,
+                              coverage                           control 20 of 20
+``bench_rtl2``      af8427e   design, bench (front address       12 of 12 runs pass
+                              copy)
+=================== ========= ================================== =================================
+
+Every run printed the same figures: 400 ingress lines per 1000 ``rx_clk``
+cycles, 1000 apply lines per 1000 ``fab_clk`` cycles, 16 ``fab_clk`` cycles
+from the barrier's last flit to the epoch's first write, and 7 ``rx_clk``
+cycles from the last completion to the acknowledge. The survivor of each
+mutant draw is the skid select copy of release 1.1 (section 7), whose check
+``make bench-skid`` binds into the bench.
+
+10.2 Proofs
+-----------
+
+The RTL changes of the speed grade are proved equal to release 1.1's units by
+``make proof`` (DAWSONITE-MRA checks, section 3). ``mra_commit`` keeps every
+register, and ``mra_apply`` adds ``front_addr``, a copy of the front header's
+address, which the two-step induction ties to the logic that it copies. The
+assertion ``front_addr == front_header[ADDR_BITS-1:0]`` in ``mra_apply`` held
+in every run of ``bench_rtl2``.

@@ -41,6 +41,24 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The pins of each signal net, so that a net that gains or loses a pin, as when a buffer is removed
+# and its two nets merge, is routed again
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
 global_route -start_incremental
 repair_design -slew_margin $::repair_slew_margin
 repair_timing -setup -setup_margin $::eco_setup_margin -max_passes 4 -skip_gate_cloning
@@ -65,8 +83,8 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] cells added or resized"
 
 # The touched nets are every net on a pin of an added or resized cell, which are the only cells that
-# moved. The route stage routes them alone on their guides from the incremental global route, and
-# every other net keeps its wires.
+# moved, and every net whose pins changed. The route stage routes them alone on their guides from
+# the incremental global route, and every other net keeps its wires.
 set touched {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -75,6 +93,16 @@ foreach inst $changed {
         dict set touched [$net getName] 1
     }
 }
+set regrouped 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name 1
+        incr regrouped
+    }
+}
+puts "eco: $regrouped nets whose pins changed without a changed cell on them"
 global_route -end_incremental
 global_connect
 

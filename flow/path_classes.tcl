@@ -16,7 +16,8 @@ set out      $::env(CLASS_OUT)
 set worst    20
 set bins     {-100 -50 -25 0 25 50 100}
 
-# Classes whose worst slack is at least this many ps are counted on one line
+# Classes whose worst slack is at least this many ps are counted on one line, except the release
+# from the reset synchronizers, which is a class of its own at every slack
 set show_below 250
 
 # Unit of a pin: the innermost u_ level of its instance, with the macros' wrappers under the line
@@ -102,7 +103,7 @@ set shown 0
 set others 0
 foreach item [lsort -real -index 1 [lmap {class entry} $classes {list $class [dict get $entry worst]}]] {
     set entry [dict get $classes [lindex $item 0]]
-    if {[dict get $entry worst] >= $show_below} {
+    if {[dict get $entry worst] >= $show_below && ![string match {reset_sync *} [lindex $item 0]]} {
         incr others [dict get $entry count]
         continue
     }

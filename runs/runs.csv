@@ -105,3 +105,6 @@ bench_ack_check,patched sources of ECO 1 (bench only),bench,all,,,,,,,"acknowled
 ci_rehearsal_13,clean clone of 377e632 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 12 min 22 s: bench-skid, both benches with mutants and coverage, the ready count proof with its line guard, flow and floorplan checks, early sign-off PARTIAL"
 trial_1,release 1.1's RTL at fab_clk 800 ps (tree of f4a8791) without the port band,3_place,all,-5.2,-27.2,-7.1,,,7870.3,"placed with ideal clocks; 51,425 cells; utilization 48.2%; SLVT 0.78%; rx port registers in the band 58 of 310, fab 400 of 632; worst class tags -> commit; runs/trial_1.rst"
 trial_2,trial_1's netlist with the port registers set out in the north band,3_place,all,-21.0,-39.5,-13.7,,,7923.9,"placed with ideal clocks; 51,937 cells; utilization 48.4%; SLVT 1.03%; port registers in the band 310 of 310 and 632 of 632; worst line_valid port output, then tags -> commit 698.2 ps and apply -> fab_domain 699.2 ps of data path; runs/trial_1.rst"
+pass_1,commit a363664 (kept prefix and header check) from scratch,4_cts,all,-32.1,-346.9,-62.6,,,8572.5,"placed -51.9 ps (skid_select[9] to the issue hold through the hazard match, 731 ps of data path); tree: macro pins -34.4 to -5.1 ps after the step, 3,506 hold cells with HB free, 51.3% utilization, nine port registers 42 to 63 ps short of hold; stopped after the tree; runs/rtl_1.rst"
+trial_2b,trial_2's placement through the tree stage with BUFx8 macro pads and BUFx2 hold cells,4_cts,all,-57.2,-249.7,-46.5,,,8612.2,"macro pins -56.0..-15.5 to -33.4..-6.5 ps; 5,005 BUFx2 hold cells on 2,994 endpoints; utilization 51.5%; runs/rtl_1.rst"
+trial_3,RTL of commit af8427e (front address copy) placed,3_place,all,-1.6,-2.7,,,,7963.1,"52,666 cells; worst class apply -> apply 673.3 ps of data path; no fab_clk class over 700 ps; runs/rtl_1.rst"
