@@ -174,12 +174,18 @@ $(BUILD)/5_3_eco_placed.odb: $(STAMPS)/5_3_eco_placed.sha
 # on the wires of the last attempt that finished.
 ECO_ROUTE_ATTEMPTS := 10
 
+# The touched nets' route alone stopped in the first attempt on release 1.1's routed database after a
+# repair at 800 ps: 1,850,604 markers after its first iteration and 5,699 connectivity breaks
+# (runs/pass_2.rst). So the stage routes every net again on the ECO's global route, as release 1.0's
+# stage did, and ECO_WHOLE=0 routes the touched nets alone.
+ECO_WHOLE ?= 1
+
 define eco_route
 	@rm -f $(1)/$(2)_again.txt $(1)/$(2)_attempt.odb $(1)/reports/$(2)_drc_*.rpt $(1)/$(2).odb
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	    log=$(1)/logs/$(2)_route_$$attempt.log; \
 	    echo "eco: $(2) route attempt $$attempt"; \
-	    BUILD_DIR=$(1) ECO_STAGE=$(2) ECO_ATTEMPT=$$attempt $(OPENROAD) -exit -no_init flow/eco_route.tcl > $$log 2>&1 \
+	    BUILD_DIR=$(1) ECO_STAGE=$(2) ECO_ATTEMPT=$$attempt ECO_WHOLE=$(ECO_WHOLE) $(OPENROAD) -exit -no_init flow/eco_route.tcl > $$log 2>&1 \
 	        && ! grep -qE '^(\[ERROR|Error)' $$log && break; \
 	    grep "routed again in the next attempt" $$log || { tail -20 $$log; exit 1; }; \
 	done
@@ -187,7 +193,7 @@ define eco_route
 endef
 
 $(STAMPS)/5_3_eco.sha: FORCE | setup $(BUILD)/5_3_eco_placed.odb
-	$(call stamp,5_3_eco,$(BUILD)/5_3_eco_placed.odb $(BUILD)/5_3_eco.guide $(BUILD)/5_3_eco_touched.txt flow/eco_route.tcl $(ROUTE_SETUP))
+	$(call stamp,5_3_eco,$(BUILD)/5_3_eco_placed.odb $(BUILD)/5_3_eco.guide $(BUILD)/5_3_eco_touched.txt flow/eco_route.tcl $(ROUTE_SETUP),whole $(ECO_WHOLE))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco.sha
 	$(call eco_route,$(BUILD),5_3_eco)
 
