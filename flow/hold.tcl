@@ -2,36 +2,22 @@
 # hold.tcl : delay cells on endpoints that hold repair left short
 # ----------------------------------------------------------------------------
 
-# Endpoint pins short of hold at one corner whose setup slack, on paths captured by the clock of the
-# hold check, keeps the reserve, ps. Output ports are left to the port budgets. The flow constraints leave test_mode free, so a fast domain's
-# register is also captured by scan_clk there, and that path is judged by the shift mode instead.
-# Only names and numbers leave the path objects: with is_path_delay or get_property on a path's own
-# pin, the next insert_buffer stopped OpenROAD with a segmentation fault.
+# Endpoint pins short of hold at one corner whose setup slack keeps the reserve, ps. Only names
+# leave the path objects: with is_path_delay or get_property on a path's own pin, the next
+# insert_buffer stopped OpenROAD with a segmentation fault.
 proc hold_short_pins {corner setup_reserve} {
-    set entries {}
+    set names {}
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 1000 \
                       -endpoint_path_count 1] {
-        lappend entries [list [get_full_name [$path pin]] [sta::get_name [$path target_clk]]]
+        lappend names [get_full_name [$path pin]]
     }
     set kept {}
-    foreach entry $entries {
-        lassign $entry name clock
-        if {[string first / $name] < 0} continue
-        if {[setup_slack_on $name $clock] >= $setup_reserve} {
+    foreach name $names {
+        if {[get_property [get_pins $name] slack_max] >= $setup_reserve} {
             lappend kept $name
         }
     }
     return $kept
-}
-
-# Worst setup slack at a pin of the paths that one clock captures, ps
-proc setup_slack_on {name clock} {
-    set worst 1e9
-    foreach path [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 8 -endpoint_path_count 8] {
-        if {[sta::get_name [$path target_clk]] ne $clock} continue
-        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
-    }
-    return $worst
 }
 
 # repair_timing -hold leaves some endpoints short of hold (RSZ-0064), such as the completion tag
