@@ -252,8 +252,10 @@ without fill and decap, and ``tests/floorplan/check_floorplan.tcl`` runs on
 that copy for the floorplan, macro, pin, port band, supply layer and scan
 chain targets, because that check counts every instance in its utilization.
 The port band part finds the register of every bit of the link and line
-interfaces (through buffers and inverters, or through one gate where the port
-is qualified before its register, such as ``link_flit_valid`` by ``link_up``),
+interfaces (through buffers and inverters, or through any four cells where the
+port is qualified before its register, such as ``link_flit_valid`` by
+``link_up``, which on ``pass_2``'s final database follows a hold cell and its
+port buffer),
 and fails on a bit without a register, unless a tie cell drives it, and on a
 register whose lower edge lies more than 15 um below the north die edge. It
 prints the count of each domain's port registers in the band.

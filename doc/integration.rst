@@ -442,3 +442,31 @@ Abstract view            Equal to release 1.0 in size and in every pin (``make e
 Views                    Built by ``make eco1`` into ``build/mra_eco1/handoff`` and read
                          back as in section 7
 ======================== ================================================================
+
+10 Release 2.0
+==============
+
+Release 2.0 runs ``fab_clk`` at 800 ps (1.25 GHz) and is the function of
+release 1.1, implemented again from RTL as a drop-in for it. Sections 2 to 8
+describe release 1.0, and release 2.0 differs from it as listed below. The
+figures of release 2.0 come from its first full pass (README, section 1.2),
+which is not signed off.
+
+======================== ================================================================
+Item                     Change in release 2.0
+======================== ================================================================
+fab_clk                  800 ps in every mode. Crossings into and out of fab_clk are
+                         bounded to 800 ps, and the bits of the read pointer and the
+                         commit count to 700 ps
+fab_rst_n                At least 3.6 ns, as for release 1.1 (interface description,
+                         section 5)
+Register map             As release 1.1, ``ID`` 0x4D52_4102
+Outline, pins, supplies  As release 1.1: the abstract view must compare equal to release
+                         1.1's (``make abstract-compare``)
+Port registers           Every register of a link or line port stands within 15 um of
+                         the north edge, beside its pin
+Macro clock pins         5 to 35 ps before the flop mean of their domain
+Timing views and scan    Built by ``make handoff`` into ``build/mra_1250/handoff``. Clock
+chains                   latencies, port slacks and chain lengths are those of the new
+                         database, not release 1.1's
+======================== ================================================================

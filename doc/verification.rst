@@ -1076,3 +1076,13 @@ register, and ``mra_apply`` adds ``front_addr``, a copy of the front header's
 address, which the two-step induction ties to the logic that it copies. The
 assertion ``front_addr == front_header[ADDR_BITS-1:0]`` in ``mra_apply`` held
 in every run of ``bench_rtl2``.
+
+10.3 Netlist runs
+-----------------
+
+On the final netlist of ``pass_2`` (README, section 1.2) the sign-off command's
+``gatesim`` passed the twelve bench runs on the synthesized and the final
+netlist (24 of 24), and the project's netlist checks passed: scan shift
+through all 40 chains, the OCC pulses at 800 ps and 1000 ps, the latency runs
+(16 of 22 and 7 of 10) and the four-state outputs after reset
+(DAWSONITE-MRA checks, sections 2.2 to 2.5).

@@ -108,3 +108,8 @@ trial_2,trial_1's netlist with the port registers set out in the north band,3_pl
 pass_1,commit a363664 (kept prefix and header check) from scratch,4_cts,all,-32.1,-346.9,-62.6,,,8572.5,"placed -51.9 ps (skid_select[9] to the issue hold through the hazard match, 731 ps of data path); tree: macro pins -34.4 to -5.1 ps after the step, 3,506 hold cells with HB free, 51.3% utilization, nine port registers 42 to 63 ps short of hold; stopped after the tree; runs/rtl_1.rst"
 trial_2b,trial_2's placement through the tree stage with BUFx8 macro pads and BUFx2 hold cells,4_cts,all,-57.2,-249.7,-46.5,,,8612.2,"macro pins -56.0..-15.5 to -33.4..-6.5 ps; 5,005 BUFx2 hold cells on 2,994 endpoints; utilization 51.5%; runs/rtl_1.rst"
 trial_3,RTL of commit af8427e (front address copy) placed,3_place,all,-1.6,-2.7,,,,7963.1,"52,666 cells; worst class apply -> apply 673.3 ps of data path; no fab_clk class over 700 ps; runs/rtl_1.rst"
+release_1.1_synth,make release-1.1 RELEASE_GOAL=synth at f4a8791 (worktree of 93a5807),1_synth,all,,,,,,,"release 1.0's synthesis in the worktree: 40,271 cells, 9,173.3 um2 with the macros, as in signoff_11"
+ci_rehearsal_14,clean clone of af8427e with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 21 min at nice 10 beside pass_2: bench-skid, design, bench, coverage, mutants (survivor the skid select copy), proofs and planted failures, flow and floorplan checks with the planted band failure, early sign-off PARTIAL (placement, constrained, exceptions, sdc)"
+pass_2,commit af8427e from scratch moved to db62bed before its ECO stage,6_final,func,3.6,0.0,-36.1,0,0,8677.3,"SIGNOFF FAIL, 24 passed; failed slack (hold -52.0/-41.5/-36.1 ps at SS/TT/FF on 9 fab_clk input port registers of the north band), clocks (slew 215.7 ps at TT on u_fab_occ.request, scan_clk unbuffered), electrical (port_buffers scan_clk), record; own checks 7 of 7 pass; 117.6 mW; IR 0.87/0.91%; runs/pass_2.rst"
+pass_2,same run,6_final,shift,494.0,0.0,4.5,0,0,8677.3,hold SS/TT/FF +10.5/+7.6/+4.5 ps
+pass_2,same run,6_final,capture,3.6,0.0,-36.1,0,0,8677.3,hold SS/TT/FF -52.0/-41.5/-36.1 ps
