@@ -113,3 +113,4 @@ ci_rehearsal_14,clean clone of af8427e with an empty HOME through .ci/run,early 
 pass_2,commit af8427e from scratch moved to db62bed before its ECO stage,6_final,func,3.6,0.0,-36.1,0,0,8677.3,"SIGNOFF FAIL, 24 passed; failed slack (hold -52.0/-41.5/-36.1 ps at SS/TT/FF on 9 fab_clk input port registers of the north band), clocks (slew 215.7 ps at TT on u_fab_occ.request, scan_clk unbuffered), electrical (port_buffers scan_clk), record; own checks 7 of 7 pass; 117.6 mW; IR 0.87/0.91%; runs/pass_2.rst"
 pass_2,same run,6_final,shift,494.0,0.0,4.5,0,0,8677.3,hold SS/TT/FF +10.5/+7.6/+4.5 ps
 pass_2,same run,6_final,capture,3.6,0.0,-36.1,0,0,8677.3,hold SS/TT/FF -52.0/-41.5/-36.1 ps
+ci_rehearsal_15,clean clone of fc61cac with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 19 min 59 s: bench-skid, design, bench, coverage, mutants, proofs and planted failures, flow and floorplan checks (310 of 310 and 632 of 632 in the band) with the planted band failure, early sign-off PARTIAL"
