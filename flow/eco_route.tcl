@@ -63,9 +63,10 @@ puts "eco: [llength $unrouted] nets without a wire are routed too"
 
 set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_route_min_layer-$::max_signal_layer
 
-# With ECO_WHOLE set, every signal net loses its wires and is routed again on the guides of the
-# ECO's global route, which the placed database holds
-if {[info exists ::env(ECO_WHOLE)] && $::env(ECO_WHOLE) && $attempt == 1} {
+# With ECO_WHOLE set, the first attempt takes every signal net's wires away and routes all of them
+# on the guides of the ECO's global route, which the placed database holds
+set whole [expr {[info exists ::env(ECO_WHOLE)] && $::env(ECO_WHOLE) && $attempt == 1}]
+if {$whole} {
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
@@ -77,12 +78,15 @@ if {[info exists ::env(ECO_WHOLE)] && $::env(ECO_WHOLE) && $attempt == 1} {
 # The router routes every net that has a guide, and routes it again over any wires it has. Only the
 # routed nets have guides, from the ECO's global route, and lose their wires, so that every other
 # net keeps its wires as they are.
-set channel [open $build_dir/$stage.guide]
-set guide_text "\n[read $channel]"
-close $channel
-foreach net [$block getNets] {
+set guide_nets [expr {$whole ? {} : [$block getNets]}]
+set guide_text ""
+if {!$whole} {
+    set channel [open $build_dir/$stage.guide]
+    set guide_text "\n[read $channel]"
+    close $channel
+}
+foreach net $guide_nets {
     if {[$net isSpecial]} continue
-    if {[info exists ::env(ECO_WHOLE)] && $::env(ECO_WHOLE) && $attempt == 1} break
     $net clearGuides
     if {![dict exists $routed [$net getName]]} continue
     set wire [$net getWire]
