@@ -34,7 +34,7 @@ export FLOW_SDC
 SKIP_REPAIR_TIMING ?= 0
 export SKIP_REPAIR_TIMING
 
-.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan check-floorplan-bad release-1.1 abstract-compare abstract-compare-bad eco-repeat clean FORCE
+.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan check-floorplan-bad check-floorplan-walk-bad release-1.1 abstract-compare abstract-compare-bad eco-repeat clean FORCE
 all: handoff
 
 # ----------------------------------------------------------------------------
@@ -437,8 +437,8 @@ handoff-bad:
 
 # What CI runs: the bench with mutants, the equivalence proofs of the restructured units and their
 # planted failures, the flow through global placement with its own checks and the floorplan targets,
-# their planted failure, and early sign-off on that placement
-ci: ci-bench proof proof-bad ci-flow check-floorplan-bad ci-early
+# their planted failures, and early sign-off on that placement
+ci: ci-bench proof proof-bad ci-flow check-floorplan-bad check-floorplan-walk-bad ci-early
 
 # The goals are judged by make signoff only, since the die area goal needs a layout that CI does not
 # build, and the goals check fails on a figure that the run did not measure
@@ -471,6 +471,18 @@ check-floorplan-bad: $(BUILD)/3_1_place_gp.odb
 	    grep -q '^floorplan: fail' $(LOGS)/check_floorplan_bad.log || \
 	    { tail -20 $(LOGS)/check_floorplan_bad.log; echo "check-floorplan-bad: the check did not fail as planted"; exit 1; }
 	@echo "check-floorplan-bad: pass the check failed as planted: $$(grep -m 1 'below the north edge' $(LOGS)/check_floorplan_bad.log)"
+
+# The floorplan check must fail when the flow's port_registers leaves out one rx register
+check-floorplan-walk-bad: $(BUILD)/3_1_place_gp.odb
+	@mkdir -p $(LOGS)
+	CHECK_ODB=$(BUILD)/3_1_place_gp.odb CHECK_PLANT=tests/cases/plant_port_registers.tcl \
+	    $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl > $(LOGS)/check_floorplan_walk_bad.log 2>&1 || true
+	@name=$$(sed -n 's/^plant: port_registers leaves out //p' $(LOGS)/check_floorplan_walk_bad.log | head -n 1); \
+	    [ -n "$$name" ] && \
+	    grep -qF "floorplan: FAIL rx port register $$name found by the walk, not by port_registers" $(LOGS)/check_floorplan_walk_bad.log && \
+	    grep -q '^floorplan: fail' $(LOGS)/check_floorplan_walk_bad.log || \
+	    { tail -20 $(LOGS)/check_floorplan_walk_bad.log; echo "check-floorplan-walk-bad: the check did not fail as planted"; exit 1; }
+	@echo "check-floorplan-walk-bad: pass the check failed as planted: $$(grep -m 1 'not by port_registers' $(LOGS)/check_floorplan_walk_bad.log)"
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early

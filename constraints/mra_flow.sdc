@@ -215,6 +215,19 @@ set_max_delay -ignore_clock_latency 1000    -from [get_clocks rx_clk] -to [get_c
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {fab_clk rx_clk}]
 set_false_path -hold -from [get_clocks {fab_clk rx_clk}] -to [get_clocks scan_clk]
 
+# With test_mode and scan_en free, scan_clk also captures the fast domains' input port registers
+# from their ports and launches their output port registers to their ports. No mode has these paths.
+# scan_clk reaches the fast flops only in shift, where scan_en deselects every data pin and the
+# tester holds the functional inputs and ignores the functional outputs. In func and capture the
+# fast flops see their own clock alone. The fast bounds above, with scan_clk's 300 ps uncertainty,
+# would hold the line_cpl_tag, line_cpl_valid and line_credit registers to -8.2 ps of setup, and hold
+# repair would then leave their hold misses. These ports take the shift mode's bound instead, one
+# scan_clk period, and keep no hold check. Every mode times their paths on the fast clocks as before.
+set fast_inputs  [get_ports {link_flit[*] link_flit_valid link_flit_head line_credit line_cpl_valid line_cpl_tag[*]}]
+set fast_outputs [get_ports {link_ack_valid link_ack_seq[*] link_ack_epoch[*] link_credit[*] link_up line_valid line_addr[*] line_data[*] line_check[*] line_tag[*]}]
+set_max_delay -ignore_clock_latency 10000 -from $fast_inputs -to [get_clocks scan_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan_clk] -to $fast_outputs
+
 # scan_clk and reg_clk are asynchronous. With test_mode free both reach the register port's flops
 # through its clock mux, and only one of them is selected, so each path is bounded to one period
 # and has no hold check.

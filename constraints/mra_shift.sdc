@@ -91,5 +91,7 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {fab_clk rx_clk
 # ----------------------------------------------------------------------------
 
 # scan_en is 1 in this mode, so every scan flop captures its scan input and none its data pin. The
-# data pins' hold checks are removed. Their setup checks stay, at one scan_clk period.
+# data pins lose their hold checks and keep setup at one scan_clk period. make check-scan proves the
+# premise, since it traces every SDFH SE pin back to scan_en through buffers and inverter pairs alone
+# and reads from the cell's Liberty function that SE = 1 selects SI.
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]

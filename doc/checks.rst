@@ -12,8 +12,9 @@ DAWSONITE-MRA project checks
 The physical checks hold the final database of ``mra`` to the targets of the
 DAWSONITE-MRA implementation specification (section Targets) that the
 sign-off command does not judge: the insertion delay and skew of the two fast
-clock trees, the SLVT share, the utilization against the planned outline, and
-the layer plan together with the floorplan, pin and chain targets. Each check
+clock trees and the clock arrival at their port registers, the SLVT share, the
+utilization against the planned outline, and the layer plan together with the
+floorplan, pin and chain targets. Each check
 is an OpenROAD script under ``tests/physical/`` that takes its inputs from
 environment variables, so ``make signoff`` runs it on the final database.
 Each writes its log and report under ``build/checks/NAME/`` and one line,
@@ -21,18 +22,25 @@ Each writes its log and report under ``build/checks/NAME/`` and one line,
 and exits non-zero on a failure. A missing file, an unread report, a crash or
 an undecided figure is a failure.
 
-The make targets are listed below. ``tests/physical/Makefile.inc`` holds them
-and is included by the top Makefile.
+The make targets are listed below. ``tests/physical/Makefile.inc`` holds the
+first six and is included by the top Makefile. The two floorplan bad targets
+stand in the top Makefile, run on the flow's global placement
+(``build/mra_1250/3_1_place_gp.odb``) and are part of ``make ci``.
 
 ======================== ==================================================== ===========================
 Target                   Runs                                                 Result
 ======================== ==================================================== ===========================
-check-clock-tree         ``check_clock_tree.tcl`` in func and capture         build/checks/clock-tree
+check-clock-tree         ``check_clock_tree.tcl`` in func and capture, at SS  build/checks/clock-tree
+                         and at FF
 check-cells              ``check_cells.tcl``                                  build/checks/cells
 check-layers             ``check_layers.tcl``, then ``check_floorplan.tcl``   build/checks/layers
-check-clock-tree-bad     The clock check on its two planted cases             build/checks/clock-tree-bad
+check-clock-tree-bad     The clock check on its four planted cases            build/checks/clock-tree-bad
 check-cells-bad          The cell check on its two planted cases              build/checks/cells-bad
 check-layers-bad         The layer check on its planted case                  build/checks/layers-bad
+check-floorplan-bad      ``check_floorplan.tcl`` on a port register moved     build/mra_1250/logs
+                         off the band
+check-floorplan-walk-bad ``check_floorplan.tcl`` with a ``port_registers``    build/mra_1250/logs
+                         that leaves out one register
 ======================== ==================================================== ===========================
 
 The inputs are set by the variables below, as make variables or in the
@@ -41,11 +49,11 @@ environment of a script run by hand.
 ================= =========================== ===============================================
 Variable          Default                     Meaning
 ================= =========================== ===============================================
-CHECK_ODB         build/mra/6_final.odb       Database under check
-CHECK_SPEF        build/mra/6_final.spef      Extracted parasitics for the clock check
+CHECK_ODB         build/mra_1250/6_final.odb  Database under check
+CHECK_SPEF        build/mra_1250/6_final.spef Extracted parasitics for the clock check
 CHECK_PARASITICS  spef                        ``placement`` estimates them instead, which is
                                               no sign-off figure
-CHECK_IDEAL_ODB   build/mra/3_place.odb       Placed database before the tree (bad case)
+CHECK_IDEAL_ODB   build/mra_1250/3_place.odb  Placed database before the tree (bad case)
 CHECK_LIMITS      none                        Tcl file that sets other limits (bad cases)
 ================= =========================== ===============================================
 
@@ -56,9 +64,11 @@ two threads.
 1.1 Clock tree
 --------------
 
-``check_clock_tree.tcl`` runs once per mode. It reads the database with the
-libraries of ``flow/setup.tcl`` at the SS corner alone (``TIMING_CORNERS=SS``),
-the mode's own constraints (``constraints/mra_func.sdc`` or
+``check_clock_tree.tcl`` runs once per mode and corner. The make target runs it
+in four parts, ``func`` and ``capture`` at the SS corner and ``func_ff`` and
+``capture_ff`` at the FF corner. Each part reads the database with the
+libraries of ``flow/setup.tcl`` at its corner alone (``TIMING_CORNERS=SS`` or
+``FF``), the mode's own constraints (``constraints/mra_func.sdc`` or
 ``constraints/mra_capture.sdc``, with their 5% derates), and the SPEF, and
 propagates every clock. The sinks are every register clock pin that STA lists,
 clock gates left out, and the ``rclk`` and ``wclk`` pins of the ten
@@ -75,22 +85,50 @@ its insertion delay minus the mean of the domain's flops. The plan allows a
 macro clock pin up to 40 ps early and never late, and the tree stage aims at 5
 to 35 ps early.
 
-The check passes in a mode when, for both fast clocks, the conditions below
-hold. The run passes when both modes pass.
+The mode constraints count every port delay of a fast domain from one
+reference register, the one that ``at_mean_arrival`` gives for the domain's
+clock. A setup check starts from its late arrival and a hold check from its
+early arrival (DAWSONITE-MRA design specification, section 10.10). The check
+reads both arrivals at the reference's clock pin. The port register group of a
+domain is every DFF or SDF register on the domain's clock that the timer finds
+in the fan-out of the domain's input ports or in the fan-in of its output
+ports. The flow's placement procedure is not used for this. The ports of each
+group are listed below.
 
-=========================================================== ===================
-Condition                                                   Limit
-=========================================================== ===================
-Database, constraints and SPEF are read                     none missing
-Tree drivers without parasitics in the SPEF                 none
-OCC output net driving a sink directly, or a tree without   none (no tree
-a buffer                                                    otherwise)
-Sinks of the domain that the rising edge of its clock       none
-does not reach
-Largest insertion delay                                     350 ps
-Skew                                                        80 ps
-Macro clock pin against the domain's flop mean              0 to 40 ps early
-=========================================================== ===================
+========= ============================================= ======================================================
+Clock     Input ports                                   Output ports
+========= ============================================= ======================================================
+fab_clk   line_credit, line_cpl_valid, line_cpl_tag     line_valid, line_addr, line_data, line_check, line_tag
+rx_clk    link_flit, link_flit_valid, link_flit_head    link_ack_valid, link_ack_seq, link_ack_epoch,
+                                                        link_credit, link_up
+========= ============================================= ======================================================
+
+The group offset is the mean late arrival of the group less the late arrival
+of the reference. The group spread is the latest late arrival of the group
+less its earliest. The port hold debt, the latest late arrival of the group
+less the early arrival of the reference, is reported for information.
+
+A part passes when the conditions below hold for both fast clocks, and the
+check passes when all four parts pass. The limits of insertion, skew and macro
+clock pins are judged at SS only, and at FF their figures are reported for
+information.
+
+==================================================================== ====== ===================
+Condition                                                            Corner Limit
+==================================================================== ====== ===================
+Database, constraints and SPEF are read                              both   none missing
+Tree drivers without parasitics in the SPEF                          both   none
+OCC output net driving a sink directly, or a tree without a buffer   both   none (no tree
+                                                                            otherwise)
+Sinks of the domain that the rising edge of its clock does not reach both   none
+Largest insertion delay                                              SS     350 ps
+Skew                                                                 SS     80 ps
+Macro clock pin against the domain's flop mean                       SS     0 to 40 ps early
+Reference register given by ``at_mean_arrival``                      both   present
+Port register group found from the ports                             both   not empty
+Group offset                                                         both   within 15 ps
+Group spread                                                         both   30 ps
+==================================================================== ====== ===================
 
 With ``CHECK_PARASITICS=placement`` the parasitics are estimated from the
 placement (``estimate_parasitics -placement``), and the report says so. That
@@ -144,6 +182,35 @@ passes. The check therefore leaves ``test_mode`` free in func, with
 fast clock, the gate's enable is no constant, and the path through the gate is
 timed as it runs. The failure above was seen before that change.
 
+The port register parts were run in func at SS and at FF on the final database
+of ``pass_2`` (``6_final.odb`` with its SPEF), and both passed. The reference
+registers are listed below.
+
+====== ========= ======================================== ======= ========
+Corner Clock     Reference register                       Late ps Early ps
+====== ========= ======================================== ======= ========
+SS     fab_clk   ``u_fab_domain.u_tags.ring_index[148]``  318.0   264.3
+SS     rx_clk    ``u_insert.line_header[1][60]``          282.1   231.9
+FF     fab_clk   ``u_fab_domain.outstanding_addr[235]``   191.3   160.2
+FF     rx_clk    ``flit[36]``                             165.3   140.5
+====== ========= ======================================== ======= ========
+
+The port register groups measured against them are given below.
+
+====== ========= ================ ========= ========= ============
+Corner Clock     Group late ps    Offset ps Spread ps Hold debt ps
+====== ========= ================ ========= ========= ============
+SS     fab_clk   303.7 to 327.6   -5.9      23.9      63.2
+SS     rx_clk    275.6 to 288.7   +0.6      13.1      56.8
+FF     fab_clk   179.8 to 196.1   -5.1      16.2      35.9
+FF     rx_clk    164.6 to 172.5   +3.9      7.9       32.0
+====== ========= ================ ========= ========= ============
+
+At SS the groups held 632 ``fab_clk`` and 310 ``rx_clk`` registers. The late
+mean of the ``fab_clk`` group was 312.1 ps at SS and 186.2 ps at FF. Its latest
+register at SS, which sets the hold debt, is ``cpl_tag[6]``. Every offset and
+spread lies within its target.
+
 The bad cases are the placed database before the tree
 (``build/mra/3_place.odb``, capture mode, placement parasitics) and the check
 database with ``tests/cases/clock_tree_tight.tcl``, which sets limits of 100 ps
@@ -157,10 +224,22 @@ database.
    planted: fab_clk insertion 308.3 ps at u_fab_domain.u_apply.skid_0\[554\]
    $_DFFE_PN_/CLK exceeds 100 ps (4 findings) (49 s)
 
+Two more cases run on the check database.
+``tests/cases/clock_tree_macro_tight.tcl`` allows a macro clock pin only 1 ps
+early (func, SS), and ``tests/cases/clock_tree_port_tight.tcl`` holds the port
+register group to an offset and a spread of 1 ps (func, FF). On the final
+database of ``pass_2`` the port case failed as planted, with the finding below.
+No result of the macro case is recorded in this document.
+
+.. code-block:: text
+
+   fab_clk port register group mean -5.1 ps from the reference
+   u_fab_domain.outstanding_addr[235]$_DFFE_PP_/CLK at FF, outside 1 ps
+
 With the default parasitics and no SPEF, the check fails at once with
 ``build/mra/6_final.spef not found``. One mode takes 30 to 40 s with placement
-parasitics, and the run of both modes about 35 to 70 s. The time with a SPEF
-of the routed block has not been measured.
+parasitics, and the run of both modes about 35 to 70 s. The time of the four
+parts with the SPEF of the routed block has not been measured.
 
 1.2 Cells
 ---------
@@ -251,20 +330,55 @@ layer is reported for information. It then writes a copy of the database
 without fill and decap, and ``tests/floorplan/check_floorplan.tcl`` runs on
 that copy for the floorplan, macro, pin, port band, supply layer and scan
 chain targets, because that check counts every instance in its utilization.
-The port band part finds the register of every bit of the link and line
-interfaces (through buffers and inverters, or through any four cells where the
-port is qualified before its register, such as ``link_flit_valid`` by
-``link_up``, which on ``pass_2``'s final database follows a hold cell and its
-port buffer),
-and fails on a bit without a register, unless a tie cell drives it, and on a
-register whose lower edge lies more than 15 um below the north die edge. It
-prints the count of each domain's port registers in the band.
+The check passes when both scripts pass.
+
+The port register part of ``check_floorplan.tcl`` finds the register of every
+bit of the link and line interfaces by its own walk. The walk shares no code
+with ``port_registers`` (``flow/port_band.tcl``), which placement uses to hold
+these registers in the band. A fault in either then shows as a difference. Cells
+are told apart by their pins, not their names. A register has D and CLK
+inputs, and a repeater (buffer, inverter or hold cell) has one signal input
+and one output. The walk of each port direction is given below.
+
+========= ============================================== ==============================
+Port      Walk                                           Port register
+========= ============================================== ==============================
+Input     Forward through repeaters and at most one      Every register reached on its
+          other gate, such as the AND that qualifies a   D pin
+          valid bit with reset or ``link_up``
+Output    Back through repeaters, at most 16 stages      The register that drives it on
+                                                         Q or QN, or none for a tie cell
+========= ============================================== ==============================
+
+The part fails on a bit without a register, unless a tie cell drives it, and
+on a register in the other domain. It then compares the registers of each
+domain with those of ``port_registers`` and fails on the first name that only
+one of the two finds. Last, it fails on a register whose lower edge lies more
+than 15 um below the north die edge, and prints the count of each domain's
+port registers in the band.
+
+On ``pass_2`` the walk and ``port_registers`` found the same counts, 310 rx and
+632 fab port registers, on ``3_place.odb`` and on the copy of the final
+database without fill. The comparison has three weaknesses. The flow's
+traversal follows any cell up to four deep where a port is qualified before its
+register, which is looser than the walk's one gate. Duplicates from
+``port_registers`` are merged before the comparison. An extra register found
+by ``port_registers`` alone would fail the check, but that case has not been
+planted.
+
 ``check-floorplan-bad`` moves the register of ``link_flit[0]`` 40 um south in
 a copy of the placed database, and the check must fail on it. On
 ``trial_2``'s placement it did (``rx port register flit[0]$_DFF_P_ stands 40.0
 um below the north edge``), and the unplanted database passed with 310 of 310
-and 632 of 632 port registers in the band. The check passes
-when both scripts pass.
+and 632 of 632 port registers in the band. ``check-floorplan-walk-bad`` sources
+``tests/cases/plant_port_registers.tcl`` through ``CHECK_PLANT``, which wraps
+``port_registers`` so that it leaves out the last rx register it finds. The
+check failed as planted.
+
+.. code-block:: text
+
+   floorplan: FAIL rx port register link_up$_SDFF_PP0_ found by the walk, not by
+   port_registers (310 against 309)
 
 Note that the sign-off command's routing check also keeps signal nets at or
 below its top layer, M7. This check adds the supply mesh layers and the
@@ -330,7 +444,8 @@ cell on one of 40 chains and each fast clock passes its OCC. They cover the
 scan shift, the capture pulses of both OCCs, the two latency targets of the
 DAWSONITE-MRA implementation specification (section Targets) and the outputs
 after reset in a four-state simulation, none of which the sign-off command
-judges. Each check copies the netlist named by the make variable ``NETLIST``
+judges, and prove the scan enables that the shift constraints rely on. Each
+check copies the netlist named by the make variable ``NETLIST``
 into its folder ``build/checks/NAME/``, records its date and checksum, and
 writes its log there with one line, ``NAME: pass ...`` or ``NAME: fail ...``,
 in ``result.txt``. It exits non-zero on a failure. A missing netlist, a cell
@@ -349,23 +464,26 @@ check-latency           Bench runs against the netlist             build/checks/
 check-xprop             Four-state simulation after reset          build/checks/xprop
 check-netlist           The four checks above
 check-scan-bad          The scan check on its planted case         build/checks/scan-bad
+check-scan-enable-bad   The scan check on a scan enable tied high  build/checks/scan-enable-bad
 check-occ-bad           The OCC check on its planted case          build/checks/occ-bad
 check-latency-bad       The latency check on its planted case      build/checks/latency-bad
 check-xprop-bad         The four-state check on its planted case   build/checks/xprop-bad
+check-netlist-bad       The five planted targets above
 ======================= ========================================== ==========================
 
 The inputs are set by the make variables below.
 
-=============== =========================== ==================================================
-Variable        Default                     Meaning
-=============== =========================== ==================================================
-NETLIST         build/mra/6_final.v         Netlist under check
-NETLIST_JOBS    4                           Verilator build threads and parallel bench runs
-LATENCY_LIMITS  signoff/mra.limits.toml     Limits file whose goals bound the latency figures
-LATENCY_SKIP    test=occ                    Bench runs left out of the latency check (2.4)
-XPROP_RESET_NS  40                          Length of the power-up reset
-XPROP_RUN_NS    3000                        Simulated time after the reset
-=============== =========================== ==================================================
+=============== ================================ ==================================================
+Variable        Default                          Meaning
+=============== ================================ ==================================================
+NETLIST         build/mra_1250/6_final.v         Netlist under check
+NETLIST_JOBS    4                                Verilator build threads and parallel bench runs
+LATENCY_LIMITS  signoff/mra_1250.limits.toml     Limits file whose goals bound the latency figures
+LATENCY_SKIP    test=occ                         Bench runs left out of the latency check (2.4)
+XPROP_RESET_NS  40                               Length of the power-up reset
+XPROP_RUN_NS    3000                             Simulated time after the reset
+SCAN_LIBERTY    $(FLOW_HOME)/platforms/asap7/lib Liberty folder read for the SDFH cell functions
+=============== ================================ ==================================================
 
 A bad target passes only when its check exits non-zero, its result line says
 ``fail`` and its log names the planted reason. The bad netlists are written
@@ -413,20 +531,38 @@ its own xorshift sequence, one bit per shift, for 100 shifts beyond the longest
 chain or the specification's limit of 400 flops, whichever is more. ``scan_in`` changes while
 ``scan_clk`` is low and ``scan_out`` is logged after each rising edge.
 
+The shift constraints (``constraints/mra_shift.sdc``) remove the hold check of
+every SDFH D pin, since ``scan_en`` is 1 in that mode and each scan flop then
+takes SI. The check proves the two premises of that exception. It walks back
+from every SE pin of an SDFH cell through buffers and inverters, and fails on
+any other driver (a tie cell, another gate, a constant, an undriven net or a
+net with two drivers) and on an odd number of inverters. It then reads the
+sequential Liberty views of each SDFH type in the netlist, at the type's own
+threshold voltage, under ``SCAN_LIBERTY``. For each view it evaluates the
+``ff`` group's ``next_state`` and every output function at SE = 1 and SE = 0.
+The ASAP7 SDFH views give the next state
+``(!D * !SE) + (!D * !SI) + (SE * !SI)`` and QN = IQN. QN is then the inverse
+of SI at SE = 1 and of D at SE = 0, as the chain trace counts it. An output
+that follows anything else fails, and so do a view that is not read, a type
+without a view and a ``clear`` or ``preset`` function.
+
 The check passes under the conditions below.
 
-============================================================ ===================
-Condition                                                    Limit
-============================================================ ===================
-Chain k ends at ``scan_out[k]``, with no fork, dead end or   every chain
-loop on the way
-Flops on one chain                                           400
-Flops on all chains against SDFH cells in the netlist        equal, each once
-``scan_out[k]`` equals the input sequence delayed by the     every chain, and
-traced length, inverted when the flops and inverters on the  no other delay or
-chain are odd in number, for every shift from the traced     polarity matches
-length to the last (at least 64)
-============================================================ ===================
+======================================================== ============================================
+Condition                                                Limit
+======================================================== ============================================
+Chain k ends at ``scan_out[k]``                          every chain, with no fork, dead end or loop
+Flops on one chain                                       400
+Flops on all chains against SDFH cells in the netlist    equal, each once
+Delay of ``scan_out[k]`` against the input sequence      the traced length in every shift from that
+                                                         length to the last (at least 64), every
+                                                         chain, and no other delay matches
+Polarity of ``scan_out[k]``                              inverted when the flops and inverters on the
+                                                         chain are odd in number
+Source of each SDFH cell's SE pin, through buffers       ``scan_en``, through an even number of
+                                                         inverters
+QN of each SDFH type in its Liberty views                !SI at SE = 1 and !D at SE = 0
+======================================================== ============================================
 
 The chains seen in ``build/mra/3_place.v`` are summarized below, with the
 domain of each chain traced from its clock pins to the OCC and reg clock muxes.
@@ -455,6 +591,29 @@ the 19th feeds two scan inputs. The check failed as planted::
 
 The shift of that copy showed chain 7 one flop shorter, 270 shifts with its
 polarity turned.
+
+On the final netlist of ``pass_2`` (``6_final.v``) the check passed in 103 s
+with the result below.
+
+.. code-block:: text
+
+   scan: pass 40 chains, 10820 flops of 10820 SDFH, lengths 235 to 274, every
+   chain shifted its pattern after exactly its length, 10820 of 10820 SDFH scan
+   enables are scan_en through buffers, SE = 1 selects SI in the Liberty views
+   of 5 SDFH types
+
+The second bad case is written by ``tests/cases/scan_enable_tie.py``. It moves
+the SE pin of the 21st flop of chain 7 from the ``scan_en`` tree to the output
+of the first TIEHI cell in the netlist. That flop still shifts with SE tied
+high, so only the proof of the scan enables catches it. On the same netlist
+the check failed as planted in 115 s. It named the SE pin of
+``u_fab_domain.u_apply.skid_0[4]$_DFFE_PN_``, traced to a
+``TIEHIx1_ASAP7_75t_L`` cell after 0 stages, as 1 of 10,820 SDFH scan enables
+not driven by ``scan_en`` through buffers.
+
+The check does not read whether the shift constraints hold ``scan_en`` at 1 by
+case analysis, which the sign-off command reads, and it does not trace the SE
+pins of the clock gates.
 
 2.3 OCC pulses
 --------------
@@ -538,7 +697,7 @@ DAWSONITE-MRA design specification, section 5, and measured as the
 DAWSONITE-MRA verification plan, section 3, describes. Their limits are the
 specification's, read from the goals ``bench_max_barrier_to_write_cycles``
 (22 fab_clk cycles) and ``bench_max_completion_to_ack_cycles`` (10 rx_clk
-cycles) of ``signoff/mra.limits.toml``.
+cycles) of ``signoff/mra_1250.limits.toml``.
 
 The check passes when every run ends with ``BENCH PASS``, the workload run
 prints both figures, and the worst value of each figure over all runs is within

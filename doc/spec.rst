@@ -967,8 +967,12 @@ Functional ports, one       shift, capture   the tester holds the inputs and ign
 scan_clk period, no hold                     outputs while it shifts, and the register port
                                              while it captures
 Hold of every scan flop's   shift            ``scan_en`` is held at 1, so each SDFH cell
-data pin                                     captures its scan input and never its data pin
-                                             (the cell's function in its Liberty view)
+data pin                                     captures its scan input and never its data pin.
+                                             ``make check-scan`` proves this. It traces every
+                                             SE pin back to ``scan_en`` through buffers and
+                                             inverter pairs alone, reads in the Liberty view
+                                             that SE = 1 selects SI, and shifts a pattern
+                                             through every flop of the 40 chains.
 =========================== ================ ==================================================
 
 8.5 Ports and tie cells
@@ -1346,3 +1350,42 @@ No register stage was added, so the latency figures of the locked bench stand
 rx_clk cycles), and the tag loop keeps 40 tags for 39 cycles. The copy
 ``front_addr`` always equals the front header's address, which an assertion in
 ``mra_apply`` checks in every bench run.
+
+10.10 Port register groups
+--------------------------
+
+The mode constraints count each port delay of a fast domain from one
+reference register, the register nearest the mean clock arrival of the
+domain's flops. A setup check starts from the reference's late arrival and a
+hold check from its early arrival. The timer removes no common path pessimism
+between the reference and a port register, so every input hold check also
+carries the reference's own spread between late and early arrival. At SS that
+spread was 53.7 ps on ``fab_clk`` and 50.2 ps on ``rx_clk`` in ``pass_2``, and
+at FF 31.1 and 24.8 ps. No tree removes it, since it comes from the early
+and late derates and slews over about 300 ps of insertion.
+
+The tree's plan for each fast domain's port register group is given below.
+The group is every register that the domain's input ports reach and every
+register that drives its output ports.
+
+============================== ============== ====================================
+Item                           Target         Reason
+============================== ============== ====================================
+Group's late mean less the     within 15 ps   an output gives any lateness of the
+reference's late arrival                      group from its 400 ps budget, and
+                                              an input gives it from hold
+Group's late spread            within 30 ps   below the sign-off port skew limit
+                                              of 40 ps (5% of 800 ps), with room
+                                              for extraction
+============================== ============== ====================================
+
+The project's clock-tree check measures both at SS and FF in func and capture
+and fails outside the targets. In ``pass_2`` the ``fab_clk`` group of 632
+registers lay 5.9 ps before the reference at SS (spread 23.9 ps) and 5.1 ps
+before it at FF (spread 16.2 ps). The ``rx_clk`` group of 310 registers lay
+0.6 ps after it at SS (spread 13.1 ps) and 3.9 ps after it at FF (spread 7.9
+ps). The group is therefore not late. The input registers with no logic ahead
+of them, such as the completion tag registers, miss hold by the reference's
+spread, the group's spread and the 8 ps hold uncertainty less their port
+buffer's delay. Their hold is the hold repair's task, with delay cells that
+the plan allows for, and is not the tree's.

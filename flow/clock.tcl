@@ -643,3 +643,72 @@ proc place_occ_units {} {
             [llength $members] [llength $glue] $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Scan clock
+# ----------------------------------------------------------------------------
+
+# scan_clk enters on the west edge and reaches the register port's clock mux beside it, both OCC
+# muxes at the middle of the die and the fab OCC's request flop at the south edge, about 170 um of
+# wire. That is under repair_clock_nets' wire length limit, and repair_design leaves clock nets, so
+# no stage buffered it: the request flop's clock pin saw 215.7 ps of slew at TT. Release 1.1 had a
+# buffer there only because placement's slew repair took the net before the tree. The port now gets
+# a clock buffer beside its pin, and the far loads a second one at their centre.
+proc buffer_scan_clock {cell} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set bterm [$block findBTerm scan_clk]
+    if {$bterm eq "NULL"} {
+        error "clock: no scan_clk port"
+    }
+    set net        [$bterm getNet]
+    set near       {}
+    set far        {}
+    set far_iterms {}
+    set x          0
+    set y          0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^u_reg_clock_mux[./]u_cell$} [$inst getName]]} {
+            lappend near [get_pins [$iterm getName]]
+            continue
+        }
+        lappend far [get_pins [$iterm getName]]
+        lappend far_iterms $iterm
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    if {[llength $near] != 1 || [llength $far] < 3} {
+        error "clock: scan_clk reaches [llength $near] register port muxes and [llength $far] other loads, expected 1 and at least 3"
+    }
+    set location [list [expr {$x / [llength $far] / double($dbu)}] [expr {$y / [llength $far] / double($dbu)}]]
+    insert_buffer -buffer_cell $cell -load_pins $far -location $location \
+        -buffer_name scan_clock_occ_buffer -net_name scan_clock_occ
+    set occ_net [[lindex $far_iterms 0] getNet]
+    if {$occ_net eq $net} {
+        error "clock: insert_buffer left the far loads of scan_clk on the port net"
+    }
+    $occ_net setSigType CLOCK
+
+    set box   [$bterm getBBox]
+    set pin_x [expr {max([$box xMin], [[$block getCoreArea] xMin]) / double($dbu)}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set loads {}
+    set load_iterms [$net getITerms]
+    foreach iterm $load_iterms {
+        lappend loads [get_pins [$iterm getName]]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $pin_x $pin_y] \
+        -buffer_name scan_clock_port_buffer -net_name scan_clock_port
+    set port_net [[lindex $load_iterms 0] getNet]
+    if {$port_net eq $net} {
+        error "clock: insert_buffer left the loads of scan_clk on the port net"
+    }
+    $port_net setSigType CLOCK
+    $net setSigType CLOCK
+    set occ_buffer  [[$occ_net getFirstOutput] getInst]
+    set port_buffer [[$port_net getFirstOutput] getInst]
+    puts [format "clock: scan_clk buffered by %s at its pin (%.1f, %.1f um) and %s at the %d far loads (%.1f, %.1f um)" \
+              [$port_buffer getName] $pin_x $pin_y [$occ_buffer getName] [llength $far] {*}$location]
+}

@@ -56,8 +56,10 @@ clock_tree_synthesis \
     -apply_ndr       none \
     -repair_clock_nets
 
-# The scan clock runs from the west edge to both OCCs
 repair_clock_nets
+
+# The scan clock runs from the west edge to the register port mux, both OCCs and the request flop
+buffer_scan_clock $::scan_clock_buffer
 
 # ----------------------------------------------------------------------------
 # Balancing

@@ -7,6 +7,7 @@ set ::clock_min_layer      M5
 set ::clock_root_buffer    BUFx16f_ASAP7_75t_L
 set ::clock_buffers        {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::occ_flop_buffer      BUFx4f_ASAP7_75t_L
+set ::scan_clock_buffer    BUFx12f_ASAP7_75t_L
 
 # Clock nets route on M4 to M7. With M5 to M7 alone the gate trees of the tag tables met only M6 going
 # east-west, and one gcell held 610 tracks of demand for 17.

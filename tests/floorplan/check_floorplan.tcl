@@ -5,6 +5,11 @@
 source flow/setup.tcl
 source flow/scan.tcl
 source flow/port_band.tcl
+
+# A planted case may replace a flow procedure here
+if {[info exists ::env(CHECK_PLANT)]} {
+    source $::env(CHECK_PLANT)
+}
 load_design $::env(CHECK_ODB)
 
 set block [ord::get_db_block]
@@ -195,39 +200,169 @@ foreach net {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Ports of each fast domain with a register in the north band
+set port_groups {
+    rx  {link_flit link_flit_valid link_flit_head link_up link_credit link_ack_valid link_ack_seq link_ack_epoch}
+    fab {line_valid line_addr line_data line_check line_tag line_credit line_cpl_valid line_cpl_tag}
+}
+
+# This walk shares no code with the flow's port_registers, which placement uses to hold these
+# registers in the band, so a fault in either shows up as a difference below. Cells are told apart
+# by their pins, not their names.
+proc signal_pins {inst direction} {
+    set pins {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq $direction} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return $pins
+}
+
+proc is_register {inst} {
+    set inputs [signal_pins $inst INPUT]
+    return [expr {"D" in $inputs && "CLK" in $inputs}]
+}
+
+# Buffers, inverters and hold cells have one input and one output
+proc is_repeater {inst} {
+    return [expr {[llength [signal_pins $inst INPUT]] == 1 && [llength [signal_pins $inst OUTPUT]] == 1}]
+}
+
+# Registers that an input port reaches on D, through repeaters and at most one gate, such as the
+# AND that qualifies a valid bit with reset or link_up
+proc input_registers {net} {
+    set found {}
+    set seen  [dict create]
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net gates
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net] && [dict get $seen $net] <= $gates} continue
+        dict set seen $net $gates
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                if {[[$iterm getMTerm] getName] eq "D" && $inst ni $found} {
+                    lappend found $inst
+                }
+                continue
+            }
+            set outputs [signal_pins $inst OUTPUT]
+            if {[llength $outputs] != 1} continue
+            set output [[$inst findITerm [lindex $outputs 0]] getNet]
+            if {$output eq "NULL"} continue
+            if {[is_repeater $inst]} {
+                lappend queue [list $output $gates]
+            } elseif {$gates == 0} {
+                lappend queue [list $output 1]
+            }
+        }
+    }
+    return $found
+}
+
+# Register that drives an output port on Q or QN through repeaters, "tie" for a tie cell, else empty
+proc output_register {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[is_register $inst]} {
+            if {[[$driver getMTerm] getName] in {Q QN}} {
+                return $inst
+            }
+            return ""
+        }
+        set inputs [signal_pins $inst INPUT]
+        if {![llength $inputs]} {
+            return tie
+        }
+        if {![is_repeater $inst]} {
+            return ""
+        }
+        set net [[$inst findITerm [lindex $inputs 0]] getNet]
+    }
+    return ""
+}
+
+# Every bit of the link and line interfaces has a register in its own domain, unless a tie cell
+# drives it
+set registers [dict create]
+dict for {domain ports} $port_groups {
+    dict set registers $domain {}
+    foreach port $ports {
+        foreach name [bits $port] {
+            set bterm [$block findBTerm $name]
+            set net   [$bterm getNet]
+            if {$net eq "NULL"} {
+                set found {}
+            } elseif {[$bterm getIoType] eq "INPUT"} {
+                set found [input_registers $net]
+            } else {
+                set found [output_register $net]
+            }
+            if {$found eq "tie"} continue
+            expect {[llength $found]} "$name has no port register"
+            foreach inst $found {
+                expect {[clock_domain $inst] eq $domain} "$name register [$inst getName] is on [clock_domain $inst], not $domain"
+                if {$inst ni [dict get $registers $domain]} {
+                    dict lappend registers $domain $inst
+                }
+            }
+        }
+    }
+}
+
+# The flow's port_registers must find exactly the same registers
+set placed [port_registers]
+dict for {domain insts} $registers {
+    set walked  [lsort [lmap inst $insts {$inst getName}]]
+    set flow    [lsort -unique [lmap inst [dict get $placed $domain] {$inst getName}]]
+    set missing {}
+    set extra   {}
+    foreach name $walked {
+        if {$name ni $flow} {
+            lappend missing $name
+        }
+    }
+    foreach name $flow {
+        if {$name ni $walked} {
+            lappend extra $name
+        }
+    }
+    puts [format "floorplan: %s port registers %d by walk, %d by port_registers" $domain [llength $walked] [llength $flow]]
+    set first [lindex [lsort [concat $missing $extra]] 0]
+    if {$first in $missing} {
+        expect 0 "$domain port register $first found by the walk, not by port_registers ([llength $walked] against [llength $flow])"
+    } elseif {$first ne ""} {
+        expect 0 "$domain port register $first found by port_registers, not by the walk ([llength $walked] against [llength $flow])"
+    }
+}
+foreach domain [dict keys $placed] {
+    expect {[dict exists $registers $domain]} "port_registers names domain $domain, which the walk does not know"
+}
+
+# ----------------------------------------------------------------------------
 # Port band
 # ----------------------------------------------------------------------------
 
-# Every bit of the link and line interfaces has a register, unless a tie cell drives it, and each
-# such register stands within the band's depth of the north die edge.
 set band_bottom [expr {[$die yMax] - round($::band_depth * $dbu)}]
-set registers   [port_registers]
-dict for {domain ports} $::band_ports {
-    foreach port $ports {
-        foreach name [bits $port] {
-            set net [[$block findBTerm $name] getNet]
-            if {[[$block findBTerm $name] getIoType] eq "INPUT"} {
-                set found [loaded_registers $net]
-            } else {
-                set found [driving_register $net]
-            }
-            set tied 0
-            for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} break
-                set master [[[$driver getInst] getMaster] getName]
-                if {[string match TIE* $master]} {
-                    set tied 1
-                }
-                if {![regexp {^(BUF|INV|HB)} $master]} break
-                set net [[[$driver getInst] findITerm A] getNet]
-            }
-            expect {[llength $found] || $tied} "$name has no port register"
-        }
-    }
-    set inside  0
-    set offsets {}
-    foreach inst [dict get $registers $domain] {
+dict for {domain insts} $registers {
+    set inside 0
+    foreach inst $insts {
         set box [$inst getBBox]
         if {[$box yMin] >= $band_bottom} {
             incr inside
@@ -236,9 +371,8 @@ dict for {domain ports} $::band_ports {
                 [expr {([$die yMax] - [$box yMin]) / double($dbu)}]]
         }
     }
-    set total [llength [dict get $registers $domain]]
-    puts [format "floorplan: %s port registers in the north band %d of %d" $domain $inside $total]
-    expect {$total > 0} "no $domain port registers found"
+    puts [format "floorplan: %s port registers in the north band %d of %d" $domain $inside [llength $insts]]
+    expect {[llength $insts] > 0} "no $domain port registers found"
 }
 
 # ----------------------------------------------------------------------------

@@ -238,6 +238,32 @@ def load(netlist_path, model_paths):
     return netlist, Connectivity(netlist, outputs), missing_models(netlist, outputs)
 
 
+def source_through_buffers(conn, bit, limit=256):
+    """What drives a net, walked back through buffers and inverters, with the inverters passed and
+    the stages walked. The source is "port NAME" or a description of the first other driver."""
+    net       = conn.find(bit)
+    inverters = 0
+    for stage in range(limit):
+        inputs  = [port for port, direction in conn.ports.get(net, []) if direction == "input"]
+        drivers = conn.driver.get(net, [])
+        if len(inputs) == 1 and not drivers:
+            return f"port {inputs[0]}", inverters, stage
+        if net.startswith("const:") and not drivers:
+            return f"constant {net[len('const:'):]}", inverters, stage
+        if not inputs and not drivers:
+            return f"undriven net {net}", inverters, stage
+        if len(inputs) + len(drivers) > 1:
+            return f"{len(inputs) + len(drivers)} drivers on net {net}", inverters, stage
+        inst, pin = drivers[0]
+        buffer   = BUFFER.match(inst.cell)
+        inverter = INVERTER.match(inst.cell)
+        if not (buffer or inverter) or pin != "Y" or len(inst.pins.get("A", [])) != 1:
+            return f"{inst.cell} {inst.name}", inverters, stage
+        inverters += 1 if inverter else 0
+        net = conn.find(inst.pins["A"][0])
+    return f"more than {limit} stages at net {net}", inverters, limit
+
+
 def write_result(directory, name, passed, summary, lines):
     """The check's log and its one-line result, printed as well."""
     import os

@@ -24,11 +24,25 @@ set insertion_limit 350.0
 set skew_limit      80.0
 set macro_early     40.0
 set band_depth      15.0
+
+# Port register group of each fast domain against the reference register of its port budgets: the
+# group's late mean within this offset of the reference's late arrival, and its late spread within
+# this width (plan of the clock tree, specification section on clock implementation)
+set port_group_offset 15.0
+set port_group_spread 30.0
 if {[setting CHECK_LIMITS ""] ne ""} {
     source $::env(CHECK_LIMITS)
 }
 
 set domains {fab fab_clk rx rx_clk}
+
+# Ports of each fast domain, as the mode constraints give their budgets
+set ::port_inputs  [dict create \
+    fab_clk {line_credit line_cpl_valid line_cpl_tag[*]} \
+    rx_clk  {link_flit[*] link_flit_valid link_flit_head}]
+set ::port_outputs [dict create \
+    fab_clk {line_valid line_addr[*] line_data[*] line_check[*] line_tag[*]} \
+    rx_clk  {link_ack_valid link_ack_seq[*] link_ack_epoch[*] link_credit[*] link_up}]
 
 file mkdir $out_dir
 set report [open $out_dir/$mode.txt w]
@@ -65,10 +79,14 @@ note "database $odb, mode $mode, corners $::timing_corners, parasitics $parasiti
 # Inputs
 # ----------------------------------------------------------------------------
 
-if {$::timing_corners ne "SS"} {
-    finding "corners are $::timing_corners, not SS alone (TIMING_CORNERS=SS)"
+# The limits of insertion, skew and macro pins are judged at SS. At FF the run measures the port
+# register groups, and gives the rest as information.
+if {$::timing_corners ni {SS FF}} {
+    finding "corners are $::timing_corners, not SS or FF alone (TIMING_CORNERS=SS or FF)"
     verdict
 }
+set corner $::timing_corners
+set judged [expr {$corner eq "SS"}]
 set sdc constraints/mra_$mode.sdc
 foreach file [list $odb $sdc] {
     if {![file exists $file]} {
@@ -409,7 +427,7 @@ foreach {domain clock} $domains {
             [lindex $offsets 0 0] [lindex $offsets end 0] $late_pins [llength $offsets]]
         foreach item $offsets {
             lassign $item offset name
-            if {$offset > 0 || $offset < -$macro_early} {
+            if {$judged && ($offset > 0 || $offset < -$macro_early)} {
                 finding [format "%s macro clock pin %s at %+.1f ps from the flop mean, outside 0 to %.0f ps early" \
                     $clock $name $offset $macro_early]
             }
@@ -461,19 +479,70 @@ foreach {domain clock} $domains {
     }
     close $histogram
 
-    if {[lindex $high 0] > $insertion_limit} {
+    if {$judged && [lindex $high 0] > $insertion_limit} {
         finding [format "%s insertion %.1f ps at %s exceeds %.0f ps" $clock [lindex $high 0] [lindex $high 2] $insertion_limit]
     }
-    if {$skew > $skew_limit} {
+    if {$judged && $skew > $skew_limit} {
         finding [format "%s skew %.1f ps exceeds %.0f ps" $clock $skew $skew_limit]
     }
-    lappend results [format "%s %d sinks insertion %.1f-%.1f ps skew %.1f ps %s" \
-        $clock [llength $all] [lindex $low 0] [lindex $high 0] $skew $macro_text]
+    # Port register group against the reference of the port budgets. The mode's constraints count
+    # each port delay from the register nearest the mean arrival: from its late arrival in a setup
+    # check and from its early arrival in a hold check, with no pessimism removal between that
+    # register and the port register. The group is found by the timer's own fan-out from the
+    # domain's input ports and fan-in to its output ports, not by the flow's placement procedure.
+    set reference [lindex [at_mean_arrival $clock] 3]
+    if {$reference eq ""} {
+        finding "at_mean_arrival gives $clock no reference register"
+        continue
+    }
+    set reference_late  [get_property $reference arrival_max_rise]
+    set reference_early [get_property $reference arrival_min_rise]
+    set group {}
+    set port_pins [concat \
+        [get_fanout -from [get_ports [dict get $::port_inputs $clock]] -endpoints_only -flat] \
+        [get_fanin -to [get_ports [dict get $::port_outputs $clock]] -startpoints_only -flat]]
+    foreach pin $port_pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || ![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+        set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+        if {$clock ni [lmap item [get_property $clock_pin clocks] {get_name $item}]} continue
+        dict set group [get_full_name $cell] [list [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise]]
+    }
+    if {![dict size $group]} {
+        finding "no port register of $clock found from its ports"
+        continue
+    }
+    set lates       [lsort -real [lmap item [dict values $group] {lindex $item 0}]]
+    set group_mean  [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+    set group_offset [expr {$group_mean - $reference_late}]
+    set group_spread [expr {[lindex $lates end] - [lindex $lates 0]}]
+    set latest ""
+    dict for {name item} $group {
+        if {[lindex $item 0] == [lindex $lates end]} {
+            set latest $name
+        }
+    }
+    note [format "  port reference     %s, late %.1f ps, early %.1f ps" [get_full_name $reference] $reference_late $reference_early]
+    note [format "  port group         %6d registers, late %.1f to %.1f ps, mean %.1f ps" \
+        [llength $lates] [lindex $lates 0] [lindex $lates end] $group_mean]
+    note [format "  port group offset  %+7.1f ps  (group late mean less reference late, within %.0f ps)" $group_offset $port_group_offset]
+    note [format "  port group spread  %8.1f ps  (within %.0f ps)" $group_spread $port_group_spread]
+    note [format "  port hold debt     %8.1f ps  (latest group late, %s, less reference early)" \
+        [expr {[lindex $lates end] - $reference_early}] $latest]
+    if {abs($group_offset) > $port_group_offset} {
+        finding [format "%s port register group mean %+.1f ps from the reference %s at %s, outside %.0f ps" \
+            $clock $group_offset [get_full_name $reference] $corner $port_group_offset]
+    }
+    if {$group_spread > $port_group_spread} {
+        finding [format "%s port register group spread %.1f ps at %s exceeds %.0f ps" $clock $group_spread $corner $port_group_spread]
+    }
+    lappend results [format "%s %d sinks insertion %.1f-%.1f ps skew %.1f ps %s port group %d %+.1f ps spread %.1f ps" \
+        $clock [llength $all] [lindex $low 0] [lindex $high 0] $skew $macro_text [llength $lates] $group_offset $group_spread]
 }
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-set summary "[join $results {; }] (limits $insertion_limit ps, $skew_limit ps; parasitics $parasitics)"
+set summary "$corner [join $results {; }] (limits $insertion_limit ps, $skew_limit ps[expr {$judged ? "" : " judged at SS only"}], port group $port_group_offset ps, $port_group_spread ps; parasitics $parasitics)"
 verdict

@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "netlist"))
+import liberty
 import netlist as nl
 
 COMPARED = 64                       # shifts compared after a chain's length
@@ -97,6 +98,80 @@ def clock_domain(conn, flop):
 
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# The shift mode drops the hold check of every SDFH data pin. That holds only while each SE pin is
+# scan_en through buffers and an even number of inverters, and SE = 1 selects SI in the cell.
+def scan_enables(conn, scan_flops, port="scan_en"):
+    """Flops whose SE pin is not the port through buffers, each with the reason, and the deepest path."""
+    wrong   = []
+    deepest = 0
+    for flop in scan_flops:
+        bits = flop.pins.get("SE", [])
+        if len(bits) != 1:
+            wrong.append((flop, "has no SE connection"))
+            continue
+        source, inverters, stages = nl.source_through_buffers(conn, bits[0])
+        deepest = max(deepest, stages)
+        if source != f"port {port}":
+            wrong.append((flop, f"comes from {source} after {stages} stages"))
+        elif inverters % 2:
+            wrong.append((flop, f"is {port} through {inverters} inverters"))
+    return wrong, deepest
+
+
+VOLTAGE_TYPES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+def liberty_views(directory, cell):
+    """Sequential Liberty files of the cell's threshold voltage, plain or gzip."""
+    voltage = VOLTAGE_TYPES.get(cell.rsplit("_", 1)[-1])
+    found   = []
+    for root, _, names in os.walk(directory):
+        for name in names:
+            if voltage and f"_SEQ_{voltage}_" in name and re.search(r"\.lib(\.gz)?$", name):
+                found.append(os.path.join(root, name))
+    return sorted(found)
+
+
+def scan_selections(directory, cell_types):
+    """Log lines and failures from the SDFH functions in their Liberty views."""
+    lines    = []
+    failures = []
+    texts    = {}
+    for cell in cell_types:
+        functions = {}
+        views     = 0
+        for path in liberty_views(directory, cell):
+            try:
+                texts.setdefault(path, liberty.read_text(path))
+                group = liberty.find_cell(texts[path], cell)
+                if group is None:
+                    continue
+                next_state, state, outputs = liberty.scan_selection(group)
+            except (OSError, ValueError) as error:
+                failures.append(f"Liberty view {os.path.basename(path)} of {cell} not read: {error}")
+                continue
+            views += 1
+            for pin, (function, selected) in outputs.items():
+                functions.setdefault((state, next_state, pin, function, selected[1], selected[0]), []).append(path)
+        if not views:
+            failures.append(f"no Liberty view of {cell} under {directory}")
+        for (state, next_state, pin, function, scan, data), paths in functions.items():
+            lines.append(f"scan: liberty {cell} in {len(paths)} views: ff ({state}) next_state {next_state}, "
+                         f"{pin} = {function}, so {pin} takes {scan} at SE = 1 and {data} at SE = 0")
+            if scan.lstrip("!") != "SI" or data.lstrip("!") != "D":
+                failures.append(f"{cell} {pin} takes {scan} at SE = 1 and {data} at SE = 0 in "
+                                f"{os.path.basename(paths[0])}")
+            elif pin == "QN" and scan != "!SI":
+                failures.append(f"{cell} QN takes {scan} at SE = 1, the chain trace counts it inverted")
+        if views and not any(key[2] == "QN" for key in functions):
+            failures.append(f"{cell} has no QN output in its Liberty view")
+    return lines, failures
+
+
+# ----------------------------------------------------------------------------
 # Shift simulation
 # ----------------------------------------------------------------------------
 
@@ -140,6 +215,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--sim", required=True)
+    parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", type=int, default=40)
     parser.add_argument("--max-length", type=int, default=400)
@@ -172,6 +248,18 @@ def main():
     if total != len(scan_flops) or len(on_chains) != len(scan_flops):
         failures.append(f"{total} flops on the chains, {len(scan_flops)} SDFH cells in the netlist")
 
+    # Scan enables and the cell function
+    if not scan_flops:
+        failures.append("no SDFH cells in the netlist")
+    wrong, deepest = scan_enables(conn, scan_flops)
+    if wrong:
+        flop, reason = wrong[0]
+        failures.append(f"scan enable of {flop.name} {reason}, {len(wrong)} of {len(scan_flops)} "
+                        f"SDFH scan enables not scan_en through buffers")
+    cell_types = sorted({flop.cell for flop in scan_flops})
+    selection_lines, selection_failures = scan_selections(args.liberty, cell_types)
+    failures.extend(selection_failures)
+
     # Shift through all chains at once
     longest = max([len(flops) for flops, _, _ in chains] + [args.max_length])
     shifts  = longest + COMPARED + 36
@@ -190,6 +278,9 @@ def main():
     lines.append(f"scan: {len(scan_flops)} SDFH cells, {total} on {args.chains} chains, {shifts} shifts simulated")
     lines.append(f"scan: {len(plain)} flops without a scan input stay off the chains, such as "
                  f"{plain[0].name if plain else '-'}")
+    lines.append(f"scan: {len(scan_flops) - len(wrong)} of {len(scan_flops)} SDFH scan enables are scan_en "
+                 f"through buffers and an even number of inverters, at most {deepest} stages")
+    lines.extend(selection_lines)
     lines.append("scan: chain  domain  length  parity  measured      first flop")
     for index, (flops, parity, error) in enumerate(chains):
         measured = "not run"
@@ -209,7 +300,9 @@ def main():
 
     lengths = [len(flops) for flops, _, _ in chains]
     summary = (f"{args.chains} chains, {total} flops of {len(scan_flops)} SDFH, lengths {min(lengths)} to "
-               f"{max(lengths)}, every chain shifted its pattern after exactly its length")
+               f"{max(lengths)}, every chain shifted its pattern after exactly its length, "
+               f"{len(scan_flops)} of {len(scan_flops)} SDFH scan enables are scan_en through buffers, "
+               f"SE = 1 selects SI in the Liberty views of {len(cell_types)} SDFH types")
     if failures:
         lines.extend(f"scan: FAIL {failure}" for failure in failures)
         summary = f"{len(failures)} failures, first: {failures[0]}"
