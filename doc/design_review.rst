@@ -326,3 +326,74 @@ Room below 52%                 277 um2           S5
 Hold at FF, the macro clock pin offsets after the new tree step, the area of
 the restructured commit search and the OCC pulses on a netlist at 800 ps were
 not recomputed, because they need the new layout.
+
+4 Reading of the first full pass
+================================
+
+4.1 Reading
+-----------
+
+The records of ``pass_2``, the first full pass of release 2.0, were read
+after it ended: the README, ``runs/pass_2.rst``, its worst paths, the layout
+picture, the mode and flow constraints, this review table and the closing
+record. The findings P1 to P8 came from that reading. Each serious finding is
+listed with the run or test that covers it.
+
+4.2 Serious findings
+--------------------
+
+The serious findings of the reading and their cover are listed below.
+
+===== ========================================== ================================================ ==========================
+Id    Failing case                               Fix                                              Covered by
+===== ========================================== ================================================ ==========================
+P1    With test_mode and scan_en free, the flow  The flow constraints bound each fast domain's    The record of the release
+      constraints let scan_clk capture the       port paths to or from scan_clk at one scan_clk   run: the nine endpoints'
+      line_cpl_tag, line_cpl_valid and           period with no hold check, as the shift mode     hold at SS, TT and FF by
+      line_credit registers from their ports     does. Every mode keeps its own timing of them.   mode, before and after,
+      under the 800 ps fab_clk to scan_clk bound                                                  and the tree stage's
+      and scan_clk's 300 ps uncertainty, at                                                       figures under the flow
+      -8.2 ps of setup. No mode has that path,                                                    constraints
+      and hold repair left the nine at -52.0 ps
+      (SS).
+P2    The port register group's arrival against  Each fast domain's port register group is        The clock-tree check's
+      the reference of the port budgets was not  measured at SS and FF against the reference      port group rows at SS and
+      stated. A late group gives its lateness    register. The tree's plan holds the group's      FF in func and capture,
+      from every output budget and from every    late mean within 15 ps of the reference and its  its planted failure, and
+      input's hold.                              spread within 30 ps (specification, section      the port slacks of the
+                                                 10.10). Hold cells on the nine stand for the     hand-off
+                                                 reference's own early to late spread, which no
+                                                 tree removes.
+P3    scan_clk reached three clock muxes and the The tree stage buffers scan_clk at its pin and   The sign-off command's
+      fab OCC's request flop with no buffer,     at its far loads (specification, section 8.2).   clocks and electrical
+      215.7 ps of clock slew at TT. Release 1.1  Release 1.1's buffer came from placement's slew  checks on the release run
+      had a buffer there.                        repair, which 2.0's placement did not need on
+                                                 that net. The net is about 170 um, under the
+                                                 tree's wire length limit of 173 um.
+P4    pass_2 ran one commit from scratch, was    Release 2.0's figures come from one fresh clone  The release run's record
+      moved to another before its ECO stage, and of one commit, with every log kept.
+      lost its tree stage log.
+===== ========================================== ================================================ ==========================
+
+4.3 Minor findings
+------------------
+
+The minor findings of the reading and their cover are listed below.
+
+===== ========================================== ================================================ ==========================
+Id    Failing case                               Fix                                              Covered by
+===== ========================================== ================================================ ==========================
+P5    The touched-net ECO route (S6) ended both  A third attempt looks for the cause in the       ``runs/eco_route_3.rst``
+      attempts with about two million markers    router's first iteration and in one changed net
+      on nets it did not route.                  on a copy of the routed database.
+P6    The port band check counted registers with The check finds each port's register by its own  ``make check-floorplan``
+      the placement's own procedure.             walk and fails on any difference from the flow's and ``make
+                                                 procedure.                                       check-floorplan-walk-bad``
+P7    The shift mode's false hold path on every  The scan check proves its premise: every SE pin  ``make check-scan`` and
+      scan flop's data pin had no proof.         is scan_en through buffers, and SE = 1 selects   ``make
+                                                 SI in the cells' Liberty function.               check-scan-enable-bad``
+P8    The worst setup path (skid_select to       The record states why the launch flop sits on    The release run's record
+      issue_data, +3.6 ps) launches on the       the ungated subtree and how the tree's groups
+      ungated subtree and captures behind a gate serve the path, and the fixes above must keep
+      clone 55 ps earlier.                       its margin.
+===== ========================================== ================================================ ==========================

@@ -446,11 +446,14 @@ Views                    Built by ``make eco1`` into ``build/mra_eco1/handoff`` 
 10 Release 2.0
 ==============
 
+10.1 Changes
+------------
+
 Release 2.0 runs ``fab_clk`` at 800 ps (1.25 GHz) and is the function of
 release 1.1, implemented again from RTL as a drop-in for it. Sections 2 to 8
 describe release 1.0, and release 2.0 differs from it as listed below. The
-figures of release 2.0 come from its first full pass (README, section 1.2),
-which is not signed off.
+figures of release 2.0 come from its release run ``release_2_0`` (README,
+section 1.1).
 
 ======================== ================================================================
 Item                     Change in release 2.0
@@ -458,11 +461,11 @@ Item                     Change in release 2.0
 fab_clk                  800 ps in every mode. Crossings into and out of fab_clk are
                          bounded to 800 ps, and the bits of the read pointer and the
                          commit count to 700 ps
-fab_rst_n                At least 3.6 ns, as for release 1.1 (interface description,
-                         section 5)
+fab_rst_n                At least 3.6 ns, as for release 1.1, which is 4.5 cycles at
+                         800 ps (interface description, section 5)
 Register map             As release 1.1, ``ID`` 0x4D52_4102
-Outline, pins, supplies  As release 1.1: the abstract view must compare equal to release
-                         1.1's (``make abstract-compare``)
+Outline, pins, supplies  As release 1.1. The abstract view compares equal to release
+                         1.1's in size and every pin (``make abstract-compare``)
 Port registers           Every register of a link or line port stands within 15 um of
                          the north edge, beside its pin
 Macro clock pins         5 to 35 ps before the flop mean of their domain
@@ -470,3 +473,58 @@ Timing views and scan    Built by ``make handoff`` into ``build/mra_1250/handoff
 chains                   latencies, port slacks and chain lengths are those of the new
                          database, not release 1.1's
 ======================== ================================================================
+
+For the integrator nothing changes at the pins. The line ports keep 400 ps of
+input and output delay, now of an 800 ps cycle, and the link ports keep 450
+ps of a 1000 ps cycle.
+
+10.2 Clock arrivals and port timing
+-----------------------------------
+
+The arrival at each fast domain's reference register in ``release_2_0`` is
+given below, measured as in section 3.1 (func; capture is the same).
+
+========= =============== =============== =============== ===============
+Clock     Mean at SS (ps) Late at SS (ps) Mean at FF (ps) Early at FF (ps)
+========= =============== =============== =============== ===============
+fab_clk   296.8           321.9           179.3           163.5
+rx_clk    256.6           278.7           153.4           141.2
+reg_clk   158.0           171.0           89.7            82.7
+========= =============== =============== =============== ===============
+
+The worst port slacks in func under the committed constraints, setup at SS
+and hold at FF, are given below.
+
+=============================== ========= ============= =============
+Ports                           Count     Setup at SS   Hold at FF
+=============================== ========= ============= =============
+Line outputs                    623       +58.4 ps      +40.7 ps
+Line credit and completions in  9         +125.1 ps     +8.6 ps
+Link flit inputs                258       +259.9 ps     +8.1 ps
+Link acknowledge and credits    52        +351.9 ps     +50.6 ps
+=============================== ========= ============= =============
+
+The completion and credit inputs carry hold delay cells. The mode
+constraints count a hold check from the reference register's early arrival
+and remove no common path pessimism between it and the port register, so an
+input with no logic ahead of its register needs delay for that spread
+(design specification, section 10.10).
+
+10.3 Latency, power and IR drop
+-------------------------------
+
+The latency figures stay in cycles. On the final netlist, the worst barrier
+to first write is 16 ``fab_clk`` cycles (limit 22) and the worst completion
+to acknowledge 7 ``rx_clk`` cycles (limit 10), as in release 1.1's RTL at 800
+ps. The power and IR figures beside release 1.1's are given below.
+
+================================= ============== ============== ==============
+Figure                            Limit          Release 1.1    Release 2.0
+================================= ============== ============== ==============
+Power at TT, sign-off workload    none           112.6 mW       117.6 mW
+Static IR drop, VDD               2%             0.84%          0.87%
+Static IR drop, VSS               2%             0.88%          0.91%
+================================= ============== ============== ==============
+
+The chip's grid must hold its own static drop to the block's M9 straps within
+its budget less 2% per rail, as in section 6.1.

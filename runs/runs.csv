@@ -114,3 +114,4 @@ pass_2,commit af8427e from scratch moved to db62bed before its ECO stage,6_final
 pass_2,same run,6_final,shift,494.0,0.0,4.5,0,0,8677.3,hold SS/TT/FF +10.5/+7.6/+4.5 ps
 pass_2,same run,6_final,capture,3.6,0.0,-36.1,0,0,8677.3,hold SS/TT/FF -52.0/-41.5/-36.1 ps
 ci_rehearsal_15,clean clone of fc61cac with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 19 min 59 s: bench-skid, design, bench, coverage, mutants, proofs and planted failures, flow and floorplan checks (310 of 310 and 632 of 632 in the band) with the planted band failure, early sign-off PARTIAL"
+tree_1,pass_2's 3_place with the working tree of abf587d (flow constraints P1, scan clock buffers P3),4_cts,fab_clk,1.9,0.0,3.7,,,8662.5,"hold SS/FF +14.2/+3.7 ps against -50.4/-33.8 ps in pass_2; scan_clk buffered at its pin and far loads, 15.5 ps slew at TT on placement parasitics; runs/tree_1.rst"

@@ -46,6 +46,11 @@ for name in sorted(set(reference[2]) | set(view[2])):
 if faults:
     print(f"lef-compare: fail {len(faults)} differences, such as {faults[0]}")
     sys.exit(1)
-identical = pathlib.Path(args.reference).read_bytes() == pathlib.Path(args.view).read_bytes()
+# A committed reference carries comment lines naming its generator
+def body(path):
+    return [line for line in pathlib.Path(path).read_text().splitlines() if not line.startswith("#")]
+
+
+identical = body(args.reference) == body(args.view)
 print(f"lef-compare: pass macro {view[0]}, size {view[1]} and {len(view[2])} pins as in {args.reference}"
-      + (", file identical" if identical else ", obstructions differ"))
+      + (", file identical apart from comment lines" if identical else ", obstructions differ"))

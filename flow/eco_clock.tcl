@@ -1,0 +1,196 @@
+# ----------------------------------------------------------------------------
+# eco_clock.tcl : clock cell threshold swap on the routed ECO database
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/report.tcl
+source flow/settings_route.tcl
+
+set swaps $build_dir/5_5_clock_swaps.txt
+set step  $::env(ECO_CLOCK_STEP)
+
+# The tree stage balances on placement parasitics, and the extracted wires move a branch by up to
+# about 10 ps. In release_2_0 that left one fab_clk gate group 6.6 ps over the 350 ps insertion limit
+# and one rx_clk macro clock pin 0.5 ps late. The cells that drive such sinks are swapped to SLVT,
+# which shares footprint and pins, so every wire stays as routed. The first session measures the
+# sinks as the clock-tree check does (func, test_mode free, SS, extracted) and finds the swaps; the
+# second makes them under the flow constraints at SS and FF and stops if hold gets worse.
+if {$step eq "find"} {
+    if {$::timing_corners ne "SS"} {
+        error "eco_clock: the find step measures at SS alone (TIMING_CORNERS=SS)"
+    }
+    load_design $build_dir/5_4_vt.odb
+    read_spef $build_dir/5_4_vt_before.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/mra_func.sdc
+    unset_case_analysis [get_ports test_mode]
+    set_propagated_clock [all_clocks]
+
+    # Sinks of each fast domain: flop clock pins and macro clock pins, with their late arrival
+    proc sinks {} {
+        set found {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(DFF|SDF)} $master]} {
+                set names {CLK}
+            } elseif {$master eq $::macro_master} {
+                set names {rclk wclk}
+            } else {
+                continue
+            }
+            foreach name $names {
+                set iterm [$inst findITerm $name]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+                set pin    [get_pins [$iterm getName]]
+                set clocks [lmap item [get_property $pin clocks] {get_name $item}]
+                foreach clock {fab_clk rx_clk} {
+                    if {$clock ni $clocks} continue
+                    set late [get_property $pin arrival_max_rise]
+                    if {![string is double -strict $late] || abs($late) > 1e12} continue
+                    dict lappend found $clock [list $iterm $late [expr {$master eq $::macro_master}]]
+                }
+            }
+        }
+        return $found
+    }
+
+    # The cell that drives a sink's clock net, and each cell above it, up to the OCC mux
+    proc drivers {iterm} {
+        set chain {}
+        set net   [$iterm getNet]
+        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst   [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|HB|ICG)} $master]} break
+            lappend chain $inst
+            set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+            set net   [$input getNet]
+        }
+        return $chain
+    }
+
+    # The SLVT twin of a cell, or empty where it is SLVT already or has none
+    proc faster {inst} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavor]} {
+            return ""
+        }
+        return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    }
+
+    set swapped {}
+    for {set round 1} {$round <= $::clock_swap_rounds} {incr round} {
+        set late_sinks {}
+        dict for {clock members} [sinks] {
+            set flops {}
+            foreach item $members {
+                if {![lindex $item 2]} {
+                    lappend flops [lindex $item 1]
+                }
+            }
+            set mean  [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+            foreach item $members {
+                lassign $item iterm late macro
+                if {$late > $::clock_insertion_target} {
+                    lappend late_sinks [list $iterm [format "%s %.1f ps over %.1f" $clock $late $::clock_insertion_target]]
+                } elseif {$macro && $late - $mean > -$::clock_macro_early_target} {
+                    lappend late_sinks [list $iterm [format "%s macro pin %+.1f ps from the flop mean" $clock [expr {$late - $mean}]]]
+                }
+            }
+        }
+        # Each late sink takes the nearest cell above it that is not SLVT yet. A cell swapped in this
+        # round serves every sink below it until the next measurement.
+        set count 0
+        set stuck 0
+        set this_round {}
+        foreach item $late_sinks {
+            lassign $item iterm reason
+            set done 0
+            foreach inst [drivers $iterm] {
+                if {[dict exists $this_round [$inst getName]]} {
+                    set done 1
+                    break
+                }
+                set master [faster $inst]
+                if {$master eq "" || $master eq "NULL"} continue
+                dict set swapped [$inst getName] [$master getName]
+                dict set this_round [$inst getName] 1
+                puts "eco_clock: [$inst getName] to [$master getName] for [$iterm getName], $reason"
+                $inst swapMaster $master
+                incr count
+                set done 1
+                break
+            }
+            if {!$done} {
+                incr stuck
+            }
+        }
+        puts [format "eco_clock: round %d, %d sinks late, %d cells swapped, %d sinks with no cell left to swap" \
+                  $round [llength $late_sinks] $count $stuck]
+        if {!$count} break
+    }
+
+    set channel [open $swaps w]
+    dict for {name master} $swapped {
+        puts $channel [list $name $master]
+    }
+    close $channel
+    puts "eco_clock: [dict size $swapped] swaps written to $swaps"
+    exit
+
+} elseif {$step ne "apply"} {
+    error "eco_clock: ECO_CLOCK_STEP must be find or apply, not $step"
+}
+
+# ----------------------------------------------------------------------------
+# Swaps on the routed database
+# ----------------------------------------------------------------------------
+
+load_design $build_dir/5_4_vt.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+foreach corner $::timing_corners {
+    read_spef -corner $corner $build_dir/5_4_vt_before.spef
+}
+read_sdc $::env(FLOW_SDC)
+set hold_before [sta::worst_slack_cmd min]
+report_stage 5_5_clock_before
+
+set channel [open $swaps]
+set count 0
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master_name
+    set inst   [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "eco_clock: cannot swap $name to $master_name"
+    }
+    $inst swapMaster $master
+    incr count
+}
+close $channel
+puts "eco_clock: $count clock cells swapped to SLVT"
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "eco_clock: [llength $unrouted] nets lost their wires, such as [lrange $unrouted 0 4]"
+}
+
+# The netlist is unchanged, so the extraction before the swaps still holds. A faster branch takes
+# hold from the paths into it, and the stage stops rather than leave hold worse than it found it.
+set hold_after [sta::worst_slack_cmd min]
+puts [format "eco_clock: worst hold %.1f ps before the swaps, %.1f ps after" \
+          [sta::time_sta_ui $hold_before] [sta::time_sta_ui $hold_after]]
+if {$hold_after < 0 && $hold_after < $hold_before} {
+    error "eco_clock: the swaps leave hold at [sta::time_sta_ui $hold_after] ps"
+}
+report_stage 5_5_clock
+save_stage 5_5_clock
