@@ -7,6 +7,13 @@ source flow/report.tcl
 source flow/settings_route.tcl
 
 set swaps $build_dir/5_5_clock_swaps.txt
+
+# Sinks later than this on extracted wires at SS, and macro clock pins less than this ahead of their
+# domain's flop mean, get their nearest clock cell in SLVT. The targets keep 6 ps and 5 ps inside the
+# clock-tree check's 350 ps and 0 ps.
+set ::clock_insertion_target   344.0
+set ::clock_macro_early_target 5.0
+set ::clock_swap_rounds        4
 set step  $::env(ECO_CLOCK_STEP)
 
 # The tree stage balances on placement parasitics, and the extracted wires move a branch by up to

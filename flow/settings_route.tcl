@@ -83,10 +83,3 @@ set ::macro_step_rounds      6
 # A BUFx2 pad on a macro clock pin added 60 to 100 ps on the placement estimate in trial_2, more
 # than the window, so pads start at BUFx8
 set ::macro_delay_buffer     BUFx8_ASAP7_75t_L
-
-# Clock cell swap on the routed database: sinks later than this on extracted wires at SS, and macro
-# clock pins less than this ahead of their domain's flop mean, get their nearest clock cell in SLVT.
-# The targets keep 6 ps and 5 ps inside the clock-tree check's 350 ps and 0 ps.
-set ::clock_insertion_target   344.0
-set ::clock_macro_early_target 5.0
-set ::clock_swap_rounds        4
