@@ -164,8 +164,17 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route.sha
 # The ECO stage repairs the last misses on the routed database; fill and the final views follow it
 eco: $(BUILD)/5_5_clock.odb
 
-$(STAMPS)/5_3_eco_placed.sha: FORCE | setup $(BUILD)/5_2_route.odb
-	$(call stamp,5_3_eco_placed,$(BUILD)/5_2_route.odb flow/eco.tcl flow/hold.tcl $(ROUTE_SETUP))
+# Extraction of the routed database, in a session of its own that saves no database, since
+# extraction rewrites every wire in an order that the detailed router reads back broken
+$(STAMPS)/5_3_eco_before.sha: FORCE | setup $(BUILD)/5_2_route.odb
+	$(call stamp,5_3_eco_before,$(BUILD)/5_2_route.odb flow/eco_extract.tcl $(FLOW_SETUP))
+$(BUILD)/5_3_eco_before.spef: $(STAMPS)/5_3_eco_before.sha
+	$(OPENROAD) -exit -no_init flow/eco_extract.tcl > $(LOGS)/5_3_eco_before.log 2>&1 || { tail -20 $(LOGS)/5_3_eco_before.log; exit 1; }
+	@grep -E '^(\[ERROR|Error)' $(LOGS)/5_3_eco_before.log && exit 1 || true
+	@test -s $@
+
+$(STAMPS)/5_3_eco_placed.sha: FORCE | setup $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco_before.spef
+	$(call stamp,5_3_eco_placed,$(BUILD)/5_2_route.odb $(BUILD)/5_3_eco_before.spef flow/eco.tcl flow/hold.tcl $(ROUTE_SETUP))
 $(BUILD)/5_3_eco_placed.odb: $(STAMPS)/5_3_eco_placed.sha
 	$(call openroad_stage,flow/eco.tcl,5_3_eco_placed)
 
@@ -176,8 +185,10 @@ ECO_ROUTE_ATTEMPTS := 10
 
 # The touched nets' route alone stopped in the first attempt on release 1.1's routed database after a
 # repair at 800 ps: 1,850,604 markers after its first iteration and 5,699 connectivity breaks
-# (runs/pass_2.rst). So the stage routes every net again on the ECO's global route, as release 1.0's
-# stage did, and ECO_WHOLE=0 routes the touched nets alone.
+# (runs/pass_2.rst). Extraction in the repair's session had reordered the kept wires, and it now has
+# a session of its own (runs/eco_route_3.rst). Until the touched nets' route has run as a stage of a
+# full pass and repeated, the stage routes every net again on the ECO's global route, as release
+# 1.0's stage did, and ECO_WHOLE=0 routes the touched nets alone.
 ECO_WHOLE ?= 1
 
 define eco_route

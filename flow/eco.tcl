@@ -16,10 +16,8 @@ set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clo
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# One extraction serves both corners, since the kit has one set of rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_before.spef
+# One extraction serves both corners, since the kit has one set of rules. It comes from a session
+# of its own, since extraction reorders every wire of the database that it runs on.
 foreach corner $::timing_corners {
     read_spef -corner $corner $build_dir/5_3_eco_before.spef
 }

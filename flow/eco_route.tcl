@@ -75,6 +75,27 @@ if {$whole} {
     puts "eco: every signal net is routed again"
 }
 
+# Every kept wire must be the detailed router's own. Extraction rewrites each wire in its own order,
+# with junctions and without the router's patches, and the router reads such wires back with
+# thousands of breaks.
+if {!$whole} {
+    set reordered 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            if {([$wire getOpcode $index] & 0x1f) == 2} {
+                incr reordered
+                break
+            }
+        }
+    }
+    if {$reordered} {
+        error "eco: $reordered kept nets have junctions in their wires, as extraction writes them"
+    }
+}
+
 # The router routes every net that has a guide, and routes it again over any wires it has. Only the
 # routed nets have guides, from the ECO's global route, and lose their wires, so that every other
 # net keeps its wires as they are.
