@@ -1389,3 +1389,22 @@ of them, such as the completion tag registers, miss hold by the reference's
 spread, the group's spread and the 8 ps hold uncertainty less their port
 buffer's delay. Their hold is the hold repair's task, with delay cells that
 the plan allows for, and is not the tree's.
+
+10.11 Clock cell swap after routing
+-----------------------------------
+
+The tree stage balances on placement parasitics. In ``release_2_0`` the
+extracted wires moved its branches by up to about 10 ps and left one
+``fab_clk`` gate group 6.6 ps over the 350 ps insertion limit and one
+``rx_clk`` macro clock pin 0.5 ps after the flop mean, where the
+specification asks for 0 to 40 ps early. A stage on the routed database,
+``5_5_clock`` after the threshold swap for setup, measures every sink of both
+fast domains as the project's clock-tree check does: func with ``test_mode``
+free, SS, the extracted wires of the routed database. A sink later than 344
+ps, or a macro clock pin less than 5 ps ahead of its domain's flop mean, gets
+the nearest clock cell above it that is not yet SLVT swapped to its SLVT
+twin, up to four rounds. The twins share footprint and pins, so no wire
+moves. The stage then times the flow constraints at SS and FF and stops if
+the swaps leave hold negative and worse than before. On ``release_2_0``'s
+database it swapped 58 cells, and the flow's hold went from +13.2 / +4.9 ps
+to +5.5 / +3.9 ps at SS and FF.
