@@ -21,7 +21,8 @@ set step  $::env(ECO_CLOCK_STEP)
 # and one rx_clk macro clock pin 0.5 ps late. The cells that drive such sinks are swapped to SLVT,
 # which shares footprint and pins, so every wire stays as routed. The first session measures the
 # sinks as the clock-tree check does (func, test_mode free, SS, extracted) and finds the swaps; the
-# second makes them under the flow constraints at SS and FF and stops if hold gets worse.
+# second makes them under the flow constraints at SS and FF, and stops if they leave hold negative
+# and worse than before.
 if {$step eq "find"} {
     if {$::timing_corners ne "SS"} {
         error "eco_clock: the find step measures at SS alone (TIMING_CORNERS=SS)"

@@ -115,3 +115,10 @@ pass_2,same run,6_final,shift,494.0,0.0,4.5,0,0,8677.3,hold SS/TT/FF +10.5/+7.6/
 pass_2,same run,6_final,capture,3.6,0.0,-36.1,0,0,8677.3,hold SS/TT/FF -52.0/-41.5/-36.1 ps
 ci_rehearsal_15,clean clone of fc61cac with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 19 min 59 s: bench-skid, design, bench, coverage, mutants, proofs and planted failures, flow and floorplan checks (310 of 310 and 632 of 632 in the band) with the planted band failure, early sign-off PARTIAL"
 tree_1,pass_2's 3_place with the working tree of abf587d (flow constraints P1, scan clock buffers P3),4_cts,fab_clk,1.9,0.0,3.7,,,8662.5,"hold SS/FF +14.2/+3.7 ps against -50.4/-33.8 ps in pass_2; scan_clk buffered at its pin and far loads, 15.5 ps slew at TT on placement parasitics; runs/tree_1.rst"
+eco_route_3,copy of the project on pass_2's routed database with the ECO extraction in its own session,5_3_eco touched nets,all,,,,,0,,"cause of S6 found: extraction in the repair's session reordered every kept wire (5.9M to 2.7M wire entries, 78,404 junctions); after the fix the touched-net route of 148 nets ended attempt 3 with 0 markers and kept every other signal net's wire; runs/eco_route_3.rst"
+release_1.1_full,make release-1.1 (worktree of 93a5807 through its make signoff),6_final and eco1,fab_clk,6.1,0.0,4.3,0,0,8315.5,"SIGNOFF PASS mra 28 passed and mra_eco1 29 passed (record compared), own checks 7 of 7 on both; release 1.0 final database byte for byte signoff_11's; ECO 1 attempt 2 84 markers and 49 nets against 72 and 47; abstract view byte for byte signoff_11's; runs/release_1_1_full.rst"
+release_2_0,fresh clone of abf587d,6_final,func,4.9,0.0,4.9,0,0,8551.6,"SIGNOFF PASS 27 passed (--record), --release 28 passed; own checks 6 of 7, clock-tree failed (fab_clk insertion 356.6 ps, rx_clk macro pin +0.5 ps); hold SS/TT/FF +13.2/+10.0/+4.9 ps; 117.6 mW; IR 0.87/0.91%; eco-repeat 54,287 nets equal; runs/release_2_0.rst"
+release_2_0,same run,6_final,shift,492.8,0.0,4.9,0,0,8551.6,hold SS/TT/FF +13.2/+10.0/+4.9 ps
+release_2_0,same run,6_final,capture,4.9,0.0,4.9,0,0,8551.6,hold SS/TT/FF +13.2/+10.0/+4.9 ps
+clock_eco_1,copy of the release_2_0 clone checked out at dc7e05d (stages before 5_5_clock from abf587d),6_final,func,4.9,0.0,3.9,0,0,8551.6,"5_5_clock swapped 58 clock cells to SLVT; SIGNOFF PASS 28 passed (record compared); own checks 7 of 7; clock-tree fab 289.8-344.0 ps skew 54.1, rx macros 19 to 6 ps early; hold SS/TT/FF +5.5/+4.3/+3.9 ps; not a release run; runs/clock_eco_1.rst"
+ci_rehearsal_16,clean clone of 31bed9d with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 21 min 35 s beside clock_eco_1: bench-skid, design, bench, coverage, mutants, proofs and planted failures, flow and floorplan checks with both planted failures (band, walk), early sign-off PARTIAL"
