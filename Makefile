@@ -229,7 +229,7 @@ eco-repeat: $(BUILD)/5_3_eco.odb
 
 # Threshold swap on the ECO's route, which needs no routing
 $(STAMPS)/5_4_vt.sha: FORCE | setup $(BUILD)/5_3_eco.odb
-	$(call stamp,5_4_vt,$(BUILD)/5_3_eco.odb flow/eco_vt.tcl $(ROUTE_SETUP))
+	$(call stamp,5_4_vt,$(BUILD)/5_3_eco.odb flow/eco_vt.tcl flow/swaps.tcl $(ROUTE_SETUP))
 $(BUILD)/5_4_vt.odb: $(STAMPS)/5_4_vt.sha
 	@rm -f $(BUILD)/5_4_vt_swaps.txt
 	ECO_VT_STEP=find $(OPENROAD) -exit -no_init flow/eco_vt.tcl > $(LOGS)/5_4_vt_find.log 2>&1 \
@@ -241,7 +241,7 @@ $(BUILD)/5_4_vt.odb: $(STAMPS)/5_4_vt.sha
 # Clock cell swap on the routed database, judged on the extracted wires at SS as the clock-tree check
 # judges them, with the same footprint so that no wire moves
 $(STAMPS)/5_5_clock.sha: FORCE | setup $(BUILD)/5_4_vt.odb
-	$(call stamp,5_5_clock,$(BUILD)/5_4_vt.odb $(BUILD)/5_4_vt_before.spef flow/eco_clock.tcl constraints/mra_func.sdc $(ROUTE_SETUP))
+	$(call stamp,5_5_clock,$(BUILD)/5_4_vt.odb $(BUILD)/5_4_vt_before.spef flow/eco_clock.tcl flow/swaps.tcl constraints/mra_func.sdc $(ROUTE_SETUP))
 $(BUILD)/5_5_clock.odb: $(STAMPS)/5_5_clock.sha
 	@rm -f $(BUILD)/5_5_clock_swaps.txt
 	TIMING_CORNERS=SS ECO_CLOCK_STEP=find $(OPENROAD) -exit -no_init flow/eco_clock.tcl > $(LOGS)/5_5_clock_find.log 2>&1 \

@@ -5,6 +5,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/settings_route.tcl
+source flow/swaps.tcl
 
 set swaps $build_dir/5_5_clock_swaps.txt
 
@@ -166,31 +167,9 @@ read_sdc $::env(FLOW_SDC)
 set hold_before [sta::worst_slack_cmd min]
 report_stage 5_5_clock_before
 
-set channel [open $swaps]
-set count 0
-foreach line [split [string trim [read $channel]] \n] {
-    if {$line eq ""} continue
-    lassign $line name master_name
-    set inst   [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        error "eco_clock: cannot swap $name to $master_name"
-    }
-    $inst swapMaster $master
-    incr count
-}
-close $channel
+set count [apply_swaps $swaps eco_clock]
 puts "eco_clock: $count clock cells swapped to SLVT"
-
-set unrouted {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-        lappend unrouted [$net getName]
-    }
-}
-if {[llength $unrouted]} {
-    error "eco_clock: [llength $unrouted] nets lost their wires, such as [lrange $unrouted 0 4]"
-}
+require_wires eco_clock
 
 # The netlist is unchanged, so the extraction before the swaps still holds. A faster branch takes
 # hold from the paths into it, and the stage stops rather than leave hold worse than it found it.

@@ -5,6 +5,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/settings_route.tcl
+source flow/swaps.tcl
 load_design $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 
@@ -72,31 +73,9 @@ if {$step eq "find"} {
 set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_route_min_layer-$::max_signal_layer
 global_route -start_incremental
 
-set channel [open $swaps]
-set count 0
-foreach line [split [string trim [read $channel]] \n] {
-    if {$line eq ""} continue
-    lassign $line name master_name
-    set inst   [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        error "eco_vt: cannot swap $name to $master_name"
-    }
-    $inst swapMaster $master
-    incr count
-}
-close $channel
+set count [apply_swaps $swaps eco_vt]
 puts "eco_vt: $count cells swapped to another flavor"
-
-set unrouted {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
-        lappend unrouted [$net getName]
-    }
-}
-if {[llength $unrouted]} {
-    error "eco_vt: [llength $unrouted] nets lost their wires, such as [lrange $unrouted 0 4]"
-}
+require_wires eco_vt
 
 # The netlist is unchanged, so the extraction before the swaps still holds
 foreach corner $::timing_corners {
