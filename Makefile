@@ -186,10 +186,11 @@ ECO_ROUTE_ATTEMPTS := 10
 # The touched nets' route alone stopped in the first attempt on release 1.1's routed database after a
 # repair at 800 ps: 1,850,604 markers after its first iteration and 5,699 connectivity breaks
 # (runs/pass_2.rst). Extraction in the repair's session had reordered the kept wires, and it now has
-# a session of its own (runs/eco_route_3.rst). Until the touched nets' route has run as a stage of a
-# full pass and repeated, the stage routes every net again on the ECO's global route, as release
-# 1.0's stage did, and ECO_WHOLE=0 routes the touched nets alone.
-ECO_WHOLE ?= 1
+# a session of its own (runs/eco_route_3.rst). As a stage of a full pass the touched nets' route
+# ended its second attempt with no markers, repeated wire for wire, and the database passed sign-off
+# (runs/eco_route_4.rst), so the stage routes the touched nets alone. ECO_WHOLE=1 routes every net
+# again on the ECO's global route, as release 1.0's stage did.
+ECO_WHOLE ?= 0
 
 define eco_route
 	@rm -f $(1)/$(2)_again.txt $(1)/$(2)_attempt.odb $(1)/reports/$(2)_drc_*.rpt $(1)/$(2).odb

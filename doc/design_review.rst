@@ -265,9 +265,9 @@ S5    Sizing the drop-in outline by whatever the Cells, taps and macros stay wit
       at 52%, and release 1.1 used 11,251 um2                                                     abstract-compare)
       (50.75%), which leaves 277 um2.
 S6    ECO 1's incremental route held every start The touched nets are every net on a changed      The timing ECO stage's
-      cell fixed. A setup repair resizes and     cell's pins, and the route is shown to repeat    repeat run
-      moves cells, and ECO 1's route changed     before it replaces the whole-block route.
-      1,579 nets and depended on the order in
+      cell fixed. A setup repair resizes and     cell's pins, and the route is shown to repeat    repeat run (``make
+      moves cells, and ECO 1's route changed     before it replaces the whole-block route.        eco-repeat``) and
+      1,579 nets and depended on the order in                                                     ``runs/eco_route_4.rst``
       which nets were created.
 S7    The latency margin was quoted at the old   At 800 ps release 1.1's RTL measures 16 of 22    The locked bench's latency
       clock ratio.                               fab_clk cycles and 7 of 10 rx_clk cycles on the  figures and the latency
@@ -384,8 +384,9 @@ The minor findings of the reading and their cover are listed below.
 Id    Failing case                               Fix                                              Covered by
 ===== ========================================== ================================================ ==========================
 P5    The touched-net ECO route (S6) ended both  A third attempt looks for the cause in the       ``runs/eco_route_3.rst``
-      attempts with about two million markers    router's first iteration and in one changed net
-      on nets it did not route.                  on a copy of the routed database.
+      attempts with about two million markers    router's first iteration and in one changed net  (cause) and
+      on nets it did not route.                  on a copy of the routed database.                ``runs/eco_route_4.rst``
+                                                                                                  (stage of a full pass)
 P6    The port band check counted registers with The check finds each port's register by its own  ``make check-floorplan``
       the placement's own procedure.             walk and fails on any difference from the flow's and ``make
                                                  procedure.                                       check-floorplan-walk-bad``

@@ -1028,8 +1028,8 @@ measured when the constraints are read. Read before the parasitics, on the
 third pass's final database, they gave the worst shift hold of a chain input at
 SS as +5.4 ps; read after them, -6.2 ps, where sign-off found -8.5 ps.
 
-The ECO routes the whole block again and not only the nets that it touched.
-The first ECO (``eco_1``) kept the untouched nets' wires and destroyed those of
+Release 1.0's ECO routes the whole block again and not only the nets that it
+touched. The first ECO (``eco_1``) kept the untouched nets' wires and destroyed those of
 the 201 changed cells' nets; the router then assigned tracks for every net
 again and routed them over the kept wires, with 784,851 markers at 40% of its
 first iteration and 1,257,386 at 60%, and was stopped. The cause is that the
@@ -1037,6 +1037,19 @@ router routes every net that has a guide, and the database held one for every
 net. ECO 1 removes the other nets' guides and routes the touched nets alone
 (section 9.1). The timing ECO of release 1.0 is left as it is, so that the
 release 1.0 database is rebuilt unchanged.
+
+Release 2.0's ECO routes the touched nets alone: every net on a pin of a cell
+that the repair added, resized or moved, and every net whose pins changed.
+Those nets lose their wires and keep their guides; every other net keeps its
+wires and loses its guides, as in ECO 1. The routed database is extracted for
+the repair in a session of its own, since extraction rewrites every kept wire
+in an order that the detailed router then reads as broken (about two million
+markers after the first iteration in ``pass_2``, ``runs/eco_route_3.rst``).
+As a stage of a full pass the route of 94 touched nets ended its first
+attempt with 11 markers, routed 8 nets again in a second attempt that ended
+with none, and gave every net's wires again when repeated from the same
+inputs (``runs/eco_route_4.rst``). ``ECO_WHOLE=1`` routes every net again
+instead.
 
 9 ECO 1
 =======

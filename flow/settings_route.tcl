@@ -38,9 +38,10 @@ set ::route_seed           7
 # Fill, widest first, in both flavors, since a row is filled next to its own cells' implant
 set ::fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO on the routed database, ps. The whole block is routed again after the repair, and in the third
-# pass the hold paths repaired to a margin of 3 ps came out at -0.6 ps at FF, so hold keeps 6 ps.
-# Setup came out at +11.9 ps after the same route with 3 ps.
+# ECO on the routed database, ps. In the third pass the whole block was routed again after the
+# repair, and the hold paths repaired to a margin of 3 ps came out at -0.6 ps at FF, so hold keeps
+# 6 ps. Setup came out at +11.9 ps after the same route with 3 ps. The route of the touched nets
+# alone moves fewer wires; the margins are kept.
 set ::eco_setup_margin     3
 set ::eco_hold_margin      6
 
