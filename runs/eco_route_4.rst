@@ -69,6 +69,17 @@ mode, clock slew 54.0 ps at TT, 117.6 mW, IR drop 0.91% (the worse rail),
 The touched-net route repeats and its database passes the sign-off command,
 which is the cover that finding S6 asks for before it replaces the
 whole-block route. The stage therefore routes the touched nets alone by
-default from the commit after a3ab31f; ``ECO_WHOLE=1`` keeps the whole-block
-route. The own checks of this run had not ended when the change was made;
-the release run of the changed flow judges them.
+default from commit 696989c; ``ECO_WHOLE=1`` keeps the whole-block route.
+
+The own checks ended after that commit, all seven passed, and ``make
+signoff`` ended ``signoff: build/checks own checks open: none`` with exit
+status 0. The clock-tree check read at SS, in func and capture alike::
+
+    fab_clk 8460 sinks insertion 287.0-344.0 ps skew 57.0 ps macros -33 to
+      -10 port group 632 -8.6 ps spread 22.5 ps
+    rx_clk 2149 sinks insertion 255.6-295.0 ps skew 39.4 ps macros -19 to -6
+      port group 310 +3.7 ps spread 13.4 ps
+
+and at FF, as information, macro pins 16 early to 2 ps late on ``fab_clk``
+and 12 early to 3 ps late on ``rx_clk``. The cells check read SLVT 2.33% of
+53,446 cells and utilization 51.82%.
