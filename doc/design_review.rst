@@ -337,7 +337,9 @@ The records of ``pass_2``, the first full pass of release 2.0, were read
 after it ended: the README, ``runs/pass_2.rst``, its worst paths, the layout
 picture, the mode and flow constraints, this review table and the closing
 record. The findings P1 to P8 came from that reading. Each serious finding is
-listed with the run or test that covers it.
+listed with the run or test that covers it. The release run is
+``release_2_0c`` (``runs/release_2_0c.rst``), one fresh clone of commit
+696989c, which passed the sign-off command and every own check.
 
 4.2 Serious findings
 --------------------

@@ -452,7 +452,7 @@ Views                    Built by ``make eco1`` into ``build/mra_eco1/handoff`` 
 Release 2.0 runs ``fab_clk`` at 800 ps (1.25 GHz) and is the function of
 release 1.1, implemented again from RTL as a drop-in for it. Sections 2 to 8
 describe release 1.0, and release 2.0 differs from it as listed below. The
-figures of release 2.0 come from its release run ``release_2_0`` (README,
+figures of release 2.0 come from its release run ``release_2_0c`` (README,
 section 1.1).
 
 ======================== ================================================================
@@ -481,15 +481,15 @@ ps of a 1000 ps cycle.
 10.2 Clock arrivals and port timing
 -----------------------------------
 
-The arrival at each fast domain's reference register in ``release_2_0`` is
+The arrival at each fast domain's reference register in ``release_2_0c`` is
 given below, measured as in section 3.1 (func; capture is the same).
 
 ========= =============== =============== =============== ===============
 Clock     Mean at SS (ps) Late at SS (ps) Mean at FF (ps) Early at FF (ps)
 ========= =============== =============== =============== ===============
-fab_clk   296.8           321.9           179.3           163.5
-rx_clk    256.6           278.7           153.4           141.2
-reg_clk   158.0           171.0           89.7            82.7
+fab_clk   293.7           321.6           177.5           161.6
+rx_clk    256.5           278.4           153.4           139.7
+reg_clk   159.3           172.4           90.2            83.2
 ========= =============== =============== =============== ===============
 
 The worst port slacks in func under the committed constraints, setup at SS
@@ -498,10 +498,10 @@ and hold at FF, are given below.
 =============================== ========= ============= =============
 Ports                           Count     Setup at SS   Hold at FF
 =============================== ========= ============= =============
-Line outputs                    623       +58.4 ps      +40.7 ps
-Line credit and completions in  9         +125.1 ps     +8.6 ps
-Link flit inputs                258       +259.9 ps     +8.1 ps
-Link acknowledge and credits    52        +351.9 ps     +50.6 ps
+Line outputs                    624       +65.6 ps      +41.0 ps
+Line credit and completions in  9         +122.4 ps     +8.5 ps
+Link flit inputs                258       +262.0 ps     +6.3 ps
+Link acknowledge and credits    52        +350.6 ps     +52.5 ps
 =============================== ========= ============= =============
 
 The completion and credit inputs carry hold delay cells. The mode

@@ -1420,4 +1420,7 @@ twin, up to four rounds. The twins share footprint and pins, so no wire
 moves. The stage then times the flow constraints at SS and FF and stops if
 the swaps leave hold negative and worse than before. On ``release_2_0``'s
 database it swapped 58 cells, and the flow's hold went from +13.2 / +4.9 ps
-to +5.5 / +3.9 ps at SS and FF.
+to +5.5 / +3.9 ps at SS and FF. In the release run ``release_2_0c``, after
+the touched-net ECO route, it swapped 30 cells, with hold +12.5 / +5.5 ps
+after them, and the clock-tree check read ``fab_clk`` 287.0 to 344.0 ps and
+macro clock pins at least 6 ps early at SS.

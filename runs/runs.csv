@@ -124,3 +124,7 @@ clock_eco_1,copy of the release_2_0 clone checked out at dc7e05d (stages before 
 ci_rehearsal_16,clean clone of 31bed9d with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 21 min 35 s beside clock_eco_1: bench-skid, design, bench, coverage, mutants, proofs and planted failures, flow and floorplan checks with both planted failures (band, walk), early sign-off PARTIAL"
 eco_route_4,copy of the clock_eco_1 build checked out at a3ab31f (stages before 5_3_eco from abf587d),5_3_eco touched nets to 6_final,func,3.2,0.0,5.5,0,0,8551.6,"ECO_WHOLE=0 as a stage: 94 touched nets, attempt 1 11 markers, attempt 2 (8 nets) 0; eco-repeat 54,287 nets equal; SIGNOFF PASS 28 passed (record compared); own checks 7 of 7; hold SS/TT/FF +12.5/+9.7/+5.5 ps; not a release run; runs/eco_route_4.rst"
 release_2_0b,fresh clone of a3ab31f (whole-block ECO route),6_final,func,4.9,0.0,3.9,0,0,8551.6,"SIGNOFF PASS 27 passed (--record), --release 28 passed; own checks 7 of 7; every stage as release_2_0 and every final figure as clock_eco_1 (58 clock swaps, fab_clk 289.8-344.0 ps); hold SS/TT/FF +5.5/+4.3/+3.9 ps; not release 2.0, whose ECO route changed in 696989c; runs/release_2_0b.rst"
+release_2_0c,fresh clone of 696989c (release 2.0),6_final,func,3.2,0.0,5.5,0,0,8551.6,"release run: SIGNOFF PASS 27 passed (--record), --release 28 passed (record 19 of 19); own checks 7 of 7; touched-net ECO route 94 nets, 0 markers in attempt 2, wires equal to eco_route_4's; 30 clock swaps; fab_clk 287.0-344.0 ps skew 57.0, rx_clk 255.6-295.0 skew 39.4; hold SS/TT/FF +12.5/+9.7/+5.5 ps; 117.6 mW; IR 0.87/0.91%; SLVT 2.33%; runs/release_2_0c.rst"
+release_2_0c,same run,6_final,shift,492.3,0.0,5.5,0,0,8551.6,hold SS/TT/FF +12.5/+9.7/+5.5 ps
+release_2_0c,same run,6_final,capture,3.2,0.0,5.5,0,0,8551.6,hold SS/TT/FF +12.5/+9.7/+5.5 ps
+ci_rehearsal_19,clean clone of f6ea6e6 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 24 min 51 s beside release_2_0c's --release run and eco-repeat: bench-skid, design, bench, coverage, mutants, proofs and planted failures, flow and floorplan checks with both planted failures (band, walk), early sign-off PARTIAL; ci: 8 passed"
