@@ -493,7 +493,8 @@ reg_clk   159.3           172.4           90.2            83.2
 ========= =============== =============== =============== ===============
 
 The worst port slacks in func under the committed constraints, setup at SS
-and hold at FF, are given below.
+and hold at FF, are given below, as ``runs/port_slacks.py`` writes them from
+the hand-off's port slack files of ``release_2_0c``.
 
 =============================== ========= ============= =============
 Ports                           Count     Setup at SS   Hold at FF
