@@ -1424,3 +1424,240 @@ to +5.5 / +3.9 ps at SS and FF. In the release run ``release_2_0c``, after
 the touched-net ECO route, it swapped 30 cells, with hold +12.5 / +5.5 ps
 after them, and the clock-tree check read ``fab_clk`` 287.0 to 344.0 ps and
 macro clock pins at least 6 ps early at SS.
+
+11 Power recovery (release 2.1)
+===============================
+
+Release 2.1 is release 2.0's function at 800 ps with the same pins, register
+map (``ID`` revision 0x02), modes and targets, and one more goal: ``power_mw``
+at most 75 mW on the locked workload run at TT. Release 2.0 stays the
+signed-off release of the 1.25 GHz grade until release 2.1 is signed off, and
+``make release-2.0`` rebuilds it from its release commit 696989c in a worktree
+under ``build/release_2.0``.
+
+11.1 Power and goal
+-------------------
+
+The macro's Liberty view charges 1.345 pJ at every rising edge of each clock
+pin, whether or not the port is enabled. In release 2.0 the ten read clocks run
+free at 1.25 GHz and the ten write clocks at 1 GHz, so the macro clock pins take
+33.6 and 26.9 mW, 60.5 of the 117.6 mW that ``release_2_0c`` reported at TT.
+The sign-off command adds 3 mW for each macro. The rest, 57.1 mW, is the
+logic, its clock trees and the macros' fixed share.
+
+Release 2.1 gates each macro clock pin with its own port enable, so that a pin
+spends 2.69 pJ per access and nothing in an idle cycle. A stored line costs 21
+accesses (eleven writes and ten reads, section 11.3), or 56.5 pJ. The locked
+workload run stores 2,503 lines in 12.52 us, 0.20 lines per ns against a peak
+of 0.40, so the gated pins take about 11.3 mW and the block about 68.4 mW. The
+goal of 75 mW adds 10% for the gates, the registered enables, the changed trees
+and the gate-level activity, which the estimate from RTL figures does not give.
+Every power figure rests on the macro's abstract, typical-only view and is an
+estimate.
+
+11.2 Macro clock gates
+----------------------
+
+Each of the ten ``mra_ram_128x64`` wrappers holds two ``mra_clock_gate``
+instances, ``u_write_clock_gate`` on ``wclk`` (``rx_clk``) and
+``u_read_clock_gate`` on ``rclk`` (``fab_clk``). Their properties are listed
+below.
+
+==================== ========================================================
+Property             Value
+==================== ========================================================
+Cell                 ``ICGx5_ASAP7_75t_L``, fixed in the RTL (``DRIVE`` = 5)
+                     and never cloned or resized by the flow
+Enable               the macro's own port enable, ``wen_in`` or ``ren_in``
+Test enable          ``test_mode``
+Output               the macro clock pin alone, a net of a few um
+Placement            beside its macro's clock pin, before global placement
+Flattened name       ``...u_<read|write>_clock_gate.g_icg.u_cell``
+==================== ========================================================
+
+A macro clock pin is 25 fF. A one-sink ICGx2, which the flow's sizing by sink
+count would give, drives it with about 99 ps of slew at TT against the 60 ps
+clock slew limit, hence the fixed ICGx5. The scan step ties the test enable of
+every inferred gate to ``scan_en`` and leaves the OCC gates' tied low. It
+leaves the macro gates on ``test_mode``, and the floorplan and scan check fails
+on a macro gate whose test enable is any other net. With ``scan_en`` there,
+``scan_en`` = 0 in capture would close every write gate after traffic, and no
+OCC pulse would reach the write clocks.
+
+In shift and capture ``test_mode`` = 1 holds every macro gate open, so shift
+and capture clock each macro exactly as release 2.0 does: one edge per shift
+pulse and two pulses per capture request at every macro clock pin. The gates'
+enable pins are therefore not observed by capture. A gate whose enable is
+stuck at 1 leaves the data path unchanged, since the macro acts only with its
+own enable at 1, and only the edge count of section 11.3 sees it.
+
+11.3 Macro accesses
+-------------------
+
+In func each macro clock pin sees exactly one rising edge per access of its
+port and none in any other cycle. The accesses of each kind of traffic are
+listed below, by macro. Data macros are 0 to 8 and the header macro is macro 9.
+
+=============================== ============================================
+Traffic                         Accesses
+=============================== ============================================
+Stored line                     one write to each of data macros 0 to 3 and
+                                5 to 8, two writes to data macro 4 (one per
+                                half) and one write to the header macro:
+                                eleven writes
+Line whose CRC fails            the same eleven writes, made as its flits
+                                arrive, before the CRC is known
+Line cut short by framing       one write to each of data macros 0 to 4 and
+after its first data flit       to the header macro
+Line cut short before its       none
+first data flit
+Refused header (section 3.2)    none, and none for its data flits
+Read made                       one read of each of the ten macros
+Idle block                      none
+=============================== ============================================
+
+Reads are counted as reads made, not as issued lines. A read is made in each
+``fab_clk`` cycle in which ``read_enable`` is 1 (section 3.3). A line that
+fails its CRC or is cut short never becomes ready and is never read. A link
+restart of any cause (an uncorrectable header, ``fab_rst_n``, ``rx_rst_n`` or
+``CTRL.link_enable``) discards every line read and not yet issued (section
+3.3). The hub then resends every line that was not acknowledged, and
+each resent line that is stored is written and read again, whether or not it
+was issued before. Their number depends on the timing of the restart, so
+after a restart only the rule, not a count, is exact. A resend of a line that
+is still stored (its slot busy, or below the in-order sequence, section 3.2)
+is refused and makes no access, so a resend after the hub's time-out costs
+nothing.
+
+11.4 Enable timing
+------------------
+
+The gate's latch samples its enable while its clock is low, so the enable must
+settle a gate delay plus the gate's enable setup ahead of the macro pin's
+rising edge, about 50 and 45 ps at SS for an ICGx5 at 25 fF, against the 50 ps
+``ren_in`` setup of release 2.0: 45 to 75 ps less for the path. Every macro
+gate enable therefore comes from registers through little logic.
+
+``read_enable`` of release 2.0 is a compare of the read sequence with the ready
+pointer and four flags, fanned out along the 200 um macro row. Release 2.1
+computes it one cycle ahead, from the next state of each term, into five copy
+registers ``read_enable_copy``: copy 0 for the apply unit and one for each macro
+group (data macros 0 to 3, data macro 4, data macros 5 to 8, the header macro).
+Each copy feeds back its own output, so that synthesis keeps the copies apart.
+The terms and their next states are listed below.
+
+============================== ================================================
+Term of release 2.0            Next state taken
+============================== ================================================
+Read sequence and ready        the unit's own next state, with the compare made
+pointer differ                 for both the held and the stepped sequence and
+                               for both the held and the loaded pointer
+``apply_enable``               the fab_clk configuration copy's D input
+                               (``config_next`` of ``mra_domain_port``)
+No restart in progress         the D input of ``restarting``
+                               (``restarting_next`` of ``mra_fab_restart``)
+Commit ring has a free entry   the D input of ``ring_free``
+Skid has room                  worked out for both values of the next hold, with
+                               the hazard unit's next hold selecting last
+Reset or clear                 every copy is 0 after the first edge in reset
+============================== ================================================
+
+The one term with no next state is the restart notice, the last stage of a
+two-stage synchronizer, whose next value stands only in the first stage, which
+nothing else may read. Each macro group's enable is therefore its copy ANDed
+with the notice flop, one gate between two registers. A read enable without the
+notice term would make one more read in the notice's first cycle, and another
+synchronizer stage would lengthen the restart handshake, so neither is taken.
+Every enable holds in each cycle exactly the value of release 2.0's
+combinational ``read_enable``, so no read is delayed. ``make proof`` proves the
+apply unit, ``mra_fab_restart`` and ``mra_domain_port`` equal to their release
+2.0 forms, each with a planted failure that it must reject, and an assertion in
+the apply unit compares every copy with release 2.0's expression in every
+simulated cycle.
+
+The write enables come from the registers of the framing stage and the insert
+unit's accept flags through a select, an AND and the half decode of the line
+buffer, three levels with no lookup. Registering them one cycle ahead would put
+the header's accept decision, with its window compare and 128-entry lookups, in
+front of the enable flop, deeper than what it saves at 1000 ps.
+
+In shift and capture the test enable holds every gate open, so the enable pins
+are timed in ``func`` alone, at SS and FF. The macros' own enable pins are
+timed in ``func`` and ``capture``.
+
+11.5 Clock tree through the gates
+---------------------------------
+
+The gate is the last cell before its macro pin. Insertion delay (at most 350
+ps) and the macro pin offset (0 to 40 ps ahead of the domain's flop mean, 5 to
+35 ps planned) are measured at the macro pin, through the gate, so the tree
+stage balances each gate's clock pin one gate delay ahead of where the macro
+pin must be. Padding goes on the gate's clock input, and no cell stands between
+a gate and its macro pin.
+
+OpenSTA passes no rising edge through an ICG cell whose enable or test enable
+is held at 1. ``test_mode`` = 1 does that to every macro gate in shift and
+capture, ``test_mode`` = 0 to each OCC gate in func and ``scan_en`` = 1 to
+every inferred gate in shift. Every OpenROAD stage of the flow, the hand-off's
+latency sessions and the project's clock-tree check therefore read the
+sequential views through one copy whose ICG fall arc has no condition
+(``flow/icg_views.tcl``). The clock-tree check gives every macro pin's arrival
+and offset in func and capture and fails on a macro pin with no arrival in any
+mode.
+
+11.6 Gated groups against the register tree
+-------------------------------------------
+
+Section 8.1 asks that gated flops arrive no later than the ungated ones. In
+release 2.0 the balancing step padded a gated group only when it started more
+than 50 ps before the domain's latest flop, so a group could stand up to 50 ps
+from the ungated register tree either way, and the worst setup paths of both
+fast domains crossed between the two with about 44 ps given away.
+
+From release 2.1 the tree stage balances each gated group's mean arrival to
+within 15 ps of its domain's ungated flop mean, in both directions, on
+placement parasitics. A group later than that has its leaf buffer sized up,
+then its gate, and a gate of at least 8 flops is split. A group earlier than
+that gets one delay pad (a BUFx2 of about 25 ps) when the pad lands it inside
+the window and below the insertion ceiling or the latest ungated flop,
+whichever is higher. The window of 15 ps is half the 25 ps step of one pad
+plus 2.5 ps for the pads' spread, the finest the pad allows. With a group
+spread of about 20 ps, no gated flop then stands more than about 25 ps from
+the register tree's mean. The macro clock pins are not gated groups and keep
+their own target of 5 to 35 ps early.
+
+11.7 Insertion ceiling
+----------------------
+
+The tree stage builds to 340 ps of insertion on placement parasitics, and
+sizes up a register tree leaf above it. On release 2.0's routed database the
+latest sink of each group read between 20 ps earlier and 7 ps later on
+extracted wires than on the estimate, so 340 ps keeps that shift inside the
+350 ps limit, and the clock cell swap after routing (section 10.11) trims
+rather than rescues. The tree stage's group report
+(``4_cts_clock_groups.txt``) gives, per domain, the placed arrivals of the
+ungated flops, the gated flops and the macro pins, with the count of sinks
+over the ceiling, and the clock-tree check gives the extracted figure.
+
+11.8 RTL changes after the freeze
+---------------------------------
+
+The RTL freeze of release 2.0 is lifted for the changes of release 2.1 alone.
+Each change and its reason from release 2.0's power report or from the
+enable budget are listed below.
+
+=================================== ==========================================
+Change                              Reason
+=================================== ==========================================
+A clock gate per macro clock pin    The macro clock pins took 60.5 of 117.6 mW
+(``mra_ram_128x64``,                at TT in ``release_2_0c``, an edge at every
+``mra_clock_gate`` with ``DRIVE``)  cycle with or without an access
+``read_enable`` computed one cycle  The gate enable must settle a gate delay
+ahead into five copy registers      plus its setup, about 95 ps, ahead of the
+(``mra_apply``)                     macro pin's edge (section 11.4)
+Next-state outputs of the restart   Terms of the read enable taken one cycle
+unit and the fab_clk configuration  ahead, each the D input of its register
+copy (``mra_fab_restart``,
+``mra_domain_port``)
+``test_mode`` to the line buffer    Test enable of the macro gates
+=================================== ==========================================

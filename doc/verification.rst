@@ -238,7 +238,9 @@ Plusargs                        Duration  Covers
                                           ``CTRL`` fields and credit_limit 0, ``credit_limit`` and
                                           ``apply_enable`` in effect, ``link_enable``, ``reg_rst_n`` during
                                           a transfer, a full window without a barrier
-``+test=occ +seed=12``          0.03 s    Shift selected while lines issue, shift and four capture
+``+test=occ +seed=12``          0.03 s    Macro clock edges equal to the accesses of the functional
+                                          traffic and none when idle, shift selected while lines issue,
+                                          shift and four capture
                                           requests in test mode with ``fab_rst_n`` low through the first:
                                           two pulses of each fast clock per request at every macro clock
                                           pin, ``line_valid`` cleared by the reset
@@ -383,14 +385,50 @@ own ``rclk`` (fab_clk tree) and ``wclk`` (rx_clk tree) into arrays of
 path, and keeps the times of the last two rising edges and of the last falling
 edge. The bench reads and clears these arrays and reads no signal of the
 design. The macro model stands in for the macro in the netlist as well, so the
-same check runs on a netlist. In functional mode every macro must see at least
-100 read and 90 write clock edges in 100 ns. In ``occ`` the tester sequence is
+same check runs on a netlist. In functional mode each macro clock pin must
+see exactly one rising edge per access of specification section 11.3 (release
+2.1, whose macro clocks are gated by their port enables). ``occ`` clears the
+counts once the link is up and the block is idle, sends its 42 lines, and
+compares the counts when every line is acknowledged. Each of these lines is
+sent intact and stored once, and no restart or uncorrectable header occurs, so
+every macro must see one read edge per line and one write edge per line, with
+two write edges per line at data macro 4. A resend after the hub's time-out is
+refused and makes no access. The run fails when a restart, a CRC error or a
+framing error is seen in this traffic, because the count would then not be
+exact. The counts are then cleared again, and no macro may see an edge on
+either pin in the following 200 ns. In ``occ`` the tester sequence is
 eight shift pulses, ``scan_clk`` low for 25 ns around each ``scan_en`` edge,
 and one ``scan_clk`` pulse as the capture request. Every macro must see the
 eight shift edges on both pins. In each capture window every macro must see
 no edge within 20 ns of ``scan_en`` falling, exactly two rising edges of each
 pin, one period apart (800 ps or 1000 ps), the last pulse at least 40% of a
 period high, and no edge within 20 ns before or after ``scan_en`` rises.
+
+The functional-mode check was seen to fail on three planted faults. Each was
+built with the bench from a copy of the RTL outside the repository and run with
+``+test=occ +seed=12``. The first failing line of the check in each log is
+listed below.
+
+====================================== ====================================================================
+Planted fault                          First line of the check
+====================================== ====================================================================
+Release 2.0's RTL (commit 696989c),    ``functional mode: 42 lines, macro 0 saw 250 read and 200 write``
+macro clocks not gated                 ``edges, expected 42, 42`` at 292.497 ns
+Read gate enable tied to 1 in every    ``functional mode: 42 lines, macro 0 saw 250 read and 42 write``
+macro                                  ``edges, expected 42, 42`` at 292.497 ns
+Write gate enable of data macro 2      ``functional mode: 42 lines, macro 2 saw 42 read and 0 write``
+tied to 0                              ``edges, expected 42, 42`` at 292.497 ns
+====================================== ====================================================================
+
+With the read gate enable tied to 1 the data path is unchanged, and the run's
+20 errors all come from this check, which is the only one that sees that
+fault. With a write gate enable tied to 0 the data checks fail first, and the
+bench prints only its first 40 errors. The line in the table was therefore
+taken from a run in which a copy of the bench package printed every error; the
+total of 125 errors was the same in both runs. With the write gate enables of
+all ten macros tied to 0 no line is acknowledged, and the watchdog ends the
+run at 1 us with 105 errors before the check is reached. The three runs are
+not part of ``make ci``.
 
 ``occ`` selects shift 0.1 ns after a fab_clk edge while lines issue one per
 cycle, and the bench models stand still from then on. Every macro clock pin

@@ -263,7 +263,7 @@ module mra
   // Line buffer
   // ---------------------------------------------------------------------------
 
-  logic                     read_enable;
+  logic [READ_GROUPS-1:0]   read_enable;
   logic [SLOT_BITS-1:0]     read_slot;
   logic [CODEWORD_BITS-1:0] read_codeword;
   logic [WORD_BITS-1:0]     read_header;
@@ -280,7 +280,8 @@ module mra
     .read_enable         (read_enable),
     .read_slot           (read_slot),
     .read_codeword       (read_codeword),
-    .read_header         (read_header)
+    .read_header         (read_header),
+    .test_enable         (test_mode)
   );
 
   // ---------------------------------------------------------------------------
@@ -295,12 +296,14 @@ module mra
   logic                   line_issued_event;
   logic [SLOT_BITS:0]     epochs_committed;
   logic [CONFIG_BITS-1:0] fab_config;
+  logic [CONFIG_BITS-1:0] fab_config_next;
   logic                   fab_config_loaded;
 
   mra_fab_domain u_fab_domain (
     .clk                     (fab_clock),
     .reset                   (fab_reset),
     .apply_enable            (fab_config[1]),
+    .apply_enable_next       (fab_config_next[1]),
     .config_loaded           (fab_config_loaded),
     .ready_table             (ready_table),
     .ready_count_gray        (ready_count_gray),
@@ -356,6 +359,7 @@ module mra
     .config_req    (config_req[0]),
     .config_ack    (config_ack[0]),
     .config_copy   (rx_config),
+    .config_next   (),
     .config_loaded (rx_config_loaded),
     .increments    ({1'b0, restart_event,
                      1'b0, window_error_event,
@@ -382,6 +386,7 @@ module mra
     .config_req    (config_req[1]),
     .config_ack    (config_ack[1]),
     .config_copy   (fab_config),
+    .config_next   (fab_config_next),
     .config_loaded (fab_config_loaded),
     .increments    ({epochs_committed,
                      FAB_STEP'(line_issued_event),

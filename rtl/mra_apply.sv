@@ -8,11 +8,14 @@ module mra_apply
   input  logic                                  clk,
   input  logic                                  reset,
   input  logic                                  apply_enable,
+  input  logic                                  apply_enable_next,
   input  logic [TABLE_DEPTH*POINTER_BITS-1:0]   ready_table,
   input  logic [COUNT_BITS-1:0]                 ready_count_gray,
   input  logic                                  flush,
+  input  logic                                  restarting_next,
+  input  logic                                  restart_notice,
   input  logic                                  clear,
-  output logic                                  read_enable,
+  output logic [READ_GROUPS-1:0]                read_enable_macro,
   output logic [SLOT_BITS-1:0]                  read_slot,
   input  logic [CODEWORD_BITS-1:0]              read_codeword,
   input  logic [WORD_BITS-1:0]                  read_header,
@@ -95,16 +98,42 @@ module mra_apply
   logic [TABLE_BITS-1:0]         ready_newest;
   logic [POINTER_BITS-1:0]       ready_pointer;
 
+  logic                          ready_load;
+  logic [POINTER_BITS-1:0]       ready_entry;
+
   // Read sequencing
+  logic                          read_enable;
   logic [POINTER_BITS-1:0]       read_sequence;
   logic [POINTER_BITS-1:0]       read_sequence_next;
+  logic [POINTER_BITS-1:0]       read_sequence_step;
   logic [2:0]                    front_lines;
   logic                          front_pop;
   logic                          front_room;
 
+  // Read enable copies
+  localparam int COPIES = READ_GROUPS + 1;
+
+  logic [COPIES-1:0]             read_enable_copy;
+  logic [COPIES-1:0]             read_enable_next;
+  logic [COPIES-1:0]             copy_read;
+  logic [COPIES-1:0]             copy_macro_valid;
+  logic [COPIES-1:0]             copy_pending;
+  logic [COPIES-1:0]             enable_if_hold;
+  logic [COPIES-1:0]             enable_if_run;
+  logic                          pending_stay;
+  logic                          pending_step;
+  logic                          read_allowed;
+  logic [1:0]                    front_held;
+  logic                          front_poppable;
+  logic [1:0]                    room_if_hold;
+  logic [1:0]                    room_if_run;
+
   // Macro register and skid
   logic                          macro_valid;
   logic                          macro_reg_valid;
+  logic                          macro_reg_valid_next;
+  logic                          skid_one_next;
+  logic                          skid_two_next;
   logic [ENTRY_BITS-1:0]         macro_reg;
   logic [ENTRY_BITS-1:0]         skid_0;
   logic [ENTRY_BITS-1:0]         skid_1;
@@ -143,6 +172,7 @@ module mra_apply
   logic                          issue_header_bad;
   logic                          issue_valid_next;
   logic                          issue_header_bad_next;
+  logic                          hold_other_next;
   logic                          hold_next;
 
   // ==========================================================================
@@ -167,14 +197,16 @@ module mra_apply
   end
 
   assign ready_newest = TABLE_BITS'(ready_count_delay - 1'b1);
+  assign ready_load   = !flush && ready_count_delay != ready_count_taken;
+  assign ready_entry  = ready_table[ready_newest*POINTER_BITS +: POINTER_BITS];
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       ready_count_taken <= '0;
       ready_pointer     <= '0;
-    end else if (!flush && ready_count_delay != ready_count_taken) begin
+    end else if (ready_load) begin
       ready_count_taken <= ready_count_delay;
-      ready_pointer     <= ready_table[ready_newest*POINTER_BITS +: POINTER_BITS];
+      ready_pointer     <= ready_entry;
     end
   end
 
@@ -183,13 +215,15 @@ module mra_apply
   // ==========================================================================
 
   // A read is made only when the skid can still take every line in flight.
+  // This is the read condition as the current registers give it, which the
+  // registered copies below must equal.
   always_comb begin
     front_lines = 3'(skid_one) + 3'(skid_two) + 3'(macro_reg_valid) + 3'(macro_valid);
     front_pop   = !hold && (skid_one || macro_reg_valid);
     front_room  = (front_lines <= 3'(1) + 3'(front_pop));
   end
 
-  assign read_enable        = (read_sequence != ready_pointer) && apply_enable && !flush && ring_free && front_room;
+  assign read_enable        = read_enable_copy[0] && !restart_notice;
   assign read_sequence_next = read_sequence + POINTER_BITS'(read_enable);
   assign read_slot          = read_sequence[SLOT_BITS-1:0];
 
@@ -204,6 +238,56 @@ module mra_apply
   end
 
   // ==========================================================================
+  // Read enable copies
+  // ==========================================================================
+
+  // The read enable of each cycle is computed in the cycle before from the
+  // next-state terms of the read condition, so the macro clock gates and
+  // read enables take it from a flop. Copy 0 serves the apply logic and
+  // copies 1 to READ_GROUPS one macro group each. The restart notice is the
+  // one term applied after the flop, by one gate, because it comes straight
+  // from its synchronizer and is not known a cycle ahead.
+
+  // Lines in the front next cycle, other than the one leaving the macro
+  always_comb begin
+    front_held     = 2'(skid_one_next) + 2'(skid_two_next) + 2'(macro_reg_valid_next);
+    front_poppable = skid_one_next || macro_reg_valid_next;
+    room_if_hold   = {front_held == 2'd0, front_held <= 2'd1};
+    room_if_run    = {front_held <= 2'(front_poppable), 3'(front_held) <= 3'd1 + 3'(front_poppable)};
+  end
+
+  // Pointer compare, for the sequence as it stays and as it steps
+  assign read_sequence_step = read_sequence + 1'b1;
+  assign pending_stay       = ready_load ? (read_sequence != ready_entry) : (read_sequence != ready_pointer);
+  assign pending_step       = ready_load ? (read_sequence_step != ready_entry) : (read_sequence_step != ready_pointer);
+
+  // Reset and clear clear every copy, so no macro is clocked after reset acts
+  assign read_allowed = apply_enable_next && !restarting_next && ring_free_next && !reset && !clear;
+
+  // Each copy reads its own output, so synthesis keeps the copies apart. The
+  // hazard match arrives last and selects last.
+  always_comb begin
+    for (int c = 0; c < COPIES; c++) begin
+      copy_read[c]        = read_enable_copy[c] && !restart_notice;
+      copy_macro_valid[c] = copy_read[c] && !flush;
+      copy_pending[c]     = copy_read[c] ? pending_step : pending_stay;
+      enable_if_hold[c]   = read_allowed && copy_pending[c] && room_if_hold[copy_macro_valid[c]];
+      enable_if_run[c]    = read_allowed && copy_pending[c] && room_if_run[copy_macro_valid[c]];
+      if (hazard_next) begin
+        read_enable_next[c] = issue_valid_next ? enable_if_hold[c] : enable_if_run[c];
+      end else begin
+        read_enable_next[c] = hold_other_next ? enable_if_hold[c] : enable_if_run[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_enable_copy <= read_enable_next;
+  end
+
+  assign read_enable_macro = read_enable_copy[COPIES-1:1] & {READ_GROUPS{!restart_notice}};
+
+  // ==========================================================================
   // Macro register and skid
   // ==========================================================================
 
@@ -211,23 +295,31 @@ module mra_apply
     macro_reg <= {read_header, read_codeword};
   end
 
+  always_comb begin
+    if (reset || flush) begin
+      macro_reg_valid_next = 1'b0;
+      skid_one_next        = 1'b0;
+      skid_two_next        = 1'b0;
+    end else if (hold) begin
+      macro_reg_valid_next = macro_valid;
+      skid_one_next        = skid_one || macro_reg_valid;
+      skid_two_next        = skid_two || (skid_one && macro_reg_valid);
+    end else begin
+      macro_reg_valid_next = macro_valid;
+      skid_one_next        = skid_two || (skid_one && macro_reg_valid);
+      skid_two_next        = skid_two && macro_reg_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      macro_valid     <= 1'b0;
-      macro_reg_valid <= 1'b0;
-      skid_one        <= 1'b0;
-      skid_two        <= 1'b0;
+      macro_valid <= 1'b0;
     end else begin
-      macro_valid     <= read_enable;
-      macro_reg_valid <= macro_valid;
-      if (hold) begin
-        skid_one <= skid_one || macro_reg_valid;
-        skid_two <= skid_two || (skid_one && macro_reg_valid);
-      end else begin
-        skid_one <= skid_two || (skid_one && macro_reg_valid);
-        skid_two <= skid_two && macro_reg_valid;
-      end
+      macro_valid <= read_enable;
     end
+    macro_reg_valid <= macro_reg_valid_next;
+    skid_one        <= skid_one_next;
+    skid_two        <= skid_two_next;
   end
 
   // Copies of skid_one, one per 64-bit word of the front select. Each copy
@@ -377,12 +469,13 @@ module mra_apply
 
   // The hold is computed a cycle early from next-state terms, so the stage
   // enables fan out from a flop.
-  assign hold_next = issue_valid_next
-                  && (hazard_next
-                   || !credit_ok_next
-                   || !tag_ok_next
-                   || (!epoch_open_next && !ring_free_next)
-                   || issue_header_bad_next);
+  assign hold_other_next = issue_valid_next
+                        && (!credit_ok_next
+                         || !tag_ok_next
+                         || (!epoch_open_next && !ring_free_next)
+                         || issue_header_bad_next);
+
+  assign hold_next = hazard_next ? issue_valid_next : hold_other_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -429,6 +522,8 @@ module mra_apply
       assert (!(hold && skid_two && macro_reg_valid));
       assert (skid_select == {SELECTS{skid_one}});
       assert (front_addr == front_header[ADDR_BITS-1:0]);
+      assert (read_enable == ((read_sequence != ready_pointer) && apply_enable && !flush && ring_free && front_room));
+      assert (read_enable_copy == {COPIES{read_enable_copy[0]}});
     end
   end
 

@@ -18,6 +18,7 @@ module mra_domain_port
   input  logic                               config_req,       // reg_clk
   output logic                               config_ack,
   output logic [CONFIG_BITS-1:0]             config_copy,
+  output logic [CONFIG_BITS-1:0]             config_next,
   output logic                               config_loaded,
 
   // Counters and status
@@ -46,14 +47,28 @@ module mra_domain_port
   // ---------------------------------------------------------------------------
 
   // The word is held by reg_clk from before the request until after the ack
+  always_comb begin
+    if (reset) begin
+      config_next = CONFIG_DEFAULT;
+    end
+    else if (config_req_sync && !config_ack) begin
+      config_next = config_word;
+    end
+    else begin
+      config_next = config_copy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    config_copy <= config_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      config_copy   <= CONFIG_DEFAULT;
       config_loaded <= 1'b0;
       config_ack    <= 1'b0;
     end
     else if (config_req_sync && !config_ack) begin
-      config_copy   <= config_word;
       config_loaded <= 1'b1;
       config_ack    <= 1'b1;
     end

@@ -8,11 +8,12 @@ module mra_fab_domain
   input  logic                                  clk,
   input  logic                                  reset,
   input  logic                                  apply_enable,
+  input  logic                                  apply_enable_next,
   input  logic                                  config_loaded,
   input  logic [TABLE_DEPTH*POINTER_BITS-1:0]   ready_table,
   input  logic [COUNT_BITS-1:0]                 ready_count_gray,
   input  logic                                  rx_restart,
-  output logic                                  read_enable,
+  output logic [READ_GROUPS-1:0]                read_enable,
   output logic [SLOT_BITS-1:0]                  read_slot,
   input  logic [CODEWORD_BITS-1:0]              read_codeword,
   input  logic [WORD_BITS-1:0]                  read_header,
@@ -40,6 +41,8 @@ module mra_fab_domain
 
   // Restart
   logic                              flush;
+  logic                              restarting_next;
+  logic                              restart_notice;
   logic                              clear;
   logic                              header_error;
   logic                              tags_idle;
@@ -84,6 +87,8 @@ module mra_fab_domain
     .header_error       (header_error),
     .tags_idle          (tags_idle),
     .restarting         (restarting),
+    .restarting_next    (restarting_next),
+    .notice             (restart_notice),
     .flush              (flush),
     .clear              (clear),
     .fab_restart_req    (fab_restart_req),
@@ -95,11 +100,14 @@ module mra_fab_domain
     .clk                     (clk),
     .reset                   (reset),
     .apply_enable            (apply_enable),
+    .apply_enable_next       (apply_enable_next),
     .ready_table             (ready_table),
     .ready_count_gray        (ready_count_gray),
     .flush                   (flush),
+    .restarting_next         (restarting_next),
+    .restart_notice          (restart_notice),
     .clear                   (clear),
-    .read_enable             (read_enable),
+    .read_enable_macro       (read_enable),
     .read_slot               (read_slot),
     .read_codeword           (read_codeword),
     .read_header             (read_header),

@@ -10,6 +10,8 @@ module mra_fab_restart (
   input  logic header_error,
   input  logic tags_idle,
   output logic restarting,
+  output logic restarting_next,
+  output logic notice,
   output logic flush,
   output logic clear,
   output logic fab_restart_req,
@@ -28,7 +30,6 @@ module mra_fab_restart (
 
   state_t state;
   state_t state_next;
-  logic   notice;
 
   // Restart notice
   mra_sync #(
@@ -79,18 +80,23 @@ module mra_fab_restart (
     endcase
   end
 
+  // Restarting, whose next state the apply unit's read enable also takes
+  assign restarting_next = reset || (state_next != RUN);
+
+  always_ff @(posedge clk) begin
+    restarting <= restarting_next;
+  end
+
   // The request flop resets to 1, in the same cycle as every count clears.
   always_ff @(posedge clk) begin
     if (reset) begin
       state              <= REQUEST;
-      restarting         <= 1'b1;
       clear              <= 1'b0;
       fab_restart_req    <= 1'b1;
       fab_restart_ack    <= 1'b0;
       header_error_event <= 1'b0;
     end else begin
       state              <= state_next;
-      restarting         <= (state_next != RUN);
       clear              <= (state_next == EMPTY);
       fab_restart_req    <= (state_next == REQUEST);
       fab_restart_ack    <= (state_next == ACK);

@@ -13,10 +13,11 @@ module mra_line_buffer
   input  logic                     write_header_enable,
   input  logic [WORD_BITS-1:0]     write_header,
   input  logic                     read_clk,
-  input  logic                     read_enable,
+  input  logic [READ_GROUPS-1:0]   read_enable,
   input  logic [SLOT_BITS-1:0]     read_slot,
   output logic [CODEWORD_BITS-1:0] read_codeword,
-  output logic [WORD_BITS-1:0]     read_header
+  output logic [WORD_BITS-1:0]     read_header,
+  input  logic                     test_enable
 );
 
   localparam int HALF_WORD = WORD_BITS / 2;
@@ -50,6 +51,23 @@ module mra_line_buffer
     end
   end
 
+  // Read enable copies by macro group
+  logic [DATA_MACROS-1:0] data_read_enable;
+
+  always_comb begin
+    for (int m = 0; m < DATA_MACROS; m++) begin
+      if (m < SHARED) begin
+        data_read_enable[m] = read_enable[0];
+      end
+      else if (m == SHARED) begin
+        data_read_enable[m] = read_enable[1];
+      end
+      else begin
+        data_read_enable[m] = read_enable[2];
+      end
+    end
+  end
+
   // Data macros
   mra_ram_128x64 u_data_0 (
     .write_clk    (write_clk),
@@ -58,9 +76,10 @@ module mra_line_buffer
     .write_data   (data_word[0]),
     .write_mask   (data_mask[0]),
     .read_clk     (read_clk),
-    .read_enable  (read_enable),
+    .read_enable  (data_read_enable[0]),
     .read_slot    (read_slot),
-    .read_data    (read_codeword[63:0])
+    .read_data    (read_codeword[63:0]),
+    .test_enable  (test_enable)
   );
 
   mra_ram_128x64 u_data_1 (
@@ -70,9 +89,10 @@ module mra_line_buffer
     .write_data   (data_word[1]),
     .write_mask   (data_mask[1]),
     .read_clk     (read_clk),
-    .read_enable  (read_enable),
+    .read_enable  (data_read_enable[1]),
     .read_slot    (read_slot),
-    .read_data    (read_codeword[127:64])
+    .read_data    (read_codeword[127:64]),
+    .test_enable  (test_enable)
   );
 
   mra_ram_128x64 u_data_2 (
@@ -82,9 +102,10 @@ module mra_line_buffer
     .write_data   (data_word[2]),
     .write_mask   (data_mask[2]),
     .read_clk     (read_clk),
-    .read_enable  (read_enable),
+    .read_enable  (data_read_enable[2]),
     .read_slot    (read_slot),
-    .read_data    (read_codeword[191:128])
+    .read_data    (read_codeword[191:128]),
+    .test_enable  (test_enable)
   );
 
   mra_ram_128x64 u_data_3 (
@@ -94,9 +115,10 @@ module mra_line_buffer
     .write_data   (data_word[3]),
     .write_mask   (data_mask[3]),
     .read_clk     (read_clk),
-    .read_enable  (read_enable),
+    .read_enable  (data_read_enable[3]),
     .read_slot    (read_slot),
-    .read_data    (read_codeword[255:192])
+    .read_data    (read_codeword[255:192]),
+    .test_enable  (test_enable)
   );
 
   mra_ram_128x64 u_data_4 (
@@ -106,9 +128,10 @@ module mra_line_buffer
     .write_data   (data_word[4]),
     .write_mask   (data_mask[4]),
     .read_clk     (read_clk),
-    .read_enable  (read_enable),
+    .read_enable  (data_read_enable[4]),
     .read_slot    (read_slot),
-    .read_data    (read_codeword[319:256])
+    .read_data    (read_codeword[319:256]),
+    .test_enable  (test_enable)
   );
 
   mra_ram_128x64 u_data_5 (
@@ -118,9 +141,10 @@ module mra_line_buffer
     .write_data   (data_word[5]),
     .write_mask   (data_mask[5]),
     .read_clk     (read_clk),
-    .read_enable  (read_enable),
+    .read_enable  (data_read_enable[5]),
     .read_slot    (read_slot),
-    .read_data    (read_codeword[383:320])
+    .read_data    (read_codeword[383:320]),
+    .test_enable  (test_enable)
   );
 
   mra_ram_128x64 u_data_6 (
@@ -130,9 +154,10 @@ module mra_line_buffer
     .write_data   (data_word[6]),
     .write_mask   (data_mask[6]),
     .read_clk     (read_clk),
-    .read_enable  (read_enable),
+    .read_enable  (data_read_enable[6]),
     .read_slot    (read_slot),
-    .read_data    (read_codeword[447:384])
+    .read_data    (read_codeword[447:384]),
+    .test_enable  (test_enable)
   );
 
   mra_ram_128x64 u_data_7 (
@@ -142,9 +167,10 @@ module mra_line_buffer
     .write_data   (data_word[7]),
     .write_mask   (data_mask[7]),
     .read_clk     (read_clk),
-    .read_enable  (read_enable),
+    .read_enable  (data_read_enable[7]),
     .read_slot    (read_slot),
-    .read_data    (read_codeword[511:448])
+    .read_data    (read_codeword[511:448]),
+    .test_enable  (test_enable)
   );
 
   mra_ram_128x64 u_data_8 (
@@ -154,9 +180,10 @@ module mra_line_buffer
     .write_data   (data_word[8]),
     .write_mask   (data_mask[8]),
     .read_clk     (read_clk),
-    .read_enable  (read_enable),
+    .read_enable  (data_read_enable[8]),
     .read_slot    (read_slot),
-    .read_data    (read_codeword[575:512])
+    .read_data    (read_codeword[575:512]),
+    .test_enable  (test_enable)
   );
 
   // Header macro
@@ -167,9 +194,10 @@ module mra_line_buffer
     .write_data   (write_header),
     .write_mask   ('1),
     .read_clk     (read_clk),
-    .read_enable  (read_enable),
+    .read_enable  (read_enable[3]),
     .read_slot    (read_slot),
-    .read_data    (read_header)
+    .read_data    (read_header),
+    .test_enable  (test_enable)
   );
 
 endmodule

@@ -27,6 +27,9 @@ package mra_pkg;
   localparam int WORD_BITS     = 64;
   localparam int DATA_MACROS   = 9;
 
+  // Read enable copies: macros 0 to 3, macro 4, macros 5 to 8, header macro
+  localparam int READ_GROUPS   = 4;
+
   // Line header fields in a header flit
   localparam int HDR_SEQ_LSB     = 0;
   localparam int HDR_ADDR_LSB    = 32;

@@ -1,5 +1,6 @@
 # mra_1250: the specification's limits for the 1.25 GHz speed grade of the block:
-# those of mra, with fab_clk at 800 ps in the modes where it runs at speed
+# those of mra, with fab_clk at 800 ps in the modes where it runs at speed, and
+# from release 2.1 a bound on power
 kind = "block"
 kit = "asap7"
 cells = 96000                      # twice the planned 48,000 placed cells
@@ -92,3 +93,11 @@ max = 10                           # rx_clk cycles
 [[goal]]
 figure = "die_area_um2"
 max = 23800
+
+# Power of release 2.1 on the workload at TT, each macro at its Liberty power
+# plus 3 mW: 57.1 mW besides the macro clock pins, 11.3 mW for 21 gated macro
+# clock edges per line at 2,503 lines in 12.52 us, and 10% for the gates, the
+# registered enables and the trees
+[[goal]]
+figure = "power_mw"
+max = 75

@@ -79,8 +79,8 @@ reason = "test_mode is set before a test starts and held through it"
 [[crossing]]
 scheme = "qualified"
 from   = ["ready_table"]
-to     = ["u_fab_domain.u_apply.ready_pointer"]
-reason = "ready table entry, written eight rx_clk cycles before it can be overwritten and read after the synchronized ready count steps"
+to     = ["u_fab_domain.u_apply.ready_pointer", "u_fab_domain.u_apply.read_enable_copy"]
+reason = "ready table entry, written eight rx_clk cycles before it can be overwritten and read after the synchronized ready count steps; the read enable copies take the same entry one cycle ahead, as the next ready pointer"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,8 +92,8 @@ reason = "acknowledge table entry, stable for eight fab_clk cycles and read afte
 scheme = "qualified"
 from   = ["config_word"]
 to     = ["rx_config", "u_fab_domain.apply_enable", "u_restart.link_enable", "u_rx_port.counter_clear",
-          "u_fab_port.counter_clear"]
-reason = "configuration word, held while the four-phase request is synchronized into each fast domain"
+          "u_fab_port.counter_clear", "u_fab_domain.u_apply.read_enable_copy"]
+reason = "configuration word, held while the four-phase request is synchronized into each fast domain; the read enable copies take its apply_enable bit one cycle ahead, as the next configuration copy"
 
 [[crossing]]
 scheme = "qualified"

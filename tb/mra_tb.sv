@@ -2839,6 +2839,18 @@ module mra_tb;
                        mra_fault_pkg::rclk_edges[m], mra_fault_pkg::wclk_edges[m], when));
   endfunction
 
+  // Functional accesses of stored lines: eleven writes (data macro 4 once per
+  // half) and one read of each macro per line
+  function automatic void check_access_edges(int stored);
+    int writes;
+    for (int m = 0; m < 10; m++) begin
+      writes = (m == 4) ? 2 * stored : stored;
+      if (mra_fault_pkg::rclk_edges[m] != stored || mra_fault_pkg::wclk_edges[m] != writes)
+        fail($sformatf("functional mode: %0d lines, macro %0d saw %0d read and %0d write edges, expected %0d, %0d",
+                       stored, m, mra_fault_pkg::rclk_edges[m], mra_fault_pkg::wclk_edges[m], stored, writes));
+    end
+  endfunction
+
   // Two pulses one period apart, each closed, all clear of the scan_en edges
   function automatic void check_pulses(int window, int m, string name, int unsigned count, longint before_ps,
                                        longint rise_ps, longint fall_ps, longint period, longint from_ps,
@@ -2868,18 +2880,33 @@ module mra_tb;
     longint rise_ps;
     bit     high [2][10];
     logic   valid_at_freeze;
+    int     lines_before;
+    int     sessions_before;
     power_up(0);
     wait_link_up(3000.0);
+
+    // Macro clock edges counted from the idle block after link-up
+    mra_fault_pkg::clear_clock_edges();
+    lines_before    = lines.size();
+    sessions_before = session_count;
     add_lines(40, 2, 10, 0, 0, 0);
     wait_acked(10000.0, "functional traffic earlier test mode");
 
-    // Macro clocks follow the fast clocks in functional mode
+    // Every line of this traffic is sent intact and stored once, and no
+    // restart discards a read, so the edges follow from the line count alone.
+    // A time-out resend is refused and makes no access.
+    if (session_count != sessions_before || expect_crc_errors != 0 || expect_framing_errors != 0)
+      fail($sformatf("functional mode: %0d restarts, %0d CRC and %0d framing errors in the traffic, expected none",
+                     session_count - sessions_before, expect_crc_errors, expect_framing_errors));
+    check_access_edges(lines.size() - lines_before);
+
+    // No macro clock edge while idle
     mra_fault_pkg::clear_clock_edges();
-    wait_ns(100.0);
+    wait_ns(200.0);
     for (int m = 0; m < 10; m++)
-      if (mra_fault_pkg::rclk_edges[m] < 100 || mra_fault_pkg::wclk_edges[m] < 90)
-        fail($sformatf("functional mode: macro %0d clocks saw %0d and %0d edges in 100 ns", m,
-                       mra_fault_pkg::rclk_edges[m], mra_fault_pkg::wclk_edges[m]));
+      if (mra_fault_pkg::rclk_edges[m] != 0 || mra_fault_pkg::wclk_edges[m] != 0)
+        fail($sformatf("functional mode: macro %0d saw %0d read and %0d write clock edges in 200 ns idle, expected 0",
+                       m, mra_fault_pkg::rclk_edges[m], mra_fault_pkg::wclk_edges[m]));
 
     // Shift selected while lines issue, just after a fab_clk edge; the models
     // stand still from here on
