@@ -22,7 +22,7 @@ SIGNOFF_ARGS ?=
 
 FLOW_SDC    := constraints/mra_flow.sdc
 MODE_SDC    := constraints/mra_func.sdc constraints/mra_shift.sdc constraints/mra_capture.sdc
-FLOW_SETUP  := flow/libraries.tcl flow/settings.tcl flow/setup.tcl
+FLOW_SETUP  := flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/icg_views.tcl
 
 RTL_FILES    = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -34,7 +34,7 @@ export FLOW_SDC
 SKIP_REPAIR_TIMING ?= 0
 export SKIP_REPAIR_TIMING
 
-.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan check-floorplan-bad check-floorplan-walk-bad release-1.1 release-1.1-abstract release-1.1-abstract-compare abstract-compare abstract-compare-bad eco-repeat clean FORCE
+.PHONY: all setup synth floorplan place cts route eco final gds handoff signoff signoff-verdict signoff-verdict-bad ci ci-bench ci-flow ci-early bench bench-skid bench-skid-bad early picture check-floorplan check-floorplan-bad check-floorplan-walk-bad check-floorplan-gate-bad release-1.1 release-1.1-abstract release-1.1-abstract-compare release-2.0 abstract-compare abstract-compare-bad eco-repeat clean FORCE
 all: handoff
 
 # ----------------------------------------------------------------------------
@@ -135,7 +135,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/3_place.sha
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/4_cts.sha: FORCE | setup $(BUILD)/3_place.odb
-	$(call stamp,4_cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock.tcl flow/hold.tcl flow/report.tcl flow/report_clock.tcl flow/settings_route.tcl $(FLOW_SDC) $(FLOW_SETUP))
+	$(call stamp,4_cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock.tcl flow/clock_groups.tcl flow/scan.tcl flow/hold.tcl flow/report.tcl flow/report_clock.tcl flow/settings_route.tcl $(FLOW_SDC) $(FLOW_SETUP))
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha
 	$(call openroad_stage,flow/cts.tcl,4_cts)
 
@@ -242,7 +242,7 @@ $(BUILD)/5_4_vt.odb: $(STAMPS)/5_4_vt.sha
 # Clock cell swap on the routed database, judged on the extracted wires at SS as the clock-tree check
 # judges them, with the same footprint so that no wire moves
 $(STAMPS)/5_5_clock.sha: FORCE | setup $(BUILD)/5_4_vt.odb
-	$(call stamp,5_5_clock,$(BUILD)/5_4_vt.odb $(BUILD)/5_4_vt_before.spef flow/eco_clock.tcl flow/swaps.tcl constraints/mra_func.sdc $(ROUTE_SETUP))
+	$(call stamp,5_5_clock,$(BUILD)/5_4_vt.odb $(BUILD)/5_4_vt_before.spef flow/eco_clock.tcl flow/clock_groups.tcl flow/scan.tcl flow/swaps.tcl constraints/mra_func.sdc $(ROUTE_SETUP))
 $(BUILD)/5_5_clock.odb: $(STAMPS)/5_5_clock.sha
 	@rm -f $(BUILD)/5_5_clock_swaps.txt
 	TIMING_CORNERS=SS ECO_CLOCK_STEP=find $(OPENROAD) -exit -no_init flow/eco_clock.tcl > $(LOGS)/5_5_clock_find.log 2>&1 \
@@ -462,7 +462,7 @@ handoff-bad:
 # What CI runs: the bench with mutants, the equivalence proofs of the restructured units and their
 # planted failures, the flow through global placement with its own checks and the floorplan targets,
 # their planted failures, and early sign-off on that placement
-ci: ci-bench proof proof-bad ci-flow check-floorplan-bad check-floorplan-walk-bad ci-early
+ci: ci-bench proof proof-bad ci-flow check-floorplan-bad check-floorplan-walk-bad check-floorplan-gate-bad ci-early
 
 # The goals are judged by make signoff only, since the die area goal needs a layout that CI does not
 # build, and the goals check fails on a figure that the run did not measure
@@ -507,6 +507,20 @@ check-floorplan-walk-bad: $(BUILD)/3_1_place_gp.odb
 	    grep -q '^floorplan: fail' $(LOGS)/check_floorplan_walk_bad.log || \
 	    { tail -20 $(LOGS)/check_floorplan_walk_bad.log; echo "check-floorplan-walk-bad: the check did not fail as planted"; exit 1; }
 	@echo "check-floorplan-walk-bad: pass the check failed as planted: $$(grep -m 1 'not by port_registers' $(LOGS)/check_floorplan_walk_bad.log)"
+
+# The floorplan check must fail on a placement with one macro gate's test enable on scan_en and
+# another macro gate weakened to ICGx2
+check-floorplan-gate-bad: $(BUILD)/3_1_place_gp.odb
+	@mkdir -p $(BUILD)/reports/plant
+	CHECK_ODB=$(BUILD)/3_1_place_gp.odb PLANT_ODB=$(BUILD)/reports/plant/macro_gate.odb \
+	    $(OPENROAD) -exit -no_init tests/cases/plant_macro_gate.tcl > $(LOGS)/plant_macro_gate.log 2>&1 || { tail -20 $(LOGS)/plant_macro_gate.log; exit 1; }
+	CHECK_ODB=$(BUILD)/reports/plant/macro_gate.odb $(OPENROAD) -exit -no_init tests/floorplan/check_floorplan.tcl \
+	    > $(LOGS)/check_floorplan_gate_bad.log 2>&1 || true
+	@grep -q '^floorplan: FAIL macro gate .* test enable is scan_en, not test_mode' $(LOGS)/check_floorplan_gate_bad.log && \
+	    grep -q '^floorplan: FAIL macro gate .* is ICGx2_ASAP7_75t_L, weaker than ICGx5' $(LOGS)/check_floorplan_gate_bad.log && \
+	    grep -q '^floorplan: fail' $(LOGS)/check_floorplan_gate_bad.log || \
+	    { tail -20 $(LOGS)/check_floorplan_gate_bad.log; echo "check-floorplan-gate-bad: the check did not fail as planted"; exit 1; }
+	@echo "check-floorplan-gate-bad: pass the check failed as planted: $$(grep -m 1 'not test_mode' $(LOGS)/check_floorplan_gate_bad.log); $$(grep -m 1 'weaker than ICGx5' $(LOGS)/check_floorplan_gate_bad.log)"
 
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -573,7 +587,7 @@ signoff-verdict-bad:
 	@echo "verdict: both planted cases failed as planted"
 
 # ----------------------------------------------------------------------------
-# Releases 1.0 and 1.1
+# Releases 1.0, 1.1 and 2.0
 # ----------------------------------------------------------------------------
 
 # Releases 1.0 and 1.1 stay frozen in their release commit, whose make signoff builds release 1.0
@@ -605,6 +619,19 @@ release-1.1-abstract:
 release-1.1-abstract-compare:
 	@test -s $(RELEASE_BUILT) || { echo "release-1.1-abstract-compare: fail $(RELEASE_BUILT) not found, make release-1.1 first"; exit 1; }
 	@$(PYTHON) tests/handoff/compare_lef.py $(RELEASE_LEF) $(RELEASE_BUILT)
+
+# Release 2.0, the signed-off release of the 1.25 GHz grade, stays frozen in its release commit in
+# the same way. Its make signoff builds it from RTL to the sign-off command's verdict in a worktree
+# under build/, and its power check gives the figures that release 2.1 is measured against.
+RELEASE_2_0_COMMIT := 696989c604096e4d2b30172fdb67ccf44889a3fa
+RELEASE_2_0        := build/release_2.0
+RELEASE_2_0_GOAL   ?= signoff
+
+release-2.0:
+	@if [ ! -e $(RELEASE_2_0)/.git ]; then git worktree prune && git worktree add --detach $(RELEASE_2_0) $(RELEASE_2_0_COMMIT); fi
+	@test "$$(git -C $(RELEASE_2_0) rev-parse HEAD)" = $(RELEASE_2_0_COMMIT) || { echo "release-2.0: $(RELEASE_2_0) is not at $(RELEASE_2_0_COMMIT)"; exit 1; }
+	@test -z "$$(git -C $(RELEASE_2_0) status --porcelain --untracked-files=no)" || { echo "release-2.0: $(RELEASE_2_0) holds changes"; exit 1; }
+	$(MAKE) -C $(RELEASE_2_0) $(RELEASE_2_0_GOAL)
 
 # The abstract view must equal release 1.1's
 abstract-compare: handoff

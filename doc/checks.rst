@@ -23,7 +23,7 @@ and exits non-zero on a failure. A missing file, an unread report, a crash or
 an undecided figure is a failure.
 
 The make targets are listed below. ``tests/physical/Makefile.inc`` holds the
-first six and is included by the top Makefile. The two floorplan bad targets
+first six and is included by the top Makefile. The three floorplan bad targets
 stand in the top Makefile, run on the flow's global placement
 (``build/mra_1250/3_1_place_gp.odb``) and are part of ``make ci``.
 
@@ -34,13 +34,16 @@ check-clock-tree         ``check_clock_tree.tcl`` in func and capture, at SS  bu
                          and at FF
 check-cells              ``check_cells.tcl``                                  build/checks/cells
 check-layers             ``check_layers.tcl``, then ``check_floorplan.tcl``   build/checks/layers
-check-clock-tree-bad     The clock check on its four planted cases            build/checks/clock-tree-bad
+check-clock-tree-bad     The clock check on its five planted cases            build/checks/clock-tree-bad
 check-cells-bad          The cell check on its two planted cases              build/checks/cells-bad
 check-layers-bad         The layer check on its planted case                  build/checks/layers-bad
 check-floorplan-bad      ``check_floorplan.tcl`` on a port register moved     build/mra_1250/logs
                          off the band
 check-floorplan-walk-bad ``check_floorplan.tcl`` with a ``port_registers``    build/mra_1250/logs
                          that leaves out one register
+check-floorplan-gate-bad ``check_floorplan.tcl`` on a copy with one macro      build/mra_1250/logs
+                         gate's test enable on ``scan_en`` and another
+                         macro gate made an ICGx2
 ======================== ==================================================== ===========================
 
 The inputs are set by the variables below, as make variables or in the
@@ -181,6 +184,25 @@ passes. The check therefore leaves ``test_mode`` free in func, with
 ``scan_en`` held at 0 as the mode sets it. The OCC mux then still selects the
 fast clock, the gate's enable is no constant, and the path through the gate is
 timed as it runs. The failure above was seen before that change.
+
+From release 2.1 each macro clock pin is driven by its own clock gate
+(specification, section 11.2), and in shift and capture ``test_mode`` = 1 holds
+every macro gate open. The check reads the sequential views through
+``flow/setup.tcl``, which opens the ICG fall arc in every mode
+(``flow/icg_views.tcl``), so ``test_mode`` keeps the value that each mode's
+constraints give it. For each macro clock pin the report gives its arrival, its
+offset from the domain's flop mean, its gate and the arrival at the gate's
+clock pin. A macro clock pin with no rising arrival of its clock in a mode is a
+finding that names the cell where the edge is lost, and fewer than 20 measured
+macro clock pins fail the part. The fifth bad case, ``gate``, runs capture at
+SS with ``tests/cases/clock_tree_gate_stopped.tcl``, which disables the clock
+arc of the cell that drives data macro 0's read clock pin. On the tree stage's
+``4_1_cts_built.odb`` of a trial with the gates, with placement parasitics, it
+failed as planted with ``macro clock pin u_line_buffer.u_data_0.u_macro/rclk
+has no rising fab_clk arrival in capture, lost at
+u_line_buffer.u_data_0.u_read_clock_gate.g_icg.u_cell (ICGx5_ASAP7_75t_L, CLK
+to GCLK)``, and on release 2.0's final database at the clock cell ahead of that
+pin.
 
 The port register parts were run in func at SS and at FF on the final database
 of ``pass_2`` (``6_final.odb`` with its SPEF), and both passed. The reference
@@ -365,6 +387,27 @@ register, which is looser than the walk's one gate. Duplicates from
 ``port_registers`` are merged before the comparison. An extra register found
 by ``port_registers`` alone would fail the check, but that case has not been
 planted.
+
+The clock gate part (release 2.1) holds each of the 20 macro clock pins to its
+own gate (specification, section 11.2). It fails when a pin's net has another
+load or another driver than a clock gate, when the gate is not named by
+``::macro_gate_pattern`` (the name that the scan, cloning and sizing steps
+skip), when the gate is weaker than ICGx5, when its test enable, traced
+through buffers, is not ``test_mode``, when the pin is clocked from the other
+fast domain, and when the gate is unplaced or stands more than 10 um from its
+pin. The rows end 2 um clear of each macro, so a gate in its channel row stands
+about 2.5 um from the pin, and 10 um keeps the gated wire under about 1.5 fF
+against the pin's 25 fF. The part also fails on any other inferred gate whose
+test enable is not ``scan_en``, and on OCC gates that are not tied low or not
+exactly two. On a trial placement of release 2.1 it passed with 20 gates 2.4 to
+2.5 um from their pins after global placement and 2.4 to 3.1 um after
+legalization. ``check-floorplan-gate-bad`` plants a copy with one macro gate's
+test enable moved to ``scan_en`` and another macro gate made an ICGx2
+(``tests/cases/plant_macro_gate.tcl``), and the check failed as planted with
+``macro gate u_line_buffer.u_data_0.u_read_clock_gate.g_icg.u_cell test enable
+is scan_en, not test_mode`` and ``macro gate
+u_line_buffer.u_header.u_write_clock_gate.g_icg.u_cell of
+u_line_buffer.u_header.u_macro/wclk is ICGx2_ASAP7_75t_L, weaker than ICGx5``.
 
 ``check-floorplan-bad`` moves the register of ``link_flit[0]`` 40 um south in
 a copy of the placed database, and the check must fail on it. On
@@ -824,7 +867,8 @@ The following are not covered, or are covered only in part.
 ===================================
 
 ``make proof`` proves each unit that the speed grade restructured equal to its
-release 1.1 form (``tests/cases/mra_commit_1_1.sv``, ``mra_apply_1_1.sv``,
+release 1.1 form, and each unit that release 2.1 changed equal to its release
+2.0 form (section 3.1) (``tests/cases/mra_commit_1_1.sv``, ``mra_apply_1_1.sv``,
 written from commit 93a5807 by ``make proof-references``).
 ``tests/proof/unit_equiv.tcl`` reads both with ``read_slang``, removes the
 immediate assertions, flattens both, requires the same set of register names
@@ -837,6 +881,51 @@ inverted), and passes only when the proof fails on the planted point. On commit
 1692f4f both proofs passed (commit 4,400 of 4,400 points with 22 registers,
 apply 5,395 of 5,395 with 31) and both plants failed as planted
 (``upper_prefix[39]``, ``header_parity``).
+
+3.1 Units changed for release 2.1
+---------------------------------
+
+Release 2.1 computes the read enable one cycle ahead (specification, section
+11.4). Three units changed, and each is proved equal to its release 2.0 form
+(``tests/cases/mra_apply_2_0.sv``, ``mra_fab_restart_2_0.sv``,
+``mra_domain_port_2_0.sv``, written from commit 696989c by ``make
+proof-references``). The apply unit takes next-state terms of other units, so
+both forms are proved inside a frame (``tests/proof/mra_apply_frame.sv``) that
+holds the registers those terms load in the block: ``apply_enable`` is a flop
+of ``apply_enable_next``, ``restarting`` a flop of ``restarting_next`` with
+``flush`` its OR with the restart notice, and ``ring_free`` a flop of
+``ring_free_next``, set by reset or clear. Every other input is free in every
+cycle. The read enable copies are added registers, tied to the logic they copy
+by the induction. ``mra_fab_restart`` and ``mra_domain_port`` export the D
+input of a register (``restarting_next``, ``config_next``), and the proof
+script first checks in the netlist that the export drives that register's D
+pin and nothing else before it compares the two forms. The frame's relation
+for ``ring_free_next`` rests on the commit unit's code, where ``hold_next``
+already took it as the next state of ``ring_free`` in release 2.0, and is not
+proved. The apply unit's assertion that every copy equals release 2.0's
+expression in every cycle covers it in simulation.
+
+Each proof has a planted failure of one line: the read enable selected under a
+hazard by the current hold in place of the next one, the restarting flop
+loaded from its own expression rather than the export, and the configuration
+copy loaded from the inverted word. The results of ``make proof proof-bad`` on
+the working tree of release 2.1's RTL are listed below.
+
+.. code-block:: text
+
+   proof-commit: pass 4400 of 4400 equivalence points proven, 22 registers paired by name (7 s)
+   proof-apply: pass 6873 of 6873 equivalence points proven, 34 registers paired by name (20 s)
+   proof-apply-2.0: pass 6968 of 6968 equivalence points proven, 35 registers paired by name (20 s)
+   proof-fab_restart-2.0: pass 18 of 18 equivalence points proven, 8 registers paired by name (0 s)
+   proof-domain_port-2.0: pass 82 of 82 equivalence points proven, 9 registers paired by name (0 s)
+   proof-commit-bad: pass proof failed as planted: 40 of 4400 equivalence points unproven, first upper_prefix[39]
+   proof-apply-bad: pass proof failed as planted: 80 of 6873 equivalence points unproven, first candidate_addr[39]
+   proof-apply-2.0-bad: pass proof failed as planted: 6 of 6968 equivalence points unproven, first read_enable_macro[3]
+   proof-fab_restart-2.0-bad: pass proof failed as planted: ... export restarting_next is not the D input of register restarting alone (0 flops take it)
+   proof-domain_port-2.0-bad: pass proof failed as planted: 16 of 82 equivalence points unproven, first config_copy[15]
+
+The ``domain_port`` proof runs at the module's default parameters, and the
+changed configuration logic does not depend on them.
 
 4 Verdict of make signoff
 =========================

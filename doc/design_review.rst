@@ -400,3 +400,147 @@ P8    The worst setup path (skid_select to       The record states why the launc
       ungated subtree and captures behind a gate serve the path, and the fixes above must keep
       clone 55 ps earlier.                       its margin.
 ===== ========================================== ================================================ ==========================
+
+5 Review of the power recovery plan
+===================================
+
+5.1 Review
+----------
+
+Release 2.1 gates every macro clock pin with its own port enable (specification,
+section 11). Its plan was reviewed before any change by one reviewer who had no
+part in it. The reviewer received the requirements, the whole plan, the locked
+limits, bench and models, the built project of release 2.0 and the macro's
+Liberty view, and worked ordinary operation, limits, mode changes and the
+budgets through the plan by reading. The workload's line count and length were
+then measured on a copy of the project (the workload run's log of the sign-off
+command's bench: 2,503 lines in 12.52 us). The findings G1 to G5 follow, each
+with its failing case and the fix now in the plan.
+
+5.2 Serious findings
+--------------------
+
+The serious findings of the power recovery plan and their cover are listed
+below.
+
+===== ========================================== ================================================ ==========================
+Id    Failing case                               Fix                                              Covered by
+===== ========================================== ================================================ ==========================
+G1    The scan step ties the test enable of      The macro gates carry an instance name that the  The OCC run on the final
+      every clock gate but the OCC gates to      scan, clone and sizing steps skip, and their     netlist (gate-level runs
+      scan_en, and the tree stage clones and     test enable is test_mode. The floorplan and      of the sign-off command),
+      sizes every other gate by sink count. The  scan check fails on a macro gate whose test      and the floorplan and
+      macro gates would be caught. In capture    enable is any other net.                         scan check with its
+      scan_en is 0, so every write gate would                                                     planted macro gate on
+      follow its enable of 0 after traffic and                                                    scan_en
+      pass neither OCC pulse.
+G2    A macro clock pin is 25 fF. A one-sink     Each macro gate is a fixed ICGx5, and meets 60   The sign-off command's
+      ICGx2 drives it with about 99 ps of slew   ps at TT on extracted wires. Every gate enable   clocks check (slew at
+      at TT against 60 ps. With a stronger gate  comes straight from a register, and             TT), setup at the gates'
+      the enable must still settle gate delay    read_enable is computed one cycle ahead into a   enable pins in func at SS,
+      plus enable setup, about 95 ps, ahead of   register, with a proof of the apply unit         and ``make proof`` with
+      the macro pin's edge, against release      against its release 2.0 form.                    its planted failure
+      2.0's 50 ps ren_in setup.
+G3    OpenSTA passes no rising edge through an   The tree stage, the mode constraints and the     The clock-tree check in
+      ICG whose enable or test enable is held at clock-tree check read the gate views with the    func and capture, with
+      1. test_mode = 1 does that to every macro  fall arc open, and the check fails on a macro    every macro pin's arrival
+      gate in shift and capture, so a check on   pin with no arrival in any mode. The enable      and offset in the record,
+      the stock views finds no arrival at the    pins are timed in func alone.                    and its planted failure
+      macro clock pins in capture.
+===== ========================================== ================================================ ==========================
+
+5.3 Minor findings
+------------------
+
+The minor findings of the power recovery plan are listed below.
+
+===== ========================================== ================================================
+Id    Failing case                               Fix
+===== ========================================== ================================================
+G4    One read of every macro per issued line    The specification states every access exactly
+      fails on the locked ecc and reset_fab      (section 11.3), reads counted as reads made, and
+      runs: a flush after an uncorrectable       the bench's edge count follows it.
+      header, or a fab_rst_n reset, discards up
+      to three lines already read, which are
+      read again. Lines that fail their CRC,
+      are cut short or are refused write
+      differently.
+G5    A goal of 85 mW rested on the peak line    The goal is 75 mW: the estimate from the
+      rate, where the workload stores 0.20       workload's own line count and length, plus 10%
+      lines per ns.                              for the gates, registered enables, trees and
+                                                 gate-level activity.
+===== ========================================== ================================================
+
+The reviewer also suspected, without showing it, that a registered
+``read_enable`` puts the hazard match in series, that hold cells could take
+the utilization room of about 40 um2, that the macros' 50 ps input hold at FF
+changes once a gate stands ahead of the clock pin, and that a ``read_enable``
+register with no reset could clock a macro once before reset in a gate-level
+run. What the design and the runs show on each is given in section 6.3.
+
+6 Reading of release 2.0
+========================
+
+6.1 Reading
+-----------
+
+The records of release 2.0's release run ``release_2_0c`` were read before the
+power recovery: the sign-off command's power report and instance table, the
+tree stage's figures, the worst paths, the hand-off's port slack files and the
+clock swap stage. The findings H1 to H6 came from that reading.
+
+6.2 Findings
+------------
+
+The findings of the reading and their cover are listed below.
+
+===== ========================================== ================================================ ==========================
+Id    Failing case                               Fix                                              Covered by
+===== ========================================== ================================================ ==========================
+H1    Serious. The macro clocks run free. The    Every macro clock pin is gated by its own port   The sign-off command's
+      ten read clocks spend 3.36 mW and the ten  enable (specification, section 11).              power figures before and
+      write clocks 2.69 mW each at every edge,                                                    after, in the first full
+      60.5 of 117.6 mW, while the workload                                                        pass's record
+      stores 2,503 lines in 12.52 us (0.20
+      lines per ns against a peak of 0.40).
+H2    Serious. The tree breaks its own rule,     The tree stage balances each gated group's mean  The tree stage's group
+      and the setup margin rests on that. The    arrival to within 15 ps of its domain's ungated  report (``4_cts_clock_
+      worst rx_clk path launches from            flop mean, in both directions: a late group is   groups.txt``) with the
+      header_seq[32] behind a gate copy at       sped up, an early one padded. 15 ps is half the  worst setup path of each
+      279.3 ps and is captured on the ungated    25 ps step of one delay pad plus 2.5 ps for the  class and its launch and
+      register tree at 234.9 ps (+3.2 ps). The   pad's spread (specification, section 11.6).      capture arrivals, before
+      worst fab_clk path (skid_select[1] to                                                       and after, in the first
+      issue_data[74], +4.1 ps) launches on the                                                    full pass's record
+      ungated tree at 312.4 ps and captures
+      behind a gate copy at 269.0 ps. The
+      balancing step padded a gated group only
+      when it started more than 50 ps before
+      the domain's latest flop.
+H3    The tree stage has no insertion ceiling.   The tree stage builds to 340 ps on placement     The group report's placed
+      350 ps is met only after routing, by       parasitics, which keeps the extraction's         figure per group and the
+      swapping 30 clock cells to SLVT.           measured shift (20 ps earlier to 7 ps later on   clock-tree check's
+                                                 release_2_0's routed database) inside 350 ps,    extracted figure, in the
+                                                 so that the clock swap stage trims.              record
+H4    Every fab_clk sink arrived about 6 ps      Traced, not mended. The tree builder moves each  The first full pass's
+      later from release_2_0 on than in pass_2,  OCC mux from beside its gate to the middle of its record (OCC gate to mux
+      and the cause was not traced.              sinks, so the OCC gate drives about 50 um of     net load)
+                                                 wire to its mux. That wire's load follows the
+                                                 signal nets routed beside it: 9.1 fF in pass_2,
+                                                 11.6 fF in release_2_0, which accounts for the
+                                                 shift. The scan_clk buffer added in abf587d
+                                                 comes after the builder and couples nothing to
+                                                 that net. Moving the mux back beside its gate
+                                                 made fab_clk 4 ps later in a trial, from the
+                                                 root buffer's slew over the long wire, so it is
+                                                 not taken.
+H5    The tree stage and the clock swap stage    One description, ``flow/clock_groups.tcl``,      The swap stage's find step
+      keep separate descriptions of the tree's   serves both: domains, OCC and macro gates, each  on release_2_0c's routed
+      groups.                                    sink's driver chain, gated and ungated flops,    database, before and
+                                                 and each macro pin as a group measured at the    after: the same 30 cells
+                                                 pin.                                             and cell types
+H6    The hand-off's port slack files give the   A port that no path passes, such as an input     The hand-off's read-back
+      21 csr_wdata inputs that no register       that reaches no register, is written ``none``    (``sdc_*`` in ``make
+      reads -4172.4 ps of setup, which an        in the port slack files, and the integration     handoff``) and
+      integrator reads as a violation.           notes say so (section 10.2).                     ``runs/port_slacks.py`` on
+                                                                                                  release_2_0c's database
+===== ========================================== ================================================ ==========================

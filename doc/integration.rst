@@ -505,6 +505,14 @@ Link flit inputs                258       +262.0 ps     +6.3 ps
 Link acknowledge and credits    52        +350.6 ps     +52.5 ps
 =============================== ========= ============= =============
 
+A port that no timing path passes is listed with ``none`` in place of both
+slacks in the port slack files, and the worst slacks above leave it out.
+These are the 21 bits of ``csr_wdata`` that no register reads (bits 3 to 7 and
+16 to 31, where ``CTRL`` holds no field), the outputs that a tie cell holds
+(section 7.1) and the supply pins. OpenSTA gives each such input its own
+arrival, negated, as a setup slack (-4172.4 ps at SS in func), which is not a
+violation.
+
 The completion and credit inputs carry hold delay cells. The mode
 constraints count a hold check from the reference register's early arrival
 and remove no common path pessimism between it and the port register, so an

@@ -2,6 +2,8 @@
 # clock.tcl : clock gate sizing and cloning ahead of the tree
 # ----------------------------------------------------------------------------
 
+source flow/clock_groups.tcl
+
 # Sinks of a clock net, as instance terminals
 proc clock_sinks {net} {
     set sinks {}
@@ -110,13 +112,13 @@ proc copy_gate {inst suffix members centre} {
 
 # A gate of many flops would hang a deep tree of its own below the main tree and arrive late, so each
 # inferred gate with more than limit flops is cloned, one copy for each group of nearby flops. Every
-# copy shares the gate's clock, enable and test enable.
+# copy shares the gate's clock, enable and test enable. The OCC and macro gates are never cloned.
 proc clone_clock_gates {limit} {
     set block [ord::get_db_block]
     set clones 0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
-        if {[regexp {_occ[./]u_gate[./]u_cell$} [$inst getName]]} continue
+        if {[occ_gate $inst] || [macro_gate $inst]} continue
         set net   [[$inst findITerm GCLK] getNet]
         set sinks [clock_sinks $net]
         if {[llength $sinks] <= $limit} continue
@@ -144,7 +146,7 @@ proc size_occ_gates {master_name} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     foreach inst [$block getInsts] {
-        if {[regexp {_occ[./]u_gate[./]u_cell$} [$inst getName]]} {
+        if {[occ_gate $inst]} {
             $inst swapMaster $master
             puts "clock: [$inst getName] is $master_name"
         }
@@ -159,12 +161,22 @@ proc size_occ_gates {master_name} {
 # output as a signal net; it is marked a clock net here, as its copies are, so that the slew repair,
 # the clock layers and the clock wire estimate take it too. Left as signal nets, the outputs of nine
 # gates of 14 to 20 flops were never measured and reached 85.1 ps of slew at TT (signoff_9).
+# A macro gate keeps its ICGx5 from the RTL, since its one sink is a 25 fF macro clock pin that a
+# gate sized by count (ICGx2) drives with about 99 ps of slew at TT.
 proc size_clock_gates {} {
     set block [ord::get_db_block]
     set sizes {}
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
-        if {[regexp {_occ[./]u_gate[./]u_cell$} [$inst getName]]} continue
+        if {[occ_gate $inst]} continue
+        if {[macro_gate $inst]} {
+            if {[[$inst getMaster] getName] ne $::macro_gate_cell} {
+                error "clock: macro gate [$inst getName] is [[$inst getMaster] getName], not $::macro_gate_cell"
+            }
+            [[$inst findITerm GCLK] getNet] setSigType CLOCK
+            dict incr sizes macro_$::macro_gate_cell
+            continue
+        }
         set count [llength [clock_sinks [[$inst findITerm GCLK] getNet]]]
         set name  [lindex $::clock_gate_sizes end 1]
         foreach {limit master} $::clock_gate_sizes {
@@ -221,7 +233,8 @@ proc mux_root_buffer {inst net} {
 # Every clock gate and clock buffer whose sinks see more than the target slew is sized up one step,
 # and one that is already the largest is split in two. Gates start sized by their flop count,
 # which left 396 clock pins over the limit: a gate's load is set by its flops' spread as much as by
-# their count, and the clustering can give one copy more flops than the cloning limit.
+# their count, and the clustering can give one copy more flops than the cloning limit. A macro gate
+# is fixed, so a macro pin over the target is only reported.
 proc repair_clock_slews {target rounds} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -231,6 +244,7 @@ proc repair_clock_slews {target rounds} {
         estimate_parasitics -placement
         set muxes   {}
         set drivers {}
+        set fixed   {}
         set worst   0.0
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK"} continue
@@ -253,16 +267,18 @@ proc repair_clock_slews {target rounds} {
                 }
             }
             if {![llength $steps]} continue
-            if {[regexp {_occ[./]u_gate[./]u_cell$} [$inst getName]]} continue
+            if {[occ_gate $inst]} continue
             set slew [net_sink_slew $net]
             set worst [expr {max($worst, $slew)}]
-            if {$slew > $target} {
+            if {$slew > $target && [macro_gate $inst]} {
+                lappend fixed [format "%s %.1f ps" [$inst getName] $slew]
+            } elseif {$slew > $target} {
                 lappend drivers [list $inst $steps $slew]
             }
         }
         set resized 0
         set split   0
-        set stuck   {}
+        set stuck   $fixed
         foreach item $muxes {
             lassign $item inst net slew
             if {[mux_root_buffer $inst $net]} {
@@ -299,97 +315,86 @@ proc repair_clock_slews {target rounds} {
 # Balancing
 # ----------------------------------------------------------------------------
 
-# Groups of clock sinks of the fast domains that share one driver: a gate, a leaf buffer, or a
-# macro clock pin of its own. Each group is {domain driver input arrivals}, where input is the pin
-# at which delay can be added.
-proc clock_groups {} {
-    set block  [ord::get_db_block]
-    set groups {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(DFF|SDF)} $master]} {
-            set pins CLK
-        } elseif {$master eq $::macro_master} {
-            set pins {rclk wclk}
-        } else {
-            continue
-        }
-        foreach pin $pins {
-            set iterm  [$inst findITerm $pin]
-            set domain [clock_domain $inst $pin]
-            if {$domain ni {fab rx}} continue
-            set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
-            if {$master eq $::macro_master} {
-                dict set groups [$iterm getName] [list $domain $inst $iterm [list $arrival]]
-                continue
-            }
-            set driver [[$iterm getNet] getFirstOutput]
-            set key    [[$driver getInst] getName]
-            if {![dict exists $groups $key]} {
-                set input [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]
-                dict set groups $key [list $domain [$driver getInst] [[$driver getInst] findITerm $input] {}]
-            }
-            dict set groups $key [lreplace [dict get $groups $key] 3 3 [concat [lindex [dict get $groups $key] 3] $arrival]]
-        }
-    }
-    return $groups
+proc arrival_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Gates whose flops arrive after the domain's latest ungated flop or macro pin are sped up, and every group whose
-# first flop arrives more than the window ahead of its domain's last one gets delay buffers at its
-# input. The builder balances the gates' clock pins against the flops, not the flops behind them.
-proc balance_clock_groups {window buffer_name rounds} {
-    set block [ord::get_db_block]
-
-    # Functional clocks only, since scan_clk reaches every flop through the OCC muxes too. Case
-    # analysis on test_mode would hold the OCC gates open, and OpenSTA passes no edge through a gate
-    # whose enable is constant, so the muxes' other inputs are disabled instead.
-    set disabled {}
-    foreach inst [$block getInsts] {
-        if {![regexp {_occ[./]u_mux[./]u_cell$} [$inst getName]]} continue
-        set gate [$block findInst [regsub {u_mux([./])u_cell$} [$inst getName] {u_gate\1u_cell}]]
-        set gated [[$gate findITerm GCLK] getNet]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $gated} continue
-            if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
-            lappend disabled [get_pins [$iterm getName]]
+# Mean and latest arrival of each domain's ungated flops, the register tree, as {domain {mean latest}}
+proc register_tree_arrivals {groups} {
+    set values {}
+    dict for {key group} $groups {
+        lassign $group domain kind driver input arrivals
+        if {$kind eq "ungated"} {
+            dict lappend values $domain {*}$arrivals
         }
     }
-    set_disable_timing $disabled
+    set result {}
+    dict for {domain arrivals} $values {
+        dict set result $domain [list [arrival_mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    return $result
+}
 
-    # Late gates. The builder balances the gates' clock pins, and the sizing and splitting for slew
-    # after it load the leaf buffers that drive gates more than those that drive flops: in the sixth
-    # pass the latest gated flops of fab_clk hung off six BUFx8 leaf buffers whose gate pins came
-    # 11 to 26 ps after the other gates', and they set the domain's insertion (384.6 ps on the
-    # placement estimate against 350.7 for the latest ungated flop). A late gate's leaf buffer is
-    # sized up first, then the gate, and a gate that is largest and drives at least 8 flops is split.
+# The next size of a clock buffer, or empty where it is the largest or not a clock buffer
+proc next_buffer_size {inst} {
+    set index [lsearch -exact $::clock_buffer_steps [[$inst getMaster] getName]]
+    if {$index < 0 || $index >= [llength $::clock_buffer_steps] - 1} {
+        return ""
+    }
+    return [lindex $::clock_buffer_steps [expr {$index + 1}]]
+}
+
+# The builder balances the gates' clock pins, not the flops behind them, and the register tree apart
+# from the gate tree, so the groups are balanced here on the placement estimate. Late groups are sped
+# up first, then early groups are padded, then the macro clock pins are set.
+#
+# Gated groups are balanced to the register tree in both directions: the mean arrival of each gated
+# group is held within the gated window (15 ps) of the mean of its domain's ungated flops. Before,
+# a gated group was padded only when it started more than 50 ps before the domain's latest flop, so
+# it stood up to 50 ps from the register tree either way, and the worst setup paths of release_2_0c
+# ran between the two (rx_clk launched behind a gate at 279.3 ps and captured on the register tree
+# at 234.9 ps). A pad is one BUFx2 at the gate's clock pin, about 25 ps on this estimate (the delay
+# step), so the window is half the step and 2.5 ps for the pad's spread with its load: any group
+# below it can be padded into it. With the group spread of about 20 ps, no gated flop then stands
+# more than about 25 ps from the register tree's mean.
+#
+# Every group is also held under the insertion ceiling (340 ps), which keeps back the shift that
+# extraction gives a branch against this estimate, so that the clock swap after routing trims.
+proc balance_clock_groups {window buffer_name rounds} {
+    set block    [ord::get_db_block]
+    set db       [ord::get_db]
+    set disabled [disable_scan_clock_inputs]
+
+    # Late groups. The sizing and splitting for slew load the leaf buffers that drive gates more than
+    # those that drive flops: in the sixth pass the latest gated fab_clk flops hung off six BUFx8 leaf
+    # buffers whose gate pins came 11 to 26 ps after the other gates', and they set the domain's
+    # insertion (384.6 ps on the placement estimate against 350.7 for the latest ungated flop). A late
+    # gate's leaf buffer is sized up first, then the gate, and a gate that is largest and drives at
+    # least 8 flops is split. A register tree leaf over the ceiling is sized up.
     set split 0
     for {set round 1} {$round <= $::clock_late_rounds} {incr round} {
         estimate_parasitics -placement
-        set groups [clock_groups]
-        set latest {}
+        set groups    [tree_groups]
+        set registers [register_tree_arrivals $groups]
+        set buffers   {}
+        set gates     {}
+        set late      {}
         dict for {key group} $groups {
-            lassign $group domain driver input arrivals
-            if {[string match ICG* [[$driver getMaster] getName]]} continue
+            lassign $group domain kind driver input arrivals
+            if {$kind eq "macro"} continue
             set high [tcl::mathfunc::max {*}$arrivals]
-            if {![dict exists $latest $domain] || $high > [dict get $latest $domain]} {
-                dict set latest $domain $high
-            }
-        }
-        set parents {}
-        set gates   {}
-        set late    {}
-        dict for {key group} $groups {
-            lassign $group domain driver input arrivals
-            if {![string match ICG* [[$driver getMaster] getName]]} continue
-            if {[tcl::mathfunc::max {*}$arrivals] <= [dict get $latest $domain]} continue
-            set parent [[[$driver findITerm CLK] getNet] getFirstOutput]
-            if {$parent ne "NULL"} {
-                set index [lsearch -exact $::clock_buffer_steps [[[$parent getInst] getMaster] getName]]
-                if {$index >= 0 && $index < [llength $::clock_buffer_steps] - 1} {
-                    dict set parents [[$parent getInst] getName] [$parent getInst]
-                    continue
+            if {$kind eq "ungated" || ![string match ICG* [[$driver getMaster] getName]]} {
+                if {$high > $::clock_insertion_ceiling && [next_buffer_size $driver] ne ""} {
+                    dict set buffers [$driver getName] $driver
                 }
+                continue
+            }
+            set target [expr {[lindex [dict get $registers $domain] 0] + $::clock_gated_window}]
+            if {[arrival_mean $arrivals] <= $target && $high <= $::clock_insertion_ceiling} continue
+            set parent [[[$driver findITerm CLK] getNet] getFirstOutput]
+            if {$parent ne "NULL" && [next_buffer_size [$parent getInst]] ne ""} {
+                dict set buffers [[$parent getInst] getName] [$parent getInst]
+                continue
             }
             set index [lsearch -exact $::clock_gate_steps [[$driver getMaster] getName]]
             if {$index >= 0 && $index < [llength $::clock_gate_steps] - 1} {
@@ -398,10 +403,8 @@ proc balance_clock_groups {window buffer_name rounds} {
                 lappend late $driver
             }
         }
-        set db [ord::get_db]
-        dict for {name inst} $parents {
-            set index [lsearch -exact $::clock_buffer_steps [[$inst getMaster] getName]]
-            $inst swapMaster [$db findMaster [lindex $::clock_buffer_steps [expr {$index + 1}]]]
+        dict for {name inst} $buffers {
+            $inst swapMaster [$db findMaster [next_buffer_size $inst]]
         }
         foreach inst $gates {
             set index [lsearch -exact $::clock_gate_steps [[$inst getMaster] getName]]
@@ -412,9 +415,13 @@ proc balance_clock_groups {window buffer_name rounds} {
             incr count [clone_gate $inst]
         }
         incr split $count
-        puts [format "clock: late round %d, latest ungated %s ps, %d leaf buffers and %d gates sized up, %d gates split" \
-            $round $latest [dict size $parents] [llength $gates] $count]
-        if {![dict size $parents] && ![llength $gates] && !$count} break
+        set figures {}
+        dict for {domain item} $registers {
+            lappend figures [format "%s mean %.1f latest %.1f" $domain {*}$item]
+        }
+        puts [format "clock: late round %d, ungated %s ps, %d leaf buffers and %d gates sized up, %d gates split" \
+            $round [join $figures {, }] [dict size $buffers] [llength $gates] $count]
+        if {![dict size $buffers] && ![llength $gates] && !$count} break
         detailed_placement
     }
     if {$split} {
@@ -422,107 +429,117 @@ proc balance_clock_groups {window buffer_name rounds} {
     }
     puts "clock: $split late gates split"
 
-    # Early groups
+    # Early groups. A gated group below the window is padded when one step leaves it inside the
+    # window and under the ceiling, or under the domain's latest ungated flop where that stands above
+    # the ceiling, since a gated flop may arrive as late as an ungated one. A register tree leaf group
+    # that starts more than the window before the latest ungated flop, and ends a step before it, is
+    # padded too.
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
-        set groups [clock_groups]
-        set last {}
-        dict for {key group} $groups {
-            lassign $group domain driver input arrivals
-            if {[[$driver getMaster] isBlock]} continue
-            set high [tcl::mathfunc::max {*}$arrivals]
-            if {![dict exists $last $domain] || $high > [dict get $last $domain]} {
-                dict set last $domain $high
-            }
-        }
+        set groups    [tree_groups]
+        set registers [register_tree_arrivals $groups]
         set padded 0
         dict for {key group} $groups {
-            lassign $group domain driver input arrivals
-            if {[[$driver getMaster] isBlock]} continue
-            if {[tcl::mathfunc::min {*}$arrivals] >= [dict get $last $domain] - $window} continue
-            if {[tcl::mathfunc::max {*}$arrivals] > [dict get $last $domain] - $::clock_delay_step} continue
+            lassign $group domain kind driver input arrivals
+            if {$kind eq "macro"} continue
+            lassign [dict get $registers $domain] register_mean register_latest
+            set low  [tcl::mathfunc::min {*}$arrivals]
+            set high [tcl::mathfunc::max {*}$arrivals]
+            if {$kind eq "gated"} {
+                set mean [arrival_mean $arrivals]
+                if {$mean >= $register_mean - $::clock_gated_window} continue
+                if {$mean + $::clock_delay_step > $register_mean + $::clock_gated_window} continue
+                if {$high + $::clock_delay_step > max($::clock_insertion_ceiling, $register_latest)} continue
+            } else {
+                if {$low >= $register_latest - $window} continue
+                if {$high > $register_latest - $::clock_delay_step} continue
+            }
             set name "clkdelay_${round}_$padded"
             insert_buffer -buffer_cell $buffer_name -load_pins [get_pins [$input getName]] \
                 -buffer_name $name -net_name $name
             [$input getNet] setSigType CLOCK
             incr padded
         }
-        puts [format "clock: round %d, last arrivals %s ps, %d early groups padded" $round $last $padded]
+        set figures {}
+        dict for {domain item} $registers {
+            lappend figures [format "%s mean %.1f latest %.1f" $domain {*}$item]
+        }
+        puts [format "clock: round %d, ungated %s ps, %d early groups padded" $round [join $figures {, }] $padded]
         if {!$padded} break
         detailed_placement
     }
-    step_macro_clock_pins $::macro_early_low $::macro_early_high $::macro_step_rounds
     unset_disable_timing $disabled
 }
 
 # Each macro clock pin is set between low and high ps ahead of its domain's flop mean, which keeps
-# the macros' input hold with few delay cells. An early pin gets a delay buffer. A late or nearly
-# late pin moves to the net ahead of its driver, and a delay buffer left without loads is removed.
+# the macros' input hold with few delay cells, and under the insertion ceiling. The pin is measured
+# through its macro gate, and the gate's clock pin is moved, so that it stands one gate delay ahead
+# of the pin: an early pin gets a delay buffer at the gate's clock pin, and a late or nearly late
+# pin's gate moves to the net ahead of its driver. A delay buffer that overshoots is sized up before
+# it is taken out, and one left without loads is removed. Nothing is put between gate and macro.
 proc step_macro_clock_pins {low high rounds} {
-    set block [ord::get_db_block]
+    set disabled [disable_scan_clock_inputs]
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
+        set groups [tree_groups]
         set sums   {}
-        set counts {}
-        set pins   {}
-        foreach inst [$block getInsts] {
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(DFF|SDF)} $master]} {
-                set domain [clock_domain $inst CLK]
-                if {$domain ni {fab rx}} continue
-                set arrival [get_property [get_pins [[$inst findITerm CLK] getName]] arrival_max_rise]
-                if {![dict exists $sums $domain]} {
-                    dict set sums $domain 0.0
-                }
-                dict set sums $domain [expr {[dict get $sums $domain] + $arrival}]
-                dict incr counts $domain
-            } elseif {$master eq $::macro_master} {
-                foreach pin {rclk wclk} {
-                    lappend pins [$inst findITerm $pin]
-                }
-            }
+        dict for {key group} $groups {
+            lassign $group domain kind driver input arrivals
+            if {$kind eq "macro"} continue
+            dict lappend sums $domain {*}$arrivals
         }
-        set padded 0
-        set moved  0
+        set pads    {}
+        set sizes   {}
+        set moves   {}
         set offsets {}
-        foreach iterm $pins {
-            set domain [clock_domain [$iterm getInst] [[$iterm getMTerm] getName]]
-            if {$domain ni {fab rx}} continue
-            set mean    [expr {[dict get $sums $domain] / [dict get $counts $domain]}]
-            set offset  [expr {[get_property [get_pins [$iterm getName]] arrival_max_rise] - $mean}]
+        dict for {key group} $groups {
+            lassign $group domain kind macro input arrivals
+            if {$kind ne "macro"} continue
+            set arrival [lindex $arrivals 0]
+            set offset  [expr {$arrival - [arrival_mean [dict get $sums $domain]]}]
             lappend offsets $offset
-            set driver [[[$iterm getNet] getFirstOutput] getInst]
-            set master [[$driver getMaster] getName]
-            set index  [lsearch -exact $::clock_buffer_steps $master]
-            if {$offset < -$high} {
-                set name "clkmacro_${round}_$padded"
-                insert_buffer -buffer_cell $::macro_delay_buffer -load_pins [get_pins [$iterm getName]] \
-                    -buffer_name $name -net_name $name
-                [$iterm getNet] setSigType CLOCK
-                incr padded
-            } elseif {$offset > -$low && [string match clkmacro_* [$driver getName]] \
-                          && $index >= 0 && $index < [llength $::clock_buffer_steps] - 1} {
-                # A pad that overshoots is sized up before it is taken out
-                $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffer_steps [expr {$index + 1}]]]
-                incr moved
-            } elseif {$offset > -$low} {
-                if {![regexp {^(BUF|HB)} $master]} continue
-                set parent [[$driver findITerm A] getNet]
-                $iterm disconnect
-                $iterm connect $parent
-                incr moved
-                set output [[$driver findITerm Y] getNet]
-                if {[llength [$output getITerms]] == 1} {
-                    odb::dbInst_destroy $driver
-                    odb::dbNet_destroy $output
-                }
+            set driver [[[$input getNet] getFirstOutput] getInst]
+            set late   [expr {$offset > -$low || $arrival > $::clock_insertion_ceiling}]
+            if {$offset < -$high && !$late} {
+                lappend pads $input
+            } elseif {$late && [string match clkmacro_* [$driver getName]] && [next_buffer_size $driver] ne ""} {
+                dict set sizes [$driver getName] $driver
+            } elseif {$late && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                lappend moves [list $input $driver]
             }
         }
+
+        # Buffers are inserted before any cell is resized, since insert_buffer stops with EST-0104
+        # (inconsistent parasitics state) after a resize in the same round
+        set padded 0
+        foreach input $pads {
+            set name "clkmacro_${round}_$padded"
+            insert_buffer -buffer_cell $::macro_delay_buffer -load_pins [get_pins [$input getName]] \
+                -buffer_name $name -net_name $name
+            [$input getNet] setSigType CLOCK
+            incr padded
+        }
+        dict for {name driver} $sizes {
+            $driver swapMaster [[ord::get_db] findMaster [next_buffer_size $driver]]
+        }
+        foreach move $moves {
+            lassign $move input driver
+            set parent [[$driver findITerm A] getNet]
+            $input disconnect
+            $input connect $parent
+            set output [[$driver findITerm Y] getNet]
+            if {[llength [$output getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $output
+            }
+        }
+        set moved [expr {[dict size $sizes] + [llength $moves]}]
         puts [format "clock: macro round %d, pins %+.1f to %+.1f ps from the flop mean, %d padded, %d sped up or moved ahead" \
             $round [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $padded $moved]
         if {!$padded && !$moved} break
         detailed_placement
     }
+    unset_disable_timing $disabled
 }
 
 # One more copy of a gate or clock buffer, taking the half of its sinks nearest each other

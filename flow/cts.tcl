@@ -33,10 +33,11 @@ detailed_placement
 set_wire_rc -clock -layer $::clock_min_layer
 
 # Each domain's tree starts at its clock mux and ends at the clock gates, which drive their flops
-# directly. Gate trees of their own came out 35 to 45 ps after the ungated flops, since the builder
-# does not balance a gate's tree against its parent. The nets from the clock pins to the OCCs stay
-# unbuffered, so that the OCC control flops are not padded out to the latency of the whole domain,
-# which would break the gates' enable timing.
+# directly, and at the macro gates, whose clock pins stand for their macro pins. Gate trees of their
+# own came out 35 to 45 ps after the ungated flops, since the builder does not balance a gate's tree
+# against its parent. The nets from the clock pins to the OCCs stay unbuffered, so that the OCC
+# control flops are not padded out to the latency of the whole domain, which would break the gates'
+# enable timing.
 set block [ord::get_db_block]
 set tree_nets {}
 foreach inst [$block getInsts] {
@@ -65,11 +66,22 @@ buffer_scan_clock $::scan_clock_buffer
 # Balancing
 # ----------------------------------------------------------------------------
 
-# The builder balances the gates' clock pins, not the flops behind them, so early groups are padded
+# The builder balances the gates' clock pins, not the flops behind them, and the register tree apart
+# from the gate tree. The groups are balanced against the register tree and the insertion ceiling,
+# and the macro clock pins are set through their gates.
 set_propagated_clock [all_clocks]
 repair_clock_slews $::clock_slew_target $::clock_slew_rounds
 balance_clock_groups $::clock_balance_window $::clock_delay_buffer $::clock_balance_rounds
 repair_clock_slews $::clock_slew_target $::clock_slew_rounds
+
+# The macro pins are set last, since the slew repair splits the buffers that drive their gates: in
+# the first trial with gates it left the rx_clk macro pins 36 to 48 ps early after the step had set
+# them 7 to 34 ps early
+step_macro_clock_pins $::macro_early_low $::macro_early_high $::macro_step_rounds
+
+# A gate moved or a pad resized in the step's last round leaves the estimate pending, and
+# insert_buffer below then stops with EST-0104 (inconsistent parasitics state)
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # OCC control flops
@@ -154,6 +166,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_stage 4_1_cts_built
 report_clock_latencies 4_1_cts_built
+report_clock_groups 4_1_cts_built
 write_db $build_dir/4_1_cts_built.odb
 
 # ----------------------------------------------------------------------------
@@ -180,5 +193,6 @@ estimate_parasitics -placement
 global_connect
 report_stage 4_cts
 report_clock_latencies 4_cts
+report_clock_groups 4_cts
 save_stage 4_cts
 write_sdc $build_dir/4_cts.sdc

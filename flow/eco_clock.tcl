@@ -6,6 +6,8 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/settings_route.tcl
 source flow/swaps.tcl
+source flow/scan.tcl
+source flow/clock_groups.tcl
 
 set swaps $build_dir/5_5_clock_swaps.txt
 
@@ -35,49 +37,17 @@ if {$step eq "find"} {
     unset_case_analysis [get_ports test_mode]
     set_propagated_clock [all_clocks]
 
-    # Sinks of each fast domain: flop clock pins and macro clock pins, with their late arrival
+    # Sinks of each fast domain, as the tree stage counts them (clock_groups.tcl), with their late
+    # arrival
     proc sinks {} {
         set found {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(DFF|SDF)} $master]} {
-                set names {CLK}
-            } elseif {$master eq $::macro_master} {
-                set names {rclk wclk}
-            } else {
-                continue
-            }
-            foreach name $names {
-                set iterm [$inst findITerm $name]
-                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-                set pin    [get_pins [$iterm getName]]
-                set clocks [lmap item [get_property $pin clocks] {get_name $item}]
-                foreach clock {fab_clk rx_clk} {
-                    if {$clock ni $clocks} continue
-                    set late [get_property $pin arrival_max_rise]
-                    if {![string is double -strict $late] || abs($late) > 1e12} continue
-                    dict lappend found $clock [list $iterm $late [expr {$master eq $::macro_master}]]
-                }
-            }
+        foreach sink [tree_sinks] {
+            lassign $sink domain iterm kind
+            set late [sink_arrival $iterm]
+            if {$late eq ""} continue
+            dict lappend found [dict get $::fast_domains $domain] [list $iterm $late [expr {$kind eq "macro"}]]
         }
         return $found
-    }
-
-    # The cell that drives a sink's clock net, and each cell above it, up to the OCC mux
-    proc drivers {iterm} {
-        set chain {}
-        set net   [$iterm getNet]
-        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} break
-            set inst   [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(BUF|HB|ICG)} $master]} break
-            lappend chain $inst
-            set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
-            set net   [$input getNet]
-        }
-        return $chain
     }
 
     # The SLVT twin of a cell, or empty where it is SLVT already or has none
@@ -117,7 +87,7 @@ if {$step eq "find"} {
         foreach item $late_sinks {
             lassign $item iterm reason
             set done 0
-            foreach inst [drivers $iterm] {
+            foreach inst [clock_drivers $iterm] {
                 if {[dict exists $this_round [$inst getName]]} {
                     set done 1
                     break

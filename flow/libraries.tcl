@@ -69,4 +69,9 @@ set ::tie_low_cell   TIELOx1_ASAP7_75t_L
 set ::tap_cell       TAPCELL_ASAP7_75t_L
 set ::clock_gate     ICGx1_ASAP7_75t_L
 set ::macro_master   fakeregfile_128x64
+
+# The clock gate at each macro clock pin (mra_ram_128x64), a fixed ICGx5 from the RTL. Its test
+# enable stays on test_mode, and the scan, cloning and sizing steps skip it by this name.
+set ::macro_gate_pattern {u_(read|write)_clock_gate[./]g_icg[./]u_cell$}
+set ::macro_gate_cell    ICGx5_ASAP7_75t_L
 set ::site_name      asap7sc7p5t

@@ -146,13 +146,24 @@ lappend head \
     "# out of their required time, so each such bound is shortened here by the late arrival at SS." \
     "# The clocks are propagated, so the file suits the routed netlist with its parasitics."
 # Read without the mended views, the held clock gates stop the trees
-set held [dict create func "test_mode = 0 does to each OCC gate" shift "scan_en = 1 does to every inferred clock gate"]
+set held [dict create \
+    func    "test_mode = 0 does to each OCC gate" \
+    shift   "scan_en = 1 does to every inferred clock gate and test_mode = 1 to each macro clock gate" \
+    capture "test_mode = 1 does to each macro clock gate"]
 if {[dict exists $held $mode]} {
-    lappend head \
-        "#" \
-        "# OpenSTA passes no rising edge through an ICG cell whose ENA or SE is held at 1, which" \
-        "# [dict get $held $mode]. Read the ICG cells' views with the condition of" \
-        "# their fall arc removed, or the registers behind those gates stay untimed in this mode."
+    set text "OpenSTA passes no rising edge through an ICG cell whose ENA or SE is held at 1, which\
+        [dict get $held $mode]. Read the ICG cells' views with the condition of their fall arc removed,\
+        or the registers and macro clock pins behind those gates stay untimed in this mode."
+    lappend head "#"
+    set line "#"
+    foreach word [regexp -all -inline {\S+} $text] {
+        if {[string length "$line $word"] > 94} {
+            lappend head $line
+            set line "#"
+        }
+        append line " $word"
+    }
+    lappend head $line
 }
 
 set channel [open $out_file w]

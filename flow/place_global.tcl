@@ -85,12 +85,96 @@ if {[llength $east_cells] && $data_6 ne "NULL"} {
 }
 
 # ----------------------------------------------------------------------------
+# Macro clock gates
+# ----------------------------------------------------------------------------
+
+# Each macro clock gate stands at the east end of a channel row beside its macro's clock pin, which
+# is on the macro's west edge, so that the gated net is about 2.5 um long. The rows end 2 um clear of
+# the macro and each end holds a tap, so the gate goes on the first free sites west of that tap, in
+# the free row nearest the pin. It is held there while the enable logic is placed around it.
+set pin_rows   5
+set gate_low   [$core yMax]
+set gate_high  [$core yMin]
+set gate_pins  {}
+foreach inst [$block getInsts] {
+    if {![regexp $::macro_gate_pattern [$inst getName]]} continue
+    set pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set pin $iterm
+        }
+    }
+    if {$pin eq ""} {
+        error "place: macro gate [$inst getName] drives no macro clock pin"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lappend gate_pins [list $inst $pin $pin_x $pin_y]
+    set gate_low  [expr {min($gate_low, $pin_y - $pin_rows * $row_height)}]
+    set gate_high [expr {max($gate_high, $pin_y + $pin_rows * $row_height)}]
+}
+
+# Taps and other placed cells in the rows beside the pins
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $gate_low || [$box yMin] >= $gate_high} continue
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc site_free {blocked x_low y_low x_high y_high} {
+    foreach box $blocked {
+        lassign $box box_x_low box_y_low box_x_high box_y_high
+        if {$x_low < $box_x_high && $box_x_low < $x_high && $y_low < $box_y_high && $box_y_low < $y_high} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set gate_items {}
+foreach item $gate_pins {
+    lassign $item inst pin pin_x pin_y
+    set width [[$inst getMaster] getWidth]
+    set best  ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] > $pin_x || [$box xMax] < $pin_x - round(3.0 * $dbu)} continue
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($centre - $pin_y) > $pin_rows * $row_height} continue
+        set x [expr {[$box xMin] + (([$box xMax] - $width - [$box xMin]) / $site_width) * $site_width}]
+        while {$x >= [$box xMin] && ![site_free $blocked $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
+            set x [expr {$x - $site_width}]
+        }
+        if {$x < [$box xMin]} continue
+        set cost [expr {abs($x + $width - $pin_x) + abs($centre - $pin_y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $x [$box yMin] [$row getOrient] [expr {$x + $width}] [$box yMax]]
+        }
+    }
+    if {$best eq ""} {
+        error "place: no free site for [$inst getName] in the channel rows beside [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    lassign $best cost x y orient x_high y_high
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend blocked [list $x $y $x_high $y_high]
+    lappend gate_items $inst
+    lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+    puts [format "place: %-52s at %8.3f %7.3f, %.1f um from %s/%s" [$inst getName] [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}] \
+        [[$pin getInst] getName] [[$pin getMTerm] getName]]
+}
+puts "place: [llength $gate_items] macro clock gates held beside their macro clock pins"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -density $::place_density -timing_driven -pad_left 1 -pad_right 1
-foreach item $band_items {
-    [lindex $item 1] setPlacementStatus PLACED
+foreach inst [concat [lmap item $band_items {lindex $item 1}] $gate_items] {
+    $inst setPlacementStatus PLACED
 }
 
 # Each OCC sits beside its clock pin

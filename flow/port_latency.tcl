@@ -16,28 +16,16 @@ set_thread_count 2
 # Libraries of the corner
 # ----------------------------------------------------------------------------
 
-# OpenSTA passes no rising edge through an ICG whose enable is held at 1, which test_mode = 0 does to
-# each OCC gate. The sequential views are therefore read from a copy whose conditional fall arc has
-# no condition, so that func measures the trees as they run, as the sign-off timer does.
+# The sequential views are read with the clock gates' fall arc open (icg_views.tcl), so that each
+# mode measures the trees as they run, as the sign-off timer does
 source $::platform_dir/liberty_suppressions.tcl
+source flow/icg_views.tcl
 define_corners $corner
-file mkdir $build_dir/lib
-set mended 0
 foreach lib $::lib_files($corner) {
     if {[string match *_SEQ_* $lib]} {
-        set channel [open $lib]
-        set text [read $channel]
-        close $channel
-        incr mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-        set lib $build_dir/lib/[file rootname [file tail $lib]]_open_icg.lib
-        set channel [open $lib w]
-        puts -nonewline $channel $text
-        close $channel
+        set lib [icg_open_view $lib $build_dir/lib]
     }
     read_liberty $lib
-}
-if {$mended == 0} {
-    error "port_latency: no ICG fall arc with an enable condition found in the sequential views"
 }
 
 read_db $build_dir/6_final.odb
@@ -82,18 +70,67 @@ close $channel
 # Port slacks under the committed constraints
 # ----------------------------------------------------------------------------
 
-# The hand-off read-back times the stand-alone constraints and compares its port slacks with these
+# Registers, latches, clock gates and macros end and start paths
+proc is_sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
+
+# Whether a path passes a port: from an input forward to a register or an output, from an output
+# back to a register or an input
+proc port_has_path {bterm} {
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue   [list [$bterm getNet]]
+    set seen    [dict create]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach other [$net getBTerms] {
+            if {$other ne $bterm && [$other getIoType] eq ($forward ? "OUTPUT" : "INPUT")} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {$forward == [$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_sequential $inst]} {
+                return 1
+            }
+            foreach next [$inst getITerms] {
+                if {[$next getSigType] in {POWER GROUND} || $forward != [$next isOutputSignal]} continue
+                lappend queue [$next getNet]
+            }
+        }
+    }
+    return 0
+}
+
+# The hand-off read-back times the stand-alone constraints and compares its port slacks with these.
+# A port that no path passes, such as an input that no register reads, is written as none in both
+# columns, since OpenSTA gives such an input its own arrival, negated, as its setup slack.
 set channel [open $slack_file w]
-puts $channel "# mode $mode, corner $corner: port, worst setup and hold slack (ps) under constraints/mra_$mode.sdc"
-set rows {}
+puts $channel "# mode $mode, corner $corner: port, worst setup and hold slack (ps) under constraints/mra_$mode.sdc,"
+puts $channel "# or none for a port that no path passes"
+set rows   {}
+set block  [ord::get_db_block]
+set none   0
 foreach port [get_ports *] {
+    set name  [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && ![port_has_path $bterm]} {
+        lappend rows [format "%-20s %14s %14s" $name none none]
+        incr none
+        continue
+    }
     set slacks {}
     foreach side {max min} {
         set slack [get_property $port slack_$side]
         lappend slacks [expr {[regexp {^-?[0-9.]+$} $slack] ? [format %.3f $slack] : $slack}]
     }
-    lappend rows [format "%-20s %14s %14s" [get_full_name $port] {*}$slacks]
+    lappend rows [format "%-20s %14s %14s" $name {*}$slacks]
 }
 puts $channel [join [lsort -dictionary $rows] \n]
 close $channel
-puts "port_latency: port slacks of $mode at $corner written to $slack_file"
+puts "port_latency: port slacks of $mode at $corner written to $slack_file, $none ports without a path"

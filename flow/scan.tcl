@@ -134,14 +134,20 @@ proc replace_flop {inst twin scan_en} {
     return $flop
 }
 
-# The inferred clock gates take scan_en as their test enable. The OCC gates keep theirs tied low.
+# The inferred clock gates take scan_en as their test enable. The OCC gates keep theirs tied low,
+# and the macro gates keep test_mode, which holds them open in shift and capture.
 proc enable_clock_gates {} {
     set block   [ord::get_db_block]
     set scan_en [[$block findBTerm scan_en] getNet]
     set count   0
+    set kept    0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
-        if {[regexp {_occ[./]u_gate[./]u_cell$} [$inst getName]]} continue
+        if {[regexp {_occ[./]u_gate[./]g_icg[./]u_cell$} [$inst getName]]} continue
+        if {[regexp $::macro_gate_pattern [$inst getName]]} {
+            incr kept
+            continue
+        }
         set pin [$inst findITerm SE]
         set old [$pin getNet]
         $pin disconnect
@@ -149,7 +155,7 @@ proc enable_clock_gates {} {
         remove_dead_ties $old
         incr count
     }
-    puts "scan: $count clock gates enabled by scan_en"
+    puts "scan: $count clock gates enabled by scan_en, $kept macro clock gates left on test_mode"
 }
 
 # A tie cell whose net has lost its last load is removed with the net

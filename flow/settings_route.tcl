@@ -66,14 +66,24 @@ set ::clock_slew_rounds      8
 set ::clock_gate_steps       {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set ::clock_buffer_steps     {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# Leaf clusters of the tree, and the window within which each domain's sink groups are balanced, ps
+# Leaf clusters of the tree, and the window within which each domain's register tree leaf groups are
+# balanced, ps
 set ::clock_cluster_size     32
 set ::clock_cluster_diameter 60
 set ::clock_balance_window   50
-set ::clock_balance_rounds   3
+set ::clock_balance_rounds   4
 set ::clock_late_rounds      4
 set ::clock_delay_buffer     BUFx2_ASAP7_75t_L
 set ::clock_delay_step       25
+
+# Each gated group's mean arrival stands within this of its domain's ungated flop mean, ps: half the
+# delay step of one pad and 2.5 ps for the pad's spread (derived in clock.tcl)
+set ::clock_gated_window     15
+
+# Insertion ceiling on the placement estimate, ps. On release_2_0's routed database the latest sink
+# of each group read 20 ps earlier to 7 ps later on extracted wires than on this estimate, so the
+# ceiling keeps 10 ps inside the 350 ps limit, and the clock swap after routing only trims.
+set ::clock_insertion_ceiling 340
 
 # Macro clock pins are set 5 to 35 ps ahead of their domain's flop mean, inside the clock-tree
 # check's 0 to 40 ps, since extraction moves them by a few ps against the placement estimate

@@ -13,11 +13,15 @@ source $::platform_dir/liberty_suppressions.tcl
 set ::timing_corners [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : {SS FF}}]
 define_corners {*}$::timing_corners
 
-# A library read twice is dropped, so each corner gets its own run-time copy of the typical macro view
+# A library read twice is dropped, so each corner gets its own run-time copy of the typical macro view.
+# The sequential views are read with the clock gates' fall arc open (icg_views.tcl).
+source flow/icg_views.tcl
 file mkdir $build_dir/lib
 foreach corner $::timing_corners {
     foreach lib $::lib_files($corner) {
-        if {[string match *fakeregfile* $lib]} {
+        if {[string match *_SEQ_* $lib]} {
+            set lib [icg_open_view $lib $build_dir/lib]
+        } elseif {[string match *fakeregfile* $lib]} {
             set copy $build_dir/lib/[file rootname [file tail $lib]]_$corner.lib
             set channel [open $lib]
             set text [read $channel]

@@ -13,7 +13,7 @@ import netlist as nl
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--out", required=True)
-parser.add_argument("--gate", default="u_fab_occ.u_gate.u_cell")
+parser.add_argument("--gate", default="u_fab_occ.u_gate.g_icg.u_cell")
 args = parser.parse_args()
 
 with open(args.netlist) as handle:

@@ -80,6 +80,150 @@ lappend expected u_line_buffer.u_header.u_macro
 expect {$order eq $expected} "macro order west to east is $order"
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Port that drives a net through buffers and inverters: {port inversions}, or empty
+proc driving_port {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $inversions]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            return {}
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+# What drives a gate's test enable, for the findings
+proc test_enable {gate} {
+    set net [[$gate findITerm SE] getNet]
+    if {$net eq "NULL"} {
+        return "unconnected"
+    }
+    set port [driving_port $net]
+    if {[llength $port]} {
+        lassign $port name inversions
+        return [expr {$inversions % 2 ? "$name inverted" : $name}]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return "[[[$iterm getInst] getMaster] getName] [[$iterm getInst] getName]"
+        }
+    }
+    return "net [$net getName], which has no driver"
+}
+
+# Drive strength of an ICG master, 2.67 for ICGx2p67DC
+proc gate_drive {master} {
+    if {![regexp {^ICGx(\d+)(?:p(\d+))?} $master -> whole fraction]} {
+        return 0
+    }
+    return [expr {$whole + ($fraction eq "" ? 0.0 : double("0.$fraction"))}]
+}
+
+# Every macro clock pin has a gate of its own, a fixed ICGx5 or larger, since a weaker gate drives
+# the 25 fF pin beyond the 60 ps clock slew limit. Its test enable is test_mode, which holds it open in
+# shift and capture, and its name keeps the scan, cloning and sizing steps off it. The gate stands in
+# the channel row beside the pin, about 2.5 um away, since the rows end 2 um clear of the macro. The
+# 10 um limit leaves legalization a few rows and sites, and keeps the gated wire under about 1.5 fF
+# (0.145 fF per um), a sixth of what the pin itself adds to the gate's load.
+set gate_distance_limit 10.0
+set gate_pins           {rclk fab wclk rx}
+set macro_gates         {}
+set distances           {}
+foreach item $macros {
+    set macro [lindex $item 1]
+    foreach {pin_name domain} $gate_pins {
+        set pin   [$macro findITerm $pin_name]
+        set label [$macro getName]/$pin_name
+        set net   [$pin getNet]
+        set gate  ""
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set gate [$iterm getInst]
+                }
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            set driver [expr {$gate eq "" ? "nothing" : "[[$gate getMaster] getName] [$gate getName]"}]
+            expect 0 "macro clock pin $label is driven by $driver, not by a clock gate of its own"
+            continue
+        }
+        set gate_name [$gate getName]
+        set master    [[$gate getMaster] getName]
+        dict set macro_gates $gate_name $label
+        set others [expr {[llength [$net getITerms]] - 2 + [llength [$net getBTerms]]}]
+        expect {$others == 0} "macro gate $gate_name drives $others pins besides $label"
+        expect {[regexp $::macro_gate_pattern $gate_name]} \
+            "macro gate $gate_name of $label is not named as a macro gate, so the scan and tree steps would take it"
+        expect {[gate_drive $master] >= 5} "macro gate $gate_name of $label is $master, weaker than ICGx5"
+        set enable [test_enable $gate]
+        expect {$enable eq "test_mode"} "macro gate $gate_name test enable is $enable, not test_mode"
+        set clock [clock_domain $macro $pin_name]
+        expect {$clock eq $domain} "macro clock pin $label is clocked from $clock, not $domain"
+        if {[$gate getPlacementStatus] in {NONE UNPLACED}} {
+            expect 0 "macro gate $gate_name is not placed"
+            continue
+        }
+        lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set distance [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]
+        lappend distances $distance
+        expect {$distance <= $gate_distance_limit} \
+            [format "macro gate %s stands %.1f um from %s, more than %.0f um" $gate_name $distance $label $gate_distance_limit]
+    }
+}
+
+# Every other inferred gate takes scan_en as its test enable, and each OCC gate keeps its own tied low
+set scan_gates 0
+set occ_gates  0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} continue
+    set name [$inst getName]
+    if {[regexp $::macro_gate_pattern $name]} {
+        expect {[dict exists $macro_gates $name]} "macro gate $name drives no macro clock pin"
+    } elseif {[regexp {_occ[./]u_gate[./]g_icg[./]u_cell$} $name]} {
+        set enable [test_enable $inst]
+        expect {[string match TIELO* $enable]} "OCC gate $name test enable is $enable, not tied low"
+        incr occ_gates
+    } elseif {![dict exists $macro_gates $name]} {
+        set enable [test_enable $inst]
+        expect {$enable eq "scan_en"} "clock gate $name test enable is $enable, not scan_en"
+        incr scan_gates
+    }
+}
+expect {$occ_gates == 2} "$occ_gates OCC gates, not 2"
+set gate_count [expr {2 * [llength $macros]}]
+if {[llength $distances]} {
+    set gate_text [format "GCLK to pin %.1f to %.1f um (limit %.0f um)" \
+        [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances] $gate_distance_limit]
+} else {
+    set gate_text "none placed"
+}
+puts "floorplan: macro clock gates [dict size $macro_gates] for $gate_count pins, $gate_text"
+puts "floorplan: clock gates on scan_en $scan_gates, OCC gates $occ_gates"
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -141,6 +141,7 @@ close $channel
 # OpenSTA gives INF to a port that no path reaches, which Tcl also takes for a number
 set number   {^-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$}
 set compared 0
+set unpathed 0
 set differ   {}
 set largest  0.0
 foreach port [get_ports *] {
@@ -151,6 +152,12 @@ foreach port [get_ports *] {
         continue
     }
     set wanted [dict get $expected $port_name]
+
+    # A port that no path passes has no slack to compare
+    if {$wanted eq "none"} {
+        incr unpathed
+        continue
+    }
     incr compared
     if {[regexp $number $found] && [regexp $number $wanted]} {
         set difference [expr {abs($found - $wanted)}]
@@ -167,7 +174,7 @@ if {[llength $differ]} {
         puts "$name: $item"
     }
 }
-puts [format "%s: %d port %s slacks as under the committed constraints, largest difference %.4f ps" \
-          $name $compared $check $largest]
+puts [format "%s: %d port %s slacks as under the committed constraints, largest difference %.4f ps, %d ports without a path" \
+          $name $compared $check $largest $unpathed]
 verdict [format "read with mra.v, the %s Liberty and mra.spef: clocks %s, every endpoint constrained and clocked, %d port %s slacks within %.2f ps of the committed constraints', worst %s %.1f ps" \
              $corner [join $clocks {, }] $compared $check $tolerance $check $slack]

@@ -16,7 +16,7 @@ import netlist as nl
 CLOCKS = {"fab": (800, 400), "rx": (1000, 500)}
 GUARD  = 20000                      # scan_clk is low this long around each scan_en edge
 BURST  = 8                          # shift pulses per burst in occ_tb.sv
-PROBES = ("mux", "flop", "macro")
+PROBES = ("mux", "flop", "gate", "macro")
 REG    = ("mux", "flop")            # probes of the reg_clk domain, which has no OCC
 
 # Start phases of fab_clk and rx_clk, one simulation each
@@ -78,6 +78,15 @@ def check_run(run, edges, marks, windows, failures, lines, phases_seen):
                 fail(f"{domain}_clk ran {len(rises(clock, begin, end))} cycles in functional interval {index}")
             for probe in PROBES:
                 seen = [edge for edge in edges.get(f"{domain}_{probe}", []) if begin <= edge[0] <= end]
+                # The bench sends no traffic, so after the power-up reset each macro gate stays closed
+                # and its macro pin still (specification, section 11.3: an idle block clocks no macro).
+                # After test mode the shifted and captured state is not a reset state, and the macro
+                # pin is not judged in the second interval.
+                if probe == "macro":
+                    if index == 0 and rises(seen, begin, end):
+                        fail(f"{domain} macro: functional interval {index} shows {len(rises(seen, begin, end))} "
+                             f"rising edges at an idle macro, expected none")
+                    continue
                 if seen != expected:
                     fail(f"{domain} {probe}: functional interval {index} shows {len(seen)} edges, "
                          f"{domain}_clk {len(expected)}")
@@ -211,9 +220,10 @@ def main():
         if phases:
             lines.append(f"occ: {domain} requests at phases {min(phases)} to {max(phases)} ps of {period} ps")
 
-    summary = (f"{requests} capture requests per OCC, two pulses each at 800 and 1000 ps on mux, flop and macro "
-               f"clock pins, none within {GUARD // 1000} ns of a scan_en edge, functional clocks passed unchanged, "
-               f"reg_clk domain on scan_clk in test mode")
+    summary = (f"{requests} capture requests per OCC, two pulses each at 800 and 1000 ps on mux, flop, macro gate "
+               f"and macro clock pins, none within {GUARD // 1000} ns of a scan_en edge, functional clocks passed "
+               f"unchanged to mux, flop and macro gate, idle macro pins still after reset, reg_clk domain on scan_clk "
+               f"in test mode")
     if failures:
         lines.extend(f"occ: FAIL {failure}" for failure in failures)
         summary = f"{len(failures)} failures, first: {failures[0]}"

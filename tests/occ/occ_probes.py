@@ -29,27 +29,28 @@ def reference(name, pin):
 
 
 def clock_sinks(conn, root):
-    """Flop and macro clock pins behind a net, with the cells passed and whether a gate was passed."""
+    """Flop and macro clock pins behind a net, with the cells passed, whether a gate was passed, and the
+    last gate passed."""
     sinks = []
-    queue = [(conn.find(root), 0, False)]
+    queue = [(conn.find(root), 0, False, None)]
     seen  = set()
     while queue:
-        net, depth, gated = queue.pop(0)
+        net, depth, gated, gate = queue.pop(0)
         if net in seen:
             continue
         seen.add(net)
         for inst, pin in conn.loads.get(net, []):
             cell = inst.cell
             if SEQUENTIAL.match(cell) and pin == "CLK":
-                sinks.append((inst, pin, depth, gated))
+                sinks.append((inst, pin, depth, gated, gate))
             elif cell == "fakeregfile_128x64" and pin in ("rclk", "wclk"):
-                sinks.append((inst, pin, depth, gated))
+                sinks.append((inst, pin, depth, gated, gate))
             elif pin == "A" and (nl.BUFFER.match(cell) or nl.INVERTER.match(cell)):
                 for output in inst.pins.get("Y", []):
-                    queue.append((output, depth + 1, gated))
+                    queue.append((output, depth + 1, gated, gate))
             elif cell.startswith("ICG") and pin == "CLK":
                 for output in inst.pins.get("GCLK", []):
-                    queue.append((output, depth + 1, True))
+                    queue.append((output, depth + 1, True, inst))
     return sinks
 
 
@@ -85,10 +86,18 @@ def main():
         probes.append((f"{domain}_mux", mux.name, "Y"))
         probes.append((f"{domain}_flop", plain[0][0].name, "CLK"))
         if macro_pin:
+            # Each macro clock pin stands behind its own clock gate, which closes while its port is idle,
+            # so the gate's clock pin is probed as well
+            gate = pins[-1][4]
+            if gate is None:
+                errors.append(f"{domain}: macro pin {pins[-1][0].name}/{macro_pin} has no clock gate")
+                continue
+            probes.append((f"{domain}_gate", gate.name, "CLK"))
             probes.append((f"{domain}_macro", pins[-1][0].name, macro_pin))
         summary["domains"][domain] = {
             "mux": mux.name, "flop": plain[0][0].name, "flop_depth": plain[0][2],
             "macro": pins[-1][0].name if macro_pin else "-",
+            "gate": pins[-1][4].name if macro_pin else "-",
             "flops": len(flops), "gated_flops": sum(1 for sink in flops if sink[3]), "macro_pins": len(pins),
         }
     probes.append(("scan_clk", "", "scan_clk"))

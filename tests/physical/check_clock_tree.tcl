@@ -98,12 +98,16 @@ foreach file [list $odb $sdc] {
 load_design $odb
 read_sdc $sdc
 
-# OpenSTA passes no rising edge through an ICG whose enable is held at 1, which test_mode = 0 does
-# to each OCC gate. In func, test_mode is therefore left free and scan_en stays at 0, so the OCC mux
-# still selects the fast clock and the gate's path is timed as it runs.
-if {$mode eq "func"} {
-    unset_case_analysis [get_ports test_mode]
-    note "func: test_mode left free, scan_en at 0, so that the OCC gates pass the fast clocks"
+# OpenSTA passes no rising edge through an ICG whose enable or test enable is held at 1, which
+# test_mode = 0 does to each OCC gate in func and test_mode = 1 to each macro gate in capture. The
+# session reads the clock gates' views with that arc open (flow/setup.tcl), so every mode is measured
+# under its own case analysis and the macro clock pins are reached through their gates.
+note "clock gate views with the fall arc open, so that held gates pass the clocks"
+
+# A planted case may change the timing graph here
+set plant [setting CHECK_PLANT ""]
+if {$plant ne ""} {
+    source $plant
 }
 
 switch $parasitics {
@@ -339,7 +343,22 @@ proc rise_lost_at {iterm clock} {
     return "an unknown cell"
 }
 
-set results {}
+# The gate that drives a macro clock pin, from the sink's traced path, or empty
+proc macro_gate {name} {
+    set pins [dict get $::paths $name]
+    if {[llength $pins] < 2} {
+        return ""
+    }
+    regexp {^(.*)/[^/]+$} [lindex $pins end-1] -> inst_name
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return $inst_name
+}
+
+set results             {}
+set measured_macro_pins 0
 foreach {domain clock} $domains {
     set members [expr {[dict exists $by_domain $domain] ? [dict get $by_domain $domain] : {}}]
     if {![llength $members]} {
@@ -357,7 +376,8 @@ foreach {domain clock} $domains {
         foreach item [get_property $pin clocks] {
             lappend names [get_name $item]
         }
-        if {$clock ni $names} {
+        set macro [expr {[[[$iterm getInst] getMaster] getName] eq $::macro_master}]
+        if {$clock ni $names && !$macro} {
             incr others
             if {$others <= 5} {
                 finding "$name does not see $clock (clocks: [join $names {, }])"
@@ -366,7 +386,7 @@ foreach {domain clock} $domains {
         }
         set late  [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
-        if {![finite $late] || ![finite $early]} {
+        if {$clock ni $names || ![finite $late] || ![finite $early]} {
             lappend lost $iterm
             continue
         }
@@ -380,9 +400,24 @@ foreach {domain clock} $domains {
     if {$others > 5} {
         finding "[expr {$others - 5}] more $domain sinks do not see $clock"
     }
+
+    # A macro clock pin without an arrival cannot be measured against its limits
+    set lost_flops {}
+    foreach iterm $lost {
+        if {[[[$iterm getInst] getMaster] getName] eq $::macro_master} {
+            set names [lmap item [get_property [get_pins [$iterm getName]] clocks] {get_name $item}]
+            finding "macro clock pin [$iterm getName] has no rising $clock arrival in $mode, lost at\
+                [rise_lost_at $iterm $clock] (clocks at the pin: [expr {[llength $names] ? [join $names {, }] : "none"}])"
+        } else {
+            lappend lost_flops $iterm
+        }
+    }
+    if {[llength $lost_flops]} {
+        set cause [rise_lost_at [lindex $lost_flops 0] $clock]
+        finding "no rising $clock edge reaches [llength $lost_flops] of [llength $members] sinks, lost at $cause"
+    }
+    incr measured_macro_pins [llength $macros]
     if {[llength $lost]} {
-        set cause [rise_lost_at [lindex $lost 0] $clock]
-        finding "no rising $clock edge reaches [llength $lost] of [llength $members] sinks, lost at $cause"
         continue
     }
 
@@ -408,14 +443,21 @@ foreach {domain clock} $domains {
         set flop_mean [expr {[tcl::mathop::+ {*}[lmap item $flops {lindex $item 0}]] / [llength $flops]}]
         set offsets {}
         foreach item $macros {
-            lappend offsets [list [expr {[lindex $item 0] - $flop_mean}] [lindex $item 2]]
+            lappend offsets [list [expr {[lindex $item 0] - $flop_mean}] [lindex $item 2] [lindex $item 0]]
         }
         set offsets [lsort -real -index 0 $offsets]
         note [format "  flop mean          %8.1f ps" $flop_mean]
+        note "  macro clock pin                                 arrival   offset  gate clock pin arrival"
         foreach item $offsets {
-            lassign $item offset name
+            lassign $item offset name late
             set state [expr {$offset > 0 ? "late" : ($offset >= -$macro_early ? "early, within $macro_early ps" : "early by more than $macro_early ps")}]
-            note [format "  macro %-44s %+7.1f ps  %s" $name $offset $state]
+            set gate  [macro_gate $name]
+            if {$gate eq ""} {
+                set gate_text "no gate"
+            } else {
+                set gate_text [format "%s/CLK %.1f ps" $gate [get_property [get_pins $gate/CLK] arrival_max_rise]]
+            }
+            note [format "  macro %-40s %8.1f ps %+7.1f ps  %s, %s" $name $late $offset $state $gate_text]
         }
         set late_pins 0
         foreach item $offsets {
@@ -538,6 +580,11 @@ foreach {domain clock} $domains {
     }
     lappend results [format "%s %d sinks insertion %.1f-%.1f ps skew %.1f ps %s port group %d %+.1f ps spread %.1f ps" \
         $clock [llength $all] [lindex $low 0] [lindex $high 0] $skew $macro_text [llength $lates] $group_offset $group_spread]
+}
+
+# Every macro clock pin is measured in a fast domain
+if {$measured_macro_pins != $macro_pins} {
+    finding "$measured_macro_pins of $macro_pins macro clock pins measured in [join [dict values $domains] { and }]"
 }
 
 # ----------------------------------------------------------------------------
