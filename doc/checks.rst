@@ -666,7 +666,16 @@ pins of the clock gates.
 through buffers, inverters and clock gates to the flop and macro clock pins.
 Each OCC is probed at four points: its fast clock port, the mux output, the
 clock pin of the ungated flop furthest down its tree, and the header macro's
-clock pin (``rclk`` for fab_clk, ``wclk`` for rx_clk). The reg clock mux
+clock pin (``rclk`` for fab_clk, ``wclk`` for rx_clk). From release 2.1 each
+macro clock pin stands behind its own clock gate, which closes while its port
+is idle (specification, section 11.2), so the clock pin of that gate is a
+fifth probe. In functional mode the port, mux, flop and gate probes must show
+the fast clock's edges. The bench sends no traffic, so in the functional
+interval after the power-up reset the macro probe must show no rising edge.
+After test mode the shifted and captured state is no reset state, and the
+macro probe is not judged in the second functional interval. In test mode
+every probe, the macro pin included, must show the shift and capture pulses,
+since ``test_mode`` holds the gate open. The reg clock mux
 (``u_reg_clock_mux.u_cell``) is probed at its output and at the clock pin of
 one reg_clk flop, since that domain takes the capture edge of ``scan_clk``
 itself. ``tests/occ/occ_tb.sv``
@@ -684,6 +693,14 @@ Capture request (scan_clk rises)    25 ns + 0.253 ns x window after scan_en
 ``scan_en`` rises                   100 ns later
 Next shift burst                    25 ns later
 =================================== ==========================================
+
+On the placed netlist of a release 2.1 trial the check passed with the five
+probes. With the header macro's read gate enable tied to 1 in a copy of that
+netlist (``tests/cases/occ_gate_open.py --gate
+u_line_buffer.u_header.u_read_clock_gate.g_icg.u_cell``) it failed as planted,
+in each of the three runs, with ``fab macro: functional interval 0 shows 250
+rising edges at an idle macro, expected none``. On release 2.0's final netlist
+it stops at the probes, since no macro pin there has a clock gate.
 
 Three simulations start ``fab_clk`` and ``rx_clk`` at different phases, so the
 24 capture requests of each OCC fall at varied phases of its fast clock.
