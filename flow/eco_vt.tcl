@@ -45,7 +45,13 @@ if {$step eq "find"} {
     repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
         -skip_buffer_removal -skip_size_down -match_cell_footprint
 
+    # The repair's footprint match also offers a cell of another function in the new flavor, such as
+    # BUFx4_ASAP7_75t_SL for HB4xp67_ASAP7_75t_L (in power_pass_1), whose pins differ. Such a change
+    # is taken as the old cell's own twin in the new flavor, or left out where no twin exists, so
+    # that every swap keeps the routed wires.
     set channel [open $swaps w]
+    set twins   0
+    set dropped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name]} {
@@ -54,12 +60,23 @@ if {$step eq "find"} {
         set old [dict get $before $name]
         set new [[$inst getMaster] getName]
         if {$old eq $new} continue
-        if {[regsub {_ASAP7_75t_[LRS]+$} $old {}] ne [regsub {_ASAP7_75t_[LRS]+$} $new {}]} {
-            error "eco_vt: $name changed from $old to $new, not only in flavor"
+        set old_base [regsub {_ASAP7_75t_[LRS]+$} $old {}]
+        if {$old_base ne [regsub {_ASAP7_75t_[LRS]+$} $new {}]} {
+            regexp {_ASAP7_75t_[LRS]+$} $new flavor
+            set twin $old_base$flavor
+            if {$twin eq $old || [[ord::get_db] findMaster $twin] eq "NULL"} {
+                puts "eco_vt: $name changed from $old to $new, and $old has no twin in that flavor, so it is left"
+                incr dropped
+                continue
+            }
+            puts "eco_vt: $name changed from $old to $new, taken as $twin"
+            set new $twin
+            incr twins
         }
         puts $channel [list $name $new]
     }
     close $channel
+    puts "eco_vt: $twins changes of function taken as flavor twins, $dropped left out"
     exit
 
 } elseif {$step ne "apply"} {
