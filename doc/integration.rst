@@ -537,3 +537,29 @@ Static IR drop, VSS               2%             0.88%          0.91%
 
 The chip's grid must hold its own static drop to the block's M9 straps within
 its budget less 2% per rail, as in section 6.1.
+
+11 Release 2.1
+==============
+
+Release 2.1 is built at the head and is not signed off. Release 2.0 stays the
+release to integrate at 1.25 GHz.
+
+11.1 Changes seen from outside
+------------------------------
+
+Release 2.1 keeps release 2.0's pins, register map (``ID`` revision 0x02),
+modes, clocks, port budgets and abstract view. Every macro clock pin is gated
+by its own port enable (specification, section 11), so an idle block clocks no
+macro in func. Nothing at the ports changes cycle for cycle: the read enable
+is computed one cycle ahead and proved equal to release 2.0's. In shift and
+capture ``test_mode`` holds every macro gate open, so the tester's sequences
+of section 4 stand as they are, and the gates' enable pins are not observed by
+capture.
+
+11.2 Power
+----------
+
+The block's power on the workload run at TT falls from release 2.0's 117.6 mW
+to a goal of at most 75 mW, almost all of it at the macro clock pins. The
+figure of a release 2.1 layout is given in its run record, and rests on the
+macro's typical-only view (section 8).

@@ -128,3 +128,6 @@ release_2_0c,fresh clone of 696989c (release 2.0),6_final,func,3.2,0.0,5.5,0,0,8
 release_2_0c,same run,6_final,shift,492.3,0.0,5.5,0,0,8551.6,hold SS/TT/FF +12.5/+9.7/+5.5 ps
 release_2_0c,same run,6_final,capture,3.2,0.0,5.5,0,0,8551.6,hold SS/TT/FF +12.5/+9.7/+5.5 ps
 ci_rehearsal_19,clean clone of f6ea6e6 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 24 min 51 s beside release_2_0c's --release run and eco-repeat: bench-skid, design, bench, coverage, mutants, proofs and planted failures, flow and floorplan checks with both planted failures (band, walk), early sign-off PARTIAL; ci: 8 passed"
+release_2_0_full,make release-2.0 (worktree of 696989c),6_final,func,3.2,0.0,5.5,0,0,8551.6,"SIGNOFF PASS 28 passed (record 19 of 19); own checks 7 of 7; every figure of the command's report equals release_2_0c's but the RTL simulation time; power 117.63 mW, macro clock pins 60.53 mW; runs/release_2_0_full.rst"
+power_trial_1,clone of the working tree equal to 0b1821c in RTL and flow,3_place,fab_clk,-18.1,-18.2,,,,,"placement with ideal clocks: line_valid output path; rx +14.1 ps; 53,060 cells, 8,007.1 um2; 20 macro gates 2.4 to 3.1 um from their pins; enable setup +447.3 / +567.6 ps; runs/power_trial_1.rst"
+power_trial_1,same run,4_cts,fab_clk,-3.4,-4.6,6.5,,,,"after the tree stage's repair, flow constraints; rx +15.0 ps; enable setup on the built tree +204.6 / +215.5 ps; fab gated groups +2.9 to +53.7 ps from the register tree (H2 missed), 1,540 sinks over 340 ps; power estimate 69.0 mW; runs/power_trial_1.rst"
