@@ -83,10 +83,12 @@ expect {$order eq $expected} "macro order west to east is $order"
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# Port that drives a net through buffers and inverters: {port inversions}, or empty
+# Port that drives a net through buffers and inverters: {port inversions}, or empty. The repair's
+# buffer tree of scan_en, with its hold cells, stood 16 cells deep at a clock gate of power_pass_1,
+# so the walk goes up to 64 cells.
 proc driving_port {net} {
     set inversions 0
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return [list [$bterm getName] $inversions]
