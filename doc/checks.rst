@@ -393,7 +393,9 @@ own gate (specification, section 11.2). It fails when a pin's net has another
 load or another driver than a clock gate, when the gate is not named by
 ``::macro_gate_pattern`` (the name that the scan, cloning and sizing steps
 skip), when the gate is weaker than ICGx5, when its test enable, traced
-through buffers, is not ``test_mode``, when the pin is clocked from the other
+through buffers and hold cells (up to 64 cells, since the repair's tree of
+``scan_en`` stood 16 cells deep at one gate of ``power_pass_1``), is not
+``test_mode``, when the pin is clocked from the other
 fast domain, and when the gate is unplaced or stands more than 10 um from its
 pin. The rows end 2 um clear of each macro, so a gate in its channel row stands
 about 2.5 um from the pin, and 10 um keeps the gated wire under about 1.5 fF

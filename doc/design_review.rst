@@ -544,3 +544,43 @@ H6    The hand-off's port slack files give the   A port that no path passes, suc
       integrator reads as a violation.           notes say so (section 10.2).                     ``runs/port_slacks.py`` on
                                                                                                   release_2_0c's database
 ===== ========================================== ================================================ ==========================
+
+6.3 What the runs showed
+------------------------
+
+The covers of G1 to G3 and H1 to H6 ran in ``power_trial_1`` and
+``power_pass_1`` as listed below.
+
+===== ===========================================================================
+Id    Result
+===== ===========================================================================
+G1    The OCC run passed on both netlists in the sign-off command's gate-level
+      runs, and the OCC own check passed on the final netlist. The floorplan
+      and scan check failed as planted on a macro gate moved to scan_en.
+G2    Clock slew 54.7 ps at TT, the macro pins 37.6 ps at most on the trial's
+      tree. Setup at the gates' enable pins +204.6 ps on the trial's tree. The
+      apply unit's proof passed and rejected its plant.
+G3    Every macro pin had an arrival in func and capture at SS and FF, 33.4 to
+      6.4 ps early at SS. The check failed as planted on a stopped gate.
+H1    Power 117.63 to 68.25 mW, macro clock pins 60.53 to 11.34 mW.
+H2    Met on rx_clk, missed on fab_clk (gated groups about 30 ps late). The
+      worst setup paths' clocks stand 32.4 ps apart on fab_clk and 50.7 ps on
+      rx_clk, against 43.4 and 44.4 ps in release_2_0c.
+H3    Missed on the placement estimate (up to 357.0 ps); 343.7 ps after the
+      clock swap of 4 cells.
+H4    Traced, not mended.
+H5    The swap stage's find step gave the same 30 cells on release_2_0c's
+      database.
+H6    33 ports listed without a path in the pass's port slack file of func at
+      SS; the hand-off read-back passed 13 of 13.
+===== ===========================================================================
+
+On the reviewer's unshown suspicions, the runs show the following. The
+registered read enable selects by the hazard unit's next hold last, and the
+copies were among the worst endpoints of the trial's tree stage (+3.8 ps), and
+the pass's worst endpoint is another (``issue_data[238]``, +1.4 ps). Hold cells and the tree's gate splits took the utilization
+to 52.34%, over 52% (``tb/pending``). Hold at the macros' input pins is
+within the pass's hold of +5.9 ps at FF, with every macro clock pin 1.4 to
+23.1 ps early at FF. The read enable copies are cleared by reset, and the
+gate-level runs of the sign-off command, from three random starts and from
+all ones, passed.

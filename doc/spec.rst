@@ -1467,7 +1467,9 @@ below.
 Property             Value
 ==================== ========================================================
 Cell                 ``ICGx5_ASAP7_75t_L``, fixed in the RTL (``DRIVE`` = 5)
-                     and never cloned or resized by the flow
+                     and never cloned or resized by the flow; the clock
+                     cell swap after routing (section 10.11) may take its
+                     SLVT twin of the same size
 Enable               the macro's own port enable, ``wen_in`` or ``ren_in``
 Test enable          ``test_mode``
 Output               the macro clock pin alone, a net of a few um

@@ -131,3 +131,7 @@ ci_rehearsal_19,clean clone of f6ea6e6 with an empty HOME through .ci/run,early 
 release_2_0_full,make release-2.0 (worktree of 696989c),6_final,func,3.2,0.0,5.5,0,0,8551.6,"SIGNOFF PASS 28 passed (record 19 of 19); own checks 7 of 7; every figure of the command's report equals release_2_0c's but the RTL simulation time; power 117.63 mW, macro clock pins 60.53 mW; runs/release_2_0_full.rst"
 power_trial_1,clone of the working tree equal to 0b1821c in RTL and flow,3_place,fab_clk,-18.1,-18.2,,,,,"placement with ideal clocks: line_valid output path; rx +14.1 ps; 53,060 cells, 8,007.1 um2; 20 macro gates 2.4 to 3.1 um from their pins; enable setup +447.3 / +567.6 ps; runs/power_trial_1.rst"
 power_trial_1,same run,4_cts,fab_clk,-3.4,-4.6,6.5,,,,"after the tree stage's repair, flow constraints; rx +15.0 ps; enable setup on the built tree +204.6 / +215.5 ps; fab gated groups +2.9 to +53.7 ps from the register tree (H2 missed), 1,540 sinks over 340 ps; power estimate 69.0 mW; runs/power_trial_1.rst"
+power_pass_1,fresh clone of 0b1821c; from 5_4_vt at 438dbb8 in the same clone,6_final,func,1.4,0.0,5.9,0,0,8667.7,"SIGNOFF PASS 27 passed (--record); own checks 5 of 7, clock-tree (fab_clk port group -27.6 ps) and cells (utilization 52.34%) open in tb/pending; power 68.25 mW (release 2.0 117.63); fab_clk 276.0-343.7 ps skew 67.7, rx_clk 252.7-308.0 skew 55.4; macro pins 33.4 to 6.4 ps early; hold SS/TT/FF +16.2/+11.7/+5.9 ps; IR 0.50/0.63%; SLVT 2.84%; runs/power_pass_1.rst"
+power_pass_1,same run,6_final,shift,567.6,0.0,6.0,0,0,8667.7,hold SS/TT/FF +10.9/+11.7/+6.0 ps
+power_pass_1,same run,6_final,capture,1.4,0.0,5.9,0,0,8667.7,hold SS/TT/FF +16.2/+11.7/+5.9 ps
+ci_rehearsal_23,clean clone of 21686e9 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 23 min 29 s: bench-skid, design, bench, coverage, mutants (28 of 30), five proofs and their plants, flow and floorplan checks with three planted failures, early sign-off PARTIAL; ci: 9 passed"
