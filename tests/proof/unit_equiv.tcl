@@ -122,7 +122,7 @@ proc register_names {out_dir module} {
 
 # A register that the design adds as a copy is named in PROOF_ADDED. Its value is left free in the
 # first step, and the induction over two steps ties it to the logic it copies.
-set added               [expr {[info exists ::env(PROOF_ADDED)] ? $::env(PROOF_ADDED) : {}}]
+set added               [env_or PROOF_ADDED {}]
 set reference_registers [register_names $out_dir $gold]
 set design_registers    [register_names $out_dir $gate]
 if {[llength $design_registers] == 0} {
