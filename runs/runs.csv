@@ -136,3 +136,4 @@ power_pass_1,same run,6_final,shift,567.6,0.0,6.0,0,0,8667.7,hold SS/TT/FF +10.9
 power_pass_1,same run,6_final,capture,1.4,0.0,5.9,0,0,8667.7,hold SS/TT/FF +16.2/+11.7/+5.9 ps
 ci_rehearsal_23,clean clone of 21686e9 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 23 min 29 s: bench-skid, design, bench, coverage, mutants (28 of 30), five proofs and their plants, flow and floorplan checks with three planted failures, early sign-off PARTIAL; ci: 9 passed"
 ci_rehearsal_24,clean clone of 83ba4f7 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 24 min 8 s beside the confirmation clone of 438dbb8; ci: 9 passed"
+ci_rehearsal_25,clean clone of a9b9f50 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 24 min 20 s; ci: 9 passed"
