@@ -892,14 +892,16 @@ written from commit 93a5807 by ``make proof-references``).
 ``tests/proof/unit_equiv.tcl`` reads both with ``read_slang``, removes the
 immediate assertions, flattens both, requires the same set of register names
 in each, and runs Yosys ``equiv_make``, ``equiv_simple -seq 2``,
-``equiv_induct -seq 2`` and ``equiv_status -assert``. A unit passes only when
-every equivalence point is proven. A time-out (300 s), a crash or an unread
-status fails. ``make proof-bad`` changes one line in a copy of each unit (an OR
-of the commit prefix into an AND, the header parity of ``mra_apply``
-inverted), and passes only when the proof fails on the planted point. On commit
-1692f4f both proofs passed (commit 4,400 of 4,400 points with 22 registers,
-apply 5,395 of 5,395 with 31) and both plants failed as planted
-(``upper_prefix[39]``, ``header_parity``).
+``equiv_induct -seq 2`` and ``equiv_status -assert``. Its log lists the source
+files that it read. A unit passes only when every equivalence point is proven.
+A time-out (300 s), a crash or an unread status fails. ``make proof-bad``
+changes one line in a copy of each unit (an OR of the commit prefix into an
+AND, the front address copy of ``mra_apply`` loaded from ``skid_1`` under hold
+rather than without it), and passes only when the proof fails on the planted
+point. On commit 1692f4f, whose apply plant inverted the header parity, both
+proofs passed (commit 4,400 of 4,400 points with 22 registers, apply 5,395 of
+5,395 with 31) and both plants failed as planted (``upper_prefix[39]``,
+``header_parity``).
 
 3.1 Units changed for release 2.1
 ---------------------------------
@@ -910,38 +912,73 @@ Release 2.1 computes the read enable one cycle ahead (specification, section
 ``mra_domain_port_2_0.sv``, written from commit 696989c by ``make
 proof-references``). The apply unit takes next-state terms of other units, so
 both forms are proved inside a frame (``tests/proof/mra_apply_frame.sv``) that
-holds the registers those terms load in the block: ``apply_enable`` is a flop
-of ``apply_enable_next``, ``restarting`` a flop of ``restarting_next`` with
-``flush`` its OR with the restart notice, and ``ring_free`` a flop of
-``ring_free_next``, set by reset or clear. Every other input is free in every
-cycle. The read enable copies are added registers, tied to the logic they copy
-by the induction. ``mra_fab_restart`` and ``mra_domain_port`` export the D
-input of a register (``restarting_next``, ``config_next``), and the proof
-script first checks in the netlist that the export drives that register's D
-pin and nothing else before it compares the two forms. The frame's relation
-for ``ring_free_next`` rests on the commit unit's code, where ``hold_next``
-already took it as the next state of ``ring_free`` in release 2.0, and is not
-proved. The apply unit's assertion that every copy equals release 2.0's
-expression in every cycle covers it in simulation.
+holds the logic behind those terms as the block holds it. ``apply_enable`` is
+a flop of ``apply_enable_next``, and ``restarting`` a flop of
+``restarting_next`` with ``flush`` its OR with the restart notice. The commit
+unit stands in the frame whole (``rtl/mra_commit.sv``, given to the script as
+``PROOF_FRAME_RTL``) and is connected to the apply unit as in
+``mra_fab_domain``, so ``ring_free``, ``ring_free_next``, ``epoch_open`` and
+``epoch_open_next`` are its own outputs. Every other input, the completions
+included, is free in every cycle. The read enable copies are added registers,
+tied to the logic they copy by the induction. ``mra_fab_restart`` and
+``mra_domain_port`` export the D input of a register (``restarting_next``,
+``config_next``), and the proof script first checks in the netlist that the
+export drives that register's D pin and nothing else before it compares the
+two forms.
+
+Each frame holds its own copy of the commit unit, driven by its own form of
+the apply unit, and the registers of both copies are paired by name like the
+others. Eight of them reach the apply unit (``tail``, ``head_mask``,
+``entry_valid``, ``entry_finished``, ``entry_level``, ``entry_barrier``,
+``ring_free`` and ``epoch_open``). The others, such as the ack table, the
+commit count and the sequence and epoch of each entry, drive no output of the
+frame and are removed from both before the registers are compared. The commit
+unit is unchanged since release 2.0, and the proof against release 1.1 takes
+the present unit in both frames as well.
+
+In the frame of commit 908bdec ``ring_free`` was a flop of a free input
+``ring_free_next``, set by reset or clear, and ``epoch_open`` and
+``epoch_open_next`` were free inputs. The relation between ``ring_free`` and
+``ring_free_next`` rested on the commit unit's code and was checked only by the
+apply unit's assertions in simulation. It is now part of the proof. The inputs
+that the commit unit gives are limited to what that unit can drive, which is
+the block's own connection. The two frames compare as follows, each run with
+its plants.
+
+================== ======================================= =======================================
+Proof              Frame of commit 908bdec                 Frame with the commit unit
+================== ======================================= =======================================
+apply              6,873 points, 34 registers              8,665 points, 41 registers
+apply-2.0          6,968 points, 35 registers              8,760 points, 42 registers
+apply-bad          80 unproven, first ``candidate_addr``   80 unproven, first ``candidate_addr``
+apply-2.0-bad      6 unproven, first ``read_enable_macro`` 6 unproven, first ``read_enable_macro``
+================== ======================================= =======================================
 
 Each proof has a planted failure of one line: the read enable selected under a
 hazard by the current hold in place of the next one, the restarting flop
 loaded from its own expression rather than the export, and the configuration
-copy loaded from the inverted word. The results of ``make proof proof-bad`` on
-the working tree of release 2.1's RTL are listed below.
+copy loaded from the inverted word. One more plant changes the commit unit.
+Its ``ring_free`` is loaded from the free test of the present tail rather than
+from ``ring_free_next``, which tests the entry after the tail when an issued
+line opens an epoch. ``proof-apply-2.0-ring_free-bad`` puts that copy in both
+frames and passes only when the apply proof against release 2.0 fails on the
+read enable. The results of ``make proof proof-bad`` on release 2.1's RTL
+(unchanged since commit 908bdec), run one proof at a time in 3 min 26 s, are
+listed below.
 
 .. code-block:: text
 
-   proof-commit: pass 4400 of 4400 equivalence points proven, 22 registers paired by name (7 s)
-   proof-apply: pass 6873 of 6873 equivalence points proven, 34 registers paired by name (20 s)
-   proof-apply-2.0: pass 6968 of 6968 equivalence points proven, 35 registers paired by name (20 s)
+   proof-commit: pass 4400 of 4400 equivalence points proven, 22 registers paired by name (8 s)
+   proof-apply: pass 8665 of 8665 equivalence points proven, 41 registers paired by name (35 s)
+   proof-apply-2.0: pass 8760 of 8760 equivalence points proven, 42 registers paired by name (32 s)
    proof-fab_restart-2.0: pass 18 of 18 equivalence points proven, 8 registers paired by name (0 s)
    proof-domain_port-2.0: pass 82 of 82 equivalence points proven, 9 registers paired by name (0 s)
    proof-commit-bad: pass proof failed as planted: 40 of 4400 equivalence points unproven, first upper_prefix[39]
-   proof-apply-bad: pass proof failed as planted: 80 of 6873 equivalence points unproven, first candidate_addr[39]
-   proof-apply-2.0-bad: pass proof failed as planted: 6 of 6968 equivalence points unproven, first read_enable_macro[3]
+   proof-apply-bad: pass proof failed as planted: 80 of 8665 equivalence points unproven, first candidate_addr[39]
+   proof-apply-2.0-bad: pass proof failed as planted: 6 of 8760 equivalence points unproven, first read_enable_macro[3]
    proof-fab_restart-2.0-bad: pass proof failed as planted: ... export restarting_next is not the D input of register restarting alone (0 flops take it)
    proof-domain_port-2.0-bad: pass proof failed as planted: 16 of 82 equivalence points unproven, first config_copy[15]
+   proof-apply-2.0-ring_free-bad: pass proof failed as planted: 6 of 8760 equivalence points unproven, first read_enable_macro[3]
 
 The ``domain_port`` proof runs at the module's default parameters, and the
 changed configuration logic does not depend on them.

@@ -246,6 +246,11 @@ Plusargs                        Duration  Covers
                                           pin, ``line_valid`` cleared by the reset
 =============================== ========= ==============================================================
 
+The runs ``crc``, ``ecc``, ``reset_fab``, ``reset_rx``, ``sweep_config``,
+``sweep_gray`` and ``reset_all`` also count the macro clock edges of their
+traffic (section 11.1), and ``sweep_config`` ends with the reset sweeps of
+section 11.2.
+
 Every run except ``sweep_config``, ``sweep_gray`` and ``reset_all`` starts
 with an ID read, a credit with a stray completion and a header flit in the
 first cycle after the reset of their domain ends, since its power-up releases
@@ -404,10 +409,20 @@ no edge within 20 ns of ``scan_en`` falling, exactly two rising edges of each
 pin, one period apart (800 ps or 1000 ps), the last pulse at least 40% of a
 period high, and no edge within 20 ns before or after ``scan_en`` rises.
 
-The functional-mode check was seen to fail on three planted faults. Each was
-built with the bench from a copy of the RTL outside the repository and run with
-``+test=occ +seed=12``. The first failing line of the check in each log is
-listed below.
+The functional-mode check is seen to fail on three planted faults by ``make
+occ-edge-bad`` (``tests/occ/Makefile.inc``), as ``make proof-bad`` does for
+the proofs. ``tests/cases/macro_gate_plants.py`` writes the RTL of each plant
+into the target's folder (``build/occ_edge_bad`` unless ``OCC_EDGE_DIR`` is
+set). Each replacement must match exactly once, so a changed source stops the
+plant. Verilator builds each copy with the bench, without C++ optimization,
+and the bench runs once with ``+test=occ +seed=12`` at the ``fab_clk`` period
+of ``design.json``. A target passes only when the run ends with ``BENCH
+FAIL`` and the first line of the edge count meets the plant's condition, which
+is judged on the figures of that line. It then prints ``pass edge count failed
+as planted`` with the line. A missing tool or bench file, a plant that is not
+written, a failed build or one over 1200 s, a run that passes, runs over 300 s
+or crashes, and a log without a line of the edge count all fail the target.
+The plants and the first line of the check in each run are listed below.
 
 ====================================== ====================================================================
 Planted fault                          First line of the check
@@ -420,15 +435,41 @@ Write gate enable of data macro 2      ``functional mode: 42 lines, macro 2 saw 
 tied to 0                              ``edges, expected 42, 42`` at 292.497 ns
 ====================================== ====================================================================
 
+The condition of each plant names the macro of its first line and compares
+the edges with the line count. Release 2.0's RTL must show macro 0 with more
+read and more write edges than lines. The open read gate must show macro 0 with
+more read edges than lines and one write edge a line. The closed write gate
+must show macro 2 with one read edge a line and no write edge. Data macro 2
+takes a renamed copy of the wrapper for that plant, so the other macros keep
+their gates.
+
 With the read gate enable tied to 1 the data path is unchanged, and the run's
 20 errors all come from this check, which is the only one that sees that
 fault. With a write gate enable tied to 0 the data checks fail first, and the
-bench prints only its first 40 errors. The line in the table was therefore
-taken from a run in which a copy of the bench package printed every error; the
-total of 125 errors was the same in both runs. With the write gate enables of
-all ten macros tied to 0 no line is acknowledged, and the watchdog ends the
-run at 1 us with 105 errors before the check is reached. The three runs are
-not part of ``make ci``.
+bench prints only its first 40 errors. The target therefore builds that plant
+with a copy of ``tb/mra_bench_pkg.sv`` that prints every error (one line
+changed), and requires its first error to be the line that the bench as it
+stands prints first (``write of sequence 0: data differs from the model``).
+Both benches counted 125 errors. With the write gate enables of all ten macros
+tied to 0 no line is acknowledged, and the run ends at 1 us with 105 errors
+before the check is reached, so that fault is not among the plants.
+
+On the RTL of commit 908bdec ``make occ-edge-bad`` passed all three targets
+in 2 min 19 s, one at a time (43 to 48 s each), and in 1 min 54 s with
+``make -j2``. Almost all of that time is the build, which takes about 50 s
+without optimization and about 400 s with Verilator's default. Each run takes
+less than a second.
+
+The target was seen to fail when a plant did not take effect. With
+``OCC_EDGE_RELEASE=HEAD`` the release 2.0 plant took the gated RTL of commit
+908bdec, the bench passed, and the target failed with
+``occ-edge-bad-release_2_0: fail run passed``. A copy of the generator whose
+read gate replacement left the line as it was gave the same failure of
+``occ-edge-bad-read_gate_open``. Judged by the write gate plant's condition,
+the read gate plant failed with ``edge count line not as planted: functional
+mode: 42 lines, macro 0 saw 250 read and 42 write edges, expected 42, 42``. A
+missing Verilator, a build time-out of 5 s and a run time-out of 0.05 s each
+failed the target as well. ``make ci`` runs ``make occ-edge-bad``.
 
 ``occ`` selects shift 0.1 ns after a fab_clk edge while lines issue one per
 cycle, and the bench models stand still from then on. Every macro clock pin
@@ -572,7 +613,8 @@ and as header 1, the resend comes only with the time-out after the header
 flits of later lines, and every resend must be written and acknowledged. In
 ``signoff run signoff/mra.toml --only mutants`` this draw then caught 29 of
 30 mutants and 20 of 20 in control logic, the mutant in ``crc``, with only the
-apply skid mutant above left.
+apply skid mutant above left. The draw of release 2.1 and its survivor are
+given in section 11.5.
 
 9 ECO 1 counter clear
 =====================
@@ -1124,3 +1166,266 @@ netlist (24 of 24), and the project's netlist checks passed: scan shift
 through all 40 chains, the OCC pulses at 800 ps and 1000 ps, the latency runs
 (16 of 22 and 7 of 10) and the four-state outputs after reset
 (DAWSONITE-MRA checks, sections 2.2 to 2.5).
+
+11 Release 2.1 bench additions
+==============================
+
+Release 2.1 gates each macro clock pin with its own port enable (design
+specification, section 11). The first part of the release changed the
+functional-mode check of ``occ`` to count the accesses of intact traffic
+(section 6). The second part adds the two checks of this section to
+``tb/mra_tb.sv``: the macro accesses of error and reset traffic, and each
+reset at its minimum length in each cycle of a configuration transfer. The
+other bench files and both models are unchanged. The sign-off command allows
+twelve runs and the bench already has twelve, so the additions run inside
+existing runs, and ``design.json`` keeps its runs and seeds. ``workload``
+runs none of the added checks. Its log is the same line for line as with the
+bench of the first part, apart from Verilator's closing report of wall-clock
+time.
+
+11.1 Macro accesses of error and reset traffic
+----------------------------------------------
+
+A link monitor in the bench follows every flit that the block takes, with the
+framing of interface section 3.3 and the acceptance of interface section 3.4.
+The hub sends a sequence only below its credit limit, so a header is refused
+only when its line is already stored in the session, or when it is header 1
+and names header 0's slot. The monitor counts the data flits written for each
+half of a line, and the lines stored with a good CRC. The accesses of design
+specification section 11.3 then give the edges at each macro clock pin. A
+first data flit writes data macros 0 to 4 and the header macro, and a second
+data flit writes data macros 4 to 8. A line that fails its CRC is written in
+full, a line cut short after its first data flit writes its first half alone,
+and a refused header and its data flits write nothing. A read is made at all
+ten macros.
+
+A flit sampled with ``link_up`` 1 is taken (design specification, section
+3.2). The receive state is cleared as soon as the restart is requested
+(design specification, section 4.2), which can be before ``link_up`` falls.
+The accesses of a flit that ``link_up`` follows by a fall within three
+``rx_clk`` cycles are therefore counted as possible, not certain. A restart discards
+every line read and not yet issued. Such lines can stand only in the macro
+register, the two skid entries, the check stage and the issue stage (design
+specification, section 3.3), so a restart discards at most five reads. The
+bounds that each window checks are listed below.
+
+=============================== =================================== =====================================
+Macro clock pins                Window without a link restart       Window with link restarts
+=============================== =================================== =====================================
+Write, data macros 0 to 3 and   first data flits written            from the certain first data flits to
+header macro                                                        the certain and possible ones
+Write, data macros 5 to 8       second data flits written           the same for second data flits
+Write, data macro 4             the sum of both halves              the sum of both bounds
+Read, each of the ten macros    lines issued, which must equal      from the lines issued to the lines
+                                the lines stored                    issued plus five per restart, and at
+                                                                    most the lines stored
+Every pin, for 200 ns after     none                                none
+the window
+=============================== =================================== =====================================
+
+A window opens with the link up and the block idle, and closes 100 ns after
+every line is acknowledged. ``crc`` gained one directed case for it, which no
+run had sent before. A line is cut short after its first data flit by a
+header flit with line header 0 absent, which ends the line, counts two
+framing errors and is dropped (design specification, section 3.2). The
+windows and their counts in ``so_bench_2`` (section 11.4) are listed below,
+each count with its bounds.
+
+================= ================================ ======== ====== ================= ================= =================
+Run               Window                           Restarts Issued Reads             First halves      Second halves
+================= ================================ ======== ====== ================= ================= =================
+``crc``           the whole run after link-up      0        1,539  1,539             1,753             1,716
+``ecc``           stored word errors               3        752    761 (752 to 767)  864 (862 to 866)  862 (861 to 864)
+``ecc``           single errors at every position  0        72     72                72                72
+``reset_fab``     the whole run after link-up      24       1,621  1,629 (1,621 to   1,747 (1,746 to   1,746 (1,745 to
+                                                                   1,741)            1,749)            1,748)
+``reset_rx``      the whole run after link-up      23       1,840  1,849 (1,840 to   2,217 (2,216 to   2,216 (2,216 to
+                                                                   1,955)            2,217)            2,217)
+``sweep_config``  the whole run after link-up      172      555    557 (555 to 564)  564               564
+``sweep_gray``    the whole run after link-up      52       1,057  1,084 (1,057 to   1,253 (1,252 to   1,252 (1,251 to
+                                                                   1,253)            1,253)            1,253)
+``reset_all``     from link-up after power-up      4        990    995 (990 to       1,033 (1,032 to   1,032 (1,032 to
+                                                                   1,010)            1,034)            1,034)
+================= ================================ ======== ====== ================= ================= =================
+
+11.2 Resets in each cycle of a configuration transfer
+-----------------------------------------------------
+
+Each reset must be tested at its minimum length in each cycle of a transfer
+between clocks. ``sweep_config`` therefore ends with three sweeps over a
+configuration transfer. Each step writes ``CTRL`` from a chosen ``reg_clk``
+edge and asserts one reset at its minimum length, 0.2 ns after the edge of a
+fast clock that lies a given number of cycles from the transfer start, or
+0.6 ns after it when a ``reg_clk`` edge lies within 0.1 ns. The transfer
+starts one ``reg_clk`` cycle after the edge that accepts the write. The steps
+run from that edge to 50 ns after the start, which covers the request, the
+copy and the acknowledge of both fast domains. The sweeps are listed below,
+with the cycles counted from the transfer start.
+
+=============== ========================== =============================== =============================================
+Reset           Cycles                     Word written                    Outcome required
+=============== ========================== =============================== =============================================
+``reg_rst_n``,  -10 to 49 of ``rx_clk``,   0x0000_0807 (counter clear and  Interface sections 5 and 7 (a counter clear
+40 ns           then -12 to 62 of          ``credit_limit`` 8)             and ``reg_rst_n``). A reset that acts at the
+                ``fab_clk``                                                edge that would start the transfer loses the
+                                                                           write, and neither domain clears. Once the
+                                                                           transfer has started, its request stays high
+                                                                           until the first ``reg_clk`` edge after the
+                                                                           assertion, so both domains take the word and
+                                                                           clear (design specification, sections 4.1
+                                                                           and 4.4). One stray completion and one stray
+                                                                           data flit before each write, and the counts
+                                                                           read after it, show which. ``CTRL`` then
+                                                                           reads 0x0000_8003 and ``link_up`` never falls
+``rx_rst_n``,   -10 to 49 of ``rx_clk``    0x0000_8002 (``link_enable``    Interface section 7 (a register write and a
+4 ns                                       0) at even cycles, 0x0000_0203  fast-domain reset): the domain takes the new
+                                           (``credit_limit`` 2) at odd     value after its reset. With ``link_enable``
+                                                                           0, ``link_up`` stays 0 for 0.6 us after the
+                                                                           reset, with ``STATUS.config_pending`` 0 at
+                                                                           the end. With ``credit_limit`` 2, the hub's
+                                                                           credit check is on and the new session is
+                                                                           granted exactly two credits
+``fab_rst_n``,  -12 to 62 of ``fab_clk``   0x0000_8001 (``apply_enable``   The same row. With ``apply_enable`` 0 a line
+3.6 ns                                     0) at even cycles, 0x0000_8003  sent once the link is up again is not written
+                                           at odd                          in 0.4 us, and with 1 it is written and
+                                                                           acknowledged
+=============== ========================== =============================== =============================================
+
+The mutant that the ``rx_rst_n`` sweep answers, ``'!config_ack' inverted`` in
+``u_rx_port.config_next`` (``rtl/mra_domain_port.sv``, line 54), raises the
+acknowledge and ``config_loaded`` at the edge that sees the request, and
+loads the copy one edge later. In a transfer without a reset the copy is
+then one cycle late, and the interface description gives no time from a
+``CTRL`` write to its effect, so no port may judge that. The mutant shows
+only when ``config_loaded`` is the last condition for ``link_up`` to rise.
+This happens when ``rx_rst_n`` ends after the request has fallen, so that the
+domain is loaded again by a later transfer, about 0.2 us after the reset
+(design specification, section 4.4), when the restart handshake and the
+32-cycle stop are long over. For one cycle the domain then acts on the
+default copy that its reset left. ``link_up`` rises although ``link_enable``
+0 was written, or the first grant is three credits against a
+``credit_limit`` of 2. A ``reg_rst_n`` in any cycle of the transfer cannot
+show the mutant, because the request stays high for at least one
+``reg_clk`` cycle, ten ``rx_clk`` cycles, and the domain takes the word one
+cycle late but completely.
+
+11.3 Planted faults
+-------------------
+
+Each check was run against faults planted in a copy of ``rtl/`` outside the
+repository. Every fault sits behind a plusarg of its own, so that one
+Verilator build serves all of them, built with the options of the sign-off
+bench check. With no plusarg the twelve runs all pass (``plant4_none``). Each
+row below gives the runs that failed, with the folder of their logs, and the
+first ``BENCH ERROR`` line of the first run listed.
+
+======================================== ================================ ===========================================
+Planted fault                            Runs that failed (folder)        First error
+======================================== ================================ ===========================================
+The mutant of section 11.2: the rx_clk   ``sweep_config``                 at 131358.501 ns: rx_rst_n 24 rx_clk cycles
+copy loads when the request is seen      (``plant4_rx_config_late``),     from the transfer start, link_enable 0:
+with the acknowledge high                12 errors at ``rx_rst_n``        link_up rose with link_enable 0
+                                         cycles 24, 37, 38, 40, 41, 42,
+                                         45 and 46
+A line cut short by framing writes       ``crc`` (``plant4_cut_write``)   at 26185.771 ns: macro accesses, crc: macro
+every data macro: the header flit that                                    4 saw 3509 write edges, expected 3469
+ends it writes data macros 4 to 8
+A refused header's data flits are        ``crc``, ``reset_fab``           ``reset_fab`` at 22374.661 ns: macro
+written                                  (``plant4_refused_write``)       accesses, reset_fab: macro 0 saw 1798 write
+                                                                          edges, expected 1746 to 1749
+The read clock gates are held open       ``ecc``, ``reset_fab``,          ``reset_fab`` at 22374.661 ns: macro
+while the fab_clk side flushes a         ``reset_rx``, ``sweep_config``,  accesses, reset_fab: macro 0 saw 7740 read
+restart                                  ``sweep_gray``, ``reset_all``    edges, expected 1621 to 1741
+                                         (``plant4_flush_read``)
+======================================== ================================ ===========================================
+
+In ``crc`` the refused-header fault is first seen by the data check, since
+the forged copies of that run overwrite held lines (``write of sequence 102:
+data differs from the model``), and the edge count follows at the end of the
+run. In ``reset_fab`` the refused headers are time-out resends of held lines,
+which write the same data, so only the edge count sees the fault there. The
+fault on the read gates changes no data and no port, and only the edge count
+sees it, in every run with a restart. The planted runs are not part of
+``make ci``.
+
+11.4 Results
+------------
+
+The runs below were made on the RTL of this date with the bench of this
+section. The sign-off runs used ``-j 4``, and each run had its own output
+folder.
+
+=============== ====================================== =====================================================
+Run             Checks                                 Result
+=============== ====================================== =====================================================
+``so_bench_2``  lock, design, bench                    All pass, bench 18 of 18, with the figures 400,
+                                                       1000, 16 and 7. The twelve runs simulated for 9.6 s
+                                                       in all.
+``so_full_2``   lock, design, bench, mutants,          All pass. Mutants 29 of 30 (96.667%) and 20 of 20 in
+                coverage                               control logic, lines 99.765% (850 of 852) and
+                                                       branches 99.678% (310 of 311). The twelve runs
+                                                       simulated for 7.5 s in all.
+``skid``        ``make bench-skid`` with ``SKID_DIR``  12 of 12 runs pass, the copies compared at 1,072
+                in the build folder                    (``occ``) to 215,108 (``sweep_config``) fab_clk
+                                                       edges a run
+=============== ====================================== =====================================================
+
+The mutant and coverage figures are compared below with those of release
+2.0 and of the first part of release 2.1.
+
+=============================== ===================== ================= =================
+Figure                          ``release_2_0_full``  ``power_pass_1``  ``so_full_2``
+=============================== ===================== ================= =================
+Mutants caught                  29 of 30              28 of 30          29 of 30
+Lines covered                   99.50%                99.53%            99.77%
+Branches covered                99.31%                99.36%            99.68%
+=============================== ===================== ================= =================
+
+The directed case of section 11.1 reaches the clear of ``line_accepted`` by
+a header flit with line header 0 absent while data flits are due
+(``rtl/mra_insert.sv``, lines 232 and 233), which no run reached before. The
+only points not reached are the default branch of the ``mra_fab_restart``
+state decode (lines 77 and 78), as in section 7.1.
+
+``sweep_config`` now simulates 173 us against 38 us before, and takes about
+3 s of the twelve runs' wall-clock time. ``crc`` simulates 1 us more for its
+directed case, and no other run changed by a whole microsecond.
+
+11.5 Mutant survivors
+---------------------
+
+The draw of ``so_full_2`` caught the mutant of section 11.2 (number 24) in
+``sweep_config``. The one survivor is listed below with the reason that no
+run catches it.
+
+=== =========================================== ===================================================================
+No  Mutant                                      Reason
+=== =========================================== ===================================================================
+4   ``rtl/mra_apply.sv`` line 331: the skid     The apply skid select copies of section 8. They read 1 instead of
+    select copies set to 1 instead of 0 on      0 only at the first edge after a reset and during a flush, when
+    reset and flush                             no line is valid, so only ``line_addr``, ``line_data`` and
+                                                ``line_check`` can differ, while ``line_valid`` is 0, and the
+                                                interface description leaves them free then. ``make bench-skid``
+                                                checks the copies inside ``mra_apply``, which the sign-off
+                                                command's runs cannot reach
+=== =========================================== ===================================================================
+
+11.6 Not covered
+----------------
+
+The following are not covered by these additions, or not exactly.
+
+* After a restart the reads are bounded, not counted. A fault that adds
+  fewer reads than the restarts' allowance (five each, up to the lines
+  stored) is seen only in a window without a restart, in ``crc``, ``ecc``
+  and ``occ``.
+* The accesses of flits within three ``rx_clk`` cycles before a fall of
+  ``link_up`` are allowed either way.
+* The ``rx_rst_n`` sweep sees a late ``rx_clk`` copy only at the cycles
+  where the reload comes after the restart handshake. A copy that is late
+  in a transfer without a reset is not seen, as section 11.2 explains.
+* The gate-level runs of the additions. The sign-off command's ``gatesim``
+  was not run for this change.
+* The bounds of section 11.1 rest on the acceptance rules as the hub
+  exercises them. A header outside the window or below the in-order
+  sequence, other than that of a line already held, never arrives.

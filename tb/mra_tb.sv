@@ -1026,6 +1026,218 @@ module mra_tb;
   endtask
 
   // ==========================================================================
+  // Macro accesses of error and reset traffic
+  // ==========================================================================
+
+  // The link monitor follows the framing of interface section 3.3 over the
+  // flits that the block takes, and the acceptance of section 3.4. The hub
+  // sends only below the credit limit, so a header is refused only when its
+  // line is already stored in the session, or when it is header 1 naming
+  // header 0's slot. Counts restart at each window. The monitor runs on from
+  // the first window so that it knows every line stored in the session.
+  //
+  // A flit sampled with link_up 1 is taken. When link_up falls within the
+  // three cycles after it, the block may already have dropped it (the
+  // receive state clears as the restart is requested), so its accesses are
+  // counted as possible, not certain.
+  localparam int ACCESS_SURE     = 0;
+  localparam int ACCESS_POSSIBLE = 1;
+
+  // Lines read and not issued that a restart can discard: the macro
+  // register, the two skid entries, the check stage and the issue stage
+  // (specification section 3.3)
+  localparam int READS_IN_FLIGHT = 5;
+
+  typedef struct {
+    logic [255:0] flit;
+    bit           valid;
+    bit           head;
+    bit           up;
+  } watch_flit_t;
+
+  bit           access_watch = 0;
+  int           access_falls;
+  int           access_issued;
+  int           access_halves [2][2];
+  int           access_stored [2];
+  bit           session_stored [int];
+
+  watch_flit_t  watch_queue [$];
+  bit           watch_down;
+  int           watch_lines;
+  int           watch_next;
+  int           watch_accepted [2];
+  int           watch_written [2];
+  logic [127:0] watch_header [2];
+  logic [511:0] watch_data [2];
+
+  // Header flit or data flit taken by the block, with its accesses certain
+  // or possible
+  function automatic void watch_take(watch_flit_t entry, int kind);
+    logic [127:0] header [2];
+    int           line;
+    int           half;
+    if (entry.head) begin
+      header[0]   = entry.flit[127:0];
+      header[1]   = entry.flit[255:128];
+      watch_next  = 0;
+      watch_lines = 0;
+      if (!header[0][88])
+        return;
+      watch_lines = header[1][88] ? 2 : 1;
+      for (int i = 0; i < watch_lines; i++) begin
+        watch_header[i]   = header[i];
+        watch_written[i]  = ACCESS_SURE;
+        watch_accepted[i] = session_stored.exists(int'(header[i][31:0])) ? -1 : kind;
+      end
+      if (watch_lines == 2 && header[1][6:0] == header[0][6:0])
+        watch_accepted[1] = -1;
+      return;
+    end
+
+    // Data flit of a due line; a stray one is dropped
+    if (watch_next >= 2 * watch_lines)
+      return;
+    line = watch_next / 2;
+    half = watch_next % 2;
+    watch_next++;
+    if (watch_accepted[line] < 0)
+      return;
+    if (kind == ACCESS_POSSIBLE || watch_accepted[line] == ACCESS_POSSIBLE)
+      watch_written[line] = ACCESS_POSSIBLE;
+    access_halves[half][watch_written[line]]++;
+    watch_data[line][256*half +: 256] = entry.flit;
+    if (half == 1 && crc32(watch_header[line][95:0], watch_data[line]) == watch_header[line][127:96]) begin
+      access_stored[watch_written[line]]++;
+      if (watch_written[line] == ACCESS_SURE)
+        session_stored[int'(watch_header[line][31:0])] = 1;
+    end
+  endfunction
+
+  // Each flit is judged three edges after the block sampled it, once
+  // link_up is known for the cycles that follow
+  always @(posedge rx_clk) if (access_watch && !frozen) begin
+    watch_flit_t entry;
+    entry.flit  = link_flit;
+    entry.valid = link_flit_valid === 1'b1;
+    entry.head  = link_flit_head === 1'b1;
+    entry.up    = link_up === 1'b1;
+    watch_queue.push_back(entry);
+    if (watch_queue.size() > 3) begin
+      entry = watch_queue.pop_front();
+      if (!entry.up) begin
+        if (!watch_down)
+          access_falls++;
+        watch_down  = 1;
+        watch_lines = 0;
+        watch_next  = 0;
+      end
+      else begin
+        if (watch_down)
+          session_stored.delete();
+        watch_down = 0;
+        if (entry.valid)
+          watch_take(entry, (watch_queue[0].up && watch_queue[1].up && watch_queue[2].up) ? ACCESS_SURE
+                                                                                          : ACCESS_POSSIBLE);
+      end
+    end
+  end
+
+  // A line cut short after its first data flit by a header flit with line
+  // header 0 absent, which ends the line, counts two framing errors and is
+  // dropped (specification section 3.2). The line's accesses are those of a
+  // line cut short, and the time-out resend stores it.
+  task automatic cut_by_absent_header();
+    string what;
+    int    first;
+    what = "line cut short by a header flit with header 0 absent";
+    wait_acked(5000.0, what);
+    first = add_epoch(1, 0);
+    lines[first].frame_cut = 1;
+    while (!u_hub.cut_pending)
+      @(posedge rx_clk);
+    u_hub.absent_header_request++;
+    wait_acked(10000.0, what);
+    note($sformatf("%s: resent after the time-out, written and acknowledged", what));
+  endtask
+
+  // Counts from here on, with the block idle and every line read issued
+  task automatic access_window_start();
+    if (!access_watch) begin
+      watch_queue.delete();
+      watch_down  = link_up !== 1'b1;
+      watch_lines = 0;
+      watch_next  = 0;
+      session_stored.delete();
+    end
+    mra_fault_pkg::clear_clock_edges();
+    access_halves = '{'{0, 0}, '{0, 0}};
+    access_stored = '{0, 0};
+    access_falls  = 0;
+    access_issued = u_fabric.write_count;
+    access_watch  = 1;
+  endtask
+
+  // Edges of one macro clock pin against their bounds
+  function automatic void check_macro_edges(string what, int m, string pin, int unsigned edges, int low, int high);
+    if (int'(edges) < low || int'(edges) > high) begin
+      if (low == high)
+        fail($sformatf("macro accesses, %s: macro %0d saw %0d %s edges, expected %0d", what, m, edges, pin, low));
+      else
+        fail($sformatf("macro accesses, %s: macro %0d saw %0d %s edges, expected %0d to %0d", what, m, edges, pin,
+                       low, high));
+    end
+  endfunction
+
+  // Edges of specification section 11.3 over the window, with every line
+  // acknowledged. Half 0 of a line writes data macros 0 to 4 and the header
+  // macro, half 1 data macros 4 to 8, and a read is made at all ten macros.
+  // Without a restart every count is exact, and every stored line is read
+  // once and issued. A restart discards at most the lines in flight between
+  // read and issue, and every resent line is written and read again.
+  task automatic access_window_check(string what);
+    int first [2];
+    int second [2];
+    int reads [2];
+    int issued;
+    wait_ns(100.0);
+    issued = u_fabric.write_count - access_issued;
+    first  = '{access_halves[0][ACCESS_SURE], access_halves[0][ACCESS_SURE] + access_halves[0][ACCESS_POSSIBLE]};
+    second = '{access_halves[1][ACCESS_SURE], access_halves[1][ACCESS_SURE] + access_halves[1][ACCESS_POSSIBLE]};
+    if (access_falls == 0)
+      reads = '{issued, issued};
+    else
+      reads = '{issued, issued + READS_IN_FLIGHT * access_falls};
+    if (access_falls == 0 && access_stored[ACCESS_SURE] != issued)
+      fail($sformatf("macro accesses, %s: %0d lines stored and %0d issued without a restart", what,
+                     access_stored[ACCESS_SURE], issued));
+    if (reads[1] > access_stored[ACCESS_SURE] + access_stored[ACCESS_POSSIBLE])
+      reads[1] = access_stored[ACCESS_SURE] + access_stored[ACCESS_POSSIBLE];
+    for (int m = 0; m < 10; m++) begin
+      check_macro_edges(what, m, "read", mra_fault_pkg::rclk_edges[m], reads[0], reads[1]);
+      if (m < 4 || m == 9)
+        check_macro_edges(what, m, "write", mra_fault_pkg::wclk_edges[m], first[0], first[1]);
+      else if (m == 4)
+        check_macro_edges(what, m, "write", mra_fault_pkg::wclk_edges[m], first[0] + second[0], first[1] + second[1]);
+      else
+        check_macro_edges(what, m, "write", mra_fault_pkg::wclk_edges[m], second[0], second[1]);
+    end
+    note($sformatf("macro accesses, %s: %0d link restarts, %0d issued, reads %0d (%0d to %0d), %s",
+                   what, access_falls, issued, mra_fault_pkg::rclk_edges[0], reads[0], reads[1],
+                   $sformatf("first halves %0d (%0d to %0d), second halves %0d (%0d to %0d)",
+                             mra_fault_pkg::wclk_edges[0], first[0], first[1], mra_fault_pkg::wclk_edges[8],
+                             second[0], second[1])));
+
+    // Idle block
+    mra_fault_pkg::clear_clock_edges();
+    wait_ns(200.0);
+    for (int m = 0; m < 10; m++)
+      if (mra_fault_pkg::rclk_edges[m] != 0 || mra_fault_pkg::wclk_edges[m] != 0)
+        fail($sformatf("macro accesses, %s: macro %0d saw %0d read and %0d write edges in 200 ns idle, expected 0",
+                       what, m, mra_fault_pkg::rclk_edges[m], mra_fault_pkg::wclk_edges[m]));
+  endtask
+
+  // ==========================================================================
   // Test: sustained workload
   // ==========================================================================
 
@@ -1100,6 +1312,7 @@ module mra_tb;
     set_fabric(ORDER_RANDOM, 4, 50);
     power_up(0);
     wait_link_up(2000.0);
+    access_window_start();
 
     // Damaged first copies, forged copies and two headers naming one slot
     first = lines.size();
@@ -1144,6 +1357,9 @@ module mra_tb;
 
     release_cases();
     link_traces();
+    cut_by_absent_header();
+    wait_acked(20000.0, "link traces");
+    access_window_check("crc");
     want_counters = 1;
   endtask
 
@@ -1271,6 +1487,7 @@ module mra_tb;
     set_fabric(ORDER_RANDOM, 4, 40);
     power_up(0);
     wait_link_up(2000.0);
+    access_window_start();
 
     first = lines.size();
     add_lines(700, 1, 24, 10, 20, 100);
@@ -1313,6 +1530,8 @@ module mra_tb;
     end
     restarts_expected = bad.size();
     wait_acked(60000.0, "stored word errors");
+    access_window_check("ecc, stored word errors");
+    access_window_start();
 
     // A single error at every bit position of every data word and of the header
     first = add_epoch(72, 0);
@@ -1325,6 +1544,7 @@ module mra_tb;
       lines[first + j].header_flip_mask = 64'h1 << (j % 64);
     end
     wait_acked(20000.0, "single errors at every position");
+    access_window_check("ecc, single errors at every position");
     if (model.header_errors != bad.size())
       fail($sformatf("%0d header errors reached, expected %0d", model.header_errors, bad.size()));
     want_counters = 1;
@@ -1410,6 +1630,7 @@ module mra_tb;
     set_fabric(ORDER_RANDOM, 4, 60);
     power_up(0);
     wait_link_up(2000.0);
+    access_window_start();
 
     // Mid-traffic, at the minimum length, with the hub still sending
     /* verilator unroll_disable */
@@ -1473,6 +1694,7 @@ module mra_tb;
     apply_enabled = 1;
     wait_acked(10000.0, "apply_enable set again");
     clear_over_held_reset(DOMAIN_FAB);
+    access_window_check("reset_fab");
     want_counters = 1;
   endtask
 
@@ -1486,6 +1708,7 @@ module mra_tb;
     resend_timeout = 3000;
     power_up(0);
     wait_link_up(2000.0);
+    access_window_start();
 
     // Mid-traffic with writes outstanding and slow completions
     set_fabric(ORDER_RANDOM, 200, 500);
@@ -1533,6 +1756,8 @@ module mra_tb;
     wait_config("credit_limit = 128");
     add_lines(100, 1, 30, 0, 0, 0);
     clear_over_held_reset(DOMAIN_RX);
+    wait_acked(20000.0, "reset_rx");
+    access_window_check("reset_rx");
     restarts_exact = 1;
     want_counters = 1;
   endtask
@@ -1551,6 +1776,7 @@ module mra_tb;
     set_fabric(ORDER_RANDOM, 4, 30);
     power_up(1);
     wait_link_up(2000.0);
+    access_window_start();
     add_lines(40, 1, 10, 0, 0, 0);
     wait_acked(10000.0, "start");
 
@@ -1618,6 +1844,8 @@ module mra_tb;
         fail("link_up fell during reg_rst_n");
     end
     clear_reset_cases();
+    transfer_reset_cases();
+    access_window_check("sweep_config");
     restarts_exact = 0;
     want_counters = 0;
   endtask
@@ -1643,6 +1871,7 @@ module mra_tb;
     set_fabric(ORDER_RANDOM, 4, 20);
     power_up(1);
     wait_link_up(2000.0);
+    access_window_start();
     add_lines(100, 2, 20, 0, 0, 0);
     wait_acked(10000.0, "start");
 
@@ -1697,6 +1926,7 @@ module mra_tb;
       #(random_range(5, 80) / 100.0);
       reset_and_recover(DOMAIN_FAB, 3.6, "fab_rst_n after a barrier");
     end
+    access_window_check("sweep_gray");
     restarts_exact = 0;
     want_counters = 0;
   endtask
@@ -1721,6 +1951,7 @@ module mra_tb;
     rx_rst_n  = 1'b1;
     reg_rst_n = 1'b1;
     wait_link_up(3000.0);
+    access_window_start();
     add_lines(200, 1, 30, 10, 10, 50);
 
     // All three together in mid-traffic, each at its own minimum length
@@ -1776,6 +2007,7 @@ module mra_tb;
     wait_ns(random_range(300, 800));
     pulse_reset(DOMAIN_FAB, 3.6, 1);
     wait_acked(20000.0, "after single resets");
+    access_window_check("reset_all");
     restarts_exact = 0;
     want_counters = 1;
   endtask
@@ -2818,6 +3050,225 @@ module mra_tb;
     end
     if (idle == 0)
       fail("STATUS.config_pending reads 1 during each of six fab_rst_n at successive phases, expected 0 in one");
+  endtask
+
+  // ==========================================================================
+  // Resets in each cycle of a configuration transfer
+  // ==========================================================================
+
+  localparam logic [31:0] TRANSFER_CLEAR        = 32'h0000_0807;
+  localparam logic [31:0] TRANSFER_LINK_DISABLE = 32'h0000_8002;
+  localparam logic [31:0] TRANSFER_CREDITS      = 32'h0000_0203;
+  localparam logic [31:0] TRANSFER_NO_APPLY     = 32'h0000_8001;
+
+  // Counts expected in the reg_rst_n sweep
+  int transfer_completions;
+  int transfer_framing;
+
+  // Assertion in cycle offset of the swept clock, counted from the transfer
+  // start, one reg_clk edge after the edge that accepts the write. It lies
+  // 0.2 ns after an edge, or 0.6 ns when a reg_clk edge is within 0.1 ns,
+  // so that the block and the bench agree on the reg_clk edge at which
+  // reg_rst_n acts.
+  function automatic longint transfer_reset_ps(int domain, longint start_ps, int offset);
+    longint period;
+    longint t0;
+    longint t;
+    longint reg_edge;
+    period   = (domain == DOMAIN_FAB) ? fab_period_ps : rx_period_ps;
+    t0       = (domain == DOMAIN_FAB) ? fab_t0_ps : rx_t0_ps;
+    t        = edge_after(t0, period, start_ps + 2 * REG_PERIOD_PS + offset * period - 1) + 200;
+    reg_edge = edge_after(reg_t0_ps, REG_PERIOD_PS, t - 100);
+    if (reg_edge <= t + 100)
+      t += 400;
+    return t;
+  endfunction
+
+  // Reset of one domain at its minimum length from assert_ps
+  task automatic transfer_reset(int domain, longint assert_ps);
+    wait_until(assert_ps);
+    set_reset(domain, 1'b0);
+    wait_ns(minimum_length(domain));
+    set_reset(domain, 1'b1);
+  endtask
+
+  task automatic check_transfer_count(logic [11:0] addr, string name, int expected, string what);
+    logic [31:0] value;
+    read_reg(addr, value);
+    if (value !== 32'(expected))
+      fail($sformatf("%s: %s reads %0d, expected %0d", what, name, value, expected));
+  endtask
+
+  // reg_rst_n at 40 ns in a transfer of a word with a counter clear. A reset
+  // that acts at the edge that would start the transfer loses it, and
+  // neither domain clears. Once the transfer has started, its request stays
+  // high until the first reg_clk edge after the assertion, ten or more edges
+  // of either fast clock, so both domains see it and take the whole word
+  // (specification sections 4.1, 4.4 and 4.6). The defaults then follow.
+  task automatic reg_reset_in_transfer(int domain, int offset);
+    string  what;
+    longint start;
+    longint accepted;
+    longint assert_ps;
+    bit     started;
+    if (domain == DOMAIN_FAB)
+      what = $sformatf("reg_rst_n %0d fab_clk cycles from the transfer start", offset);
+    else
+      what = $sformatf("reg_rst_n %0d rx_clk cycles from the transfer start", offset);
+
+    // One counted event in each fast domain ahead of the write
+    event_at(EVENT_COMPLETION, edge_after(fab_t0_ps, fab_period_ps, now_ps() + 2000));
+    event_at(EVENT_FRAMING, edge_after(rx_t0_ps, rx_period_ps, now_ps() + 2000));
+    transfer_completions++;
+    transfer_framing++;
+
+    start     = clear_start(now_ps() + 20000);
+    assert_ps = transfer_reset_ps(domain, start, offset);
+    started   = assert_ps > start + 2 * REG_PERIOD_PS;
+    fork
+      clear_at(start, TRANSFER_CLEAR, accepted);
+      transfer_reset(DOMAIN_REG, assert_ps);
+    join
+    wait_ns(300.0);
+    u_csr.expect_read(REG_CTRL, CTRL_DEFAULT, $sformatf("CTRL after %s", what));
+    if (started) begin
+      transfer_completions = 0;
+      transfer_framing     = 0;
+    end
+    check_transfer_count(REG_COMPLETION_ERRORS, "COMPLETION_ERRORS", transfer_completions, what);
+    check_transfer_count(REG_FRAMING_ERRORS, "FRAMING_ERRORS", transfer_framing, what);
+  endtask
+
+  // rx_rst_n at 4 ns in a transfer that clears link_enable (even offsets) or
+  // sets credit_limit to 2 (odd offsets). The rx_clk domain takes the new
+  // value after its reset (interface section 7): the link stays down, or the
+  // new session is granted exactly two credits. A domain whose reset ends
+  // after the request has fallen is loaded again by a later transfer, and
+  // link_up must wait for that load (interface section 3.8).
+  task automatic rx_reset_in_transfer(int offset);
+    string       what;
+    longint      start;
+    longint      accepted;
+    longint      assert_ps;
+    logic [31:0] status;
+    bit          link_disable;
+    int          sessions;
+    link_disable = offset % 2 == 0;
+    if (link_disable)
+      what = $sformatf("rx_rst_n %0d rx_clk cycles from the transfer start, link_enable 0", offset);
+    else
+      what = $sformatf("rx_rst_n %0d rx_clk cycles from the transfer start, credit_limit 2", offset);
+    start     = clear_start(now_ps() + 20000);
+    assert_ps = transfer_reset_ps(DOMAIN_RX, start, offset);
+    sessions  = session_count;
+    fork
+      clear_at(start, link_disable ? TRANSFER_LINK_DISABLE : TRANSFER_CREDITS, accepted);
+      transfer_reset(DOMAIN_RX, assert_ps);
+    join
+
+    // link_enable 0: no session in the 0.2 us reload and well beyond
+    if (link_disable) begin
+      wait_ns(600.0);
+      read_reg(REG_STATUS, status);
+      if (session_count != sessions)
+        fail($sformatf("%s: link_up rose with link_enable 0", what));
+      if (status[0] !== 1'b0 || status[4] !== 1'b0)
+        fail($sformatf("%s: STATUS reads 0x%08h, expected link_up 0 and config_pending 0", what, status));
+      write_ctrl(1, 1, 128);
+      wait_link_up(5000.0);
+      return;
+    end
+
+    // credit_limit 2 from the first credit of the new session
+    credit_limit = 2;
+    wait_link_up(5000.0);
+    check_idle_credits(what);
+    credit_limit = 128;
+    write_ctrl(1, 1, 128);
+    wait_config(what);
+    check_idle_credits($sformatf("credit_limit 128 after %s", what));
+  endtask
+
+  // fab_rst_n at 3.6 ns in a transfer that sets apply_enable to 0, or back
+  // to 1. The fab_clk domain takes the new value after its reset: with 0 a
+  // line sent once the link is up again is not written, with 1 it is.
+  task automatic fab_reset_in_transfer(int offset);
+    string  what;
+    longint start;
+    longint accepted;
+    longint assert_ps;
+    bit     apply;
+    int     earlier;
+    what      = $sformatf("fab_rst_n %0d fab_clk cycles from the transfer start", offset);
+    apply     = offset % 2 != 0;
+    start     = clear_start(now_ps() + 20000);
+    assert_ps = transfer_reset_ps(DOMAIN_FAB, start, offset);
+    fork
+      clear_at(start, apply ? CTRL_DEFAULT : TRANSFER_NO_APPLY, accepted);
+      transfer_reset(DOMAIN_FAB, assert_ps);
+    join
+    apply_enabled = apply;
+    expect_restart();
+    wait_ns(100.0);
+    wait_link_up(5000.0);
+    if (apply)
+      wait_acked(5000.0, what);
+    else begin
+      earlier = u_fabric.write_count;
+      void'(add_epoch(1, 0));
+      wait_ns(400.0);
+      if (u_fabric.write_count != earlier)
+        fail($sformatf("%s: a line written after the reset, although the transfer cleared apply_enable", what));
+    end
+  endtask
+
+  // Each reset at its minimum length, asserted in each cycle of a fast clock
+  // from the edge that accepts the CTRL write to 50 ns after the transfer
+  // start, which covers the request, the copy and the acknowledge of both
+  // fast domains
+  task automatic transfer_reset_cases();
+    logic [31:0] value;
+    int          falls;
+    bit          credit_check;
+
+    // Counts to start from, with the link quiet for stray data flits
+    quiet_link("resets in a transfer");
+    wait_ns(300.0);
+    read_reg(REG_COMPLETION_ERRORS, value);
+    transfer_completions = int'(value);
+    read_reg(REG_FRAMING_ERRORS, value);
+    transfer_framing = int'(value);
+
+    // reg_rst_n in each rx_clk and each fab_clk cycle
+    falls = link_falls;
+    /* verilator unroll_disable */
+    for (int offset = -10; offset < 50; offset++)
+      reg_reset_in_transfer(DOMAIN_RX, offset);
+    /* verilator unroll_disable */
+    for (int offset = -12; offset < 63; offset++)
+      reg_reset_in_transfer(DOMAIN_FAB, offset);
+    if (link_falls != falls)
+      fail("link_up fell during reg_rst_n in a transfer");
+    check_idle_credits("defaults after reg_rst_n in each cycle of a transfer");
+    note("reg_rst_n in each rx_clk and fab_clk cycle of a transfer: cleared by both domains once it started");
+
+    // rx_rst_n in each rx_clk cycle, with the credit limit judged
+    credit_check       = u_hub.credit_check;
+    u_hub.credit_check = 1;
+    /* verilator unroll_disable */
+    for (int offset = -10; offset < 50; offset++)
+      rx_reset_in_transfer(offset);
+    u_hub.credit_check = credit_check;
+    note("rx_rst_n in each rx_clk cycle of a transfer: link_enable 0 and credit_limit 2 taken after the reset");
+
+    // fab_rst_n in each fab_clk cycle
+    /* verilator unroll_disable */
+    for (int offset = -12; offset < 63; offset++)
+      fab_reset_in_transfer(offset);
+    write_ctrl(1, 1, 128);
+    apply_enabled = 1;
+    wait_acked(5000.0, "apply_enable 1 after fab_rst_n in each cycle of a transfer");
+    note("fab_rst_n in each fab_clk cycle of a transfer: the new apply_enable taken after the reset");
   endtask
 
   // ==========================================================================

@@ -1,16 +1,17 @@
 // ----------------------------------------------------------------------------
-// mra_apply_frame.sv : apply unit with its neighbours' next-state registers
+// mra_apply_frame.sv : apply unit with neighbour registers and commit unit
 // ----------------------------------------------------------------------------
 
 // The apply unit computes its read enable a cycle early from next-state terms
 // of other units. This frame holds the flops that those terms load in the
-// block, so that both forms of the unit see the same relation:
+// block, or the unit that owns them, so that both forms of the unit see the
+// same relation:
 //   apply_enable is a flop loaded from apply_enable_next (the fab_clk
 //   configuration copy and its next state),
 //   restarting is a flop loaded from restarting_next, and flush is
 //   restarting or the restart notice (the fab_clk restart unit),
-//   ring_free is a flop loaded from ring_free_next, and set by reset or
-//   clear (the commit unit).
+//   ring_free, ring_free_next, epoch_open and epoch_open_next come from the
+//   commit unit itself, connected to the apply unit as in the block.
 // Every other input is free in every cycle. The proof script makes the
 // reference frame from this file: it renames the module, instantiates the
 // reference form and sets REFERENCE, which fans its one read enable out to
@@ -38,9 +39,8 @@ module mra_apply_frame
   input  logic                                  credit_ok_next,
   input  logic                                  tag_ok,
   input  logic                                  tag_ok_next,
-  input  logic                                  epoch_open,
-  input  logic                                  epoch_open_next,
-  input  logic                                  ring_free_next,
+  input  logic                                  complete_valid,
+  input  logic [TAG_BITS-1:0]                   complete_index,
   input  logic [TAG_BITS-1:0]                   next_tag,
   output logic                                  hold,
   output logic                                  issue,
@@ -64,9 +64,13 @@ module mra_apply_frame
   localparam bit REFERENCE = 1'b0;
 
   // The design form reads apply_enable and ring_free in assertions alone, so
-  // the frame keeps both registers for the pairing by name.
+  // the frame keeps both registers (ring_free the commit unit's) for the
+  // pairing by name.
   (* keep *) logic apply_enable;
   (* keep *) logic ring_free;
+  logic            ring_free_next;
+  logic            epoch_open;
+  logic            epoch_open_next;
   logic            restarting;
   logic            flush;
   logic            read_enable;
@@ -75,17 +79,32 @@ module mra_apply_frame
   always_ff @(posedge clk) begin
     apply_enable <= apply_enable_next;
     restarting   <= restarting_next;
-    if (reset || clear) begin
-      ring_free <= 1'b1;
-    end else begin
-      ring_free <= ring_free_next;
-    end
   end
 
   assign flush = restarting || restart_notice;
 
   // Unit
   mra_apply u_unit (.*);
+
+  // Commit unit
+  mra_commit u_commit (
+    .clk               (clk),
+    .reset             (reset),
+    .clear             (clear),
+    .issue             (issue),
+    .issue_barrier     (ahead_barrier),
+    .issue_epoch       (ahead_epoch),
+    .complete_valid    (complete_valid),
+    .complete_index    (complete_index),
+    .issue_index       (),
+    .epoch_open        (epoch_open),
+    .epoch_open_next   (epoch_open_next),
+    .ring_free         (ring_free),
+    .ring_free_next    (ring_free_next),
+    .ack_table         (),
+    .commit_count_gray (),
+    .epochs_committed  ()
+  );
 
   // Read enables
   if (REFERENCE) begin : g_reference

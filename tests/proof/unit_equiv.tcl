@@ -13,6 +13,7 @@ set design    $::env(PROOF_RTL)
 set unit      $::env(PROOF_UNIT)
 set release   [env_or PROOF_RELEASE 1_1]
 set frame     [env_or PROOF_FRAME {}]
+set frame_rtl [env_or PROOF_FRAME_RTL {}]
 set exports   [env_or PROOF_EXPORTS {}]
 set ports     [env_or PROOF_PORTS {}]
 set reference tests/cases/${unit}_${release}.sv
@@ -22,8 +23,9 @@ set reference tests/cases/${unit}_${release}.sv
 # ----------------------------------------------------------------------------
 
 # A unit that takes next-state terms of other units is proved inside a frame that holds their
-# registers. The reference frame is the same file with the module renamed, the reference form
-# instantiated and REFERENCE set, each replacement made exactly once.
+# registers, or the units themselves (PROOF_FRAME_RTL), which both frames share. The reference
+# frame is the same file with the module renamed, the reference form instantiated and REFERENCE
+# set, each replacement made exactly once.
 proc replace_once {text from to} {
     set count [regsub -all -- $from $text $to text]
     if {$count != 1} {
@@ -46,7 +48,7 @@ if {$frame ne {}} {
     close $handle
     set gold ${frame_module}_${release}
     set gate $frame_module
-    set frame_files [list $frame_reference $frame]
+    set frame_files [list {*}$frame_rtl $frame_reference $frame]
 } else {
     set gold ${unit}_${release}
     set gate $unit
@@ -57,7 +59,9 @@ if {$frame ne {}} {
 # Read
 # ----------------------------------------------------------------------------
 
-read_slang --top $gold --top $gate rtl/mra_pkg.sv rtl/mra_sync.sv rtl/mra_gray_sync.sv $reference $design {*}$frame_files
+set sources [list rtl/mra_pkg.sv rtl/mra_sync.sv rtl/mra_gray_sync.sv $reference $design {*}$frame_files]
+puts "unit_equiv: sources $sources"
+read_slang --top $gold --top $gate {*}$sources
 yosys proc
 
 # Immediate assertions of the RTL are checks, not logic, and have no model in the induction
