@@ -460,9 +460,10 @@ handoff-bad:
 # ----------------------------------------------------------------------------
 
 # What CI runs: the bench with mutants, the equivalence proofs of the restructured units and their
-# planted failures, the flow through global placement with its own checks and the floorplan targets,
-# their planted failures, and early sign-off on that placement
-ci: ci-bench proof proof-bad ci-flow check-floorplan-bad check-floorplan-walk-bad check-floorplan-gate-bad ci-early
+# planted failures, the planted macro gate faults of the OCC edge count, the flow through global
+# placement with its own checks and the floorplan targets, their planted failures, and early
+# sign-off on that placement
+ci: ci-bench proof proof-bad occ-edge-bad ci-flow check-floorplan-bad check-floorplan-walk-bad check-floorplan-gate-bad ci-early
 
 # The goals are judged by make signoff only, since the die area goal needs a layout that CI does not
 # build, and the goals check fails on a figure that the run did not measure
@@ -533,6 +534,16 @@ picture: $(BUILD)/6_final.odb
 	PICTURE_DATA=$(BUILD)/reports/picture.txt PICTURE_PNG=doc/mra_routed.png PICTURE_WIDTH=1000 PICTURE_HEIGHT=440 \
 	    $(PYTHON_EXE) flow/picture.py > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 	@test -s doc/mra_routed.png
+
+# Hold delay cells on paths with less than 25 ps of setup slack at SS in func, on the final database
+# and its extracted wires, for the run record
+.PHONY: hold-on-setup
+hold-on-setup: handoff
+	TIMING_CORNERS=SS HOLD_ODB=$(BUILD)/6_final.odb HOLD_SPEF=$(HANDOFF)/mra.spef \
+	    $(OPENROAD) -exit -no_init runs/hold_on_setup.tcl > $(LOGS)/hold_on_setup.log 2>&1 || { tail -20 $(LOGS)/hold_on_setup.log; exit 1; }
+	@grep -E '^(\[ERROR|Error)' $(LOGS)/hold_on_setup.log && exit 1 || true
+	@grep '^hold_on_setup:' $(LOGS)/hold_on_setup.log | tee $(BUILD)/reports/hold_on_setup.txt | head -40
+	@grep -q '^hold_on_setup: [0-9]* hold delay cells' $(BUILD)/reports/hold_on_setup.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -714,6 +725,7 @@ include model/Makefile.inc
 include tests/proof/Makefile.inc
 include tests/Makefile.inc
 include tests/physical/Makefile.inc
+include tests/occ/Makefile.inc
 
 clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.sdc $(STAMPS) $(BUILD)/reports $(BUILD)/lib

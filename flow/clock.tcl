@@ -370,7 +370,10 @@ proc balance_clock_groups {window buffer_name rounds} {
     # buffers whose gate pins came 11 to 26 ps after the other gates', and they set the domain's
     # insertion (384.6 ps on the placement estimate against 350.7 for the latest ungated flop). A late
     # gate's leaf buffer is sized up first, then the gate, and a gate that is largest and drives at
-    # least 8 flops is split. A register tree leaf over the ceiling is sized up.
+    # least 8 flops is split. A register tree leaf over the ceiling is sized up. Late gates are not
+    # moved up the tree: in two trials, once with every fab_clk gate late and once with the register
+    # tree delayed and about 60 late gates a round, each gate moved to the net ahead of its leaf
+    # buffer loaded that net until its other gates came late too, and the moves cascaded.
     set split 0
     for {set round 1} {$round <= $::clock_late_rounds} {incr round} {
         estimate_parasitics -placement
@@ -454,10 +457,27 @@ proc balance_clock_groups {window buffer_name rounds} {
                 if {$low >= $register_latest - $window} continue
                 if {$high > $register_latest - $::clock_delay_step} continue
             }
+            # A driver that also feeds clock buffers or gates takes the pad on its own flops alone,
+            # since a pad at its input would delay every branch below it as well. In the first trial
+            # of the register tree delay, a pad above a register tree buffer of nine loads took six
+            # of its leaf groups 19 to 30 ps late, over the ceiling.
+            set load_iterms [list $input]
+            set flops       {}
+            set branches    0
+            foreach iterm [clock_sinks [[driver_output $driver] getNet]] {
+                if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend flops $iterm
+                } else {
+                    incr branches
+                }
+            }
+            if {$branches} {
+                set load_iterms $flops
+            }
             set name "clkdelay_${round}_$padded"
-            insert_buffer -buffer_cell $buffer_name -load_pins [get_pins [$input getName]] \
+            insert_buffer -buffer_cell $buffer_name -load_pins [lmap iterm $load_iterms {get_pins [$iterm getName]}] \
                 -buffer_name $name -net_name $name
-            [$input getNet] setSigType CLOCK
+            [[lindex $load_iterms 0] getNet] setSigType CLOCK
             incr padded
         }
         set figures {}
@@ -468,6 +488,80 @@ proc balance_clock_groups {window buffer_name rounds} {
         if {!$padded} break
         detailed_placement
     }
+    unset_disable_timing $disabled
+}
+
+# The builder gives the gates' clock pins the latency of the register tree, so each gated group
+# stands about one gate delay behind the ungated flops: before balancing in the fab_clk tree of
+# power_pass_1 the gated group means stood +4.5 to +49.2 ps from the register tree (median +28.8),
+# and the late-group loop split 367 gates. A domain whose gated groups stand late as a whole has its
+# register tree delayed at the root instead, one delay buffer at a time at the input of the tree's
+# top buffer, while the median gated group stays more than half a step late and the latest ungated
+# flop stays under the ceiling. A buffer that takes it over the ceiling is taken out again.
+proc median {values} {
+    set sorted [lsort -real $values]
+    set count  [llength $sorted]
+    set middle [expr {$count / 2}]
+    if {$count % 2} {
+        return [lindex $sorted $middle]
+    }
+    return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+}
+
+proc gated_offsets {groups domain mean} {
+    set offsets {}
+    dict for {key group} $groups {
+        lassign $group group_domain kind driver input arrivals
+        if {$group_domain eq $domain && $kind eq "gated"} {
+            lappend offsets [expr {[arrival_mean $arrivals] - $mean}]
+        }
+    }
+    return $offsets
+}
+
+proc delay_register_trees {buffer_name rounds} {
+    set block    [ord::get_db_block]
+    set disabled [disable_scan_clock_inputs]
+    foreach {domain clock} $::fast_domains {
+        set net [$block findNet ${domain}_clock_regs]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            error "clock: no register tree net ${domain}_clock_regs"
+        }
+        set root [[$net getFirstOutput] getInst]
+        for {set round 1} {$round <= $rounds} {incr round} {
+            estimate_parasitics -placement
+            set groups [tree_groups]
+            lassign [dict get [register_tree_arrivals $groups] $domain] mean latest
+            set offsets [gated_offsets $groups $domain $mean]
+            if {![llength $offsets]} break
+            set offset [median $offsets]
+            puts [format "clock: %s register tree mean %.1f latest %.1f ps, gated groups median %+.1f ps" \
+                $domain $mean $latest $offset]
+            if {$offset < $::clock_delay_step / 2.0} break
+
+            set name "${domain}_regs_delay_$round"
+            insert_buffer -buffer_cell $buffer_name -load_pins [get_pins [$root getName]/A] \
+                -buffer_name $name -net_name $name
+            [[$root findITerm A] getNet] setSigType CLOCK
+            estimate_parasitics -placement
+            lassign [dict get [register_tree_arrivals [tree_groups]] $domain] new_mean new_latest
+            if {$new_latest > $::clock_insertion_ceiling} {
+                set buffer [$block findInst $name]
+                set input  [[$buffer findITerm A] getNet]
+                set middle [[$root findITerm A] getNet]
+                [$root findITerm A] disconnect
+                [$root findITerm A] connect $input
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $middle
+                puts [format "clock: %s delay buffer %d would take the latest flop to %.1f ps, over the ceiling, and is taken out" \
+                    $domain $round $new_latest]
+                break
+            }
+            puts [format "clock: %s register tree delayed by %.1f ps at %s" $domain [expr {$new_mean - $mean}] \
+                [$root getName]]
+        }
+    }
+    estimate_parasitics -placement
     unset_disable_timing $disabled
 }
 

@@ -63,32 +63,15 @@ repair_clock_nets
 buffer_scan_clock $::scan_clock_buffer
 
 # ----------------------------------------------------------------------------
-# Balancing
-# ----------------------------------------------------------------------------
-
-# The builder balances the gates' clock pins, not the flops behind them, and the register tree apart
-# from the gate tree. The groups are balanced against the register tree and the insertion ceiling,
-# and the macro clock pins are set through their gates.
-set_propagated_clock [all_clocks]
-repair_clock_slews $::clock_slew_target $::clock_slew_rounds
-balance_clock_groups $::clock_balance_window $::clock_delay_buffer $::clock_balance_rounds
-repair_clock_slews $::clock_slew_target $::clock_slew_rounds
-
-# The macro pins are set last, since the slew repair splits the buffers that drive their gates: in
-# the first trial with gates it left the rx_clk macro pins 36 to 48 ps early after the step had set
-# them 7 to 34 ps early
-step_macro_clock_pins $::macro_early_low $::macro_early_high $::macro_step_rounds
-
-# A gate moved or a pad resized in the step's last round leaves the estimate pending, and
-# insert_buffer below then stops with EST-0104 (inconsistent parasitics state)
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
 # OCC control flops
 # ----------------------------------------------------------------------------
 
 # The control flops share the clock pin's net with their gate. They get one buffer of their own,
-# beside them, so that each register of the block is clocked through a tree.
+# beside them, so that each register of the block is clocked through a tree. The buffer goes in
+# before balancing, because it changes the load on the clock pin's net: put in after it, in
+# power_pass_1, it moved every sink of the tree by about 13 ps. The estimate must be current for
+# insert_buffer (EST-0104).
+estimate_parasitics -placement
 foreach {port unit} {fab_clk u_fab_occ rx_clk u_rx_occ} {
     set net   [[$block findBTerm $port] getNet]
     set loads {}
@@ -114,6 +97,24 @@ foreach {port unit} {fab_clk u_fab_occ rx_clk u_rx_occ} {
     $control setSigType CLOCK
     puts "cts: [llength $loads] control flops of $unit on [$control getName]"
 }
+
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
+
+# The builder balances the gates' clock pins, not the flops behind them, and the register tree apart
+# from the gate tree. The groups are balanced against the register tree and the insertion ceiling,
+# and the macro clock pins are set through their gates.
+set_propagated_clock [all_clocks]
+repair_clock_slews $::clock_slew_target $::clock_slew_rounds
+delay_register_trees $::clock_delay_buffer $::clock_root_delay_rounds
+balance_clock_groups $::clock_balance_window $::clock_delay_buffer $::clock_balance_rounds
+repair_clock_slews $::clock_slew_target $::clock_slew_rounds
+
+# The macro pins are set last, since the slew repair splits the buffers that drive their gates: in
+# the first trial with gates it left the rx_clk macro pins 36 to 48 ps early after the step had set
+# them 7 to 34 ps early
+step_macro_clock_pins $::macro_early_low $::macro_early_high $::macro_step_rounds
 
 # ----------------------------------------------------------------------------
 # Trunk rule
@@ -182,7 +183,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Hold is repaired at both corners, with a margin for the estimate against extracted wires
-repair_timing -hold -hold_margin $::cts_hold_margin -max_buffer_percent $::hold_buffer_percent -skip_gate_cloning
+repair_timing -hold -hold_margin $::cts_hold_margin -setup_margin $::hold_setup_reserve \
+    -max_buffer_percent $::hold_buffer_percent -skip_gate_cloning
 detailed_placement
 estimate_parasitics -placement
 mend_hold $::hold_mend_cell $::hold_mend_rounds $::hold_mend_setup_reserve

@@ -60,7 +60,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin $::repair_slew_margin
 repair_timing -setup -setup_margin $::eco_setup_margin -max_passes 4 -skip_gate_cloning
-repair_timing -hold -hold_margin $::eco_hold_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::hold_setup_reserve -skip_gate_cloning
 mend_hold $::hold_mend_cell $::hold_mend_rounds $::hold_mend_setup_reserve 0
 
 set changed {}

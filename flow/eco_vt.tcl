@@ -14,9 +14,9 @@ set swaps $build_dir/5_4_vt_swaps.txt
 set step  $::env(ECO_VT_STEP)
 
 # The ECO's new route moves setup by a few ps either way. The misses it leaves are mended by swapping
-# cells to SLVT alone: the flavors share footprint and pins, so every wire stays as routed. Repair
-# removes the wires of every net on a cell it swaps, so a first session finds the swaps and a second
-# one makes them on a fresh copy of the database.
+# cells to their own SLVT twins alone: the flavors share footprint and pins, so every wire stays as
+# routed. A first session finds the swaps on extracted timing and a second one makes them on a fresh
+# copy of the database, which never held a trial swap.
 if {$step eq "find"} {
 
     # ------------------------------------------------------------------------
@@ -42,16 +42,13 @@ if {$step eq "find"} {
     # The global router follows every swap, and crashes without its incremental state
     set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::clock_route_min_layer-$::max_signal_layer
     global_route -start_incremental
-    repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-        -skip_buffer_removal -skip_size_down -match_cell_footprint
 
-    # The repair's footprint match also offers a cell of another function in the new flavor, such as
-    # BUFx4_ASAP7_75t_SL for HB4xp67_ASAP7_75t_L (in power_pass_1), whose pins differ. Such a change
-    # is taken as the old cell's own twin in the new flavor, or left out where no twin exists, so
-    # that every swap keeps the routed wires.
+    set swapped [own_twin_swaps $::vt_swap_margin $::vt_swap_rounds]
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+
+    # Every change must be a cell's own twin, and nothing may be added
     set channel [open $swaps w]
-    set twins   0
-    set dropped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name]} {
@@ -60,23 +57,13 @@ if {$step eq "find"} {
         set old [dict get $before $name]
         set new [[$inst getMaster] getName]
         if {$old eq $new} continue
-        set old_base [regsub {_ASAP7_75t_[LRS]+$} $old {}]
-        if {$old_base ne [regsub {_ASAP7_75t_[LRS]+$} $new {}]} {
-            regexp {_ASAP7_75t_[LRS]+$} $new flavor
-            set twin $old_base$flavor
-            if {$twin eq $old || [[ord::get_db] findMaster $twin] eq "NULL"} {
-                puts "eco_vt: $name changed from $old to $new, and $old has no twin in that flavor, so it is left"
-                incr dropped
-                continue
-            }
-            puts "eco_vt: $name changed from $old to $new, taken as $twin"
-            set new $twin
-            incr twins
+        if {[regsub {_ASAP7_75t_[LRS]+$} $old {}] ne [regsub {_ASAP7_75t_[LRS]+$} $new {}]} {
+            error "eco_vt: $name changed from $old to $new, which is not its own twin"
         }
         puts $channel [list $name $new]
     }
     close $channel
-    puts "eco_vt: $twins changes of function taken as flavor twins, $dropped left out"
+    puts "eco_vt: [dict size $swapped] cells swapped to SLVT"
     exit
 
 } elseif {$step ne "apply"} {

@@ -45,7 +45,7 @@ report_stage 5_1_grt_routed
 global_route -start_incremental
 repair_design -slew_margin $::repair_slew_margin
 repair_timing -setup -setup_margin $::route_setup_margin -max_passes 4 -skip_gate_cloning
-repair_timing -hold -hold_margin $::route_hold_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $::route_hold_margin -setup_margin $::hold_setup_reserve -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt

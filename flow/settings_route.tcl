@@ -51,6 +51,16 @@ set ::hold_mend_cell           HB4xp67_ASAP7_75t_L
 set ::hold_mend_rounds         8
 set ::hold_mend_setup_reserve  60
 
+# Hold repair puts no delay on a load whose setup slack would fall below this reserve, ps, so that a
+# stem shared with a setup-critical branch keeps its delay off. In power_pass_1 a 105 ps delay cell
+# stood on a path that closed at +1.4 ps.
+set ::hold_setup_reserve       25
+
+# Threshold swap on the routed ECO database: endpoints below the margin, ps, take one own-flavor
+# swap a round
+set ::vt_swap_margin       2
+set ::vt_swap_rounds       12
+
 # Clock gates: the OCC gates drive each domain's root, and no inferred gate drives more than the limit
 set ::occ_gate_cell        ICGx4_ASAP7_75t_L
 set ::clock_gate_limit     20
@@ -75,6 +85,7 @@ set ::clock_balance_rounds   4
 set ::clock_late_rounds      4
 set ::clock_delay_buffer     BUFx2_ASAP7_75t_L
 set ::clock_delay_step       25
+set ::clock_root_delay_rounds 3
 
 # Each gated group's mean arrival stands within this of its domain's ungated flop mean, ps: half the
 # delay step of one pad and 2.5 ps for the pad's spread (derived in clock.tcl)
