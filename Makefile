@@ -545,6 +545,15 @@ hold-on-setup: handoff
 	@grep '^hold_on_setup:' $(LOGS)/hold_on_setup.log | tee $(BUILD)/reports/hold_on_setup.txt | head -40
 	@grep -q '^hold_on_setup: [0-9]* hold delay cells' $(BUILD)/reports/hold_on_setup.txt
 
+# The tree stage's group report on the final database and its extracted wires, for the run record
+.PHONY: final-clock-groups
+final-clock-groups: handoff
+	TIMING_CORNERS=SS GROUPS_ODB=$(BUILD)/6_final.odb GROUPS_SPEF=$(HANDOFF)/mra.spef \
+	    $(OPENROAD) -exit -no_init runs/final_clock_groups.tcl > $(LOGS)/final_clock_groups.log 2>&1 || { tail -20 $(LOGS)/final_clock_groups.log; exit 1; }
+	@grep -E '^(\[ERROR|Error)' $(LOGS)/final_clock_groups.log && exit 1 || true
+	@cat $(BUILD)/reports/6_final_extracted_clock_groups.txt
+	@test -s $(BUILD)/reports/6_final_extracted_groups.txt
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
