@@ -584,3 +584,97 @@ within the pass's hold of +5.9 ps at FF, with every macro clock pin 1.4 to
 23.1 ps early at FF. The read enable copies are cleared by reset, and the
 gate-level runs of the sign-off command, from three random starts and from
 all ones, passed.
+
+7 Reading of release 2.1's first full pass
+==========================================
+
+7.1 Reading
+-----------
+
+The records of ``power_pass_1`` were read before release 2.1 was closed: the
+tree stage's group reports, the worst paths with their clock arrivals, the
+hold cells on them, the mutant draw, the proofs' frames and the threshold
+swap stage. The findings K1 to K7 came from that reading.
+
+7.2 Findings
+------------
+
+The findings of the reading and their cover are listed below.
+
+===== ========================================== ================================================ ==========================
+Id    Failing case                               Fix                                              Covered by
+===== ========================================== ================================================ ==========================
+K1    Serious. The gated fab_clk groups are      The OCC control buffers go in before balancing.  The tree stage's group
+      late. In ``power_trial_1`` they stood      Each fast register tree is delayed at its root   report at the tree and on
+      +2.9 to +53.7 ps from the register tree,   towards its gated groups' median, as far as the  the routed database, the
+      the port register group stood -27.6 ps     insertion ceiling allows, so that the register   gate count, and the own
+      from its reference at SS, and the          tree and the gate tree meet instead of every     checks clock-tree and
+      late-group loop split 367 more gates       late gate being split. An early pad above a      cells, in the release
+      (52.34% utilization). The OCC control      driver that also feeds branches goes on that     run's record
+      buffers went in after balancing and moved  driver's own flops alone.
+      every sink about 13 ps.
+K2    Serious. The hold cell ``hold19025`` sits  Hold repair at every stage keeps 25 ps of setup  ``make hold-on-setup``
+      on the worst setup path                    slack on each load that it delays                (``runs/hold_on_setup.tcl``)
+      (``macro_reg[273]`` to                     (``-setup_margin``), so that no delay goes on a  on the final database,
+      ``issue_data[238]``, +1.4 ps).             stem shared with a setup-critical branch. The    with its count before and
+                                                 flow's own endpoint delay cells already keep     after
+                                                 60 ps.
+K3    Serious. The mutant ``'!config_ack'        Resets in each cycle of a configuration          ``sweep_config``, the
+      inverted`` in ``u_rx_port.config_next``    transfer, for both fast copies, with the         mutant draw and its
+      survives (28 of 30), and no run asserts    outcome of the interface description             planted run
+      a reset in each rx_clk cycle of a          (verification plan, section 11).
+      configuration transfer.
+K4    The macro access rules are checked on      The edge count of every macro pin is checked in  The error and reset runs,
+      intact traffic alone.                      the error and reset runs against the rules for   and their planted runs
+                                                 damaged, cut and refused lines and reads after   (verification plan,
+                                                 a flush or reset.                                section 11)
+K5    The apply proof assumes that               The commit unit stands in the proof's frame, so  ``make proof`` and
+      ``ring_free_next`` is ``ring_free``'s      that both registers are its own.                 ``make proof-bad``
+      next state.                                                                                 (``proof-apply-2.0-
+                                                                                                  ring_free-bad``)
+K6    The threshold swap stage maps a change of  The stage swaps each cell on the worst path of   The stage's guard and log
+      function to the old cell's flavor twin     an endpoint below its margin to its own SLVT     in the release run
+      after the repair, untimed.                 twin alone, timing every trial swap.
+K7    The three planted failures of the OCC      ``make occ-edge-bad``, in ``make ci``.           ``make occ-edge-bad``
+      edge count ran outside the repository.
+===== ========================================== ================================================ ==========================
+
+7.3 What the runs showed
+------------------------
+
+The covers of K1 to K7 ran in ``release_2_1``, release 2.1's release run, as
+listed below, against ``power_pass_1`` (whose flow ``pass_1_rebuild`` built
+again with the same figures). H2 and H3 are judged with K1.
+
+===== ===========================================================================
+Id    Result
+===== ===========================================================================
+K1    Partly met. At SS on the extracted final database the fab_clk gated groups
+      stand -14.7 to +22.5 ps from the register tree, 46 of 541 outside 15 ps
+      (before: +1.3 to +52.1 ps, 885 of 925), and the rx_clk groups -7.7 to
+      +22.2 ps, 13 of 51 outside (before: 17 of 51). The clock-tree and cells
+      own checks pass: fab_clk port register group -5.0 ps at SS and -2.5 ps at
+      FF (before -27.6 and -17.4 ps), utilization 51.54% (before 52.34%), 615
+      clock gates (before 999). The remaining groups stand in ``tb/pending``
+      under the three-attempt rule, and H2 stays open with them. H3: the
+      latest gated fab_clk flop stood at 353.2 ps on the placement estimate,
+      over the 340 ps ceiling (before 359.4 ps), and the latest ungated one
+      at 339.4 ps; on the extracted wires insertion is 333.8 ps and the clock
+      swap stage swapped nothing. H3 stays open on the estimate.
+K2    Met on the worst paths. Hold delay cells on paths with less than 25 ps of
+      setup slack at SS in func: 5 of 3,114 (before 72 of 3,425, among them
+      ``hold19025`` on the +1.4 ps path). The nearest stands on a path of
+      +7.1 ps; none is on a path of the worst endpoints (+3.9 ps fab_clk, +7.2
+      ps rx_clk).
+K3    Met. Mutants 29 of 30, control 20 of 20; ``sweep_config`` catches the
+      mutant, and failed on it as planted (verification plan, section 11).
+K4    Met. The edge count ran in eight runs and failed on three planted faults.
+K5    Met. ``make proof`` passed with the commit unit in the frame, and
+      ``proof-apply-2.0-ring_free-bad`` failed as planted.
+K6    Met. The stage's find step swapped no cell in the release run, since no
+      endpoint stood below its 2 ps margin after the ECO (+3.9 ps). Its swap
+      procedure was tried once outside the flow, on ``pass_1_rebuild``'s tree
+      stage database with a 30 ps margin: 142 cells to their own SLVT twins
+      in two rounds, worst setup -6.3 to +4.7 ps on the placement estimate.
+K7    Met. ``make occ-edge-bad`` passed its three targets and runs in ``make ci``.
+===== ===========================================================================

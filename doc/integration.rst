@@ -541,8 +541,10 @@ its budget less 2% per rail, as in section 6.1.
 11 Release 2.1
 ==============
 
-Release 2.1 is built at the head and is not signed off. Release 2.0 stays the
-release to integrate at 1.25 GHz.
+Release 2.1 is signed off at the commit that the README names, for the
+1.25 GHz grade, beside release 2.0. It is release 2.0's function with every
+macro clock pin gated by its own port enable, for a power goal of at most
+75 mW on the workload at TT.
 
 11.1 Changes seen from outside
 ------------------------------
@@ -551,15 +553,45 @@ Release 2.1 keeps release 2.0's pins, register map (``ID`` revision 0x02),
 modes, clocks, port budgets and abstract view. Every macro clock pin is gated
 by its own port enable (specification, section 11), so an idle block clocks no
 macro in func. Nothing at the ports changes cycle for cycle: the read enable
-is computed one cycle ahead and proved equal to release 2.0's. In shift and
-capture ``test_mode`` holds every macro gate open, so the tester's sequences
-of section 4 stand as they are, and the gates' enable pins are not observed by
-capture.
+is computed one cycle ahead and proved equal to release 2.0's.
 
-11.2 Power
+11.2 Test
+---------
+
+In shift and capture ``test_mode`` holds every macro gate open, so that every
+macro clock pin follows its domain's OCC output, and the tester's sequences of
+section 4 stand as they are. The macro gates' enable pins are not observed by
+capture: a fault on a gate's enable, or on the logic that drives it, is not
+seen by the scan test. The gates' own test enables are tied to ``test_mode``
+and not to ``scan_en``.
+
+11.3 Macro accesses
+-------------------
+
+Each macro clock pin sees one rising edge per access of its port in func and
+none in any other cycle (specification, section 11.3). A stored line writes
+each data macro once, data macro 4 twice (once per half) and the header macro
+once. A line that fails its CRC makes the same eleven writes, since they are
+made before the CRC is known. A line cut short by framing after its first
+data flit writes data macros 0 to 4 and the header macro, and one cut before
+it writes nothing. A refused header writes nothing for itself or its data
+flits. Each read made reads all ten macros. A link restart discards the lines
+read and not yet issued, and each resent line that is stored is written and
+read again, so after a restart only the rule holds, not a count. Macro power
+therefore follows the traffic that the hub sends, errors and resends
+included.
+
+11.4 Power
 ----------
 
-The block's power on the workload run at TT falls from release 2.0's 117.6 mW
-to a goal of at most 75 mW, almost all of it at the macro clock pins. The
-figure of a release 2.1 layout is given in its run record, and rests on the
-macro's typical-only view (section 8).
+The block's power on the workload run at TT is 66.6 mW in ``release_2_1``,
+against release 2.0's 117.6 mW and the goal of at most 75 mW. Almost all of
+the fall is at the macro clock pins, and the tree's clock power is 6.9 mW. The
+figure is an estimate, and an integrator should budget with margin on it, for
+three reasons. The register file macro has a typical-only timing and power
+view, so its 42.7 mW is what that view states (section 8). The activity is the
+sign-off workload's (``+test=workload +seed=1``, 2,503 lines stored in 12.5
+us), taken from a run without cell delays, so glitch power is left out. Macro
+power follows the traffic (section 11.3), so a hub that sends at the peak of
+0.40 lines per ns, or that resends often, draws more than the workload.
+Static IR drop on the same run is 0.51% on VDD and 0.61% on VSS.

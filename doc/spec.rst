@@ -1618,11 +1618,19 @@ fast domains crossed between the two with about 44 ps given away.
 
 From release 2.1 the tree stage balances each gated group's mean arrival to
 within 15 ps of its domain's ungated flop mean, in both directions, on
-placement parasitics. A group later than that has its leaf buffer sized up,
+placement parasitics. The tree builder gives the gates' clock pins the
+register tree's latency, so each gated group stands about one gate delay
+behind the ungated flops, about 29 ps on fab_clk. The OCC control buffers go
+in first, since they change the load on the clock pins' nets. Then a domain
+whose gated groups stand late as a whole has its register tree delayed at the
+root, one BUFx2 at a time at the input of the tree's top buffer, while the
+median gated group is more than half a pad step late and the latest ungated
+flop stays under the insertion ceiling. A group later than that has its leaf buffer sized up,
 then its gate, and a gate of at least 8 flops is split. A group earlier than
 that gets one delay pad (a BUFx2 of about 25 ps) when the pad lands it inside
 the window and below the insertion ceiling or the latest ungated flop,
-whichever is higher. The window of 15 ps is half the 25 ps step of one pad
+whichever is higher. The pad goes on the group's own flops where its driver
+also feeds other branches of the tree. The window of 15 ps is half the 25 ps step of one pad
 plus 2.5 ps for the pads' spread, the finest the pad allows. With a group
 spread of about 20 ps, no gated flop then stands more than about 25 ps from
 the register tree's mean. The macro clock pins are not gated groups and keep

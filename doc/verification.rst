@@ -1387,6 +1387,11 @@ a header flit with line header 0 absent while data flits are due
 only points not reached are the default branch of the ``mra_fab_restart``
 state decode (lines 77 and 78), as in section 7.1.
 
+The release run of release 2.1, ``release_2_1`` (commit a10cff9), gave the
+same figures: bench 18 of 18, mutants 29 of 30 with the skid select
+survivor, lines 99.77% and branches 99.68%, and the gate-level runs 24 of 24
+on the synthesized and final netlists.
+
 ``sweep_config`` now simulates 173 us against 38 us before, and takes about
 3 s of the twelve runs' wall-clock time. ``crc`` simulates 1 us more for its
 directed case, and no other run changed by a whole microsecond.

@@ -137,3 +137,9 @@ power_pass_1,same run,6_final,capture,1.4,0.0,5.9,0,0,8667.7,hold SS/TT/FF +16.2
 ci_rehearsal_23,clean clone of 21686e9 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 23 min 29 s: bench-skid, design, bench, coverage, mutants (28 of 30), five proofs and their plants, flow and floorplan checks with three planted failures, early sign-off PARTIAL; ci: 9 passed"
 ci_rehearsal_24,clean clone of 83ba4f7 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 24 min 8 s beside the confirmation clone of 438dbb8; ci: 9 passed"
 ci_rehearsal_25,clean clone of a9b9f50 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 24 min 20 s; ci: 9 passed"
+pass_1_rebuild,fresh clone of 908bdec (power_pass_1's flow),6_final,fab_clk,1.4,0.0,5.9,0,0,,"make final; every timing figure equal to power_pass_1's; before figures of K1 and K2 (hold cells on setup paths 72 of 3425, fab_clk gated groups 885 of 925 outside 15 ps)"
+k1_trial,clone of 908bdec with the tree stage changes of 10e1da1,4_1_cts_built,fab_clk,,,,,,,"register tree root delay 19.4 ps, fab_clk gated groups 47 of 541 outside 15 ps on the estimate, a pad above a register tree branch took six leaf groups late (mended)"
+k1_trial,same clone from the tree stage on at the flow of a10cff9,6_final,fab_clk,3.9,0.0,5.9,0,0,,"every report equal to release_2_1's; clock-tree and cells own checks passed"
+release_2_1,fresh clone of a10cff9,6_final,fab_clk,3.9,0.0,5.9,0,0,8490.1,"SIGNOFF PASS 27; power 66.58 mW; hold SS/TT/FF +9.3/+11.0/+5.9 ps; utilization 51.54%; area is the command's count"
+release_2_1,same run,6_final,rx_clk,7.2,0.0,5.9,0,0,8490.1,
+ci_rehearsal_26,clean clone of eb9ab68 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 43 min 54 s beside two flow runs; ci: 10 passed"
