@@ -436,7 +436,7 @@ G1    The scan step ties the test enable of      The macro gates carry an instan
       pass neither OCC pulse.
 G2    A macro clock pin is 25 fF. A one-sink     Each macro gate is a fixed ICGx5, and meets 60   The sign-off command's
       ICGx2 drives it with about 99 ps of slew   ps at TT on extracted wires. Every gate enable   clocks check (slew at
-      at TT against 60 ps. With a stronger gate  comes straight from a register, and             TT), setup at the gates'
+      at TT against 60 ps. With a stronger gate  comes straight from a register, and              TT), setup at the gates'
       the enable must still settle gate delay    read_enable is computed one cycle ahead into a   enable pins in func at SS,
       plus enable setup, about 95 ps, ahead of   register, with a proof of the apply unit         and ``make proof`` with
       the macro pin's edge, against release      against its release 2.0 form.                    its planted failure
@@ -522,8 +522,8 @@ H3    The tree stage has no insertion ceiling.   The tree stage builds to 340 ps
                                                  release_2_0's routed database) inside 350 ps,    extracted figure, in the
                                                  so that the clock swap stage trims.              record
 H4    Every fab_clk sink arrived about 6 ps      Traced, not mended. The tree builder moves each  The first full pass's
-      later from release_2_0 on than in pass_2,  OCC mux from beside its gate to the middle of its record (OCC gate to mux
-      and the cause was not traced.              sinks, so the OCC gate drives about 50 um of     net load)
+      later from release_2_0 on than in pass_2,  OCC mux from beside its gate to the middle of    record (OCC gate to mux
+      and the cause was not traced.              its sinks, so the OCC gate drives about 50 um of net load)
                                                  wire to its mux. That wire's load follows the
                                                  signal nets routed beside it: 9.1 fF in pass_2,
                                                  11.6 fF in release_2_0, which accounts for the
@@ -678,3 +678,4 @@ K6    Met. The stage's find step swapped no cell in the release run, since no
       in two rounds, worst setup -6.3 to +4.7 ps on the placement estimate.
 K7    Met. ``make occ-edge-bad`` passed its three targets and runs in ``make ci``.
 ===== ===========================================================================
+
