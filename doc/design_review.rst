@@ -668,7 +668,8 @@ K2    Met on the worst paths. Hold delay cells on paths with less than 25 ps of
       ps rx_clk).
 K3    Met. Mutants 29 of 30, control 20 of 20; ``sweep_config`` catches the
       mutant, and failed on it as planted (verification plan, section 11).
-K4    Met. The edge count ran in eight runs and failed on three planted faults.
+K4    Met. The edge count ran in eight windows of seven runs and failed on three
+      planted faults.
 K5    Met. ``make proof`` passed with the commit unit in the frame, and
       ``proof-apply-2.0-ring_free-bad`` failed as planted.
 K6    Met. The stage's find step swapped no cell in the release run, since no
