@@ -677,6 +677,10 @@ K6    Met. The stage's find step swapped no cell in the release run, since no
       procedure was tried once outside the flow, on ``pass_1_rebuild``'s tree
       stage database with a 30 ps margin: 142 cells to their own SLVT twins
       in two rounds, worst setup -6.3 to +4.7 ps on the placement estimate.
+      The stage itself ran once with a 10 ps margin on ``release_2_1``'s ECO
+      database (``vt_trial``, outside the flow): 37 endpoints below it, 26
+      cells swapped to their own SLVT twins in one round, worst setup +3.9
+      to +10.0 ps, and the apply step kept every wire.
 K7    Met. ``make occ-edge-bad`` passed its three targets and runs in ``make ci``.
 ===== ===========================================================================
 

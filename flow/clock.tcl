@@ -497,7 +497,8 @@ proc balance_clock_groups {window buffer_name rounds} {
 # and the late-group loop split 367 gates. A domain whose gated groups stand late as a whole has its
 # register tree delayed at the root instead, one delay buffer at a time at the input of the tree's
 # top buffer, while the median gated group stays more than half a step late and the latest ungated
-# flop stays under the ceiling. A buffer that takes it over the ceiling is taken out again.
+# flop stays under the ceiling. A buffer that takes it over the ceiling is taken out again
+# (remove_dead_buffers, scan.tcl).
 proc median {values} {
     set sorted [lsort -real $values]
     set count  [llength $sorted]
@@ -546,13 +547,12 @@ proc delay_register_trees {buffer_name rounds} {
             estimate_parasitics -placement
             lassign [dict get [register_tree_arrivals [tree_groups]] $domain] new_mean new_latest
             if {$new_latest > $::clock_insertion_ceiling} {
-                set buffer [$block findInst $name]
-                set input  [[$buffer findITerm A] getNet]
+                # insert_buffer numbers the names it is given, so the buffer is found as the driver
                 set middle [[$root findITerm A] getNet]
+                set buffer [[$middle getFirstOutput] getInst]
                 [$root findITerm A] disconnect
-                [$root findITerm A] connect $input
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $middle
+                [$root findITerm A] connect [[$buffer findITerm A] getNet]
+                remove_dead_buffers $middle
                 puts [format "clock: %s delay buffer %d would take the latest flop to %.1f ps, over the ceiling, and is taken out" \
                     $domain $round $new_latest]
                 break
