@@ -144,3 +144,4 @@ release_2_1,fresh clone of a10cff9,6_final,fab_clk,3.9,0.0,5.9,0,0,8490.1,"SIGNO
 release_2_1,same run,6_final,rx_clk,7.2,0.0,5.9,0,0,8490.1,
 ci_rehearsal_26,clean clone of eb9ab68 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 43 min 54 s beside two flow runs; ci: 10 passed"
 vt_trial,release_2_1's 5_3_eco.odb with flow/eco_vt.tcl at a 10 ps margin,5_4_vt,fab_clk,10.0,0.0,5.9,,,,"own-twin swap trial outside the flow: 37 endpoints below 10 ps, 26 cells to their SLVT twins in one round, guard and require_wires passed"
+ci_rehearsal_27,clean clone of 91d9696 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 40 min 54 s with the machine otherwise idle; ci: 10 passed"
