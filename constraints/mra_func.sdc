@@ -125,8 +125,9 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks fab_clk]
 
 # reg_clk is asynchronous to both fast clocks. Configuration words are held while a synchronized
-# handshake qualifies them, and counters cross by handshake, so each path is bounded to the fast
-# period and has no hold check.
+# handshake qualifies them, counters cross by handshake, and the register port's busy flag reaches
+# rx_clk through a two-stage synchronizer, so each path is bounded to the fast period and has no
+# hold check.
 set_max_delay -ignore_clock_latency 800     -from [get_clocks reg_clk] -to [get_clocks fab_clk]
 set_max_delay -ignore_clock_latency 800     -from [get_clocks fab_clk] -to [get_clocks reg_clk]
 set_max_delay -ignore_clock_latency 1000    -from [get_clocks reg_clk] -to [get_clocks rx_clk]

@@ -159,6 +159,8 @@ module mra
 
   logic [CONFIG_BITS-1:0]              rx_config;
   logic                                rx_config_loaded;
+  logic                                config_busy;          // reg_clk
+  logic [POINTER_BITS:0]               credit_sequence;
 
   mra_link_rx u_link_rx (
     .clk             (rx_clock),
@@ -222,6 +224,8 @@ module mra
     .ready_table         (ready_table),
     .ready_count_gray    (ready_count_gray),
     .read_sequence       (read_sequence),
+    .credit_sequence     (credit_sequence),
+    .credit_limit        (rx_config[15:8]),
     .crc_errors          (crc_errors),
     .dropped_lines       (dropped_lines),
     .window_error_event  (window_error_event),
@@ -233,6 +237,7 @@ module mra
     .reset           (rx_reset),
     .link_enable     (rx_config[0]),
     .config_loaded   (rx_config_loaded),
+    .config_busy     (config_busy),
     .fab_restart_req (fab_restart_req),
     .fab_restart_ack (fab_restart_ack),
     .link_up         (link_up),
@@ -256,7 +261,8 @@ module mra
     .link_ack_valid    (link_ack_valid),
     .link_ack_seq      (link_ack_seq),
     .link_ack_epoch    (link_ack_epoch),
-    .link_credit       (link_credit)
+    .link_credit       (link_credit),
+    .credit_sequence   (credit_sequence)
   );
 
   // ---------------------------------------------------------------------------
@@ -417,6 +423,7 @@ module mra
     .config_word  (config_word),
     .config_req   (config_req),
     .config_ack   (config_ack),
+    .config_busy  (config_busy),
     .snapshot_req (snapshot_req),
     .snapshot_ack (snapshot_ack),
     .rx_snapshot  (rx_snapshot),

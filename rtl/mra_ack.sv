@@ -17,7 +17,8 @@ module mra_ack
   output logic                       link_ack_valid,
   output logic [SEQ_BITS-1:0]        link_ack_seq,
   output logic [EPOCH_BITS-1:0]      link_ack_epoch,
-  output logic [1:0]                 link_credit
+  output logic [1:0]                 link_credit,
+  output logic [POINTER_BITS:0]      credit_sequence   // low bits of L
 );
 
   localparam int ENTRY_BITS = SEQ_BITS + EPOCH_BITS;
@@ -42,6 +43,8 @@ module mra_ack
   );
 
   // A restart notice arrives no later than this stage and cancels its change.
+  // The fields return to 0 with link_up itself, one cycle ahead of the
+  // restart clear that follows a link_enable of 0.
   // The newest entry's index is registered beside it so the wide table
   // select comes straight from flops.
   always_ff @(posedge clk) begin
@@ -65,6 +68,10 @@ module mra_ack
         commit_seen    <= commit_delayed;
         link_ack_seq   <= newest_entry[SEQ_BITS-1:0];
         link_ack_epoch <= newest_entry[ENTRY_BITS-1:SEQ_BITS];
+      end
+      else if (!link_up_next) begin
+        link_ack_seq   <= '0;
+        link_ack_epoch <= '0;
       end
     end
   end
@@ -108,5 +115,7 @@ module mra_ack
       link_credit      <= grant;
     end
   end
+
+  assign credit_sequence = credit_limit_seq;
 
 endmodule

@@ -45,6 +45,7 @@ module mra_commit
   logic [TAGS-1:0]                    tail;
   logic [TAGS-1:0]                    newest;
   logic [TAGS-1:0]                    after_tail;
+  logic [TAGS-1:0]                    head_leaving;
   logic [TAG_BITS-1:0]                tail_index;
   logic [TAG_BITS-1:0]                newest_index;
   logic [SEQ_BITS-1:0]                line_sequence;
@@ -105,8 +106,12 @@ module mra_commit
   assign increment       = issue ? (epoch_open ? newest : tail) : '0;
   assign epoch_open_next = issue ? !issue_barrier : epoch_open;
 
-  // Commits only free entries, so leaving them out makes this flag late, never early.
-  assign ring_free_next = open ? ((after_tail & entry_valid) == '0) : ((tail & entry_valid) == '0);
+  // The entry that the tail offers next is valid only when every other entry
+  // is, and is then the oldest one, the head. A finished head commits in this
+  // cycle, so it counts as free without the leading run's prefix.
+  assign head_leaving   = head & entry_finished;
+  assign ring_free_next = open ? ((after_tail & entry_valid & ~head_leaving) == '0)
+                               : ((tail & entry_valid & ~head_leaving) == '0);
 
   always_ff @(posedge clk) begin
     if (restart) begin

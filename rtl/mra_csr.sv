@@ -25,6 +25,7 @@ module mra_csr
   output logic [CONFIG_BITS-1:0]              config_word,
   output logic [1:0]                          config_req,
   input  logic [1:0]                          config_ack,
+  output logic                                config_busy,      // to rx_clk
 
   // Snapshots
   output logic [1:0]                          snapshot_req,
@@ -158,6 +159,21 @@ module mra_csr
     end
     else if (config_idle) begin
       config_pending <= 1'b0;
+    end
+  end
+
+  // A transfer is waiting or under way, from the write or the missing copy
+  // that asks for it until both acknowledges have dropped. link_up rises only
+  // with this flag low, so a word taken by a domain leaving reset never
+  // raises it while a later write is still on its way. The flag rises no
+  // later than the request of any transfer and falls one cycle after the
+  // last acknowledge.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_busy <= 1'b1;
+    end
+    else begin
+      config_busy <= write_ctrl || not_loaded || config_pending || (|config_req) || (|config_ack_sync);
     end
   end
 

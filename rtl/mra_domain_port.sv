@@ -122,16 +122,11 @@ module mra_domain_port
   // Snapshot
   // ---------------------------------------------------------------------------
 
+  // The handshake runs on in reset, so that the register port reads the
+  // cleared counters, the status of a domain in reset and config_loaded 0
+  // while the reset lasts.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      snapshot_ack <= 1'b0;
-    end
-    else if (snapshot_req_sync && !snapshot_ack) begin
-      snapshot_ack <= 1'b1;
-    end
-    else if (!snapshot_req_sync && snapshot_ack) begin
-      snapshot_ack <= 1'b0;
-    end
+    snapshot_ack <= snapshot_req_sync;
   end
 
   always_ff @(posedge clk) begin

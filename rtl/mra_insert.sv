@@ -39,6 +39,8 @@ module mra_insert
   output logic [TABLE_DEPTH*POINTER_BITS-1:0] ready_table,
   output logic [COUNT_BITS-1:0]               ready_count_gray,
   output logic [POINTER_BITS:0]               read_sequence,     // low bits of R
+  input  logic [POINTER_BITS:0]               credit_sequence,   // low bits of L
+  input  logic [7:0]                          credit_limit,      // 1 to 128
 
   // Events and status
   output logic [1:0]                          crc_errors,
@@ -51,7 +53,10 @@ module mra_insert
   localparam int CODE_BITS      = WORD_BITS + 8;
   localparam int HEADER_BITS    = STORED_CHECK_LSB;
   localparam int HIGH_BITS      = SEQ_BITS - SLOT_BITS;
-  localparam int LOOKAHEAD      = 4;      // read_advance saturates here
+  localparam int READ_STEPS     = 4;      // read_advance saturates here
+  localparam int GROUP_SLOTS    = 8;
+  localparam int GROUPS         = SLOTS / GROUP_SLOTS;
+  localparam int GROUP_BITS     = SLOT_BITS - 3;
 
   // ---------------------------------------------------------------------------
   // SEC-DED masks
@@ -290,7 +295,7 @@ module mra_insert
     return one_hot;
   endfunction
 
-  logic [POINTER_BITS-1:0] clear_slot [LOOKAHEAD];
+  logic [POINTER_BITS-1:0] clear_slot [READ_STEPS];
   logic [SLOTS-1:0]        read_mask;
   logic [SLOTS-1:0]        release_mask;
   logic [SLOTS-1:0]        reserve_mask;
@@ -300,7 +305,7 @@ module mra_insert
     read_mask    = '0;
     release_mask = '0;
     reserve_mask = '0;
-    for (int k = 0; k < LOOKAHEAD; k++) begin
+    for (int k = 0; k < READ_STEPS; k++) begin
       clear_slot[k] = read_seq[POINTER_BITS-1:0] + POINTER_BITS'(k);
       if (3'(k) < read_advance) begin
         read_mask = read_mask | decode(clear_slot[k][SLOT_BITS-1:0]);
@@ -358,63 +363,108 @@ module mra_insert
   // In-order pointer
   // ---------------------------------------------------------------------------
 
+  // The 128 slots form 16 groups of eight. In one cycle I passes the valid
+  // slots from I to the end of its group and, when it reaches that end, every
+  // following group whose eight slots are all valid, so any run of received
+  // lines is passed within two cycles. I never passes R + 128, where the slots
+  // of unread lines come round again: R's group is never passed whole, and
+  // within it I stops at R's slot once it lies eight or more beyond R.
+  logic [POINTER_BITS-1:0] read_low;
   logic [POINTER_BITS-1:0] in_order_ahead;
-  logic [SLOT_BITS-1:0]    look_slot [LOOKAHEAD];
-  logic [LOOKAHEAD-1:0]    look_valid;
-  logic [LOOKAHEAD-1:0]    look_barrier;
-  logic [2:0]              run;
-  logic [POINTER_BITS-1:0] cover_base;
-  logic [2:0]              cover_count;
-  logic [LOOKAHEAD-1:0]    cover_barrier;
+  logic [GROUP_BITS-1:0]   group;
+  logic [2:0]              offset;
+  logic [GROUP_BITS-1:0]   read_group;
+  logic [GROUPS-1:0]       group_full;
+  logic [GROUPS-1:0]       group_pass;
+  logic [GROUPS-1:0]       pass_from;        // group_pass from I's group on
+  logic [GROUPS-1:0]       pass_prefix;      // groups after I's group, all passable
+  logic [7:0]              group_valid;
+  logic                    window_end;       // I lies in R's group, 8 or more beyond R
+  logic [7:0]              walk;
+  logic [7:0]              walk_prefix;
+  logic                    group_done;
+  logic [2:0]              stop_offset;
+  logic [GROUP_BITS-1:0]   full_run;
+  logic [POINTER_BITS-1:0] in_order_next;
 
-  // I never passes R + 128, where slots of unread lines come round again
-  assign in_order_ahead = in_order - read_seq[POINTER_BITS-1:0];
+  assign read_low       = read_seq[POINTER_BITS-1:0];
+  assign in_order_ahead = in_order - read_low;
+  assign group          = in_order[SLOT_BITS-1:3];
+  assign offset         = in_order[2:0];
+  assign read_group     = read_low[SLOT_BITS-1:3];
+  assign window_end     = group == read_group && in_order_ahead[POINTER_BITS-1:3] != '0;
 
   always_comb begin
-    for (int k = 0; k < LOOKAHEAD; k++) begin
-      look_valid[k]   = valid[look_slot[k]] & (in_order_ahead <= POINTER_BITS'(SLOTS - 1 - k));
-      look_barrier[k] = barrier[look_slot[k]];
+    for (int h = 0; h < GROUPS; h++) begin
+      group_full[h] = &valid[GROUP_SLOTS*h +: GROUP_SLOTS];
+      group_pass[h] = group_full[h] && GROUP_BITS'(h) != read_group;
     end
-    run = 3'd0;
-    for (int k = LOOKAHEAD - 1; k >= 0; k--) begin
-      if (look_valid[k]) begin
-        run = run + 3'd1;
-      end
-      else begin
-        run = 3'd0;
-      end
-    end
-  end
+    group_valid = valid[GROUP_SLOTS*group +: GROUP_SLOTS];
 
-  // The slots ahead of I are registered beside it, so no adder precedes the
-  // lookup.
-  always_ff @(posedge clk) begin
-    if (reset || clear) begin
-      in_order    <= '0;
-      cover_base  <= '0;
-      cover_count <= 3'd0;
-      for (int k = 0; k < LOOKAHEAD; k++) begin
-        look_slot[k] <= SLOT_BITS'(k);
-      end
+    // Slots below the offset count as passed, so the run starts at bit 0
+    for (int j = 0; j < GROUP_SLOTS; j++) begin
+      walk[j] = (group_valid[j] && !(window_end && 3'(j) >= read_low[2:0])) || 3'(j) < offset;
+    end
+    walk_prefix[0] = walk[0];
+    for (int j = 1; j < GROUP_SLOTS; j++) begin
+      walk_prefix[j] = walk_prefix[j-1] & walk[j];
+    end
+    group_done  = walk_prefix[GROUP_SLOTS-1];
+    stop_offset = '0;
+    for (int j = 0; j < GROUP_SLOTS - 1; j++) begin
+      stop_offset = stop_offset + 3'(walk_prefix[j]);
+    end
+
+    // Whole groups after I's group, up to the first one that is not passable
+    for (int j = 0; j < GROUPS; j++) begin
+      pass_from[j] = group_pass[GROUP_BITS'(GROUP_BITS'(j) + group)];
+    end
+    pass_prefix[0] = 1'b1;
+    for (int j = 1; j < GROUPS; j++) begin
+      pass_prefix[j] = pass_prefix[j-1] & pass_from[j];
+    end
+    full_run = '0;
+    for (int j = 1; j < GROUPS; j++) begin
+      full_run = full_run + GROUP_BITS'(pass_prefix[j]);
+    end
+
+    if (group_done) begin
+      in_order_next = {in_order[POINTER_BITS-1:3] + (POINTER_BITS-3)'(full_run) + (POINTER_BITS-3)'(1), 3'd0};
     end
     else begin
-      in_order    <= in_order + POINTER_BITS'(run);
-      cover_base  <= in_order;
-      cover_count <= run;
-      for (int k = 0; k < LOOKAHEAD; k++) begin
-        look_slot[k] <= look_slot[k] + SLOT_BITS'(run);
-      end
+      in_order_next = {in_order[POINTER_BITS-1:3], stop_offset};
     end
   end
 
+  // The passed range is registered for the ready stage: the slots from the
+  // offset below the stop in I's group, then cover_groups whole groups.
+  logic [POINTER_BITS-1:0] cover_base;
+  logic [3:0]              cover_stop;        // 0 to 8
+  logic [GROUP_BITS-1:0]   cover_groups;
+
   always_ff @(posedge clk) begin
-    cover_barrier <= look_barrier;
+    if (reset || clear) begin
+      in_order     <= '0;
+      cover_base   <= '0;
+      cover_stop   <= '0;
+      cover_groups <= '0;
+    end
+    else begin
+      in_order     <= in_order_next;
+      cover_base   <= in_order;
+      cover_stop   <= group_done ? 4'd8 : {1'b0, stop_offset};
+      cover_groups <= group_done ? full_run : '0;
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Ready pointer and ready table
   // ---------------------------------------------------------------------------
 
+  // The ready pointer is the slot after the last barrier at or below I. The
+  // barrier bits of passed slots stay unchanged until those lines are read,
+  // which is after the ready pointer passes them, so this stage reads them
+  // one cycle after the pointer.
   logic [POINTER_BITS-1:0] ready;
   logic [POINTER_BITS-1:0] ready_next;
   logic                    ready_change;
@@ -422,14 +472,63 @@ module mra_insert
   logic                    step_pending;
   logic [2:0]              table_index;
 
+  logic [GROUP_BITS-1:0]   cover_group;
+  logic [2:0]              cover_offset;
+  logic [7:0]              cover_barrier;     // barrier bits of the first group's passed slots
+  logic [2:0]              first_last;        // last barrier among them
+  logic [GROUPS-1:0]       group_barrier;
+  logic [2:0]              group_last [GROUPS];
+  logic [GROUPS-1:0]       barrier_from;      // group_barrier from the first group on
+  logic [2:0]              last_from [GROUPS];
+  logic                    whole_found;
+  logic [GROUP_BITS-1:0]   whole_index;       // last whole group with a barrier, after the first
+
+  assign cover_group  = cover_base[SLOT_BITS-1:3];
+  assign cover_offset = cover_base[2:0];
+
   always_comb begin
-    ready_next   = ready;
-    ready_change = 1'b0;
-    for (int k = 0; k < LOOKAHEAD; k++) begin
-      if (3'(k) < cover_count && cover_barrier[k]) begin
-        ready_next   = cover_base + POINTER_BITS'(k + 1);
-        ready_change = 1'b1;
+    for (int h = 0; h < GROUPS; h++) begin
+      group_barrier[h] = |barrier[GROUP_SLOTS*h +: GROUP_SLOTS];
+      group_last[h]    = '0;
+      for (int j = 0; j < GROUP_SLOTS; j++) begin
+        if (barrier[GROUP_SLOTS*h+j]) begin
+          group_last[h] = 3'(j);
+        end
       end
+    end
+
+    for (int j = 0; j < GROUP_SLOTS; j++) begin
+      cover_barrier[j] = barrier[GROUP_SLOTS*cover_group+j] && 3'(j) >= cover_offset && 4'(j) < cover_stop;
+    end
+    first_last = '0;
+    for (int j = 0; j < GROUP_SLOTS; j++) begin
+      if (cover_barrier[j]) begin
+        first_last = 3'(j);
+      end
+    end
+
+    for (int j = 0; j < GROUPS; j++) begin
+      barrier_from[j] = group_barrier[GROUP_BITS'(GROUP_BITS'(j) + cover_group)];
+      last_from[j]    = group_last[GROUP_BITS'(GROUP_BITS'(j) + cover_group)];
+    end
+    whole_found = 1'b0;
+    whole_index = '0;
+    for (int j = 1; j < GROUPS; j++) begin
+      if (barrier_from[j] && GROUP_BITS'(j) <= cover_groups) begin
+        whole_found = 1'b1;
+        whole_index = GROUP_BITS'(j);
+      end
+    end
+
+    ready_change = whole_found || cover_barrier != '0;
+    if (whole_found) begin
+      ready_next = {cover_base[POINTER_BITS-1:3] + (POINTER_BITS-3)'(whole_index), last_from[whole_index]} + POINTER_BITS'(1);
+    end
+    else if (cover_barrier != '0) begin
+      ready_next = {cover_base[POINTER_BITS-1:3], first_last} + POINTER_BITS'(1);
+    end
+    else begin
+      ready_next = ready;
     end
   end
 
@@ -467,16 +566,28 @@ module mra_insert
   // Window error
   // ---------------------------------------------------------------------------
 
-  // All 128 slots valid up to the covered end and no barrier among them
+  // Every line below the credit limit L has been received, none of them is a
+  // barrier, and L already stands CTRL.credit_limit beyond R, so no further
+  // line can be sent or read. With a credit limit of 128 this is the full
+  // window without a barrier. The in-order end is registered with the ready
+  // pointer, so a barrier just passed is never mistaken for its absence.
   logic [POINTER_BITS-1:0] cover_end;
-  logic                    window_full;
+  logic [POINTER_BITS-1:0] granted;
+  logic [POINTER_BITS-1:0] received;
+  logic                    window_stall;
 
   always_ff @(posedge clk) begin
-    cover_end <= cover_base + POINTER_BITS'(cover_count);
+    if (reset || clear) begin
+      cover_end <= '0;
+    end
+    else begin
+      cover_end <= in_order;
+    end
   end
 
-  assign window_full = (cover_end - read_seq[POINTER_BITS-1:0]) == POINTER_BITS'(SLOTS)
-                     & ready == read_seq[POINTER_BITS-1:0];
+  assign granted      = credit_sequence[POINTER_BITS-1:0] - read_low;
+  assign received     = cover_end - read_low;
+  assign window_stall = granted >= credit_limit && received >= granted && ready == read_low;
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
@@ -484,8 +595,8 @@ module mra_insert
       window_error_event <= 1'b0;
     end
     else begin
-      window_error       <= window_error | window_full;
-      window_error_event <= window_full & ~window_error;
+      window_error       <= window_error | window_stall;
+      window_error_event <= window_stall & ~window_error;
     end
   end
 

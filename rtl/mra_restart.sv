@@ -9,6 +9,7 @@ module mra_restart
   input  logic reset,
   input  logic link_enable,       // rx copy of CTRL.link_enable
   input  logic config_loaded,     // rx copy of the configuration is loaded
+  input  logic config_busy,       // reg_clk register, a transfer is pending
   input  logic fab_restart_req,   // fab_clk register
   input  logic fab_restart_ack,   // fab_clk register
   output logic link_up,           // port register
@@ -42,6 +43,16 @@ module mra_restart
     .data_out ({ack_sync, request_sync})
   );
 
+  logic busy_sync;
+
+  mra_sync #(
+    .WIDTH (1)
+  ) u_busy_sync (
+    .clk      (clk),
+    .data_in  (config_busy),
+    .data_out (busy_sync)
+  );
+
   assign stop_done = stop_count == STOP_BITS'(STOP_CYCLES);
 
   // Handshake steps, RELEASE as the default
@@ -64,7 +75,7 @@ module mra_restart
         if (request_sync) begin
           state_next = NOTICE;
         end
-        else if (!ack_sync && stop_done && config_loaded && link_enable) begin
+        else if (!ack_sync && stop_done && config_loaded && !busy_sync && link_enable) begin
           state_next = UP;
         end
       end

@@ -37,6 +37,7 @@ module mra_tags
   logic [CREDIT_BITS-1:0]            credits_next;
   logic [TAGS-1:0][TAG_BITS-1:0]     ring_index;
   logic [TAGS-1:0]                   allocate;
+  logic [TAGS-1:0]                   allocated;
   logic [TAGS-1:0]                   outstanding_next;
   logic [TAGS-1:0]                   free_next;
   logic [TAGS-1:0]                   free_prefix;
@@ -80,11 +81,13 @@ module mra_tags
     end
   end
 
-  // Completions
+  // Completions. A tag allocated in the previous cycle is on line_valid from
+  // this cycle on, so a completion registered at the edge that launched its
+  // write was on the pins before the write and does not match it.
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       allocate[t] = issue && (next_tag == TAG_BITS'(t));
-      complete[t] = cpl_valid && (cpl_tag == TAG_BITS'(t)) && outstanding[t];
+      complete[t] = cpl_valid && (cpl_tag == TAG_BITS'(t)) && outstanding[t] && !allocated[t];
     end
   end
 
@@ -130,6 +133,14 @@ module mra_tags
       tag_ok                 <= tag_ok_next;
       tags_idle              <= !writes_pending;
       completion_error_event <= cpl_valid && !complete_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allocated <= '0;
+    end else begin
+      allocated <= allocate;
     end
   end
 

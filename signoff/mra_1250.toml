@@ -63,6 +63,11 @@ reason = "four-phase request and acknowledge between the register port and each 
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_csr.config_busy"]
+reason = "level held from a register write until its transfer's acknowledges drop, into a two-stage synchronizer in rx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["fab_restart_req", "fab_restart_ack", "rx_restart"]
 reason = "link restart handshake between the fast domains, levels held until acknowledged"
 
@@ -98,7 +103,7 @@ reason = "configuration word, held while the four-phase request is synchronized 
 [[crossing]]
 scheme = "qualified"
 from   = ["rx_snapshot", "fab_snapshot"]
-to     = ["u_csr.rx_copy", "u_csr.fab_copy", "u_csr.config_pending"]
+to     = ["u_csr.rx_copy", "u_csr.fab_copy", "u_csr.config_pending", "u_csr.config_busy"]
 reason = "counter and status snapshot, held while the acknowledge is synchronized into reg_clk"
 
 # Every chain ends on a bit of its domain's end register, which the scan stage chooses by rule

@@ -2,7 +2,7 @@
 // mra_commit_1_1.sv : release 1.1 form of mra_commit, proof reference
 // ----------------------------------------------------------------------------
 // Generated from release 1.1 by make proof-references, which takes rtl/mra_commit.sv
-// of commit 93a5807, renames its module to mra_commit_1_1 and replaces this banner.
+// of commit 93a5807, renames its module to mra_commit_1_1 and replaces this banner. It then applies the release 2.2 repair REPAIR_commit_1_1 of tests/proof/Makefile.inc.
 
 module mra_commit_1_1
   import mra_pkg::*;
@@ -102,7 +102,7 @@ module mra_commit_1_1
   assign epoch_open_next = issue ? !issue_barrier : epoch_open;
 
   // Commits only free entries, so leaving them out makes this flag late, never early.
-  assign ring_free_next = open ? ((after_tail & entry_valid) == '0) : ((tail & entry_valid) == '0);
+  assign ring_free_next = open ? ((after_tail & entry_valid & ~(head & entry_finished)) == '0) : ((tail & entry_valid & ~(head & entry_finished)) == '0);
 
   always_ff @(posedge clk) begin
     if (restart) begin

@@ -2,7 +2,7 @@
 // mra_domain_port_2_0.sv : release 2.0 form of mra_domain_port, proof reference
 // ----------------------------------------------------------------------------
 // Generated from release 2.0 by make proof-references, which takes rtl/mra_domain_port.sv
-// of commit 696989c, renames its module to mra_domain_port_2_0 and replaces this banner.
+// of commit 696989c, renames its module to mra_domain_port_2_0 and replaces this banner. It then applies the release 2.2 repair REPAIR_domain_port_2_0 of tests/proof/Makefile.inc.
 
 module mra_domain_port_2_0
   import mra_pkg::*;
@@ -111,7 +111,7 @@ module mra_domain_port_2_0
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      snapshot_ack <= 1'b0;
+      snapshot_ack <= snapshot_req_sync;
     end
     else if (snapshot_req_sync && !snapshot_ack) begin
       snapshot_ack <= 1'b1;
