@@ -196,6 +196,31 @@ therefore be read with the condition of their fall arc removed, as the flow's
 own timing does, or the registers behind those gates stay untimed in these
 modes. The header of each file says so.
 
+3.3 Clock domain crossings
+--------------------------
+
+The signals that cross between clocks are listed in the DAWSONITE-MRA design
+specification, section 2.4. Each crossing path is bounded with
+``set_max_delay -ignore_clock_latency`` and has no hold check. The bounds of the
+mode constraints are listed below, each for both directions.
+
+==================== ======= ======================================================
+Clocks               Bound   Crossings
+==================== ======= ======================================================
+fab_clk and rx_clk   800 ps  Gray counts into two-stage synchronizers (the bits of
+                             the read pointer and the commit count into rx_clk
+                             take 700 ps), ready and ack table words, restart levels
+reg_clk and fab_clk  800 ps  configuration word, request and acknowledge, snapshots
+reg_clk and rx_clk   1000 ps configuration word, request and acknowledge, snapshots,
+                             and the configuration busy flag, one bit from reg_clk
+                             to rx_clk through ``mra_sync``
+scan_clk and fab_clk 800 ps  capture request into the OCC
+scan_clk and rx_clk  1000 ps capture request into the OCC
+==================== ======= ======================================================
+
+The reg_clk rows hold in func. In capture the reg_clk domain runs on
+``scan_clk``, whose rows take the same bounds.
+
 4 Test
 ======
 
@@ -370,7 +395,7 @@ OpenROAD session of its own, since with several corners loaded the fast view
 takes the slow delays. The read-back requires the clock insertion of each view
 to fall from SS to TT to FF for that reason. Outputs held by a tie cell
 (``line_tag[6]`` and the bits of ``csr_rdata`` that no register drives) have no
-arc, and neither have the bits of ``csr_wdata`` that reach no register (bits 2
+arc, and neither have the bits of ``csr_wdata`` that reach no register (bits 3
 to 7 and 16 to 31, where ``CTRL`` holds no field). The read-back log lists
 both.
 
@@ -595,3 +620,42 @@ us), taken from a run without cell delays, so glitch power is left out. Macro
 power follows the traffic (section 11.3), so a hub that sends at the peak of
 0.40 lines per ns, or that resends often, draws more than the workload.
 Static IR drop on the same run is 0.51% on VDD and 0.61% on VSS.
+
+12 Release 2.2
+==============
+
+Release 2.2 is signed off at the commit that the README names, for the
+1.25 GHz grade. It is release 2.1 with seven repairs at the link, line and
+register ports, and keeps release 2.1's pins, register map (``ID`` revision
+0x02), modes, clocks, port budgets and abstract view.
+
+12.1 Changes seen from outside
+------------------------------
+
+Each behaviour that a repair changes at the ports is listed below with the
+section of the interface description that states it.
+
+========================================= ========================================= =========
+Case                                      Release 2.2                               Interface
+========================================= ========================================= =========
+An epoch longer than ``credit_limit``     The stall is reported as a window error   3.6
+                                          (``STATUS.window_error``, one count in
+                                          ``WINDOW_ERRORS``)
+A completion one cycle before its write   Ignored and counted in                    4.2
+                                          ``COMPLETION_ERRORS``
+One-line epochs, completions at           One line per ``fab_clk`` cycle            4.2
+``OUTSTANDING`` cycles
+First cycle with ``link_up`` 0            ``link_ack_seq`` and ``link_ack_epoch``   2.2
+                                          read 0
+Counters and ``STATUS`` during a fast     0 and the domain restarting, from 0.1 us  6.2
+domain's reset                            after the assertion
+A gap filled just before a long           The barrier latency stays within 22       3.6, spec 5
+epoch's barrier                           ``fab_clk`` cycles
+A ``CTRL`` write during a fast domain's   In force in both fast domains before      3.8, 7
+reset                                     ``link_up`` rises
+========================================= ========================================= =========
+
+``link_up`` also waits until the register port's last configuration transfer
+has finished, about six ``reg_clk`` cycles after the fast domains take the
+word, so it rises up to about 60 ns later than in release 2.1 after a ``CTRL``
+write that enables the link or after a fast domain's reset.

@@ -72,8 +72,10 @@ link_ack_epoch[15:0] out   Epoch number of the newest committed epoch
 ==================== ===== ==========================================================
 
 ``link_ack_seq`` and ``link_ack_epoch`` hold their value between pulses of
-``link_ack_valid``, and return to 0 while ``link_up`` is 0. All link outputs are 0 while ``rx_rst_n`` is asserted and in
-the first cycle after the reset ends (section 5).
+``link_ack_valid``, and return to 0 while ``link_up`` is 0. All link outputs are
+0 from the first ``rx_clk`` edge that an assertion of ``rx_rst_n`` reaches
+(within the assertion bound of the design specification, section 10.4) to the
+end of the first cycle after the reset ends (section 5).
 
 2.3 Line write interface (fab_clk)
 ----------------------------------
@@ -107,7 +109,8 @@ csr_req           in    Request, held until csr_ack rises
 csr_write         in    1 for a write, 0 for a read, stable while csr_req is 1
 csr_addr[11:0]    in    Register word address, stable while csr_req is 1
 csr_wdata[31:0]   in    Write data, stable while csr_req is 1
-csr_ack           out   Acknowledge; csr_rdata is valid while it is 1
+csr_ack           out   Acknowledge. csr_rdata is valid and holds its value
+                        while it is 1
 csr_rdata[31:0]   out   Read data, 0 for a write
 ================= ===== ==========================================================
 
@@ -185,10 +188,12 @@ The following cases are framing errors. Each is counted in ``FRAMING_ERRORS``.
 The reorder buffer has 128 slots, and line ``seq`` is held in slot
 ``seq % 128``. The window runs from the read sequence ``R`` (the first line not
 yet read by the apply engine) to ``R + 127``. A line header is accepted when all
-of the following hold, and otherwise the line is dropped and counted in
+of the following hold. A header that fails the first condition is treated as
+section 3.8 gives, and one that fails any other is dropped and counted in
 ``DROPPED_LINES``.
 
-* ``link_up`` was 1 in the cycle the header flit was taken.
+* ``link_up`` is 1 in the cycle in which the header flit arrives, and that cycle
+  is not one of the last four in which ``link_up`` is 1 (section 3.8).
 * ``seq - R`` is below 128 (unsigned 32-bit arithmetic).
 * ``seq`` is at or above the in-order sequence ``I``, the first sequence not yet
   received intact.
@@ -199,8 +204,10 @@ of the following hold, and otherwise the line is dropped and counted in
 
 An accepted line reserves its slot and is written as its data flits arrive. The
 slot becomes valid only when the CRC passes, and a failed CRC releases the
-reservation. A duplicate or a corrupted copy therefore never overwrites a held
-line.
+reservation. A copy whose header flit arrives in the cycle right after the
+failed line's last data flit is dropped as a copy of a reserved line. One that
+arrives a cycle later or after is checked like any other header. A duplicate
+or a corrupted copy therefore never overwrites a held line.
 
 3.5 Credits
 -----------
@@ -226,11 +233,15 @@ with ``barrier`` = 1. Epoch numbers increase by one from epoch to epoch and wrap
 at 16 bits. The epoch number is not checked by the block, and is returned with
 the acknowledge.
 
-An epoch must not exceed 128 lines, because no line of an epoch is read before
-its barrier arrives and the window holds 128 lines. When all 128 slots hold
-valid lines and none of them is a barrier, the block sets
-``STATUS.window_error``, counts ``WINDOW_ERRORS`` once, and keeps the link up.
-The link then stalls until software resets it (``CTRL.link_enable`` or a reset).
+An epoch must not be longer than ``CTRL.credit_limit`` lines (128 at most). No
+line of an epoch is read before its barrier arrives, and the hub may send only
+below ``L``, so a longer epoch stalls the link. The block detects the stall
+when every line below ``L`` has been received, none of those from ``R`` on is a
+barrier, and ``L`` stands at least ``CTRL.credit_limit`` beyond ``R``. It then
+sets ``STATUS.window_error``, counts ``WINDOW_ERRORS`` once and keeps the link
+up. With ``credit_limit`` = 128 this is the full window without a barrier. The
+link stays stalled until software restarts it (``CTRL.link_enable`` = 0, or a
+reset).
 
 3.7 Acknowledge
 ---------------
@@ -254,10 +265,13 @@ an assertion of ``rx_rst_n`` or ``fab_rst_n``, an uncorrectable error in a store
 line header (section 4.3), and ``CTRL.link_enable`` = 0. The hub must stop
 sending flits within 16 ``rx_clk`` cycles of ``link_up`` falling (the hub's stop
 latency). ``link_up`` stays 0 for at least 32 ``rx_clk`` cycles, and until both
-fast domains are out of reset, have emptied their link state, have received the
-configuration, and every write already issued on the line interface has
-completed (except after ``fab_rst_n``, which resets the fabric side of the line
-interface as well). Every flit that arrives while ``link_up`` is 0 is dropped.
+fast domains are out of reset, have emptied their link state and have received
+the configuration, no register write is still on its way to them, and every
+write already issued on the line interface has completed (except after
+``fab_rst_n``, which resets the fabric side of the line interface as well).
+Every flit that arrives while ``link_up`` is 0 is dropped. A flit that arrives
+in one of the last four ``rx_clk`` cycles in which ``link_up`` is 1 may be
+dropped, and such a drop is not counted.
 
 When ``link_up`` rises, the hub starts again at sequence 0, with a credit limit
 of 0, and resends every line that was not acknowledged. The acknowledge of the
@@ -287,7 +301,9 @@ A tag names one outstanding write. At most ``OUTSTANDING`` + 4 writes are
 outstanding, and a tag is reused only after its completion. The fabric returns
 exactly one completion for each write, in any order, by asserting
 ``line_cpl_valid`` with ``line_cpl_tag``. A completion whose tag is not
-outstanding is ignored and counted in ``COMPLETION_ERRORS``.
+outstanding is ignored and counted in ``COMPLETION_ERRORS``. A write is
+outstanding from the cycle in which ``line_valid`` presents it, so a completion
+in that cycle completes it, and one in an earlier cycle does not.
 
 The block issues one line per cycle as long as each completion returns within
 ``OUTSTANDING`` cycles of its write, a credit is available, and no address is
@@ -372,10 +388,11 @@ rx_rst_n     Clears the link receiver, the reorder state and the acknowledge
              reset (section 7).
 fab_rst_n    Clears the apply engine, tags, credits and commit state, and the
              fabric side of the line interface with them. ``line_valid`` is 0
-             from the assertion on. The link restarts. The fab_clk copy of the
-             configuration is loaded again from the register block. A counter
-             clear whose request is still up is taken after the reset
-             (section 7).
+             from the first ``fab_clk`` edge that the assertion reaches
+             (within the assertion bound of the design specification, section
+             10.4). The link restarts. The fab_clk copy of the configuration
+             is loaded again from the register block. A counter clear whose
+             request is still up is taken after the reset (section 7).
 reg_rst_n    Returns the configuration registers to their defaults and clears
              the register port. Traffic continues. A configuration transfer in
              flight completes in each fast domain that has seen its request,
@@ -387,12 +404,14 @@ reg_rst_n    Returns the configuration registers to their defaults and clears
 A reset ends when the domain's reset synchronizer has released it, which is
 taken as the third rising edge of the domain's clock after the reset input
 rises (two synchronizer stages and one edge for the release to meet a setup
-window). In the first cycle after a reset ends, the port behind it behaves as
-follows. ``link_up`` and ``link_credit`` are 0 and a flit is dropped.
-``line_valid`` is 0, a ``line_credit`` pulse is counted, and a completion is
-ignored and counted as in section 4.2 because no tag is outstanding. A register
-request with ``csr_req`` = 1 is accepted and acknowledged normally. No port accepts a
-transfer while the logic behind it is in reset.
+window). A transfer sampled at that edge may or may not be taken. One sampled
+at any later edge is taken, under the rules of its port. In the first cycle
+after a reset ends, the port behind it behaves as follows. ``link_up`` and
+``link_credit`` are 0 and a flit is dropped. ``line_valid`` is 0, a
+``line_credit`` pulse is counted, and a completion is ignored and counted as in
+section 4.2 because no tag is outstanding. A register request with ``csr_req``
+= 1 is accepted and acknowledged normally. No port accepts a transfer while the
+logic behind it is in reset.
 
 6 Registers
 ===========
@@ -414,8 +433,13 @@ to them, or to read-only registers, are ignored and acknowledged.
 The registers are listed below. Counters are 16 bits wide, saturate at 0xFFFF,
 are cleared by the reset of the domain that counts them and by
 ``CTRL.clear_counters`` (section 6.3), and are read as a snapshot that is at most
-0.1 us old. After ``reg_rst_n`` alone a counter can read
-0 for up to 0.1 us, until the first snapshot arrives.
+0.1 us old, as are ``STATUS`` bits 0 to 3. The snapshot of a fast domain is
+also taken while that domain is in reset. While a reset lasts, a read made 0.1
+us or more after its assertion therefore returns 0 for every counter of that
+domain and shows it restarting in ``STATUS`` (bit 1 for ``rx_rst_n``, bit 2 for
+``fab_rst_n``) with ``link_up`` 0. After ``reg_rst_n`` alone a counter, or
+``STATUS`` bits 0 to 3, can read 0 for up to 0.1 us, until the first snapshot
+arrives.
 
 ======= ================== ===== ============ ======================================================
 Address Name               Type  Reset        Description
@@ -423,14 +447,15 @@ Address Name               Type  Reset        Description
 0x000   ID                 RO    0x4D52_4102  Block identifier and revision (0x02)
 0x001   CTRL               RW    0x0000_8003  Bit 0 link_enable, bit 1 apply_enable,
                                               bit 2 clear_counters (write 1 to clear, reads 0),
-                                              bits 15:8 credit_limit (1 to 128; 0 reads as 128)
+                                              bits 15:8 credit_limit (1 to 128; 0 reads as 128).
+                                              Other bits read 0, and writes to them are ignored
 0x002   STATUS             RO    0            Bit 0 link_up, bit 1 rx_restarting,
                                               bit 2 fab_restarting, bit 3 window_error,
                                               bit 4 config_pending
 0x010   CRC_ERRORS         RO    0            Lines dropped for a CRC failure (rx_clk)
 0x011   FRAMING_ERRORS     RO    0            Framing errors (rx_clk)
 0x012   DROPPED_LINES      RO    0            Lines outside the window, duplicates, refused (rx_clk)
-0x013   WINDOW_ERRORS      RO    0            Full windows without a barrier (rx_clk)
+0x013   WINDOW_ERRORS      RO    0            Stalls with no barrier in the granted window (rx_clk)
 0x014   RESTARTS           RO    0            Link restarts since the rx_clk reset or clear (rx_clk)
 0x018   ECC_CORRECTED      RO    0            Lines with a corrected data or header word (fab_clk)
 0x019   ECC_UNCORRECTABLE  RO    0            Lines with an uncorrectable data word (fab_clk)
@@ -505,7 +530,10 @@ Two writes to one address in different epochs    Issued and completed in sequenc
 A completion and a write issue in one cycle      Both take effect, and a tag freed in cycle t is
                                                  reused no earlier than cycle t + 1
 A credit return and a credit use in one cycle    Both take effect
-A register write and a fast-domain reset         The domain takes the new value after its reset
+A register write and a fast-domain reset         The domain takes the new value after its reset.
+                                                 A write accepted before the reset ends is in
+                                                 force in both fast domains before ``link_up``
+                                                 rises
 A register write during a transfer               The new value follows as the next transfer
 A header error and a completion in one cycle     The completion is counted, and the restart waits
                                                  for the remaining writes

@@ -108,6 +108,7 @@ fab_restart_ack    1          fab_clk  rx_clk   Level, two-stage synchronizer
 config_word        16         reg_clk  both     Held word, four-phase handshake per domain
 config_req         1 each     reg_clk  both     Level, two-stage synchronizer
 config_ack         1 each     both     reg_clk  Level, two-stage synchronizer
+config_busy        1          reg_clk  rx_clk   Level, two-stage synchronizer
 snapshot           per domain both     reg_clk  Held counters and status, four-phase handshake
 snapshot_req/ack   1 each     both     reg_clk  Level, two-stage synchronizer
 capture request    1          scan_clk fast     Level, two-stage synchronizer in the OCC
@@ -251,19 +252,43 @@ are at or above those of ``R``, and otherwise with a registered copy of the
 upper bits of ``R`` plus one, so no 32-bit subtraction lies in the path. The
 test ``seq >= I`` uses eight bits, because both lie within 128 of ``R``.
 
-The in-order pointer looks at the four valid bits from ``I`` onwards and never
-passes ``R + 128``, where the slots of unread lines come round again. The slot
-numbers ``I`` to ``I + 3`` are kept in registers beside ``I``, so no adder
-precedes the four 128-to-1 lookups. The ready pointer is the slot after the last
-barrier at or below the in-order pointer. Each new ready pointer value is
-written into the eight-entry ready table and the Gray ready count steps once.
+The 128 slots form 16 groups of eight. In one ``rx_clk`` cycle the in-order
+pointer ``I`` passes the valid slots from ``I`` to the end of its group and,
+when it reaches that end, every following group whose eight slots are all
+valid, so any run of received lines is passed within two cycles. ``I`` never
+passes ``R + 128``, where the slots of unread lines come round again. ``R``'s
+group is never passed whole, and within it ``I`` stops at ``R``'s slot once
+``I`` lies eight or more beyond ``R``.
 
-A full window without a barrier is detected from registers one stage after the
-in-order pointer, so that a barrier in the last four slots that the pointer has
-just passed is never mistaken for its absence. The error is raised when the
-in-order sequence lies 128 beyond ``R`` and the ready pointer equals ``R``.
-``STATUS.window_error`` stays set until the next link restart, and
-``WINDOW_ERRORS`` counts once per occurrence.
+The ready pointer is the slot after the last barrier at or below the in-order
+pointer. The ready stage, one cycle after ``I`` moves, finds the last barrier in
+the range that ``I`` passed from the barrier bits: those of the passed slots of
+the first group, then, for the whole groups, a barrier flag and the offset of
+the last barrier of each group. The barrier bit of a passed slot does not
+change until its line is read, which is after the ready pointer passes it, so
+the stage can read the bits a cycle after ``I`` passed them. Each new ready
+pointer value is written into the eight-entry ready table and the Gray ready
+count steps once.
+
+The six cycles from the barrier line's last data flit to the ready count hold
+when the barrier line is the last of its epoch to arrive. The last data flit of
+any earlier line comes at least two cycles before the barrier's, and ``I``
+passes that line and every valid line behind it within two cycles of its valid
+bit, so ``I`` stands at the barrier's slot when the barrier's valid bit is set.
+A line that fills a gap behind which the barrier already waits steps the ready
+count at most seven cycles after its own last data flit, whatever the number of
+lines between them.
+
+An epoch longer than ``CTRL.credit_limit`` stalls the link, and the stall is
+detected from the credit limit ``L`` of the acknowledge unit, ``R``, the
+ready pointer, and ``I`` registered once more beside the ready pointer. The
+error is raised when ``L - R`` is at least ``CTRL.credit_limit``, ``I`` has
+reached ``L``, and the ready pointer equals ``R``, each distance taken in eight
+bits because it lies between 0 and 128. The registered ``I`` covers the same
+lines as the ready pointer, so a barrier that ``I`` has just passed is never
+mistaken for its absence. With a ``credit_limit`` of 128 this is the full
+window without a barrier. ``STATUS.window_error`` stays set until the next link
+restart, and ``WINDOW_ERRORS`` counts once per occurrence.
 
 3.3 Apply pipeline
 ------------------
@@ -346,9 +371,11 @@ completion clears its tag's bit in the cycle after the port register captures
 it, and the tag can be issued from the cycle after that, so a tag freed in
 cycle t is offered from cycle t + 1. A completion whose tag is not outstanding,
 including a tag at or above ``TAGS``, changes nothing and is counted in
-``COMPLETION_ERRORS``. The tag table holds, per tag, the outstanding bit, the
-40-bit address for the hazard compare and the index of the line's commit ring
-entry.
+``COMPLETION_ERRORS``. A completion does not match a tag allocated in the
+previous cycle, because the port register took it at the edge that launched
+that tag's write onto ``line_valid``, so it came before the write. The tag
+table holds, per tag, the outstanding bit, the 40-bit address for the hazard
+compare and the index of the line's commit ring entry.
 
 The tag loop is ``OUTSTANDING`` + 3 cycles when every completion returns
 exactly ``OUTSTANDING`` cycles after its ``line_valid``: the completion port
@@ -362,8 +389,10 @@ bit, and the barrier line's 32-bit sequence and 16-bit epoch, which are written
 when the barrier line issues. The first line after a barrier (or after a
 restart) opens the entry at the tail. An issue and a completion may change one
 entry's count in the same cycle. A line that opens an entry waits in the issue
-stage when the tail entry is in use. The free-entry flag ignores entries freed
-by a commit in the same cycle, so it can be one cycle late, but never early.
+stage when the tail entry is in use. The entry that the tail offers next is
+valid only when every other entry is, and it is then the head. The free-entry
+flag therefore counts a finished head entry as free in the cycle that commits
+it.
 
 From the edge at which the port register captures an epoch's last completion,
 the commit count steps on the third ``fab_clk`` edge. On the first edge the
@@ -386,9 +415,9 @@ the commit count, the acknowledge is launched by the fourth ``rx_clk`` edge, or
 the fifth when the first synchronizer flop resolves late. With the fab_clk
 side's three cycles (2.4 ns at 1.25 GHz, 2.7 ns at 1.125 GHz) the acknowledge
 follows the last completion within eight ``rx_clk`` cycles, nine in the late
-case, at either speed grade. No acknowledge is sent in the cycle in which
-``link_up`` falls, and ``link_ack_seq`` and ``link_ack_epoch`` return to 0 while
-the link restarts.
+case, at either speed grade. No acknowledge is sent in the first cycle with
+``link_up`` at 0, and ``link_ack_seq`` and ``link_ack_epoch`` are 0 from that
+cycle until the next acknowledge.
 
 The acknowledge unit keeps the credit limit ``L`` and its target
 ``R + CTRL.credit_limit`` modulo 512, because their distance stays between -127
@@ -397,7 +426,7 @@ granted only while ``link_up`` is 1 in the current and the next cycle, so the
 first credit follows the cycle in which ``link_up`` rises and no credit is
 granted in the cycle in which it falls. ``L`` returns to 0 whenever the link is
 down. A ``credit_limit`` of 0 or above 128 is stored as 128 when ``CTRL`` is
-written.
+written. ``L`` also goes to the insert unit for the window error (section 3.2).
 
 4 Resets and link restart
 =========================
@@ -432,7 +461,8 @@ with ``fab_restart_req`` low, so an acknowledge left over from before a
 ``rx_restart``. ``RELEASE`` returns to ``NOTICE`` if ``fab_restart_req`` rises
 again. It raises ``link_up`` once ``fab_restart_ack`` is low, at least
 ``STOP_CYCLES`` (32) cycles have passed since ``link_up`` fell, the rx_clk copy
-of the configuration is loaded and ``CTRL.link_enable`` is 1. ``rx_rst_n`` starts
+of the configuration is loaded, the synchronized configuration busy flag
+(section 4.4) is low and ``CTRL.link_enable`` is 1. ``rx_rst_n`` starts
 the unit in ``NOTICE``, so the reset value of ``rx_restart`` is 1 in the cycle
 that clears the counts.
 
@@ -490,6 +520,18 @@ defaults then follow as a new transfer, so neither domain sees a mixed word.
 Clearing the request on reset also keeps a random power-up state from loading
 a random word into a fast domain.
 
+``mra_csr`` also keeps a busy flag, ``config_busy``, which is 1 from the edge
+that accepts a ``CTRL`` write, or that finds a fast domain's copy not loaded,
+until both acknowledges of the last transfer have dropped. It rises no later
+than the request of any transfer, is 1 in reset, and falls one cycle after the
+last acknowledge is seen low. It crosses to ``rx_clk`` through a two-stage
+synchronizer (``u_busy_sync`` in ``mra_restart``), and ``link_up`` rises only
+with it low. A fast domain that leaves reset takes the word of the transfer
+then under way, which can be older than a write accepted during the reset, so
+without the flag the link could rise before that write arrived. With it, a
+``CTRL`` write accepted before a fast domain's reset ends is in force in both
+fast domains before ``link_up`` rises.
+
 A fast domain copies the word when it sees the request rise with its
 acknowledge low, marks its copy loaded and raises its acknowledge. On its own
 reset its copy returns to 0x8003, is marked not loaded and its acknowledge
@@ -505,7 +547,11 @@ dropped lines, or several committed epochs). ``mra_csr`` requests a snapshot
 from each fast domain again as soon as the previous handshake has ended. The
 fast domain copies its counters and status bits into held registers when it
 sees the request and acknowledges, and ``mra_csr`` copies the held registers
-once it sees the acknowledge. One round takes about six ``reg_clk`` cycles, so
+once it sees the acknowledge. The fast domain's side of the handshake has no
+reset and runs on while the domain is in reset, so a snapshot taken then holds
+the cleared counters, the status of a domain in reset (restarting, and on
+``rx_clk`` with ``link_up`` 0) and its copy marked not loaded, which makes a
+transfer pending at once. One round takes about six ``reg_clk`` cycles, so
 every snapshot is less than 0.1 us old when it is read. The reg_clk copies are
 cleared by ``reg_rst_n``, so a counter read within about 0.1 us after
 ``reg_rst_n`` alone can return 0 until the next snapshot arrives.
@@ -562,14 +608,14 @@ resolves one edge late in each handshake.
 =================
 
 The latency budgets are given below. The barrier latency is defined for an
-epoch whose earlier lines have all been issued, with a write credit and a tag
-free and no outstanding write to its first line's address, because a backlog
-ahead of it delays it by design. It runs from the ``rx_clk`` edge that samples
-the barrier line's last data flit at the port to the ``fab_clk`` edge that
-launches the epoch's first line on ``line_valid``, counted in ``fab_clk``
-cycles. The acknowledge latency runs from the ``fab_clk`` edge that samples the
-epoch's last completion to the ``rx_clk`` edge that launches its
-``link_ack_valid``, counted in ``rx_clk`` cycles.
+epoch whose earlier lines have all been issued, with a write credit, a tag and
+a commit ring entry free and no outstanding write to its first line's address,
+because a backlog ahead of it delays it by design. It runs from the ``rx_clk``
+edge that samples the barrier line's last data flit at the port to the
+``fab_clk`` edge that launches the epoch's first line on ``line_valid``,
+counted in ``fab_clk`` cycles. The acknowledge latency runs from the
+``fab_clk`` edge that samples the epoch's last completion to the ``rx_clk``
+edge that launches its ``link_ack_valid``, counted in ``rx_clk`` cycles.
 
 ============================================ =========== ==============================
 Path                                         Budget      Plan
@@ -578,8 +624,11 @@ Barrier's last flit to epoch's first write   22 fab_clk  6 rx_clk + 10 fab_clk
 Last completion to acknowledge               10 rx_clk   3 fab_clk + 5 rx_clk
 ============================================ =========== ==============================
 
-The budgets stay in cycles at both speed grades. Section 10.5 gives the plans
-in the budget's own cycles at 1.125 GHz and 1.25 GHz.
+The six ``rx_clk`` cycles of the barrier plan hold for an epoch whose barrier
+line arrives after every other line of the epoch, because the in-order pointer
+then already stands at the barrier's slot (section 3.2). The budgets stay in
+cycles at both speed grades. Section 10.5 gives the plans in the budget's own
+cycles at 1.125 GHz and 1.25 GHz.
 
 6 Sizing
 ========
@@ -955,8 +1004,8 @@ fab_clk and rx_clk, both    func, capture    Gray counts into two-stage synchron
 ways, bound to 800 ps                        table words stable for seven or eight cycles
                                              (section 2.4)
 reg_clk and each fast       func             configuration and counters cross by four-phase
-clock, bound to the fast                     handshake (section 4.4)
-period
+clock, bound to the fast                     handshake, and the configuration busy flag into
+period                                       a two-stage synchronizer (section 4.4)
 scan_clk and each fast      all              capture request into the OCC synchronizers
 clock, bound to the fast
 period
@@ -1309,8 +1358,16 @@ parallel prefix over the ring, and never an added register stage. A stage in
 the commit search would commit one run twice or commit only every other cycle.
 The tag loop takes 39 cycles against 40 tags (section 3.4), so one stage in it
 uses the spare tag and a second drops apply to about 976 lines per 1000
-cycles. A stage anywhere in the tag loop must therefore add one tag and one
-commit ring entry for each cycle that it adds, within the 128 tags that
+cycles. The commit ring loop of one-line epochs takes ``OUTSTANDING`` + 4 (40)
+cycles when every completion returns exactly ``OUTSTANDING`` cycles after its
+``line_valid``: the completion port register, the entry's finished flag, the
+free-entry flag, which counts the finished head as free in the cycle that
+commits it, and the line port register of the next write that opens the entry.
+The ring of 40 entries thus offers an entry again 40 cycles after the issue
+that opened it, and one-line epochs run at one line per ``fab_clk`` cycle with
+no entry to spare, so one stage in that loop drops them to about 976 lines per
+1000 cycles. A stage anywhere in the tag loop must therefore add one tag and
+one commit ring entry for each cycle that it adds, within the 128 tags that
 ``line_tag`` names, and the apply figure is measured again. A stage elsewhere
 must stay inside the latency budgets of section 10.5.
 
@@ -1573,7 +1630,8 @@ synchronizer stage would lengthen the restart handshake, so neither is taken.
 Every enable holds in each cycle exactly the value of release 2.0's
 combinational ``read_enable``, so no read is delayed. ``make proof`` proves the
 apply unit, ``mra_fab_restart`` and ``mra_domain_port`` equal to their release
-2.0 forms, each with a planted failure that it must reject, and an assertion in
+2.0 forms, with the repairs of section 12 applied to those forms, each with a
+planted failure that it must reject, and an assertion in
 the apply unit compares every copy with release 2.0's expression in every
 simulated cycle.
 
@@ -1652,8 +1710,8 @@ over the ceiling, and the clock-tree check gives the extracted figure.
 11.8 RTL changes after the freeze
 ---------------------------------
 
-The RTL freeze of release 2.0 is lifted for the changes of release 2.1 alone.
-Each change and its reason from release 2.0's power report or from the
+The RTL freeze of release 2.0 is lifted for the changes of release 2.1 and
+for the repairs of release 2.2 (section 12). Each change of release 2.1 and its reason from release 2.0's power report or from the
 enable budget are listed below.
 
 =================================== ==========================================
@@ -1671,3 +1729,37 @@ copy (``mra_fab_restart``,
 ``mra_domain_port``)
 ``test_mode`` to the line buffer    Test enable of the macro gates
 =================================== ==========================================
+
+12 Repairs (release 2.2)
+========================
+
+Release 2.2 is release 2.1 with seven repairs of behaviour at the ports, and
+keeps its pins, register map (``ID`` revision 0x02), modes, clocks and
+targets. Each repair is listed below with the unit it changes and the bench
+case that fails without it (verification plan). The proofs of ``make proof``
+compare a restructured unit with its release 1.1 or 2.0 form, so the repairs
+that change a proved unit are applied to that form too, one line each, by
+``make proof-references``.
+
+=================================== =========================================== ======================
+Repair                              Change                                      Proved against
+=================================== =========================================== ======================
+Window error at the credit limit    ``window_stall`` in ``mra_insert`` from     none
+                                    ``L`` of ``mra_ack`` (section 3.2)
+Completion before its write         ``allocated`` in ``mra_tags`` leaves out    none
+                                    the tags allocated one cycle before
+                                    (section 3.4)
+Commit ring free flag               ``head_leaving`` in ``mra_commit`` counts   release 1.1 form with
+                                    a finished head as free (section 3.4)       the repair
+Acknowledge fields at link_up 0     ``mra_ack`` clears them with                none
+                                    ``link_up_next`` (section 3.5)
+Snapshots in reset                  ``mra_domain_port`` runs its snapshot       release 2.0 form with
+                                    acknowledge on in reset (section 4.5)       the repair
+In-order pointer                    ``mra_insert`` passes whole groups of       none
+                                    eight valid slots (section 3.2)
+Configuration busy flag             ``config_busy`` of ``mra_csr`` holds        none
+                                    ``link_up`` (sections 4.2 and 4.4)
+=================================== =========================================== ======================
+
+The in-order pointer and the ready stage each stay one register stage deep,
+so the barrier plan of section 5 keeps its cycle counts.
