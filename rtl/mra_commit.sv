@@ -46,6 +46,12 @@ module mra_commit
   logic [TAGS-1:0]                    newest;
   logic [TAGS-1:0]                    after_tail;
   logic [TAGS-1:0]                    head_leaving;
+  (* keep *)
+  logic                               ring_free_open;
+  (* keep *)
+  logic                               ring_free_stay;
+  (* keep *)
+  logic [SEQ_BITS-1:0]                line_sequence_step;
   logic [TAG_BITS-1:0]                tail_index;
   logic [TAG_BITS-1:0]                newest_index;
   logic [SEQ_BITS-1:0]                line_sequence;
@@ -109,9 +115,14 @@ module mra_commit
   // The entry that the tail offers next is valid only when every other entry
   // is, and is then the oldest one, the head. A finished head commits in this
   // cycle, so it counts as free without the leading run's prefix.
-  assign head_leaving   = head & entry_finished;
-  assign ring_free_next = open ? ((after_tail & entry_valid & ~head_leaving) == '0)
-                               : ((tail & entry_valid & ~head_leaving) == '0);
+  assign head_leaving    = head & entry_finished;
+  assign ring_free_open  = (after_tail & entry_valid & ~head_leaving) == '0;
+  assign ring_free_stay  = (tail & entry_valid & ~head_leaving) == '0;
+  assign ring_free_next  = open ? ring_free_open : ring_free_stay;
+
+  // The sequence step is kept apart from its enable. Folded together, ABC made
+  // the late issue term the carry input of a 32-bit ripple chain.
+  assign line_sequence_step = line_sequence + 1'b1;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -130,7 +141,7 @@ module mra_commit
         newest_index <= tail_index;
       end
       if (issue) begin
-        line_sequence <= line_sequence + 1'b1;
+        line_sequence <= line_sequence_step;
       end
     end
   end
