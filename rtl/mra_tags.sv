@@ -43,6 +43,15 @@ module mra_tags
   logic [TAGS-1:0]                   free_prefix;
   logic [TAGS-1:0]                   lowest_free;
   logic [TAG_BITS-1:0]               next_tag_next;
+  logic [TAGS-1:0]                   next_one_hot;
+  (* keep *)
+  logic                              tag_ok_if_idle;
+  (* keep *)
+  logic                              tag_ok_if_issue;
+  (* keep *)
+  logic                              credit_ok_if_idle;
+  (* keep *)
+  logic                              credit_ok_if_issue;
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -69,7 +78,12 @@ module mra_tags
     end
   end
 
-  assign credit_ok_next = (credits_next != '0);
+  // The flags for the next cycle are formed for both values of the late issue
+  // term and selected by it. Left whole, ABC put the issue term at the head of
+  // a chain through the 40-tag test, ahead of the read enable copies.
+  assign credit_ok_if_idle  = credit_in || credits != '0;
+  assign credit_ok_if_issue = credit_in ? credits != '0 : credits != CREDIT_BITS'(1);
+  assign credit_ok_next     = issue ? credit_ok_if_issue : credit_ok_if_idle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -117,7 +131,15 @@ module mra_tags
     end
   end
 
-  assign tag_ok_next = free_prefix[TAGS-1];
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      next_one_hot[t] = next_tag == TAG_BITS'(t);
+    end
+  end
+
+  assign tag_ok_if_idle  = (~outstanding | complete) != '0;
+  assign tag_ok_if_issue = ((~outstanding & ~next_one_hot) | complete) != '0;
+  assign tag_ok_next     = issue ? tag_ok_if_issue : tag_ok_if_idle;
 
   // A tag freed in one cycle is offered from the next cycle on.
   always_ff @(posedge clk) begin
