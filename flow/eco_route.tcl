@@ -159,7 +159,8 @@ if {$failed} {
     error "eco: detailed route stopped: $message"
 }
 
-# Every net in a marker is routed again in the next attempt, new or kept
+# Every net in a marker is routed again in the next attempt, new or kept. The sources are split on
+# white space, because a bus bit's name keeps the backslashes that a Tcl list would take away.
 set channel [open $drc_report]
 set markers 0
 set nets {}
@@ -167,7 +168,7 @@ foreach line [split [read $channel] \n] {
     if {[string match "violation type:*" [string trim $line]]} {
         incr markers
     } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-        foreach source $sources {
+        foreach source [regexp -all -inline {\S+} $sources] {
             regsub {^net:} $source {} source
             if {[$block findNet $source] ne "NULL"} {
                 dict set nets $source 1
