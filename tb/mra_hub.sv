@@ -58,6 +58,7 @@ module mra_hub
   logic [4:0]  reset_history;
   bit          link_up_before;
   int          down_cycles;
+  bit          ack_down_reported;
   logic [511:0] idle_pattern;
 
   // Test requests
@@ -83,6 +84,12 @@ module mra_hub
   int          cut_strays    = 0;
   bit          cut_started   = 0;
   logic [255:0] cut_flit;
+
+  // Lines sent in a set order, one line a header flit: line indices with the
+  // idle cycles before each. The run must be the next lines not yet sent.
+  int          order_lines [$];
+  int          order_gaps [$];
+  bit          order_started;
 
   initial begin
     link_flit       = '0;
@@ -265,6 +272,53 @@ module mra_hub
            lines[index].gap_before == 0 && lines[index].group == GROUP_ANY;
   endfunction
 
+  // One line of the set order. The model takes lines in sequence order, so
+  // the whole run is registered at its first line, which waits until every
+  // line of the run lies below the credit limit.
+  function automatic void build_ordered();
+    int sorted [$];
+    int seq;
+    bit fits;
+    if (!order_started) begin
+      sorted = order_lines;
+      sorted.sort();
+      fits = order_gaps.size() == sorted.size();
+      foreach (sorted[i])
+        if (sorted[i] != session_base + next_seq + i || sorted[i] >= lines.size())
+          fits = 0;
+      if (!fits) begin
+        fail($sformatf("set order of %0d lines is not the next lines from line %0d", sorted.size(),
+                       session_base + next_seq));
+        order_lines.delete();
+        order_gaps.delete();
+        return;
+      end
+      if (next_seq + sorted.size() - 1 >= limit) begin
+        credit_stalls++;
+        return;
+      end
+      /* verilator unroll_disable */
+      for (int i = 0; i < sorted.size(); i++)
+        if (session_up)
+          first_send(next_seq + i, session_base + next_seq + i);
+      next_seq     += sorted.size();
+      order_started = 1;
+    end
+    if (order_gaps[0] > 0) begin
+      gap_left      = order_gaps[0] - 1;
+      order_gaps[0] = 0;
+      return;
+    end
+    seq = order_lines.pop_front() - session_base;
+    void'(order_gaps.pop_front());
+    single_groups++;
+    cut_pending = 0;
+    push_lines(seq, 1, 1);
+    quiet_cycles = 0;
+    if (order_lines.size() == 0)
+      order_started = 0;
+  endfunction
+
   // Next group of flits, or nothing for an idle cycle
   function automatic void build();
     int  seq;
@@ -316,6 +370,12 @@ module mra_hub
         return;
       end
       resending = 0;
+    end
+
+    // Lines in the order that the test set
+    if (order_lines.size() > 0) begin
+      build_ordered();
+      return;
     end
 
     // New lines within the credit limit
@@ -480,17 +540,19 @@ module mra_hub
       ack_epoch_held = '0;
     end
 
-    // A restart that the fab_clk side requests clears the acknowledge at the
-    // edge at which link_up falls. One that link_enable starts clears it an
-    // edge later, so a fall within 2 us of such a write is checked in the
-    // second cycle with link_up 0 instead of the first.
-    if (reset_history == 0 && link_up === 1'b0 && (link_ack_seq !== 0 || link_ack_epoch !== 0)) begin
-      if (link_up_before && (link_disable_ps < 0 || t - link_disable_ps > 2000000))
+    // The acknowledge reads 0 in every cycle with link_up 0, from the first
+    // cycle on, whatever restarted the link. Each fall reports once.
+    if (link_up === 1'b1)
+      ack_down_reported = 0;
+    if (reset_history == 0 && link_up === 1'b0 && (link_ack_seq !== 0 || link_ack_epoch !== 0) &&
+        !ack_down_reported) begin
+      ack_down_reported = 1;
+      if (link_up_before)
         fail($sformatf("link_ack_seq %0d, link_ack_epoch 0x%04h in the first cycle with link_up 0, expected 0",
                        link_ack_seq, link_ack_epoch));
-      else if (!link_up_before && down_cycles == 1)
-        fail($sformatf("link_ack_seq %0d, link_ack_epoch 0x%04h in the second cycle with link_up 0, expected 0",
-                       link_ack_seq, link_ack_epoch));
+      else
+        fail($sformatf("link_ack_seq %0d, link_ack_epoch 0x%04h in cycle %0d with link_up 0, expected 0",
+                       link_ack_seq, link_ack_epoch, down_cycles + 1));
     end
 
     // link_up stays 0 for at least 32 cycles
@@ -523,6 +585,9 @@ module mra_hub
       scheduled.delete();
       header_ps.delete();
       queue.delete();
+      order_lines.delete();
+      order_gaps.delete();
+      order_started = 0;
     end
 
     // Window credits

@@ -100,6 +100,15 @@ module mra_tb;
     .link_ack_epoch  (link_ack_epoch)
   );
 
+  // Completion pins: the fabric model's, or one placed by a directed case
+  logic                   fabric_cpl_valid;
+  logic [6:0]             fabric_cpl_tag;
+  logic                   placed_cpl_valid = 1'b0;
+  logic [6:0]             placed_cpl_tag   = '0;
+
+  assign line_cpl_valid = placed_cpl_valid ? 1'b1 : fabric_cpl_valid;
+  assign line_cpl_tag   = placed_cpl_valid ? placed_cpl_tag : fabric_cpl_tag;
+
   mra_fabric u_fabric (
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_n),
@@ -109,8 +118,8 @@ module mra_tb;
     .line_check      (line_check),
     .line_tag        (line_tag),
     .line_credit     (line_credit),
-    .line_cpl_valid  (line_cpl_valid),
-    .line_cpl_tag    (line_cpl_tag)
+    .line_cpl_valid  (fabric_cpl_valid),
+    .line_cpl_tag    (fabric_cpl_tag)
   );
 
   mra_csr_driver u_csr (
@@ -770,6 +779,169 @@ module mra_tb;
     u_fabric.end_script();
   endtask
 
+  // Tag of every write, taken at the edge after its launch
+  int launched_tags [$];
+
+  always @(posedge fab_clk)
+    if (!frozen && fab_rst_n && line_valid === 1'b1)
+      launched_tags.push_back(int'(line_tag));
+
+  // Scripted fabric: use up the credits that the block holds
+  task automatic spend_credits(string what);
+    int base;
+    while (credits_seen - writes_seen > 0 && errors == 0) begin
+      base = u_fabric.write_count;
+      u_fabric.script_latency.push_back(2);
+      u_fabric.script_credit.push_back(-1);
+      void'(add_epoch(1, 0));
+      wait_fabric_writes(base + 1, 3000, what);
+      wait_acked(5000.0, what);
+    end
+  endtask
+
+  // Completion ahead of its write. The block is idle with no credit, and a
+  // one-line epoch has been read and waits for one. A credit is sampled at
+  // an edge chosen by the case, and the write launches a fixed number of
+  // edges later (lead, found by a probe without a completion). A completion
+  // for the write's tag is presented early cycles before the cycle in which
+  // line_valid presents the write, so early = 1 is sampled at the launch
+  // edge. Before that cycle the tag is not outstanding, so the completion
+  // must be ignored and counted, and the epoch must wait for the write's
+  // own completion. In the cycle of line_valid (early = 0) it completes the
+  // write. A probe (early < 0) places no completion and returns lead and tag.
+  task automatic trace_early_completion(int early, inout int lead, inout int tag);
+    string       what;
+    int          base;
+    int          pulses;
+    int          acked;
+    longint      grant_cycle;
+    longint      launch;
+    longint      sample;
+    longint      sample_ps;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    int          errors_seen;
+    errors_seen = errors;
+    if (early < 0)
+      what = "early completion probe";
+    else if (early == 0)
+      what = "completion in the cycle of line_valid";
+    else
+      what = $sformatf("completion %0d cycles before its write", early);
+    wait_acked(5000.0, what);
+    spend_credits(what);
+    wait_ns(300.0);
+    read_reg(REG_COMPLETION_ERRORS, errors_before);
+
+    // The line read and waiting for a credit
+    base = u_fabric.write_count;
+    u_fabric.script_latency.push_back((early < 0) ? 4 : -1);
+    u_fabric.script_credit.push_back(-1);
+    void'(add_epoch(1, 0));
+    wait_ns(400.0);
+    if (u_fabric.write_count != base || credits_seen - writes_seen != 0) begin
+      fail($sformatf("%s: a write without a credit, or a credit held", what));
+      return;
+    end
+
+    // Credit sampled at grant_cycle + 2, the write launched lead edges later
+    @(posedge fab_clk);
+    #0.05;
+    grant_cycle = u_fabric.cycle + 10;
+    launch      = grant_cycle + 2 + lead;
+    sample      = launch + 1 - early;
+    sample_ps   = -1;
+    while (u_fabric.cycle <= launch + 2) begin
+      if (u_fabric.cycle == grant_cycle)
+        u_fabric.script_grant = 1;
+      if (early >= 0 && u_fabric.cycle == sample - 1) begin
+        #0.05;
+        placed_cpl_tag   = 7'(tag);
+        placed_cpl_valid = 1'b1;
+      end
+      else if (early >= 0 && u_fabric.cycle == sample) begin
+        sample_ps = u_fabric.last_edge_ps;
+        #0.05;
+        placed_cpl_valid = 1'b0;
+      end
+      if (early == 0 && u_fabric.cycle == sample && tag_busy[tag]) begin
+        // The model's own bookkeeping of a completion that it did not drive
+        tag_busy[tag] = 0;
+        outstanding--;
+        void'(u_fabric.withheld.pop_back());
+        completion_seen(tag, sample_ps);
+      end
+      @(posedge fab_clk);
+      #0.05;
+    end
+    if (u_fabric.write_count != base + 1) begin
+      fail($sformatf("%s: no write after the credit", what));
+      return;
+    end
+    note($sformatf("%s: launch at cycle %0d, tag %0d, credit sampled at %0d", what, u_fabric.launch_cycles[base],
+                   launched_tags[launched_tags.size() - 1], grant_cycle + 2));
+    if (early < 0) begin
+      lead = int'(u_fabric.launch_cycles[base] - grant_cycle - 2);
+      tag  = launched_tags[launched_tags.size() - 1];
+      wait_acked(5000.0, what);
+      return;
+    end
+    if (u_fabric.launch_cycles[base] != launch || launched_tags[launched_tags.size() - 1] != tag) begin
+      fail($sformatf("%s: write launched at cycle %0d with tag %0d, expected cycle %0d and tag %0d", what,
+                     u_fabric.launch_cycles[base], launched_tags[launched_tags.size() - 1], launch, tag));
+      return;
+    end
+
+    // In the cycle of line_valid: the write completes and is acknowledged
+    if (early == 0) begin
+      wait_acked(2000.0, what);
+      wait_ns(300.0);
+      read_reg(REG_COMPLETION_ERRORS, errors_after);
+      if (errors_after != errors_before)
+        fail($sformatf("%s: COMPLETION_ERRORS went from %0d to %0d, expected no change", what, errors_before,
+                       errors_after));
+      if (errors == errors_seen)
+        note($sformatf("%s: the write completed and was acknowledged", what));
+      return;
+    end
+
+    // Earlier: counted, and the epoch waits for the write's own completion
+    expect_completion_errors++;
+    record_event(EVENT_COMPLETION, sample_ps);
+    pulses = u_hub.ack_pulses;
+    acked  = acked_lines;
+    wait_ns(300.0);
+    read_reg(REG_COMPLETION_ERRORS, errors_after);
+    if (errors_after != errors_before + 1)
+      fail($sformatf("%s: COMPLETION_ERRORS went from %0d to %0d, expected one more", what, errors_before,
+                     errors_after));
+    if (u_hub.ack_pulses != pulses || acked_lines != acked)
+      fail($sformatf("%s: the epoch was acknowledged while its write is still held", what));
+    u_fabric.release_withheld = 1;
+    wait_acked(2000.0, what);
+    if (errors == errors_seen)
+      note($sformatf("%s: ignored and counted, the epoch acknowledged after the write's own completion", what));
+  endtask
+
+  task automatic early_completion_traces();
+    int lead [2];
+    int tag [2];
+    u_fabric.scripted = 1;
+    gap_percent = 0;
+    lead = '{0, 0};
+    tag  = '{0, 0};
+    trace_early_completion(-1, lead[0], tag[0]);
+    trace_early_completion(-1, lead[1], tag[1]);
+    if (lead[0] != lead[1] || tag[0] != tag[1])
+      fail($sformatf("early completion probes: launch %0d and %0d edges after the credit, tags %0d and %0d",
+                     lead[0], lead[1], tag[0], tag[1]));
+    else
+      /* verilator unroll_disable */
+      for (int early = 8; early >= 0; early--)
+        trace_early_completion(early, lead[0], tag[0]);
+    u_fabric.end_script();
+  endtask
+
   // Ack table trace of models section 5.1: three one-line epochs whose
   // completions are sampled on three consecutive fab_clk edges, so the commit
   // count steps three times within two rx_clk cycles. With eight epochs the
@@ -1241,6 +1413,51 @@ module mra_tb;
   // Test: sustained workload
   // ==========================================================================
 
+  // 128 one-line epochs fill the window while apply_enable is 0, with 200
+  // write credits returned, and are then released together. Every
+  // completion comes exactly OUTSTANDING cycles after its write, so every
+  // epoch commits while lines issue, one per cycle.
+  task automatic one_line_backlog(inout int worst);
+    string what;
+    int    first;
+    int    last;
+    int    cycles;
+    int    rate;
+    int    earlier;
+    real   start;
+    what = "128 one-line epochs";
+    wait_acked(20000.0, what);
+    write_ctrl(1, 0, 128);
+    wait_config("apply_enable 0 for one-line epochs");
+    apply_enabled = 0;
+    earlier = u_fabric.write_count;
+    first   = lines.size();
+    /* verilator unroll_disable */
+    repeat (128)
+      void'(add_epoch(1, 0));
+    last  = lines.size() - 1;
+    start = $realtime;
+    while ((u_hub.received_prefix <= seq_of(last) || credits_seen - writes_seen < u_fabric.credit_pool) &&
+           $realtime - start < 5000.0)
+      @(posedge rx_clk);
+    if (u_hub.received_prefix <= seq_of(last) || credits_seen - writes_seen < u_fabric.credit_pool)
+      fail($sformatf("%s: %0d of 128 lines received and %0d credits held before apply_enable, expected all and %0d",
+                     what, u_hub.received_prefix - seq_of(first), credits_seen - writes_seen, u_fabric.credit_pool));
+    if (u_fabric.write_count != earlier)
+      fail($sformatf("%s: %0d lines written while apply_enable is 0", what, u_fabric.write_count - earlier));
+    write_ctrl(1, 1, 128);
+    apply_enabled = 1;
+    wait_acked(20000.0, what);
+    cycles = edges_in(fab_t0_ps, fab_period_ps, write_launch_ps[seq_of(first)] - fab_period_ps,
+                      write_launch_ps[seq_of(last)]);
+    rate = 128 * 1000 / cycles;
+    note($sformatf("%s: 128 lines issued in %0d fab_clk cycles", what, cycles));
+    if (cycles > 128)
+      fail($sformatf("%s released together: issued in %0d fab_clk cycles, expected 128", what, cycles));
+    if (rate < worst)
+      worst = rate;
+  endtask
+
   task automatic test_workload();
     int first;
     int last;
@@ -1288,6 +1505,7 @@ module mra_tb;
       if (rate < worst)
         worst = rate;
     end
+    one_line_backlog(worst);
     figure_apply = worst;
 
     // Mixed traffic with idle gaps, random completion order and address reuse
@@ -1562,6 +1780,7 @@ module mra_tb;
     power_up(0);
     wait_link_up(2000.0);
     hazard_traces();
+    early_completion_traces();
     gap_percent = 10;
 
     set_fabric(ORDER_RANDOM, 10, 160);
@@ -1614,6 +1833,7 @@ module mra_tb;
     set_fabric(ORDER_RANDOM, 1, 30);
     add_lines(300, 1, 4, 0, 10, 60);
     wait_acked(30000.0, "small epochs, random completions");
+    barrier_latency_cases();
     want_counters = 1;
   endtask
 
@@ -1673,6 +1893,8 @@ module mra_tb;
       wait_acked(10000.0, "after two fab_rst_n");
     end
     config_over_fab_reset();
+    counters_over_held_reset(DOMAIN_FAB);
+    writes_over_held_reset(DOMAIN_FAB);
 
     // A programmed configuration survives fab_rst_n
     write_ctrl(1, 0, 128);
@@ -1740,6 +1962,8 @@ module mra_tb;
     wait_acked(10000.0, "third session");
     restart_traces();
     restarts_around_rx_reset();
+    counters_over_held_reset(DOMAIN_RX);
+    writes_over_held_reset(DOMAIN_RX);
 
     // A programmed credit limit survives rx_rst_n
     write_ctrl(1, 1, 8);
@@ -2132,9 +2356,124 @@ module mra_tb;
     resend_timeout = 2000;
     wait_link_up(5000.0);
     wait_acked(20000.0, "after the window error");
+    ack_cleared_by_link_enable();
+    credit_limit_window_error();
     counter_clear_cases();
     add_lines(50, 1, 20, 0, 0, 0);
     want_counters = 1;
+  endtask
+
+  // link_ack_seq and link_ack_epoch read 0 in every cycle with link_up 0,
+  // also in the first cycle after a restart by CTRL.link_enable = 0 that
+  // follows acknowledged traffic
+  task automatic ack_cleared_by_link_enable();
+    string what;
+    int    down;
+    int    held;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      what = $sformatf("acknowledge after link_enable 0, round %0d", round);
+      add_lines(20, 1, 6, 0, 0, 0);
+      wait_acked(10000.0, what);
+      wait_ns(random_range(100, 300) + round * 0.25);
+      if (link_ack_seq === 32'h0 && link_ack_epoch === 16'h0)
+        fail($sformatf("%s: no acknowledge held before the write", what));
+      held = errors;
+      down = 0;
+      fork
+        write_ctrl(0, 1, 128);
+        while (down < 40) begin
+          @(posedge rx_clk);
+          if (link_up === 1'b0 && rx_rst_n) begin
+            down++;
+            if (link_ack_seq !== 32'h0 || link_ack_epoch !== 16'h0)
+              fail($sformatf("%s: link_ack_seq %0d, link_ack_epoch 0x%04h in cycle %0d with link_up 0, expected 0",
+                             what, link_ack_seq, link_ack_epoch, down));
+          end
+        end
+      join
+      write_ctrl(1, 1, 128);
+      expect_restart();
+      wait_link_up(5000.0);
+      if (errors == held)
+        note($sformatf("%s: link_ack_seq and link_ack_epoch 0 in the first 40 cycles with link_up 0", what));
+    end
+  endtask
+
+  // An epoch longer than CTRL.credit_limit stalls the link once every
+  // granted line has arrived, with no barrier among them. That is a window
+  // error, counted once, with the link kept up until software restarts it.
+  // Epochs of up to credit_limit lines raise none.
+  task automatic credit_limit_window_error();
+    string       what;
+    logic [31:0] value;
+    logic [31:0] status;
+    int          falls;
+    int          first;
+    int          earlier;
+    int          sizes [8];
+    int          held;
+    held  = errors;
+    what  = "epoch of eight lines with credit_limit 4";
+    sizes = '{4, 1, 2, 3, 4, 4, 3, 1};
+    wait_acked(20000.0, what);
+    u_csr.write(REG_CTRL, 32'h0000_0402);
+    wait_ns(300.0);
+    credit_limit = 4;
+    u_csr.write(REG_CTRL, 32'h0000_0403);
+    expect_restart();
+    wait_link_up(5000.0);
+    wait_ns(300.0);
+    read_reg(REG_STATUS, status);
+
+    // Epochs of one to four lines: no window error
+    foreach (sizes[i])
+      void'(add_epoch(sizes[i], 0));
+    wait_acked(20000.0, "epochs of up to credit_limit 4 lines");
+    check_idle_credits("epochs of up to credit_limit 4 lines");
+    wait_ns(300.0);
+    expect_counter(REG_WINDOW_ERRORS, "WINDOW_ERRORS after epochs of up to credit_limit lines",
+                   window_errors_expected, window_errors_expected);
+    read_reg(REG_STATUS, value);
+    if (value[3] === 1'b1 && status[3] !== 1'b1)
+      fail($sformatf("epochs of up to credit_limit 4 lines: STATUS reads 0x%08h, window_error set", value));
+
+    // Eight lines, the barrier on the last: four are granted
+    falls          = link_falls;
+    resend_timeout = 100000;
+    earlier        = u_fabric.write_count;
+    first          = add_epoch(8, 0);
+    wait_ns(2000.0);
+    if (u_hub.limit != seq_of(first) + 4 || u_hub.next_seq != seq_of(first) + 4)
+      fail($sformatf("%s: credit limit %0d and %0d lines sent, expected %0d for both", what, u_hub.limit,
+                     u_hub.next_seq, seq_of(first) + 4));
+    if (u_fabric.write_count != earlier)
+      fail($sformatf("%s: a line written before the barrier arrived", what));
+    window_error_allowed = 1;
+    window_errors_expected++;
+    expect_counter(REG_WINDOW_ERRORS, "WINDOW_ERRORS after an epoch longer than credit_limit",
+                   window_errors_expected, window_errors_expected);
+    read_reg(REG_STATUS, value);
+    if (value[3] !== 1'b1 || value[0] !== 1'b1)
+      fail($sformatf("%s: STATUS reads 0x%08h, expected window_error and link_up", what, value));
+
+    // Counted once, and the link stays up
+    wait_ns(1500.0);
+    expect_counter(REG_WINDOW_ERRORS, "WINDOW_ERRORS 1.5 us later", window_errors_expected, window_errors_expected);
+    if (link_falls != falls || link_up !== 1'b1)
+      fail($sformatf("%s: link_up fell at the window error", what));
+
+    // Restart with the default limit, and the hub resends the epoch
+    write_ctrl(0, 1, 128);
+    wait_ns(300.0);
+    credit_limit = 128;
+    write_ctrl(1, 1, 128);
+    expect_restart();
+    resend_timeout = 2000;
+    wait_link_up(5000.0);
+    wait_acked(20000.0, "after the window error of credit_limit 4");
+    if (errors == held)
+      note($sformatf("%s: window error counted once with the link up", what));
   endtask
 
   // ==========================================================================
@@ -3016,40 +3355,101 @@ module mra_tb;
     note("RESTARTS around rx_rst_n at ten release phases");
   endtask
 
-  // Six fab_rst_n of 0.3 us, each after the first asserted 1.5 us plus 0,
-  // 10, ... 40 ns after the one before, so that they meet the snapshot
-  // handshake at successive reg_clk cycles from its restart at the previous
-  // release. A domain in reset raises no acknowledge, so only a snapshot
-  // whose acknowledge was already up can show its copy not loaded and start
-  // a transfer. STATUS.config_pending must therefore read 0 during at least
-  // one of the resets.
+  // STATUS.config_pending over fab_rst_n. The snapshot handshake runs on in
+  // reset, and a domain in reset shows its copy not loaded, so a reload is
+  // pending through every fab_rst_n. Six resets of 0.3 us, each asserted
+  // 1.51 us after the one before, so that they meet the free-running
+  // handshake at successive reg_clk cycles: a read 0.2 us after the
+  // assertion must show config_pending and fab_restarting with link_up 0.
+  // Then six resets of the minimum length, placed the same way, with
+  // sixteen reads of STATUS two cycles apart from the assertion. Only a
+  // finished snapshot that shows the copy not loaded starts the reload, so
+  // one transfer follows each reset: config_pending must read 1 in one of
+  // the reads and 0 in every read from 15 reg_clk cycles after the release.
+  // A reload started from a snapshot not yet finished ends before the next
+  // snapshot shows the copy loaded, and a second transfer keeps
+  // config_pending up about four cycles longer.
   task automatic config_over_fab_reset();
+    bit          is_write [16];
+    logic [11:0] addr [16];
+    logic [31:0] wdata [16];
+    logic [31:0] rdata [16];
+    int          gap [16];
+    longint      accepted [16];
     logic [31:0] status;
+    longint      edge_ps;
     longint      assert_ps;
-    int          idle;
-    idle = 0;
+    longint      release_ps;
+    longint      last_ps;
+    bit          seen;
+    foreach (is_write[i]) begin
+      is_write[i] = 0;
+      addr[i]     = REG_STATUS;
+      wdata[i]    = '0;
+      gap[i]      = 0;
+    end
     wait_acked(20000.0, "config_pending during fab_rst_n");
     wait_config("config_pending during fab_rst_n");
-    assert_ps = edge_after(reg_t0_ps, REG_PERIOD_PS, now_ps() + 2000) + 2000;
+    edge_ps = edge_after(reg_t0_ps, REG_PERIOD_PS, now_ps() + 2000);
+
+    // Held resets: the reload pending throughout
     /* verilator unroll_disable */
     for (int k = 0; k < 6; k++) begin
+      assert_ps = away_from_edges(DOMAIN_FAB, edge_ps + 2000);
       if (now_ps() > assert_ps)
         fail($sformatf("fab_rst_n %0d of the config_pending case placed at %0d ps, already past", k, assert_ps));
       wait_until(assert_ps);
       set_reset(DOMAIN_FAB, 1'b0);
       wait_ns(200.0);
       read_reg(REG_STATUS, status);
-      if (status[4] === 1'b0)
-        idle++;
       note($sformatf("fab_rst_n %0d of the config_pending case: STATUS 0x%08h", k, status));
+      if (status[4] !== 1'b1 || status[2] !== 1'b1 || status[0] !== 1'b0)
+        fail($sformatf("STATUS reads 0x%08h 0.2 us into fab_rst_n %0d, expected bits 4 and 2 set and link_up 0",
+                       status, k));
       wait_until(assert_ps + 300000);
       set_reset(DOMAIN_FAB, 1'b1);
       expect_restart();
       wait_link_up(5000.0);
-      assert_ps += 1500000 + k * REG_PERIOD_PS;
+      edge_ps += 1510000;
     end
-    if (idle == 0)
-      fail("STATUS.config_pending reads 1 during each of six fab_rst_n at successive phases, expected 0 in one");
+
+    // Minimum resets: one reload, then config_pending 0
+    /* verilator unroll_disable */
+    for (int k = 0; k < 6; k++) begin
+      assert_ps  = away_from_edges(DOMAIN_FAB, edge_ps + 2000);
+      release_ps = assert_ps + 3600;
+      if (now_ps() >= edge_ps - 1000)
+        fail($sformatf("minimum fab_rst_n %0d of the config_pending case placed at %0d ps, already past", k,
+                       assert_ps));
+      fork
+        u_csr.burst(16, is_write, addr, wdata, gap, edge_ps, rdata, accepted);
+        begin
+          wait_until(assert_ps);
+          set_reset(DOMAIN_FAB, 1'b0);
+          wait_until(release_ps);
+          set_reset(DOMAIN_FAB, 1'b1);
+        end
+      join
+      seen    = 0;
+      last_ps = -1;
+      foreach (rdata[i]) begin
+        if (rdata[i][4] === 1'b1) begin
+          seen    = 1;
+          last_ps = accepted[i];
+        end
+        if (rdata[i][4] !== 1'b0 && accepted[i] >= release_ps + 15 * REG_PERIOD_PS)
+          fail($sformatf("STATUS reads 0x%08h %0d ns after minimum fab_rst_n %0d, expected config_pending 0",
+                         rdata[i], (accepted[i] - release_ps) / 1000, k));
+      end
+      if (!seen)
+        fail($sformatf("STATUS.config_pending read 0 in 16 reads after minimum fab_rst_n %0d, expected a reload", k));
+      else
+        note($sformatf("minimum fab_rst_n %0d of the config_pending case: config_pending last read %0d ns after it",
+                       k, (last_ps - release_ps) / 1000));
+      expect_restart();
+      wait_link_up(5000.0);
+      edge_ps += 1510000;
+    end
   endtask
 
   // ==========================================================================
@@ -3465,6 +3865,364 @@ module mra_tb;
       fail($sformatf("csr_ack %b, csr_rdata 0x%08h after a capture with a read of ID held, expected 1 and 0x%08h",
                      csr_ack, csr_rdata, ID_VALUE));
     skip_finish = 1;
+  endtask
+
+  // ==========================================================================
+  // Barrier latency with lines held back
+  // ==========================================================================
+
+  int barrier_held_worst = -1;
+
+  // A 127-line epoch sent one line a header flit with no idle cycle: its
+  // first line, then the lines after the held ones up to the last before the
+  // barrier, then the held lines 2 to held + 1, and the barrier line
+  // delay_cycles rx_clk cycles after them. The block is idle with the whole
+  // window granted. The epoch must enter the barrier latency figure and meet
+  // 22 fab_clk cycles.
+  task automatic barrier_after_held_lines(int held, int delay_cycles);
+    string what;
+    int    first;
+    int    barrier;
+    int    samples;
+    int    latency;
+    int    earlier;
+    what = $sformatf("127-line epoch with lines 2 to %0d sent last and the barrier %0d ns after them", held + 1,
+                     delay_cycles);
+    quiet_link(what);
+    check_idle_credits(what);
+    first   = add_epoch(127, 0);
+    barrier = first + 126;
+    u_hub.order_lines.push_back(first);
+    u_hub.order_gaps.push_back(0);
+    /* verilator unroll_disable */
+    for (int i = first + held + 1; i < barrier; i++) begin
+      u_hub.order_lines.push_back(i);
+      u_hub.order_gaps.push_back(0);
+    end
+    /* verilator unroll_disable */
+    for (int i = first + 1; i <= first + held; i++) begin
+      u_hub.order_lines.push_back(i);
+      u_hub.order_gaps.push_back(0);
+    end
+    u_hub.order_lines.push_back(barrier);
+    u_hub.order_gaps.push_back(delay_cycles);
+    samples = barrier_samples;
+    earlier = errors;
+    wait_acked(20000.0, what);
+    if (errors != earlier)
+      return;
+    if (barrier_samples != samples + 1) begin
+      fail($sformatf("%s: %0d barrier latency samples taken, expected 1", what, barrier_samples - samples));
+      return;
+    end
+    latency = edges_in(fab_t0_ps, fab_period_ps, intact_ps[seq_of(barrier)], write_launch_ps[seq_of(first)]);
+    if (latency > barrier_held_worst)
+      barrier_held_worst = latency;
+    if (latency > 22)
+      fail($sformatf("%s: first write %0d fab_clk cycles after the barrier's last flit, above 22", what, latency));
+    else
+      note($sformatf("%s: first write %0d fab_clk cycles after the barrier's last flit", what, latency));
+  endtask
+
+  // Completions 4 cycles after each write
+  task automatic barrier_latency_cases();
+    int delays [5];
+    int gaps;
+    delays = '{0, 5, 10, 20, 40};
+    gaps   = gap_percent;
+    gap_percent = 0;
+    set_fabric(ORDER_RANDOM, 4, 4);
+    foreach (delays[i])
+      barrier_after_held_lines(1, delays[i]);
+    barrier_after_held_lines(40, 0);
+    barrier_after_held_lines(40, 10);
+    gap_percent = gaps;
+    note($sformatf("barrier latency with held lines: worst %0d fab_clk cycles", barrier_held_worst));
+  endtask
+
+  // ==========================================================================
+  // Counters and STATUS while a fast domain is held in reset
+  // ==========================================================================
+
+  function automatic string reset_name(int domain);
+    if (domain == DOMAIN_FAB)
+      return "fab_rst_n";
+    return "rx_rst_n";
+  endfunction
+
+  function automatic string counter_name(logic [11:0] addr);
+    case (addr)
+      REG_CRC_ERRORS:        return "CRC_ERRORS";
+      REG_FRAMING_ERRORS:    return "FRAMING_ERRORS";
+      REG_DROPPED_LINES:     return "DROPPED_LINES";
+      REG_WINDOW_ERRORS:     return "WINDOW_ERRORS";
+      REG_RESTARTS:          return "RESTARTS";
+      REG_ECC_CORRECTED:     return "ECC_CORRECTED";
+      REG_ECC_UNCORRECTABLE: return "ECC_UNCORRECTABLE";
+      REG_HEADER_ERRORS:     return "HEADER_ERRORS";
+      REG_COMPLETION_ERRORS: return "COMPLETION_ERRORS";
+      REG_LINES_APPLIED:     return "LINES_APPLIED";
+      default:               return "EPOCHS_COMMITTED";
+    endcase
+  endfunction
+
+  // Traffic with CRC failures, copies, stored word errors and stray flits
+  // and completions leaves every counter of the domain that it reaches above
+  // 0. The domain is then held in reset for 2 us. Its counters and STATUS
+  // are read 0.4 us after the assertion and every 0.5 us after: each counter
+  // must read 0, and STATUS must show the domain restarting with link_up 0.
+  task automatic counters_over_held_reset(int domain);
+    string       what;
+    logic [11:0] addr [16];
+    bit          is_write [16];
+    logic [31:0] wdata [16];
+    logic [31:0] rdata [16];
+    int          gap [16];
+    longint      accepted [16];
+    logic [31:0] prior [16];
+    bit          reached [16];
+    logic [31:0] value;
+    longint      assert_ps;
+    longint      start;
+    int          count;
+    int          first;
+    int          restarting;
+    what       = {reset_name(domain), " held 2 us"};
+    restarting = (domain == DOMAIN_FAB) ? 2 : 1;
+    foreach (is_write[i]) begin
+      is_write[i] = 0;
+      addr[i]     = REG_STATUS;
+      wdata[i]    = '0;
+      gap[i]      = 0;
+      reached[i]  = 0;
+    end
+    if (domain == DOMAIN_FAB) begin
+      count      = 6;
+      addr[0]    = REG_ECC_CORRECTED;
+      addr[1]    = REG_ECC_UNCORRECTABLE;
+      addr[2]    = REG_HEADER_ERRORS;
+      addr[3]    = REG_COMPLETION_ERRORS;
+      addr[4]    = REG_LINES_APPLIED;
+      addr[5]    = REG_EPOCHS_COMMITTED;
+      reached[0] = 1;
+      reached[1] = 1;
+      reached[3] = 1;
+      reached[4] = 1;
+      reached[5] = 1;
+    end
+    else begin
+      count      = 5;
+      addr[0]    = REG_CRC_ERRORS;
+      addr[1]    = REG_FRAMING_ERRORS;
+      addr[2]    = REG_DROPPED_LINES;
+      addr[3]    = REG_WINDOW_ERRORS;
+      addr[4]    = REG_RESTARTS;
+      reached[0] = 1;
+      reached[1] = 1;
+      reached[2] = 1;
+    end
+
+    // Counts to lose
+    quiet_link(what);
+    first = lines.size();
+    add_lines(120, 1, 12, 10, 0, 0);
+    /* verilator unroll_disable */
+    for (int i = first; i < lines.size(); i++) begin
+      if (i % 10 == 3)
+        lines[i].corrupt = CORRUPT_DATA;
+      else if (i % 10 == 6)
+        lines[i].forge_copy = 1;
+      else if (i % 20 == 8)
+        lines[i].data_flips[71:0] = word_flips(1);
+      else if (i % 40 == 9)
+        lines[i].data_flips[71:0] = word_flips(2);
+    end
+    wait_acked(20000.0, what);
+    quiet_link(what);
+    u_hub.stray_data_request += 3;
+    u_fabric.stray_cycles    += 3;
+    wait_ns(300.0);
+    /* verilator unroll_disable */
+    for (int i = 0; i < count; i++) begin
+      read_reg(addr[i], prior[i]);
+      if (reached[i] && prior[i] == 0)
+        fail($sformatf("%s: %s reads 0 before the reset, so the case cannot tell a kept count", what,
+                       counter_name(addr[i])));
+    end
+
+    // Held reset, read from 0.4 us after the assertion
+    wait_edge(domain);
+    #0.2;
+    assert_ps = now_ps();
+    note($sformatf("%s, counters read", what));
+    set_reset(domain, 1'b0);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      start = edge_after(reg_t0_ps, REG_PERIOD_PS, assert_ps + 390000 + k * 500000 - 1);
+      u_csr.burst(count + 1, is_write, addr, wdata, gap, start, rdata, accepted);
+      /* verilator unroll_disable */
+      for (int i = 0; i < count; i++)
+        if (rdata[i] !== 32'h0)
+          fail($sformatf("%s: %s reads %0d at %0d ns after the assertion, expected 0 (it read %0d before)", what,
+                         counter_name(addr[i]), rdata[i], (accepted[i] - assert_ps) / 1000, prior[i]));
+      value = rdata[count];
+      if (value[restarting] !== 1'b1 || value[0] !== 1'b0)
+        fail($sformatf("%s: STATUS reads 0x%08h at %0d ns after the assertion, expected bit %0d set and link_up 0",
+                       what, value, (accepted[count] - assert_ps) / 1000, restarting));
+    end
+    wait_until(assert_ps + 2000000);
+    set_reset(domain, 1'b1);
+    if (domain == DOMAIN_FAB)
+      expect_restart();
+    wait_link_up(5000.0);
+    wait_acked(20000.0, what);
+    note($sformatf("%s: every counter of the domain read 0 and STATUS showed it restarting", what));
+  endtask
+
+  // ==========================================================================
+  // Register writes over a held fast-domain reset
+  // ==========================================================================
+
+  localparam logic [31:0] HELD_LINK_DISABLE = 32'h0000_8002;
+  localparam logic [31:0] HELD_NO_APPLY     = 32'h0000_8001;
+  localparam logic [31:0] HELD_CREDITS      = 32'h0000_1003;
+  localparam longint      HELD_LENGTH_PS    = 120000;
+  localparam int          HELD_WRITES       = 36;
+
+  // Rises of link_up at the port, whether or not the hub starts a session
+  int link_rises;
+  bit link_up_seen;
+
+  always @(posedge rx_clk)
+    if (!frozen) begin
+      if (link_up === 1'b1 && !link_up_seen)
+        link_rises++;
+      link_up_seen = link_up === 1'b1;
+    end
+
+  // First time from t_ps on that lies 150 ps or more from every edge of the domain's clock
+  function automatic longint away_from_edges(int domain, longint t_ps);
+    longint t0;
+    longint period;
+    longint phase;
+    t0     = (domain == DOMAIN_FAB) ? fab_t0_ps : rx_t0_ps;
+    period = (domain == DOMAIN_FAB) ? fab_period_ps : rx_period_ps;
+    phase  = t_ps - t0 - floor_div(t_ps - t0, period) * period;
+    if (phase < 150)
+      return t_ps + 150 - phase;
+    if (phase > period - 150)
+      return t_ps + period - phase + 150;
+    return t_ps;
+  endfunction
+
+  // CTRL written with the link up and idle, accepted offset_ns after the
+  // assertion of a 120 ns reset of one fast domain (before it for a negative
+  // offset). The domain takes the new value after its reset, and a write
+  // accepted before the reset ends is in force in both fast domains before
+  // link_up rises. With link_enable 0 link_up must not rise, with
+  // apply_enable 0 no line of the new session is written, and with
+  // credit_limit 16 the new session is granted no more than 16 credits.
+  task automatic write_over_held_reset(int domain, logic [31:0] value, real offset_ns);
+    string       what;
+    longint      start;
+    longint      accepted;
+    longint      assert_ps;
+    logic [31:0] status;
+    int          rises;
+    int          earlier;
+    bit          added;
+    what = $sformatf("CTRL 0x%08h %0.1f ns after the assertion of a 120 ns %s", value, offset_ns,
+                     reset_name(domain));
+    quiet_link(what);
+    check_idle_credits(what);
+    start     = clear_start(now_ps() + 150000);
+    assert_ps = away_from_edges(domain, start + REG_PERIOD_PS - longint'(offset_ns * 1000.0));
+    rises     = link_rises;
+    earlier   = u_fabric.write_count;
+    added     = 0;
+    if (value == HELD_NO_APPLY)
+      apply_enabled = 0;
+    if (value == HELD_CREDITS)
+      credit_limit = 16;
+    fork
+      clear_at(start, value, accepted);
+      begin
+        wait_until(assert_ps);
+        set_reset(domain, 1'b0);
+        wait_until(assert_ps + HELD_LENGTH_PS);
+        set_reset(domain, 1'b1);
+      end
+      // An epoch for the new session, queued once the old one has stopped
+      if (value == HELD_NO_APPLY) begin
+        int waited;
+        wait_until(assert_ps);
+        waited = 0;
+        while ((session_up || u_hub.stopping) && waited < 100) begin
+          @(posedge rx_clk);
+          waited++;
+        end
+        if (!session_up && !u_hub.stopping) begin
+          void'(add_epoch(4, 0));
+          added = 1;
+        end
+      end
+    join
+    if (domain == DOMAIN_FAB)
+      expect_restart();
+
+    // link_enable 0: no rise of link_up
+    if (value == HELD_LINK_DISABLE) begin
+      wait_ns(400.0);
+      read_reg(REG_STATUS, status);
+      if (link_rises != rises)
+        fail($sformatf("%s: link_up rose after a write of link_enable 0 accepted before the reset ended", what));
+      if (status[0] !== 1'b0 || status[4] !== 1'b0)
+        fail($sformatf("%s: STATUS reads 0x%08h, expected link_up 0 and config_pending 0", what, status));
+      write_ctrl(1, 1, 128);
+      wait_link_up(5000.0);
+      return;
+    end
+
+    // apply_enable 0: no line of the new session written
+    if (value == HELD_NO_APPLY) begin
+      if (!added)
+        fail($sformatf("%s: the old session did not stop within 100 rx_clk cycles of the assertion", what));
+      wait_link_up(5000.0);
+      wait_ns(600.0);
+      if (u_fabric.write_count != earlier)
+        fail($sformatf("%s: %0d lines written in the new session with apply_enable 0", what,
+                       u_fabric.write_count - earlier));
+      write_ctrl(1, 1, 128);
+      apply_enabled = 1;
+      wait_acked(10000.0, what);
+      return;
+    end
+
+    // credit_limit 16 from the first credit of the new session
+    wait_link_up(5000.0);
+    wait_ns(300.0);
+    if (u_hub.limit > 16)
+      fail($sformatf("%s: credit limit %0d in the new session, expected at most 16", what, u_hub.limit));
+    check_idle_credits(what);
+    credit_limit = 128;
+    write_ctrl(1, 1, 128);
+    wait_config(what);
+    check_idle_credits($sformatf("credit_limit 128 after %s", what));
+  endtask
+
+  // Writes from 20 ns before the assertion to the release, 4 ns apart
+  task automatic writes_over_held_reset(int domain);
+    bit credit_check;
+    credit_check       = u_hub.credit_check;
+    u_hub.credit_check = 1;
+    /* verilator unroll_disable */
+    for (int step = 0; step < HELD_WRITES; step++) begin
+      write_over_held_reset(domain, HELD_LINK_DISABLE, -20.0 + 4.0 * step);
+      write_over_held_reset(domain, (domain == DOMAIN_FAB) ? HELD_NO_APPLY : HELD_CREDITS, -20.0 + 4.0 * step);
+    end
+    u_hub.credit_check = credit_check;
+    note($sformatf("CTRL writes at %0d times over a 120 ns %s: each in force before link_up rose", HELD_WRITES,
+                   reset_name(domain)));
   endtask
 
   // ==========================================================================
