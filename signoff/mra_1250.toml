@@ -63,7 +63,7 @@ reason = "four-phase request and acknowledge between the register port and each 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_csr.config_busy"]
+from   = ["config_busy"]
 reason = "level held from a register write until its transfer's acknowledges drop, into a two-stage synchronizer in rx_clk"
 
 [[crossing]]
@@ -103,7 +103,7 @@ reason = "configuration word, held while the four-phase request is synchronized 
 [[crossing]]
 scheme = "qualified"
 from   = ["rx_snapshot", "fab_snapshot"]
-to     = ["u_csr.rx_copy", "u_csr.fab_copy", "u_csr.config_pending", "u_csr.config_busy"]
+to     = ["u_csr.rx_copy", "u_csr.fab_copy", "u_csr.config_pending", "config_busy"]
 reason = "counter and status snapshot, held while the acknowledge is synchronized into reg_clk"
 
 # Every chain ends on a bit of its domain's end register, which the scan stage chooses by rule
