@@ -81,9 +81,10 @@ or the address field), ends a line after its first data flit or loses both
 data flits of a one-line header flit (framing error), sends a stray data flit or a header flit with header 0 absent, follows a line
 with a forged copy (same sequence, other data, good or bad CRC), or puts a forged
 copy of a line into header 1 of the same flit. It can also send a line at
-sequence 0 with a good CRC a set number of cycles after ``link_up`` falls. It
-keeps the expected values of ``CRC_ERRORS``, ``FRAMING_ERRORS`` and
-``DROPPED_LINES``.
+sequence 0 with a good CRC a set number of cycles after ``link_up`` falls, or
+send a run of new lines in a set order, one line a header flit, with a set
+number of idle cycles before each (section 12.1). It keeps the expected values
+of ``CRC_ERRORS``, ``FRAMING_ERRORS`` and ``DROPPED_LINES``.
 
 1.3 Fabric model
 ----------------
@@ -101,6 +102,9 @@ cycle, counted from its launch edge, of the edge that samples its completion
 and of a credit returned for it, or holds its completion until the test
 releases it. The model records the launch cycle of every write and the
 sampling cycle of every completion, so a case can check its own timing.
+
+A case can also drive the completion pins itself for one cycle, with a tag of
+its choice, in place of the fabric model (section 12.1).
 
 1.4 Checks
 ----------
@@ -257,6 +261,10 @@ first cycle after the reset of their domain ends, since its power-up releases
 each reset that way. ``reset_all`` makes the same accesses after its resets in
 mid-traffic.
 
+The directed cases of section 12 run inside ``workload``, ``hazard``,
+``order``, ``reset_fab``, ``reset_rx`` and ``registers``. Their durations are
+given in section 12.3.
+
 3 Figures
 =========
 
@@ -269,14 +277,16 @@ Figure                           Bound        Measurement
 ``ingress_lines_per_kcycle``     >= 400       ``workload``: lines received intact per 1000 rx_clk cycles, from the
                                               cycle of the first header flit to the cycle of the last data flit,
                                               over 1,228 lines offered at two per five cycles with no address reuse
-``apply_lines_per_kcycle``       >= 1000      ``workload``: the slowest of three 128-line backlogs, lines per 1000
+``apply_lines_per_kcycle``       >= 1000      ``workload``: the slowest of three 128-line backlogs and of 128
+                                              one-line epochs released together (section 12), lines per 1000
                                               fab_clk cycles from the launch of the first to the launch of the last
 ``barrier_to_write_cycles``      <= 22        Worst case, every run: fab_clk edges after the rx_clk edge sampling
                                               the barrier's last data flit up to the edge launching the epoch's
                                               first line, for epochs whose earlier lines were all issued, whose
                                               lines all arrived intact, with a credit and a tag free, no write to
                                               the first line's address outstanding, ``apply_enable`` = 1 and fewer
-                                              than ``TAGS`` - 1 epochs open
+                                              than ``TAGS`` - 1 epochs open, including the 127-line epochs of
+                                              ``order`` whose lines 2 to 41 or second line come last (section 12)
 ``completion_to_ack_cycles``     <= 10        Worst case, every run: rx_clk edges after the fab_clk edge sampling
                                               the completion that finished an epoch (and every earlier one) up to
                                               the edge launching the first acknowledge naming it or a later one
@@ -790,25 +800,25 @@ Case                           Run              Drives and checks               
                                                 ``rx_rst_n`` with a write of the earlier session
                                                 still withheld, ``STATUS`` bits 2 to 0 read 110
                                                 (both sides restarting, ``link_up`` 0)
-``config_pending`` during      ``reset_fab``    Six ``fab_rst_n`` of 0.3 us, each after the first     13
-``fab_rst_n``                                   asserted 1.5 us plus 0, 10, 20, 30 or 40 ns after
-                                                the one before, so that they meet the snapshot
-                                                handshake at successive ``reg_clk`` cycles of its
-                                                round. ``STATUS`` is read 0.2 us into each. A domain
-                                                in reset raises no acknowledge, so only a snapshot
-                                                already acknowledged can start a transfer, and
-                                                ``config_pending`` must read 0 in at least one
+``config_pending`` during      ``reset_fab``    Six ``fab_rst_n`` of 0.3 us, 1.51 us apart, so that   13
+``fab_rst_n``                                   they meet the snapshot handshake at successive
+                                                ``reg_clk`` cycles. 0.2 us into each, ``STATUS``
+                                                shows ``config_pending``, ``fab_restarting`` and
+                                                ``link_up`` 0. Then six minimum resets placed the
+                                                same way, each with 16 reads two cycles apart.
+                                                ``config_pending`` reads 1 in one read and 0 in
+                                                every read from 15 cycles after the release. The
+                                                first form of the case is given in section 12.1
 Register port in capture       ``occ``          Two capture windows with no shift pulse between       19
                                                 them: ``reg_rst_n`` low over the first, a read of
                                                 ``ID`` held over the second. ``csr_ack`` reads 0
                                                 after the first, and 1 with 0x4D52_4102 after the
                                                 second
-Acknowledge as ``link_up``     every run        In the first ``rx_clk`` cycle with ``link_up`` 0,     93
-falls                                           ``link_ack_seq`` and ``link_ack_epoch`` read 0. If
-                                                a ``CTRL`` write with ``link_enable`` 0 was
-                                                accepted in the 2 us before, they read 0 from the
-                                                second cycle, since only such a restart clears them
-                                                one cycle later
+Acknowledge as ``link_up``     every run        In every ``rx_clk`` cycle with ``link_up`` 0, from    93
+falls                                           the first, ``link_ack_seq`` and ``link_ack_epoch``
+                                                read 0, whatever restarted the link. Before the
+                                                correction of section 12 a restart by
+                                                ``link_enable`` 0 was allowed one cycle more
 Ack table with eight epochs    ``order``        Nine more rounds of the ack table trace with eight    94
                                                 one-line epochs, whose completions are sampled on
                                                 eight consecutive ``fab_clk`` edges, so the commit
@@ -1065,7 +1075,8 @@ change named.
   folder, ``signoff run --only bench`` failed in ``registers`` with
   ``link_ack_seq 346, link_ack_epoch 0x0021 in the second cycle with link_up
   0, expected 0``. The sentence should allow the one cycle after such a
-  restart.
+  restart. The RTL was later corrected to the sentence as written (section
+  12), and the check now expects 0 from the first cycle after every restart.
 * Section 3.4 reads as if every header flit taken with ``link_up`` 1 is
   either accepted or counted in ``DROPPED_LINES``. A trace made while the
   seed-2 cases were written showed a header taken in the last cycles before
@@ -1434,3 +1445,200 @@ The following are not covered by these additions, or not exactly.
 * The bounds of section 11.1 rest on the acceptance rules as the hub
   exercises them. A header outside the window or below the in-order
   sequence, other than that of a line already held, never arrives.
+
+12 Corrections after release 2.1
+================================
+
+The RTL of commit 54c173f has seven faults that no run saw. The RTL was
+corrected, and the bench gained a directed case for each, written from the
+interface description and the description of each fault, not from the RTL
+change. Each case must stop its run on the RTL of commit 54c173f and pass on
+the corrected RTL. The bench keeps its twelve runs, so the cases run inside
+existing runs, and ``design.json`` keeps its runs and seeds. Only
+``tb/mra_tb.sv`` and ``tb/mra_hub.sv`` changed. The hub model gained stimulus
+and one stricter check. One case of ``reset_fab`` was replaced, because its
+first form contradicts the corrected RTL and design specification section
+4.5 (section 12.1).
+
+12.1 Bench additions
+--------------------
+
+The bench gained the parts below.
+
+======================== ============================================================================================
+Part                     Addition
+======================== ============================================================================================
+Completion pins          ``line_cpl_valid`` and ``line_cpl_tag`` are driven by the fabric model, or for one cycle by
+                         a case that places a completion with a tag of its choice. The fabric model does not see a
+                         placed completion, so the case keeps the expected counts and the scoreboard itself.
+Tags of writes           The tag of every write, taken at the edge after its launch.
+Hub model, set order     A run of new lines sent in a set order, one line a header flit, with a set number of idle
+                         cycles before each line. The whole run is registered with the reference model in sequence
+                         order at its first line, and waits until every line of it lies below ``L``.
+Acknowledge check        ``link_ack_seq`` and ``link_ack_epoch`` must read 0 in every ``rx_clk`` cycle with
+                         ``link_up`` 0, from the first cycle, whatever restarted the link. The allowance of one cycle
+                         after a restart by ``link_enable`` 0 (section 9.5) is removed. Each fall of ``link_up`` is
+                         reported once.
+``config_pending`` case  The case of survivor 13 (section 9.3) first required ``config_pending`` 0 during one of six
+                         held ``fab_rst_n``. The corrected RTL takes the fab_clk snapshot while the domain is in
+                         reset, and that snapshot shows the copy not loaded, so a reload is pending through every
+                         held reset (design specification, section 4.5). On the corrected RTL the first form stopped
+                         ``reset_fab`` with ``STATUS.config_pending reads 1 during each of six fab_rst_n at
+                         successive phases, expected 0 in one`` at 17208.224 ns. The case now requires the reload
+                         pending in every held reset and one reload after each minimum reset (section 9.3).
+======================== ============================================================================================
+
+12.2 Cases
+----------
+
+The cases are listed below with the run that holds them and the first error
+that each gave on the RTL of commit 54c173f. Every time is the simulated time
+of that run at ``+period_ns=0.8``.
+
+=========================== ============== ================================================ ==========================================
+Case                        Run            Drives and checks                                First error on commit 54c173f
+=========================== ============== ================================================ ==========================================
+Epoch over ``credit_limit`` ``registers``  ``CTRL`` = 0x0000_0402, then 0x0000_0403. Eight  ``WINDOW_ERRORS after an epoch longer than
+                                           epochs of one to four lines raise no window      credit_limit reads 1, expected 2`` at
+                                           error. An epoch of eight lines then stalls after 21557.274 ns, and ``STATUS`` 0x0000_0001
+                                           four. ``L`` stays four lines beyond the read
+                                           sequence, nothing is written, ``WINDOW_ERRORS``
+                                           counts exactly once (also 1.5 us later),
+                                           ``STATUS`` shows ``window_error`` and
+                                           ``link_up``, and the link stays up until
+                                           ``link_enable`` 0
+Early completion            ``hazard``     The block idle with no credit and a one-line     ``acknowledge 45 before line 45
+                                           epoch read. One credit at a chosen edge, and a   completed`` at 11825.117 ns, then
+                                           completion for the tag of the coming write       ``completion 1 cycles before its write:
+                                           placed 8 down to 1 cycles before the cycle in    COMPLETION_ERRORS went from 8 to 8,
+                                           which ``line_valid`` presents the write. It is   expected one more``
+                                           ignored and counted once in
+                                           ``COMPLETION_ERRORS``, and no acknowledge comes
+                                           before the fabric completes the write. Placed in
+                                           the cycle of ``line_valid`` it completes the
+                                           write. Two probes first find the tag (0) and the
+                                           launch (two edges after the edge that samples
+                                           the credit)
+One-line epochs             ``workload``   128 one-line epochs fill the window with         ``128 one-line epochs released together:
+                                           ``apply_enable`` 0 and 200 credits held, then    issued in 131 fab_clk cycles, expected
+                                           ``apply_enable`` 1, with every completion        128`` at 6512.726 ns, and
+                                           sampled exactly ``OUTSTANDING`` edges after the  ``apply_lines_per_kcycle 977 below 1000``
+                                           edge that samples its write. The 128 lines must
+                                           issue in 128 cycles, and
+                                           ``apply_lines_per_kcycle`` takes the slowest of
+                                           these and the three backlogs
+Ack after ``link_enable`` 0 ``registers``, Four rounds of acknowledged traffic, each        ``link_ack_seq 352, link_ack_epoch 0x0025
+                            every run      followed by ``CTRL`` = 0x0000_8002.              in the first cycle with link_up 0,
+                                           ``link_ack_seq`` and ``link_ack_epoch`` read 0   expected 0`` at 9271.726 ns, at the
+                                           in each of the first 40 cycles with ``link_up``  ``link_enable`` case that ``registers``
+                                           0. The acknowledge check of section 12.1 holds   already had
+                                           in every run
+Counters in reset           ``reset_fab``, 120 lines with damaged first copies, forged      ``fab_rst_n held 2 us: ECC_CORRECTED reads
+                            ``reset_rx``   copies and single and double word errors, then   6 at 409 ns after the assertion, expected
+                                           three stray data flits and three stray           0 (it read 6 before)`` at 28485.661 ns,
+                                           completions. Each counter that this traffic      ``STATUS`` 0x0000_0002. For ``rx_rst_n``,
+                                           reaches is above 0. The domain's reset is then   ``CRC_ERRORS`` reads 12 at 35894.596 ns,
+                                           held 2 us, and its counters and ``STATUS`` are   ``STATUS`` 0x0000_0005
+                                           read back to back from 0.4 us after the
+                                           assertion and every 0.5 us after. Every counter
+                                           of the domain reads 0, and ``STATUS`` shows the
+                                           domain restarting with ``link_up`` 0
+Barrier after held lines    ``order``      The block idle, the whole window granted, each   ``127-line epoch with lines 2 to 2 sent
+                                           completion 4 cycles after its write. A 127-line  last and the barrier 0 ns after them:
+                                           epoch sent one line a header flit with no idle   first write 50 fab_clk cycles after the
+                                           cycle. Its second line follows lines 3 to 126,   barrier's last flit, above 22`` at
+                                           and the barrier line follows it 0, 5, 10, 20 or  10070.823 ns. The others took 44, 38, 25,
+                                           40 ns later. Then lines 2 to 41 are held back    15, 38 and 25 cycles
+                                           the same way, with the barrier 0 or 10 ns later.
+                                           Each epoch must enter the barrier figure and
+                                           issue its first line at most 22 cycles after the
+                                           barrier's last flit
+``CTRL`` over a reset       ``reset_fab``, The link up and idle, a reset of 120 ns, and     ``CTRL 0x00008002 12.0 ns after the
+                            ``reset_rx``   ``CTRL`` accepted at 36 times from 20 ns before  assertion of a 120 ns fab_rst_n: link_up
+                                           the assertion to the release, 4 ns apart, each   rose after a write of link_enable 0
+                                           with 0x0000_8002 and then with 0x0000_8001       accepted before the reset ended`` at
+                                           (``fab_rst_n``) or 0x0000_1003 (``rx_rst_n``).   45284.661 ns. For ``rx_rst_n`` at 32 ns at
+                                           The assertion lies at least 150 ps from every    58733.596 ns, and ``credit limit 18
+                                           edge of the domain's clock. ``link_up`` must not exceeds 0 lines received plus credit_limit
+                                           rise with ``link_enable`` 0, no line of the new  16`` at 66593.037 ns
+                                           session may be written with ``apply_enable`` 0,
+                                           and ``L`` must stay at or below 16
+=========================== ============== ================================================ ==========================================
+
+12.3 Results
+------------
+
+The bench was built with Verilator 5.046 as ``make bench-skid`` builds it, with
+the skid select check bound in, once against the RTL of commit 54c173f and
+once against the corrected RTL, in folders outside the repository. Each run
+was made alone at ``+period_ns=0.8``. The table gives the simulated time of
+the bench of commit 54c173f and of this bench on the corrected RTL, the
+wall-clock time of this bench there, and the result of this bench on commit
+54c173f.
+
+================ ==================== ================ =========== ==================================
+Run              Simulated, bench of  Simulated, this  Wall, this  This bench on commit 54c173f
+                 54c173f              bench            bench
+================ ==================== ================ =========== ==================================
+``workload``     13 us                14 us            0.36 s      FAIL, 2 errors
+``crc``          29 us                29 us            0.92 s      PASS
+``ecc``          9 us                 9 us             0.37 s      PASS
+``hazard``       15 us                27 us            0.99 s      FAIL, 6 errors
+``order``        12 us                15 us            0.62 s      FAIL, 7 errors
+``reset_fab``    27 us (FAIL)         108 us           2.52 s      FAIL, 35 errors
+``reset_rx``     41 us                106 us           2.43 s      FAIL, 47 errors, stopped at 67 us
+``sweep_config`` 177 us               177 us           3.98 s      PASS
+``sweep_gray``   14 us                14 us            0.33 s      PASS
+``reset_all``    8 us                 8 us             0.18 s      PASS
+``registers``    120 us               128 us           4.31 s      FAIL, 16 errors
+``occ``          2 us                 2 us             0.06 s      PASS
+================ ==================== ================ =========== ==================================
+
+On the corrected RTL all twelve runs end with ``BENCH PASS``, and each
+compared the skid select copies. The bench of commit 54c173f fails
+``reset_fab`` there with the ``config_pending`` case of section 12.1. All
+twelve runs of this bench also passed at the ``fab_clk`` period of 888.888 ps,
+and ``workload``, ``hazard`` and ``registers`` passed with seeds 21, 33 and
+47. The figures of both RTLs are listed below, each the worst over the twelve
+runs.
+
+============================ ================ ================ ============================================
+Figure                       Corrected RTL    Commit 54c173f   Run that sets it
+============================ ================ ================ ============================================
+``ingress_lines_per_kcycle`` 400              400              ``workload``
+``apply_lines_per_kcycle``   1000             977              ``workload``, the 128 one-line epochs on
+                                                               commit 54c173f
+``barrier_to_write_cycles``  16               50               16 in every run on the corrected RTL, 50 in
+                                                               ``order`` on commit 54c173f
+``completion_to_ack_cycles`` 7                7                7 in every run
+============================ ================ ================ ============================================
+
+The sign-off command was not run with this bench, and neither were ``make
+bench-skid``, the mutant and coverage checks or the gate-level runs.
+
+12.4 Not covered
+----------------
+
+The following are not covered by these cases, or not exactly.
+
+* The completion case places its completion on the tag and at the launch
+  that two probes find just before (tag 0, and the launch two edges after the
+  edge that samples the credit, on both RTLs). A design that gave a lone
+  write another tag or launch time on the next write would stop the case with
+  its own error rather than be judged. The fabric model does not see the
+  placed completion, so the case keeps the scoreboard for it.
+* In the held-lines case the delay of the barrier is counted as idle
+  ``rx_clk`` cycles between the last flit of the held lines and the barrier's
+  header flit. On commit 54c173f the epochs took 50, 44, 38, 25 and 15 cycles
+  for 0 to 40 ns with the second line held, and 38 and 25 with lines 2 to 41
+  held.
+* On commit 54c173f the write sweep over a held reset raised ``link_up`` at
+  4 of the 36 write times with ``fab_rst_n`` (12, 24, 28 and 88 ns after the
+  assertion) and at 32, 36, 44 and 48 ns with ``rx_rst_n``, and four lines
+  were written with ``apply_enable`` 0 at 64, 72, 76 and 80 ns. The bench
+  prints its first 40 errors only, and ``reset_rx`` stopped after 47, so the
+  ``rx_rst_n`` counts are lower bounds.
+* The counters in a held reset are read from 0.4 us after the assertion. The
+  bound of 0.1 us of interface section 6.2 is not probed at its edge.
+* ``workload`` now also sends the 128 one-line epochs, so the activity that it
+  gives for power differs from that of the runs of release 2.1.
