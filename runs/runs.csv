@@ -145,3 +145,14 @@ release_2_1,same run,6_final,rx_clk,7.2,0.0,5.9,0,0,8490.1,
 ci_rehearsal_26,clean clone of eb9ab68 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 43 min 54 s beside two flow runs; ci: 10 passed"
 vt_trial,release_2_1's 5_3_eco.odb with flow/eco_vt.tcl at a 10 ps margin,5_4_vt,fab_clk,10.0,0.0,5.9,,,,"own-twin swap trial outside the flow: 37 endpoints below 10 ps, 26 cells to their SLVT twins in one round, guard and require_wires passed"
 ci_rehearsal_27,clean clone of 91d9696 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 40 min 54 s with the machine otherwise idle; ci: 10 passed"
+trial1,work tree copy with the content of e4d45fc (repairs before the keep wires),5_1_grt,fab_clk,-33.4,-149.6,-3.6,,,,"stopped: restart_notice to line_sequence[30] through a 32-bit ripple chain with issue as carry input; mended in 1a754ec"
+final_b (1a754ec),clean clone of 1a754ec,3_place,fab_clk,-52.8,-257.8,-1.8,,,,"stopped: restart_notice to read_enable_copy through the 40-tag free test; mended in 88e954f"
+release_2_2,clean clone of 88e954f; 12e1d43 pulled before the ECO route and 716ad6d to a67fd3a before sign-off,3_place,fab_clk,-14.7,-16.7,0.2,,,7992.9,setup at SS and hold at FF with ideal clocks
+release_2_2,same run,3_place,rx_clk,-2.2,-6.1,-13.0,,,7992.9,
+release_2_2,same run,4_cts,fab_clk,-13.4,-16.4,5.7,,,8628.3,
+release_2_2,same run,4_cts,rx_clk,13.8,0.0,7.5,,,8628.3,
+release_2_2,same run,5_2_route,fab_clk,-26.3,-82.5,-0.1,,,8647.6,
+release_2_2,same run,5_2_route,rx_clk,-0.1,-0.1,-0.7,,,8647.6,
+release_2_2,same run,6_final,fab_clk,3.5,0.0,5.9,0,0,8663.1,"SIGNOFF FAIL on the rtl check (26 passed); own check layers failed on its floorplan part"
+release_2_2,same run,6_final,rx_clk,11.5,0.0,6.0,0,0,8663.1,
+ci_rehearsal_29,clean clone of 5560e93 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 47 min 28 s beside the sign-off run; ci: 10 passed"
