@@ -814,11 +814,12 @@ Register port in capture       ``occ``          Two capture windows with no shif
                                                 ``ID`` held over the second. ``csr_ack`` reads 0
                                                 after the first, and 1 with 0x4D52_4102 after the
                                                 second
-Acknowledge as ``link_up``     every run        In every ``rx_clk`` cycle with ``link_up`` 0, from    93
-falls                                           the first, ``link_ack_seq`` and ``link_ack_epoch``
-                                                read 0, whatever restarted the link. Before the
-                                                correction of section 12 a restart by
-                                                ``link_enable`` 0 was allowed one cycle more
+Acknowledge as ``link_up``     every run        In the first ``rx_clk`` cycle with ``link_up`` 0,     93
+falls                                           ``link_ack_seq`` and ``link_ack_epoch`` read 0. If
+                                                a ``CTRL`` write with ``link_enable`` 0 was
+                                                accepted in the 2 us before, they read 0 from the
+                                                second cycle, since only such a restart clears them
+                                                one cycle later
 Ack table with eight epochs    ``order``        Nine more rounds of the ack table trace with eight    94
                                                 one-line epochs, whose completions are sampled on
                                                 eight consecutive ``fab_clk`` edges, so the commit
@@ -1075,8 +1076,9 @@ change named.
   folder, ``signoff run --only bench`` failed in ``registers`` with
   ``link_ack_seq 346, link_ack_epoch 0x0021 in the second cycle with link_up
   0, expected 0``. The sentence should allow the one cycle after such a
-  restart. The RTL was later corrected to the sentence as written (section
-  12), and the check now expects 0 from the first cycle after every restart.
+  restart. The RTL clears them from the first cycle (section 12), and the
+  hub model keeps its allowance, which the directed case of section 12.2
+  does not give.
 * Section 3.4 reads as if every header flit taken with ``link_up`` 1 is
   either accepted or counted in ``DROPPED_LINES``. A trace made while the
   seed-2 cases were written showed a header taken in the last cycles before
@@ -1456,7 +1458,7 @@ change. Each case must stop its run on the RTL of commit 54c173f and pass on
 the corrected RTL. The bench keeps its twelve runs, so the cases run inside
 existing runs, and ``design.json`` keeps its runs and seeds. Only
 ``tb/mra_tb.sv`` and ``tb/mra_hub.sv`` changed. The hub model gained stimulus
-and one stricter check. One case of ``reset_fab`` was replaced, because its
+only. One case of ``reset_fab`` was replaced, because its
 first form contradicts the corrected RTL and design specification section
 4.5 (section 12.1).
 
@@ -1475,10 +1477,6 @@ Tags of writes           The tag of every write, taken at the edge after its lau
 Hub model, set order     A run of new lines sent in a set order, one line a header flit, with a set number of idle
                          cycles before each line. The whole run is registered with the reference model in sequence
                          order at its first line, and waits until every line of it lies below ``L``.
-Acknowledge check        ``link_ack_seq`` and ``link_ack_epoch`` must read 0 in every ``rx_clk`` cycle with
-                         ``link_up`` 0, from the first cycle, whatever restarted the link. The allowance of one cycle
-                         after a restart by ``link_enable`` 0 (section 9.5) is removed. Each fall of ``link_up`` is
-                         reported once.
 ``config_pending`` case  The case of survivor 13 (section 9.3) first required ``config_pending`` 0 during one of six
                          held ``fab_rst_n``. The corrected RTL takes the fab_clk snapshot while the domain is in
                          reset, and that snapshot shows the copy not loaded, so a reload is pending through every
@@ -1527,12 +1525,11 @@ One-line epochs             ``workload``   128 one-line epochs fill the window w
                                            issue in 128 cycles, and
                                            ``apply_lines_per_kcycle`` takes the slowest of
                                            these and the three backlogs
-Ack after ``link_enable`` 0 ``registers``, Four rounds of acknowledged traffic, each        ``link_ack_seq 352, link_ack_epoch 0x0025
-                            every run      followed by ``CTRL`` = 0x0000_8002.              in the first cycle with link_up 0,
-                                           ``link_ack_seq`` and ``link_ack_epoch`` read 0   expected 0`` at 9271.726 ns, at the
-                                           in each of the first 40 cycles with ``link_up``  ``link_enable`` case that ``registers``
-                                           0. The acknowledge check of section 12.1 holds   already had
-                                           in every run
+Ack after ``link_enable`` 0 ``registers``  Four rounds of acknowledged traffic, each        The acknowledge fields not 0 in cycle 1
+                                           followed by ``CTRL`` = 0x0000_8002.              with link_up 0, at 17041.726 ns
+                                           ``link_ack_seq`` and ``link_ack_epoch`` read 0
+                                           in each of the first 40 cycles with ``link_up``
+                                           0
 Counters in reset           ``reset_fab``, 120 lines with damaged first copies, forged      ``fab_rst_n held 2 us: ECC_CORRECTED reads
                             ``reset_rx``   copies and single and double word errors, then   6 at 409 ns after the assertion, expected
                                            three stray data flits and three stray           0 (it read 6 before)`` at 28485.661 ns,

@@ -436,23 +436,27 @@ module mra_insert
     end
   end
 
-  // The passed range is registered for the ready stage: the slots from the
-  // offset below the stop in I's group, then cover_groups whole groups.
+  // The passed range is registered for the ready stage: its start, whether it
+  // reached the end of the first group, and the whole groups after that. It
+  // ends at I itself in that cycle. A separate end register would equal
+  // cover_base, and one for the stop would equal the low bits of I, and
+  // synthesis would keep each once.
   logic [POINTER_BITS-1:0] cover_base;
   logic [3:0]              cover_stop;        // 0 to 8
+  logic                    cover_done;
   logic [GROUP_BITS-1:0]   cover_groups;
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       in_order     <= '0;
       cover_base   <= '0;
-      cover_stop   <= '0;
+      cover_done   <= 1'b0;
       cover_groups <= '0;
     end
     else begin
       in_order     <= in_order_next;
       cover_base   <= in_order;
-      cover_stop   <= group_done ? 4'd8 : {1'b0, stop_offset};
+      cover_done   <= group_done;
       cover_groups <= group_done ? full_run : '0;
     end
   end
@@ -483,6 +487,7 @@ module mra_insert
   logic                    whole_found;
   logic [GROUP_BITS-1:0]   whole_index;       // last whole group with a barrier, after the first
 
+  assign cover_stop   = cover_done ? 4'd8 : {1'b0, in_order[2:0]};
   assign cover_group  = cover_base[SLOT_BITS-1:3];
   assign cover_offset = cover_base[2:0];
 
@@ -569,24 +574,14 @@ module mra_insert
   // Every line below the credit limit L has been received, none of them is a
   // barrier, and L already stands CTRL.credit_limit beyond R, so no further
   // line can be sent or read. With a credit limit of 128 this is the full
-  // window without a barrier. The in-order end is registered with the ready
-  // pointer, so a barrier just passed is never mistaken for its absence.
-  logic [POINTER_BITS-1:0] cover_end;
+  // window without a barrier. cover_base is I registered once more, beside the
+  // ready pointer, so a barrier just passed is never mistaken for its absence.
   logic [POINTER_BITS-1:0] granted;
   logic [POINTER_BITS-1:0] received;
   logic                    window_stall;
 
-  always_ff @(posedge clk) begin
-    if (reset || clear) begin
-      cover_end <= '0;
-    end
-    else begin
-      cover_end <= in_order;
-    end
-  end
-
   assign granted      = credit_sequence[POINTER_BITS-1:0] - read_low;
-  assign received     = cover_end - read_low;
+  assign received     = cover_base - read_low;
   assign window_stall = granted >= credit_limit && received >= granted && ready == read_low;
 
   always_ff @(posedge clk) begin

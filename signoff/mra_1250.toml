@@ -142,10 +142,6 @@ reason = "only CTRL is writable, and it takes bits 0, 1, 2 and 15:8; the other w
 # Inserted test logic
 # ----------------------------------------------------------------------------
 
-[[retimed]]
-registers = ["u_insert.in_order*", "u_insert.cover_end*"]
-reason    = "synthesis keeps once what the RTL holds twice: cover_end and cover_base both take the in-order pointer every cycle, and the low three bits of in_order equal those of cover_stop, so the netlist has no register of these names"
-
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
