@@ -156,7 +156,22 @@ its energy rose and its power stayed level. The hold cells on setup paths and
 the gated groups come from the scripts of ``make hold-on-setup`` and ``make
 final-clock-groups``, run on the final database and its SPEF outside make.
 
-5. Not run
+5. The rtl check on RTL without the copies
+------------------------------------------
+
+The RTL was then changed in the clone alone: the window stall takes
+``cover_base`` in place of ``cover_end``, and the ready stage forms its stop
+from a one-bit ``cover_done`` and the low bits of ``in_order`` in place of
+``cover_stop``. Neither changes the function. ``signoff run`` with the
+configuration of 5560e93 and ``--only rtl`` then compared that RTL with the
+same final netlist::
+
+    PASS  rtl          7 of 7 items passed, 333 s
+
+Commit c233431 carries the change. The head's RTL thus differs from the RTL
+that this run synthesized, and the run does not sign the head off.
+
+6. Not run
 ----------
 
 ``make eco-repeat`` and the ``--release`` run of the command were not run for
