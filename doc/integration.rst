@@ -624,8 +624,8 @@ Static IR drop on the same run is 0.51% on VDD and 0.61% on VSS.
 12 Release 2.2
 ==============
 
-Release 2.2 is signed off at the commit that the README names, for the
-1.25 GHz grade. It is release 2.1 with seven repairs at the link, line and
+Release 2.2 is built by the commit that the README names, for the 1.25 GHz
+grade, and the README gives its sign-off status. It is release 2.1 with seven repairs at the link, line and
 register ports, and keeps release 2.1's pins, register map (``ID`` revision
 0x02), modes, clocks, port budgets and abstract view.
 
