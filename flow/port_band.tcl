@@ -13,8 +13,8 @@ set ::band_depth 15.0
 
 # Registers whose D pin a net reaches, looking forward through buffers and inverters. A port whose
 # register takes it through one gate, such as a valid bit qualified by link_up, is followed through
-# any cell, four deep, when buffers and inverters reach no register (the final database puts a
-# hold cell and a port buffer ahead of link_flit_valid's AND3).
+# any cell, six deep, when buffers and inverters reach no register (the final database can put two
+# hold cells and a port buffer ahead of link_flit_valid's AND3).
 proc loaded_registers {net {through {^(BUF|INV|HB)}} {levels 4}} {
     set result {}
     set start  $net
@@ -39,7 +39,7 @@ proc loaded_registers {net {through {^(BUF|INV|HB)}} {levels 4}} {
         set nets $next
     }
     if {![llength $result] && $through ne "."} {
-        return [loaded_registers $start . 4]
+        return [loaded_registers $start . 6]
     }
     return $result
 }
