@@ -156,3 +156,4 @@ release_2_2,same run,5_2_route,rx_clk,-0.1,-0.1,-0.7,,,8647.6,
 release_2_2,same run,6_final,fab_clk,3.5,0.0,5.9,0,0,8663.1,"SIGNOFF FAIL on the rtl check (26 passed); own check layers failed on its floorplan part"
 release_2_2,same run,6_final,rx_clk,11.5,0.0,6.0,0,0,8663.1,
 ci_rehearsal_29,clean clone of 5560e93 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 47 min 28 s beside the sign-off run; ci: 10 passed"
+ci_rehearsal_30,clean clone of c233431 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 38 min 11 s, two bench builds beside it for the first 15 min; ci: 10 passed"
