@@ -122,8 +122,10 @@ and ``cells`` passed, and ``layers`` failed on its floorplan part::
     floorplan: FAIL rx port register u_link_rx.flit_valid$_SDFF_PP0_ found by
     the walk, not by port_registers (310 against 309)
 
-The flow's ``port_registers`` takes the registers that a port's net loads,
-and synthesis of this RTL put a gate ahead of ``flit_valid``'s D pin.
+On the final database the port reaches ``flit_valid``'s AND3 through two hold
+cells and the port buffer, and the walk of the flow's ``port_registers``
+through any cell stopped four cells deep, one short of the register. Commit ce94b05 looks six deep, and the check
+then passed on this database (README, section 1.6).
 
 4. Figures against release 2.1
 ------------------------------
