@@ -462,7 +462,12 @@ with ``fab_restart_req`` low, so an acknowledge left over from before a
 again. It raises ``link_up`` once ``fab_restart_ack`` is low, at least
 ``STOP_CYCLES`` (32) cycles have passed since ``link_up`` fell, the rx_clk copy
 of the configuration is loaded, the synchronized configuration busy flag
-(section 4.4) is low and ``CTRL.link_enable`` is 1. ``rx_rst_n`` starts
+(section 4.4) is low and ``CTRL.link_enable`` is 1. The count starts at the
+first edge after ``link_up`` falls, so a restart whose other conditions are all
+met first keeps ``link_up`` at 0 for ``STOP_CYCLES`` + 1 = 33 ``rx_clk``
+cycles. A header error with no write outstanding is such a restart: the
+handshake takes fewer cycles than the count, and the configuration stays
+loaded. ``rx_rst_n`` starts
 the unit in ``NOTICE``, so the reset value of ``rx_restart`` is 1 in the cycle
 that clears the counts.
 

@@ -141,7 +141,8 @@ never above the lines received plus
 ``credit_limit`` when idle, credits within 300 cycles
 of ``link_up`` rising
 ``link_up`` rises only with no write outstanding,     Interface 3.8
-and only after at least 32 rx_clk cycles at 0
+and only after at least 32 rx_clk cycles at 0;
+exactly 33 after a header error on an idle link
 Link outputs 0 in rx_clk reset and in the first       Interface 2.2, 5
 cycle after it ends, ``line_valid`` 0 in fab_clk
 reset and in the first cycle after it ends
@@ -226,8 +227,8 @@ Plusargs                        Duration  Covers
 ``+test=reset_rx +seed=7``      0.38 s    ``rx_rst_n`` alone at 4 ns in mid-traffic with completions 200 to
                                           500 cycles late; no stale ready pointer after a second session
                                           with two commits; the directed cases of DRAIN_TAGS,
-                                          STOP_BEFORE_UP and COUNT_DELAY (section 4.1); ``credit_limit``
-                                          = 8 kept over ``rx_rst_n``
+                                          STOP_BEFORE_UP, STOP_LENGTH and COUNT_DELAY (section 4.1);
+                                          ``credit_limit`` = 8 kept over ``rx_rst_n``
 ``+test=sweep_config +seed=8``  0.26 s    ``rx_rst_n`` (10 phases), ``fab_rst_n`` (6) and ``reg_rst_n`` (8)
                                           swept across a configuration transfer; the fast domains end with
                                           the value written or the defaults
@@ -369,6 +370,7 @@ Case                                Run
 ``CREDIT_PER_SEQ trace``            ``crc``
 ``DRAIN_TAGS trace``                ``reset_rx``
 ``STOP_BEFORE_UP trace``            ``reset_rx``
+``STOP_LENGTH trace``               ``reset_rx``
 ``COUNT_DELAY trace`` (4)           ``reset_rx``
 ``HAZARD_TAG_TABLE trace`` (8)      ``hazard``
 ``HAZARD_OUTPUT_STAGE trace`` (6)   ``hazard``
@@ -1639,3 +1641,40 @@ The following are not covered by these cases, or not exactly.
   bound of 0.1 us of interface section 6.2 is not probed at its edge.
 * ``workload`` now also sends the 128 one-line epochs, so the activity that it
   gives for power differs from that of the runs of release 2.1.
+
+12.5 Mutant survivor of the corrected RTL
+-----------------------------------------
+
+The sign-off draw on the corrected RTL (release 2.2, ``runs/release_2_2.rst``)
+left a second survivor beside number 4 of section 11.5. Number 15 inverts bit
+4 of the constant in ``stop_count == STOP_BITS'(STOP_CYCLES)`` of
+``rtl/mra_restart.sv`` (line 56), so the stop count ends at 48 instead of 32.
+Every restart of the bench waits longer than 48 cycles for something else: a
+reset or a ``link_enable`` restart waits for a configuration transfer, and a
+header error in the ``ecc`` and ``registers`` traffic waits for the drain of
+writes outstanding. The check that ``link_up`` stays 0 for at least 32 cycles
+does not see a longer stop.
+
+Design specification section 4.2 now states the length of a restart whose
+other conditions are met first: ``link_up`` is 0 for ``STOP_CYCLES`` + 1 = 33
+``rx_clk`` cycles, and a header error with no write outstanding is such a
+restart. The case below was added to ``reset_rx``, after the ``STOP_BEFORE_UP``
+trace (section 2), and the hub model records the number of cycles at 0 before each
+rise of ``link_up``.
+
+=================== ============== ==================================================== ===============================================
+Case                Run            Drives and checks                                    Result
+=================== ============== ==================================================== ===============================================
+Stop length         ``reset_rx``   The link quiet (every line acknowledged, nothing     Corrected RTL: 33 cycles, ``BENCH PASS``. With
+                                   queued), then a one-line epoch whose stored header   the mutant planted in a copy of the sources:
+                                   has a double-bit error. ``link_up`` falls, and       ``BENCH ERROR at 27011.037 ns: STOP_LENGTH
+                                   must be 0 for exactly 33 ``rx_clk`` cycles before it trace: link_up 0 for 49 rx_clk cycles after a
+                                   rises. The resent line is then acknowledged          header error on an idle link, expected 33``
+=================== ============== ==================================================== ===============================================
+
+Both results come from ``make bench-skid`` with ``SKID_DIR`` in a folder
+outside the repository, once on the sources and once on a copy with the
+mutant planted by ``sed``; the other eleven runs passed in both, and
+``reset_rx`` passed on the sources. The sign-off mutant check with this case
+is in the record of the release that includes it.
+

@@ -58,6 +58,7 @@ module mra_hub
   logic [4:0]  reset_history;
   bit          link_up_before;
   int          down_cycles;
+  int          last_down_cycles;   // cycles at 0 before the latest rise of link_up
   logic [511:0] idle_pattern;
 
   // Test requests
@@ -555,6 +556,8 @@ module mra_hub
     // link_up stays 0 for at least 32 cycles
     if (reset_history == 0 && link_up === 1'b1 && !link_up_before && down_cycles < 32)
       fail($sformatf("link_up rose after %0d rx_clk cycles at 0, expected at least 32", down_cycles));
+    if (link_up === 1'b1 && !link_up_before)
+      last_down_cycles = down_cycles;
     down_cycles = (link_up === 1'b1) ? 0 : down_cycles + 1;
 
     // Session start and end

@@ -1187,10 +1187,50 @@ module mra_tb;
     note($sformatf("%s: both lines written once in the new session and acknowledged", what));
   endtask
 
+  // STOP_LENGTH: a double-bit error in the stored header of a one-line
+  // epoch sent to an idle link. No write is outstanding, the configuration
+  // stays loaded and no register write is on its way, so the handshake ends
+  // before the stop count, and link_up is 0 for STOP_CYCLES + 1 rx_clk
+  // cycles (specification section 4.2).
+  localparam int STOP_LENGTH = 33;
+
+  task automatic trace_stop_length();
+    string what;
+    int    first;
+    int    cycles;
+    what = "STOP_LENGTH trace";
+    quiet_link(what);
+    first = add_epoch(1, 0);
+    lines[first].header_flip_mask = header_flips(2);
+    expect_restart();
+    cycles = 0;
+    while (link_up !== 1'b0 && cycles < 2000) begin
+      @(posedge rx_clk);
+      cycles++;
+    end
+    if (link_up !== 1'b0)
+      fail($sformatf("%s: link_up still 1 2000 rx_clk cycles after the line was queued", what));
+    cycles = 0;
+    while (link_up !== 1'b1 && cycles < 2000) begin
+      @(posedge rx_clk);
+      cycles++;
+    end
+    if (link_up !== 1'b1)
+      fail($sformatf("%s: link_up still 0 2000 rx_clk cycles after it fell", what));
+    /* verilator unroll_disable */
+    repeat (2) @(posedge rx_clk);
+    if (u_hub.last_down_cycles != STOP_LENGTH)
+      fail($sformatf("%s: link_up 0 for %0d rx_clk cycles after a header error on an idle link, expected %0d",
+                     what, u_hub.last_down_cycles, STOP_LENGTH));
+    wait_acked(10000.0, what);
+    note($sformatf("%s: link_up 0 for %0d rx_clk cycles", what, u_hub.last_down_cycles));
+  endtask
+
   task automatic restart_traces();
     gap_percent = 0;
     trace_drain_tags();
     trace_stop_before_up();
+    trace_stop_length();
     /* verilator unroll_disable */
     for (int k = 0; k < 4; k++)
       trace_count_delay(k);
