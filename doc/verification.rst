@@ -264,7 +264,7 @@ mid-traffic.
 
 The directed cases of section 12 run inside ``workload``, ``hazard``,
 ``order``, ``reset_fab``, ``reset_rx`` and ``registers``. Their durations are
-given in section 12.3.
+recorded in ``runs/bench_2_2.rst``.
 
 3 Figures
 =========
@@ -810,7 +810,8 @@ Case                           Run              Drives and checks               
                                                 same way, each with 16 reads two cycles apart.
                                                 ``config_pending`` reads 1 in one read and 0 in
                                                 every read from 15 cycles after the release. The
-                                                first form of the case is given in section 12.1
+                                                case's first form is recorded in
+                                                ``runs/bench_2_2.rst``
 Register port in capture       ``occ``          Two capture windows with no shift pulse between       19
                                                 them: ``reg_rst_n`` low over the first, a read of
                                                 ``ID`` held over the second. ``csr_ack`` reads 0
@@ -1450,24 +1451,20 @@ The following are not covered by these additions, or not exactly.
   exercises them. A header outside the window or below the in-order
   sequence, other than that of a line already held, never arrives.
 
-12 Corrections after release 2.1
+12 Directed cases of release 2.2
 ================================
 
-The RTL of commit 54c173f has seven faults that no run saw. The RTL was
-corrected, and the bench gained a directed case for each, written from the
-interface description and the description of each fault, not from the RTL
-change. Each case must stop its run on the RTL of commit 54c173f and pass on
-the corrected RTL. The bench keeps its twelve runs, so the cases run inside
-existing runs, and ``design.json`` keeps its runs and seeds. Only
-``tb/mra_tb.sv`` and ``tb/mra_hub.sv`` changed. The hub model gained stimulus
-only. One case of ``reset_fab`` was replaced, because its
-first form contradicts the corrected RTL and design specification section
-4.5 (section 12.1).
+Each repair of release 2.2 (design specification, section 12) has a directed
+case, written from the interface description and not from the RTL change.
+The bench keeps its twelve runs, so the cases run inside existing runs, and
+``design.json`` keeps its runs and seeds. The results of each case on the
+RTL before the repairs (commit 54c173f) and on the repaired RTL are recorded
+in ``runs/bench_2_2.rst``.
 
 12.1 Bench additions
 --------------------
 
-The bench gained the parts below.
+The bench has the parts below for these cases.
 
 ======================== ============================================================================================
 Part                     Addition
@@ -1479,39 +1476,35 @@ Tags of writes           The tag of every write, taken at the edge after its lau
 Hub model, set order     A run of new lines sent in a set order, one line a header flit, with a set number of idle
                          cycles before each line. The whole run is registered with the reference model in sequence
                          order at its first line, and waits until every line of it lies below ``L``.
-``config_pending`` case  The case of survivor 13 (section 9.3) first required ``config_pending`` 0 during one of six
-                         held ``fab_rst_n``. The corrected RTL takes the fab_clk snapshot while the domain is in
-                         reset, and that snapshot shows the copy not loaded, so a reload is pending through every
-                         held reset (design specification, section 4.5). On the corrected RTL the first form stopped
-                         ``reset_fab`` with ``STATUS.config_pending reads 1 during each of six fab_rst_n at
-                         successive phases, expected 0 in one`` at 17208.224 ns. The case now requires the reload
-                         pending in every held reset and one reload after each minimum reset (section 9.3).
+Hub model, stop length   The number of ``rx_clk`` cycles at 0 before each rise of ``link_up``.
+``config_pending`` case  The fab_clk snapshot is taken while the domain is in reset and shows the copy not loaded
+                         (design specification, section 4.5). The case of survivor 13 (section 9.3) therefore
+                         requires the reload pending in every held ``fab_rst_n`` and one reload after each minimum
+                         reset.
 ======================== ============================================================================================
 
 12.2 Cases
 ----------
 
-The cases are listed below with the run that holds them and the first error
-that each gave on the RTL of commit 54c173f. Every time is the simulated time
-of that run at ``+period_ns=0.8``.
+The cases are listed below with the run that holds them.
 
-=========================== ============== ================================================ ==========================================
-Case                        Run            Drives and checks                                First error on commit 54c173f
-=========================== ============== ================================================ ==========================================
-Epoch over ``credit_limit`` ``registers``  ``CTRL`` = 0x0000_0402, then 0x0000_0403. Eight  ``WINDOW_ERRORS after an epoch longer than
-                                           epochs of one to four lines raise no window      credit_limit reads 1, expected 2`` at
-                                           error. An epoch of eight lines then stalls after 21557.274 ns, and ``STATUS`` 0x0000_0001
+=========================== ============== ================================================
+Case                        Run            Drives and checks
+=========================== ============== ================================================
+Epoch over ``credit_limit`` ``registers``  ``CTRL`` = 0x0000_0402, then 0x0000_0403. Eight
+                                           epochs of one to four lines raise no window
+                                           error. An epoch of eight lines then stalls after
                                            four. ``L`` stays four lines beyond the read
                                            sequence, nothing is written, ``WINDOW_ERRORS``
                                            counts exactly once (also 1.5 us later),
                                            ``STATUS`` shows ``window_error`` and
                                            ``link_up``, and the link stays up until
                                            ``link_enable`` 0
-Early completion            ``hazard``     The block idle with no credit and a one-line     ``acknowledge 45 before line 45
-                                           epoch read. One credit at a chosen edge, and a   completed`` at 11825.117 ns, then
-                                           completion for the tag of the coming write       ``completion 1 cycles before its write:
-                                           placed 8 down to 1 cycles before the cycle in    COMPLETION_ERRORS went from 8 to 8,
-                                           which ``line_valid`` presents the write. It is   expected one more``
+Early completion            ``hazard``     The block idle with no credit and a one-line
+                                           epoch read. One credit at a chosen edge, and a
+                                           completion for the tag of the coming write
+                                           placed 8 down to 1 cycles before the cycle in
+                                           which ``line_valid`` presents the write. It is
                                            ignored and counted once in
                                            ``COMPLETION_ERRORS``, and no acknowledge comes
                                            before the fabric completes the write. Placed in
@@ -1519,162 +1512,75 @@ Early completion            ``hazard``     The block idle with no credit and a o
                                            write. Two probes first find the tag (0) and the
                                            launch (two edges after the edge that samples
                                            the credit)
-One-line epochs             ``workload``   128 one-line epochs fill the window with         ``128 one-line epochs released together:
-                                           ``apply_enable`` 0 and 200 credits held, then    issued in 131 fab_clk cycles, expected
-                                           ``apply_enable`` 1, with every completion        128`` at 6512.726 ns, and
-                                           sampled exactly ``OUTSTANDING`` edges after the  ``apply_lines_per_kcycle 977 below 1000``
+One-line epochs             ``workload``   128 one-line epochs fill the window with
+                                           ``apply_enable`` 0 and 200 credits held, then
+                                           ``apply_enable`` 1, with every completion
+                                           sampled exactly ``OUTSTANDING`` edges after the
                                            edge that samples its write. The 128 lines must
                                            issue in 128 cycles, and
                                            ``apply_lines_per_kcycle`` takes the slowest of
                                            these and the three backlogs
-Ack after ``link_enable`` 0 ``registers``  Four rounds of acknowledged traffic, each        The acknowledge fields not 0 in cycle 1
-                                           followed by ``CTRL`` = 0x0000_8002.              with link_up 0, at 17041.726 ns
+Ack after ``link_enable`` 0 ``registers``  Four rounds of acknowledged traffic, each
+                                           followed by ``CTRL`` = 0x0000_8002.
                                            ``link_ack_seq`` and ``link_ack_epoch`` read 0
                                            in each of the first 40 cycles with ``link_up``
                                            0
-Counters in reset           ``reset_fab``, 120 lines with damaged first copies, forged      ``fab_rst_n held 2 us: ECC_CORRECTED reads
-                            ``reset_rx``   copies and single and double word errors, then   6 at 409 ns after the assertion, expected
-                                           three stray data flits and three stray           0 (it read 6 before)`` at 28485.661 ns,
-                                           completions. Each counter that this traffic      ``STATUS`` 0x0000_0002. For ``rx_rst_n``,
-                                           reaches is above 0. The domain's reset is then   ``CRC_ERRORS`` reads 12 at 35894.596 ns,
-                                           held 2 us, and its counters and ``STATUS`` are   ``STATUS`` 0x0000_0005
+Counters in reset           ``reset_fab``, 120 lines with damaged first copies, forged
+                            ``reset_rx``   copies and single and double word errors, then
+                                           three stray data flits and three stray
+                                           completions. Each counter that this traffic
+                                           reaches is above 0. The domain's reset is then
+                                           held 2 us, and its counters and ``STATUS`` are
                                            read back to back from 0.4 us after the
                                            assertion and every 0.5 us after. Every counter
                                            of the domain reads 0, and ``STATUS`` shows the
                                            domain restarting with ``link_up`` 0
-Barrier after held lines    ``order``      The block idle, the whole window granted, each   ``127-line epoch with lines 2 to 2 sent
-                                           completion 4 cycles after its write. A 127-line  last and the barrier 0 ns after them:
-                                           epoch sent one line a header flit with no idle   first write 50 fab_clk cycles after the
-                                           cycle. Its second line follows lines 3 to 126,   barrier's last flit, above 22`` at
-                                           and the barrier line follows it 0, 5, 10, 20 or  10070.823 ns. The others took 44, 38, 25,
-                                           40 ns later. Then lines 2 to 41 are held back    15, 38 and 25 cycles
+Barrier after held lines    ``order``      The block idle, the whole window granted, each
+                                           completion 4 cycles after its write. A 127-line
+                                           epoch sent one line a header flit with no idle
+                                           cycle. Its second line follows lines 3 to 126,
+                                           and the barrier line follows it 0, 5, 10, 20 or
+                                           40 ns later. Then lines 2 to 41 are held back
                                            the same way, with the barrier 0 or 10 ns later.
                                            Each epoch must enter the barrier figure and
                                            issue its first line at most 22 cycles after the
                                            barrier's last flit
-``CTRL`` over a reset       ``reset_fab``, The link up and idle, a reset of 120 ns, and     ``CTRL 0x00008002 12.0 ns after the
-                            ``reset_rx``   ``CTRL`` accepted at 36 times from 20 ns before  assertion of a 120 ns fab_rst_n: link_up
-                                           the assertion to the release, 4 ns apart, each   rose after a write of link_enable 0
-                                           with 0x0000_8002 and then with 0x0000_8001       accepted before the reset ended`` at
-                                           (``fab_rst_n``) or 0x0000_1003 (``rx_rst_n``).   45284.661 ns. For ``rx_rst_n`` at 32 ns at
-                                           The assertion lies at least 150 ps from every    58733.596 ns, and ``credit limit 18
-                                           edge of the domain's clock. ``link_up`` must not exceeds 0 lines received plus credit_limit
-                                           rise with ``link_enable`` 0, no line of the new  16`` at 66593.037 ns
+``CTRL`` over a reset       ``reset_fab``, The link up and idle, a reset of 120 ns, and
+                            ``reset_rx``   ``CTRL`` accepted at 36 times from 20 ns before
+                                           the assertion to the release, 4 ns apart, each
+                                           with 0x0000_8002 and then with 0x0000_8001
+                                           (``fab_rst_n``) or 0x0000_1003 (``rx_rst_n``).
+                                           The assertion lies at least 150 ps from every
+                                           edge of the domain's clock. ``link_up`` must not
+                                           rise with ``link_enable`` 0, no line of the new
                                            session may be written with ``apply_enable`` 0,
                                            and ``L`` must stay at or below 16
-=========================== ============== ================================================ ==========================================
+Stop length                 ``reset_rx``   The link quiet, then a one-line epoch whose
+                                           stored header has a double-bit error.
+                                           ``link_up`` must be 0 for exactly 33 ``rx_clk``
+                                           cycles (design specification, section 4.2), and
+                                           the resent line is then acknowledged
+=========================== ============== ================================================
 
-12.3 Results
-------------
-
-The bench was built with Verilator 5.046 as ``make bench-skid`` builds it, with
-the skid select check bound in, once against the RTL of commit 54c173f and
-once against the corrected RTL, in folders outside the repository. Each run
-was made alone at ``+period_ns=0.8``. The table gives the simulated time of
-the bench of commit 54c173f and of this bench on the corrected RTL, the
-wall-clock time of this bench there, and the result of this bench on commit
-54c173f.
-
-================ ==================== ================ =========== ==================================
-Run              Simulated, bench of  Simulated, this  Wall, this  This bench on commit 54c173f
-                 54c173f              bench            bench
-================ ==================== ================ =========== ==================================
-``workload``     13 us                14 us            0.36 s      FAIL, 2 errors
-``crc``          29 us                29 us            0.92 s      PASS
-``ecc``          9 us                 9 us             0.37 s      PASS
-``hazard``       15 us                27 us            0.99 s      FAIL, 6 errors
-``order``        12 us                15 us            0.62 s      FAIL, 7 errors
-``reset_fab``    27 us (FAIL)         108 us           2.52 s      FAIL, 35 errors
-``reset_rx``     41 us                106 us           2.43 s      FAIL, 47 errors, stopped at 67 us
-``sweep_config`` 177 us               177 us           3.98 s      PASS
-``sweep_gray``   14 us                14 us            0.33 s      PASS
-``reset_all``    8 us                 8 us             0.18 s      PASS
-``registers``    120 us               128 us           4.31 s      FAIL, 16 errors
-``occ``          2 us                 2 us             0.06 s      PASS
-================ ==================== ================ =========== ==================================
-
-On the corrected RTL all twelve runs end with ``BENCH PASS``, and each
-compared the skid select copies. The bench of commit 54c173f fails
-``reset_fab`` there with the ``config_pending`` case of section 12.1. All
-twelve runs of this bench also passed at the ``fab_clk`` period of 888.888 ps,
-and ``workload``, ``hazard`` and ``registers`` passed with seeds 21, 33 and
-47. The figures of both RTLs are listed below, each the worst over the twelve
-runs.
-
-============================ ================ ================ ============================================
-Figure                       Corrected RTL    Commit 54c173f   Run that sets it
-============================ ================ ================ ============================================
-``ingress_lines_per_kcycle`` 400              400              ``workload``
-``apply_lines_per_kcycle``   1000             977              ``workload``, the 128 one-line epochs on
-                                                               commit 54c173f
-``barrier_to_write_cycles``  16               50               16 in every run on the corrected RTL, 50 in
-                                                               ``order`` on commit 54c173f
-``completion_to_ack_cycles`` 7                7                7 in every run
-============================ ================ ================ ============================================
-
-The sign-off command was not run with this bench, and neither were ``make
-bench-skid``, the mutant and coverage checks or the gate-level runs.
-
-12.4 Not covered
+12.3 Not covered
 ----------------
 
 The following are not covered by these cases, or not exactly.
 
 * The completion case places its completion on the tag and at the launch
   that two probes find just before (tag 0, and the launch two edges after the
-  edge that samples the credit, on both RTLs). A design that gave a lone
-  write another tag or launch time on the next write would stop the case with
-  its own error rather than be judged. The fabric model does not see the
-  placed completion, so the case keeps the scoreboard for it.
+  edge that samples the credit). A design that gave a lone write another tag
+  or launch time on the next write would stop the case with its own error
+  rather than be judged. The fabric model does not see the placed
+  completion, so the case keeps the scoreboard for it.
 * In the held-lines case the delay of the barrier is counted as idle
   ``rx_clk`` cycles between the last flit of the held lines and the barrier's
-  header flit. On commit 54c173f the epochs took 50, 44, 38, 25 and 15 cycles
-  for 0 to 40 ns with the second line held, and 38 and 25 with lines 2 to 41
-  held.
-* On commit 54c173f the write sweep over a held reset raised ``link_up`` at
-  4 of the 36 write times with ``fab_rst_n`` (12, 24, 28 and 88 ns after the
-  assertion) and at 32, 36, 44 and 48 ns with ``rx_rst_n``, and four lines
-  were written with ``apply_enable`` 0 at 64, 72, 76 and 80 ns. The bench
-  prints its first 40 errors only, and ``reset_rx`` stopped after 47, so the
-  ``rx_rst_n`` counts are lower bounds.
+  header flit.
 * The counters in a held reset are read from 0.4 us after the assertion. The
   bound of 0.1 us of interface section 6.2 is not probed at its edge.
-* ``workload`` now also sends the 128 one-line epochs, so the activity that it
+* ``workload`` also sends the 128 one-line epochs, so the activity that it
   gives for power differs from that of the runs of release 2.1.
-
-12.5 Mutant survivor of the corrected RTL
------------------------------------------
-
-The sign-off draw on the corrected RTL (release 2.2, ``runs/release_2_2.rst``)
-left a second survivor beside number 4 of section 11.5. Number 15 inverts bit
-4 of the constant in ``stop_count == STOP_BITS'(STOP_CYCLES)`` of
-``rtl/mra_restart.sv`` (line 56), so the stop count ends at 48 instead of 32.
-Every restart of the bench waits longer than 48 cycles for something else: a
-reset or a ``link_enable`` restart waits for a configuration transfer, and a
-header error in the ``ecc`` and ``registers`` traffic waits for the drain of
-writes outstanding. The check that ``link_up`` stays 0 for at least 32 cycles
-does not see a longer stop.
-
-Design specification section 4.2 now states the length of a restart whose
-other conditions are met first: ``link_up`` is 0 for ``STOP_CYCLES`` + 1 = 33
-``rx_clk`` cycles, and a header error with no write outstanding is such a
-restart. The case below was added to ``reset_rx``, after the ``STOP_BEFORE_UP``
-trace (section 2), and the hub model records the number of cycles at 0 before each
-rise of ``link_up``.
-
-=================== ============== ==================================================== ===============================================
-Case                Run            Drives and checks                                    Result
-=================== ============== ==================================================== ===============================================
-Stop length         ``reset_rx``   The link quiet (every line acknowledged, nothing     Corrected RTL: 33 cycles, ``BENCH PASS``. With
-                                   queued), then a one-line epoch whose stored header   the mutant planted in a copy of the sources:
-                                   has a double-bit error. ``link_up`` falls, and       ``BENCH ERROR at 27011.037 ns: STOP_LENGTH
-                                   must be 0 for exactly 33 ``rx_clk`` cycles before it trace: link_up 0 for 49 rx_clk cycles after a
-                                   rises. The resent line is then acknowledged          header error on an idle link, expected 33``
-=================== ============== ==================================================== ===============================================
-
-Both results come from ``make bench-skid`` with ``SKID_DIR`` in a folder
-outside the repository, once on the sources and once on a copy with the
-mutant planted by ``sed``; the other eleven runs passed in both, and
-``reset_rx`` passed on the sources. The sign-off mutant check with this case
-is in the record of the release that includes it.
-
+* The stop length case checks the one restart whose length the design
+  specification states. Every other restart of the bench waits for a
+  configuration transfer or a drain, and is held only to the 32 cycles of
+  interface section 3.8.
