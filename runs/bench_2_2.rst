@@ -187,9 +187,9 @@ mutant planted by ``sed``:
 Sources         Result
 =============== ================================================================================
 Commit 4a6daa7  12 of 12 runs pass, ``STOP_LENGTH trace: link_up 0 for 33 rx_clk cycles``
-Mutant copy     11 of 12 pass, ``reset_rx`` stops with ``BENCH ERROR at 27011.037 ns: STOP_LENGTH
-                trace: link_up 0 for 49 rx_clk cycles after a header error on an idle link,
-                expected 33``
+Mutant copy     11 of 12 pass, ``reset_rx`` stops with ``BENCH ERROR at 27011.037 ns:
+                STOP_LENGTH trace: link_up 0 for 49 rx_clk cycles after a header error on an
+                idle link, expected 33``
 =============== ================================================================================
 
 The sign-off mutant check with this case is in the record of the run that
