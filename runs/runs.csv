@@ -157,3 +157,13 @@ release_2_2,same run,6_final,fab_clk,3.5,0.0,5.9,0,0,8663.1,"SIGNOFF FAIL on the
 release_2_2,same run,6_final,rx_clk,11.5,0.0,6.0,0,0,8663.1,
 ci_rehearsal_29,clean clone of 5560e93 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 47 min 28 s beside the sign-off run; ci: 10 passed"
 ci_rehearsal_30,clean clone of c233431 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 38 min 11 s, two bench builds beside it for the first 15 min; ci: 10 passed"
+repeat_2_2,clean clone of 84b95a9,6_final,all,2.8,0.0,4.9,0,0,8559.1,"SIGNOFF PASS (27 passed), own checks open: none; databases and final netlist equal release_2_2b's by sha1"
+release_2_2b,clean clone of 4a6daa7,3_place,fab_clk,-17.0,-85.2,2.1,,,7943.5,setup at SS and hold at FF with ideal clocks
+release_2_2b,same run,3_place,rx_clk,-1.2,-1.6,-10.3,,,7943.5,
+release_2_2b,same run,4_cts,fab_clk,-16.3,-74.4,6.2,,,8537.3,
+release_2_2b,same run,4_cts,rx_clk,6.5,0.0,0.1,,,8537.3,
+release_2_2b,same run,5_2_route,fab_clk,-28.2,-622.0,-2.0,0,0,8548.7,
+release_2_2b,same run,5_2_route,rx_clk,3.9,0.0,5.6,0,0,8548.7,
+release_2_2b,same run,6_final,fab_clk,2.8,0.0,6.0,0,0,8559.1,"SIGNOFF PASS (27 passed, --release 28 with the record), own checks open: none"
+release_2_2b,same run,6_final,rx_clk,6.0,0.0,6.2,0,0,8559.1,
+ci_rehearsal_31,clean clone of b5c00ac with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 36 min 2 s beside two flow runs; ci: 10 passed; mutants 29 of 30"

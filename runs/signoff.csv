@@ -20,19 +20,19 @@ mra_1250,bench_apply_lines_per_kcycle,1000
 mra_1250,bench_barrier_to_write_cycles,16
 mra_1250,bench_completion_to_ack_cycles,7
 mra_1250,bench_ingress_lines_per_kcycle,400
-mra_1250,cell_area_um2,8490.14
+mra_1250,cell_area_um2,8432.08
 mra_1250,core_area_um2,22168.6
 mra_1250,die_area_um2,23619.6
-mra_1250,excepted_endpoints,14618
+mra_1250,excepted_endpoints,14637
 mra_1250,exceptions,63
-mra_1250,hold_slack_ns,0.005884
+mra_1250,hold_slack_ns,0.004893
 mra_1250,max_delays_ns,48.3
 mra_1250,period_ns,0.8
-mra_1250,power_mw,66.575
-mra_1250,setup_slack_ns,0.003931
-mra_1250,synth_cells,41211
-mra_1250,timed_endpoints,71653
-mra_1250,wire_length_um,433923
+mra_1250,power_mw,65.7014
+mra_1250,setup_slack_ns,0.002804
+mra_1250,synth_cells,40838
+mra_1250,timed_endpoints,71539
+mra_1250,wire_length_um,418678
 mra_eco1,bench_apply_lines_per_kcycle,1000
 mra_eco1,bench_barrier_to_write_cycles,15
 mra_eco1,bench_completion_to_ack_cycles,7
