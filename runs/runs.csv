@@ -168,3 +168,4 @@ release_2_2b,same run,6_final,fab_clk,2.8,0.0,6.0,0,0,8559.1,"SIGNOFF PASS (27 p
 release_2_2b,same run,6_final,rx_clk,6.0,0.0,6.2,0,0,8559.1,
 ci_rehearsal_31,clean clone of b5c00ac with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 36 min 2 s beside two flow runs; ci: 10 passed; mutants 29 of 30"
 ci_rehearsal_32,clean clone of 3d90b99 with an empty HOME through .ci/run,early on 3_1_place_gp,all,,,,,,,"passed in 32 min 13 s with the machine otherwise idle; ci: 10 passed"
+ci_trial_33,clean clone of eb96dcd with an empty HOME; make -j4 -Otarget ci,early on 3_1_place_gp,all,,,,,,,"failed after 13 min: two floorplan plants read a Liberty file that another OpenROAD session was writing (STA-1866, STA-0164); CI stays serial"
